@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by reviewers who had no part in
+it and who worked concrete cases through it. A second review of the plan followed. Each row gives the failing
+case as it was shown, its severity, the fix that the specification now carries or the reason for none, and the
+bench run or sign-off step that covers it. Runs are named as the bench names them (``test=NAME``). The
+status of each covering run is kept in the README and under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Back-to-back 6-sample clusters on every channel need 3 words per 6 samples, 160 M words/s against the
+       link's 120 M words/s. The first estimate had left out the cluster headers.
+     - high
+     - Overlapping or touching windows form one cluster. The loss-free occupancy is stated with headers
+       counted (65% at the worst cluster length of 7). Lost clusters are counted per partition.
+     - ``test=short_clusters``
+   * - R2
+     - A merger that held its grant for a whole cluster while the partition produced one sample a cycle moved
+       one word in three and saturated near 37.5% occupancy.
+     - high
+     - One 256-word queue per partition in the output buffer. The merger sends only complete clusters,
+       round-robin, and forwards a cluster as it arrives only when every queue is empty.
+     - ``test=workload``, ``test=link_use``
+   * - R3
+     - All 8 channels of a partition close 56-sample clusters in one sample period. With every sample
+       written to a fixed ring, 8 free slots last about 100 cycles, less than two cluster reads.
+     - high
+     - Only cluster members are written. The ring is a shared pool of 64 blocks (see S1), and the loss-free
+       burst is stated in the specification.
+     - ``test=burst``
+   * - R4
+     - The damage flag travelled in the cluster header, so a link stall after the header let later samples be
+       overwritten behind a clean header. A ring read could also meet a write to the same slot of the
+       two-port SRAM, which gives undefined data.
+     - high
+     - A block is written only while its channel holds it and read only after its cluster closed, and it is
+       freed after its last read, so no read meets a write. A cluster cut short by a full pool is flagged in
+       its last data word (type ``11``) and counted in DAMAGED.
+     - ``test=stall``; RTL assertions in the SRAM wrappers
+   * - R5
+     - A coefficient write reached ``u_part3`` about three cycles after ``u_part0``, so a heartbeat in between
+       switched the partitions in different frames, and six coefficients written one by one could meet a
+       heartbeat halfway.
+     - high
+     - Writes fill shadow registers. COMMIT sends one apply pulse with equal register depth to every
+       partition, taken at the next heartbeat that reaches the partitions.
+     - ``test=commit``
+   * - R6
+     - Clock to read data of the 512x32 two-port SRAM is 6.56 ns at the slow corner, leaving about 1 ns for a
+       select between two SRAMs, a load enable and setup.
+     - high
+     - Every SRAM's read data is registered in its wrapper at the macro pins, with no logic in between.
+     - placed timing at the slow corner, then flat timing (not yet run)
+   * - R7
+     - The stream budgets split all of 8.08 ns and left 83 ps, while 5% OCV on two clock branches of about
+       1.2 ns costs 120 ps before any skew.
+     - high
+     - 0.4 ns is kept for skew and OCV across the boundary before the split, and top registers take their
+       clock from the branch of the partition that they face.
+     - flat timing across both levels in both modes (not yet run)
+   * - R8
+     - The header's time bin was the pedestal address, held at 255, so clusters at samples 300 and 800 of one
+       frame carried the same time.
+     - medium
+     - Cluster headers carry the 12-bit sample index of the first sample. The pedestal bin is that index
+       shifted right by BIN_SHIFT and held at 255.
+     - ``test=long_frame``
+   * - R9
+     - A core reset 0.2 ns before a clock edge cleared ``link_valid`` and ``cal_out_valid`` inside the
+       receiver's capture window, in the middle of a cluster.
+     - medium
+     - Both are cleared synchronously, just after a clock edge, from a synchronized copy of ``rst_n``. The
+       first word after a core reset is a frame header with the reset flag set.
+     - ``test=core_reset``
+   * - R10
+     - During scan shift, SRAM enables and addresses come from scan flops and write the pedestal memories.
+       Reset stations still hold shift data afterwards, so partitions could leave reset in different cycles.
+     - medium
+     - SRAM enables are forced off while ``test_mode`` is high, the test-mode force is applied after the last
+       reset station, and ``rst_n`` must be low while ``test_mode`` falls.
+     - scan shift simulation followed by a reset and a functional run (not yet built)
+   * - R11
+     - With 2.1 ns of clock trunk before any register, calibration station 3 was said to keep only 0.2 to
+       0.4 ns before its output delay.
+     - medium
+     - Not a fault as stated: port delays count from the mean clock arrival at the registers, so the common
+       insertion delay cancels. The real risk, a port register far from the mean, is bounded by the sign-off
+       window on port registers.
+     - sign-off clock check on port registers and flat timing of ``cal_out_*`` and ``link_*`` (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - All 8 channels of a partition go above threshold together for 100 samples, with the link free. Each
+       fixed 64-sample ring of the plan holds 8 free slots when its channel closes a 56-sample cluster, and
+       channel 7 waits 392 cycles for its turn, so its 24 oldest samples are overwritten at low mean
+       occupancy.
+     - high
+     - The 512 samples of the cluster SRAM form one pool of 64 blocks of 8 samples, taken by the channel that
+       writes and freed by the readout as it reads. The stated burst holds 448 samples and drains faster
+       than it fills.
+     - ``test=burst``
+   * - S2
+     - Software writes set A, commits, and starts writing set B before the heartbeat. The partitions copy
+       half of B with half of A, a set that was never committed.
+     - high
+     - From the COMMIT write until 16 cycles after the heartbeat that applies it, shadow writes and COMMIT end
+       with ``pslverr`` and have no effect, and COMMIT bit 0 shows the commit pending.
+     - ``test=commit``

@@ -1,0 +1,338 @@
+Interface of the zero-suppression core
+======================================
+
+The zero-suppression core ``zs_core`` reads 32 ADC channels of 10-bit samples, removes the pedestal of each
+time bin, filters, tracks the baseline of every channel and sends only clusters of samples above a threshold,
+merged with time-frame headers, as one 32-bit valid/ready stream. Four channel partitions ``zs_part``
+(``u_part0`` to ``u_part3``) serve 8 channels each. Partition ``u_partN`` serves global channels 8N to 8N+7.
+This document gives what is seen at the ports and registers. Every number that a testbench needs is given
+here once.
+
+Ports of zs_core
+----------------
+
+All inputs except ``rst_n``, ``preset_n`` and the APB inputs are sampled on the rising edge of ``clk``.
+
+============================ ===== ====== ==========================================================
+port                         dir   clock  function
+============================ ===== ====== ==========================================================
+``clk``                      in    --     core clock, 120 MHz
+``pclk``                     in    --     APB clock, 20 MHz, asynchronous to ``clk``
+``rst_n``                    in    --     core reset, active low, asynchronous assertion
+``preset_n``                 in    --     APB reset, active low, asynchronous assertion
+``adc_data[319:0]``          in    clk    channel c sample at bits ``[10c+9:10c]``, unsigned
+``adc_strobe``               in    clk    one-cycle pulse, ``adc_data`` is valid in this cycle
+``adc_heartbeat``            in    clk    read only with ``adc_strobe``: this sample opens a time frame
+``cal_in_data[63:0]``        in    clk    calibration bus of the ADC array, passed through
+``cal_in_valid``             in    clk    calibration valid, passed through
+``cal_out_data[63:0]``       out   clk    ``cal_in_data`` three cycles later
+``cal_out_valid``            out   clk    ``cal_in_valid`` three cycles later, low in core reset
+``link_data[31:0]``          out   clk    output word
+``link_valid``               out   clk    output word valid, low in core reset
+``link_ready``               in    clk    the link block takes the word in this cycle
+``paddr[15:0]``              in    pclk   APB byte address, bits ``[1:0]`` ignored
+``psel``                     in    pclk   APB select
+``penable``                  in    pclk   APB access phase
+``pwrite``                   in    pclk   APB write
+``pwdata[31:0]``             in    pclk   APB write data
+``prdata[31:0]``             out   pclk   APB read data, valid with ``pready``
+``pready``                   out   pclk   APB transfer ends in this cycle
+``pslverr``                  out   pclk   APB error, valid with ``pready``
+``scan_en``                  in    --     scan shift enable
+``test_mode``                in    --     scan test mode, static
+``scan_in[27:0]``            in    --     scan chain inputs
+``scan_out[27:0]``           out   --     scan chain outputs
+============================ ===== ====== ==========================================================
+
+Scan chains ``[6N+5:6N]`` belong to partition ``u_partN``. Chains 24 to 26 are the core clock chains of the
+top and chain 27 its APB clock chain. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
+
+Ports of zs_part
+----------------
+
+=========================== ===== =================================================================
+port                        dir   function
+=========================== ===== =================================================================
+``clk``                     in    core clock
+``rst_n``                   in    core reset from the top's reset stations, synchronous to ``clk``
+``adc_data[79:0]``          in    local channel c at bits ``[10c+9:10c]``
+``adc_strobe``              in    as at the top
+``adc_heartbeat``           in    as at the top
+``stream_data[31:0]``       out   cluster words, channel field local (bits ``[29:28]`` zero)
+``stream_valid``            out   word valid
+``stream_ready``            in    the top takes the word
+``cfg_req``                 in    one-cycle configuration request
+``cfg_write``               in    1 for a write
+``cfg_addr[11:0]``          in    partition word address
+``cfg_wdata[15:0]``         in    write data
+``cfg_apply``               in    one-cycle apply pulse of a commit
+``cfg_ack``                 out   one-cycle end of the request, with ``cfg_rdata``
+``cfg_rdata[15:0]``         out   read data, zero after a write
+``scan_en``                 in    scan shift enable
+``test_mode``               in    scan test mode
+``scan_in[5:0]``            in    scan chain inputs
+``scan_out[5:0]``           out   scan chain outputs
+=========================== ===== =================================================================
+
+A partition accepts a new ``cfg_req`` only after the ``cfg_ack`` of the previous one. ``cfg_ack`` follows
+``cfg_req`` by 2 to 4 cycles. The top drives all four partitions' ``adc_strobe``, ``adc_heartbeat``,
+``rst_n`` and ``cfg_apply`` in the same cycle.
+
+Clocks and resets
+-----------------
+
+Both clocks run while either reset is asserted. ``rst_n`` resets the core clock domain: all four partitions,
+the output buffer, the merger, the pass-through valid and the core side of the APB bridge. ``preset_n``
+resets the APB side of the bridge only. Configuration registers are in the core domain, so ``preset_n`` alone
+leaves them as they are.
+
+============ ================================== ============================================================
+reset        minimum low time                   effect of this reset alone
+============ ================================== ============================================================
+``rst_n``    24 ``clk`` cycles and 4 ``pclk``   All core state goes to its reset value. ``link_valid`` and
+             cycles (200 ns nominal)            ``cal_out_valid`` go low just after a rising edge of ``clk``,
+                                                at most 3 cycles after ``rst_n`` falls, and stay low until
+                                                the reset ends. Pedestal memories keep their contents. An
+                                                APB access to the core during the reset, and in the first
+                                                two ``pclk`` cycles after it, ends at once with ``pslverr``.
+``preset_n`` 4 ``pclk`` cycles (200 ns)         ``pready``, ``pslverr`` and ``prdata`` are low. An access
+                                                that the reset cuts short may or may not take effect in the
+                                                core. Core traffic continues unchanged.
+============ ================================== ============================================================
+
+The minimum of ``rst_n`` covers the reset synchronizer (2 cycles), the reset stations to every partition and
+to the top logic (4 cycles), the first stage inside each partition (1 cycle), and the time that the APB side
+needs to see the core reset and drop a pending request before the core leaves reset (2 ``pclk`` cycles). The
+minimum of ``preset_n`` covers the core side's 2-cycle synchronizer of the request, which must see the request
+fall before the APB side leaves reset.
+
+The synchronized core reset reaches all four partitions and the top logic in the same cycle, so every
+partition and the merger leave reset together. The first strobe after ``rst_n`` rises has sample index 0
+in frame 0. While ``link_ready`` is high, the first word on the link after a core reset is a frame header with
+the reset flag set.
+
+Sample timing
+-------------
+
+``adc_strobe`` comes once every 12 ``clk`` cycles in normal operation. The sample index counts strobes since
+the last heartbeat: the strobe with ``adc_heartbeat`` high has index 0, and the index saturates at 4095. The
+frame number counts heartbeats since the core reset, modulo 65536. Strobes less than 12 cycles apart are not
+supported.
+
+Processing of one channel
+-------------------------
+
+Each step below is applied to every sample of every channel, in this order. All arithmetic is two's
+complement. ``sat12(v)`` limits v to the range -2048 to 2047.
+
+1. Pedestal. The time bin is ``b = min(index >> BIN_SHIFT, 255)``. The pedestal ``P[c][b]`` is a 12-bit
+   unsigned value. The result is ``x = sat12(sample - P[c][b])``.
+2. FIR. With the N = ``FIR_TAPS`` signed 12-bit coefficients ``C[k]`` and the channel's last N values of x,
+   ``f = sat12((C[0]*x[n] + C[1]*x[n-1] + ... + C[N-1]*x[n-N+1]) >>> 10)``, an arithmetic shift that rounds
+   toward minus infinity. Values of x before the core reset count as 0.
+3. Detection. With the committed baseline B of the channel (signed 12 bits, 0 after reset),
+   ``d = f - B`` in 13 bits. The sample is *above* when ``d > THRESHOLD`` (signed 12 bits). Its *level*
+   is d limited to the range 0 to 1023.
+4. Membership. A sample n is a cluster member when any of the samples n-2 to n+3 of its channel is above.
+   Samples taken before the core reset are never above and never members. Member n is therefore known when
+   sample n+3 has been processed.
+5. Baseline. The tracker keeps up to three pending updates ``u[n-1]``, ``u[n-2]``, ``u[n-3]`` per channel
+   (0 where none). For sample n, in this order:
+
+   a. ``E = B + u[n-1] + u[n-2] + u[n-3]``.
+   b. If sample n-3 is not a member, ``B = sat12(B + u[n-3])``, else ``u[n-3]`` is discarded.
+   c. If sample n is above, all pending updates are discarded.
+   d. If any of the samples n-2 to n is above, ``u[n] = 0``. Otherwise
+      ``u[n] = min(max(f - E, -STEP), STEP)`` with E from step a.
+
+   The baseline therefore never includes the update of a cluster member, and freezes inside clusters.
+
+Clusters
+--------
+
+A cluster is a run of consecutive members of one channel. Its first three samples are the pre-samples and
+its last two the post-samples of the window around its above samples. Windows that overlap or touch give
+one run, so two clusters of one channel always have at least one non-member sample between them, and a
+sample belongs to at most one cluster. A run of more than 56 members is sent as clusters of 56 samples,
+each after the first flagged as continued, and the last one with the remaining samples.
+
+Each partition stores the levels of cluster members in a pool of 512 samples in its two-port SRAM, cut into
+64 blocks of 8 samples. A channel writes its members one after another into a chain of blocks and takes a new
+block from the free blocks when it writes the last sample of a block. The readout frees a block when it has
+read its last sample. Each channel holds one block at all times, so 56 blocks are shared. A descriptor queue
+of 16 entries holds the clusters that are open or closed and not yet read. A cluster takes its descriptor when
+its first sample is written.
+
+========================================= ===========================================================
+case                                      outcome
+========================================= ===========================================================
+no free descriptor for a new cluster      the whole run is not stored, LOST counts 1
+no free block for a member of a cluster   the cluster is closed at its stored length and flagged as
+                                          damaged, the rest of the run is not stored, DAMAGED counts 1.
+                                          If the cluster had no stored sample it counts in LOST instead
+no free descriptor for a continued part   the rest of the run is not stored, LOST counts 1
+========================================= ===========================================================
+
+Closed clusters are read in the order in which they closed. Two clusters that close in the same sample
+period close in channel order.
+
+Output words
+------------
+
+Bits ``[31:30]`` give the word type.
+
+======== =================== ===================================================================
+type     word                fields
+======== =================== ===================================================================
+``00``   frame header        ``[29]`` first header after a core reset, ``[28:16]`` zero,
+                             ``[15:0]`` frame number
+``01``   cluster header      ``[29:25]`` global channel, ``[24:19]`` frame number bits ``[5:0]`` of the
+                             first sample, ``[18:7]`` sample index of the first sample, ``[6:1]`` length
+                             L (1 to 56), ``[0]`` continued
+``10``   data word           three levels: first at ``[9:0]``, then ``[19:10]``, ``[29:20]``
+``11``   last data word of   as a data word
+         a damaged cluster
+======== =================== ===================================================================
+
+A cluster header is followed by ``ceil(L/3)`` data words. The last one holds the remaining one to three
+levels, with zeros in unused fields, and has type ``11`` when the cluster is damaged. A cluster's words are
+never interleaved with other words.
+
+Merge order
+-----------
+
+The top keeps one queue of 256 words for each partition. The merger sends whole clusters from the queues in
+round-robin order of partitions, starting after the partition that it served last, and only clusters whose
+last word is in their queue. When every queue is empty, the first cluster header to arrive is sent at once and
+its words follow as they arrive. The merger adds the partition number to the channel field of each cluster
+header.
+
+The frame header of frame F is sent after the heartbeat that opens frame F reaches the merger, at the first
+point where no cluster is being sent, ahead of any cluster that has not started on the link. A cluster that
+started before that heartbeat, or closed after it with first samples in frame F-1, can follow the header.
+The frame field of each cluster header gives its frame. Frame headers are never lost or reordered among
+themselves. After a core reset the merger sends a frame header for frame 0 with the reset flag set before
+any cluster.
+
+A full queue holds its partition's stream, so the top loses no word. A held stream stops that partition's
+readout, and clusters are then lost or damaged in the partition as above.
+
+Rates and loss-free operation
+-----------------------------
+
+The link carries one word per cycle, 12 words per sample period. A cluster of L samples takes
+``1 + ceil(L/3)`` words, at most 0.572 words per sample for any L of 6 or more (L = 7 is the worst). With
+occupancy O (the share of all samples that are cluster members) and frames of at least 64 samples, the
+32 channels need at most ``32 * O * 0.572 + 1/64`` words per sample period. No cluster is lost while the
+occupancy, averaged over 64 sample periods, is at most 65%, headers counted.
+
+Loss-free burst: with the link free, all 8 channels of a partition may each close a 56-sample cluster in
+the same sample period and continue above threshold, for any length of run. At that moment 8 x 56 = 448
+samples are stored, the readout drains at least 10 samples a period against 8 written, and 8 open and 8
+queued descriptors fit in the queue of 16.
+
+Registers
+---------
+
+Every register is 32 bits wide at APB byte addresses. Unlisted bits read as 0 and are ignored on write.
+Unmapped addresses read as 0, ignore writes and end without error.
+
+========================= ============================================================================
+address                   block
+========================= ============================================================================
+``0x0000`` to ``0x00FF``  global registers
+``0x4000`` to ``0x40FF``  partition registers, written to all four partitions, read from ``u_part0``
+``0x4100 + 0x100*N``      partition registers of ``u_partN``
+``0x8000 + 0x2000*N``     pedestal memory of ``u_partN``: byte address ``{ch[2:0], bin[7:0], 2'b00}``,
+                          12-bit pedestal in bits ``[11:0]``
+========================= ============================================================================
+
+Global registers:
+
+========== ============ ====== =================================================================
+offset     name         access function
+========== ============ ====== =================================================================
+``0x00``   ID           RO     ``0x5A530001``
+``0x04``   COMMIT       RW     write: apply the shadow registers at the next heartbeat. Read:
+                               bit 0, a commit is pending
+``0x08``   FRAME        RO     frame number of the last heartbeat, bits ``[15:0]``
+========== ============ ====== =================================================================
+
+Partition registers (offsets in a partition page):
+
+=================== ============ ====== ============ ===============================================
+offset              name         access reset        function
+=================== ============ ====== ============ ===============================================
+``0x00 + 4k``       COEFF k      RW     see below    shadow of FIR coefficient k, bits ``[11:0]``,
+                                                     k below ``FIR_TAPS``; higher k read 0
+``0x20``            THRESHOLD    RW     ``0x040``    shadow, bits ``[11:0]``, signed
+``0x24``            STEP         RW     ``0x01``     shadow, bits ``[7:0]``, unsigned
+``0x28``            BIN_SHIFT    RW     ``0x0``      shadow, bits ``[3:0]``
+``0x40``            DAMAGED      RC     0            damaged clusters, 16 bits, saturating
+``0x44``            LOST         RC     0            lost clusters, 16 bits, saturating
+``0x48``            FREE_BLOCKS  RO     56           free blocks of the pool, bits ``[6:0]``
+=================== ============ ====== ============ ===============================================
+
+Coefficient 0 resets to ``0x400`` (1.0) and the others to 0, so after reset the filter passes x unchanged.
+RC registers clear to 0 on any write. Shadow registers are read back as written. The values in use change
+only at a commit.
+
+Commit and heartbeat. A write to COMMIT sends one apply pulse to all four partitions, which take their shadow
+values into use from the first sample of the next frame whose heartbeat reaches the partitions after the
+pulse. All 32 channels switch at the same sample. From the COMMIT write until 16 cycles after that heartbeat
+the commit is pending (COMMIT bit 0). While it is pending, a write to a shadow register or to COMMIT ends with
+``pslverr`` and has no effect. Writes to the RC registers and to pedestals are accepted while a commit is
+pending.
+
+APB transfers. A transfer ends with ``pready`` after at most 40 ``pclk`` cycles. A read of ID ends without
+a core access. ``pslverr`` is set, with no effect on the core, when the core is in reset or was in reset
+less than two ``pclk`` cycles ago, and for refused writes as above.
+
+Pedestal memory. A pedestal write or read uses an SRAM cycle in which no strobe read is due, and waits at
+most 2 cycles for it. A pedestal write takes effect for strobes after the write's ``cfg_ack``. Pedestals
+have no reset value and must be written after power-up.
+
+Calibration pass-through
+------------------------
+
+``cal_out_data`` and ``cal_out_valid`` equal ``cal_in_data`` and ``cal_in_valid`` exactly three ``clk``
+cycles earlier. In core reset ``cal_out_valid`` is low; the data is passed through unchanged.
+
+Requests that meet on one resource
+----------------------------------
+
+===================================================== ========================================================
+case                                                  outcome
+===================================================== ========================================================
+ring read and ring write on one pool slot             cannot happen: a block is written only while its
+                                                      channel holds it and read only after the cluster
+                                                      closed; a freed block is taken again only after its
+                                                      last read
+pedestal write or read against the strobe read        the strobe read goes first, the access waits
+two partitions on one output SRAM's write port        one word a cycle, alternating when both offer a word
+frame headers against clusters                        as in Merge order
+commit against heartbeat                              the pulse applies at the first heartbeat that reaches
+                                                      the partitions after it, never at one already in the
+                                                      pipeline
+shadow write against a pending commit                 refused with ``pslverr``
+APB access against a core reset                       ``pslverr`` as above
+===================================================== ========================================================
+
+Latencies
+---------
+
+=================================================== ==================================================
+path                                                latency in ``clk`` cycles
+=================================================== ==================================================
+ADC pins to each partition's first register         1, equal for all 32 channels
+``cal_in_*`` to ``cal_out_*``                       exactly 3
+partition stream port to ``link_*``, buffer empty   6 for ``u_part0`` and ``u_part3``, 5 for the
+                                                    others, at most 8
+=================================================== ==================================================
+
+Scan and test mode
+------------------
+
+With ``test_mode`` high, every synchronized reset is inactive, SRAM enables are off, and clock gates are open
+while ``scan_en`` is high. ``rst_n`` must be low while ``test_mode`` falls, and pedestals must be loaded again
+after a scan test.

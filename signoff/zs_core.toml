@@ -1,0 +1,38 @@
+include = "signoff/zs_core.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/zs_core/synth.v"
+odb = "build/zs_core/final.odb"
+gds = "build/zs_core/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zs_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zs_core_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "zs_part"
+lef = "build/zs_part/views/zs_part.lef"
+gds = "build/zs_part/final.gds"
+lib = { slow = "build/zs_part/views/zs_part_slow.lib", typical = "build/zs_part/views/zs_part_typ.lib", fast = "build/zs_part/views/zs_part_fast.lib" }
+model = ["rtl/zs_part.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,48 @@
+include = "signoff/zs_part.limits.toml"
+design = "designs/zs_part.json"
+
+[files]
+synth = "build/zs_part/synth.v"
+odb = "build/zs_part/final.odb"
+gds = "build/zs_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zs_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zs_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# port budgets: the partition's share of each boundary path, from the budget table of the plan
+[[timing.port]]
+name = ["adc_data"]
+modes = ["func"]
+input_ns = [0.0, 3.80]
+
+[[timing.port]]
+name = ["adc_strobe", "adc_heartbeat"]
+modes = ["func"]
+input_ns = [0.0, 5.00]
+
+[[timing.port]]
+name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata"]
+modes = ["func"]
+output_ns = [0.0, 5.60]
+
+[[timing.port]]
+name = ["stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.60]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
