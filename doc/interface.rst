@@ -108,7 +108,7 @@ fall before the APB side leaves reset.
 
 The synchronized core reset reaches all four partitions and the top logic in the same cycle, so every
 partition and the merger leave reset together. The first strobe after ``rst_n`` rises has sample index 0
-in frame 0. While ``link_ready`` is high, the first word on the link after a core reset is a frame header with
+in frame 0, or in frame 1 if it carries a heartbeat. While ``link_ready`` is high, the first word on the link after a core reset is a frame header with
 the reset flag set.
 
 Sample timing
@@ -157,11 +157,13 @@ sample belongs to at most one cluster. A run of more than 56 members is sent as 
 each after the first flagged as continued, and the last one with the remaining samples.
 
 Each partition stores the levels of cluster members in a pool of 512 samples in its two-port SRAM, cut into
-64 blocks of 8 samples. A channel writes its members one after another into a chain of blocks and takes a new
-block from the free blocks when it writes the last sample of a block. The readout frees a block when it has
-read its last sample. Each channel holds one block at all times, so 56 blocks are shared. A descriptor queue
-of 16 entries holds the clusters that are open or closed and not yet read. A cluster takes its descriptor when
-its first sample is written.
+64 blocks of 8 samples. Every cluster starts at the first sample of a block of its own. A channel writes the
+members of a cluster one after another into a chain of blocks, and takes a new block from the free blocks
+when it writes the last sample of a block. A channel whose cluster closes exactly at the end of a block keeps
+the block that it took for the next one; otherwise the rest of the cluster's last block stays unused. The
+readout frees a block when it has read its last sample, or the cluster's last sample if that comes first. A
+descriptor queue of 16 entries holds the clusters that are open or closed and not yet read. A cluster takes
+its descriptor when its first sample is written.
 
 ========================================= ===========================================================
 case                                      outcome
@@ -227,9 +229,11 @@ occupancy O (the share of all samples that are cluster members) and frames of at
 occupancy, averaged over 64 sample periods, is at most 65%, headers counted.
 
 Loss-free burst: with the link free, all 8 channels of a partition may each close a 56-sample cluster in
-the same sample period and continue above threshold, for any length of run. At that moment 8 x 56 = 448
-samples are stored, the readout drains at least 10 samples a period against 8 written, and 8 open and 8
-queued descriptors fit in the queue of 16.
+the same sample period and continue above threshold, for any length of run. At that moment each channel holds
+7 full blocks and the first block of its continued part, which is all 64 blocks. Each channel needs its next
+block 8 periods later, and by then the readout, which reads at least 8 samples in every 9 cycles inside a
+cluster, has freed at least 10 blocks. From then on the readout frees blocks faster than the 8 channels take
+them. The 8 open and 8 queued descriptors fit in the queue of 16.
 
 Registers
 ---------
@@ -270,7 +274,7 @@ offset              name         access reset        function
 ``0x28``            BIN_SHIFT    RW     ``0x0``      shadow, bits ``[3:0]``
 ``0x40``            DAMAGED      RC     0            damaged clusters, 16 bits, saturating
 ``0x44``            LOST         RC     0            lost clusters, 16 bits, saturating
-``0x48``            FREE_BLOCKS  RO     56           free blocks of the pool, bits ``[6:0]``
+``0x48``            FREE_BLOCKS  RO     64           free blocks of the pool, bits ``[6:0]``
 =================== ============ ====== ============ ===============================================
 
 Coefficient 0 resets to ``0x400`` (1.0) and the others to 0, so after reset the filter passes x unchanged.
@@ -289,7 +293,8 @@ a core access. ``pslverr`` is set, with no effect on the core, when the core is 
 less than two ``pclk`` cycles ago, and for refused writes as above.
 
 Pedestal memory. A pedestal write or read uses an SRAM cycle in which no strobe read is due, and waits at
-most 2 cycles for it. A pedestal write takes effect for strobes after the write's ``cfg_ack``. Pedestals
+most 2 cycles for it. A pedestal write takes effect for strobe reads after the write's ``cfg_ack``, and a strobe read
+between the request and its ``cfg_ack`` can see either value. Pedestals
 have no reset value and must be written after power-up.
 
 Calibration pass-through

@@ -83,11 +83,15 @@ the update of sample n-3 is committed or discarded when sample n is processed, w
 channel's next sample.
 
 The cluster store writes each member once, in its channel's slot, so the SRAM's write port never sees more
-than 8 writes a period. A channel takes a new block when it writes the last slot of its block and stores the
-new block number beside that level, which gives the readout the chain without a table. The readout frees a
-block after reading its last slot. The stated loss-free burst follows from the pool size: 8 channels closing
-56-sample clusters hold 7 blocks each plus one current block, which is exactly the 64 blocks, and the readout
-then frees a block every 9 cycles or faster while each channel needs a new one only every 8 periods.
+than 8 writes a period. Every cluster starts in a block of its own. A channel takes a new block when it
+writes the last slot of its block and stores the new block number beside that level, which gives the readout
+the chain without a table. The readout frees a block after reading its last slot, or the cluster's last
+sample. The stated loss-free burst follows from the pool size: 8 channels closing 56-sample clusters hold
+7 full blocks each plus the first block of the continued part, which is exactly the 64 blocks, and the
+readout frees a block every 9 cycles or faster while each channel needs a new one only every 8 periods.
+Starting every cluster in a fresh block costs the unused end of each cluster's last block. Clusters that
+shared blocks were tried first in unit simulation and lost samples in this burst whenever a channel's write
+offset was 3 or more when it began, because the blocks then ran out before the readout could free any.
 
 Top
 ---
