@@ -1,0 +1,150 @@
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+OPENROAD = openroad -exit -threads 4
+
+PART = build/zs_part
+CORE = build/zs_core
+PART_CONFIG = flow/zs_part/config.mk
+CORE_CONFIG = flow/zs_core/config.mk
+PART_RESULTS = $(PART)/results/ihp-sg13g2/zs_part/base
+CORE_RESULTS = $(CORE)/results/ihp-sg13g2/zs_core/base
+PART_VIEWS = $(PART)/zs_part.lef $(PART)/zs_part_slow.lib $(PART)/zs_part_fast.lib $(PART)/zs_part_typ.lib
+
+rtl_of = $(shell MAKEFLAGS= make -s --no-print-directory -f $(1) --eval 'print-rtl: ; @echo $$(VERILOG_FILES)' print-rtl)
+PART_RTL := $(call rtl_of,$(PART_CONFIG))
+CORE_RTL := $(call rtl_of,$(CORE_CONFIG))
+
+# stage scripts share whatever else lies beside them
+STAGE_DIR = flow/tcl
+STAGE_SCRIPTS = $(STAGE_DIR)/floorplan.tcl $(STAGE_DIR)/pdn.tcl $(STAGE_DIR)/place.tcl
+STAGE_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard $(STAGE_DIR)/*.tcl))
+
+.PHONY: synth-part synth-core abstract-part taps-part check-sdc
+.PHONY: floorplan-part pdn-part place-part floorplan-core pdn-core place-core
+.PHONY: FORCE
+
+synth-part: $(PART)/synth.v
+synth-core: $(CORE)/synth.v
+abstract-part: $(PART)/zs_part.lef
+floorplan-part: $(PART)/floorplan.odb
+pdn-part: $(PART)/pdn.odb
+place-part: $(PART)/place.odb
+floorplan-core: $(CORE)/floorplan.odb
+pdn-core: $(CORE)/pdn.odb
+place-core: $(CORE)/place.odb
+
+# a stamp holds the hashes of a stage's inputs and is rewritten only when they change, so that a stage
+# is redone for new content and never for a new date
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+endef
+
+# partition synthesis
+$(PART)/synth.stamp: $(PART_CONFIG) $(PART_RTL) constraints/zs_part_flow.sdc FORCE
+	$(stamp)
+
+$(PART)/synth.v $(PART)/synth.odb $(PART)/synth.sdc &: $(PART)/synth.stamp
+	$(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) clean_synth
+	$(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) synth
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART)/synth.v
+	cp $(PART_RESULTS)/1_synth.odb $(PART)/synth.odb
+	cp $(PART_RESULTS)/1_synth.sdc $(PART)/synth.sdc
+
+# FIR_TAPS study, in variants of their own beside the real run
+TAPS = 4 6 8
+
+taps-part:
+	for taps in $(TAPS); do \
+	  $(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) FLOW_VARIANT=taps$$taps VERILOG_TOP_PARAMS="FIR_TAPS $$taps" \
+	    clean_synth synth || exit 1; \
+	done
+	grep -H "Chip area" $(PART)/reports/ihp-sg13g2/zs_part/taps*/synth_stat.txt
+
+# partition views for the top
+# the placed partition is taken as it stands, so it is hashed here but not remade, and make place-part
+# comes first where the stages should run again. The timing models are written with the flow
+# constraints less the drivers, which write_timing_model would count into every arc. Each corner gets a
+# session of its own, since with several corners loaded every view takes the slow clock-to-output.
+$(PART)/abstract.stamp: $(PART_CONFIG) constraints/zs_part_flow.sdc FORCE
+	$(call stamp,$(PART)/place.odb)
+
+$(PART_VIEWS) &: $(PART)/abstract.stamp
+	mkdir -p $(PART_RESULTS)
+	cp $(PART)/place.odb $(PART_RESULTS)/3_place.odb
+	sed '/^set_driving_cell/d' constraints/zs_part_flow.sdc > $(PART_RESULTS)/3_place.sdc
+	for corner in slow fast typ; do \
+	  $(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) ABSTRACT_SOURCE=3_place CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
+	done
+	cp $(PART_RESULTS)/zs_part.lef $(PART_RESULTS)/zs_part_slow.lib $(PART_RESULTS)/zs_part_fast.lib \
+	  $(PART_RESULTS)/zs_part_typ.lib $(PART)/
+
+# top synthesis
+# the partition is a black box here. The database for the physical stages also needs the partition's
+# views, so it is written only once they exist.
+$(CORE)/synth.stamp: $(CORE_CONFIG) $(CORE_RTL) constraints/zs_core_flow.sdc $(wildcard $(PART_VIEWS)) FORCE
+	$(stamp)
+
+$(CORE)/synth.v: $(CORE)/synth.stamp
+	rm -f $(CORE)/synth.odb $(CORE)/synth.sdc
+	$(FLOW_MAKE) DESIGN_CONFIG=$(CORE_CONFIG) WORK_HOME=$(CORE) clean_synth
+	$(FLOW_MAKE) DESIGN_CONFIG=$(CORE_CONFIG) WORK_HOME=$(CORE) $(CORE_RESULTS)/1_2_yosys.v
+	cp $(CORE_RESULTS)/1_2_yosys.v $(CORE)/synth.v
+	if [ -f $(PART)/zs_part.lef ]; then \
+	  $(FLOW_MAKE) DESIGN_CONFIG=$(CORE_CONFIG) WORK_HOME=$(CORE) synth && \
+	  cp $(CORE_RESULTS)/1_synth.odb $(CORE)/synth.odb && \
+	  cp $(CORE_RESULTS)/1_synth.sdc $(CORE)/synth.sdc; \
+	fi
+
+$(CORE)/synth.odb: $(CORE)/synth.v
+	@test -f $@ || { echo "$@ needs the partition's views: make place-part abstract-part synth-core"; exit 1; }
+
+# constraints of every mode, read in OpenSTA on the synthesized netlists at the slow corner
+# any warning fails the check, which covers unconstrained ports and endpoints and names that match
+# nothing. The top is linked flat with the partition's netlist.
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+STA_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+sta_run = printf '%s\n' "$$sta_check" | LIBS="$(STA_LIBS)" NETLISTS="$(1)" TOP=$(2) SDC=$(3) sta -no_init -exit /dev/stdin
+
+define sta_check
+foreach lib $$::env(LIBS) { read_liberty $$lib }
+foreach netlist $$::env(NETLISTS) { read_verilog $$netlist }
+link_design $$::env(TOP)
+read_sdc $$::env(SDC)
+check_setup -verbose
+report_checks -path_delay max -group_path_count 1 -digits 3
+report_checks -path_delay min -group_path_count 1 -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+endef
+export sta_check
+
+check-sdc: $(PART)/synth.v $(CORE)/synth.v
+	@for mode in func shift flow; do \
+	  echo "zs_part and zs_core, $$mode"; \
+	  $(call sta_run,$(PART)/synth.v,zs_part,constraints/zs_part_$$mode.sdc) > $(PART)/sdc_$$mode.log 2>&1 || exit 1; \
+	  $(call sta_run,$(PART)/synth.v $(CORE)/synth.v,zs_core,constraints/zs_core_$$mode.sdc) \
+	    > $(CORE)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -H "^worst slack" $(PART)/sdc_*.log $(CORE)/sdc_*.log
+	! grep -H "Warning\|Error" $(PART)/sdc_*.log $(CORE)/sdc_*.log
+
+# physical stages, each on the previous stage's database
+define physical_stage
+$(1)/$(2).stamp: $(1)/$(3).odb $(STAGE_DIR)/$(2).tcl $(STAGE_HELPERS) constraints/$(4)_flow.sdc FORCE
+	$$(stamp)
+
+$(1)/$(2).odb: $(1)/$(2).stamp
+	LEVEL=$(4) IN=$(1)/$(3).odb OUT=$(1)/$(2).odb $(OPENROAD) $(STAGE_DIR)/$(2).tcl
+endef
+
+$(eval $(call physical_stage,$(PART),floorplan,synth,zs_part))
+$(eval $(call physical_stage,$(PART),pdn,floorplan,zs_part))
+$(eval $(call physical_stage,$(PART),place,pdn,zs_part))
+$(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core))
+$(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core))
+$(eval $(call physical_stage,$(CORE),place,pdn,zs_core))

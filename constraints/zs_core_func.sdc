@@ -1,0 +1,77 @@
+create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# functional mode holds both test inputs low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_in only reaches scan muxes that scan_en already closes, so it is held too
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# chains 0 to 26 are clocked by clk and chain 27 by pclk
+set core_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+# adc on clk
+set_input_delay {*}$core_outside -max 3.0 [get_ports {adc_data[*] adc_strobe adc_heartbeat}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {adc_data[*] adc_strobe adc_heartbeat}]
+
+# calibration pass-through on clk
+set_input_delay {*}$core_outside -max 3.7 [get_ports {cal_in_data[*] cal_in_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {cal_in_data[*] cal_in_valid}]
+set_output_delay {*}$core_outside -max 3.7 [get_ports {cal_out_data[*] cal_out_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {cal_out_data[*] cal_out_valid}]
+
+# link on clk
+set_output_delay {*}$core_outside -max 3.3 [get_ports {link_data[*] link_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {link_data[*] link_valid}]
+set_input_delay {*}$core_outside -max 3.3 [get_ports link_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports link_ready]
+
+# core scan chain outputs on clk, budgeted as the link
+set_output_delay {*}$core_outside -max 3.3 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+# apb on pclk
+set_input_delay {*}$apb_outside -max 25.0 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_output_delay {*}$apb_outside -max 25.0 [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {prdata[*] pready pslverr}]
+
+# apb scan chain output on pclk, budgeted as the apb
+set_output_delay {*}$apb_outside -max 25.0 [get_ports {scan_out[27]}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[27]}]
+
+# resets
+# rst_n and preset_n assert asynchronously and leave reset through synchronizers, so they are bounded
+# to one core period from a nominal arrival at the edge of their own clock
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports preset_n]
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n preset_n}]
+# the synchronizers take up the release, so the reset pins have no hold requirement
+set_false_path -hold -from [get_ports {rst_n preset_n}]
+
+# clk and pclk crossings
+# every crossing passes a two-flop synchronizer or reads a register that is held while the handshake is
+# up, so it is bounded to one core period
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
+# the two clocks have no phase relation, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

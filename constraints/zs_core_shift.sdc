@@ -1,0 +1,62 @@
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# shift mode holds both test inputs high
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# functional inputs reach only scan muxes and clock-gate enables, which scan_en overrides while the chains
+# shift, so they are held to leave the scan path as the only timed path
+set_case_analysis 0 [get_ports {adc_data[*] adc_strobe adc_heartbeat cal_in_data[*] cal_in_valid link_ready}]
+set_case_analysis 0 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# chains 0 to 26 shift on clk and chain 27 on pclk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+# the tester drives and strobes every pin within a quarter of the 40 ns shift period, which leaves the
+# rest to the wires and the partitions
+
+# core scan chains and outputs on clk
+set_input_delay {*}$core_outside -max 10.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 10.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_output_delay {*}$core_outside -max 10.0 [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid}]
+
+# apb scan chain and outputs on pclk
+set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[27]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[27]}]
+set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
+
+# functional outputs are not strobed while the chains shift
+set_false_path -to [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid prdata[*] pready pslverr}]
+
+# resets
+# rst_n and preset_n assert asynchronously and leave reset through synchronizers, so they are bounded
+# to the functional core period from a nominal arrival at the edge of their own clock
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports preset_n]
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n preset_n}]
+# the synchronizers take up the release, so the reset pins have no hold requirement
+set_false_path -hold -from [get_ports {rst_n preset_n}]
