@@ -58,7 +58,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=short",
+   "+test=link",
+   "+test=burst",
+   "+test=stall",
+   "+test=commit",
+   "+test=longframe",
+   "+test=corereset",
+   "+test=apbreset",
+   "+test=resets",
+   "+test=pedestal"
   ]
  },
  "spec": "doc/interface.rst",

@@ -47,7 +47,17 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=short",
+   "+test=link",
+   "+test=burst",
+   "+test=stall",
+   "+test=commit",
+   "+test=longframe",
+   "+test=corereset",
+   "+test=apbreset",
+   "+test=resets",
+   "+test=pedestal"
   ]
  },
  "spec": "doc/interface.rst",

@@ -75,7 +75,7 @@ port                        dir   function
 =========================== ===== =================================================================
 
 A partition accepts a new ``cfg_req`` only after the ``cfg_ack`` of the previous one. ``cfg_ack`` follows
-``cfg_req`` by 2 to 4 cycles. The top drives all four partitions' ``adc_strobe``, ``adc_heartbeat``,
+``cfg_req`` by 3 to 5 cycles. The top drives all four partitions' ``adc_strobe``, ``adc_heartbeat``,
 ``rst_n`` and ``cfg_apply`` in the same cycle.
 
 Clocks and resets

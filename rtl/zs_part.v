@@ -1,5 +1,5 @@
 module zs_part #(
-    parameter FIR_TAPS = 6
+    parameter FIR_TAPS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

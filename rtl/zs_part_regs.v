@@ -151,8 +151,24 @@ module zs_part_regs #(
         end
     end
 
-    assign cfg_ack = ack_q | ped_ack;
-    assign cfg_rdata = rdata_q | {4'd0, ped_rdata};
+    // response register
+    // The answer is registered once more at the port, since the pedestal select behind it would
+    // otherwise use most of the partition's 2.48 ns share of the path to the bus station.
+    reg        ack_out_q;
+    reg [15:0] rdata_out_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_out_q <= 1'b0;
+            rdata_out_q <= 16'd0;
+        end else begin
+            ack_out_q <= ack_q | ped_ack;
+            rdata_out_q <= rdata_q | {4'd0, ped_rdata};
+        end
+    end
+
+    assign cfg_ack = ack_out_q;
+    assign cfg_rdata = rdata_out_q;
 
     // pedestal memory access
     assign ped_req = request_q & address_q[11];

@@ -26,10 +26,30 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "zs_part"
-lef = "build/zs_part/views/zs_part.lef"
+lef = "build/zs_part/zs_part.lef"
 gds = "build/zs_part/final.gds"
-lib = { slow = "build/zs_part/views/zs_part_slow.lib", typical = "build/zs_part/views/zs_part_typ.lib", fast = "build/zs_part/views/zs_part_fast.lib" }
+lib = { slow = "build/zs_part/zs_part_slow.lib", typical = "build/zs_part/zs_part_typ.lib", fast = "build/zs_part/zs_part_fast.lib" }
 model = ["rtl/zs_part.v"]
+
+[[timing.port]]
+name = ["link_ready"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["prdata", "pready", "pslverr"]
+modes = ["func"]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

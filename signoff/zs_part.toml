@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# the output SRAMs of the top, which the bench instantiates around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # port budgets: the partition's share of each boundary path, from the budget table of the plan
 [[timing.port]]
 name = ["adc_data"]
@@ -32,7 +36,7 @@ modes = ["func"]
 input_ns = [0.0, 5.00]
 
 [[timing.port]]
-name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata"]
+name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata", "scan_out"]
 modes = ["func"]
 output_ns = [0.0, 5.60]
 
@@ -40,6 +44,16 @@ output_ns = [0.0, 5.60]
 name = ["stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 4.60]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,2068 @@
+`timescale 1ns/1ps
+
+module zs_core_tb;
+  import zs_model_pkg::*;
+
+  localparam real PCLK_PERIOD = 50.0;
+  localparam real APB_DRIVE = 5.0;
+  localparam real APB_SAMPLE = 45.0;
+  localparam int STROBE_GAP = 12;
+  localparam int APB_LIMIT = 40;
+  localparam logic [31:0] ID_VALUE = 32'h5A53_0001;
+  localparam int REG_ID = 'h0000;
+  localparam int REG_COMMIT = 'h0004;
+  localparam int REG_FRAME = 'h0008;
+  localparam int PAGE_ALL = -1;
+  localparam int REG_THRESHOLD = 'h20;
+  localparam int REG_STEP = 'h24;
+  localparam int REG_BIN_SHIFT = 'h28;
+  localparam int REG_DAMAGED = 'h40;
+  localparam int REG_LOST = 'h44;
+  localparam int REG_FREE_BLOCKS = 'h48;
+  localparam int POOL_BLOCKS = 64;
+  localparam int RESET_CLK_CYCLES = 24;
+  localparam int RESET_PCLK_CYCLES = 4;
+  localparam int PASS_LATENCY = 3;
+  localparam int RING = 4096;
+  localparam int HEADER_LAG = 60;
+
+  typedef enum int {SILENT, ANALOG, PATTERN} signal_kind_t;
+
+  // ports
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic preset_n;
+  logic [319:0] adc_data;
+  logic adc_strobe;
+  logic adc_heartbeat;
+  logic [63:0] cal_in_data;
+  logic cal_in_valid;
+  logic [63:0] cal_out_data;
+  logic cal_out_valid;
+  logic [31:0] link_data;
+  logic link_valid;
+  logic link_ready;
+  logic [15:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [27:0] scan_in;
+  logic [27:0] scan_out;
+
+  zs_core dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .preset_n(preset_n),
+    .adc_data(adc_data),
+    .adc_strobe(adc_strobe),
+    .adc_heartbeat(adc_heartbeat),
+    .cal_in_data(cal_in_data),
+    .cal_in_valid(cal_in_valid),
+    .cal_out_data(cal_out_data),
+    .cal_out_valid(cal_out_valid),
+    .link_data(link_data),
+    .link_valid(link_valid),
+    .link_ready(link_ready),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name;
+  int seed;
+  real period;
+  real clk_high;
+  real clk_low;
+  real watchdog_us;
+  bit failed = 0;
+
+  zs_model model;
+
+  // time
+  longint cycle = 0;
+  real rise_time = -1.0;
+  real pclk_rise_time = 0.0;
+  longint unsigned rng;
+
+  // strobes and stimulus
+  bit strobe_on;
+  bit strobe_blocked;
+  bit model_live;
+  longint next_strobe;
+  int strobe_jitter;
+  longint strobes_fed;
+  longint strobe_cycle_of[RING];
+  int frame_length;
+  longint next_heartbeat;
+  bit heartbeat_hold;
+  longint heartbeat_not_before;
+  longint heartbeat_sample[$];
+  longint heartbeat_cycle[$];
+  longint last_heartbeat_cycle;
+  bit quiet;
+  signal_kind_t kind[CHANNELS];
+  // a channel whose last part ended at a block end keeps that block for its next cluster
+  bit holds_block[CHANNELS];
+  int base_level[CHANNELS];
+  real pulse[CHANNELS];
+  real decay[CHANNELS];
+  int countdown[CHANNELS];
+  int run_left[CHANNELS];
+  int gap_left[CHANNELS];
+  int run_min[CHANNELS];
+  int run_max[CHANNELS];
+  int gap_min[CHANNELS];
+  int gap_max[CHANNELS];
+  bit gated[CHANNELS];
+  bit inverted[CHANNELS];
+  int window_from[CHANNELS][4];
+  int window_to[CHANNELS][4];
+  int upcoming_index;
+  longint frame_position;
+  longint upcoming_position;
+  int analog_gap_low;
+  int analog_gap_high;
+  int analog_amp_low;
+  int analog_amp_high;
+  real decay_low;
+  real decay_high;
+  int noise;
+  int run_low;
+  int run_high;
+  int gap_low;
+  int gap_high;
+  int high_low;
+  int high_high;
+  int low_low;
+  int low_high;
+
+  // throughput window
+  bit measuring;
+  longint measured_strobes;
+  real measure_first;
+  real measure_last;
+  longint measure_words;
+  longint measure_cycles;
+
+  // link
+  int ready_mode;
+  int ready_percent;
+  bit judge_outputs = 0;
+  bit word_waiting;
+  longint presented_since;
+  // cycles with link_ready high, so that a frame header's lag is not charged with link stalls
+  longint ready_cycles;
+  longint presented_ready;
+  longint heartbeat_ready[$];
+  bit in_cluster;
+  int cluster_channel;
+  int cluster_frame;
+  int cluster_index;
+  int cluster_length;
+  bit cluster_continued;
+  int cluster_levels[$];
+  int words_left;
+  bit cluster_damaged;
+  bit expect_reset_header;
+  int header_frame;
+  longint words_seen;
+  longint last_word_cycle;
+  longint clusters_seen;
+
+  // scoreboard
+  bit allow_loss;
+  longint order_time[PARTITIONS];
+  int order_channel[PARTITIONS];
+  int damaged_seen[PARTITIONS];
+  int clusters_of[PARTITIONS];
+  int count_base_run;
+  bit intact_from_set;
+  longint intact_from_sample;
+  bit measure_latency;
+  int lone_latency[PARTITIONS][LANES];
+  int lone_count[PARTITIONS][LANES];
+
+  // resets
+  int reset_edges = 0;
+  bit epoch_due = 1;
+  longint rise_cycle;
+  int preset_edges = 0;
+  bit apb_cut = 0;
+
+  // calibration pass-through
+  logic [63:0] cal_data_ring[16];
+  bit cal_valid_ring[16];
+  longint cal_checked;
+
+  // apb
+  bit apb_busy;
+  int apb_cycles;
+  int apb_longest;
+  longint apb_count;
+
+  // utilities
+
+  function automatic int unsigned random32();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic int uniform(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic real uniform_real(real low, real high);
+    return low + (high - low) * real'(random32() % 1000000) / 1000000.0;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  function automatic logic [319:0] random_data();
+    logic [319:0] value;
+    for (int k = 0; k < 10; k++)
+      value[32*k +: 32] = random32();
+    return value;
+  endfunction
+
+  // the time step still completes after $finish, so later reports are suppressed here
+  function automatic void fail(string text);
+    if (!failed)
+      $display("BENCH FAIL %s (test %s, seed %0d, time %0.3f ns, cycle %0d)", text, test_name, seed, $realtime, cycle);
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic void figure(string name, string value);
+    if (!failed)
+      $display("FIGURE %s %s", name, value);
+  endfunction
+
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic int page_address(int partition, int offset);
+    return (partition < 0 ? 'h4000 : 'h4100 + 'h100 * partition) + offset;
+  endfunction
+
+  function automatic int pedestal_address(int channel, int bin);
+    return 'h8000 + 'h2000 * (channel / LANES) + ((channel % LANES) << 10) + (bin << 2);
+  endfunction
+
+  // clocks
+
+  task automatic read_options();
+    rng = 64'h9E37_79B9_7F4A_7C15;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 8.333;
+    watchdog_us = 4000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    if (rng == 0)
+      rng = 1;
+    for (int k = 0; k < 8; k++)
+      void'(random32());
+    // one period in whole picoseconds, split so the average is exact
+    clk_high = real'($rtoi(period * 500.0)) / 1000.0;
+    clk_low = real'($rtoi(period * 1000.0 + 0.5)) / 1000.0 - clk_high;
+  endtask
+
+  task automatic core_clock();
+    forever begin
+      #(clk_low);
+      rise_time = $realtime;
+      clk = 1;
+      #(clk_high);
+      clk = 0;
+    end
+  endtask
+
+  // pclk starts at a random phase to clk
+  task automatic apb_clock();
+    #(1.0 + real'(random32() % 49000) / 1000.0);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      if (!pclk)
+        pclk_rise_time = $realtime;
+      pclk = ~pclk;
+    end
+  endtask
+
+  // stimulus
+
+  // windows of frame position where a gated channel has known pedestals, with room for a whole cluster
+  function automatic bit in_window(int c, int margin);
+    longint last;
+    for (int w = 0; w < 4; w++) begin
+      last = frame_length > 0 && frame_length - 1 < window_to[c][w] ? frame_length - 1 : window_to[c][w];
+      if (upcoming_position >= window_from[c][w] + margin && upcoming_position <= last - (margin > 0 ? 40 : 0))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int signal(int c);
+    int x;
+    case (kind[c])
+      ANALOG: begin
+        if (chance(2))
+          base_level[c] = clamp(base_level[c] + uniform(-1, 1), -12, 24);
+        x = base_level[c] + $rtoi(pulse[c]) + uniform(-noise, noise);
+        pulse[c] = pulse[c] * decay[c];
+        if (countdown[c] > 0)
+          countdown[c]--;
+        if (countdown[c] == 0 && !quiet) begin
+          pulse[c] = pulse[c] + real'(uniform(analog_amp_low, analog_amp_high));
+          decay[c] = uniform_real(decay_low, decay_high);
+          countdown[c] = uniform(analog_gap_low, analog_gap_high);
+        end
+      end
+      PATTERN: begin
+        if (run_left[c] > 0) begin
+          x = uniform(high_low, high_high);
+          run_left[c]--;
+        end else if (gated[c] && !in_window(c, 0)) begin
+          x = 0;
+        end else begin
+          x = uniform(low_low, low_high);
+          if (gap_left[c] > 0)
+            gap_left[c]--;
+          if (gap_left[c] == 0 && !quiet && (!gated[c] || in_window(c, 12))) begin
+            run_left[c] = uniform(run_min[c], run_max[c]);
+            gap_left[c] = uniform(gap_min[c], gap_max[c]);
+          end
+        end
+      end
+      default:
+        x = 0;
+    endcase
+    return x;
+  endfunction
+
+  function automatic void make_sample(output logic [319:0] data, output bit beat);
+    int bin;
+    int x;
+    int value;
+    beat = 0;
+    if (!heartbeat_hold && model.since_reset >= next_heartbeat && cycle >= heartbeat_not_before) begin
+      beat = 1;
+      next_heartbeat = frame_length > 0 ? model.since_reset + frame_length : 64'h7fff_ffff_ffff;
+    end
+    upcoming_index = beat ? 0 : (model.index < 0 ? 0 : (model.index < INDEX_MAX ? model.index + 1 : INDEX_MAX));
+    upcoming_position = beat || model.since_reset == 0 ? 0 : frame_position + 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bin = model.next_bin(c / LANES, beat);
+      x = signal(c);
+      if (!model.pedestal_known[c][bin])
+        value = 0;
+      else if (inverted[c])
+        value = clamp(1023 - x, 0, 1023);
+      else
+        value = clamp(model.pedestal[c][bin] + x, 0, 1023);
+      data[10*c +: 10] = 10'(value);
+    end
+  endfunction
+
+  function automatic void feed_model(logic [319:0] data, bit beat);
+    longint number;
+    number = model.sample_number;
+    strobe_cycle_of[number % RING] = cycle;
+    frame_position = beat || model.since_reset == 0 ? 0 : frame_position + 1;
+    if (model.process(data, beat)) begin
+      heartbeat_sample.push_back(number);
+      heartbeat_cycle.push_back(cycle);
+      heartbeat_ready.push_back(ready_cycles);
+      last_heartbeat_cycle = cycle;
+    end
+    strobes_fed++;
+  endfunction
+
+  // core clock domain, with inputs a quarter period after the edge and outputs judged before the next
+
+  task automatic drive_inputs();
+    logic [319:0] data;
+    bit beat;
+    cal_in_data = {random32(), random32()};
+    cal_in_valid = chance(70);
+    cal_data_ring[cycle % 16] = cal_in_data;
+    cal_valid_ring[cycle % 16] = cal_in_valid;
+
+    if (strobe_on && !strobe_blocked && cycle >= next_strobe) begin
+      next_strobe = cycle + STROBE_GAP + uniform(0, strobe_jitter);
+      if (model_live) begin
+        make_sample(data, beat);
+        feed_model(data, beat);
+      end else begin
+        data = random_data();
+        beat = random32() % 2;
+      end
+      adc_data = data;
+      adc_heartbeat = beat;
+      adc_strobe = 1;
+      if (measuring) begin
+        if (measured_strobes == 0)
+          measure_first = $realtime;
+        measure_last = $realtime;
+        measured_strobes++;
+      end
+    end else begin
+      adc_strobe = 0;
+      adc_data = random_data();
+      adc_heartbeat = random32() % 2;
+    end
+
+    case (ready_mode)
+      0: link_ready = 1;
+      1: link_ready = 0;
+      default: link_ready = chance(ready_percent);
+    endcase
+  endtask
+
+  task automatic check_calibration();
+    int found;
+    if (cycle < 8)
+      return;
+    if (cal_out_data !== cal_data_ring[(cycle - PASS_LATENCY) % 16]) begin
+      found = -1;
+      for (int d = 0; d < 16; d++)
+        if (cal_out_data === cal_data_ring[(cycle - d) % 16])
+          found = d;
+      fail($sformatf("calibration data: expected 0x%016h, got 0x%016h (matches the input %0d cycles earlier, expected %0d)",
+                     cal_data_ring[(cycle - PASS_LATENCY) % 16], cal_out_data, found, PASS_LATENCY));
+    end
+    if (cal_out_valid && !cal_valid_ring[(cycle - PASS_LATENCY) % 16])
+      fail("cal_out_valid high where cal_in_valid was low three cycles earlier");
+    if (!cal_out_valid && cal_valid_ring[(cycle - PASS_LATENCY) % 16] && rst_n && cycle > rise_cycle + 16)
+      fail("cal_out_valid low where cal_in_valid was high three cycles earlier");
+    cal_checked++;
+  endtask
+
+  task automatic clock_domain();
+    forever begin
+      @(posedge clk);
+      cycle++;
+      if (!rst_n)
+        reset_edges++;
+      #(period * 0.25);
+      drive_inputs();
+      #(period * 0.5);
+      check_calibration();
+      if (!rst_n && reset_edges >= 3) begin
+        if (link_valid)
+          fail($sformatf("link_valid high %0d cycles into the core reset", reset_edges));
+        if (cal_out_valid)
+          fail($sformatf("cal_out_valid high %0d cycles into the core reset", reset_edges));
+      end
+      if (epoch_due && reset_edges >= 4)
+        new_epoch();
+      if (measuring)
+        measure_cycles++;
+      if (cycle == 2)
+        judge_outputs = 1;
+      if (link_valid && !word_waiting) begin
+        presented_since = cycle;
+        presented_ready = ready_cycles;
+      end
+      if (link_ready)
+        ready_cycles++;
+      word_waiting = link_valid && !link_ready;
+      if (judge_outputs && !epoch_due && link_valid && link_ready)
+        take_word(link_data);
+    end
+  endtask
+
+  always @(cal_out_valid)
+    if (judge_outputs && $realtime != rise_time)
+      fail("cal_out_valid changed away from a rising clk edge");
+
+  always @(link_valid)
+    if (judge_outputs && !rst_n && $realtime != rise_time)
+      fail("link_valid changed away from a rising clk edge during the core reset");
+
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+    epoch_due = 1;
+    model_live = 0;
+  end
+
+  always @(negedge preset_n) begin
+    preset_edges = 0;
+    apb_cut = 1;
+    psel = 0;
+    penable = 0;
+  end
+
+  always @(posedge pclk) begin
+    if (!preset_n)
+      preset_edges++;
+    #(APB_SAMPLE);
+    if (!preset_n && preset_edges >= 2 && (pready || pslverr || prdata != 0))
+      fail($sformatf("APB outputs not low in the APB reset: pready %0b pslverr %0b prdata 0x%08h", pready, pslverr, prdata));
+  end
+
+  // the old traffic ends once a core reset has reached the outputs
+  function automatic void new_epoch();
+    epoch_due = 0;
+    model.reset();
+    foreach (holds_block[c])
+      holds_block[c] = 0;
+    heartbeat_sample.delete();
+    heartbeat_sample.push_back(-1);
+    heartbeat_cycle.delete();
+    heartbeat_cycle.push_back(-1);
+    heartbeat_ready.delete();
+    heartbeat_ready.push_back(-1);
+    next_heartbeat = 1;
+    in_cluster = 0;
+    cluster_levels.delete();
+    expect_reset_header = 1;
+    header_frame = -1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      order_time[p] = -1;
+      order_channel[p] = -1;
+    end
+    count_base_run = model.run_count;
+    intact_from_set = 0;
+  endfunction
+
+  // link words
+
+  task automatic take_word(logic [31:0] word);
+    int fill;
+    words_seen++;
+    last_word_cycle = cycle;
+    if (measuring)
+      measure_words++;
+    if (expect_reset_header) begin
+      if (word[31:30] != 2'b00 || !word[29] || word[28:16] != 0 || word[15:0] != 0)
+        fail($sformatf("first word after a core reset: expected 0x20000000, got 0x%08h", word));
+      expect_reset_header = 0;
+      header_frame = 0;
+      return;
+    end
+    if (!in_cluster) begin
+      case (word[31:30])
+        2'b00: begin
+          if (word[29])
+            fail($sformatf("frame header 0x%08h has the reset flag outside a reset", word));
+          if (word[28:16] != 0)
+            fail($sformatf("frame header 0x%08h: bits 28 to 16 not zero", word));
+          if (int'(word[15:0]) != (header_frame + 1) % 65536)
+            fail($sformatf("frame header: expected frame %0d, got %0d", (header_frame + 1) % 65536, word[15:0]));
+          if (header_frame + 1 >= heartbeat_sample.size())
+            fail($sformatf("frame header %0d before its heartbeat", word[15:0]));
+          header_frame++;
+        end
+        2'b01: begin
+          cluster_channel = int'(word[29:25]);
+          cluster_frame = int'(word[24:19]);
+          cluster_index = int'(word[18:7]);
+          cluster_length = int'(word[6:1]);
+          cluster_continued = word[0];
+          if (cluster_length < 1 || cluster_length > MAX_LENGTH)
+            fail($sformatf("cluster header 0x%08h: length %0d out of range (partition %0d, channel %0d)",
+                           word, cluster_length, cluster_channel / LANES, cluster_channel));
+          if (header_frame + 1 < heartbeat_ready.size() && heartbeat_ready[header_frame + 1] + HEADER_LAG < presented_ready)
+            fail($sformatf("cluster of channel %0d offered %0d cycles after heartbeat %0d, whose frame header has not been sent",
+                           cluster_channel, presented_since - heartbeat_cycle[header_frame + 1], header_frame + 1));
+          cluster_levels.delete();
+          words_left = (cluster_length + 2) / 3;
+          cluster_damaged = 0;
+          in_cluster = 1;
+        end
+        default:
+          fail($sformatf("data word 0x%08h outside a cluster", word));
+      endcase
+      return;
+    end
+    if (word[31:30] == 2'b00 || word[31:30] == 2'b01)
+      fail($sformatf("word 0x%08h inside the cluster of channel %0d (partition %0d) with %0d data words to come",
+                     word, cluster_channel, cluster_channel / LANES, words_left));
+    if (word[31:30] == 2'b11 && words_left != 1)
+      fail($sformatf("type 11 word 0x%08h before the last data word of channel %0d", word, cluster_channel));
+    fill = words_left == 1 ? cluster_length - 3 * ((cluster_length + 2) / 3 - 1) : 3;
+    for (int k = 0; k < 3; k++)
+      if (k < fill)
+        cluster_levels.push_back(int'(word[10*k +: 10]));
+      else if (word[10*k +: 10] != 0)
+        fail($sformatf("data word 0x%08h of channel %0d: unused field %0d not zero", word, cluster_channel, k));
+    words_left--;
+    if (words_left == 0) begin
+      cluster_damaged = word[31:30] == 2'b11;
+      in_cluster = 0;
+      clusters_seen++;
+      holds_block[cluster_channel] = !cluster_damaged && cluster_length % 8 == 0;
+      score_cluster();
+    end
+  endtask
+
+  // scoreboard
+
+  function automatic string levels_text(int levels[$], int count);
+    string text;
+    text = "";
+    for (int k = 0; k < count && k < levels.size(); k++)
+      text = {text, pick(k == 0, "", " "), $sformatf("%0d", levels[k])};
+    return text;
+  endfunction
+
+  function automatic string seen_text();
+    string text;
+    text = $sformatf("ch %0d frame %0d index %0d length %0d", cluster_channel, cluster_frame, cluster_index, cluster_length);
+    if (cluster_continued)
+      text = {text, " continued"};
+    if (cluster_damaged)
+      text = {text, " damaged"};
+    return text;
+  endfunction
+
+  function automatic bit key_after(longint time_a, int channel_a, longint time_b, int channel_b);
+    return time_a > time_b || (time_a == time_b && channel_a > channel_b);
+  endfunction
+
+  task automatic score_cluster();
+    int p;
+    zs_cluster expected;
+    zs_cluster candidate;
+    zs_run run;
+    longint early;
+    longint late;
+    int last_frame;
+    p = cluster_channel / LANES;
+    expected = null;
+
+    // the first unresolved piece of the channel, and the ones before it lost
+    foreach (model.closed_queue[p][i]) begin
+      candidate = model.closed_queue[p][i];
+      if (candidate.seen || candidate.lost || candidate.channel != cluster_channel)
+        continue;
+      if (candidate.frame % 64 == cluster_frame && candidate.index == cluster_index && candidate.continued == cluster_continued) begin
+        expected = candidate;
+        break;
+      end
+      if (!allow_loss || (intact_from_set && candidate.first_sample >= intact_from_sample))
+        fail($sformatf("partition %0d channel %0d: expected cluster %s, got %s", p, cluster_channel, candidate.describe(), seen_text()));
+      candidate.lost = 1;
+    end
+    if (expected == null) begin
+      candidate = model.open_piece[cluster_channel];
+      if (candidate != null && allow_loss && cluster_damaged && candidate.frame % 64 == cluster_frame
+          && candidate.index == cluster_index && candidate.continued == cluster_continued)
+        expected = candidate;
+      else
+        fail($sformatf("partition %0d channel %0d: unexpected cluster %s%s", p, cluster_channel, seen_text(),
+                       candidate != null ? {" while the model has open ", candidate.describe()} : ""));
+    end
+
+    // contents
+    if (cluster_damaged) begin
+      if (!allow_loss || (intact_from_set && expected.first_sample >= intact_from_sample))
+        fail($sformatf("partition %0d channel %0d: damaged cluster %s where no loss is allowed", p, cluster_channel, seen_text()));
+      if (cluster_length > expected.length)
+        fail($sformatf("partition %0d channel %0d: damaged cluster longer than the model's: expected at most %0d, got %0d",
+                       p, cluster_channel, expected.length, cluster_length));
+    end else begin
+      if (!expected.closed)
+        fail($sformatf("partition %0d channel %0d: cluster %s sent before the model closed it", p, cluster_channel, seen_text()));
+      if (cluster_length != expected.length)
+        fail($sformatf("partition %0d channel %0d frame %0d index %0d: expected length %0d, got %0d", p, cluster_channel,
+                       expected.frame, expected.index, expected.length, cluster_length));
+    end
+    for (int k = 0; k < cluster_length; k++)
+      if (cluster_levels[k] != expected.levels[k])
+        fail($sformatf("partition %0d channel %0d frame %0d index %0d: sample %0d expected level %0d, got %0d (expected %s, got %s)",
+                       p, cluster_channel, expected.frame, expected.index, k, expected.levels[k], cluster_levels[k],
+                       levels_text(expected.levels, cluster_length), levels_text(cluster_levels, cluster_length)));
+
+    // the pieces before it of the same run arrived whole
+    run = model.runs[expected.run];
+    for (int k = 0; k < expected.piece; k++)
+      if (!run.pieces[k].seen || run.pieces[k].seen_damaged)
+        fail($sformatf("partition %0d channel %0d: continued piece %s after a lost or damaged piece of its run", p,
+                       cluster_channel, seen_text()));
+
+    // close order within the partition
+    early = cluster_damaged ? -1 : expected.close_early;
+    late = expected.closed ? expected.close_late : 64'h7fff_ffff_ffff;
+    if (key_after(order_time[p], order_channel[p], late, cluster_channel))
+      fail($sformatf("partition %0d: cluster %s closed at sample %0d but follows one that closed at sample %0d on channel %0d at the earliest",
+                     p, seen_text(), late, order_time[p], order_channel[p]));
+    if (key_after(early, cluster_channel, order_time[p], order_channel[p])) begin
+      order_time[p] = early;
+      order_channel[p] = cluster_channel;
+    end
+
+    // frame headers around it
+    if (expected.frame > header_frame)
+      fail($sformatf("partition %0d channel %0d: cluster of frame %0d ahead of its frame header (last header %0d)", p,
+                     cluster_channel, expected.frame, header_frame));
+    if (!cluster_damaged) begin
+      last_frame = 0;
+      for (int f = heartbeat_sample.size() - 1; f > 0; f--)
+        if (heartbeat_sample[f] + 2 <= expected.close_early) begin
+          last_frame = f;
+          break;
+        end
+      if (last_frame > header_frame)
+        fail($sformatf("partition %0d channel %0d: cluster closed at sample %0d is sent ahead of frame header %0d", p,
+                       cluster_channel, expected.close_early, last_frame));
+    end
+
+    expected.seen = 1;
+    expected.seen_damaged = cluster_damaged;
+    clusters_of[p]++;
+    if (cluster_damaged)
+      damaged_seen[p]++;
+    while (model.closed_queue[p].size() > 0 && (model.closed_queue[p][0].seen || model.closed_queue[p][0].lost))
+      void'(model.closed_queue[p].pop_front());
+
+    if (measure_latency && !cluster_damaged) begin
+      longint last_member;
+      int latency;
+      last_member = expected.first_sample + expected.length - 1;
+      latency = int'(cycle - strobe_cycle_of[last_member % RING]);
+      if (lone_count[p][cluster_channel % LANES] > 0 && lone_latency[p][cluster_channel % LANES] != latency)
+        fail($sformatf("partition %0d channel %0d: lone cluster latency changed from %0d to %0d cycles", p, cluster_channel,
+                       lone_latency[p][cluster_channel % LANES], latency));
+      lone_latency[p][cluster_channel % LANES] = latency;
+      lone_count[p][cluster_channel % LANES]++;
+    end
+  endtask
+
+  function automatic int pending_clusters();
+    int count;
+    count = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (model.closed_queue[p][i])
+        if (!model.closed_queue[p][i].seen && !model.closed_queue[p][i].lost)
+          count++;
+    return count;
+  endfunction
+
+  function automatic string first_pending();
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (model.closed_queue[p][i])
+        if (!model.closed_queue[p][i].seen && !model.closed_queue[p][i].lost)
+          return $sformatf("partition %0d %s", p, model.closed_queue[p][i].describe());
+    return "none";
+  endfunction
+
+  function automatic void count_runs(output int damaged[PARTITIONS], output int lost[PARTITIONS]);
+    zs_run run;
+    int whole;
+    bit broken;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      damaged[p] = 0;
+      lost[p] = 0;
+    end
+    foreach (model.runs[i]) begin
+      run = model.runs[i];
+      if (run.epoch != model.epoch || run.id < count_base_run || !run.closed)
+        continue;
+      whole = 0;
+      broken = 0;
+      foreach (run.pieces[k])
+        if (run.pieces[k].seen) begin
+          whole++;
+          if (run.pieces[k].seen_damaged)
+            broken = 1;
+        end
+      if (broken)
+        damaged[run.channel / LANES]++;
+      else if (whole < run.pieces.size())
+        lost[run.channel / LANES]++;
+    end
+  endfunction
+
+  // apb
+
+  // with now set the setup phase is driven at once, for the next pclk edge to sample
+  task automatic apb_transfer(input bit write, input int address, input logic [31:0] data_in,
+                              output logic [31:0] data_out, output bit error, output bit cut, input bit now = 0);
+    int cycles;
+    data_out = 0;
+    error = 0;
+    cut = 0;
+    if (!now) begin
+      @(posedge pclk);
+      #(APB_DRIVE);
+    end
+    apb_cut = 0;
+    if (!preset_n) begin
+      cut = 1;
+      return;
+    end
+    paddr = address[15:0];
+    pwrite = write;
+    pwdata = write ? data_in : random32();
+    psel = 1;
+    penable = 0;
+    apb_busy = 1;
+    cycles = 1;
+    @(posedge pclk);
+    #(APB_DRIVE);
+    if (apb_cut)
+      cut = 1;
+    else begin
+      penable = 1;
+      forever begin
+        #(APB_SAMPLE - APB_DRIVE);
+        if (apb_cut) begin
+          cut = 1;
+          break;
+        end
+        cycles++;
+        if (pready) begin
+          data_out = prdata;
+          error = pslverr;
+          @(posedge pclk);
+          #(APB_DRIVE);
+          break;
+        end
+        if (cycles >= APB_LIMIT)
+          fail($sformatf("APB %0s of 0x%04h did not end within %0d pclk cycles", pick(write, "write", "read"), address, APB_LIMIT));
+        @(posedge pclk);
+        #(APB_DRIVE);
+        if (apb_cut) begin
+          cut = 1;
+          break;
+        end
+      end
+    end
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    apb_busy = 0;
+    apb_cycles = cycles;
+    if (!cut) begin
+      apb_count++;
+      if (cycles > apb_longest)
+        apb_longest = cycles;
+    end
+  endtask
+
+  task automatic write_reg(int address, logic [31:0] data, bit want_error = 0);
+    logic [31:0] unused;
+    bit error;
+    bit cut;
+    apb_transfer(1, address, data, unused, error, cut);
+    if (cut)
+      fail($sformatf("APB write of 0x%04h cut by an APB reset", address));
+    if (error != want_error)
+      fail($sformatf("APB write 0x%04h = 0x%08h: expected pslverr %0d, got %0d", address, data, want_error, error));
+  endtask
+
+  task automatic read_reg(int address, output logic [31:0] data, input bit want_error = 0);
+    bit error;
+    bit cut;
+    apb_transfer(0, address, 0, data, error, cut);
+    if (cut)
+      fail($sformatf("APB read of 0x%04h cut by an APB reset", address));
+    if (error != want_error)
+      fail($sformatf("APB read 0x%04h: expected pslverr %0d, got %0d", address, want_error, error));
+  endtask
+
+  task automatic check_reg(int address, logic [31:0] want, string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== want)
+      fail($sformatf("%s (0x%04h): expected 0x%08h, got 0x%08h", what, address, want, data));
+  endtask
+
+  task automatic write_config(int partition, int offset, logic [31:0] value);
+    write_reg(page_address(partition, offset), value);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (partition < 0 || partition == p)
+        model.write_shadow(p, offset, value);
+  endtask
+
+  task automatic set_config(int partition, int coeff[FIR_TAPS], int threshold, int step, int bin_shift);
+    for (int k = 0; k < FIR_TAPS; k++)
+      write_config(partition, 4 * k, 32'(coeff[k]) & 32'hfff);
+    write_config(partition, REG_THRESHOLD, 32'(threshold) & 32'hfff);
+    write_config(partition, REG_STEP, 32'(step));
+    write_config(partition, REG_BIN_SHIFT, 32'(bin_shift));
+  endtask
+
+  task automatic check_shadows(int partition);
+    for (int k = 0; k < 8; k++)
+      check_reg(page_address(partition, 4 * k), k < FIR_TAPS ? model.read_shadow(partition < 0 ? 0 : partition, 4 * k) : 0,
+                $sformatf("COEFF %0d of page %0d", k, partition));
+    check_reg(page_address(partition, REG_THRESHOLD), model.read_shadow(partition < 0 ? 0 : partition, REG_THRESHOLD),
+              $sformatf("THRESHOLD of page %0d", partition));
+    check_reg(page_address(partition, REG_STEP), model.read_shadow(partition < 0 ? 0 : partition, REG_STEP),
+              $sformatf("STEP of page %0d", partition));
+    check_reg(page_address(partition, REG_BIN_SHIFT), model.read_shadow(partition < 0 ? 0 : partition, REG_BIN_SHIFT),
+              $sformatf("BIN_SHIFT of page %0d", partition));
+  endtask
+
+  task automatic write_pedestal(int channel, int bin, int value);
+    write_reg(pedestal_address(channel, bin), 32'(value));
+    model.set_pedestal(channel, bin, value);
+  endtask
+
+  // in random order, so a write that also lands in another lane is not hidden by a later one
+  task automatic load_pedestals(int first_bin, int last_bin, int low, int high);
+    int order[$];
+    int pick_at;
+    int entry;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int b = first_bin; b <= last_bin; b++)
+        order.push_back(c * BINS + b);
+    while (order.size() > 0) begin
+      pick_at = uniform(0, order.size() - 1);
+      entry = order[pick_at];
+      order.delete(pick_at);
+      write_pedestal(entry / BINS, entry % BINS, uniform(low, high));
+    end
+  endtask
+
+  // heartbeats are held back while the COMMIT write is in flight and for a few cycles
+  // after it ends, so the model knows which heartbeat applies it
+  task automatic commit();
+    heartbeat_hold = 1;
+    write_reg(REG_COMMIT, 1);
+    model.arm_commit();
+    heartbeat_not_before = cycle + 6;
+    heartbeat_hold = 0;
+  endtask
+
+  task automatic wait_commit_applied();
+    int reads;
+    logic [31:0] data;
+    while (model.commit_armed)
+      @(posedge clk);
+    while (cycle < last_heartbeat_cycle + 16 + 24)
+      @(posedge clk);
+    reads = 0;
+    forever begin
+      read_reg(REG_COMMIT, data);
+      if (data == 0)
+        break;
+      reads++;
+      if (reads > 4 || data != 1)
+        fail($sformatf("COMMIT reads 0x%08h %0d cycles after its heartbeat", data, cycle - last_heartbeat_cycle));
+    end
+  endtask
+
+  // FRAME read well inside a frame
+  task automatic check_frame_register();
+    longint seen_heartbeat;
+    seen_heartbeat = last_heartbeat_cycle;
+    while (last_heartbeat_cycle == seen_heartbeat)
+      @(posedge clk);
+    wait_strobes(2);
+    if (frame_length * STROBE_GAP < 400)
+      fail("frames too short for a FRAME read");
+    check_reg(REG_FRAME, model.frame, "FRAME");
+  endtask
+
+  task automatic clear_counters();
+    write_reg(page_address(PAGE_ALL, REG_DAMAGED), 0);
+    write_reg(page_address(PAGE_ALL, REG_LOST), 0);
+    count_base_run = model.run_count;
+  endtask
+
+  function automatic int free_blocks_expected(int p);
+    int free;
+    free = POOL_BLOCKS;
+    for (int c = p * LANES; c < (p + 1) * LANES; c++)
+      free -= holds_block[c];
+    return free;
+  endfunction
+
+  task automatic check_counters(bit want_loss = 0);
+    int damaged[PARTITIONS];
+    int lost[PARTITIONS];
+    int total;
+    bit was_quiet;
+    // the counters and the free blocks are read with the inputs still quiet, so that no cluster opens
+    // between the drain and the reads
+    was_quiet = quiet;
+    quiet = 1;
+    count_runs(damaged, lost);
+    total = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      check_reg(page_address(p, REG_DAMAGED), damaged[p], $sformatf("DAMAGED of partition %0d", p));
+      check_reg(page_address(p, REG_LOST), lost[p], $sformatf("LOST of partition %0d", p));
+      check_reg(page_address(p, REG_FREE_BLOCKS), free_blocks_expected(p), $sformatf("FREE_BLOCKS of partition %0d", p));
+      total += damaged[p] + lost[p];
+      if (damaged[p] + lost[p] > 0)
+        $display("partition %0d: %0d damaged, %0d lost", p, damaged[p], lost[p]);
+    end
+    if (want_loss && total == 0)
+      fail("the overload lost no cluster");
+    quiet = was_quiet;
+  endtask
+
+  // sequencing helpers
+
+  task automatic wait_strobes(longint count);
+    longint target;
+    target = strobes_fed + count;
+    while (strobes_fed < target)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // quiet inputs until every cluster has closed and left the link
+  task automatic drain(int quiet_samples = 16, longint limit = 6000);
+    longint start;
+    quiet = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      run_left[c] = 0;
+      gap_left[c] = 0;
+    end
+    wait_strobes(quiet_samples);
+    start = cycle;
+    while (model.open_pieces() > 0) begin
+      wait_strobes(1);
+      if (cycle > start + limit)
+        fail($sformatf("%0d clusters of the model stay open in quiet inputs", model.open_pieces()));
+    end
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (!allow_loss && pending_clusters() == 0 && header_frame + 1 == heartbeat_sample.size() && !in_cluster
+          && cycle > last_word_cycle + 40)
+        break;
+      if (allow_loss && cycle > last_word_cycle + 400 && !in_cluster)
+        break;
+      if (cycle > start + limit)
+        fail($sformatf("%0d clusters never arrived, the first %s; frame headers up to %0d of %0d", pending_clusters(),
+                       first_pending(), header_frame, heartbeat_sample.size() - 1));
+    end
+    if (allow_loss)
+      for (int p = 0; p < PARTITIONS; p++)
+        foreach (model.closed_queue[p][i])
+          if (!model.closed_queue[p][i].seen) begin
+            if (intact_from_set && model.closed_queue[p][i].first_sample >= intact_from_sample)
+              fail($sformatf("partition %0d: cluster %s lost after the traffic recovered", p, model.closed_queue[p][i].describe()));
+            model.closed_queue[p][i].lost = 1;
+          end
+    if (header_frame + 1 != heartbeat_sample.size())
+      fail($sformatf("frame headers up to %0d arrived, %0d heartbeats were sent", header_frame, heartbeat_sample.size() - 1));
+    quiet = 0;
+  endtask
+
+  task automatic resume_strobes();
+    next_strobe = cycle + 1;
+    strobe_blocked = 0;
+    model_live = 1;
+  endtask
+
+  task automatic core_reset(real low_ns);
+    real early;
+    early = low_ns - 2.0 * period;
+    rst_n = 0;
+    #(early);
+    strobe_blocked = 1;
+    #(low_ns - early);
+    rst_n = 1;
+    rise_cycle = cycle;
+  endtask
+
+  task automatic apb_reset(real low_ns);
+    preset_n = 0;
+    #(low_ns);
+    preset_n = 1;
+  endtask
+
+  function automatic real reset_length();
+    return period * RESET_CLK_CYCLES > PCLK_PERIOD * RESET_PCLK_CYCLES ? period * RESET_CLK_CYCLES : PCLK_PERIOD * RESET_PCLK_CYCLES;
+  endfunction
+
+  task automatic set_analog();
+    for (int c = 0; c < CHANNELS; c++) begin
+      kind[c] = ANALOG;
+      base_level[c] = uniform(-4, 8);
+      pulse[c] = 0.0;
+      decay[c] = 0.5;
+      countdown[c] = uniform(1, 40);
+    end
+  endtask
+
+  task automatic set_pattern();
+    for (int c = 0; c < CHANNELS; c++) begin
+      kind[c] = PATTERN;
+      run_min[c] = run_low;
+      run_max[c] = run_high;
+      gap_min[c] = gap_low;
+      gap_max[c] = gap_high;
+      run_left[c] = 0;
+      gap_left[c] = uniform(1, gap_high > 0 ? gap_high : 1);
+    end
+  endtask
+
+  // reset, release and the first access
+  task automatic start_up();
+    rst_n = 0;
+    preset_n = 0;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = 0;
+    pwdata = 0;
+    link_ready = 1;
+    adc_strobe = 0;
+    adc_heartbeat = 0;
+    adc_data = 0;
+    cal_in_data = 0;
+    cal_in_valid = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    #(300.0 + real'(random32() % 10000) / 1000.0);
+    preset_n = 1;
+    #(50.0 + real'(random32() % 10000) / 1000.0);
+    rst_n = 1;
+    rise_cycle = cycle;
+    wait_pclk(3);
+    check_reg(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic start_traffic(int length);
+    frame_length = length;
+    next_heartbeat = 1;
+    resume_strobes();
+    strobe_on = 1;
+  endtask
+
+  task automatic finish_run();
+    if (cal_checked < 100)
+      fail("the calibration pass-through was hardly checked");
+    figure("cal_latency_cycles", $sformatf("%0d", PASS_LATENCY));
+    if (failed)
+      return;
+    $display("%0d clusters (%0d %0d %0d %0d by partition), %0d words, %0d APB transfers (longest %0d pclk cycles), %0d cycles",
+             clusters_seen, clusters_of[0], clusters_of[1], clusters_of[2], clusters_of[3], words_seen, apb_count, apb_longest, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic standard_config(int threshold, int step, int bin_shift);
+    int passthrough[FIR_TAPS];
+    for (int k = 0; k < FIR_TAPS; k++)
+      passthrough[k] = k == 0 ? 'h400 : 0;
+    set_config(PAGE_ALL, passthrough, threshold, step, bin_shift);
+  endtask
+
+  // shaping filters of gain near 1, every tap used by some partition
+  function automatic void shaping_filters(output int filters[PARTITIONS][FIR_TAPS]);
+    int values[PARTITIONS][8];
+    values[0] = '{600, 300, 124, 0, 0, 0, 0, 0};
+    values[1] = '{700, 250, 150, -80, 4, 0, 0, 0};
+    values[2] = '{400, 300, 200, 100, 24, 0, 0, 0};
+    values[3] = '{900, 200, -100, 50, -30, 4, 0, 0};
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < FIR_TAPS; k++)
+        filters[p][k] = k < 8 ? values[p][k] : 0;
+  endfunction
+
+  task automatic test_workload();
+    int filters[PARTITIONS][FIR_TAPS];
+    int thresholds[PARTITIONS];
+    int steps[PARTITIONS];
+    real throughput;
+    shaping_filters(filters);
+    thresholds = '{40, 48, 36, 56};
+    steps = '{2, 4, 1, 8};
+    load_pedestals(0, 3, 60, 320);
+    for (int p = 0; p < PARTITIONS; p++)
+      set_config(p, filters[p], thresholds[p], steps[p], 4);
+    commit();
+    noise = 2;
+    analog_gap_low = 14;
+    analog_gap_high = 60;
+    analog_amp_low = 80;
+    analog_amp_high = 700;
+    decay_low = 0.55;
+    decay_high = 0.9;
+    set_analog();
+    start_traffic(64);
+    wait_strobes(80);
+    model.clear_statistics();
+    measuring = 1;
+    wait_strobes(500);
+    check_frame_register();
+    wait_strobes(500);
+    measuring = 0;
+    drain();
+    check_counters();
+    if (model.occupancy() < 0.25 || model.occupancy() > 0.5 || model.window_peak > 0.65)
+      fail($sformatf("workload occupancy %0.3f (peak %0.3f over 64 samples) is outside its plan", model.occupancy(), model.window_peak));
+    throughput = real'(CHANNELS) * real'(measured_strobes - 1) / ((measure_last - measure_first) / 1000.0);
+    figure("throughput_msps", $sformatf("%0.2f", throughput));
+    figure("occupancy_pct", $sformatf("%0.1f", 100.0 * model.occupancy()));
+    figure("link_use_words_per_cycle", $sformatf("%0.3f", real'(measure_words) / real'(measure_cycles)));
+    figure("cycles", $sformatf("%0d", cycle));
+  endtask
+
+  function automatic void workload_signals();
+    noise = 2;
+    analog_gap_low = 14;
+    analog_gap_high = 60;
+    analog_amp_low = 80;
+    analog_amp_high = 700;
+    decay_low = 0.55;
+    decay_high = 0.9;
+  endfunction
+
+  // shaping filters with the threshold and step of each partition
+  task automatic workload_config(int bin_shift);
+    int filters[PARTITIONS][FIR_TAPS];
+    int thresholds[PARTITIONS];
+    int steps[PARTITIONS];
+    shaping_filters(filters);
+    thresholds = '{40, 48, 36, 56};
+    steps = '{2, 4, 1, 8};
+    for (int p = 0; p < PARTITIONS; p++)
+      set_config(p, filters[p], thresholds[p], steps[p], bin_shift);
+  endtask
+
+  task automatic check_occupancy(real low, real high, string phase);
+    $display("%s: occupancy %0.1f%%, peak %0.1f%% over %0d samples", phase, 100.0 * model.occupancy(), 100.0 * model.window_peak,
+             OCCUPANCY_WINDOW);
+    if (model.occupancy() < low || model.occupancy() > high)
+      fail($sformatf("%s: occupancy %0.3f outside the plan %0.2f to %0.2f", phase, model.occupancy(), low, high));
+  endtask
+
+  task automatic check_loss_free_load(string phase);
+    if (model.window_peak > 0.65)
+      fail($sformatf("%s: stimulus peak occupancy %0.3f is above the loss-free bound", phase, model.window_peak));
+  endtask
+
+  // short clusters at the full input rate, below and above the loss-free bound
+  task automatic test_short();
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    run_low = 1;
+    run_high = 3;
+    gap_low = 6;
+    gap_high = 14;
+    set_pattern();
+    start_traffic(64);
+    model.clear_statistics();
+    wait_strobes(400);
+    check_loss_free_load("below the bound");
+    check_occupancy(0.5, 0.65, "below the bound");
+    drain();
+    check_counters();
+
+    allow_loss = 1;
+    run_low = 2;
+    run_high = 2;
+    gap_low = 6;
+    gap_high = 6;
+    set_pattern();
+    model.clear_statistics();
+    wait_strobes(500);
+    check_occupancy(0.8, 0.9, "above the bound");
+    drain();
+    check_counters(1);
+
+    clear_counters();
+    intact_from_set = 1;
+    intact_from_sample = model.sample_number;
+    run_low = 1;
+    run_high = 3;
+    gap_low = 6;
+    gap_high = 14;
+    set_pattern();
+    wait_strobes(150);
+    drain();
+    check_counters();
+  endtask
+
+  // lone clusters for the latency, then the loss-free bound for the link use
+  task automatic test_link();
+    int spread;
+    int low;
+    int high;
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    set_pattern();
+    quiet = 1;
+    start_traffic(0);
+    wait_strobes(20);
+    measure_latency = 1;
+    for (int round = 0; round < 2; round++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        run_left[(c * 13 + round * 7) % CHANNELS] = 2;
+        wait_strobes(9);
+      end
+    drain();
+    measure_latency = 0;
+    spread = 0;
+    for (int l = 0; l < LANES; l++) begin
+      low = 1 << 30;
+      high = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (lone_count[p][l] != 2)
+          fail($sformatf("partition %0d lane %0d: %0d lone clusters measured, expected 2", p, l, lone_count[p][l]));
+        low = lone_latency[p][l] < low ? lone_latency[p][l] : low;
+        high = lone_latency[p][l] > high ? lone_latency[p][l] : high;
+      end
+      if (high - low > 1)
+        fail($sformatf("lane %0d: lone cluster latency differs by %0d cycles between partitions (%0d to %0d)", l, high - low,
+                       low, high));
+      spread = high - low > spread ? high - low : spread;
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      $display("partition %0d: strobe of the last sample to the last word, lanes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d cycles", p,
+               lone_latency[p][0], lone_latency[p][1], lone_latency[p][2], lone_latency[p][3], lone_latency[p][4],
+               lone_latency[p][5], lone_latency[p][6], lone_latency[p][7]);
+    figure("lone_latency_cycles", $sformatf("%0d", lone_latency[0][0]));
+    figure("lone_latency_spread_cycles", $sformatf("%0d", spread));
+
+    quiet = 0;
+    frame_length = 64;
+    next_heartbeat = model.since_reset + 1;
+    run_low = 2;
+    run_high = 2;
+    gap_low = 6;
+    gap_high = 13;
+    set_pattern();
+    wait_strobes(64);
+    model.clear_statistics();
+    measure_words = 0;
+    measure_cycles = 0;
+    measuring = 1;
+    wait_strobes(400);
+    measuring = 0;
+    check_loss_free_load("loss-free bound");
+    check_occupancy(0.58, 0.65, "loss-free bound");
+    drain();
+    check_counters();
+    figure("bound_link_use_words_per_cycle", $sformatf("%0.3f", real'(measure_words) / real'(measure_cycles)));
+  endtask
+
+  // every lane of a partition, then of all four, above together
+  task automatic test_burst();
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 1, 12);
+    commit();
+    set_pattern();
+    quiet = 1;
+    start_traffic(400);
+    wait_strobes(10);
+    for (int l = 0; l < LANES; l++)
+      run_left[l] = 100;
+    wait_strobes(130);
+    for (int c = 0; c < CHANNELS; c++)
+      run_left[c] = 100;
+    wait_strobes(130);
+    for (int l = 0; l < LANES; l++)
+      run_left[2 * LANES + l] = 200;
+    wait_strobes(220);
+    drain();
+    check_counters();
+  endtask
+
+  // the link held long enough to fill the pool of partition 0
+  task automatic test_stall();
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    allow_loss = 1;
+    run_low = 1;
+    run_high = 3;
+    gap_low = 10;
+    gap_high = 30;
+    set_pattern();
+    // six long runs in partition 0 keep its descriptors below 16, so its pool runs out first
+    for (int l = 0; l < 6; l++) begin
+      run_min[l] = 100;
+      run_max[l] = 180;
+      gap_min[l] = 6;
+      gap_max[l] = 10;
+    end
+    kind[6] = SILENT;
+    kind[7] = SILENT;
+    start_traffic(64);
+    ready_mode = 2;
+    ready_percent = 60;
+    wait_strobes(100);
+    ready_mode = 0;
+    wait_strobes(50);
+    // the stall starts inside a short cluster, so the heartbeats during it must be sent right after that cluster
+    while (!(in_cluster && cluster_channel >= LANES && words_left >= 2))
+      @(posedge clk);
+    ready_mode = 1;
+    wait_strobes(330);
+    ready_mode = 0;
+    wait_strobes(100);
+    drain();
+    check_counters(1);
+    if (damaged_seen[0] == 0)
+      fail("the stall damaged no cluster of partition 0");
+    $display("damaged clusters seen: %0d %0d %0d %0d", damaged_seen[0], damaged_seen[1], damaged_seen[2], damaged_seen[3]);
+
+    clear_counters();
+    intact_from_set = 1;
+    intact_from_sample = model.sample_number;
+    set_pattern();
+    wait_strobes(150);
+    drain();
+    check_counters();
+  endtask
+
+  // pulses on every channel around the heartbeat that applies a commit
+  task automatic pulses_at_heartbeat();
+    longint ahead;
+    ahead = next_heartbeat - model.since_reset;
+    for (int c = 0; c < CHANNELS; c++)
+      countdown[c] = int'(ahead) + uniform(-3, 2) > 1 ? int'(ahead) + uniform(-3, 2) : 1;
+  endtask
+
+  task automatic new_shadows(int variant);
+    int filters[PARTITIONS][FIR_TAPS];
+    shaping_filters(filters);
+    for (int p = 0; p < PARTITIONS; p++)
+      set_config(p, filters[(p + variant) % PARTITIONS], 36 + 8 * ((p + variant) % 4), 1 + 3 * ((p + 2 * variant) % 4), 12);
+  endtask
+
+  task automatic test_commit();
+    logic [31:0] data;
+    longint seen_heartbeat;
+    load_pedestals(0, 0, 60, 320);
+    workload_config(12);
+    commit();
+    workload_signals();
+    set_analog();
+    start_traffic(48);
+    wait_strobes(60);
+    wait_commit_applied();
+    check_frame_register();
+
+    // shadows change while the old values stay in use
+    new_shadows(1);
+    for (int p = 0; p < PARTITIONS; p++)
+      check_shadows(p);
+    check_shadows(PAGE_ALL);
+    wait_strobes(30);
+
+    // COMMIT shortly before a heartbeat
+    while (next_heartbeat - model.since_reset != 4)
+      @(posedge clk);
+    pulses_at_heartbeat();
+    commit();
+    wait_commit_applied();
+    wait_strobes(20);
+
+    // COMMIT right after a heartbeat applies at the next one
+    new_shadows(2);
+    seen_heartbeat = last_heartbeat_cycle;
+    while (last_heartbeat_cycle == seen_heartbeat)
+      @(posedge clk);
+    commit();
+    heartbeat_hold = 1;
+    read_reg(REG_COMMIT, data);
+    if (data != 1)
+      fail($sformatf("COMMIT reads 0x%08h while a commit is pending", data));
+    write_reg(page_address(2, REG_THRESHOLD), 12'h123, 1);
+    write_reg(page_address(PAGE_ALL, 4), 12'h456, 1);
+    write_reg(page_address(1, REG_STEP), 8'h77, 1);
+    write_reg(page_address(3, REG_BIN_SHIFT), 4'h3, 1);
+    write_reg(REG_COMMIT, 1, 1);
+    write_reg(page_address(1, REG_DAMAGED), 0);
+    write_reg(page_address(2, REG_LOST), 0);
+    write_pedestal(9, 77, 12'h9ab);
+    check_reg(pedestal_address(9, 77), 12'h9ab, "pedestal written while a commit is pending");
+    check_shadows(2);
+    check_shadows(PAGE_ALL);
+    check_shadows(1);
+    check_shadows(3);
+    check_reg(REG_COMMIT, 1, "COMMIT while pending");
+    next_heartbeat = model.since_reset + 6;
+    pulses_at_heartbeat();
+    heartbeat_hold = 0;
+    wait_commit_applied();
+    write_reg(page_address(2, REG_THRESHOLD), 12'h050);
+    model.write_shadow(2, REG_THRESHOLD, 12'h050);
+    check_shadows(2);
+
+    // an ordinary commit in the middle of a frame
+    new_shadows(3);
+    wait_strobes(7);
+    commit();
+    pulses_at_heartbeat();
+    wait_commit_applied();
+    wait_strobes(40);
+    drain();
+    check_counters();
+    if (model.commits_applied != 4)
+      fail($sformatf("%0d commits applied, expected 4", model.commits_applied));
+  endtask
+
+  // frames longer than 256 samples, where channels without all their bins loaded send zero data
+  task automatic test_longframe();
+    int coeff[FIR_TAPS];
+    int shift[PARTITIONS];
+    int tested[6];
+    int c;
+    int first;
+    int last;
+    shift = '{4, 2, 0, 3};
+    tested = '{1, 6, 8, 15, 19, 28};
+    for (int k = 0; k < FIR_TAPS; k++)
+      coeff[k] = k == 0 ? 700 : (k == 1 ? 200 : (k == 2 ? 124 : 0));
+    load_pedestals(0, 0, 60, 320);
+    for (int t = 0; t < 6; t++) begin
+      c = tested[t];
+      window_from[c] = '{250, 990, 2000, 4040};
+      window_to[c] = '{400, 1400, 2300, 4299};
+      for (int w = 0; w < 4; w++) begin
+        first = clamp(window_from[c][w] >> shift[c / LANES], 0, BINS - 1);
+        last = clamp((window_to[c][w] < INDEX_MAX ? window_to[c][w] : INDEX_MAX) >> shift[c / LANES], 0, BINS - 1);
+        for (int b = first; b <= last; b++)
+          if (!model.pedestal_known[c][b])
+            write_pedestal(c, b, uniform(60, 320));
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      set_config(p, coeff, 50, 0, shift[p]);
+    commit();
+    run_low = 2;
+    run_high = 16;
+    gap_low = 6;
+    gap_high = 20;
+    set_pattern();
+    for (int k = 0; k < CHANNELS; k++) begin
+      kind[k] = SILENT;
+      gated[k] = 1;
+    end
+    for (int t = 0; t < 6; t++)
+      kind[tested[t]] = PATTERN;
+    start_traffic(4300);
+    wait_strobes(4301);
+    frame_length = 420;
+    wait_strobes(440);
+    drain();
+    check_counters();
+  endtask
+
+  // pedestals over the whole 12-bit range, seen through negative gains and inverted data
+  task automatic test_pedestal();
+    int coeff[FIR_TAPS];
+    int low;
+    int high;
+    int thresholds[PARTITIONS];
+    int gains[PARTITIONS];
+    int order[$];
+    int pick_at;
+    int entry;
+    int lane;
+    thresholds = '{600, 600, 800, 600};
+    gains = '{-1024, -1024, -512, -1024};
+    for (int c = 0; c < CHANNELS; c++)
+      for (int b = 0; b < 4; b++)
+        order.push_back(c * BINS + b);
+    // x = sample - P never saturates here, so every pedestal bit reaches the filter
+    while (order.size() > 0) begin
+      pick_at = uniform(0, order.size() - 1);
+      entry = order[pick_at];
+      order.delete(pick_at);
+      lane = (entry / BINS) % LANES;
+      case (entry / BINS / LANES)
+        0: low = lane < 4 ? 700 : 1100;
+        1: low = lane < 4 ? 1100 : 700;
+        2: low = 2100;
+        default: low = lane % 2 == 0 ? 700 : 1100;
+      endcase
+      high = low == 700 ? 1000 : (low == 1100 ? 1550 : 2300);
+      write_pedestal(entry / BINS, entry % BINS, uniform(low, high));
+    end
+    check_pedestals(24, 3);
+    for (int q = 0; q < PARTITIONS; q++) begin
+      for (int k = 0; k < FIR_TAPS; k++)
+        coeff[k] = k == 0 ? gains[q] : 0;
+      set_config(q, coeff, thresholds[q], 0, 2);
+    end
+    commit();
+    run_low = 1;
+    run_high = 6;
+    gap_low = 8;
+    gap_high = 30;
+    high_low = 623;
+    high_high = 723;
+    set_pattern();
+    for (int c = 0; c < CHANNELS; c++)
+      inverted[c] = 1;
+    start_traffic(16);
+    wait_strobes(320);
+    drain();
+    check_counters();
+  endtask
+
+  // registers after a core reset
+  task automatic check_reset_registers();
+    check_reg(REG_ID, ID_VALUE, "ID after reset");
+    check_reg(REG_COMMIT, 0, "COMMIT after reset");
+    check_reg(REG_FRAME, 0, "FRAME after reset");
+    for (int p = PAGE_ALL; p < PARTITIONS; p++) begin
+      check_shadows(p);
+      check_reg(page_address(p, REG_DAMAGED), 0, $sformatf("DAMAGED of page %0d after reset", p));
+      check_reg(page_address(p, REG_LOST), 0, $sformatf("LOST of page %0d after reset", p));
+      check_reg(page_address(p, REG_FREE_BLOCKS), POOL_BLOCKS, $sformatf("FREE_BLOCKS of page %0d after reset", p));
+    end
+  endtask
+
+  task automatic check_pedestals(int count, int last_bin);
+    int c;
+    int b;
+    for (int k = 0; k < count; k++) begin
+      c = uniform(0, CHANNELS - 1);
+      b = uniform(0, last_bin);
+      if (model.pedestal_known[c][b])
+        check_reg(pedestal_address(c, b), model.pedestal[c][b], $sformatf("pedestal of ch %0d bin %0d", c, b));
+    end
+  endtask
+
+  // core reset at its minimum length, with an access during it or one right after it
+  task automatic reset_core_with_access(bit during, bit write);
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    real phase;
+    if (during)
+      fork
+        core_reset(reset_length());
+        begin
+          wait_pclk(2);
+          apb_transfer(write, page_address(1, REG_THRESHOLD), 12'h0aa, data, error, cut);
+          if (!error)
+            fail($sformatf("an APB %0s during the core reset ended without pslverr", pick(write, "write", "read")));
+        end
+      join
+    else begin
+      // the release falls 10 to 40 ns after a pclk edge, and the setup phase follows it at once
+      phase = $realtime - pclk_rise_time + reset_length();
+      phase = phase - PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
+      #(PCLK_PERIOD - phase + uniform_real(10.0, 40.0));
+      core_reset(reset_length());
+      #(1.0);
+      apb_transfer(write, page_address(2, REG_THRESHOLD), 12'h0bb, data, error, cut, 1);
+      if (!error)
+        fail($sformatf("an APB %0s in the first pclk cycle after the core reset ended without pslverr", pick(write, "write", "read")));
+    end
+    wait_pclk(3);
+  endtask
+
+  task automatic test_corereset();
+    load_pedestals(0, 0, 60, 320);
+    workload_config(12);
+    commit();
+    workload_signals();
+    set_analog();
+    start_traffic(64);
+    wait_strobes(150);
+    for (int round = 0; round < 3; round++) begin
+      while (!(in_cluster && words_left >= 2))
+        @(posedge clk);
+      #(uniform_real(0.0, period));
+      reset_core_with_access(round != 1, round != 2);
+      check_reset_registers();
+      check_pedestals(6, 0);
+      workload_config(12);
+      commit();
+      set_analog();
+      start_traffic(64);
+      wait_strobes(120 + uniform(0, 60));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // APB resets while the core streams on, with strobes up to three cycles late
+  task automatic test_apbreset();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit error;
+    bit cut;
+    bit write;
+    int p;
+    load_pedestals(0, 0, 60, 320);
+    workload_config(12);
+    commit();
+    workload_signals();
+    set_analog();
+    strobe_jitter = 3;
+    start_traffic(64);
+    wait_strobes(60);
+    wait_commit_applied();
+    for (int round = 0; round < 8; round++) begin
+      wait_strobes(uniform(5, 30));
+      p = uniform(0, PARTITIONS - 1);
+      old_value = model.read_shadow(p, REG_THRESHOLD);
+      new_value = 32'(uniform(0, 4095));
+      write = round % 2 == 0;
+      if (round < 2) begin
+        #(uniform_real(0.0, 50.0));
+        apb_reset(PCLK_PERIOD * RESET_PCLK_CYCLES);
+      end else
+        fork
+          apb_transfer(write, page_address(p, REG_THRESHOLD), new_value, data, error, cut);
+          begin
+            wait (apb_busy);
+            #(uniform_real(0.0, PCLK_PERIOD * 5.0));
+            apb_reset(PCLK_PERIOD * RESET_PCLK_CYCLES);
+          end
+        join
+      read_reg(page_address(p, REG_THRESHOLD), data);
+      if (round >= 2 && write && data != old_value && data != new_value)
+        fail($sformatf("THRESHOLD of partition %0d after a write cut by the APB reset: expected 0x%03h or 0x%03h, got 0x%08h", p,
+                       old_value, new_value, data));
+      if ((round < 2 || !write) && data != old_value)
+        fail($sformatf("THRESHOLD of partition %0d after an APB reset: expected 0x%03h, got 0x%08h", p, old_value, data));
+      model.write_shadow(p, REG_THRESHOLD, data);
+      check_reg(page_address(p, REG_THRESHOLD), data, "THRESHOLD read again after the APB reset");
+      write_config(p, REG_STEP, 32'(uniform(0, 255)));
+      check_shadows(p);
+    end
+    wait_strobes(40);
+    drain();
+    check_counters();
+    check_reg(REG_FRAME, model.frame, "FRAME when idle");
+  endtask
+
+  task automatic random_config();
+    int coeff[FIR_TAPS];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < FIR_TAPS; k++)
+        coeff[k] = k == 0 ? uniform(700, 1300) : uniform(-200, 300);
+      set_config(p, coeff, uniform(30, 150), uniform(1, 12), uniform(2, 15));
+    end
+    write_reg(page_address(PAGE_ALL, REG_DAMAGED), random32());
+    write_reg(page_address(PAGE_ALL, REG_LOST), random32());
+  endtask
+
+  // field widths and unmapped addresses
+  task automatic check_register_map();
+    int unmapped[10];
+    unmapped = '{'h000C, 'h00FC, 'h0100, 'h3FFC, 'h402C, 'h4030, 'h404C, 'h40FC, 'h4500, 'h7FFC};
+    for (int k = 0; k < 8; k++) begin
+      write_reg(page_address(0, 4 * k), 32'hFFFF_FFFF);
+      if (k < FIR_TAPS)
+        model.write_shadow(0, 4 * k, 32'hFFFF_FFFF);
+    end
+    write_config(0, REG_THRESHOLD, 32'hFFFF_FFFF);
+    write_config(0, REG_STEP, 32'hFFFF_FFFF);
+    write_config(0, REG_BIN_SHIFT, 32'hFFFF_FFFF);
+    check_shadows(0);
+    check_shadows(PAGE_ALL);
+    foreach (unmapped[k]) begin
+      write_reg(unmapped[k], 32'hFFFF_FFFF);
+      check_reg(unmapped[k], 0, "unmapped address");
+    end
+    check_reg(REG_ID, ID_VALUE, "ID");
+    check_reg(REG_FRAME, 0, "FRAME before any heartbeat");
+  endtask
+
+  task automatic both_resets(real low_ns);
+    fork
+      apb_reset(low_ns);
+      core_reset(low_ns);
+    join
+  endtask
+
+  task automatic restart_random();
+    random_config();
+    commit();
+    set_analog();
+    start_traffic(16);
+  endtask
+
+  // one reset of the given kind at a fixed offset into an APB write
+  task automatic reset_into_transfer(int kind_of_reset, int offset, bit pedestal);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int address;
+    bit error;
+    bit cut;
+    bit ended;
+    if (pedestal) begin
+      address = pedestal_address(5, 200);
+      old_value = model.pedestal_known[5][200] ? model.pedestal[5][200] : 0;
+    end else begin
+      address = page_address(1, REG_THRESHOLD);
+      old_value = model.read_shadow(1, REG_THRESHOLD);
+    end
+    new_value = 32'(uniform(0, 4095));
+    ended = 0;
+    fork
+      begin
+        apb_transfer(1, address, new_value, data, error, cut);
+        ended = !cut;
+      end
+      begin
+        wait (apb_busy);
+        #(real'(offset) * period + uniform_real(0.0, period));
+        case (kind_of_reset)
+          0: core_reset(reset_length());
+          1: apb_reset(reset_length());
+          default: both_resets(reset_length());
+        endcase
+      end
+    join
+    if (kind_of_reset == 1 && !ended && !cut)
+      fail("an APB write neither ended nor was cut");
+    wait_pclk(3);
+    read_reg(address, data);
+    if (pedestal || kind_of_reset == 1) begin
+      if (data != old_value && data != new_value)
+        fail($sformatf("0x%04h after a %0s reset %0d cycles into its write: expected 0x%03h or 0x%03h, got 0x%08h", address,
+                       pick(kind_of_reset == 0, "core", pick(kind_of_reset == 1, "APB", "double")), offset, old_value, new_value, data));
+      if (pedestal)
+        model.set_pedestal(5, 200, data);
+      else
+        model.write_shadow(1, REG_THRESHOLD, data);
+    end else if (data != 12'h040)
+      fail($sformatf("THRESHOLD of partition 1 after a core reset %0d cycles into its write: expected 0x040, got 0x%08h", offset, data));
+    write_config(3, REG_STEP, 32'(uniform(0, 255)));
+    check_reg(page_address(3, REG_STEP), model.read_shadow(3, REG_STEP), "STEP after the reset");
+  endtask
+
+  task automatic test_resets();
+    int span;
+    check_register_map();
+    load_pedestals(0, 3, 60, 320);
+    restart_random();
+    workload_signals();
+    set_analog();
+    allow_loss = 1;
+    ready_mode = 2;
+    ready_percent = 70;
+    wait_strobes(120);
+
+    // each reset alone and both together, from traffic with stalls
+    #(uniform_real(0.0, period));
+    core_reset(reset_length());
+    wait_pclk(3);
+    check_reset_registers();
+    check_pedestals(6, 3);
+    restart_random();
+    wait_strobes(100);
+    #(uniform_real(0.0, period));
+    apb_reset(reset_length());
+    for (int p = 0; p < PARTITIONS; p++)
+      check_shadows(p);
+    wait_strobes(60);
+    #(uniform_real(0.0, period));
+    both_resets(reset_length());
+    wait_pclk(3);
+    check_reset_registers();
+    check_pedestals(6, 3);
+
+    // a reset in each cycle of a write, one kind after another
+    ready_mode = 0;
+    strobe_on = 0;
+    write_pedestal(5, 200, uniform(0, 4095));
+    write_config(1, REG_THRESHOLD, 12'h0c3);
+    span = (apb_cycles + 2) * 6;
+    for (int offset = 0; offset < span; offset++)
+      reset_into_transfer(offset % 3, offset, offset % 4 == 3);
+
+    // normal operation afterwards
+    allow_loss = 0;
+    load_pedestals(0, 0, 60, 320);
+    workload_config(12);
+    commit();
+    set_analog();
+    start_traffic(64);
+    wait_strobes(200);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_entry();
+    case (test_name)
+      "workload": test_workload();
+      "short": test_short();
+      "link": test_link();
+      "burst": test_burst();
+      "stall": test_stall();
+      "commit": test_commit();
+      "longframe": test_longframe();
+      "corereset": test_corereset();
+      "apbreset": test_apbreset();
+      "resets": test_resets();
+      "pedestal": test_pedestal();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+
+  initial begin
+    failed = 0;
+    clk = 0;
+    pclk = 0;
+    read_options();
+    cycle = 0;
+    rise_time = -1.0;
+    pclk_rise_time = 0.0;
+    strobe_on = 0;
+    strobe_blocked = 1;
+    model_live = 0;
+    next_strobe = 0;
+    strobe_jitter = 0;
+    strobes_fed = 0;
+    frame_length = 64;
+    next_heartbeat = 1;
+    heartbeat_hold = 0;
+    heartbeat_not_before = 0;
+    last_heartbeat_cycle = 0;
+    quiet = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      kind[c] = SILENT;
+      base_level[c] = 0;
+      pulse[c] = 0.0;
+      decay[c] = 0.5;
+      countdown[c] = 0;
+      run_left[c] = 0;
+      gap_left[c] = 0;
+      run_min[c] = 1;
+      run_max[c] = 3;
+      gap_min[c] = 6;
+      gap_max[c] = 12;
+      gated[c] = 0;
+      inverted[c] = 0;
+      for (int w = 0; w < 4; w++) begin
+        window_from[c][w] = 0;
+        window_to[c][w] = -1;
+      end
+    end
+    upcoming_index = 0;
+    frame_position = 0;
+    upcoming_position = 0;
+    for (int k = 0; k < RING; k++)
+      strobe_cycle_of[k] = 0;
+    analog_gap_low = 10;
+    analog_gap_high = 40;
+    analog_amp_low = 80;
+    analog_amp_high = 600;
+    decay_low = 0.5;
+    decay_high = 0.9;
+    noise = 2;
+    run_low = 1;
+    run_high = 3;
+    gap_low = 6;
+    gap_high = 12;
+    high_low = 200;
+    high_high = 900;
+    low_low = 0;
+    low_high = 20;
+    measuring = 0;
+    measured_strobes = 0;
+    measure_first = 0.0;
+    measure_last = 0.0;
+    measure_words = 0;
+    measure_cycles = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    judge_outputs = 0;
+    word_waiting = 0;
+    presented_since = 0;
+    presented_ready = 0;
+    ready_cycles = 0;
+    in_cluster = 0;
+    cluster_channel = 0;
+    cluster_frame = 0;
+    cluster_index = 0;
+    cluster_length = 0;
+    cluster_continued = 0;
+    words_left = 0;
+    cluster_damaged = 0;
+    expect_reset_header = 1;
+    header_frame = -1;
+    words_seen = 0;
+    last_word_cycle = 0;
+    clusters_seen = 0;
+    allow_loss = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      order_time[p] = -1;
+      order_channel[p] = -1;
+      damaged_seen[p] = 0;
+      clusters_of[p] = 0;
+      for (int l = 0; l < LANES; l++) begin
+        lone_latency[p][l] = 0;
+        lone_count[p][l] = 0;
+      end
+    end
+    count_base_run = 0;
+    intact_from_set = 0;
+    intact_from_sample = 0;
+    measure_latency = 0;
+    reset_edges = 0;
+    epoch_due = 1;
+    rise_cycle = 0;
+    preset_edges = 0;
+    apb_cut = 0;
+    for (int k = 0; k < 16; k++) begin
+      cal_data_ring[k] = 0;
+      cal_valid_ring[k] = 0;
+    end
+    cal_checked = 0;
+    apb_busy = 0;
+    apb_cycles = 0;
+    apb_longest = 0;
+    apb_count = 0;
+    heartbeat_sample.delete();
+    heartbeat_sample.push_back(-1);
+    heartbeat_cycle.delete();
+    heartbeat_cycle.push_back(-1);
+    heartbeat_ready.delete();
+    heartbeat_ready.push_back(-1);
+    model = new();
+    fork
+      core_clock();
+      apb_clock();
+      clock_domain();
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog: the run did not finish");
+      end
+    join_none
+    start_up();
+    run_entry();
+    finish_run();
+  end
+
+endmodule
