@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of a level's stages, with the commit of the scripts and RTL that it used. Slack is
+at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, from the flow constraints,
+with placement parasitics unless the stage says otherwise. Hold is not repaired before the clock tree and
+is not reported here. Overflow is the global-route estimate after placement. DRC counts are given only
+where detailed routing ran. A dash marks a figure that the run did not produce or whose log was not kept.
+
+========== ========= =============== ========= ========= ========= ========= ===== ==============================
+run        level     stage reached   WNS (ns)  TNS (ns)  hold (ns) overflow  DRC   area
+========== ========= =============== ========= ========= ========= ========= ===== ==============================
+taps_count zs_part   synthesis       --        --        --        --        --    14,674 cells at 4 taps
+place_1    zs_part   placement       -2.117    --        --        0         --    1190 x 1001.7 um, 52%
+place_1    zs_core   placement       -4.272    --        --        0         --    --
+place_2    zs_part   placement       -0.183    -1.32     --        0         --    1190 x 918.54 um, 17,290 cells
+place_2    zs_core   placement       +0.386    0         --        0         --    4889.36 x 1283.54 um
+place_3    zs_part   placement       +0.679    0         --        0         --    1190 x 918.54 um, 17,206 cells
+place_3    zs_core   placement       +0.480    0         --        0         --    4889.36 x 1283.54 um, 7,784
+========== ========= =============== ========= ========= ========= ========= ===== ==============================
+
+Records
+-------
+
+============== ========== =======================================================================
+run            commit     what it decided
+============== ========== =======================================================================
+taps_count     a92e210    ``FIR_TAPS`` = 4, from the cell count at 4, 6 and 8 taps
+place_1        a92e210    ``scan_en`` and ``test_mode`` trees bounded to the shift period
+place_2        a92e210    the partition's bus answer registered once more at the port
+place_3        804e78e    both levels placed within the timing target
+============== ========== =======================================================================
+
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst`` and ``place_3.rst`` in this folder.
