@@ -148,3 +148,29 @@ $(eval $(call physical_stage,$(PART),place,pdn,zs_part))
 $(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core))
 $(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core))
 $(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
+
+# landing checks
+# function at both levels, the partition flow through global placement, early sign-off of each level on
+# what it has, and the floorplan and scan check, which must also fail on a damaged copy
+SIGNOFF = signoff run -j 8
+CI_OUT = build/signoff/ci
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+
+ci: ci-function ci-flow ci-early ci-floorplan
+	@echo "ci: all steps passed"
+
+ci-function:
+	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench --out $(CI_OUT)/zs_part_function
+	$(SIGNOFF) signoff/zs_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/zs_core_function
+
+ci-flow: place-part check-sdc
+
+ci-early: place-part synth-core
+	$(SIGNOFF) signoff/zs_part.toml --early $(PART)/place.odb --out $(CI_OUT)/zs_part_early
+	$(SIGNOFF) signoff/zs_core.toml --early $(CORE)/synth.v --out $(CI_OUT)/zs_core_early
+
+ci-floorplan: place-part
+	LEVEL=zs_part $(OPENROAD) scripts/check_floorplan.tcl
+	! LEVEL=zs_part MUTATE=macro,pin,chain $(OPENROAD) scripts/check_floorplan.tcl > $(PART)/check_floorplan_damaged.log 2>&1
+	grep -c "^FAIL" $(PART)/check_floorplan_damaged.log
