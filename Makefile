@@ -155,10 +155,30 @@ $(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-assertions ci-flow ci-early ci-floorplan
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-assertions ci-flow ci-early ci-floorplan
 	@echo "ci: all steps passed"
+
+# the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
+BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+ASSERT_DIR = build/bench_assert
+# the macro and cell models as the sign-off bench build writes them
+BENCH_MODELS = $(CI_OUT)/zs_core_function/bench/models.sv
+
+ci-assertions: ci-function
+	rm -rf $(ASSERT_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -j 4 \
+	  --Mdir $(ASSERT_DIR) --top-module zs_core_tb -o bench -Itb -Irtl $(BENCH_MODELS) $(BENCH_FILES) \
+	  > build/bench_assert.log 2>&1 || { tail -20 build/bench_assert.log; exit 1; }
+	for test in $(BENCH_TESTS); do \
+	  $(ASSERT_DIR)/bench +verilator+seed+1 $$test +period_ns=8.333 > $(ASSERT_DIR)/run.log 2>&1; \
+	  if ! grep -qx "BENCH PASS" $(ASSERT_DIR)/run.log || grep -q "BENCH FAIL\|%Error\|Assertion failed" $(ASSERT_DIR)/run.log; \
+	  then tail -5 $(ASSERT_DIR)/run.log; exit 1; fi; \
+	  echo "$$test: BENCH PASS with assertions"; \
+	done
 
 ci-function:
 	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench --out $(CI_OUT)/zs_part_function

@@ -25,14 +25,14 @@ First review
      - high
      - Overlapping or touching windows form one cluster. The loss-free occupancy is stated with headers
        counted (65% at the worst cluster length of 7). Lost clusters are counted per partition.
-     - ``test=short_clusters``
+     - ``test=short``
    * - R2
      - A merger that held its grant for a whole cluster while the partition produced one sample a cycle moved
        one word in three and saturated near 37.5% occupancy.
      - high
      - One 256-word queue per partition in the output buffer. The merger sends only complete clusters,
        round-robin, and forwards a cluster as it arrives only when every queue is empty.
-     - ``test=workload``, ``test=link_use``
+     - ``test=workload``, ``test=link``
    * - R3
      - All 8 channels of a partition close 56-sample clusters in one sample period. With every sample
        written to a fixed ring, 8 free slots last about 100 cycles, less than two cluster reads.
@@ -76,14 +76,14 @@ First review
      - medium
      - Cluster headers carry the 12-bit sample index of the first sample. The pedestal bin is that index
        shifted right by BIN_SHIFT and held at 255.
-     - ``test=long_frame``
+     - ``test=longframe``
    * - R9
      - A core reset 0.2 ns before a clock edge cleared ``link_valid`` and ``cal_out_valid`` inside the
        receiver's capture window, in the middle of a cluster.
      - medium
      - Both are cleared synchronously, just after a clock edge, from a synchronized copy of ``rst_n``. The
        first word after a core reset is a frame header with the reset flag set.
-     - ``test=core_reset``
+     - ``test=corereset``
    * - R10
      - During scan shift, SRAM enables and addresses come from scan flops and write the pedestal memories.
        Reset stations still hold shift data afterwards, so partitions could leave reset in different cycles.
