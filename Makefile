@@ -186,7 +186,7 @@ ci-function:
 
 ci-flow: place-part check-sdc
 
-ci-early: place-part synth-core
+ci-early: place-part abstract-part synth-core
 	$(SIGNOFF) signoff/zs_part.toml --early $(PART)/place.odb --out $(CI_OUT)/zs_part_early
 	$(SIGNOFF) signoff/zs_core.toml --early $(CORE)/synth.v --out $(CI_OUT)/zs_core_early
 

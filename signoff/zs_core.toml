@@ -42,6 +42,11 @@ modes = ["func"]
 output_ns = [0.0, 25.0]
 
 [[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
