@@ -155,9 +155,9 @@ $(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-assertions ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan
 
-ci: ci-function ci-assertions ci-flow ci-early ci-floorplan
+ci: ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan
 	@echo "ci: all steps passed"
 
 # the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
@@ -190,7 +190,78 @@ ci-early: place-part abstract-part synth-core
 	$(SIGNOFF) signoff/zs_part.toml --early $(PART)/place.odb --out $(CI_OUT)/zs_part_early
 	$(SIGNOFF) signoff/zs_core.toml --early $(CORE)/synth.v --out $(CI_OUT)/zs_core_early
 
+# the partition's chains flushed, and a damaged copy that must fail
+ci-scan: place-part
+	$(MAKE) --no-print-directory scan-flush-part scan-flush-bad
+
 ci-floorplan: place-part
 	LEVEL=zs_part $(OPENROAD) scripts/check_floorplan.tcl
 	! LEVEL=zs_part MUTATE=macro,pin,chain $(OPENROAD) scripts/check_floorplan.tcl > $(PART)/check_floorplan_damaged.log 2>&1
 	grep -c "^FAIL" $(PART)/check_floorplan_damaged.log
+
+# scan flush
+# Each level's netlist and chain list are written from a database, and every chain is shifted at once in
+# Verilator, with cell models read from the typical Liberty. The top runs with the partition's netlist in
+# all four instances. SCAN_PART_DB and SCAN_CORE_DB name the databases, for example final.odb once routed.
+SCAN_PART_DB ?= $(PART)/place.odb
+SCAN_CORE_DB ?= $(CORE)/place.odb
+FLUSH = build/scan_flush
+FLUSH_OPENROAD = openroad -exit -threads 2
+FLUSH_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module scan_flush_tb
+
+# damage for the bad-input run: one scan input left open on chain 0, two flops swapped on chain 1
+FLUSH_DAMAGE = si,swap
+
+.PHONY: scan-flush scan-flush-part scan-flush-core scan-flush-bad
+
+scan-flush: scan-flush-part scan-flush-core
+
+$(FLUSH)/cells.v: $(FLUSH_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# $(1) folder, $(2) database, $(3) writer environment
+define flush_write
+	mkdir -p $(1)
+	$(3) IN=$(2) OUT=$(1) $(FLUSH_OPENROAD) scripts/scan_flush.tcl > $(1)/write.log 2>&1; status=$$?; \
+	  grep -E "^(scan|mutate|FAIL|ERROR)" $(1)/write.log; exit $$status
+endef
+
+# $(1) folder, $(2) models and netlists
+define flush_build
+	$(VERILATE) -Mdir $(1)/obj -I$(1) $(2) scripts/scan_flush.sv -o flush > $(1)/build.log 2>&1 || \
+	  { tail -20 $(1)/build.log; exit 1; }
+	grep "Walltime" $(1)/build.log
+endef
+
+define flush_run
+	start=$$(date +%s); $(1)/obj/flush > $(1)/flush.log 2>&1; status=$$?; cat $(1)/flush.log; \
+	  echo "scan flush: simulation $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+endef
+
+scan-flush-part: $(FLUSH)/cells.v
+	rm -rf $(FLUSH)/zs_part
+	$(call flush_write,$(FLUSH)/zs_part,$(SCAN_PART_DB))
+	$(call flush_build,$(FLUSH)/zs_part,$(FLUSH)/cells.v $(FLUSH)/zs_part/macros.v $(FLUSH)/zs_part/netlist.v)
+	$(call flush_run,$(FLUSH)/zs_part)
+
+scan-flush-core: $(FLUSH)/cells.v
+	rm -rf $(FLUSH)/zs_core
+	$(call flush_write,$(FLUSH)/zs_core/zs_part,$(SCAN_PART_DB))
+	$(call flush_write,$(FLUSH)/zs_core,$(SCAN_CORE_DB),PART=$(FLUSH)/zs_core/zs_part)
+	$(call flush_build,$(FLUSH)/zs_core,$(FLUSH)/cells.v $(FLUSH)/zs_core/zs_part/macros.v $(FLUSH)/zs_core/macros.v \
+	  $(FLUSH)/zs_core/zs_part/netlist.v $(FLUSH)/zs_core/netlist.v)
+	$(call flush_run,$(FLUSH)/zs_core)
+
+# must fail on both damaged chains and on no other
+scan-flush-bad: $(FLUSH)/cells.v
+	rm -rf $(FLUSH)/zs_part_bad
+	$(call flush_write,$(FLUSH)/zs_part_bad,$(SCAN_PART_DB),MUTATE=$(FLUSH_DAMAGE))
+	$(call flush_build,$(FLUSH)/zs_part_bad,$(FLUSH)/cells.v $(FLUSH)/zs_part_bad/macros.v $(FLUSH)/zs_part_bad/netlist.v)
+	! $(FLUSH)/zs_part_bad/obj/flush > $(FLUSH)/zs_part_bad/flush.log 2>&1
+	grep -E "FAIL" $(FLUSH)/zs_part_bad/flush.log
+	test "$$(grep -cE 'FAIL$$' $(FLUSH)/zs_part_bad/flush.log)" -eq 2
+	grep -qE '^ +0 .*FAIL$$' $(FLUSH)/zs_part_bad/flush.log
+	grep -qE '^ +1 .*FAIL$$' $(FLUSH)/zs_part_bad/flush.log
+	@echo "scan flush: the damaged partition fails on chains 0 and 1, as it must"

@@ -73,7 +73,7 @@ module zs_cfgbus (
     wire [63:0] up1_rdata;
 
     // outbound stage 3 and return stage 1, one set per partition
-    // the outbound copies are identical, so synthesis must keep them apart
+    // the outbound copies are identical, and keep stops synthesis from merging them into one
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : g_drop
@@ -85,6 +85,7 @@ module zs_cfgbus (
             reg        up1_ack_q;
             reg [15:0] up1_rdata_q;
 
+            (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     down3_req <= 1'b0;
@@ -97,6 +98,7 @@ module zs_cfgbus (
                 end
             end
 
+            (* keep *)
             always @(posedge clk) begin
                 down3_write <= down2_write;
                 down3_addr <= down2_addr;

@@ -42,7 +42,7 @@ module zs_core (
 
     // reset stations, three shared and one per destination
     // the stations carry the reset as data and have no reset of their own, and the copies for the
-    // destinations are identical, so synthesis must keep them apart
+    // destinations are identical, so keep stops synthesis from merging them into one
     reg       reset_trunk1_n;
     reg       reset_trunk2_n;
     reg       reset_trunk3_n;
@@ -50,14 +50,23 @@ module zs_core (
     reg       reset_top_n;
     reg       reset_top_local_n;
 
+    (* keep *)
     always @(posedge clk) begin
         reset_trunk1_n <= reset_sync_n;
         reset_trunk2_n <= reset_trunk1_n;
         reset_trunk3_n <= reset_trunk2_n;
-        reset_part_n <= {4{reset_trunk3_n}};
         reset_top_n <= reset_trunk3_n;
         reset_top_local_n <= reset_top_n;
     end
+
+    genvar station;
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_reset_part
+            (* keep *)
+            always @(posedge clk)
+                reset_part_n[station] <= reset_trunk3_n;
+        end
+    endgenerate
 
     // matches the station and test mode force inside each partition
     wire top_rst_n = reset_top_local_n | test_mode;
