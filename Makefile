@@ -155,9 +155,9 @@ $(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan
+.PHONY: ci ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan ci-own
 
-ci: ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan
+ci: ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan ci-own
 	@echo "ci: all steps passed"
 
 # the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
@@ -193,6 +193,10 @@ ci-early: place-part abstract-part synth-core
 # the partition's chains flushed, and a damaged copy that must fail
 ci-scan: place-part
 	$(MAKE) --no-print-directory scan-flush-part scan-flush-bad
+
+# the project's own checks, with the top's grid for the TopMetal2 spacing
+ci-own: place-part pdn-core
+	$(MAKE) --no-print-directory check-own
 
 ci-floorplan: place-part
 	LEVEL=zs_part $(OPENROAD) scripts/check_floorplan.tcl
@@ -265,3 +269,42 @@ scan-flush-bad: $(FLUSH)/cells.v
 	grep -qE '^ +0 .*FAIL$$' $(FLUSH)/zs_part_bad/flush.log
 	grep -qE '^ +1 .*FAIL$$' $(FLUSH)/zs_part_bad/flush.log
 	@echo "scan flush: the damaged partition fails on chains 0 and 1, as it must"
+
+# own checks
+# what sign-off leaves out: unknown control outputs after either reset, the ADC and stream latencies,
+# the partition's utilization against the floorplan's target and the spacing beside wide TopMetal2 at
+# the top. Each is also run once on a damaged input (MUTATE), which must fail for the reason shown.
+OWN_OUT = build/own_checks
+OWN_OPENROAD = openroad -exit -no_init -threads 1
+OWN_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set))
+UTIL_DB ?= $(PART)/place.odb
+TM2_DB ?= $(CORE)/pdn.odb
+
+.PHONY: check-own check-xprop check-latency check-util check-tm2 check-own-bad
+
+check-own: check-xprop check-latency check-util check-tm2 check-own-bad
+	@echo "check-own: all steps passed"
+
+check-xprop:
+	scripts/check_xprop.sh
+
+check-latency:
+	$(OWN_PYTHON) scripts/check_latency.py
+
+check-util:
+	IN=$(UTIL_DB) $(OWN_OPENROAD) scripts/check_utilization.tcl
+
+check-tm2:
+	$(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB)
+
+check-own-bad:
+	@mkdir -p $(OWN_OUT)
+	! MUTATE=reset scripts/check_xprop.sh > $(OWN_OUT)/xprop_damaged.log 2>&1
+	grep -m 3 "FAIL: .*pready is x" $(OWN_OUT)/xprop_damaged.log
+	! MUTATE=stages $(OWN_PYTHON) scripts/check_latency.py > $(OWN_OUT)/latency_damaged.log 2>&1
+	grep "^FAIL: adc latency differs" $(OWN_OUT)/latency_damaged.log
+	grep "^FAIL: stream latency of u_part1" $(OWN_OUT)/latency_damaged.log
+	! IN=$(UTIL_DB) MUTATE=cells $(OWN_OPENROAD) scripts/check_utilization.tcl > $(OWN_OUT)/util_damaged.log 2>&1
+	grep "^FAIL: utilization" $(OWN_OUT)/util_damaged.log
+	! MUTATE=strap $(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB) > $(OWN_OUT)/tm2_damaged.log 2>&1
+	grep "^FAIL: .* gap at" $(OWN_OUT)/tm2_damaged.log
