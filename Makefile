@@ -308,3 +308,73 @@ check-own-bad:
 	grep "^FAIL: utilization" $(OWN_OUT)/util_damaged.log
 	! MUTATE=strap $(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB) > $(OWN_OUT)/tm2_damaged.log 2>&1
 	grep "^FAIL: .* gap at" $(OWN_OUT)/tm2_damaged.log
+
+# flat timing of both levels and the bus plan
+# FLAT_INPUTS=routed reads the sign-off runs of both levels. FLAT_INPUTS=placed writes netlists and
+# placement estimates of the wires from the placed databases, for development only.
+FLAT_INPUTS ?= routed
+FLAT = build/flat_timing
+FLAT_OUT = $(FLAT)/$(FLAT_INPUTS)
+FLAT_STA = sta -no_init -no_splash -threads 2 -exit
+FLAT_OPENROAD = openroad -exit -no_splash -threads 2
+PART_SIGNOFF ?= build/signoff/zs_part
+CORE_SIGNOFF ?= build/signoff/zs_core
+
+ifeq ($(FLAT_INPUTS),placed)
+BUS_DB = $(CORE)/place.odb
+flat_netlists = PART_NETLIST=$(FLAT_OUT)/zs_part.v CORE_NETLIST=$(FLAT_OUT)/zs_core.v \
+  PART_SPEF=$(FLAT_OUT)/zs_part.spef CORE_SPEF=$(FLAT_OUT)/zs_core.spef
+else
+BUS_DB = $(CORE)/final.odb
+flat_netlists = PART_NETLIST=$(PART_SIGNOFF)/layout/final.v CORE_NETLIST=$(CORE_SIGNOFF)/layout/final.v \
+  PART_SPEF=$(PART_SIGNOFF)/parasitics/$$corner.spef CORE_SPEF=$(CORE_SIGNOFF)/parasitics/$$corner.spef
+endif
+
+define flat_export
+foreach library $$::env(LIBS) { read_liberty $$library }
+read_db $$::env(DB)
+source $$::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement -spef_file $$::env(SPEF)
+write_verilog $$::env(NETLIST)
+endef
+export flat_export
+
+.PHONY: flat-timing flat-export bus-plan flat-damaged
+
+# the placed databases are taken as they stand
+flat-export:
+ifeq ($(FLAT_INPUTS),placed)
+	@mkdir -p $(FLAT_OUT)
+	@for level in zs_part zs_core; do \
+	  test -f build/$$level/place.odb || { echo "build/$$level/place.odb is missing"; exit 1; }; \
+	  libs="$(STA_LIBS)"; [ $$level = zs_core ] && libs="$$libs $(PART)/zs_part_slow.lib"; \
+	  printf '%s\n' "$$flat_export" | LIBS="$$libs" DB=build/$$level/place.odb NETLIST=$(FLAT_OUT)/$$level.v \
+	    SPEF=$(FLAT_OUT)/$$level.spef $(FLAT_OPENROAD) /dev/stdin > $(FLAT_OUT)/export_$$level.log 2>&1 || exit 1; \
+	done
+	@echo "flat: netlists and estimated parasitics of the placed databases in $(FLAT_OUT)"
+endif
+
+flat-timing: flat-export
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(flat_netlists) MODE=$$mode CORNER=$$corner INPUTS=$(FLAT_INPUTS) OUT=$(FLAT_OUT) \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -v "^Warning" $(FLAT_OUT)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+bus-plan: flat-timing
+	@test -f $(BUS_DB) || { echo "$(BUS_DB) is missing"; exit 1; }
+	DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT_OUT) $(FLAT_OPENROAD) scripts/bus_plan.tcl > $(FLAT_OUT)/bus_plan.log 2>&1 \
+	  || { grep -v "^\[" $(FLAT_OUT)/bus_plan.log | tail -20; exit 1; }
+	python3 scripts/bus_plan.py --inputs $(FLAT_INPUTS) --database $(BUS_DB) --trace $(FLAT_OUT) --timing $(FLAT_OUT) \
+	  --command "make bus-plan FLAT_INPUTS=$(FLAT_INPUTS)" --output doc/bus_plan.rst
+
+# both must fail on a damaged input: the top linked without the partition, and a cut bus
+flat-damaged: flat-export
+	@mkdir -p $(FLAT)/damaged
+	corner=slow; ! $(flat_netlists) MODE=func CORNER=slow INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=unlinked \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/damaged/flat_unlinked.log 2>&1
+	grep "^MISS" $(FLAT)/damaged/flat_unlinked.log | head -5
+	! DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=cut $(FLAT_OPENROAD) scripts/bus_plan.tcl \
+	  > $(FLAT)/damaged/bus_cut.log 2>&1
+	grep "^FAIL" $(FLAT)/damaged/bus_cut.log
