@@ -155,9 +155,9 @@ $(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan ci-own
+.PHONY: ci ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
 
-ci: ci-function ci-assertions ci-flow ci-early ci-floorplan ci-scan ci-own
+ci: ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
 	@echo "ci: all steps passed"
 
 # the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
@@ -183,6 +183,9 @@ ci-assertions: ci-function
 ci-function:
 	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench --out $(CI_OUT)/zs_part_function
 	$(SIGNOFF) signoff/zs_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/zs_core_function
+
+# the partition's views come ahead of the top's synthesis, whose database needs them
+ci-views: place-part abstract-part
 
 ci-flow: place-part check-sdc
 
