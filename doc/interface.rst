@@ -64,7 +64,7 @@ port                        dir   function
 ``cfg_req``                 in    one-cycle configuration request
 ``cfg_write``               in    1 for a write
 ``cfg_addr[11:0]``          in    partition word address
-``cfg_wdata[15:0]``         in    write data
+``cfg_wdata[11:0]``         in    write data
 ``cfg_apply``               in    one-cycle apply pulse of a commit
 ``cfg_ack``                 out   one-cycle end of the request, with ``cfg_rdata``
 ``cfg_rdata[15:0]``         out   read data, zero after a write

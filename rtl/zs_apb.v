@@ -19,7 +19,7 @@ module zs_apb (
     output wire        bus_req,
     output wire        bus_write,
     output wire [11:0] bus_addr,
-    output wire [15:0] bus_wdata,
+    output wire [11:0] bus_wdata,
     output wire [3:0]  bus_select,
     output wire        bus_apply,
     input  wire        bus_ack,
@@ -61,7 +61,7 @@ module zs_apb (
     reg        req_flag_q;
     reg [13:0] req_hold_addr;
     reg        req_hold_write;
-    reg [15:0] req_hold_wdata;
+    reg [11:0] req_hold_wdata;
 
     // response held stable while ack_flag_q is high, max delay path into the apb domain
     reg        ack_flag_q;
@@ -75,7 +75,7 @@ module zs_apb (
 
     // byte lanes and upper write data are ignored
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_apb_bits = ^{paddr[1:0], pwdata[31:16]};
+    wire unused_apb_bits = ^{paddr[1:0], pwdata[31:12]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire access = psel & penable;
@@ -151,7 +151,7 @@ module zs_apb (
         if (apb_state == APB_IDLE) begin
             req_hold_addr <= paddr[15:2];
             req_hold_write <= pwrite;
-            req_hold_wdata <= pwdata[15:0];
+            req_hold_wdata <= pwdata[11:0];
         end
     end
 
@@ -172,7 +172,7 @@ module zs_apb (
     reg [1:0]  core_state;
     reg [13:0] command_addr;
     reg        command_write;
-    reg [15:0] command_wdata;
+    reg [11:0] command_wdata;
     reg        bus_req_q;
     reg        bus_apply_q;
 

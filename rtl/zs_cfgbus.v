@@ -4,7 +4,7 @@ module zs_cfgbus (
     input  wire        req,
     input  wire        write,
     input  wire [11:0] addr,
-    input  wire [15:0] wdata,
+    input  wire [11:0] wdata,
     input  wire [3:0]  select,
     input  wire        apply,
     output wire        ack,
@@ -12,7 +12,7 @@ module zs_cfgbus (
     output wire [3:0]  part_req,
     output wire [3:0]  part_write,
     output wire [47:0] part_addr,
-    output wire [63:0] part_wdata,
+    output wire [47:0] part_wdata,
     output wire [3:0]  part_apply,
     input  wire [3:0]  part_ack,
     input  wire [63:0] part_rdata
@@ -34,13 +34,13 @@ module zs_cfgbus (
     reg        down1_apply;
     reg        down1_write;
     reg [11:0] down1_addr;
-    reg [15:0] down1_wdata;
+    reg [11:0] down1_wdata;
     reg [3:0]  down1_select;
     reg        down2_req;
     reg        down2_apply;
     reg        down2_write;
     reg [11:0] down2_addr;
-    reg [15:0] down2_wdata;
+    reg [11:0] down2_wdata;
     reg [3:0]  down2_select;
 
     always @(posedge clk or negedge rst_n) begin
@@ -81,7 +81,7 @@ module zs_cfgbus (
             reg        down3_apply;
             reg        down3_write;
             reg [11:0] down3_addr;
-            reg [15:0] down3_wdata;
+            reg [11:0] down3_wdata;
             reg        up1_ack_q;
             reg [15:0] up1_rdata_q;
 
@@ -110,7 +110,7 @@ module zs_cfgbus (
             assign part_apply[part] = down3_apply;
             assign part_write[part] = down3_write;
             assign part_addr[12*part +: 12] = down3_addr;
-            assign part_wdata[16*part +: 16] = down3_wdata;
+            assign part_wdata[12*part +: 12] = down3_wdata;
             assign up1_ack[part] = up1_ack_q;
             assign up1_rdata[16*part +: 16] = up1_rdata_q;
         end

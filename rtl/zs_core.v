@@ -101,7 +101,7 @@ module zs_core (
     wire [3:0]   part_cfg_req;
     wire [3:0]   part_cfg_write;
     wire [47:0]  part_cfg_addr;
-    wire [63:0]  part_cfg_wdata;
+    wire [47:0]  part_cfg_wdata;
     wire [3:0]   part_cfg_apply;
     wire [3:0]   part_cfg_ack;
     wire [63:0]  part_cfg_rdata;
@@ -118,7 +118,7 @@ module zs_core (
         .cfg_req       (part_cfg_req[0]),
         .cfg_write     (part_cfg_write[0]),
         .cfg_addr      (part_cfg_addr[11:0]),
-        .cfg_wdata     (part_cfg_wdata[15:0]),
+        .cfg_wdata     (part_cfg_wdata[11:0]),
         .cfg_apply     (part_cfg_apply[0]),
         .cfg_ack       (part_cfg_ack[0]),
         .cfg_rdata     (part_cfg_rdata[15:0]),
@@ -140,7 +140,7 @@ module zs_core (
         .cfg_req       (part_cfg_req[1]),
         .cfg_write     (part_cfg_write[1]),
         .cfg_addr      (part_cfg_addr[23:12]),
-        .cfg_wdata     (part_cfg_wdata[31:16]),
+        .cfg_wdata     (part_cfg_wdata[23:12]),
         .cfg_apply     (part_cfg_apply[1]),
         .cfg_ack       (part_cfg_ack[1]),
         .cfg_rdata     (part_cfg_rdata[31:16]),
@@ -162,7 +162,7 @@ module zs_core (
         .cfg_req       (part_cfg_req[2]),
         .cfg_write     (part_cfg_write[2]),
         .cfg_addr      (part_cfg_addr[35:24]),
-        .cfg_wdata     (part_cfg_wdata[47:32]),
+        .cfg_wdata     (part_cfg_wdata[35:24]),
         .cfg_apply     (part_cfg_apply[2]),
         .cfg_ack       (part_cfg_ack[2]),
         .cfg_rdata     (part_cfg_rdata[47:32]),
@@ -184,7 +184,7 @@ module zs_core (
         .cfg_req       (part_cfg_req[3]),
         .cfg_write     (part_cfg_write[3]),
         .cfg_addr      (part_cfg_addr[47:36]),
-        .cfg_wdata     (part_cfg_wdata[63:48]),
+        .cfg_wdata     (part_cfg_wdata[47:36]),
         .cfg_apply     (part_cfg_apply[3]),
         .cfg_ack       (part_cfg_ack[3]),
         .cfg_rdata     (part_cfg_rdata[63:48]),
@@ -283,7 +283,7 @@ module zs_core (
     wire        bus_req;
     wire        bus_write;
     wire [11:0] bus_addr;
-    wire [15:0] bus_wdata;
+    wire [11:0] bus_wdata;
     wire [3:0]  bus_select;
     wire        bus_apply;
     wire        bus_ack;

@@ -12,7 +12,7 @@ module zs_part #(
     input  wire        cfg_req,
     input  wire        cfg_write,
     input  wire [11:0] cfg_addr,
-    input  wire [15:0] cfg_wdata,
+    input  wire [11:0] cfg_wdata,
     input  wire        cfg_apply,
     output wire        cfg_ack,
     output wire [15:0] cfg_rdata,
@@ -36,7 +36,7 @@ module zs_part #(
 
     // no register holds more than 12 bits, so the upper write data bits are dropped
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_inputs = ^{scan_in, cfg_wdata[15:12]};
+    wire unused_inputs = ^{scan_in};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // registers
@@ -62,7 +62,7 @@ module zs_part #(
         .cfg_req     (cfg_req),
         .cfg_write   (cfg_write),
         .cfg_addr    (cfg_addr),
-        .cfg_wdata   (cfg_wdata[11:0]),
+        .cfg_wdata   (cfg_wdata),
         .cfg_ack     (cfg_ack),
         .cfg_rdata   (cfg_rdata),
         .coeff       (coeff),
