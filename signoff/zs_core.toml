@@ -62,6 +62,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# coverage exclusions, each reached by no input in functional mode
+[[coverage.exclude]]
+module = "zs_baseline"
+text = ["committed = commit_overflow ?"]
+reason = "The 13-bit sum of the 12-bit baseline and the oldest live 9-bit update never leaves the 12-bit range, so the saturation of step 5b of \"Processing of one channel\" in \"Interface of the zero-suppression core\" has no input. An update u[n] is f[n] - E[n] limited to STEP, so E[n] + u[n] lies between E[n] and f[n], and f is the saturated 12-bit filter output. While no non-zero update is discarded, the baseline at the commit of u[n] equals E[n], so the sum is E[n] + u[n] = E[n+1], which stays in -2048 to 2047 by induction from B = 0 with no update after reset. A non-zero update is discarded only when a later sample is above, and step c then discards every other pending update, which restarts the chain at E = B. The sum is formed the same way for member samples, whose result is not used."
+
+[[coverage.exclude]]
+module = "zs_apb"
+text = ["else if (!ack_seen) begin"]
+reason = "ack_seen is high in APB_IDLE only after a request that the APB side stopped waiting for, and core_up is then low. An APB reset clears the acknowledge synchronizer and holds it until two pclk edges after preset_n rises, while the core side drops ack_flag_q within three clk cycles of the request falling. The APB side gives up on core_up falling, which follows rst_n at once; the reset stations clear ack_flag_q five clk cycles later, so ack_seen is low again within three pclk cycles of rst_n falling, while core_up stays low for the at least four pclk cycles of rst_n low and two pclk edges more."
+
 [[allow]]
 what = "unread_input"
 names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "paddr[0]", "paddr[1]"]

@@ -23,6 +23,7 @@ module zs_core_tb;
   localparam int RESET_CLK_CYCLES = 24;
   localparam int RESET_PCLK_CYCLES = 4;
   localparam int PASS_LATENCY = 3;
+  localparam int RELEASE_CYCLES = 7;
   localparam int RING = 4096;
   localparam int HEADER_LAG = 60;
 
@@ -199,6 +200,9 @@ module zs_core_tb;
   bit measure_latency;
   int lone_latency[PARTITIONS][LANES];
   int lone_count[PARTITIONS][LANES];
+  bit measure_span;
+  longint header_cycle;
+  int spans_checked;
 
   // resets
   int reset_edges = 0;
@@ -448,6 +452,7 @@ module zs_core_tb;
 
   task automatic check_calibration();
     int found;
+    bit expected;
     if (cycle < 8)
       return;
     if (cal_out_data !== cal_data_ring[(cycle - PASS_LATENCY) % 16]) begin
@@ -458,10 +463,18 @@ module zs_core_tb;
       fail($sformatf("calibration data: expected 0x%016h, got 0x%016h (matches the input %0d cycles earlier, expected %0d)",
                      cal_data_ring[(cycle - PASS_LATENCY) % 16], cal_out_data, found, PASS_LATENCY));
     end
-    if (cal_out_valid && !cal_valid_ring[(cycle - PASS_LATENCY) % 16])
-      fail("cal_out_valid high where cal_in_valid was low three cycles earlier");
-    if (!cal_out_valid && cal_valid_ring[(cycle - PASS_LATENCY) % 16] && rst_n && cycle > rise_cycle + 16)
-      fail("cal_out_valid low where cal_in_valid was high three cycles earlier");
+
+    // the top logic leaves reset RELEASE_CYCLES edges after rst_n rises (synchronizer, stations, first
+    // stage), and the valid of an input taken before that is dropped
+    expected = cal_valid_ring[(cycle - PASS_LATENCY) % 16];
+    if (rst_n ? cycle - PASS_LATENCY < rise_cycle + RELEASE_CYCLES : reset_edges >= 3)
+      expected = 0;
+    if (cal_out_valid && !expected)
+      fail($sformatf("cal_out_valid high where it must be low (cal_in_valid %0b three cycles earlier, %0d cycles after rst_n rose)",
+                     cal_valid_ring[(cycle - PASS_LATENCY) % 16], cycle - rise_cycle));
+    if (!cal_out_valid && expected && rst_n)
+      fail($sformatf("cal_out_valid low where cal_in_valid was high three cycles earlier (%0d cycles after rst_n rose)",
+                     cycle - rise_cycle));
     cal_checked++;
   endtask
 
@@ -518,6 +531,13 @@ module zs_core_tb;
     apb_cut = 1;
     psel = 0;
     penable = 0;
+  end
+
+  // the APB reset asserts asynchronously, so the outputs are low before the next pclk edge
+  always @(negedge preset_n) begin
+    #(1.0);
+    if (judge_outputs && !preset_n && (pready || pslverr || prdata != 0))
+      fail($sformatf("APB outputs not low 1 ns into the APB reset: pready %0b pslverr %0b prdata 0x%08h", pready, pslverr, prdata));
   end
 
   always @(posedge pclk) begin
@@ -594,6 +614,7 @@ module zs_core_tb;
             fail($sformatf("cluster of channel %0d offered %0d cycles after heartbeat %0d, whose frame header has not been sent",
                            cluster_channel, presented_since - heartbeat_cycle[header_frame + 1], header_frame + 1));
           cluster_levels.delete();
+          header_cycle = cycle;
           words_left = (cluster_length + 2) / 3;
           cluster_damaged = 0;
           in_cluster = 1;
@@ -615,6 +636,8 @@ module zs_core_tb;
       else if (word[10*k +: 10] != 0)
         fail($sformatf("data word 0x%08h of channel %0d: unused field %0d not zero", word, cluster_channel, k));
     words_left--;
+    if (words_left == 0 && measure_span && cluster_length == MAX_LENGTH)
+      check_span();
     if (words_left == 0) begin
       cluster_damaged = word[31:30] == 2'b11;
       in_cluster = 0;
@@ -623,6 +646,20 @@ module zs_core_tb;
       score_cluster();
     end
   endtask
+
+  // The readout reads at least 8 samples in every 9 cycles, and with every queue empty the merger
+  // forwards the words as they arrive, so a lone cluster spans at most 9L/8 cycles on the link.
+  // One more cycle is allowed for the header, which is issued ahead of the first read.
+  function automatic void check_span();
+    longint limit;
+    limit = (9 * cluster_length + 7) / 8 + 1;
+    if (cycle - header_cycle > limit)
+      fail($sformatf("lone cluster of channel %0d with %0d samples took %0d cycles from its header to its last word, at most %0d allowed",
+                     cluster_channel, cluster_length, cycle - header_cycle, limit));
+    $display("lone cluster of channel %0d with %0d samples: %0d cycles from header to last word", cluster_channel,
+             cluster_length, cycle - header_cycle);
+    spans_checked++;
+  endfunction
 
   // scoreboard
 
@@ -1350,6 +1387,18 @@ module zs_core_tb;
     figure("lone_latency_cycles", $sformatf("%0d", lone_latency[0][0]));
     figure("lone_latency_spread_cycles", $sformatf("%0d", spread));
 
+    // one lone run of 60 above samples in each partition, whose first 56 members form a full cluster
+    quiet = 1;
+    measure_span = 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      run_left[p * LANES + (3 * p + 1) % LANES] = 60;
+      wait_strobes(90);
+    end
+    drain();
+    measure_span = 0;
+    if (spans_checked != PARTITIONS)
+      fail($sformatf("%0d lone full clusters were timed, expected %0d", spans_checked, PARTITIONS));
+
     quiet = 0;
     frame_length = 64;
     next_heartbeat = model.since_reset + 1;
@@ -1588,12 +1637,13 @@ module zs_core_tb;
     int pick_at;
     int entry;
     int lane;
+    int spots[48];
     thresholds = '{600, 600, 800, 600};
     gains = '{-1024, -1024, -512, -1024};
     for (int c = 0; c < CHANNELS; c++)
       for (int b = 0; b < 4; b++)
         order.push_back(c * BINS + b);
-    // x = sample - P never saturates here, so every pedestal bit reaches the filter
+    // x = sample - P never saturates in bins 0 to 3, so every pedestal bit reaches the filter
     while (order.size() > 0) begin
       pick_at = uniform(0, order.size() - 1);
       entry = order[pick_at];
@@ -1608,7 +1658,11 @@ module zs_core_tb;
       high = low == 700 ? 1000 : (low == 1100 ? 1550 : 2300);
       write_pedestal(entry / BINS, entry % BINS, uniform(low, high));
     end
-    check_pedestals(24, 3);
+    // bin 4 is reached only in frames longer than 16 samples. On lane 7 it saturates x at -2048, which
+    // a gain of -1 drives past the filter's full scale and a gain of -0.5 to 1024, above the threshold.
+    for (int c = 0; c < CHANNELS; c++)
+      write_pedestal(c, 4, c % LANES == 7 ? uniform(3800, 4095) : uniform(700, 1000));
+    check_pedestals(24, 4);
     for (int q = 0; q < PARTITIONS; q++) begin
       for (int k = 0; k < FIR_TAPS; k++)
         coeff[k] = k == 0 ? gains[q] : 0;
@@ -1626,6 +1680,23 @@ module zs_core_tb;
       inverted[c] = 1;
     start_traffic(16);
     wait_strobes(320);
+
+    // frames of 20 samples, so indices 16 to 19 use bin 4
+    frame_length = 20;
+    wait_strobes(100);
+    frame_length = 16;
+    wait_strobes(40);
+
+    // accesses to unused bins while the strobes run, with strobe jitter so that some meet a strobe read
+    strobe_jitter = 3;
+    foreach (spots[k]) begin
+      spots[k] = uniform(0, CHANNELS - 1) * BINS + uniform(8, BINS - 1);
+      write_pedestal(spots[k] / BINS, spots[k] % BINS, uniform(0, 4095));
+    end
+    foreach (spots[k])
+      check_reg(pedestal_address(spots[k] / BINS, spots[k] % BINS), model.pedestal[spots[k] / BINS][spots[k] % BINS],
+                $sformatf("pedestal of ch %0d bin %0d written during traffic", spots[k] / BINS, spots[k] % BINS));
+    strobe_jitter = 0;
     drain();
     check_counters();
   endtask
@@ -1756,10 +1827,47 @@ module zs_core_tb;
       write_config(p, REG_STEP, 32'(uniform(0, 255)));
       check_shadows(p);
     end
+
+    // a new set whose COMMIT write is cut in the core's decode cycle
+    new_shadows(2);
+    commit_cut_by_reset();
     wait_strobes(40);
     drain();
     check_counters();
     check_reg(REG_FRAME, model.frame, "FRAME when idle");
+  endtask
+
+  // The APB reset falls between the first two clk edges that sample the request, so the core decodes
+  // the COMMIT write after the request has gone. Either outcome is allowed, and COMMIT bit 0 tells which.
+  task automatic commit_cut_by_reset();
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    heartbeat_hold = 1;
+    fork
+      apb_transfer(1, REG_COMMIT, 1, data, error, cut);
+      begin
+        wait (apb_busy);
+        @(posedge pclk);
+        @(posedge pclk);
+        @(posedge clk);
+        #(period * 0.5);
+        apb_reset(PCLK_PERIOD * RESET_PCLK_CYCLES);
+      end
+    join
+    if (!cut)
+      fail("a COMMIT write ended although an APB reset fell during it");
+    wait_pclk(3);
+    read_reg(REG_COMMIT, data);
+    if (data == 1)
+      model.arm_commit();
+    else if (data != 0)
+      fail($sformatf("COMMIT reads 0x%08h after a COMMIT write cut by an APB reset", data));
+    $display("COMMIT write cut by an APB reset: %0s", pick(data == 1, "applied", "dropped"));
+    heartbeat_not_before = cycle + 6;
+    heartbeat_hold = 0;
+    if (data == 1)
+      wait_commit_applied();
   endtask
 
   task automatic random_config();
@@ -2030,6 +2138,9 @@ module zs_core_tb;
     intact_from_set = 0;
     intact_from_sample = 0;
     measure_latency = 0;
+    measure_span = 0;
+    header_cycle = 0;
+    spans_checked = 0;
     reset_edges = 0;
     epoch_due = 1;
     rise_cycle = 0;
