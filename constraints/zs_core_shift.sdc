@@ -60,3 +60,11 @@ set_input_delay -clock pclk 0.0 [get_ports preset_n]
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n preset_n}]
 # the synchronizers take up the release, so the reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_n preset_n}]
+
+# clk and pclk crossings
+# the tester's two shift clocks have no fixed phase, and the only paths between them are the bridge's
+# synchronized handshake and held data, which capture nothing while scan_en selects the scan inputs
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -77,3 +77,36 @@ reason = "ack_seen is high in APB_IDLE only after a request that the APB side st
 what = "unread_input"
 names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "paddr[0]", "paddr[1]"]
 reason = "the APB data bus is 32 bits wide and no register holds more than 12 written bits; registers are word-aligned, so the two low address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[18]", "prdata[19]", "prdata[21]", "prdata[23]", "prdata[24]", "prdata[26]", "prdata[29]", "prdata[31]"]
+reason = "only the ID register drives the upper half of prdata, and these bits of its constant value are 0"
+
+# clock and reset crossings, all inside the APB bridge and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_flag_q", "u_apb.ack_flag_q"]
+reason = "four-phase request and acknowledge flags, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+modes = ["func"]
+reason = "the APB reset asserts asynchronously and is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_hold_addr", "u_apb.req_hold_write", "u_apb.req_hold_wdata"]
+reason = "held on the APB side from before the request flag rises until the acknowledge is seen; the core side loads them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.resp_hold_rdata", "u_apb.resp_hold_err"]
+reason = "held on the core side from before the acknowledge flag rises until the request falls; the APB side loads them when its synchronized acknowledge rises"
