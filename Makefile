@@ -15,7 +15,8 @@ CORE_RTL := $(call rtl_of,$(CORE_CONFIG))
 
 # stage scripts share whatever else lies beside them
 STAGE_DIR = flow/tcl
-STAGE_SCRIPTS = $(STAGE_DIR)/floorplan.tcl $(STAGE_DIR)/pdn.tcl $(STAGE_DIR)/place.tcl
+STAGE_SCRIPTS = $(STAGE_DIR)/floorplan.tcl $(STAGE_DIR)/pdn.tcl $(STAGE_DIR)/place.tcl \
+  $(STAGE_DIR)/cts.tcl $(STAGE_DIR)/cts_core.tcl $(STAGE_DIR)/route.tcl $(STAGE_DIR)/finish.tcl
 STAGE_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard $(STAGE_DIR)/*.tcl))
 
 .PHONY: synth-part synth-core abstract-part taps-part check-sdc
@@ -62,19 +63,26 @@ taps-part:
 	grep -H "Chip area" $(PART)/reports/ihp-sg13g2/zs_part/taps*/synth_stat.txt
 
 # partition views for the top
-# the placed partition is taken as it stands, so it is hashed here but not remade, and make place-part
+# the routed partition with each corner's extracted parasitics once it exists, else the placed one.
+# Either is taken as it stands, so it is hashed here but not remade, and make finish-part or place-part
 # comes first where the stages should run again. The timing models are written with the flow
 # constraints less the drivers, which write_timing_model would count into every arc. Each corner gets a
 # session of its own, since with several corners loaded every view takes the slow clock-to-output.
+PART_ROUTED = $(wildcard $(PART)/final.odb)
+PART_ABSTRACT = $(if $(PART_ROUTED),6_final,3_place)
+PART_ABSTRACT_FILES = $(if $(PART_ROUTED),$(PART)/final.odb $(PART)/final_slow.spef $(PART)/final_fast.spef \
+  $(PART)/final_typ.spef,$(PART)/place.odb)
+
 $(PART)/abstract.stamp: $(PART_CONFIG) constraints/zs_part_flow.sdc FORCE
-	$(call stamp,$(PART)/place.odb)
+	$(call stamp,$(PART_ABSTRACT_FILES))
 
 $(PART_VIEWS) &: $(PART)/abstract.stamp
 	mkdir -p $(PART_RESULTS)
-	cp $(PART)/place.odb $(PART_RESULTS)/3_place.odb
-	sed '/^set_driving_cell/d' constraints/zs_part_flow.sdc > $(PART_RESULTS)/3_place.sdc
+	cp $(firstword $(PART_ABSTRACT_FILES)) $(PART_RESULTS)/$(PART_ABSTRACT).odb
+	sed '/^set_driving_cell/d' constraints/zs_part_flow.sdc > $(PART_RESULTS)/$(PART_ABSTRACT).sdc
 	for corner in slow fast typ; do \
-	  $(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) ABSTRACT_SOURCE=3_place CORNERS=$$corner \
+	  $(if $(PART_ROUTED),cp $(PART)/final_$$corner.spef $(PART_RESULTS)/6_final.spef;) \
+	  $(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) ABSTRACT_SOURCE=$(PART_ABSTRACT) CORNERS=$$corner \
 	    do-generate_abstract || exit 1; \
 	done
 	cp $(PART_RESULTS)/zs_part.lef $(PART_RESULTS)/zs_part_slow.lib $(PART_RESULTS)/zs_part_fast.lib \
@@ -145,9 +153,78 @@ endef
 $(eval $(call physical_stage,$(PART),floorplan,synth,zs_part))
 $(eval $(call physical_stage,$(PART),pdn,floorplan,zs_part))
 $(eval $(call physical_stage,$(PART),place,pdn,zs_part))
+
+# partition tree, routing and finish, on six threads
+PART_OPENROAD = openroad -exit -threads 6
+
+.PHONY: cts-part route-part finish-part route-part-mutated
+cts-part: $(PART)/cts.odb
+route-part: $(PART)/route.odb
+finish-part: $(PART)/final.odb
+
+define part_stage
+$(PART)/$(1).stamp: $(PART)/$(2).odb $(STAGE_DIR)/$(1).tcl $(STAGE_HELPERS) constraints/zs_part_flow.sdc FORCE
+	$$(stamp)
+
+$(addprefix $(PART)/,$(3)) &: $(PART)/$(1).stamp
+	LEVEL=zs_part IN=$(PART)/$(2).odb OUT=$(PART)/$(firstword $(3)) $(PART_OPENROAD) $(STAGE_DIR)/$(1).tcl
+endef
+
+$(eval $(call part_stage,cts,place,cts.odb))
+$(eval $(call part_stage,route,cts,route.odb))
+$(eval $(call part_stage,finish,route,final.odb final.gds final.v final_slow.spef final_fast.spef final_typ.spef))
+
+# the global-route gate must refuse a partition that no net can cross
+route-part-mutated: $(PART)/cts.odb
+	! LEVEL=zs_part MUTATE=overflow IN=$(PART)/cts.odb OUT=$(PART)/route_mutated.odb $(PART_OPENROAD) \
+	  $(STAGE_DIR)/route.tcl > $(PART)/route_mutated.log 2>&1
+	grep "^ERROR: global route overflow" $(PART)/route_mutated.log
+
 $(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core))
 $(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core))
 $(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
+
+# top clock structure, routing and finish
+# the tree stage is the top's own script and balances to the partition's views, which it hashes but does
+# not remake. Routing and finish are the shared stages, and the GDS merges the routed partition's.
+.PHONY: cts-core route-core finish-core clock-skew-core clock-skew-core-bad
+cts-core: $(CORE)/cts.odb
+route-core: $(CORE)/route.odb
+finish-core: $(CORE)/final.odb
+
+$(CORE)/cts.stamp: $(CORE)/place.odb $(STAGE_DIR)/cts_core.tcl $(STAGE_HELPERS) constraints/zs_core_flow.sdc FORCE
+	$(call stamp,$(PART_VIEWS))
+
+$(CORE)/cts.odb: $(CORE)/cts.stamp
+	LEVEL=zs_core IN=$(CORE)/place.odb OUT=$@ $(OPENROAD) $(STAGE_DIR)/cts_core.tcl
+
+$(eval $(call physical_stage,$(CORE),route,cts,zs_core))
+
+$(CORE)/finish.stamp: $(CORE)/route.odb $(STAGE_DIR)/finish.tcl $(STAGE_HELPERS) constraints/zs_core_flow.sdc FORCE
+	$(call stamp,$(PART)/final.gds $(PART_VIEWS))
+
+$(CORE)/final.odb $(CORE)/final.gds $(CORE)/final.v $(CORE)/final.spef &: $(CORE)/finish.stamp
+	LEVEL=zs_core IN=$(CORE)/route.odb OUT=$(CORE)/final.odb $(OPENROAD) $(STAGE_DIR)/finish.tcl
+
+# clock insertion delay and skew across the partition boundary, each corner and mode in a session of its
+# own, on the final database once it exists. The damaged run must fail.
+SKEW_DB ?= $(if $(wildcard $(CORE)/final.odb),$(CORE)/final.odb,$(CORE)/cts.odb)
+SKEW_LOGS = $(CORE)/reports/clock_skew
+
+clock-skew-core:
+	mkdir -p $(SKEW_LOGS)
+	for corner in slow typ fast; do for mode in func shift; do \
+	  LEVEL=zs_core ODB=$(SKEW_DB) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/clock_skew.tcl \
+	    > $(SKEW_LOGS)/$${corner}_$$mode.log 2>&1; status=$$?; \
+	  grep "^clock_skew: .*\(boundary\|top registers\|flat\|PASS\|FAIL\)\|^FAIL\|^ERROR" $(SKEW_LOGS)/$${corner}_$$mode.log; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; done; [ -z "$$failed" ]
+
+clock-skew-core-bad:
+	mkdir -p $(SKEW_LOGS)
+	! LEVEL=zs_core ODB=$(SKEW_DB) CORNER=fast MODE=func MUTATE=branch $(OPENROAD) scripts/clock_skew.tcl \
+	  > $(SKEW_LOGS)/damaged.log 2>&1
+	grep "^mutate\|^FAIL" $(SKEW_LOGS)/damaged.log
 
 # landing checks
 # function at both levels, the partition flow through global placement, early sign-off of each level on

@@ -116,11 +116,40 @@ proc read_timing_libraries {} {
   }
 }
 
-proc read_stage_database {path} {
+# slow and fast, each with its own SRAM and partition views, for the stages from the clock tree on
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_corner_libraries {} {
+  global platform sram_dir srams level part_lib corner_libraries
+  define_corners {*}[dict keys $corner_libraries]
+  dict for {corner names} $corner_libraries {
+    lassign $names stdcell suffix
+    read_liberty -corner $corner [file join $platform lib $stdcell.lib]
+    foreach sram $srams {
+      read_liberty -corner $corner [file join $sram_dir lib ${sram}_$suffix.lib]
+    }
+    if {$level eq "zs_core"} {
+      set view [string map [list _slow.lib _$corner.lib] $part_lib]
+      need_file $view
+      read_liberty -corner $corner $view
+    }
+  }
+}
+
+proc read_stage_database {path {corners single}} {
   need_file $path
   read_db $path
-  read_timing_libraries
+  if {$corners eq "both"} {
+    read_corner_libraries
+  } else {
+    read_timing_libraries
+  }
 }
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 proc macros_of {master_pattern} {
   set found {}
@@ -238,4 +267,189 @@ proc first_stage {inst domain_of} {
     }
   }
   return 0
+}
+
+# corner parasitics
+# Sign-off extracts at nominal RC and times the slow corner with 1.12 times the capacitance and the fast
+# corner with 0.88 times, so the stages scale the platform's wire capacitance and the extracted
+# parasitics alike. Weak drivers on the long nets around the pedestal SRAMs make setup sensitive to it.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+  global platform corner_capacitance
+  set rc_file [file join $platform setRC.tcl]
+  source $rc_file
+  set channel [open $rc_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set scaled 0
+  dict for {corner factor} $corner_capacitance {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        incr scaled
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        incr scaled
+      }
+    }
+  }
+  if {$scaled == 0} {
+    error "no layer or wire RC found in $rc_file"
+  }
+}
+
+# STEM_CORNER.spef for each corner, the nominal one as STEM_typ.spef, read back by corner
+# adjust_rc scales the extracted values, not the last adjusted ones.
+proc extract_corners {stem} {
+  global platform corner_capacitance
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  write_spef ${stem}_typ.spef
+  dict for {corner factor} $corner_capacitance {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef ${stem}_$corner.spef
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# Extraction rewrites the wires it reads and drops the router's patches, so a session that still routes
+# or writes the layout extracts a saved copy in a session of its own.
+proc extract_apart {odb stem} {
+  global root build level
+  set script [file join $build objects extract_apart.tcl]
+  file mkdir [file dirname $script]
+  set channel [open $script w]
+  puts $channel "source [file join $root flow tcl settings.tcl]"
+  puts $channel "read_stage_database $odb both"
+  puts $channel "extract_corners $stem"
+  close $channel
+  exec env LEVEL=$level openroad -exit -threads [sta::thread_count] $script >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    need_file ${stem}_$corner.spef
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# routing
+# Metal2 and Metal3 are held back for pin access, which keeps detailed routing short on this kit.
+# Metal3 keeps 60% because every wire into the pedestal channel enters at its east end, where half
+# of Metal3 left a few gcells over capacity.
+proc set_route_layers {} {
+  global signal_layers max_signal_layer
+  set_routing_layers -signal $signal_layers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+}
+
+proc route_overflow {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {overflow:(\d+)} $line -> amount]} {
+        incr overflow $amount
+      }
+    }
+    close $channel
+  }
+  return $overflow
+}
+
+# A run that still has violations after 30 iterations is not converging and is stopped.
+proc route_detailed {drc_report} {
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+}
+
+# antennas on the routed wires, a few rounds at most
+proc route_antennas {drc_report antenna_report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas -report_file $antenna_report]
+    puts "route: $antennas antenna violations after round [expr {$round - 1}]"
+    if {$antennas == 0} {
+      return 0
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    route_detailed $drc_report
+  }
+  return [check_antennas -report_file $antenna_report]
+}
+
+# The router writes its report even when it is empty, so a missing one means it never finished.
+proc count_markers {report} {
+  need_file $report
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# clock tree and routing margins
+# Hold lost about 50 ps from global-route to extracted parasitics on the routed partition, so it is
+# repaired to 80 ps.
+set setup_margin 0.2
+set hold_margin 0.08
+
+proc report_stage_timing {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
+
+# insertion delay and skew at each corner: every register and SRAM clock pin, then the SRAMs alone
+# A pin's arrival at one corner is read from its own path tags, since pin properties give the worst corner.
+proc report_clock_arrivals {stage} {
+  global build
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set macro_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lappend macro_pins $name
+    }
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) .*\(clock prop\)} [$path tag] -> corner]} {
+        set time [expr {[$path arrival] * 1e9}]
+        if {![dict exists $arrivals $corner $name] || $time > [dict get $arrivals $corner $name]} {
+          dict set arrivals $corner $name $time
+        }
+      }
+    }
+    $paths finish
+  }
+
+  set table [open [file join $build reports ${stage}_clock_arrivals.tsv] w]
+  puts $table "corner\tpin\tarrival_ns"
+  dict for {corner pins} $arrivals {
+    set times {}
+    dict for {name time} $pins {
+      puts $table [format "%s\t%s\t%.4f" $corner $name $time]
+      lappend times $time
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%s: %s clock arrival at %d pins, min %.3f mean %.3f max %.3f ns, skew %.3f ns" $stage $corner \
+      [llength $times] [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    foreach name $macro_pins {
+      puts [format "%s: %s clock arrival %.3f ns at %s" $stage $corner [dict get $pins $name] $name]
+    }
+  }
+  close $table
 }

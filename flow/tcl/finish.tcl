@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set start [clock seconds]
+read_stage_database [stage_input route] both
+set block [ord::get_db_block]
+need_file $sdc_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_corner_rc
+set_dont_use $dont_use
+set reports [file join $build reports]
+
+# post-route repair
+# Long nets around the pedestal SRAMs can come out of detailed routing slower than global routing
+# foretold. A path that misses on the extracted parasitics is repaired here, in a session that has
+# estimated nothing, since the resizer refuses SPEF parasitics after a global-route estimate. Every
+# net whose pins changed or moved loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set_route_layers
+set repaired [file join $build finish_repaired.odb]
+set drc_report [file join $reports finish_drc.rpt]
+set antenna_report [file join $reports finish_antennas.log]
+set congestion [file join $reports finish_congestion.rpt]
+extract_apart [stage_input route] [file join $build finish_routed]
+report_stage_timing "finish: routed"
+for {set round 1} {$round <= 2} {incr round} {
+  set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+  set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+  if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
+    break
+  }
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+  detailed_placement
+  set rerouted 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "finish: repair round $round reroutes $rerouted nets"
+  file delete $congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  route_detailed $drc_report
+  set antennas [route_antennas $drc_report $antenna_report]
+  set markers [count_markers $drc_report]
+  puts "finish: repair round $round leaves $markers DRC markers, $antennas antenna violations, overflow [route_overflow $congestion]"
+  if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
+    puts "ERROR: the repaired routing is not clean"
+    exit 1
+  }
+  write_db $repaired
+  extract_apart $repaired [file join $build finish_routed]
+  report_stage_timing "finish: repair round $round"
+  report_run "finish: repair round $round" $start
+}
+
+# fill
+# Decap cells carry Metal1 beyond the rails and could touch routed wires, so only plain fill goes in.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set standard_cells 0
+set macros 0
+set fill 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    incr fill
+  } elseif {[$master isBlock]} {
+    incr macros
+  } else {
+    incr standard_cells
+  }
+}
+puts [format "finish: %d standard cells, %d macros, %d fill cells, utilization %.2f%%" \
+  $standard_cells $macros $fill [utilization]]
+report_design_area
+
+# final views
+set final_odb [stage_output final]
+set final_def [file join $build final.def]
+set final_verilog [file join $build final.v]
+set final_gds [file join $build final.gds]
+write_db $final_odb
+write_def $final_def
+write_verilog -remove_cells $fill_cells $final_verilog
+report_run "finish: database" $start
+
+# extracted timing
+extract_corners [file join $build final]
+report_stage_timing finish
+report_clock_arrivals finish
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {capacitance slew fanout} -digits 3 -scenes slow > [file join $reports finish_setup.rpt]
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {capacitance slew fanout} -digits 3 -scenes fast > [file join $reports finish_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports finish_electrical.rpt]
+report_run "finish: extraction" $start
+
+# stream
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written for that
+# folder, with the build link resolved in both.
+set stream_def [file normalize $final_def]
+set lefs [list [file join $platform lef sg13g2_tech.lef] [file join $platform lef sg13g2_stdcell.lef]]
+set gds_files [list [file join $platform gds sg13g2_stdcell.gds]]
+foreach sram $srams {
+  lappend lefs [file join $sram_dir lef $sram.lef]
+  lappend gds_files [file join $sram_dir gds $sram.gds]
+}
+if {$level eq "zs_core"} {
+  lappend lefs $part_lef
+  lappend gds_files [file join $root build zs_part final.gds]
+}
+foreach path $gds_files {
+  need_file $path
+}
+set technology [file join $build objects klayout_final.lyt]
+file mkdir [file dirname $technology]
+exec $::env(PYTHON_EXE) [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
+  --template [file join $platform sg13g2.lyt] --output $technology --lef-files {*}$lefs \
+  --reference-dir [file dirname $stream_def] --map-files [file join $platform sg13g2.map]
+
+# The SRAM views hold empty placeholder cells, which are allowed to stay empty.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+file delete $final_gds
+exec klayout -zz -rd design_name=$level -rd in_def=$stream_def -rd in_files=[join $gds_files] \
+  -rd seal_file= -rd out_file=$final_gds -rd tech_file=$technology -rd layer_map= \
+  -r [file join $::env(FLOW_HOME) util def2stream.py] >@ stdout 2>@ stderr
+need_file $final_gds
+report_run finish $start

@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set start [clock seconds]
+read_stage_database [stage_input cts] both
+set block [ord::get_db_block]
+need_file $sdc_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_corner_rc
+set_dont_use $dont_use
+set mutate [expr {[info exists ::env(MUTATE)] ? $::env(MUTATE) : ""}]
+set reports [file join $build reports]
+if {$mutate ne ""} {
+  set reports [file join $reports mutated]
+  file mkdir $reports
+}
+
+# SRAM clearance
+# A standard cell's NWell reaches 0.24 um past its edge and the 2P SRAM's column control NWell lies on
+# the macro's edge, so a cell at the halo leaves 1.79 um of PWell against the 1.8 um of NW.b1. The
+# keep-out beside every SRAM grows by one site, and the cells there move out.
+set clearance [dbu [expr {$halo + $site_width}]]
+foreach inst [macros_of RM_IHPSG13_*] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - [dbu $halo]}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + [dbu $halo]}]
+}
+detailed_placement
+
+# MUTATE=overflow takes Metal3 and Metal5 out of a band across the middle of the core, so that no
+# net can cross it and the gate below must refuse the global route.
+if {$mutate eq "overflow"} {
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach layer {Metal3 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {$middle - [dbu 5.0]}] [$core yMin] [expr {$middle + [dbu 5.0]}] [$core yMax]
+  }
+}
+
+# global route
+set_route_layers
+pin_access
+set congestion [file join $reports route_congestion.rpt]
+
+proc route_incremental {congestion} {
+  file delete $congestion
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+}
+
+file delete $congestion
+global_route -allow_congestion -verbose -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_stage_timing "route: global route"
+report_run "route: global route" $start
+
+# Repair moves a few cells and clears a few gcells at most, so a route that starts far over capacity
+# is stopped here.
+set overflow [route_overflow $congestion]
+puts "route: global route overflow $overflow"
+if {$overflow > 100} {
+  write_db [file join $reports route_grt_failed.odb]
+  puts "ERROR: global route overflow $overflow, too far over capacity to repair"
+  exit 1
+}
+
+# repair on global-route parasitics
+# The margins cover the SRAM outputs' 64 fF limit, which detailed routing overran by a quarter.
+repair_design -cap_margin 25 -slew_margin 20
+route_incremental $congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+route_incremental $congestion
+estimate_parasitics -global_routing
+report_stage_timing "route: repair"
+puts "route: global route overflow [route_overflow $congestion] after repair"
+report_run "route: repair" $start
+
+# antennas ahead of detailed routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+
+# gate to detailed routing
+estimate_parasitics -global_routing
+set overflow [route_overflow $congestion]
+set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+report_stage_timing "route: global route repaired"
+puts [format "route: global route overflow %d, utilization %.2f%%" $overflow [utilization]]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {capacitance slew fanout} -digits 3 -scenes slow > [file join $reports route_grt_setup.rpt]
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {capacitance slew fanout} -digits 3 -scenes fast > [file join $reports route_grt_hold.rpt]
+if {$overflow > 0 || $setup_wns < -0.1 || $hold_wns < 0.0} {
+  write_db [file join $reports route_grt_failed.odb]
+  puts [format "ERROR: global route not ready for detailed routing (overflow %d, setup WNS %.3f ns, hold WNS %.3f ns)" \
+    $overflow $setup_wns $hold_wns]
+  exit 1
+}
+report_run "route: global route judged" $start
+
+# detailed route
+set drc_report [file join $reports route_drc.rpt]
+set antenna_report [file join $reports route_antennas.log]
+route_detailed $drc_report
+report_run "route: detailed route" $start
+set antennas [route_antennas $drc_report $antenna_report]
+set markers [count_markers $drc_report]
+puts "route: $markers DRC markers, $antennas antenna violations"
+report_design_area
+
+# routed timing on extracted parasitics
+set unchecked [file join $build route_unchecked.odb]
+write_db $unchecked
+extract_apart $unchecked [file join $build route]
+report_stage_timing "route: extracted"
+report_run route $start
+
+# The database takes the stage's name only once it is clean.
+if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
+  puts "ERROR: routing left $markers DRC markers and $antennas antenna violations, see $unchecked"
+  exit 1
+}
+file rename -force $unchecked [stage_output route]
