@@ -226,14 +226,6 @@ module zs_cluster (
     end else begin
       free_map <= (free_map & ~taken) | returned;
       free_count <= free_count - {6'd0, take} + {6'd0, free_valid};
-      if (take)
-        assert (free_map[new_block]);
-      if (free_valid)
-        assert (!free_map[free_block]);
-      if (extend)
-        assert (owned);
-      if (start && owned)
-        assert (pointer[2:0] == 3'd0);
     end
 
   // pool write and counter pulses
@@ -252,14 +244,35 @@ module zs_cluster (
       write_enable <= store;
       damaged_pulse <= damaged;
       lost_pulse <= lost;
-      if (write_enable)
-        assert (!free_map[write_address[8:3]]);
     end
 
   always @(posedge clk) begin
     write_address <= {write_block, write_offset};
     write_data <= {link ? new_block : 6'd0, in_level};
   end
+
+  // pool checks
+  // they hold from the partition's first reset on, since rst_n arrives through station flops that start
+  // in any state
+`ifndef SYNTHESIS
+  bit checking = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+    else if (checking) begin
+      if (take)
+        assert (free_map[new_block]);
+      if (free_valid)
+        assert (!free_map[free_block]);
+      if (extend)
+        assert (owned);
+      if (start && owned)
+        assert (pointer[2:0] == 3'd0);
+      if (write_enable)
+        assert (!free_map[write_address[8:3]]);
+    end
+`endif
 
   assign ring_wr_en = write_enable;
   assign ring_wr_addr = write_address;

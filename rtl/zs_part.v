@@ -34,7 +34,7 @@ module zs_part #(
     // scan chains are stitched in the flow
     assign scan_out = 6'd0;
 
-    // no register holds more than 12 bits, so the upper write data bits are dropped
+    // scan inputs are connected when the chains are stitched
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused_inputs = ^{scan_in};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -241,6 +241,19 @@ module zs_part #(
         .rd_addr   (ring_rd_addr),
         .rd_data   (ring_rd_data)
     );
+
+    // the pool SRAM has no conflict handling between its ports
+    // the check holds from the partition's first reset on, since rst_n arrives through a station flop
+    // that starts in any state
+`ifndef SYNTHESIS
+    bit checking = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_int_n)
+            checking <= 1'b1;
+        else if (checking && ring_wr_en && ring_rd_en && !test_mode)
+            assert (ring_wr_addr != ring_rd_addr);
+`endif
 
     // readout
     zs_readout u_readout (

@@ -200,10 +200,6 @@ module zs_readout (
         word0 <= taken ? word1 : word0;
       else if (p2_completes)
         word0 <= new_word;
-      // rst_n comes from a station flop without reset and is unknown before the first edge, so the check
-      // waits for a known buffer state
-      if (valid2)
-        assert (!(kept2 && p2_completes));
     end
 
   always @(posedge clk) begin
@@ -214,6 +210,19 @@ module zs_readout (
     if (kept1 && p2_completes)
       word2 <= new_word;
   end
+
+  // buffer check
+  // it holds from the partition's first reset on, since rst_n arrives through station flops that start
+  // in any state
+`ifndef SYNTHESIS
+  bit checking = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+    else if (checking && valid2)
+      assert (!(kept2 && p2_completes));
+`endif
 
   assign stream_data = word0;
   assign stream_valid = valid0;

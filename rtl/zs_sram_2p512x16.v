@@ -57,13 +57,4 @@ module zs_sram_2p512x16 (
         rd_data <= macro_rdata;
     end
 
-    // the macro has no conflict handling between its ports
-`ifndef SYNTHESIS
-    always @(posedge clk) begin
-        if (write_enable && read_enable) begin
-            assert (wr_addr != rd_addr);
-        end
-    end
-`endif
-
 endmodule
