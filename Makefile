@@ -458,3 +458,56 @@ flat-damaged: flat-export
 	! DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=cut $(FLAT_OPENROAD) scripts/bus_plan.tcl \
 	  > $(FLAT)/damaged/bus_cut.log 2>&1
 	grep "^FAIL" $(FLAT)/damaged/bus_cut.log
+
+# sign-off of record
+# both levels from their RTL to GDS, the sign-off command on each (the partition first, since the top's
+# levels check reads its run), then the project's own scripts on the routed databases. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_RUN = signoff run -j 8
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff-part signoff-core signoff-scripts handoff
+
+signoff: signoff-part signoff-core signoff-scripts handoff
+
+signoff-part: finish-part abstract-part
+	$(SIGNOFF_RUN) signoff/zs_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_part
+
+signoff-core: signoff-part finish-core
+	$(SIGNOFF_RUN) signoff/zs_core.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
+
+signoff-scripts: finish-part finish-core
+	@failed=""; \
+	$(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || failed="$$failed check-own"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
+	$(MAKE) --no-print-directory bus-plan flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-timing"; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
+# hand-off views for chip integration, from the sign-off runs and the routed databases
+HANDOFF = build/handoff
+CORE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff: finish-part abstract-part finish-core
+	mkdir -p $(HANDOFF)/zs_part $(HANDOFF)/zs_core
+	cp $(PART)/final.gds $(PART)/final.v $(PART_VIEWS) $(HANDOFF)/zs_part/
+	cp $(PART)/final_slow.spef $(PART)/final_typ.spef $(PART)/final_fast.spef $(HANDOFF)/zs_part/
+	cp constraints/zs_part_func.sdc constraints/zs_part_shift.sdc $(HANDOFF)/zs_part/
+	cp $(CORE)/final.gds $(CORE)/final.v $(HANDOFF)/zs_core/
+	for corner in $(CORE_CORNERS); do \
+	  test -f $(SIGNOFF_OUT)/zs_core/parasitics/$$corner.spef || { echo "run make signoff-core first"; exit 1; }; \
+	  cp $(SIGNOFF_OUT)/zs_core/parasitics/$$corner.spef $(HANDOFF)/zs_core/zs_core_$$corner.spef; \
+	done
+	cp constraints/zs_core_func.sdc constraints/zs_core_shift.sdc $(HANDOFF)/zs_core/
+	printf '%s\n' "$$core_abstract" | IN=$(CORE)/final.odb OUT=$(HANDOFF)/zs_core openroad -exit -no_init -threads 4 /dev/stdin \
+	  > $(HANDOFF)/zs_core/abstract.log 2>&1 || { tail -20 $(HANDOFF)/zs_core/abstract.log; exit 1; }
+	ls -l $(HANDOFF)/zs_part $(HANDOFF)/zs_core
+
+# the top's LEF abstract; its timing views are left to the chip's own flat timing, which reads the
+# netlists and parasitics above
+define core_abstract
+read_db $$::env(IN)
+write_abstract_lef -bloat_occupied_layers $$::env(OUT)/zs_core.lef
+endef
+export core_abstract

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of a level's stages, with the commit of the scripts and RTL that it used. Slack is
 at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, from the flow constraints,
-with placement parasitics unless the stage says otherwise. Hold is not repaired before the clock tree and
+with placement parasitics unless the stage says otherwise; sign-off rows give the sign-off command's
+figures on the extracted layout, with hold at the fast corner. Hold is not repaired before the clock tree and
 is not reported here. Overflow is the global-route estimate after placement. DRC counts are given only
 where detailed routing ran. A dash marks a figure that the run did not produce or whose log was not kept.
 
@@ -17,6 +18,8 @@ place_2    zs_part   placement       -0.183    -1.32     --        0         -- 
 place_2    zs_core   placement       +0.386    0         --        0         --    4889.36 x 1283.54 um
 place_3    zs_part   placement       +0.679    0         --        0         --    1190 x 918.54 um, 17,206 cells
 place_3    zs_core   placement       +0.480    0         --        0         --    4889.36 x 1283.54 um, 7,784
+route_1    zs_part   sign-off        +0.179    0         +0.037    0         0     57.01%, 18,778 cells
+route_1    zs_core   sign-off        +0.450    0         +0.067    0         0     78.14%, 10,261 cells
 ========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -29,6 +32,7 @@ taps_count     a92e210    ``FIR_TAPS`` = 4, from the cell count at 4, 6 and 8 ta
 place_1        a92e210    ``scan_en`` and ``test_mode`` trees bounded to the shift period
 place_2        a92e210    the partition's bus answer registered once more at the port
 place_3        804e78e    both levels placed within the timing target
+route_1        e1f234b    both levels routed and signed off in full; the partition passes
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst`` and ``place_3.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst`` and ``route_1.rst`` in this folder.

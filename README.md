@@ -8,11 +8,13 @@ merges their clusters with time-frame headers into a 1,024-word output buffer an
 stream. Configuration and pedestal loading come through APB on a 20 MHz clock. The block is a 4:1 strip
 under the ADC row, with 14 SRAMs.
 
-![placed top level](runs/zs_core_place.png)
+![routed top level](runs/zs_core_final.png)
 
-**Status: not signed off.** The design is at the trial netlist: RTL, bench, constraints and both levels
-through placement. Clock trees, routing, GDS and the full sign-off have not been run yet. What is open
-is listed in `signoff/pending` and below.
+**Status: the partition is signed off (`SIGNOFF PASS zs_part`); the top is not.** Both levels are routed
+to GDS by the project's own stages, and the sign-off command has run in full on each. The top passes every
+check but its gate-level simulation, which is open in `signoff/pending` with its cause. The RTL is not
+frozen, because that miss needs one more RTL change (the FIR row clock gate's reset term) and new layouts
+of both levels. What is open is listed in `signoff/pending` and under "Open items" below.
 
 ## Targets and results
 
@@ -27,12 +29,21 @@ is listed in `signoff/pending` and below.
 | top's own size | about 11,000 cells | 5,420 synthesized, 7,784 placed (off plan) | place_3, 804e78e |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
 | partition utilization | 52% | 52.07% at the floorplan, 53.43% placed | place_3, 804e78e |
-| partition outline | width set by the channel pitch | 1190 x 918.54 um | place_3, 804e78e |
-| die | 4:1 strip | 4889.36 x 1283.54 um | place_3, 804e78e |
+| partition outline | width set by the channel pitch | 1190 x 918.54 um | route_1, e1f234b |
+| die | 4:1 strip | 4889.36 x 1283.54 um | route_1, e1f234b |
 | placed setup WNS, slow corner, partition | at least -0.42 ns | +0.679 ns, TNS 0 | place_3, 804e78e |
 | placed setup WNS, slow corner, top | at least -0.42 ns | +0.480 ns, TNS 0 | place_3, 804e78e |
 | global-route overflow after placement | 0 | 0 at both levels | place_3, 804e78e |
-| hold at the fast corner, routed timing, drop, DRC, LVS | sign-off | not run yet | |
+| partition utilization, routed | 52% at the floorplan | 57.01% (clock tree, hold and port buffers added) | route_1, e1f234b |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks | `signoff --record`, 70b9671 |
+| partition setup / hold slack | 0 or more | +0.179 ns slow / +0.037 ns fast | `signoff`, 70b9671 |
+| partition static drop | 1.5% | 0.076% | `signoff`, 70b9671 |
+| top setup / hold slack | 0 or more | +0.450 ns slow / +0.067 ns fast | `signoff`, route_1 |
+| top static drop | 1.4% | 0.329% | `signoff`, route_1 |
+| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_1 |
+| boundary skew and OCV | 0.4 ns | 0.101 + 0.289 = 0.390 ns slow, 0.178 ns fast | `make clock-skew-core`, route_1 |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, longest 585, all flushed | `make scan-flush` on the routed databases, route_1 |
+| top gate-level simulation | all runs pass | 0 of 22 (open) | `signoff`, route_1 |
 
 ## Layout of the repository
 
@@ -83,3 +94,29 @@ Each stage writes a database under `build/` and is redone when the content of it
 
     make synth-part floorplan-part pdn-part place-part
     make abstract-part synth-core floorplan-core pdn-core place-core
+    make cts-part route-part finish-part abstract-part
+    make cts-core route-core finish-core
+
+`make signoff` takes both levels from their RTL to GDS, runs `signoff run` on the partition and then on the
+top (into `build/signoff/`), then the project's own checks, the scan flush, the clock skew measurement,
+flat timing and the bus plan on the routed databases, and `make handoff`, which collects GDS, LEF,
+Liberty, netlists, SPEF and SDC of both levels under `build/handoff/`. The top is handed over with its
+LEF abstract, netlist and SPEF; it has no Liberty view of its own.
+
+## Open items
+
+- The top's gate-level simulation fails (see `signoff/pending`). The FIR row clock gate in `zs_fir` needs
+  the reset term that the other row banks have; the change passes the RTL bench from random start states
+  but needs new layouts of both levels.
+- The RTL is not frozen, for the reason above.
+- Antenna cells beside the partitions' inputs at the top, and the stricter antenna deck on the top's GDS,
+  have not been run. The sign-off antenna check passes at both levels.
+- The routing stage's refusal of a database with overflow has been seen to fail on a damaged input
+  (`make route-part-mutated`); its other refusals (missed timing, DRC, antennas) and the finish stage's
+  repair check have not.
+- The top's own logic places as 10,261 cells against the plan's 11,000 (5,474 synthesized); the partition
+  places as 18,778 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
+- Mutants left alive are listed in the sign-off reports: the saturation of the 16-bit DAMAGED counter,
+  which needs 65,535 events, and changes that no output can show.
+- One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
+  at least the minimum length of the interface.
