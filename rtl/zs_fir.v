@@ -36,7 +36,7 @@ module zs_fir #(
 
             zs_clock_gate u_gate (
                 .clk     (clk),
-                .enable  (in_valid & (in_channel == channel)),
+                .enable  ((in_valid & (in_channel == channel)) | ~rst_n),
                 .scan_en (scan_en),
                 .gclk    (row_clk)
             );
