@@ -407,7 +407,8 @@ flat_netlists = PART_NETLIST=$(FLAT_OUT)/zs_part.v CORE_NETLIST=$(FLAT_OUT)/zs_c
 else
 BUS_DB = $(CORE)/final.odb
 flat_netlists = PART_NETLIST=$(PART_SIGNOFF)/layout/final.v CORE_NETLIST=$(CORE_SIGNOFF)/layout/final.v \
-  PART_SPEF=$(PART_SIGNOFF)/parasitics/$$corner.spef CORE_SPEF=$(CORE_SIGNOFF)/parasitics/$$corner.spef
+  PART_SPEF=$(PART_SIGNOFF)/parasitics/$$(corner_name $$corner).spef \
+  CORE_SPEF=$(CORE_SIGNOFF)/parasitics/$$(corner_name $$corner).spef
 endif
 
 define flat_export
@@ -436,7 +437,8 @@ endif
 
 flat-timing: flat-export
 	@mkdir -p $(FLAT_OUT)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@corner_name() { case $$1 in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac; }; \
+	status=0; for mode in func shift; do for corner in slow fast; do \
 	  $(flat_netlists) MODE=$$mode CORNER=$$corner INPUTS=$(FLAT_INPUTS) OUT=$(FLAT_OUT) \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -v "^Warning" $(FLAT_OUT)/flat_$${mode}_$$corner.log; \
@@ -452,7 +454,7 @@ bus-plan: flat-timing
 # both must fail on a damaged input: the top linked without the partition, and a cut bus
 flat-damaged: flat-export
 	@mkdir -p $(FLAT)/damaged
-	corner=slow; ! $(flat_netlists) MODE=func CORNER=slow INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=unlinked \
+	corner_name() { echo slow_1p08V_125C; }; corner=slow; ! $(flat_netlists) MODE=func CORNER=slow INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=unlinked \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/damaged/flat_unlinked.log 2>&1
 	grep "^MISS" $(FLAT)/damaged/flat_unlinked.log | head -5
 	! DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=cut $(FLAT_OPENROAD) scripts/bus_plan.tcl \

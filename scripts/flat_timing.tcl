@@ -134,14 +134,39 @@ if {$inputs eq "routed"} {
 
 set annotation [file join $out annotation_${mode}_$corner.rpt]
 report_parasitic_annotation -report_unannotated > $annotation
+# a driver whose net reaches no load, such as an unread input or an unused SRAM output, has no wire to
+# extract and is not counted
 set unannotated 0
+set unloaded 0
 set stream [open $annotation]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-    incr unannotated $count
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Found } $name]} {
+    continue
+  }
+  set name [string map {"\\" ""} $name]
+  if {[string first / $name] >= 0} {
+    set driver [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set driver [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+  }
+  set loads 0
+  if {[llength $net] > 0} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $driver] > 0 && $loads == 0} {
+    incr unloaded
+  } else {
+    incr unannotated
   }
 }
 close $stream
+if {$unloaded > 0} {
+  puts "parasitics: $unloaded unannotated drivers reach no load, listed in $annotation"
+}
 if {$part_spef ne "" && $unannotated > 0} {
   if {$inputs eq "routed"} {
     miss "$unannotated drivers without extracted parasitics, listed in $annotation"
