@@ -162,3 +162,11 @@ Scan
 Every flip-flop is on a chain. Chains stay inside one clock domain and one level, hold at most 1,000
 flip-flops and end on no synchronizer's first stage. Each partition has six chains, each with its own
 top-level ``scan_in`` and ``scan_out`` pin, and the top has three core-clock chains and one APB-clock chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9cfe990``. At the freeze the partition is 1190 x 922.32 um, at 51.93%
+utilization at the floorplan and 56.70% routed, and the die is 4889.36 x 1287.32 um (run route_2). A later
+RTL change needs a reason from a report, a review or a failing test, and is listed with it in the run
+records.

@@ -20,6 +20,8 @@ place_3    zs_part   placement       +0.679    0         --        0         -- 
 place_3    zs_core   placement       +0.480    0         --        0         --    4889.36 x 1283.54 um, 7,784
 route_1    zs_part   sign-off        +0.179    0         +0.037    0         0     57.01%, 18,778 cells
 route_1    zs_core   sign-off        +0.450    0         +0.067    0         0     78.14%, 10,261 cells
+route_2    zs_part   sign-off        +0.561    0         +0.040    0         0     56.70%, 18,859 cells
+route_2    zs_core   routed (flow)   +0.169    0         +0.070    0         0     78.17%
 ========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -33,6 +35,7 @@ place_1        a92e210    ``scan_en`` and ``test_mode`` trees bounded to the shi
 place_2        a92e210    the partition's bus answer registered once more at the port
 place_3        804e78e    both levels placed within the timing target
 route_1        e1f234b    both levels routed and signed off in full; the partition passes
+route_2        9cfe990    layout of the frozen RTL; three flow items left open
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst`` and ``route_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst`` and ``route_2.rst`` in this folder.

@@ -45,14 +45,14 @@ zs_core structure, 8 constant outputs        upper ID bits                      
 zs_core slack, -1.179 ns hold in shift       clk to pclk paths timed in shift                  ``a632dd3``
 ============================================ ================================================= ==================
 
-The top's ``gatesim`` failed all 22 runs. The pool checks in the partition's RTL stopped at the first
-edge, before the partitions' first reset (fixed in ``904890f``). With that fixed, runs from a random start
-state still fail in ``test=workload`` and ``test=resets``: partition 3 sends a 4-sample cluster that the
-model does not have, from a FIR history row that kept its start state. The FIR row gates open only for
-valid samples, so with ``rst_n`` low from the start and no edge the rows' asynchronous reset never acts
-in simulation. The other row banks open their gates in reset. The same bench with the reset term added
-to the FIR gate passes ``workload``, ``resets`` and ``short`` from seeds 1, 3 and 5. That change alters
-the partition's logic and needs new layouts of both levels, which this pass does not have.
+The top's ``gatesim`` first failed all 22 runs: the pool checks in the partition's RTL stopped at the first
+edge, before the partitions' first reset, because ``rst_n`` reaches them through station flops that start
+in any state. With the checks starting at the first reset (``904890f``, simulation code only) all 22 runs
+pass on the same layout. A bench run from a random start state outside sign-off
+(``+verilator+rand+reset+2``, seed 3) then failed ``test=workload`` and ``test=resets``: a FIR history row
+kept its start state, because the FIR row gates opened only for valid samples and the rows' asynchronous
+reset never acted in simulation with ``rst_n`` low from the start. The fix (``9cfe990``) changes the
+partition's logic, so both levels were laid out again in route_2.
 
 Not run in this pass: the stricter antenna deck on the top's GDS, and antenna cells beside the partition
 inputs at the top, which the sign-off antenna check does not see.

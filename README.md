@@ -10,11 +10,12 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: the partition is signed off (`SIGNOFF PASS zs_part`); the top is not.** Both levels are routed
-to GDS by the project's own stages, and the sign-off command has run in full on each. The top passes every
-check but its gate-level simulation, which is open in `signoff/pending` with its cause. The RTL is not
-frozen, because that miss needs one more RTL change (the FIR row clock gate's reset term) and new layouts
-of both levels. What is open is listed in `signoff/pending` and under "Open items" below.
+**Status: not signed off at the frozen RTL.** The RTL is frozen at commit `9cfe990` (partition 1190 x
+922.32 um at 51.93% at the floorplan and 56.70% routed, die 4889.36 x 1287.32 um). Both levels are routed
+to GDS by the project's own stages, and the sign-off command has run in full on each. The layouts of the
+frozen RTL (run route_2) miss two partition items, listed in `signoff/pending`. The layouts one RTL
+change earlier (run route_1, RTL `904890f`) passed sign-off at the partition (`SIGNOFF PASS zs_part`) and
+every check at the top but the level check of that partition's record.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ of both levels. What is open is listed in `signoff/pending` and under "Open item
 | DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_1 |
 | boundary skew and OCV | 0.4 ns | 0.101 + 0.289 = 0.390 ns slow, 0.178 ns fast | `make clock-skew-core`, route_1 |
 | scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, longest 585, all flushed | `make scan-flush` on the routed databases, route_1 |
-| top gate-level simulation | all runs pass | 0 of 22 (open) | `signoff`, route_1 |
+| top gate-level simulation | all runs pass | 22 of 22 with the partition checks starting at reset (`904890f`) | `signoff`, route_1 |
 
 ## Layout of the repository
 
@@ -88,7 +89,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
 | `flat-timing` | both levels linked flat, `func` and `shift` at the slow and fast corner, one session each |
-| `bus-plan` | every bus over 500 um traced in the top's database and written to `doc/bus_plan.rst` |
+| `bus-plan` | every bus over 500 um traced in the top's database and written to `doc/bus_plan.rst` (now from route_1's routed top) |
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes:
 
@@ -105,10 +106,9 @@ LEF abstract, netlist and SPEF; it has no Liberty view of its own.
 
 ## Open items
 
-- The top's gate-level simulation fails (see `signoff/pending`). The FIR row clock gate in `zs_fir` needs
-  the reset term that the other row banks have; the change passes the RTL bench from random start states
-  but needs new layouts of both levels.
-- The RTL is not frozen, for the reason above.
+- In the partition layout of the frozen RTL, `scan_en` is not fully extracted (it carries 12 antenna
+  diodes from the routing stage's repair) and six pedestal SRAM data inputs reach 0.778 ns of slew
+  against 0.595 ns at the slow corner (see `signoff/pending`).
 - Antenna cells beside the partitions' inputs at the top, and the stricter antenna deck on the top's GDS,
   have not been run. The sign-off antenna check passes at both levels.
 - The routing stage's refusal of a database with overflow has been seen to fail on a damaged input
