@@ -258,8 +258,8 @@ ci-assertions: ci-function
 	done
 
 ci-function:
-	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench --out $(CI_OUT)/zs_part_function
-	$(SIGNOFF) signoff/zs_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/zs_core_function
+	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/zs_part_function
+	$(SIGNOFF) signoff/zs_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/zs_core_function
 
 # the partition's views come ahead of the top's synthesis, whose database needs them
 ci-views: place-part abstract-part
