@@ -54,5 +54,13 @@ kept its start state, because the FIR row gates opened only for valid samples an
 reset never acted in simulation with ``rst_n`` low from the start. The fix (``9cfe990``) changes the
 partition's logic, so both levels were laid out again in route_2.
 
+With that, the top's full run with ``--record`` passed 29 checks. Its ``levels`` check failed only because
+``rtl/zs_fir.v`` changed during the run (the fix above), so the partition's passing run no longer matched
+the RTL::
+
+    FAIL  levels       0 of 1 items passed
+          fail zs_part: build/signoff/zs_part/report.json says PASS, but changed since: rtl/zs_fir.v
+    SIGNOFF FAIL zs_core (not signed off): 29 passed; failed: levels
+
 Not run in this pass: the stricter antenna deck on the top's GDS, and antenna cells beside the partition
 inputs at the top, which the sign-off antenna check does not see.
