@@ -117,6 +117,26 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# A clock net without parasitics would be timed as an ideal wire, so the measurement fails on one.
+# A net that misses only some of its loads is reported.
+if {$parasitics ne "placement"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] "\n"]
+  set section ""
+  foreach line $annotation {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+      set section [expr {$partial ne "" ? "partial" : "none"}]
+    } elseif {[regexp {^ (\S+)$} $line -> pin_name] && [regexp {^p?clk|^clkbuf|^clk_trim} $pin_name]} {
+      if {$section eq "none"} {
+        fail "clock driver $pin_name has no parasitics"
+      } elseif {$section eq "partial"} {
+        puts "note: clock driver $pin_name misses parasitics to some of its loads"
+      }
+    }
+  }
+}
+
 proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
