@@ -32,4 +32,21 @@ are on the pedestal SRAMs' write data, which the global-route repair left on wea
 placement. Neither was seen in route_1. Both are flow matters; neither needs an RTL change, so the RTL
 freeze stands. They are listed in ``signoff/pending``.
 
+The top's sign-off passed 28 checks, its gate-level simulation (22 runs) and LVS among them, with 0 DRC.
+It failed two: one output SRAM pin drives more than its limit, and the level check, which needs a passing
+partition run::
+
+    FAIL  electrical   15 of 19 items passed
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_outbuf.g_pair[0].u_sram.u_macro/B_DOUT[11]
+          73.68 fF (at most 64)
+    FAIL  levels       0 of 1 items passed
+          fail zs_part: build/signoff/zs_part/report.json says FAIL
+    SIGNOFF FAIL zs_core (not signed off): 28 passed; failed: electrical, levels
+
+Flat timing of both routed levels (``make flat-timing``): func setup +0.169 ns at the slow corner and hold
++0.029 ns at the fast corner, shift setup +6.476 ns and hold +0.045 ns. It reports 7 loaded drivers
+without parasitics, which belong to the partition's ``scan_en`` miss above.
+
+Both sign-off runs were made with ``--record``, and ``runs/signoff.csv`` holds their figures.
+
 Not done in this run: the ECO stage that would fix the two items on the routed database.

@@ -13,7 +13,8 @@ under the ADC row, with 14 SRAMs.
 **Status: not signed off at the frozen RTL.** The RTL is frozen at commit `9cfe990` (partition 1190 x
 922.32 um at 51.93% at the floorplan and 56.70% routed, die 4889.36 x 1287.32 um). Both levels are routed
 to GDS by the project's own stages, and the sign-off command has run in full on each. The layouts of the
-frozen RTL (run route_2) miss two partition items, listed in `signoff/pending`. The layouts one RTL
+frozen RTL (run route_2) pass 26 checks at the partition and 28 at the top, and miss two partition items
+and one top item, listed in `signoff/pending`. The layouts one RTL
 change earlier (run route_1, RTL `904890f`) passed sign-off at the partition (`SIGNOFF PASS zs_part`), and
 the top passed 29 checks; its level check failed only because the partition's RTL changed to the frozen
 one during that run.
