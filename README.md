@@ -111,8 +111,11 @@ LEF abstract, netlist and SPEF; it has no Liberty view of its own.
 - In the partition layout of the frozen RTL, `scan_en` is not fully extracted (it carries 12 antenna
   diodes from the routing stage's repair) and six pedestal SRAM data inputs reach 0.778 ns of slew
   against 0.595 ns at the slow corner (see `signoff/pending`).
-- Antenna cells beside the partitions' inputs at the top, and the stricter antenna deck on the top's GDS,
-  have not been run. The sign-off antenna check passes at both levels.
+- The stricter antenna deck ran on route_1's top GDS (0 violations; the top's clock stage puts antenna
+  cells beside the partitions' inputs) but not on route_2's. The sign-off antenna check passes at both
+  levels in both runs.
+- `make signoff` has not been run end to end in one command; its steps were run one by one, and the bus
+  plan still comes from route_1's routed top.
 - The routing stage's refusal of a database with overflow has been seen to fail on a damaged input
   (`make route-part-mutated`); its other refusals (missed timing, DRC, antennas) and the finish stage's
   repair check have not.
