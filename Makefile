@@ -174,11 +174,14 @@ $(eval $(call part_stage,cts,place,cts.odb))
 $(eval $(call part_stage,route,cts,route.odb))
 $(eval $(call part_stage,finish,route,final.odb final.gds final.v final_slow.spef final_fast.spef final_typ.spef))
 
-# the global-route gate must refuse a partition that no net can cross
+# the global-route gates must refuse a partition that no net can cross, and one that misses setup
 route-part-mutated: $(PART)/cts.odb
 	! LEVEL=zs_part MUTATE=overflow IN=$(PART)/cts.odb OUT=$(PART)/route_mutated.odb $(PART_OPENROAD) \
 	  $(STAGE_DIR)/route.tcl > $(PART)/route_mutated.log 2>&1
 	grep "^ERROR: global route overflow" $(PART)/route_mutated.log
+	! LEVEL=zs_part MUTATE=late IN=$(PART)/cts.odb OUT=$(PART)/route_mutated.odb $(PART_OPENROAD) \
+	  $(STAGE_DIR)/route.tcl > $(PART)/route_late.log 2>&1
+	grep "^ERROR: global route not ready for detailed routing" $(PART)/route_late.log
 
 $(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core))
 $(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core))
@@ -463,29 +466,29 @@ flat-damaged: flat-export
 
 # sign-off of record
 # both levels from their RTL to GDS, the sign-off command on each (the partition first, since the top's
-# levels check reads its run), then the project's own scripts on the routed databases. Every step runs,
-# and the target fails at the end if any of them failed.
+# levels check reads its run), then the project's own scripts on the routed databases and the hand-off
+# views. Each step is a make of its own, since the partition's views are taken from the routed partition
+# only where it exists when make starts. Every step runs, and the target fails at the end if any of them
+# failed. SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
 SIGNOFF_RUN = signoff run -j 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-part signoff-core signoff-scripts handoff
 
-signoff: signoff-part signoff-core signoff-scripts handoff
+signoff:
+	@failed=""; \
+	for step in finish-part abstract-part finish-core signoff-part signoff-core signoff-scripts handoff; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all steps passed"
 
 signoff-part: finish-part abstract-part
 	$(SIGNOFF_RUN) signoff/zs_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_part
 
-signoff-core: signoff-part finish-core
+signoff-core: finish-part abstract-part finish-core
+	@test -f $(SIGNOFF_OUT)/zs_part/report.json || { echo "run make signoff-part first: the levels check reads it"; exit 1; }
 	$(SIGNOFF_RUN) signoff/zs_core.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
-
-signoff-scripts: finish-part finish-core
-	@failed=""; \
-	$(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || failed="$$failed check-own"; \
-	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
-	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
-	$(MAKE) --no-print-directory bus-plan flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-timing"; \
-	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
-	echo "signoff-scripts: all passed"
 
 # hand-off views for chip integration, from the sign-off runs and the routed databases
 HANDOFF = build/handoff

@@ -87,6 +87,10 @@ global_connect
 
 # gate to detailed routing
 estimate_parasitics -global_routing
+# MUTATE=late asks 2 ns more of every setup path here, which the gate below must refuse.
+if {$mutate eq "late"} {
+  set_clock_uncertainty -setup 2.0 [all_clocks]
+}
 set overflow [route_overflow $congestion]
 set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
