@@ -11,11 +11,18 @@ set_corner_rc
 set_dont_use $dont_use
 set reports [file join $build reports]
 
-# post-route repair
-# Long nets around the pedestal SRAMs can come out of detailed routing slower than global routing
-# foretold. A path that misses on the extracted parasitics is repaired here, in a session that has
-# estimated nothing, since the resizer refuses SPEF parasitics after a global-route estimate. Every
-# net whose pins changed or moved loses its wires and is routed again.
+# post-route ECO
+# The routed database is repaired on its own extracted parasitics wherever it misses: a setup or hold
+# path, a slew or capacitance limit, or an input port left driving its whole net. Long nets around
+# the pedestal SRAMs and the top's output SRAMs can come out of detailed routing slower and heavier
+# than global routing foretold (route_2: six pedestal SRAM data inputs at 0.778 ns of slew against
+# 0.595, an output SRAM pin at 73.68 fF against 64). The tree stage gives every input a buffer beside
+# its pin, but timing repair may take it out again, and the port then carries its net's whole wire
+# (route_2: scan_en, 470 um and 12 antenna diodes, straight into three buffers); such a port gets a
+# buffer again. The session has estimated nothing, since the resizer refuses SPEF parasitics after a
+# global-route estimate, so a new net has no wire until it is routed and extracted; a second round
+# repairs what the first left. Every net whose pins changed or moved loses its wires and is routed
+# again.
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -33,6 +40,54 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Antenna diodes are left out of a port's loads: they sit on the net that they protect.
+proc unbuffered_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# a buffer just inside the core beside the pin, which takes every load of the port's net
+proc buffer_input {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set inset [dbu 3.0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction==input"]
+  puts "finish: [$bterm getName] gets a buffer beside its pin for [llength $loads] loads"
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [microns $x] [microns $y]] \
+    -buffer_name port_buffer -net_name port_net
+}
+
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Setup is repaired to 50 ps, room for the extraction of sign-off, which read route_2's partition 13 ps
+# apart from this stage.
+set eco_setup_margin 0.05
+
 set_route_layers
 set repaired [file join $build finish_repaired.odb]
 set drc_report [file join $reports finish_drc.rpt]
@@ -43,13 +98,31 @@ report_stage_timing "finish: routed"
 for {set round 1} {$round <= 2} {incr round} {
   set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
   set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
-  if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
+  set electrical [electrical_misses]
+  set ports [unbuffered_inputs]
+  puts [format "finish: before round %d setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses, %d unbuffered inputs" \
+    $round $setup_wns $hold_wns $electrical [llength $ports]]
+  if {$setup_wns >= $eco_setup_margin && $hold_wns >= 0.0 && $electrical == 0 && [llength $ports] == 0} {
     break
   }
   set before [net_signatures]
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  foreach bterm $ports {
+    buffer_input $bterm
+  }
+  # timing repair would take the port buffers out again
+  set port_buffers [get_cells -quiet port_buffer*]
+  if {[llength $port_buffers] > 0} {
+    set_dont_touch $port_buffers
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+  # global_connect skips a cell that is still marked, which would leave it without supply
+  if {[llength $port_buffers] > 0} {
+    unset_dont_touch $port_buffers
+  }
   detailed_placement
   set rerouted 0
   dict for {name pins} [net_signatures] {
