@@ -141,10 +141,11 @@ check-sdc: $(PART)/synth.v $(CORE)/synth.v
 	grep -H "^worst slack" $(PART)/sdc_*.log $(CORE)/sdc_*.log
 	! grep -H "Warning\|Error" $(PART)/sdc_*.log $(CORE)/sdc_*.log
 
-# physical stages, each on the previous stage's database
+# physical stages, each on the previous stage's database, with any further files that the stage reads
+# hashed too: the top's stages read the partition's views
 define physical_stage
 $(1)/$(2).stamp: $(1)/$(3).odb $(STAGE_DIR)/$(2).tcl $(STAGE_HELPERS) constraints/$(4)_flow.sdc FORCE
-	$$(stamp)
+	$$(call stamp,$(5))
 
 $(1)/$(2).odb: $(1)/$(2).stamp
 	LEVEL=$(4) IN=$(1)/$(3).odb OUT=$(1)/$(2).odb $(OPENROAD) $(STAGE_DIR)/$(2).tcl
@@ -183,9 +184,9 @@ route-part-mutated: $(PART)/cts.odb
 	  $(STAGE_DIR)/route.tcl > $(PART)/route_late.log 2>&1
 	grep "^ERROR: global route not ready for detailed routing" $(PART)/route_late.log
 
-$(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core))
-$(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core))
-$(eval $(call physical_stage,$(CORE),place,pdn,zs_core))
+$(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core,$(PART_VIEWS)))
+$(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core,$(PART_VIEWS)))
+$(eval $(call physical_stage,$(CORE),place,pdn,zs_core,$(PART_VIEWS)))
 
 # top clock structure, routing and finish
 # the tree stage is the top's own script and balances to the partition's views, which it hashes but does
@@ -201,7 +202,7 @@ $(CORE)/cts.stamp: $(CORE)/place.odb $(STAGE_DIR)/cts_core.tcl $(STAGE_HELPERS) 
 $(CORE)/cts.odb: $(CORE)/cts.stamp
 	LEVEL=zs_core IN=$(CORE)/place.odb OUT=$@ $(OPENROAD) $(STAGE_DIR)/cts_core.tcl
 
-$(eval $(call physical_stage,$(CORE),route,cts,zs_core))
+$(eval $(call physical_stage,$(CORE),route,cts,zs_core,$(PART_VIEWS)))
 
 $(CORE)/finish.stamp: $(CORE)/route.odb $(STAGE_DIR)/finish.tcl $(STAGE_HELPERS) constraints/zs_core_flow.sdc FORCE
 	$(call stamp,$(PART)/final.gds $(PART_VIEWS))
