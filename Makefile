@@ -207,7 +207,8 @@ $(eval $(call physical_stage,$(CORE),route,cts,zs_core,$(PART_VIEWS)))
 $(CORE)/finish.stamp: $(CORE)/route.odb $(STAGE_DIR)/finish.tcl $(STAGE_HELPERS) constraints/zs_core_flow.sdc FORCE
 	$(call stamp,$(PART)/final.gds $(PART_VIEWS))
 
-$(CORE)/final.odb $(CORE)/final.gds $(CORE)/final.v $(CORE)/final.spef &: $(CORE)/finish.stamp
+$(CORE)/final.odb $(CORE)/final.gds $(CORE)/final.v $(CORE)/final_slow.spef $(CORE)/final_fast.spef \
+  $(CORE)/final_typ.spef &: $(CORE)/finish.stamp
 	LEVEL=zs_core IN=$(CORE)/route.odb OUT=$(CORE)/final.odb $(OPENROAD) $(STAGE_DIR)/finish.tcl
 
 # clock insertion delay and skew across the partition boundary, each corner and mode in a session of its
