@@ -510,6 +510,10 @@ set step_delay {slow 0.1 fast 0.045}
 # the latest registers of its branch (the 98th percentile, as first measured at the slow corner), since
 # the late tail sets the worst skew across the boundary. The channel leaves are left as
 # they are, since the calibration bus fills the channels' tracks.
+# The first buffer of a chain drives the whole leaf from its driver's place, up to 350 um to an SRAM
+# and four registers: a sg13g2_buf_2 there gave 151 ps of clock slew at the typical corner, against
+# 150 ps, in the clean build of the top at 0a686c1, so it is the tree's own cell.
+set trim_drive_cell sg13g2_buf_8
 set trim_count 0
 set trim_target {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -553,7 +557,8 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [box_centre [[driver_of $net] getBBox]] x y
     for {set n 0} {$n < $count} {incr n} {
       set buffer_name clk_trim_$trim_count
-      insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $x $y] -buffer_name $buffer_name \
+      set cell [expr {$n == 0 ? $trim_drive_cell : $delay_cell}]
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $buffer_name \
         -net_name ${buffer_name}_out
       set loads [list [sta::find_pin [[driver_of [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getName]/A]]
       incr trim_count
