@@ -492,6 +492,15 @@ signoff-core: finish-part abstract-part finish-core
 	@test -f $(SIGNOFF_OUT)/zs_part/report.json || { echo "run make signoff-part first: the levels check reads it"; exit 1; }
 	$(SIGNOFF_RUN) signoff/zs_core.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
 
+signoff-scripts: finish-part finish-core
+	@failed=""; \
+	$(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || failed="$$failed check-own"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
+	$(MAKE) --no-print-directory bus-plan flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-timing"; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
 # hand-off views for chip integration, from the sign-off runs and the routed databases
 HANDOFF = build/handoff
 CORE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
