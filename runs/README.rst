@@ -22,6 +22,8 @@ route_1    zs_part   sign-off        +0.179    0         +0.037    0         0  
 route_1    zs_core   sign-off        +0.450    0         +0.067    0         0     78.14%, 10,261 cells
 route_2    zs_part   sign-off        +0.561    0         +0.040    0         0     56.70%, 18,859 cells
 route_2    zs_core   routed (flow)   +0.169    0         +0.070    0         0     78.17%
+route_3    zs_part   sign-off        +0.545    0         +0.042    0         0     56.71%, 18,871 cells
+route_3    zs_core   sign-off        +0.428    0         +0.054    0         0     78.19%, 10,153 cells
 ========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -36,6 +38,7 @@ place_2        a92e210    the partition's bus answer registered once more at the
 place_3        804e78e    both levels placed within the timing target
 route_1        e1f234b    both levels routed and signed off in full; the partition passes
 route_2        9cfe990    layout of the frozen RTL; three flow items left open
+route_3        e160021    post-route ECO; clean ``make signoff`` of record
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst`` and ``route_2.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst`` and ``route_3.rst`` in this folder.

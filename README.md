@@ -10,14 +10,13 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: not signed off at the frozen RTL.** The RTL is frozen at commit `9cfe990` (partition 1190 x
-922.32 um at 51.93% at the floorplan and 56.70% routed, die 4889.36 x 1287.32 um). Both levels are routed
-to GDS by the project's own stages, and the sign-off command has run in full on each. The layouts of the
-frozen RTL (run route_2) pass 26 checks at the partition and 28 at the top, and miss two partition items
-and one top item, listed in `signoff/pending`. The layouts one RTL
-change earlier (run route_1, RTL `904890f`) passed sign-off at the partition (`SIGNOFF PASS zs_part`), and
-the top passed 29 checks; its level check failed only because the partition's RTL changed to the frozen
-one during that run.
+**Status: both levels signed off at the frozen RTL** (`SIGNOFF PASS zs_part`, `SIGNOFF PASS zs_core`, run
+route_3). The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the floorplan and
+56.71% routed, die 4889.36 x 1287.32 um). `make signoff SIGNOFF_FLAGS=--record` built both levels from a
+clean clone of `e160021` with an empty build folder to GDS in 62 minutes and ran the sign-off command on
+each. That commit's `make signoff` had lost the recipe of its own scripts; they ran on the same build with
+`make signoff-scripts` at `e490bc9`, which restores it, and passed (`runs/route_3.rst`). `signoff/pending`
+is empty. The open items are listed below.
 
 ## Targets and results
 
@@ -26,27 +25,30 @@ one during that run.
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, 804e78e |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, 804e78e |
 | bench runs | at most 12, under 40 s | 11 runs, 7.1 s in Verilator | `signoff --only bench`, 823bf3e |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff --only mutants`, d2cab9a |
-| line and branch coverage | 90% | 100% and 100% at both levels (2 exclusions with reasons) | `signoff --only coverage`, d2cab9a |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff`, route_3, e160021 |
+| line and branch coverage | 90% | lines 100% at both levels; branches 99.59% partition, 99.78% top (2 exclusions with reasons) | `signoff`, route_3, e160021 |
 | partition size | about 16,000 cells | 14,650 synthesized, 17,206 placed | place_3, 804e78e |
 | top's own size | about 11,000 cells | 5,420 synthesized, 7,784 placed (off plan) | place_3, 804e78e |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
 | partition utilization | 52% | 52.07% at the floorplan, 53.43% placed | place_3, 804e78e |
-| partition outline | width set by the channel pitch | 1190 x 918.54 um | route_1, e1f234b |
-| die | 4:1 strip | 4889.36 x 1283.54 um | route_1, e1f234b |
+| partition outline | width set by the channel pitch | 1190 x 922.32 um | route_3, e160021 |
+| die | 4:1 strip | 4889.36 x 1287.32 um | route_3, e160021 |
 | placed setup WNS, slow corner, partition | at least -0.42 ns | +0.679 ns, TNS 0 | place_3, 804e78e |
 | placed setup WNS, slow corner, top | at least -0.42 ns | +0.480 ns, TNS 0 | place_3, 804e78e |
 | global-route overflow after placement | 0 | 0 at both levels | place_3, 804e78e |
-| partition utilization, routed | 52% at the floorplan | 57.01% (clock tree, hold and port buffers added) | route_1, e1f234b |
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks | `signoff --record`, 70b9671 |
-| partition setup / hold slack | 0 or more | +0.179 ns slow / +0.037 ns fast | `signoff`, 70b9671 |
-| partition static drop | 1.5% | 0.076% | `signoff`, 70b9671 |
-| top setup / hold slack | 0 or more | +0.450 ns slow / +0.067 ns fast | `signoff`, route_1 |
-| top static drop | 1.4% | 0.329% | `signoff`, route_1 |
-| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_1 |
-| boundary skew and OCV | 0.4 ns | 0.101 + 0.289 = 0.390 ns slow, 0.178 ns fast | `make clock-skew-core`, route_1 |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, longest 585, all flushed | `make scan-flush` on the routed databases, route_1 |
-| top gate-level simulation | all runs pass | 22 of 22 with the partition checks starting at reset (`904890f`) | `signoff`, route_1 |
+| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.71% routed (clock tree, hold and port buffers added) | route_3, e160021 |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks | `make signoff SIGNOFF_FLAGS=--record`, route_3, e160021 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff SIGNOFF_FLAGS=--record`, route_3, e160021 |
+| partition setup / hold slack | 0 or more | +0.545 ns slow / +0.042 ns fast | `signoff`, route_3, e160021 |
+| partition static drop | 1.5% | 0.078% | `signoff`, route_3, e160021 |
+| top setup / hold slack | 0 or more | +0.428 ns slow / +0.054 ns fast | `signoff`, route_3, e160021 |
+| top static drop | 1.4% | 0.355% | `signoff`, route_3, e160021 |
+| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_3, e160021 |
+| clock-pin slew at typical | at most 150 ps | 51.9 ps partition, 64.5 ps top | `signoff`, route_3, e160021 |
+| boundary skew and OCV | 0.4 ns | 0.144 + 0.185 = 0.329 ns slow, 0.171 ns fast | `make clock-skew-core`, route_3, e490bc9 on the build of e160021 |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, longest 585, all flushed | `make scan-flush` on the routed databases, route_3, e490bc9 on the build of e160021 |
+| flat timing, both levels linked | 0 or more | func +0.428 ns setup slow, +0.024 ns hold fast; shift +6.187 / +0.047 ns | `make flat-timing`, route_3, e490bc9 on the build of e160021 |
+| top gate-level simulation | all runs pass | 22 of 22 | `signoff`, route_3, e160021 |
 
 ## Layout of the repository
 
@@ -91,7 +93,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
 | `flat-timing` | both levels linked flat, `func` and `shift` at the slow and fast corner, one session each |
-| `bus-plan` | every bus over 500 um traced in the top's database and written to `doc/bus_plan.rst` (now from route_1's routed top) |
+| `bus-plan` | every bus over 500 um traced in the top's database and written to `doc/bus_plan.rst` (now from route_3's routed top) |
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes:
 
@@ -100,27 +102,34 @@ Each stage writes a database under `build/` and is redone when the content of it
     make cts-part route-part finish-part abstract-part
     make cts-core route-core finish-core
 
-`make signoff` takes both levels from their RTL to GDS, runs `signoff run` on the partition and then on the
-top (into `build/signoff/`), then the project's own checks, the scan flush, the clock skew measurement,
+`make signoff` takes both levels from their RTL to GDS (the partition's finish, its views, the top's finish,
+each in a make of its own), runs `signoff run` on the partition and then on the top (into
+`build/signoff/`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the project's own checks, the scan flush, the clock skew measurement,
 flat timing and the bus plan on the routed databases, and `make handoff`, which collects GDS, LEF,
 Liberty, netlists, SPEF and SDC of both levels under `build/handoff/`. The top is handed over with its
-LEF abstract, netlist and SPEF; it has no Liberty view of its own.
+LEF abstract, netlist and SPEF; it has no Liberty view of its own. Every step runs, and the target fails
+at the end if any failed.
 
 ## Open items
 
-- In the partition layout of the frozen RTL, `scan_en` is not fully extracted (it carries 12 antenna
-  diodes from the routing stage's repair) and six pedestal SRAM data inputs reach 0.778 ns of slew
-  against 0.595 ns at the slow corner (see `signoff/pending`).
-- The stricter antenna deck ran on route_1's top GDS (0 violations; the top's clock stage puts antenna
-  cells beside the partitions' inputs) but not on route_2's. The sign-off antenna check passes at both
-  levels in both runs.
-- `make signoff` has not been run end to end in one command; its steps were run one by one, and the bus
-  plan still comes from route_1's routed top.
-- The routing stage's refusal of a database with overflow has been seen to fail on a damaged input
-  (`make route-part-mutated`); its other refusals (missed timing, DRC, antennas) and the finish stage's
-  repair check have not.
-- The top's own logic places as 10,261 cells against the plan's 11,000 (5,474 synthesized); the partition
-  places as 18,778 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
+- The finish stage's ECO sees no wire on the nets that its own `repair_design` creates (the session reads
+  SPEF, and a new net has none until it is extracted), so a first round can leave a buffer too weak; in
+  route_3 four pedestal SRAM pins were at 0.97 ns after the first round and passed after the second. A miss
+  left after the second round would be found by sign-off, not by the stage.
+- The extraction open of route_2 (an antenna diode reached by a via at the end of a Metal2 segment, whose
+  resistor joins nothing else) is gone from route_3 because `scan_en` was routed again behind its new port
+  buffer. The flow does not prevent it elsewhere; sign-off's parasitics check is what finds it.
+- The routing stage's refusals of a database with overflow and with missed setup have been seen to fail on a
+  damaged input (`make route-part-mutated`); its refusals on DRC markers and antennas, and the finish
+  stage's ECO rounds, have not.
+- The stricter antenna deck of the kit's notes (a diode that only a higher metal joins is not counted) finds
+  two nets over its ratio of 200 in route_3's top GDS: 200.5 (Metal1 and Metal2) at a scan flop of
+  `u_calpipe.cal_out_data[61]`, and 201.9 (Metal1 to Metal4) at a gate inside the SRAM
+  `u_outbuf.g_pair[0].u_sram.u_macro`, each reported once a gate and a metal level (20 items). They are
+  not repaired. The sign-off antenna check passes at both levels.
+- The top's own logic places as 10,153 cells against the plan's 11,000 (5,474 synthesized); the partition
+  places as 18,871 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
+- The top is handed over with its LEF abstract, netlist and SPEF, and has no Liberty view of its own.
 - Mutants left alive are listed in the sign-off reports: the saturation of the 16-bit DAMAGED counter,
   which needs 65,535 events, and changes that no output can show.
 - One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
