@@ -184,6 +184,28 @@ route-part-mutated: $(PART)/cts.odb
 	  $(STAGE_DIR)/route.tcl > $(PART)/route_late.log 2>&1
 	grep "^ERROR: global route not ready for detailed routing" $(PART)/route_late.log
 
+# the routing and finish stages must refuse a layout that detailed routing left unclean. Each runs in a
+# scratch copy of the project, with detailed routing cut to one iteration (the routing stage, which must
+# count DRC markers) or skipped (the finish stage's repair round, which must find unrouted nets).
+REFUSAL = build/refusal_bad
+
+.PHONY: route-refusals-bad
+route-refusals-bad: $(PART)/cts.odb $(PART)/route.odb
+	rm -rf $(REFUSAL)
+	mkdir -p $(REFUSAL)/build/zs_part
+	cp -r flow constraints scripts $(REFUSAL)/
+	cp $(PART)/cts.odb $(PART)/route.odb $(REFUSAL)/build/zs_part/
+	cd $(REFUSAL) && ! LEVEL=zs_part MUTATE=one_iteration STAGE=flow/tcl/route.tcl IN=build/zs_part/cts.odb \
+	  OUT=build/zs_part/route_bad.odb $(PART_OPENROAD) scripts/route_refusal_bad.tcl > route.log 2>&1
+	grep "^mutate:" $(REFUSAL)/route.log | sort | uniq -c
+	grep "^ERROR: routing left [1-9][0-9]* DRC markers" $(REFUSAL)/route.log
+	cd $(REFUSAL) && ! LEVEL=zs_part MUTATE=no_detail STAGE=flow/tcl/finish.tcl IN=build/zs_part/route.odb \
+	  OUT=build/zs_part/final_bad.odb $(PART_OPENROAD) scripts/route_refusal_bad.tcl > finish.log 2>&1
+	grep "^mutate:" $(REFUSAL)/finish.log | sort | uniq -c
+	grep "^ERROR: the repaired routing is not clean" $(REFUSAL)/finish.log
+	test ! -f $(REFUSAL)/build/zs_part/route_bad.odb -a ! -f $(REFUSAL)/build/zs_part/final_bad.odb
+	@echo "route-refusals-bad: both stages refuse the damaged routing"
+
 $(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core,$(PART_VIEWS)))
 $(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core,$(PART_VIEWS)))
 $(eval $(call physical_stage,$(CORE),place,pdn,zs_core,$(PART_VIEWS)))

@@ -1,0 +1,34 @@
+# Runs a routing stage with its detailed routing damaged, so that the stage's refusal of an unclean
+# layout is seen to fail. The stage script ($STAGE) is run unchanged; once it has sourced its settings,
+# the procedure that runs detailed routing is replaced:
+#   MUTATE=one_iteration  detailed routing stops after its first iteration and leaves DRC markers
+#   MUTATE=no_detail      detailed routing is skipped, and the nets that it would route keep no wires
+# The stage then writes its reports under reports/mutated of its build folder, so the caller runs it
+# in a scratch copy of the project.
+
+set damage $::env(MUTATE)
+if {$damage ni {one_iteration no_detail}} {
+  puts "ERROR: MUTATE must be one_iteration or no_detail, not $damage"
+  exit 1
+}
+
+proc damage_routing {damage command code result op} {
+  if {![string match *settings.tcl* $command] || [llength [info procs ::route_detailed]] == 0} {
+    return
+  }
+  if {$damage eq "one_iteration"} {
+    proc ::route_detailed {drc_report} {
+      puts "mutate: detailed routing stops after one iteration"
+      file delete $drc_report
+      detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1
+    }
+  } else {
+    proc ::route_detailed {drc_report} {
+      puts "mutate: detailed routing skipped"
+      close [open $drc_report w]
+    }
+  }
+}
+
+trace add execution source leave [list damage_routing $damage]
+source $::env(STAGE)

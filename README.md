@@ -119,9 +119,11 @@ at the end if any failed.
 - The extraction open of route_2 (an antenna diode reached by a via at the end of a Metal2 segment, whose
   resistor joins nothing else) is gone from route_3 because `scan_en` was routed again behind its new port
   buffer. The flow does not prevent it elsewhere; sign-off's parasitics check is what finds it.
-- The routing stage's refusals of a database with overflow and with missed setup have been seen to fail on a
-  damaged input (`make route-part-mutated`); its refusals on DRC markers and antennas, and the finish
-  stage's ECO rounds, have not.
+- The routing stage's refusals have been seen to fail on damaged inputs: overflow and missed setup at the
+  gate to detailed routing (`make route-part-mutated`), and DRC markers after detailed routing cut to one
+  iteration (1,591 markers); so has the finish stage's refusal of a repair round that leaves nets unrouted
+  (`make route-refusals-bad`, about 8 minutes). The antenna count in the same refusals has not been seen
+  to fail on its own.
 - The stricter antenna deck of the kit's notes (a diode that only a higher metal joins is not counted) finds
   two nets over its ratio of 200 in route_3's top GDS: 200.5 (Metal1 and Metal2) at a scan flop of
   `u_calpipe.cal_out_data[61]`, and 201.9 (Metal1 to Metal4) at a gate inside the SRAM
