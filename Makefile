@@ -523,7 +523,8 @@ signoff-scripts: finish-part finish-core
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
-# hand-off views for chip integration, from the sign-off runs and the routed databases
+# hand-off views for chip integration, from the sign-off runs and the routed databases: GDS, netlist,
+# SPEF and SDC of both levels, the partition's LEF and Liberty, and the top's LEF and Liberty
 HANDOFF = build/handoff
 CORE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -540,12 +541,40 @@ handoff: finish-part abstract-part finish-core
 	cp constraints/zs_core_func.sdc constraints/zs_core_shift.sdc $(HANDOFF)/zs_core/
 	printf '%s\n' "$$core_abstract" | IN=$(CORE)/final.odb OUT=$(HANDOFF)/zs_core openroad -exit -no_init -threads 4 /dev/stdin \
 	  > $(HANDOFF)/zs_core/abstract.log 2>&1 || { tail -20 $(HANDOFF)/zs_core/abstract.log; exit 1; }
+	sed '/^set_driving_cell/d' constraints/zs_core_flow.sdc > $(HANDOFF)/zs_core/model.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) name=slow_1p08V_125C; sram=slow_1p08V_125C;; \
+	    typ) name=typ_1p20V_25C; sram=typ_1p20V_25C;; \
+	    fast) name=fast_1p32V_m40C; sram=fast_1p32V_m55C;; \
+	  esac; \
+	  printf '%s\n' "$$core_model" | LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$name.lib \
+	    $(SRAM_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_$$sram.lib $(PART)/zs_part_$$corner.lib" IN=$(CORE)/final.odb \
+	    SDC=$(HANDOFF)/zs_core/model.sdc SPEF=$(SIGNOFF_OUT)/zs_core/parasitics/$$name.spef CORNER=$$corner \
+	    OUT=$(HANDOFF)/zs_core/zs_core_$$corner.lib openroad -exit -no_init -threads 4 /dev/stdin \
+	    > $(HANDOFF)/zs_core/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/zs_core/model_$$corner.log; exit 1; }; \
+	  grep -q 'cell ("zs_core")' $(HANDOFF)/zs_core/zs_core_$$corner.lib || { echo "no zs_core cell in the $$corner view"; exit 1; }; \
+	done
 	ls -l $(HANDOFF)/zs_part $(HANDOFF)/zs_core
 
-# the top's LEF abstract; its timing views are left to the chip's own flat timing, which reads the
-# netlists and parasitics above
+# the top's LEF abstract
 define core_abstract
 read_db $$::env(IN)
 write_abstract_lef -bloat_occupied_layers $$::env(OUT)/zs_core.lef
 endef
 export core_abstract
+
+# the top's timing view of one corner, in a session of its own, since with several corners loaded a
+# view takes the slow corner's delays. It is written from the flow constraints less the drivers, which
+# write_timing_model would count into every arc, as the partition's views are, with the sign-off run's
+# parasitics of that corner and the partition's view of the same corner.
+define core_model
+foreach library $$::env(LIBS) { read_liberty $$library }
+read_db $$::env(IN)
+set ::clock_tree_built 1
+read_sdc $$::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $$::env(SPEF)
+write_timing_model -library_name zs_core_$$::env(CORNER) $$::env(OUT)
+endef
+export core_model

@@ -17,19 +17,23 @@ view           ``zs_core``                             ``zs_part``
 ============== ======================================= =============================================
 GDS            ``final.gds``, partitions and SRAMs in  ``final.gds``, SRAMs in
 LEF            ``zs_core.lef`` (abstract)              ``zs_part.lef`` (abstract)
-Liberty        none, timed flat                        ``zs_part_{slow,typ,fast}.lib``
+Liberty        ``zs_core_{slow,typ,fast}.lib``         ``zs_part_{slow,typ,fast}.lib``
 netlist        ``final.v``                             ``final.v``
 SPEF           one per corner, from sign-off           one per corner
 SDC            ``zs_core_func.sdc``, ``zs_core_shift.sdc`` ``zs_part_func.sdc``, ``zs_part_shift.sdc``
 ============== ======================================= =============================================
 
-The top has no timing view of its own. The chip times it flat, with both levels' netlists and the
-partition's SPEF read once for each instance, as ``make flat-timing`` does.
+Each Liberty view is a timing model of the routed level at one corner, written by OpenROAD's
+``write_timing_model`` in a session that loads only that corner, from the level's flow constraints less
+their driving cells, with the extracted parasitics of that corner; the top's view reads the partition's
+view of the same corner. The flow constraints leave ``scan_en`` and ``test_mode`` free, so the views
+hold the arcs of both modes. Flat timing, with both levels' netlists and the partition's SPEF read once
+for each instance, as ``make flat-timing`` does, remains the reference for the top.
 
 Placement and supply
 --------------------
 
-The block is 4889.36 x 1283.54 um and is placed R0 under the ADC row, with the ADC bus on its north
+The block is 4889.36 x 1287.32 um and is placed R0 under the ADC row, with the ADC bus on its north
 edge, the link stream and calibration outputs at the south centre, APB, resets and scan on the east edge
 and the clocks on the west edge. Signals use Metal2 to TopMetal1. TopMetal2 carries only the supply
 straps, which end on the east and west die edges, where the chip grid must join them. The block's

@@ -106,8 +106,8 @@ Each stage writes a database under `build/` and is redone when the content of it
 each in a make of its own), runs `signoff run` on the partition and then on the top (into
 `build/signoff/`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the project's own checks, the scan flush, the clock skew measurement,
 flat timing and the bus plan on the routed databases, and `make handoff`, which collects GDS, LEF,
-Liberty, netlists, SPEF and SDC of both levels under `build/handoff/`. The top is handed over with its
-LEF abstract, netlist and SPEF; it has no Liberty view of its own. Every step runs, and the target fails
+Liberty, netlists, SPEF and SDC of both levels under `build/handoff/`. The top's Liberty views are timing
+models written one corner a session, as the partition's are. Every step runs, and the target fails
 at the end if any failed.
 
 ## Open items
@@ -131,7 +131,6 @@ at the end if any failed.
   not repaired. The sign-off antenna check passes at both levels.
 - The top's own logic places as 10,153 cells against the plan's 11,000 (5,474 synthesized); the partition
   places as 18,871 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
-- The top is handed over with its LEF abstract, netlist and SPEF, and has no Liberty view of its own.
 - Mutants left alive are listed in the sign-off reports: the saturation of the 16-bit DAMAGED counter,
   which needs 65,535 events, and changes that no output can show.
 - One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
