@@ -11,7 +11,7 @@ then printed the same slack as the clean build's.
 What route_2 left
 -----------------
 
-Route_2 (``runs/route_2.rst``) failed three items. The partition::
+Route_2, as its record gives, failed three items. The partition::
 
     FAIL  parasitics   0 of 3 items passed
           fail slow_1p08V_125C: 1 of 19057 loaded nets have no or partial parasitics (unrouted or open?): scan_en
@@ -27,7 +27,7 @@ and the top::
 
 Causes, read in the routed databases and the extracted SPEF:
 
-- ``scan_en``: the port drove its 470 um net straight into three buffers. Timing repair had taken out the
+- ``scan_en``: the port drove a net that reaches 470 um into the partition straight into three buffers. Timing repair had taken out the
   buffer that the tree stage puts beside every input pin. Antenna repair then put 12 diodes on the
   net. One of them (``ANTENNA_13``) is reached by a via at the end of a Metal2 segment, and in the flow's
   own extraction and in sign-off's its resistor ends on a node that joins nothing else.

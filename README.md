@@ -15,7 +15,7 @@ route_3). The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 5
 56.71% routed, die 4889.36 x 1287.32 um). `make signoff SIGNOFF_FLAGS=--record` built both levels from a
 clean clone of `e160021` with an empty build folder to GDS in 62 minutes and ran the sign-off command on
 each. That commit's `make signoff` had lost the recipe of its own scripts; they ran on the same build with
-`make signoff-scripts` at `e490bc9`, which restores it, and passed (`runs/route_3.rst`). `signoff/pending`
+`make signoff-scripts` at `e490bc9`, which restores it, and passed (run record route_3 in `runs/`). `signoff/pending`
 is empty. The open items are listed below.
 
 ## Targets and results
