@@ -74,3 +74,7 @@ min = 320.0
 figure = "bench_cal_latency_cycles"
 min = 3.0
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6294200.0

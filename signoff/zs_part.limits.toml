@@ -25,3 +25,7 @@ uncertainty_ns = [0.05, 0.25]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1097600.0
