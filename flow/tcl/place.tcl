@@ -11,6 +11,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 puts [format "place: utilization at start %.2f%% (standard cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   [utilization] [cell_area] [macro_area] [core_area]]
 
+# station groups of the top's long buses, fixed ahead of the placer
+if {$level eq "zs_core"} {
+  source [file join [file dirname [info script]] stations.tcl]
+}
+
 # global placement
 # The target density sits ten points over the cells' share of the free core, which spreads them
 # over the whole partition instead of packing them at the stock 0.65.
@@ -263,11 +268,9 @@ puts [format "place: utilization after repair %.2f%%" [utilization]]
 write_db [stage_output place]
 
 # congestion estimate
-# Global route runs on the saved placement only to estimate overflow, with the adjustments that
-# later keep detailed routing short on this kit.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+# Global route runs on the saved placement only to estimate overflow, with the routing stage's layers
+# and adjustments.
+set_route_layers
 set congestion [file join $reports place_congestion.rpt]
 file delete $congestion
 global_route -allow_congestion -verbose -congestion_report_file $congestion

@@ -340,6 +340,22 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.4
   set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+  # The top's north margin carries the strobe and heartbeat along the strip on Metal5, as planned,
+  # since Metal3 there would double their capacitance. The router prefers the lower layer, so Metal3
+  # is taken out of the margin.
+  global level
+  if {$level eq "zs_core"} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set part_top 0
+    foreach inst [macros_of zs_part] {
+      set part_top [expr {max($part_top, [[$inst getBBox] yMax])}]
+    }
+    set_global_routing_region_adjustment \
+      [list [microns [$core xMin]] [microns $part_top] [microns [$core xMax]] [microns [$core yMax]]] \
+      -layer Metal3 -adjustment 1.0
+  }
 }
 
 proc route_overflow {report} {
