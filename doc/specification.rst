@@ -136,6 +136,237 @@ H of equal arms reaches the four partition clock ports, which sit at the same po
 edge. The top's own registers hang on the branch of the partition that they face, with the partitions'
 insertion delay added. ``pclk`` runs from the west edge along the strip to the APB logic at the east end.
 
+Long buses
+----------
+
+Every top bus longer than 500 um has a planned route, and the longer ones are cut by register stations so
+that each register-to-register segment fits in one ``clk`` cycle. The plan is derived from the floorplan.
+The die is 4,889.36 x 1,287.32 um, and the partitions ``u_part0`` to ``u_part3`` lie at x 20.2, 1,239.8,
+2,459.5 and 3,679.2 (each 1,190 um wide) and y 330.0 to 1,252.3. The central channel between ``u_part1`` and
+``u_part2`` is at x 2,429.8 to 2,459.5, and the output SRAMs are at x 1,692.2 to 2,377.6 and 2,511.7 to
+3,197.2, y 3.8 to 223.6. The ``cal_in_*`` pins and the strobe and heartbeat pins are on the north edge at
+x 2,380 to 2,446, ``cal_out_*`` and the link pins on the south edge at x 2,397 to 2,492, and APB, ``rst_n``
+and scan on the east edge at x 4,888. The south-edge ports of partition N (stream, clock, reset,
+configuration and scan) lie near x 700 + 1,219.7 N, and its strobe and heartbeat ports near x 615 + 1,219.7 N
+on its north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 8 8 8 8 12
+
+   * - bus
+     - route
+     - layers
+     - longest bit (um)
+     - longest segment (um)
+     - repeaters a bus
+     - repeaters a bit
+     - latency (cycles)
+   * - ``adc_strobe`` and ``adc_heartbeat``
+     - north margin (y 1,252 to 1,287) on horizontal Metal5 with Metal2 drops to each partition, repeaters in
+       the margin rows
+     - Metal5, Metal2
+     - 1,900
+     - 1,900
+     - 12
+     - 4
+     - 1
+   * - calibration pass-through
+     - north margin to the central channel, down the channel on Metal2 and Metal4, then the strip to the
+       south pins
+     - Metal2, Metal4
+     - 1,500
+     - 300
+     - \-
+     - 2
+     - 3
+   * - streams of ``u_part0`` and ``u_part3``
+     - strip band above the output SRAMs on horizontal Metal3, Metal2 drops
+     - Metal3, Metal2
+     - 1,800
+     - 1,000
+     - \-
+     - 4
+     - 2 out, 1 ready
+   * - streams of ``u_part1`` and ``u_part2``
+     - strip band, straight down to the queue
+     - Metal3, Metal2
+     - 600
+     - 600
+     - \-
+     - 4
+     - 1 out, 1 ready
+   * - configuration bus
+     - strip from the APB logic at the east end to the centre, then to each partition, and back the same way
+     - Metal3, Metal5
+     - 4,500
+     - 2,400
+     - \-
+     - 5
+     - 4 out, 4 return, equal
+   * - core reset
+     - strip from the synchronizer at the east end through the trunk stations to the centre, then to each
+       partition and to the top logic
+     - Metal3, Metal5
+     - 4,500
+     - 2,400
+     - \-
+     - 5
+     - equal
+   * - scan chains
+     - strip from the east pins to each partition's south-edge ports
+     - Metal3, Metal5
+     - 4,600
+     - 4,600
+     - \-
+     - 10
+     - 1 in, 0 out
+
+A bit is measured pin to pin along the cells of its path, and a segment from a pin or register output to the
+next register or pin. Latency counts the registers from one end of the bus to the other, including the
+register that takes the data at a partition or in the strip. A latency marked equal must be the same for
+every partition, and for the reset also for the top logic. Layers other than the planned ones may carry at
+most 10% of a bus's wire. The repeater counts are provisional until the first layout with placed stations,
+and a dash sets no limit.
+
+Each station's registers must lie inside its box, given in um from the die's south-west corner. Where a
+station has a segment limit of its own, it replaces the bus's limit for the segments that end at the
+station. Synthesis names a register that drives an output after that output, so the pin station of the
+pass-through and the east return stage of the configuration bus are listed under both names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 14 12 10
+
+   * - station
+     - bus
+     - registers
+     - x (um)
+     - y (um)
+     - longest segment to it (um)
+   * - channel foot
+     - calibration pass-through
+     - ``u_calpipe.cal_foot_*``
+     - 2,405 to 2,485
+     - 262 to 326
+     - 1,150
+   * - mid-strip
+     - calibration pass-through
+     - ``u_calpipe.cal_mid_*``
+     - 2,405 to 2,485
+     - 118 to 182
+     - \-
+   * - beside the pins
+     - calibration pass-through
+     - ``u_calpipe.cal_pin_*``, ``u_calpipe.cal_out_*``
+     - 2,385 to 2,465
+     - 8 to 72
+     - \-
+   * - skid of ``u_part0``
+     - streams of ``u_part0`` and ``u_part3``
+     - ``u_station0.*``
+     - 1,150 to 1,250
+     - 250 to 314
+     - \-
+   * - skid of ``u_part3``
+     - streams of ``u_part0`` and ``u_part3``
+     - ``u_station3.*``
+     - 3,730 to 3,830
+     - 250 to 314
+     - \-
+   * - east
+     - configuration bus
+     - ``u_cfgbus.down1_*``, ``u_cfgbus.up3_*``, ``u_cfgbus.ack*``, ``u_cfgbus.rdata*``
+     - 4,650 to 4,750
+     - 130 to 190
+     - \-
+   * - centre
+     - configuration bus
+     - ``u_cfgbus.down2_*``, ``u_cfgbus.up2_*``, ``u_cfgbus.answer_q*``
+     - 2,495 to 2,595
+     - 266 to 326
+     - \-
+   * - drop of ``u_part0``
+     - configuration bus
+     - ``u_cfgbus.g_drop[0].*``
+     - 685 to 785
+     - 280 to 326
+     - \-
+   * - drop of ``u_part1``
+     - configuration bus
+     - ``u_cfgbus.g_drop[1].*``
+     - 1,904.7 to 2,004.7
+     - 280 to 326
+     - \-
+   * - drop of ``u_part2``
+     - configuration bus
+     - ``u_cfgbus.g_drop[2].*``
+     - 3,124.4 to 3,224.4
+     - 280 to 326
+     - \-
+   * - drop of ``u_part3``
+     - configuration bus
+     - ``u_cfgbus.g_drop[3].*``
+     - 4,344.1 to 4,444.1
+     - 280 to 326
+     - \-
+   * - synchronizer
+     - core reset
+     - ``u_reset_sync.*``
+     - 4,780 to 4,820
+     - 60 to 100
+     - \-
+   * - trunk 1
+     - core reset
+     - ``reset_trunk1_n*``
+     - 3,980 to 4,020
+     - 140 to 180
+     - \-
+   * - trunk 2
+     - core reset
+     - ``reset_trunk2_n*``
+     - 3,250 to 3,290
+     - 240 to 280
+     - \-
+   * - centre
+     - core reset
+     - ``reset_trunk3_n*``, ``reset_top_n*``, ``reset_top_local_n*``
+     - 2,525 to 2,565
+     - 230 to 270
+     - \-
+   * - reset of ``u_part0``
+     - core reset
+     - ``reset_part_n[0]*``
+     - 694 to 734
+     - 295 to 335
+     - \-
+   * - reset of ``u_part1``
+     - core reset
+     - ``reset_part_n[1]*``
+     - 1,913.7 to 1,953.7
+     - 295 to 335
+     - \-
+   * - reset of ``u_part2``
+     - core reset
+     - ``reset_part_n[2]*``
+     - 3,133.4 to 3,173.4
+     - 295 to 335
+     - \-
+   * - reset of ``u_part3``
+     - core reset
+     - ``reset_part_n[3]*``
+     - 4,353.1 to 4,393.1
+     - 295 to 335
+     - \-
+
+The longest bits follow from the stations. The strobe and heartbeat reach ``u_part0`` from the pins about
+1,830 um to the west, plus the drops. The pass-through runs about 1,000 um from the pins to the channel's
+foot and about 140 um between the later stations, and the longest bit is 1,300 um of vertical run and up to
+200 um of jogs. A stream of ``u_part3`` runs up to 800 um from its ports to the station and up to 1,000 um on
+to its queue. The configuration bus and the reset cross the strip twice, out to the centre and back to the
+farthest partition, about 2,300 um and 1,900 um, and with the stubs to the east end about 4,400 um. The
+scan chains of ``u_part0`` run 4,190 um west and 330 um down.
+
 Budgets
 -------
 
