@@ -410,6 +410,85 @@ foreach {bus selections} $top_buses {
   }
 }
 
+# top part of every partition port
+# An input's top part runs from the launching clock edge, taken at the mean register clock arrival, or
+# from the top port, to the first partition cell. An output's runs from the last partition cell to the
+# capturing register's setup with its clock taken at the mean arrival, or to the top port. The latest of
+# the worst paths through the pin is kept.
+proc top_part {path_end part direction} {
+  global mean
+  set points [get_property $path_end points]
+  set crossing ""
+  foreach point $points {
+    if {[string match $part/* [get_full_name [get_property $point pin]]]} {
+      set crossing [get_property $point arrival]
+      if {$direction eq "input"} {
+        break
+      }
+    }
+  }
+  if {$crossing eq ""} {
+    return ""
+  }
+  if {$direction eq "input"} {
+    set first [lindex $points 0]
+    set start $mean
+    if {[get_property [get_property $first pin] is_port]} {
+      set start [get_property $first arrival]
+    }
+    return [expr {$crossing - $start}]
+  }
+  set end [sta::time_sta_ui [$path_end data_arrival_time]]
+  if {[get_property [get_property $path_end endpoint] is_port]} {
+    return [expr {$end - $crossing}]
+  }
+  set setup [sta::time_sta_ui [$path_end margin]]
+  set capture [sta::time_sta_ui [$path_end target_clk_delay]]
+  return [expr {$end - $crossing + $setup - ($capture - $mean)}]
+}
+
+proc port_parts {basis pattern} {
+  global parts summary
+  foreach part $parts {
+    foreach pin [get_pins -quiet $part/$pattern] {
+      set name [string range [get_full_name $pin] [string length $part/] end]
+      if {$name eq "clk"} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      set found {}
+      foreach path_end [find_timing_paths -through $pin -path_delay max -group_path_count 8 -endpoint_path_count 1 \
+                          -sort_by_slack] {
+        set used [top_part $path_end $part $direction]
+        if {$used ne "" && ([llength $found] == 0 || $used > [lindex $found 0])} {
+          set found [list $used [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+        }
+      }
+      if {[llength $found] == 0} {
+        puts $summary [join [list port $basis $part $name $direction none - - -] "\t"]
+        continue
+      }
+      lassign $found used from to slack
+      puts $summary [join [list port $basis $part $name $direction [format %.3f $used] $from $to [format %.3f $slack]] "\t"]
+    }
+  }
+}
+
+port_parts $mode *
+
+# scan_en and test_mode are held by case analysis in both modes, so their top part is measured here with
+# the case analysis removed, after every figure of the mode is written
+set held [get_ports {scan_en test_mode}]
+if {[llength $held] != 2} {
+  miss "no scan_en or test_mode port"
+} else {
+  unset_case_analysis $held
+  set_input_delay 0.0 -clock clk $held
+  port_parts free scan_en
+  port_parts free test_mode
+}
+
 foreach text $misses {
   puts $summary "miss\t$text"
 }
