@@ -471,6 +471,7 @@ flat-timing: flat-export
 	  grep -v "^Warning" $(FLAT_OUT)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# the bus plan writes doc/bus_plan.rst and then fails on any difference from the Long buses plan
 bus-plan: flat-timing
 	@test -f $(BUS_DB) || { echo "$(BUS_DB) is missing"; exit 1; }
 	DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT_OUT) $(FLAT_OPENROAD) scripts/bus_plan.tcl > $(FLAT_OUT)/bus_plan.log 2>&1 \
@@ -478,7 +479,8 @@ bus-plan: flat-timing
 	python3 scripts/bus_plan.py --inputs $(FLAT_INPUTS) --database $(BUS_DB) --trace $(FLAT_OUT) --timing $(FLAT_OUT) \
 	  --command "make bus-plan FLAT_INPUTS=$(FLAT_INPUTS)" --output doc/bus_plan.rst
 
-# both must fail on a damaged input: the top linked without the partition, and a cut bus
+# each must fail on a damaged input: the top linked without the partition, a cut bus, and a plan with a
+# station moved far from its registers, which needs the traces and timing of make bus-plan
 flat-damaged: flat-export
 	@mkdir -p $(FLAT)/damaged
 	corner_name() { echo slow_1p08V_125C; }; corner=slow; ! $(flat_netlists) MODE=func CORNER=slow INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=unlinked \
@@ -487,6 +489,10 @@ flat-damaged: flat-export
 	! DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=cut $(FLAT_OPENROAD) scripts/bus_plan.tcl \
 	  > $(FLAT)/damaged/bus_cut.log 2>&1
 	grep "^FAIL" $(FLAT)/damaged/bus_cut.log
+	! python3 scripts/bus_plan.py --inputs $(FLAT_INPUTS) --database $(BUS_DB) --trace $(FLAT_OUT) --timing $(FLAT_OUT) \
+	  --command "make flat-damaged FLAT_INPUTS=$(FLAT_INPUTS)" --plan tests/cases/long_buses_moved.rst \
+	  --output $(FLAT)/damaged/bus_plan.rst > $(FLAT)/damaged/bus_moved.log 2>&1
+	grep -E "^FAIL: station mid-strip \(calibration pass-through\): ([0-9]+) of \1 registers outside" $(FLAT)/damaged/bus_moved.log
 
 # sign-off of record
 # both levels from their RTL to GDS, the sign-off command on each (the partition first, since the top's
@@ -519,7 +525,8 @@ signoff-scripts: finish-part finish-core
 	$(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || failed="$$failed check-own"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
-	$(MAKE) --no-print-directory bus-plan flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory bus-plan FLAT_INPUTS=routed || failed="$$failed bus-plan"; \
+	$(MAKE) --no-print-directory flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-damaged"; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 

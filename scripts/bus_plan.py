@@ -11,67 +11,43 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 PARTS = ("u_part0", "u_part1", "u_part2", "u_part3")
 LONG_UM = 500.0
+PLAN_TITLE = "Long buses"
 
-# bus, title, mode, flat timing groups (boundary groups of the partition named in the bus, or top buses),
+# bus, title, flat timing groups (boundary groups of the partition named in the bus, or top buses),
 # in the order of the tables
-BUSES = [("strobe", "``adc_strobe`` and ``adc_heartbeat``", "func", {"boundary_all": ["strobe"]})]
-BUSES += [(f"adc_{part}", f"ADC data to ``{part}``", "func", {"boundary": ["adc_data"]}) for part in PARTS]
-BUSES += [(f"stream_{part}", f"stream of ``{part}``", "func",
+BUSES = [("strobe", "``adc_strobe`` and ``adc_heartbeat``", {"boundary_all": ["strobe"]})]
+BUSES += [(f"adc_{part}", f"ADC data to ``{part}``", {"boundary": ["adc_data"]}) for part in PARTS]
+BUSES += [(f"stream_{part}", f"stream of ``{part}``",
            {"boundary": ["stream_out", "stream_ready"], "bus": [f"station{index}"] if index in (0, 3) else []})
           for index, part in enumerate(PARTS)]
-BUSES += [(f"cfg_{part}", f"configuration bus to ``{part}``", "func",
-           {"boundary": ["cfg_in", "cfg_out"], "bus": ["cfg_trunk"]}) for part in PARTS]
-BUSES += [(f"reset_{part}", f"core reset to ``{part}``", "func", {"boundary": ["rst_n"], "bus": ["reset_stations"]})
+BUSES += [(f"cfg_{part}", f"configuration bus to ``{part}``", {"boundary": ["cfg_in", "cfg_out"], "bus": ["cfg_trunk"]})
+          for part in PARTS]
+BUSES += [(f"reset_{part}", f"core reset to ``{part}``", {"boundary": ["rst_n"], "bus": ["reset_stations"]})
           for part in PARTS]
 BUSES += [
-    ("reset_top", "core reset to the top logic", "func", {"bus": ["reset_stations"]}),
-    ("calibration", "calibration pass-through", "func", {"bus": ["calibration"]}),
-    ("link", "link port", "func", {"bus": ["link"]}),
+    ("reset_top", "core reset to the top logic", {"bus": ["reset_stations"]}),
+    ("calibration", "calibration pass-through", {"bus": ["calibration"]}),
+    ("link", "link port", {"bus": ["link"]}),
 ]
-BUSES += [(f"scan_{part}", f"scan chains of ``{part}``", "shift", {"boundary": ["scan_in", "scan_out"]})
-          for part in PARTS]
+BUSES += [(f"scan_{part}", f"scan chains of ``{part}``", {"boundary": ["scan_in", "scan_out"]}) for part in PARTS]
 ORDER = [bus[0] for bus in BUSES]
 
-# Long buses of "Architecture of the TPC zero-suppression core": route, planned layers, length in um as
-# "about" or "up to", and whether the stations stand each in one place.
-ARCHITECTURE = [
-    (["strobe"], "north margin, Metal5, repeaters in margin rows", ["Metal5"], ("up to", 1900), False),
-    (["calibration"], "central channel on Metal2 and Metal4, then the strip, stations at the channel's foot, "
-     "mid-strip and beside the pins", ["Metal2", "Metal4"], ("about", 1300), True),
-    (["stream_u_part0", "stream_u_part3"], "strip band above the output SRAMs, Metal3 and Metal5, one skid "
-     "station", ["Metal3", "Metal5"], ("about", 1800), False),
-    (["stream_u_part1", "stream_u_part2"], "strip band, no station", [], ("about", 600), False),
-    ([f"cfg_{part}" for part in PARTS], "strip, from the east end", [], ("up to", 4300), False),
-    ([f"reset_{part}" for part in PARTS], "strip, from the east end", [], ("up to", 4300), False),
-]
-ABOUT = 0.25
-UP_TO = 0.10
-LAYER_SHARE = 0.10
-STATION_SPREAD_UM = 150.0
+DIRECTIONS = {"in": "in", "out": "out", "ready": "ready", "return": "back"}
+DIRECTION_NAMES = {value: key for key, value in DIRECTIONS.items()}
 
-DIRECTIONS = {"in": "in", "out": "out", "ready": "ready", "back": "return"}
-
-STATION_GROUPS = [
-    (r"^u_calpipe\.cal_foot_", "channel foot"),
-    (r"^u_calpipe\.cal_mid_", "mid-strip"),
-    (r"^u_calpipe\.cal_out_", "beside the pins"),
-    (r"^u_cfgbus\.down1_", "down1"),
-    (r"^u_cfgbus\.down2_", "down2"),
-    (r"^u_cfgbus\.g_drop\[(\d)\]\.down3_", r"down3 of g_drop[\1]"),
-    (r"^u_cfgbus\.g_drop\[(\d)\]\.up1_", r"up1 of g_drop[\1]"),
-    (r"^u_cfgbus\.up2_", "up2"),
-    (r"^u_cfgbus\.(ack|rdata)", "up3"),
-    (r"^reset_trunk(\d)_n", r"trunk \1"),
-    (r"^reset_part_n\[(\d)\]", r"reset_part_n[\1]"),
-    (r"^reset_top_n", "reset_top_n"),
-    (r"^u_station(\d)\.out_", "main register"),
-    (r"^u_station(\d)\.skid_", "skid register"),
+# ports of the Budgets rows that name no port, as the text below that table assigns them
+BUDGET_PHRASES = [
+    ("adc data pin", ["adc_data"]),
+    ("strobe and heartbeat pin", ["adc_strobe", "adc_heartbeat"]),
+    ("partition stream register to station or queue", ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata"]),
+    ("station or bus register to partition input register",
+     ["stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n"]),
 ]
 
 
 def fail(text):
-    print(f"bus plan: {text}", file=sys.stderr)
-    sys.exit(1)
+    print(f"ERROR: bus plan: {text}", file=sys.stderr)
+    sys.exit(2)
 
 
 def read_tsv(path):
@@ -90,29 +66,281 @@ def um(value):
     return f"{value:,.0f}"
 
 
-def station_group(name):
-    bare = name.split("$")[0]
-    for rank, (pattern, label) in enumerate(STATION_GROUPS):
-        match = re.match(pattern, bare)
-        if match:
-            return rank, match.expand(label)
-    return len(STATION_GROUPS), re.sub(r"\[\d+\]$", "", bare)
+def glob_regex(pattern):
+    # only * and ? are wild, so that the brackets of generate blocks and buses match themselves
+    return re.compile("^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
 
 
-def span(points):
-    xs = [x for x, _ in points]
-    ys = [y for _, y in points]
-    if max(xs) - min(xs) < 1 and max(ys) - min(ys) < 1:
-        return f"({um(xs[0])}, {um(ys[0])})"
-    return f"x {um(min(xs))} to {um(max(xs))}, y {um(min(ys))} to {um(max(ys))}"
+# specification tables
 
+def section(text, title, source):
+    lines = text.split("\n")
+    for index in range(len(lines) - 1):
+        if lines[index].strip() == title and re.match(r"^-{3,}\s*$", lines[index + 1]):
+            end = index + 2
+            while end < len(lines) - 1 and not (lines[end].strip() and re.match(r"^[-=]{3,}\s*$", lines[end + 1])
+                                                 and len(lines[end + 1].strip()) >= len(lines[end].strip())):
+                end += 1
+            return "\n".join(lines[index + 2:end])
+    fail(f"{source} has no section \"{title}\"")
+
+
+def clean_cell(text):
+    text = " ".join(text.split())
+    return "-" if text == "\\-" else text
+
+
+def list_tables(text, source):
+    tables = []
+    lines = text.split("\n")
+    index = 0
+    while index < len(lines):
+        if not lines[index].strip().startswith(".. list-table::"):
+            index += 1
+            continue
+        rows = []
+        index += 1
+        while index < len(lines):
+            line = lines[index]
+            if line.strip() and not line.startswith(" "):
+                break
+            row_start = re.match(r"^(\s+)\* - ?(.*)$", line)
+            cell_start = re.match(r"^(\s+)- ?(.*)$", line)
+            if row_start:
+                rows.append([row_start.group(2)])
+            elif cell_start and rows:
+                rows[-1].append(cell_start.group(2))
+            elif line.strip() and not line.strip().startswith(":"):
+                if not rows:
+                    fail(f"{source}: cannot parse the list-table line '{line.strip()}'")
+                rows[-1][-1] += " " + line.strip()
+            index += 1
+        rows = [[clean_cell(cell) for cell in row] for row in rows]
+        if rows:
+            tables.append(rows)
+    return tables
+
+
+def simple_tables(text):
+    tables = []
+    lines = text.split("\n")
+    index = 0
+    while index < len(lines):
+        if not re.match(r"^=+( +=+)+\s*$", lines[index]):
+            index += 1
+            continue
+        border = lines[index]
+        spans = [(match.start(), match.end()) for match in re.finditer(r"=+", border)]
+        borders = [index]
+        block = []
+        index += 1
+        while index < len(lines) and len(borders) < 3:
+            if lines[index].rstrip() == border.rstrip():
+                borders.append(index)
+            else:
+                block.append((len(borders), lines[index]))
+            index += 1
+        rows = []
+        for part, line in block:
+            if not line.strip():
+                continue
+            cells = []
+            for column, (start, end) in enumerate(spans):
+                stop = spans[column + 1][0] if column + 1 < len(spans) else len(line)
+                cells.append(line[start:stop].strip())
+            if rows and part == rows[-1][0] and part == 2 and not cells[0]:
+                rows[-1][1] = [" ".join(filter(None, pair)) for pair in zip(rows[-1][1], cells)]
+            else:
+                rows.append([part, cells])
+        header = [" ".join(cells) for part, cells in rows if part == 1]
+        if header:
+            heads = [row for part, row in rows if part == 1]
+            header = [" ".join(filter(None, column)) for column in zip(*heads)]
+            tables.append([header] + [row for part, row in rows if part == 2])
+    return tables
+
+
+def column(header, words, source, table):
+    for index, name in enumerate(header):
+        if all(word in name.lower() for word in words):
+            return index
+    fail(f"{source}: the {table} table has no column '{' '.join(words)}' (header: {', '.join(header)})")
+
+
+def parse_length(text, where):
+    if text == "-":
+        return None
+    if not re.match(r"^[\d,]+(\.\d+)?$", text):
+        fail(f"{where}: '{text}' is not a length in um")
+    return float(text.replace(",", ""))
+
+
+def parse_range(text, where):
+    match = re.match(r"^([\d,.]+) to ([\d,.]+)$", text)
+    if not match:
+        fail(f"{where}: '{text}' is not a range 'a to b' in um")
+    low, high = (parse_length(value, where) for value in match.groups())
+    if low >= high:
+        fail(f"{where}: '{text}' is an empty range")
+    return low, high
+
+
+def parse_latency(text, where):
+    planned = {"all": None, "directions": {}, "equal": False}
+    for piece in [piece.strip() for piece in text.split(",")]:
+        match = re.match(r"^(\d+)(?: (in|out|ready|return))?$", piece)
+        if piece == "equal":
+            planned["equal"] = True
+        elif match and match.group(2):
+            planned["directions"][DIRECTIONS[match.group(2)]] = int(match.group(1))
+        elif match:
+            planned["all"] = int(match.group(1))
+        else:
+            fail(f"{where}: cannot parse the latency '{text}'")
+    return planned
+
+
+def plan_traces(name, where):
+    bare = name.replace("`", "").lower()
+    parts = re.findall(r"u_part\d", bare)
+    if any(part not in PARTS for part in parts):
+        fail(f"{where}: unknown partition in '{name}'")
+    every = parts or list(PARTS)
+    if "strobe" in bare or "heartbeat" in bare:
+        return ["strobe"]
+    if "calibration" in bare:
+        return ["calibration"]
+    if "link" in bare:
+        return ["link"]
+    if bare.startswith("stream"):
+        if not parts:
+            fail(f"{where}: '{name}' names no partition")
+        return [f"stream_{part}" for part in parts]
+    if "configuration" in bare:
+        return [f"cfg_{part}" for part in every]
+    if "reset" in bare:
+        return [f"reset_{part}" for part in every] + ([] if parts else ["reset_top"])
+    if "scan" in bare:
+        return [f"scan_{part}" for part in every]
+    if "adc data" in bare:
+        return [f"adc_{part}" for part in every]
+    fail(f"{where}: no traced bus is known as '{name}'")
+
+
+def read_plan(path):
+    source = f"{path}, section \"{PLAN_TITLE}\""
+    text = section(open(path).read(), PLAN_TITLE, path)
+    tables = list_tables(text, source)
+    bus_table = next((table for table in tables if any("route" in name.lower() for name in table[0])), None)
+    station_table = next((table for table in tables if any("registers" in name.lower() for name in table[0])), None)
+    if bus_table is None or station_table is None:
+        fail(f"{source} lacks the table of buses or of stations")
+    flat = " ".join(text.split())
+    tolerance = re.search(r"may carry at most (\d+(?:\.\d+)?)% of a bus's wire", flat)
+    if not tolerance:
+        fail(f"{source} gives no share of a bus's wire for other layers")
+
+    header = bus_table[0]
+    columns = {key: column(header, words, source, "bus") for key, words in [
+        ("bus", ["bus"]), ("route", ["route"]), ("layers", ["layers"]), ("bit", ["longest bit"]),
+        ("segment", ["longest segment"]), ("per_bus", ["repeaters", "bus"]), ("per_bit", ["repeaters", "bit"]),
+        ("latency", ["latency"])]}
+    buses = collections.OrderedDict()
+    claimed = {}
+    for row in bus_table[1:]:
+        where = f"{source}, bus row '{row[0]}'"
+        if len(row) != len(header):
+            fail(f"{where} has {len(row)} cells, the header {len(header)}")
+        name = row[columns["bus"]]
+        layers = [layer.strip() for layer in row[columns["layers"]].split(",")]
+        if not all(re.match(r"^(Metal[1-5]|TopMetal[12])$", layer) for layer in layers):
+            fail(f"{where}: cannot parse the layers '{row[columns['layers']]}'")
+        per_bus = row[columns["per_bus"]]
+        per_bit = row[columns["per_bit"]]
+        for value in (per_bus, per_bit):
+            if value != "-" and not value.isdigit():
+                fail(f"{where}: '{value}' is not a repeater count")
+        plan = dict(name=name, route=row[columns["route"]], layers=layers,
+                    bit=parse_length(row[columns["bit"]], where), segment=parse_length(row[columns["segment"]], where),
+                    per_bus=None if per_bus == "-" else int(per_bus), per_bit=None if per_bit == "-" else int(per_bit),
+                    latency=parse_latency(row[columns["latency"]], where), traces=plan_traces(name, where))
+        if plan["bit"] is None or plan["segment"] is None:
+            fail(f"{where} needs a longest bit and a longest segment")
+        for trace in plan["traces"]:
+            if trace in claimed:
+                fail(f"{where}: {trace} is planned already in '{claimed[trace]}'")
+            claimed[trace] = name
+        buses[name] = plan
+
+    header = station_table[0]
+    columns = {key: column(header, words, source, "station") for key, words in [
+        ("station", ["station"]), ("bus", ["bus"]), ("registers", ["registers"]), ("x", ["x"]), ("y", ["y"]),
+        ("segment", ["longest segment"])]}
+    stations = []
+    for row in station_table[1:]:
+        where = f"{source}, station row '{row[0]}'"
+        if len(row) != len(header):
+            fail(f"{where} has {len(row)} cells, the header {len(header)}")
+        bus = row[columns["bus"]]
+        if bus not in buses:
+            fail(f"{where}: the bus '{bus}' is not in the table of buses")
+        patterns = re.findall(r"``([^`]+)``", row[columns["registers"]])
+        if not patterns or re.sub(r"``[^`]+``|[,\s]|and", "", row[columns["registers"]]):
+            fail(f"{where}: cannot parse the registers '{row[columns['registers']]}'")
+        stations.append(dict(name=f"{row[columns['station']].replace('``', '')} ({bus.replace('``', '')})",
+                             bus=bus, patterns=patterns, regexes=[glob_regex(pattern) for pattern in patterns],
+                             x=parse_range(row[columns["x"]], where), y=parse_range(row[columns["y"]], where),
+                             segment=parse_length(row[columns["segment"]], where)))
+    if not buses or not stations:
+        fail(f"{source} has an empty table")
+    return buses, stations, float(tolerance.group(1)) / 100
+
+
+def read_budgets(path, known_ports):
+    source = f"{path}, section \"Budgets\""
+    text = section(open(path).read(), "Budgets", path)
+    tables = simple_tables(text) + list_tables(text, source)
+    table = next((table for table in tables if any("top" in name.lower() for name in table[0])), None)
+    if table is None:
+        fail(f"{source} has no table with a top share")
+    header = table[0]
+    columns = {key: column(header, words, source, "Budgets") for key, words in [
+        ("total", ["total"]), ("top", ["top"]), ("part", ["partition", "share"])]}
+    rows = []
+    for row in table[1:]:
+        where = f"{source}, row '{row[0]}'"
+        if len(row) != len(header):
+            fail(f"{where} has {len(row)} cells, the header {len(header)}")
+        values = {}
+        for key, index in columns.items():
+            match = re.match(r"^([\d.]+) ?ns$", row[index])
+            if not match:
+                fail(f"{where}: cannot parse '{row[index]}' as a time in ns")
+            values[key] = float(match.group(1))
+        ports = set()
+        for token in re.findall(r"``([^`]+)``", " ".join(row)):
+            regex = glob_regex(re.sub(r"\[[^\]]*\]$", "", token))
+            ports.update(port for port in known_ports if regex.match(port))
+        if not ports:
+            ports.update(word for word in re.findall(r"[a-z_]+", row[0]) if word in known_ports)
+        if not ports:
+            ports.update(next((names for phrase, names in BUDGET_PHRASES if phrase in row[0].lower()), []))
+        if not ports:
+            fail(f"{where} names no partition port")
+        rows.append(dict(path=row[0], ports=sorted(ports), **values))
+    if not rows:
+        fail(f"{source} has an empty table")
+    return rows
+
+
+# flat timing and traces
 
 def read_timing(folder):
     runs = {}
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(folder, f"summary_{mode}_{corner}.tsv")
-            run = {"figures": {}, "boundary": [], "bus": [], "miss": [], "inputs": None}
+            run = {"figures": {}, "boundary": [], "bus": [], "miss": [], "ports": [], "inputs": None}
             for row in read_tsv(path):
                 kind = row[0]
                 if kind == "inputs":
@@ -122,11 +350,14 @@ def read_timing(folder):
                 elif kind == "boundary":
                     part, group, direction, check, slack, start, end, top, share = row[1:10]
                     run["boundary"].append(dict(part=part, group=group, direction=direction, check=check,
-                                                slack=number(slack), start=start, end=end,
-                                                top=number(top), share=number(share)))
+                                                slack=number(slack), start=start, end=end))
                 elif kind == "bus":
                     bus, check, slack, start, end = row[1:6]
                     run["bus"].append(dict(bus=bus, check=check, slack=number(slack), start=start, end=end))
+                elif kind == "port":
+                    basis, part, pin, direction, used, start, end, slack = row[1:9]
+                    run["ports"].append(dict(basis=basis, part=part, pin=pin, direction=direction, used=number(used),
+                                             start=start, end=end, mode=mode, corner=corner))
                 elif kind == "miss":
                     run["miss"].append(row[1])
             for figure in ("setup_wns", "setup_tns", "hold_wns", "hold_tns"):
@@ -134,14 +365,16 @@ def read_timing(folder):
                     fail(f"{path} has no {figure}")
             if run["miss"]:
                 fail(f"{path} lists missing figures: {'; '.join(run['miss'])}")
+            if not run["ports"]:
+                fail(f"{path} has no top part of the partition ports")
             runs[(mode, corner)] = run
     return runs
 
 
-def bus_slack(runs, bus, part, mode, groups):
+# the worst over both modes and both corners, so that functional paths of the scan chains count too
+def bus_slack(runs, bus, part, groups):
     worst = {}
-    for corner in CORNERS:
-        run = runs[(mode, corner)]
+    for (mode, corner), run in runs.items():
         found = []
         for entry in run["boundary"]:
             if entry["group"] in groups.get("boundary", []) and entry["part"] == part:
@@ -156,20 +389,25 @@ def bus_slack(runs, bus, part, mode, groups):
                 continue
             check = entry["check"]
             if check not in worst or entry["slack"] < worst[check][0]:
-                worst[check] = (entry["slack"], corner, entry["start"], entry["end"])
+                worst[check] = (entry["slack"], mode, corner, entry["start"], entry["end"])
     for check in ("setup", "hold"):
         if check not in worst:
-            fail(f"no flat {check} slack for {bus} in {mode}")
+            fail(f"no flat {check} slack for {bus} in any mode")
     return worst
 
 
 def read_traces(folder):
     bits = collections.defaultdict(list)
     for row in read_tsv(os.path.join(folder, "bus_bits.tsv"))[1:]:
-        bus, direction, sink, source, stages, latency, length, repeaters, stations = (row + [""])[:9]
+        if len(row) != 10:
+            fail(f"{folder}/bus_bits.tsv: a row has {len(row)} fields, not 10")
+        bus, direction, sink, source, stages, latency, length, repeaters, stations, segments = row
+        pieces = [piece.rsplit("=", 1) for piece in segments.split()]
+        if not pieces or any(len(piece) != 2 for piece in pieces):
+            fail(f"{folder}/bus_bits.tsv: cannot parse the segments of {bus} {sink}")
         bits[bus].append(dict(direction=direction, sink=sink, source=source, stages=int(stages),
                               latency=int(latency), length=float(length), repeaters=int(repeaters),
-                              stations=stations.split()))
+                              stations=stations.split(), segments=[(end, float(value)) for end, value in pieces]))
     cells = collections.defaultdict(list)
     for row in read_tsv(os.path.join(folder, "bus_cells.tsv"))[1:]:
         bus, direction, role, instance, master, x, y = row
@@ -179,44 +417,66 @@ def read_traces(folder):
     for row in read_tsv(os.path.join(folder, "bus_layers.tsv"))[1:]:
         bus, layer, length = row
         layers[bus][layer] = float(length)
+    registers = []
+    for row in read_tsv(os.path.join(folder, "bus_registers.tsv"))[1:]:
+        instance, master, x, y = row
+        registers.append(dict(instance=instance, x=float(x), y=float(y)))
+    if not registers:
+        fail(f"no registers in {folder}/bus_registers.tsv")
     for bus in ORDER:
         if bus not in bits:
             fail(f"no trace of {bus} in {folder}")
-    return bits, cells, layers
+    return bits, cells, layers, registers
 
 
-def describe(bus, bits, cells, layers):
+def span(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    if max(xs) - min(xs) < 1 and max(ys) - min(ys) < 1:
+        return f"({um(xs[0])}, {um(ys[0])})"
+    return f"x {um(min(xs))} to {um(max(xs))}, y {um(min(ys))} to {um(max(ys))}"
+
+
+def share_text(share):
+    if share < 0.001:
+        return "under 0.1%"
+    return f"{100 * share:.1f}%" if share < 0.01 else f"{100 * share:.0f}%"
+
+
+def literal(name):
+    return f"``{name}``"
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
+
+
+def describe(bits, cells, layers):
     directions = []
     for bit in bits:
         if bit["direction"] not in directions:
             directions.append(bit["direction"])
-    lengths = [bit["length"] for bit in bits]
     total = sum(layers.values())
-    shares = sorted(((length / total, layer) for layer, length in layers.items()), reverse=True) if total else []
-    layer_text = ", ".join(f"{layer} {100 * share:.0f}%" for share, layer in shares if share >= 0.05) or "none"
+    shares = {layer: length / total for layer, length in layers.items() if length > 0} if total else {}
+    layer_text = ", ".join(f"{layer} {share_text(share)}"
+                           for layer, share in sorted(shares.items(), key=lambda item: -item[1])) or "none"
 
-    repeaters = [cell for cell in cells if cell["role"] == "repeater"]
-    if repeaters:
-        most = max(bit["repeaters"] for bit in bits)
-        repeater_text = (f"{len(repeaters)}, at most {most} a bit, "
-                         f"{span([(cell['x'], cell['y']) for cell in repeaters])}")
-    else:
-        repeater_text = "none"
+    repeaters = {cell["instance"]: cell for cell in cells if cell["role"] == "repeater"}
+    most = max(bit["repeaters"] for bit in bits)
+    repeater_text = (f"{len(repeaters)}, at most {most} a bit, "
+                     f"{span([(cell['x'], cell['y']) for cell in repeaters.values()])}") if repeaters else "none"
 
-    ranked = {}
-    for cell in cells:
-        if cell["role"] == "station":
-            ranked.setdefault(station_group(cell["instance"]), []).append((cell["x"], cell["y"]))
-    groups = collections.OrderedDict((label, ranked[(rank, label)]) for rank, label in sorted(ranked))
-    station_text = [f"{name} ({len(points)}) {span(points)}" for name, points in groups.items()] or "none"
-
+    latencies = {direction: sorted({bit["latency"] for bit in bits if bit["direction"] == direction})
+                 for direction in directions}
     latency = []
     for direction in directions:
-        values = sorted({bit["latency"] for bit in bits if bit["direction"] == direction})
+        values = latencies[direction]
         text = str(values[0]) if len(values) == 1 else f"{values[0]} to {values[-1]}"
-        latency.append(text if len(directions) == 1 else f"{text} {DIRECTIONS[direction]}")
-    return dict(longest=max(lengths), shortest=min(lengths), layers=layer_text, repeaters=repeater_text,
-                stations=station_text, latency=", ".join(latency), groups=groups)
+        latency.append(text if len(directions) == 1 else f"{text} {DIRECTION_NAMES[direction]}")
+    segment = max(((value, end) for bit in bits for end, value in bit["segments"]), key=lambda item: item[0])
+    return dict(longest=max(bit["length"] for bit in bits), shortest=min(bit["length"] for bit in bits),
+                shares=shares, layers=layer_text, repeaters=repeater_text, per_bus=len(repeaters), per_bit=most,
+                latencies=latencies, latency=", ".join(latency), segment=segment)
 
 
 def flat_text(text):
@@ -227,8 +487,8 @@ def flat_text(text):
 def list_table(header, rows, widths):
     lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
     for row in [header] + rows:
-        for column, value in enumerate(row):
-            lead = "   * - " if column == 0 else "     - "
+        for index, value in enumerate(row):
+            lead = "   * - " if index == 0 else "     - "
             if isinstance(value, list) and len(value) > 1:
                 lines.append(f"{lead}* {flat_text(value[0])}")
                 lines += [f"       * {flat_text(item)}" for item in value[1:]]
@@ -242,20 +502,6 @@ def normalized(path):
         return " ".join(stream.read().split())
 
 
-def budgets(spec_path):
-    text = open(spec_path).read()
-    section = text.split("\nBudgets\n", 1)
-    if len(section) < 2:
-        fail(f"{spec_path} has no Budgets section")
-    found = {}
-    for line in section[1].split("\n"):
-        match = re.match(r"^(\D+?)\s+([\d.]+) ns\s+([\d.]+) ns\s+([\d.]+) ns\s+(input|output) ([\d.]+) ns", line)
-        if match:
-            found[match.group(1).strip()] = dict(total=float(match.group(2)), top=float(match.group(3)),
-                                                 part=float(match.group(4)))
-    return found
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inputs", choices=("routed", "placed"), required=True)
@@ -264,87 +510,173 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--command", required=True)
     parser.add_argument("--spec", default="doc/specification.rst")
+    parser.add_argument("--plan", help="file with the Long buses section, the specification by default")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--output", default="doc/bus_plan.rst")
     args = parser.parse_args()
 
+    plan_path = args.plan or args.spec
+    plan_buses, plan_stations, other_layers = read_plan(plan_path)
     runs = read_timing(args.timing)
     for run in runs.values():
         if run["inputs"] != args.inputs:
             fail(f"flat timing in {args.timing} ran on {run['inputs']} inputs, not {args.inputs}")
-    bits, cells, layers = read_traces(args.trace)
+    ports = [entry for run in runs.values() for entry in run["ports"]]
+    known_ports = {re.sub(r"\[\d+\]$", "", entry["pin"]) for entry in ports}
+    budget_rows = read_budgets(args.spec, known_ports)
+    bits, cells, layers, registers = read_traces(args.trace)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
 
     rows = {}
-    for bus, title, mode, groups in BUSES:
+    for bus, title, groups in BUSES:
         part = next((p for p in PARTS if bus.endswith(p)), None)
-        rows[bus] = dict(title=title, mode=mode, slack=bus_slack(runs, bus, part, mode, groups),
-                         **describe(bus, bits[bus], cells[bus], layers[bus]))
+        rows[bus] = dict(title=title, slack=bus_slack(runs, bus, part, groups),
+                         **describe(bits[bus], cells[bus], layers[bus]))
+    differences = []
 
-    # comparison with the plan
+    # stations
+    station_rows = []
+    station_of = {}
+    for station in plan_stations:
+        found = [register for register in registers
+                 if any(regex.match(register["instance"]) for regex in station["regexes"])]
+        for register in found:
+            station_of.setdefault(register["instance"], station)
+        (x0, x1), (y0, y1) = station["x"], station["y"]
+        outside = [register for register in found
+                   if not (x0 <= register["x"] <= x1 and y0 <= register["y"] <= y1)]
+        box = f"x {x0:,g} to {x1:,g}, y {y0:,g} to {y1:,g}"
+        spread = span([(register["x"], register["y"]) for register in found]) if found else "none"
+        if not found:
+            result = "differs: no register"
+            differences.append(f"station {station['name']}: no register matches "
+                               f"{', '.join(literal(pattern) for pattern in station['patterns'])}")
+        elif outside:
+            result = f"differs: {len(outside)} outside"
+            differences.append(f"station {station['name']}: {len(outside)} of {len(found)} registers outside "
+                               f"{box}, found at {spread}")
+        else:
+            result = "as planned"
+        station_rows.append([station["name"], ", ".join(f"``{pattern}``" for pattern in station["patterns"]), box,
+                             str(len(found)), spread, str(len(outside)), result])
+
+    # buses against the plan
+    bus_rows = []
+    planned = {}
+    for plan in plan_buses.values():
+        for trace in plan["traces"]:
+            planned[trace] = plan
+    for bus in ORDER:
+        row = rows[bus]
+        plan = planned.get(bus)
+        if plan is None:
+            if row["longest"] > LONG_UM:
+                differences.append(f"{row['title']}: {um(row['longest'])} um long, over {LONG_UM:.0f} um, "
+                                   f"and not in the plan")
+                bus_rows.append([row["title"], "none", row["layers"], um(row["longest"]),
+                                 f"{um(row['segment'][0])} to {literal(row['segment'][1])}",
+                                 f"{row['per_bus']} / {row['per_bit']}", row["latency"],
+                                 f"differs: over {LONG_UM:.0f} um without a plan"])
+            continue
+        notes = []
+
+        planned_share = sum(row["shares"].get(layer, 0) for layer in plan["layers"])
+        missing = [layer for layer in plan["layers"] if row["shares"].get(layer, 0) == 0]
+        if 1 - planned_share > other_layers + 1e-9:
+            notes.append(f"{share_text(1 - planned_share)} on other layers")
+        if missing:
+            notes.append(f"no wire on {' or '.join(missing)}")
+
+        if row["longest"] > plan["bit"]:
+            notes.append(f"longest bit {um(row['longest'])} um")
+
+        over = []
+        for bit in bits[bus]:
+            for end, value in bit["segments"]:
+                station = station_of.get(end.rsplit("/", 1)[0]) if "/" in end else station_of.get(end)
+                limit = station["segment"] if station and station["segment"] is not None and \
+                    station["bus"] == plan["name"] else plan["segment"]
+                if value > limit:
+                    over.append((value, end, limit))
+        if over:
+            value, end, limit = max(over)
+            notes.append(f"{plural(len(over), 'segment')} over the limit, the longest {um(value)} um to "
+                         f"{literal(end)} (limit {um(limit)} um)")
+
+        if plan["per_bus"] is not None and row["per_bus"] > plan["per_bus"]:
+            notes.append(f"{row['per_bus']} repeaters")
+        if plan["per_bit"] is not None and row["per_bit"] > plan["per_bit"]:
+            notes.append(f"{row['per_bit']} repeaters on a bit")
+
+        latency = plan["latency"]
+        for direction, values in row["latencies"].items():
+            expected = latency["directions"].get(direction, latency["all"])
+            if expected is None:
+                if not latency["equal"]:
+                    notes.append(f"no planned latency {DIRECTION_NAMES[direction]}")
+                continue
+            if values != [expected]:
+                notes.append(f"latency {DIRECTION_NAMES[direction]} {'/'.join(str(v) for v in values)}")
+
+        setup, hold = row["slack"]["setup"], row["slack"]["hold"]
+        for check, worst in (("setup", setup), ("hold", hold)):
+            if worst[0] < 0:
+                notes.append(f"{check} slack {worst[0]:.3f} ns")
+
+        if notes:
+            differences.append(f"{row['title']}: {'; '.join(notes)}")
+        per_bus = "no limit" if plan["per_bus"] is None else str(plan["per_bus"])
+        per_bit = "no limit" if plan["per_bit"] is None else str(plan["per_bit"])
+        planned_latency = ", ".join(([str(latency["all"])] if latency["all"] is not None else [])
+                                    + [f"{value} {DIRECTION_NAMES[direction]}"
+                                       for direction, value in latency["directions"].items()]
+                                    + (["equal"] if latency["equal"] else []))
+        bus_rows.append([row["title"], plan["name"], f"{row['layers']} ({', '.join(plan['layers'])})",
+                         f"{um(row['longest'])} ({um(plan['bit'])})",
+                         f"{um(row['segment'][0])} to {literal(row['segment'][1])} ({um(plan['segment'])})",
+                         f"{row['per_bus']} / {row['per_bit']} ({per_bus} / {per_bit})",
+                         f"{row['latency']} ({planned_latency})",
+                         "as planned" if not notes else "differs: " + "; ".join(notes)])
+
+    # equal latency across the traces of one plan row
+    for plan in plan_buses.values():
+        if not plan["latency"]["equal"]:
+            continue
+        for direction in sorted({d for trace in plan["traces"] for d in rows[trace]["latencies"]}):
+            values = {trace: rows[trace]["latencies"].get(direction, []) for trace in plan["traces"]}
+            if len({value for found in values.values() for value in found}) != 1:
+                differences.append(f"{plan['name']}: latency {DIRECTION_NAMES[direction]} differs between "
+                                   + ", ".join(f"{rows[trace]['title']} {'/'.join(str(v) for v in found)}"
+                                               for trace, found in values.items()))
+
+    # other statements of the specification and the interface
     spec = normalized(args.spec)
     interface = normalized(args.interface)
-    differences = []
     comparison = []
 
-    def compare(item, source, quote, planned, measured, agrees):
-        if quote is not None:
-            text = spec if source.startswith("specification") else interface
-            if " ".join(quote.split()) not in text:
-                fail(f"the plan no longer says '{quote}' ({source}); the comparison needs updating")
-        comparison.append([item, planned, f"{source}", measured, "as planned" if agrees else "differs"])
+    def compare(item, source, quote, planned_text, measured, agrees):
+        text = spec if source.startswith("specification") else interface
+        if " ".join(quote.split()) not in text:
+            fail(f"the plan no longer says '{quote}' ({source}); the comparison needs updating")
+        comparison.append([item, planned_text, source, measured, "as planned" if agrees else "differs"])
         if not agrees:
-            differences.append(f"{item}: planned {planned}, found {measured}")
+            differences.append(f"{item}: planned {planned_text}, found {measured}")
 
-    def latencies(bus, direction):
-        return sorted({bit["latency"] for bit in bits[bus] if bit["direction"] == direction})
-
-    adc = sorted({value for part in PARTS for value in latencies(f"adc_{part}", "in")})
+    adc = sorted({bit["latency"] for part in PARTS for bit in bits[f"adc_{part}"]})
     compare("ADC pins to each partition's first register", "interface, Latencies",
             "1, equal for all 32 channels", "1 cycle for all 320 bits",
             ", ".join(str(value) for value in adc) + " cycle", adc == [1])
 
-    calibration = latencies("calibration", "in")
-    compare("calibration pass-through", "interface, Latencies", "exactly 3", "exactly 3 cycles",
-            ", ".join(str(value) for value in calibration) + " cycles", calibration == [3])
-
-    with_station = [part for part in PARTS if any(
-        station_group(cell["instance"])[1] in ("main register", "skid register")
-        for cell in cells[f"stream_{part}"] if cell["role"] == "station")]
+    with_station = [part for part in PARTS if any(name.startswith(f"u_station{PARTS.index(part)}.")
+                                                  for bit in bits[f"stream_{part}"] for name in bit["stations"])]
     compare("stream stations", "specification, Top", "skid buffers on the streams of ``u_part0`` and ``u_part3``",
-            "on the streams of u_part0 and u_part3", "on the streams of " + " and ".join(with_station) if with_station
-            else "none", with_station == ["u_part0", "u_part3"])
-
-    stream = {part: latencies(f"stream_{part}", "out") for part in PARTS}
-    planned_stream = {"u_part0": [2], "u_part1": [1], "u_part2": [1], "u_part3": [2]}
-    compare("stream port to the output buffer", "interface, Latencies",
-            "6 for ``u_part0`` and ``u_part3``, 5 for the others",
-            "one cycle more for u_part0 and u_part3 (6 and 5 to the link)",
-            ", ".join(f"{part} {'/'.join(str(v) for v in stream[part])}" for part in PARTS) + " cycles to the queue",
-            stream == planned_stream)
-
-    for direction, label in (("out", "configuration bus depth"), ("back", "configuration return depth")):
-        depths = {part: latencies(f"cfg_{part}", direction) for part in PARTS}
-        values = sorted({value for depth in depths.values() for value in depth})
-        compare(label, "specification, Top", "pipelined broadcast with equal depth to every partition",
-                "equal for every partition", ", ".join(f"{part} {'/'.join(str(v) for v in depths[part])}"
-                                                       for part in PARTS) + " cycles", len(values) == 1)
-
-    depths = {part: latencies(f"reset_{part}", "in") for part in PARTS}
-    depths["top logic"] = latencies("reset_top", "in")
-    values = sorted({value for depth in depths.values() for value in depth})
-    compare("reset depth", "specification, Clocks, resets and modes",
-            "All partitions and the top therefore leave reset in the same cycle",
-            "equal for every partition and the top",
-            ", ".join(f"{name} {'/'.join(str(v) for v in depth)}" for name, depth in depths.items()) + " cycles",
-            len(values) == 1)
+            "on the streams of u_part0 and u_part3",
+            "on the streams of " + " and ".join(with_station) if with_station else "none",
+            with_station == ["u_part0", "u_part3"])
 
     per_destination = {}
     for part in PARTS:
-        station_names = set()
-        for bit in bits[f"reset_{part}"]:
-            station_names.update(bit["stations"])
-        per_destination[part] = station_names
+        per_destination[part] = {name for bit in bits[f"reset_{part}"] for name in bit["stations"]}
     shared = set.intersection(*per_destination.values())
     own = {part: per_destination[part] - shared for part in PARTS}
     measured = (f"{len(shared)} stations shared by all four partitions "
@@ -356,70 +688,40 @@ def main():
             "three shared and one of each destination's own", measured,
             len(shared) == 3 and all(len(own[part]) == 1 for part in PARTS))
 
-    top_metal = [bus for bus in ORDER if layers[bus].get("TopMetal1", 0) > 0]
     long_buses = [bus for bus in ORDER if rows[bus]["longest"] > LONG_UM]
+    top_metal = [bus for bus in long_buses if rows[bus]["shares"].get("TopMetal1", 0) > 0]
     compare("TopMetal1 at the top", "specification, Power and clock structure",
             "The top adds TopMetal1 for signals in the channels and the strip",
             "signals on TopMetal1 in the channels and the strip",
-            f"{len([bus for bus in top_metal if bus in long_buses])} of {len(long_buses)} long buses use it",
-            bool(top_metal))
+            f"{len(top_metal)} of {len(long_buses)} long buses use it", bool(top_metal))
 
-    budget = budgets(args.spec)
-    budget_rows = [
-        ("ADC data pin to partition first register", "top", ["adc_data"], "in"),
-        ("strobe and heartbeat pin to partition first register", "top", ["strobe"], "in"),
-        ("partition stream register to station or queue", "part", ["stream_out", "cfg_out"], "out"),
-        ("station or bus register to partition input register", "top", ["stream_ready", "cfg_in", "rst_n"], "in"),
-    ]
-    share_rows = []
-    for path, side, groups, direction in budget_rows:
-        if path not in budget:
-            fail(f"the Budgets table of {args.spec} has no row '{path}'")
-        limit = budget[path][side]
-        worst = None
-        for entry in runs[("func", "slow")]["boundary"]:
-            value = entry["top"] if side == "top" else entry["share"]
-            if entry["group"] in groups and entry["check"] == "setup" and value is not None:
-                if worst is None or value > worst[0]:
-                    worst = (value, entry)
-        if worst is None:
-            fail(f"no flat share for '{path}'")
-        value, entry = worst
-        agrees = value <= limit
-        share_rows.append([path, "top" if side == "top" else "partition", f"{limit:.2f}", f"{value:.3f}",
-                           f"``{entry['part']}`` {entry['group'].replace('_', ' ')}",
-                           "within" if agrees else "over"])
-        if not agrees:
-            differences.append(f"{path}: the {'top' if side == 'top' else 'partition'} used {value:.3f} ns "
-                               f"of its {limit:.2f} ns share ({entry['part']} {entry['group']})")
-
-    route_rows = []
-    for buses, route, planned_layers, (kind, planned_um), compact in ARCHITECTURE:
-        for bus in buses:
-            row = rows[bus]
-            notes = []
-            total = sum(layers[bus].values())
-            shares = {layer: length / total for layer, length in layers[bus].items()} if total else {}
-            if planned_layers and (any(shares.get(layer, 0) < LAYER_SHARE for layer in planned_layers)
-                                   or sum(shares.get(layer, 0) for layer in planned_layers) < 0.5):
-                notes.append("layers")
-            longest = row["longest"]
-            if kind == "about" and abs(longest - planned_um) > ABOUT * planned_um:
-                notes.append("length")
-            if kind == "up to" and longest > (1 + UP_TO) * planned_um:
-                notes.append("length")
-            spread = [name for name, points in row["groups"].items()
-                      if max(max(x for x, _ in points) - min(x for x, _ in points),
-                             max(y for _, y in points) - min(y for _, y in points)) > STATION_SPREAD_UM]
-            if compact and spread:
-                notes.append("stations spread")
-            route_rows.append([row["title"], route, f"{kind} {um(planned_um)}", row["layers"], um(longest),
-                               "as planned" if not notes else "differs: " + ", ".join(notes)])
-            if notes:
-                differences.append(f"{row['title']}: {', '.join(notes)} against the Long buses plan "
-                                   f"({row['layers']}, {um(longest)} um"
-                                   + (f", {', '.join(spread)} spread over more than {STATION_SPREAD_UM:.0f} um"
-                                      if compact and spread else "") + ")")
+    # budgets
+    budget_table = []
+    for budget in budget_rows:
+        found = [entry for entry in ports if re.sub(r"\[\d+\]$", "", entry["pin"]) in budget["ports"]]
+        timed = [entry for entry in found if entry["used"] is not None]
+        notes = []
+        if budget["top"] + budget["part"] > budget["total"] + 0.005:
+            notes.append(f"the shares add up to {budget['top'] + budget['part']:.2f} ns")
+        if not found:
+            fail(f"no partition pin of {', '.join(budget['ports'])} in the flat timing")
+        if timed:
+            worst = max(timed, key=lambda entry: entry["used"])
+            basis = "case analysis removed" if worst["basis"] == "free" else worst["mode"]
+            measured = (f"{worst['used']:.3f} ({literal(worst['part'] + '/' + worst['pin'])}, {basis}, "
+                        f"{worst['corner']}, {literal(worst['start'])} to {literal(worst['end'])})")
+            if worst["used"] > budget["top"]:
+                notes.append(f"top part {worst['used']:.3f} ns")
+        else:
+            measured = "no timed path"
+            notes.append("no timed path")
+        result = "pass" if not notes else "fail: " + ", ".join(notes)
+        if notes:
+            differences.append(f"budget '{budget['path']}': {', '.join(notes)} against a top share of "
+                               f"{budget['top']:.2f} ns")
+        budget_table.append([budget["path"], ", ".join(f"``{port}``" for port in budget["ports"]),
+                             f"{budget['part']:.2f}", f"{budget['top']:.2f}", f"{budget['top'] + budget['part']:.2f}",
+                             f"{budget['total']:.2f}", measured, result])
 
     # document
     placed = args.inputs == "placed"
@@ -427,11 +729,13 @@ def main():
               "netlists with placement estimates of the wires and ideal clocks" if placed else
               "the routed top database and flat timing of the routed netlists with extracted parasitics "
               "and propagated clocks")
+    plan_source = "" if plan_path == args.spec else f" (read from ``{plan_path}``)"
     lines = ["Bus plan of the zero-suppression core", "=====================================", ""]
     lines += [
         f"The long buses of the top connect the pins and the strip with the four partitions. Every bus longer "
         f"than {LONG_UM:.0f} um is listed below with its route, repeaters, stations, latency and worst flat "
-        f"slack. The figures come from {source}.",
+        f"slack, and compared with section \"{PLAN_TITLE}\" of \"Specification of the zero-suppression "
+        f"core\"{plan_source}. The figures come from {source}.",
         "",
         f"This file is generated by ``scripts/bus_plan.py`` through ``{args.command}``, from ``{args.database}``, "
         f"the bus traces in ``{args.trace}`` and the flat timing run in ``{args.timing}``, at commit "
@@ -455,75 +759,85 @@ def main():
     lines += ["Buses", "-----", ""]
     lines += [
         "Length gives the shortest and the longest bit in um, each measured pin to pin along the cells of its "
-        "path. Layers give each "
-        "layer's share of the bus's wire. Repeaters are buffers on the traced paths, with their count, the "
-        "most on one bit and where they stand. Stations are the registers that the bus passes, with their "
-        "count and where they stand, in um from the die's south-west corner. Latency counts the registers "
-        "from one end of the bus to the other, including the register that takes the data at a partition "
-        "or in the strip, so a direct bus into a partition has a latency of 1. Slack is the worst over the "
-        "slow and fast corner in the bus's mode, for every path that starts, ends or passes on the bus, "
-        "shared stations included.", ""]
+        "path, and the longest segment the longest stretch from a pin or register output to the next register "
+        "or pin, with the register or pin that ends it. Layers give every layer's share of the bus's wire. "
+        "Repeaters are buffers on the traced paths, with their count, the most on one bit and where they "
+        "stand, in um from the die's south-west corner. Latency counts the registers from one end of the bus "
+        "to the other, including the register that takes the data at a partition or in the strip, so a direct "
+        "bus into a partition has a latency of 1. Slack is the worst over both modes and both corners, for "
+        "every path that starts, ends or passes on the bus, shared stations included.", ""]
     table = []
     for bus in ORDER:
         row = rows[bus]
-        if row["longest"] <= LONG_UM:
+        if row["longest"] <= LONG_UM and bus not in planned:
             continue
-        setup = row["slack"]["setup"]
-        hold = row["slack"]["hold"]
-        table.append([row["title"], f"{um(row['shortest'])} to {um(row['longest'])}", row["layers"],
-                      row["repeaters"], row["stations"], row["latency"],
-                      f"{setup[0]:.3f} ({row['mode']}, {setup[1]})", f"{hold[0]:.3f} ({row['mode']}, {hold[1]})"])
-    lines += list_table(["bus", "length (um)", "layers", "repeaters", "stations", "latency (cycles)",
-                         "setup slack (ns)", "hold slack (ns)"], table, [14, 10, 14, 16, 22, 8, 8, 8])
+        setup, hold = row["slack"]["setup"], row["slack"]["hold"]
+        table.append([row["title"], f"{um(row['shortest'])} to {um(row['longest'])}",
+                      f"{um(row['segment'][0])} to {literal(row['segment'][1])}", row["layers"], row["repeaters"],
+                      row["latency"], f"{setup[0]:.3f} ({setup[1]}, {setup[2]})",
+                      f"{hold[0]:.3f} ({hold[1]}, {hold[2]})"])
+    lines += list_table(["bus", "length (um)", "longest segment (um)", "layers", "repeaters", "latency (cycles)",
+                         "setup slack (ns)", "hold slack (ns)"], table, [14, 10, 16, 14, 16, 8, 10, 10])
 
-    short = [bus for bus in ORDER if rows[bus]["longest"] <= LONG_UM]
+    short = [bus for bus in ORDER if rows[bus]["longest"] <= LONG_UM and bus not in planned]
     if short:
-        lines += ["The following buses are no longer than 500 um at the top and are left out: " +
+        lines += [f"The following buses are no longer than {LONG_UM:.0f} um at the top and are left out: " +
                   ", ".join(f"{rows[bus]['title']} ({um(rows[bus]['longest'])} um, latency {rows[bus]['latency']}, "
                             f"setup slack {rows[bus]['slack']['setup'][0]:.3f} ns)" for bus in short) + ".", ""]
 
-    lines += ["Comparison with the specification", "---------------------------------", ""]
-    lines += ["Each planned figure of \"Specification of the zero-suppression core\" (specification) and "
-              "\"Interface of the zero-suppression core\" (interface) is compared with what the database and "
-              "the flat timing show. A difference is reported here and is not corrected in the plan.", ""]
-    lines += list_table(["item", "plan", "planned in", "found", "result"], comparison, [18, 22, 16, 34, 10])
-    lines += ["The shares of the Budgets table are compared with the worst setup path of each kind at the slow "
-              "corner in func. The top's share ends at the first partition cell, the partition's at its last "
-              "cell, and both count from the mean clock arrival at the registers or from the pin.", ""]
-    lines += list_table(["path", "level", "share (ns)", "used (ns)", "worst on", "result"], share_rows,
-                        [34, 10, 10, 10, 20, 10])
-    lines += ["Routes", "------", ""]
+    lines += ["Comparison with the plan", "------------------------", ""]
     lines += [
-        "The specification gives no route or length for each bus. Those of the Long buses section of "
-        "\"Architecture of the TPC zero-suppression core\" are compared here. A length planned as about L "
-        f"is met within {100 * ABOUT:.0f}%, and one planned as up to L when no bit is more than "
-        f"{100 * UP_TO:.0f}% longer. Planned layers are met when each carries at least {100 * LAYER_SHARE:.0f}% "
-        "of the bus's wire and together at least half. A station is in one place when its registers lie "
-        f"within {STATION_SPREAD_UM:.0f} um of each other in x and in y.", ""]
-    lines += list_table(["bus", "planned route", "planned length (um)", "layers", "length (um)", "result"],
-                        route_rows, [14, 30, 10, 20, 8, 14])
-    differing = [row[0] for row in comparison if row[4] != "as planned"]
-    differing += [row[0] for row in share_rows if row[5] != "within"]
-    differing += [f"the route of the {row[0]}" for row in route_rows if row[5] != "as planned"]
-    if differing:
-        lines += [f"In all, {len(differing)} planned figures differ in this run, for the "
-                  + ", ".join(differing[:-1]) + (" and " if len(differing) > 1 else "") + differing[-1] + ".", ""]
+        f"Each traced bus is compared with its row of the plan. A bus differs when layers other than the planned "
+        f"ones carry more than {100 * other_layers:.0f}% of its wire or a planned layer carries none, when a bit "
+        "or a segment is longer than planned, when it has more repeaters than planned in all or on one bit, "
+        "when a latency differs, or when a slack is negative. Repeaters are given as the count on the bus and "
+        "the most on one bit. A difference is reported here and is not corrected in the plan.", ""]
+    lines += list_table(["bus", "plan", "layers (planned)", "longest bit in um (planned)",
+                         "longest segment in um (planned)", "repeaters a bus / a bit (planned)",
+                         "latency (planned)", "result"],
+                        bus_rows, [12, 12, 16, 8, 18, 10, 10, 14])
+    lines += ["Every register that matches a station's patterns must lie inside the station's box. The table "
+              "gives the registers found, where they stand and how many lie outside the box.", ""]
+    lines += list_table(["station", "registers", "planned box (um)", "found", "found at (um)", "outside", "result"],
+                        station_rows, [14, 22, 18, 6, 18, 6, 10])
+    lines += ["Other figures of \"Specification of the zero-suppression core\" (specification) and \"Interface of "
+              "the zero-suppression core\" (interface) are compared here.", ""]
+    lines += list_table(["item", "plan", "planned in", "found", "result"], comparison, [18, 22, 16, 34, 10])
+
+    lines += ["Budgets", "-------", ""]
+    lines += [
+        "Each row of the Budgets table of the specification is checked for every partition. The partition "
+        "share and the top share must fit in the total, and the measured top part must fit in the top share. "
+        "For a partition input, the top part is the latest arrival at the first partition cell, counted from "
+        "the top pin or from the launching clock edge taken at the mean register clock arrival. For an output, "
+        "it runs from the last partition cell to the top pin, or to the capturing register's setup with its "
+        "clock taken at the mean arrival. The worst over both modes, both corners and the four partitions is "
+        "given. ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so they are timed with "
+        "the case analysis removed.", ""]
+    lines += list_table(["path", "ports", "partition share (ns)", "top share (ns)", "sum (ns)", "total (ns)",
+                         "top part (ns)", "result"], budget_table, [18, 14, 8, 8, 8, 8, 26, 10])
+
+    lines += ["Differences", "-----------", ""]
+    if differences:
+        lines += [f"This run differs from the plan in {len(differences)} points.", ""]
+        lines += [f"- {flat_text(text)}" for text in differences] + [""]
     else:
         lines += ["Every planned figure is met in this run.", ""]
 
+    output = os.path.dirname(args.output)
+    if output:
+        os.makedirs(output, exist_ok=True)
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines).rstrip() + "\n")
 
-    print(f"bus plan: {len(table)} buses over {LONG_UM:.0f} um, {len(short)} shorter, written to {args.output}")
-    for row in comparison:
-        print(f"  {row[4]:10s} {row[0]}: planned {row[1]}, found {row[3]}")
-    for row in share_rows:
-        print(f"  {row[5]:10s} {row[0]} ({row[1]}): {row[3]} of {row[2]} ns")
-    for row in route_rows:
-        print(f"  {row[5].split(':')[0]:10s} route of {row[0]}: planned {row[1]}, {row[2]} um, found {row[3]}, "
-              f"{row[4]} um{row[5][7:] if row[5] != 'as planned' else ''}")
+    print(f"bus plan: {len(table)} buses compared, {len(station_rows)} stations, {len(budget_table)} budget rows, "
+          f"written to {args.output}")
+    for text in differences:
+        print(f"FAIL: {text}")
     if differences:
         print(f"bus plan: {len(differences)} differences from the plan")
+        sys.exit(1)
+    print("bus plan: every planned figure is met")
 
 
 if __name__ == "__main__":

@@ -321,7 +321,7 @@ bus_trace link ready [ports_named link_ready] {} {u_merge.*} {} 1
 
 # trace and record
 set bits_file [open [file join $out bus_bits.tsv] w]
-puts $bits_file "bus\tdirection\tsink\tsource\tstages\tlatency\tlength_um\tmost_repeaters\tstations"
+puts $bits_file "bus\tdirection\tsink\tsource\tstages\tlatency\tlength_um\tmost_repeaters\tstations\tsegments_um"
 set cells_file [open [file join $out bus_cells.tsv] w]
 puts $cells_file "bus\tdirection\trole\tinstance\tmaster\tx_um\ty_um"
 set layers_file [open [file join $out bus_layers.tsv] w]
@@ -423,9 +423,24 @@ foreach entry $traces {
         lappend passed [clean [$inst getName]]
       }
     }
+
+    # segments between registers, each named by the register or sink that ends it
+    set segments {}
+    set run 0.0
+    set last [expr {[llength $hops] - 1}]
+    for {set index 0} {$index <= $last} {incr index} {
+      lassign [lindex $hops $index] - from to inst
+      set run [expr {$run + [distance $from $to]}]
+      if {$index < $last && [sequential [$inst getMaster]]} {
+        lappend segments "[clean [$inst getName]]=[format %.1f $run]"
+        set run 0.0
+      }
+    }
+    lappend segments "$sink=[format %.1f $run]"
+
     set latency [expr {$stage + $captured}]
     puts $bits_file [join [list $bus $direction $sink $source_name $stage $latency [format %.1f $length] \
-      [dict get $most $sink] [join $passed " "]] "\t"]
+      [dict get $most $sink] [join $passed " "] [join $segments " "]] "\t"]
   }
   puts [format "bus %-16s %-6s %4d sinks reached" $bus $direction [dict size $best]]
 }
@@ -444,6 +459,28 @@ dict for {bus nets} $bus_nets {
 close $bits_file
 close $cells_file
 close $layers_file
+
+# every register of the top, for the station boxes
+set registers_file [open [file join $out bus_registers.tsv] w]
+puts $registers_file "instance\tmaster\tx_um\ty_um"
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![sequential $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts $registers_file [join [list [clean [$inst getName]] [$master getName] [format %.1f $x] [format %.1f $y]] "\t"]
+  incr registers
+}
+close $registers_file
+if {$registers == 0} {
+  puts "FAIL: no registers in the top"
+  incr failures
+}
+puts "bus plan: $registers registers of the top recorded"
 
 if {$failures > 0} {
   puts "bus plan: $failures traces failed"
