@@ -472,12 +472,15 @@ flat-timing: flat-export
 	done; done; exit $$status
 
 # the bus plan writes doc/bus_plan.rst and then fails on any difference from the Long buses plan
+# BUS_RUN names the run that built the databases in the document
+BUS_RUN ?=
 bus-plan: flat-timing
 	@test -f $(BUS_DB) || { echo "$(BUS_DB) is missing"; exit 1; }
 	DB=$(BUS_DB) INPUTS=$(FLAT_INPUTS) OUT=$(FLAT_OUT) $(FLAT_OPENROAD) scripts/bus_plan.tcl > $(FLAT_OUT)/bus_plan.log 2>&1 \
 	  || { grep -v "^\[" $(FLAT_OUT)/bus_plan.log | tail -20; exit 1; }
 	python3 scripts/bus_plan.py --inputs $(FLAT_INPUTS) --database $(BUS_DB) --trace $(FLAT_OUT) --timing $(FLAT_OUT) \
-	  --command "make bus-plan FLAT_INPUTS=$(FLAT_INPUTS)" --output doc/bus_plan.rst
+	  --command "make bus-plan FLAT_INPUTS=$(FLAT_INPUTS)$(if $(BUS_RUN), BUS_RUN=$(BUS_RUN))" --run "$(BUS_RUN)" \
+	  --output doc/bus_plan.rst
 
 # each must fail on a damaged input: the top linked without the partition, a cut bus, and a plan with a
 # station moved far from its registers, which needs the traces and timing of make bus-plan

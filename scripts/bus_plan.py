@@ -509,6 +509,7 @@ def main():
     parser.add_argument("--trace", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--command", required=True)
+    parser.add_argument("--run", default="", help="name of the run that built the database")
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--plan", help="file with the Long buses section, the specification by default")
     parser.add_argument("--interface", default="doc/interface.rst")
@@ -715,13 +716,17 @@ def main():
         else:
             measured = "no timed path"
             notes.append("no timed path")
+        by_part = []
+        for part in PARTS:
+            values = [entry["used"] for entry in timed if entry["part"] == part]
+            by_part.append(f"{part} {max(values):.3f}" if values else f"{part} none")
         result = "pass" if not notes else "fail: " + ", ".join(notes)
         if notes:
             differences.append(f"budget '{budget['path']}': {', '.join(notes)} against a top share of "
                                f"{budget['top']:.2f} ns")
         budget_table.append([budget["path"], ", ".join(f"``{port}``" for port in budget["ports"]),
                              f"{budget['part']:.2f}", f"{budget['top']:.2f}", f"{budget['top'] + budget['part']:.2f}",
-                             f"{budget['total']:.2f}", measured, result])
+                             f"{budget['total']:.2f}", ", ".join(by_part), measured, result])
 
     # document
     placed = args.inputs == "placed"
@@ -730,6 +735,8 @@ def main():
               "the routed top database and flat timing of the routed netlists with extracted parasitics "
               "and propagated clocks")
     plan_source = "" if plan_path == args.spec else f" (read from ``{plan_path}``)"
+    if args.run:
+        source = f"run {args.run}, with {source}"
     lines = ["Bus plan of the zero-suppression core", "=====================================", ""]
     lines += [
         f"The long buses of the top connect the pins and the strip with the four partitions. Every bus longer "
@@ -811,11 +818,12 @@ def main():
         "For a partition input, the top part is the latest arrival at the first partition cell, counted from "
         "the top pin or from the launching clock edge taken at the mean register clock arrival. For an output, "
         "it runs from the last partition cell to the top pin, or to the capturing register's setup with its "
-        "clock taken at the mean arrival. The worst over both modes, both corners and the four partitions is "
-        "given. ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so they are timed with "
-        "the case analysis removed.", ""]
+        "clock taken at the mean arrival. Each partition's figure is the worst over both modes and both "
+        "corners, and the worst path is named. ``scan_en`` and ``test_mode`` are held by case analysis in both "
+        "modes, so they are timed with the case analysis removed.", ""]
     lines += list_table(["path", "ports", "partition share (ns)", "top share (ns)", "sum (ns)", "total (ns)",
-                         "top part (ns)", "result"], budget_table, [18, 14, 8, 8, 8, 8, 26, 10])
+                         "top part by partition (ns)", "worst top part (ns)", "result"], budget_table,
+                        [16, 12, 7, 7, 7, 7, 14, 22, 8])
 
     lines += ["Differences", "-----------", ""]
     if differences:
