@@ -306,6 +306,7 @@ def read_budgets(path, known_ports):
     header = table[0]
     columns = {key: column(header, words, source, "Budgets") for key, words in [
         ("total", ["total"]), ("top", ["top"]), ("part", ["partition", "share"])]}
+    sdc = next((index for index, name in enumerate(header) if "sdc" in name.lower()), None)
     rows = []
     for row in table[1:]:
         where = f"{source}, row '{row[0]}'"
@@ -327,6 +328,11 @@ def read_budgets(path, known_ports):
             ports.update(next((names for phrase, names in BUDGET_PHRASES if phrase in row[0].lower()), []))
         if not ports:
             fail(f"{where} names no partition port")
+        direction = re.match(r"^(input|output)\b", row[sdc]) if sdc is not None else None
+        if direction:
+            ports = {port for port in ports if known_ports[port] == direction.group(1)}
+            if not ports:
+                fail(f"{where} names no partition {direction.group(1)}")
         rows.append(dict(path=row[0], ports=sorted(ports), **values))
     if not rows:
         fail(f"{source} has an empty table")
@@ -523,7 +529,7 @@ def main():
         if run["inputs"] != args.inputs:
             fail(f"flat timing in {args.timing} ran on {run['inputs']} inputs, not {args.inputs}")
     ports = [entry for run in runs.values() for entry in run["ports"]]
-    known_ports = {re.sub(r"\[\d+\]$", "", entry["pin"]) for entry in ports}
+    known_ports = {re.sub(r"\[\d+\]$", "", entry["pin"]): entry["direction"] for entry in ports}
     budget_rows = read_budgets(args.spec, known_ports)
     bits, cells, layers, registers = read_traces(args.trace)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
