@@ -229,9 +229,9 @@ every partition, and for the reset also for the top logic. Layers other than the
 most 10% of a bus's wire. The repeater counts are provisional until the first layout with placed stations,
 and a dash sets no limit.
 
-Each station's registers must lie inside its box, given in um from the die's south-west corner. Where a
-station has a segment limit of its own, it replaces the bus's limit for the segments that end at the
-station. Synthesis names a register that drives an output after that output, so the pin station of the
+The centre of each of a station's registers must lie inside its box, given in um from the die's south-west
+corner. Where a station has a segment limit of its own, it replaces the bus's limit for the segments that
+end at the station. Synthesis names a register that drives an output after that output, so the pin station of the
 pass-through and the east return stage of the configuration bus are listed under both names.
 
 .. list-table::

@@ -809,8 +809,9 @@ def main():
                          "longest segment in um (planned)", "repeaters a bus / a bit (planned)",
                          "latency (planned)", "result"],
                         bus_rows, [12, 12, 16, 8, 18, 10, 10, 14])
-    lines += ["Every register that matches a station's patterns must lie inside the station's box. The table "
-              "gives the registers found, where they stand and how many lie outside the box.", ""]
+    lines += ["Every register that matches a station's patterns must have its centre inside the station's box. "
+              "The table gives the registers found, the box that their centres span and how many lie outside the "
+              "planned box.", ""]
     lines += list_table(["station", "registers", "planned box (um)", "found", "found at (um)", "outside", "result"],
                         station_rows, [14, 22, 18, 6, 18, 6, 10])
     lines += ["Other figures of \"Specification of the zero-suppression core\" (specification) and \"Interface of "
