@@ -230,8 +230,8 @@ most 10% of a bus's wire. The repeater counts are provisional until the first la
 and a dash sets no limit.
 
 The centre of each of a station's registers must lie inside its box, given in um from the die's south-west
-corner. Where a station has a segment limit of its own, it replaces the bus's limit for the segments that
-end at the station. Synthesis names a register that drives an output after that output, so the pin station of the
+corner. Where a station has a segment limit of its own, it replaces the bus's limit for the segments that end
+at the station. Synthesis names a register that drives an output after that output, so the pin station of the
 pass-through and the east return stage of the configuration bus are listed under both names.
 
 .. list-table::
