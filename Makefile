@@ -411,6 +411,7 @@ check-own-bad:
 	! MUTATE=stages $(OWN_PYTHON) scripts/check_latency.py > $(OWN_OUT)/latency_damaged.log 2>&1
 	grep "^FAIL: adc latency differs" $(OWN_OUT)/latency_damaged.log
 	grep "^FAIL: stream latency of u_part1" $(OWN_OUT)/latency_damaged.log
+	grep "^FAIL: calibration latency" $(OWN_OUT)/latency_damaged.log
 	! IN=$(UTIL_DB) MUTATE=cells $(OWN_OPENROAD) scripts/check_utilization.tcl > $(OWN_OUT)/util_damaged.log 2>&1
 	grep "^FAIL: utilization" $(OWN_OUT)/util_damaged.log
 	! MUTATE=strap $(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB) > $(OWN_OUT)/tm2_damaged.log 2>&1

@@ -71,9 +71,27 @@ STREAM_STAGES = """    assign queue_data[95:64] = part_stream_data[95:64];
 """
 
 
-def replace_once(text, old, new, what):
+# a fourth station on the calibration pass-through
+CAL_DIRECT = """    assign cal_out_data = cal_pin_data;
+    assign cal_out_valid = cal_pin_valid;
+"""
+
+CAL_STAGE = """    reg [63:0] cal_late_data;
+    reg        cal_late_valid;
+
+    always @(posedge clk) begin
+        cal_late_data <= cal_pin_data;
+        cal_late_valid <= cal_pin_valid;
+    end
+
+    assign cal_out_data = cal_late_data;
+    assign cal_out_valid = cal_late_valid;
+"""
+
+
+def replace_once(text, old, new, what, name="zs_core.v"):
     if text.count(old) != 1:
-        fail(f"mutation: {what} not found exactly once in zs_core.v")
+        fail(f"mutation: {what} not found exactly once in {name}")
     return text.replace(old, new)
 
 
@@ -88,6 +106,11 @@ def mutate_core(path):
     instance = replace_once(instance, "(adc_heartbeat)", "(adc_late_heartbeat)", "adc_heartbeat of u_part1")
     text = head + ADC_STAGE + separator + instance + end + rest
     text = replace_once(text, STREAM_DIRECT, STREAM_STAGES, "the direct stream of u_part1 and u_part2")
+    path.write_text(text)
+
+
+def mutate_calpipe(path):
+    text = replace_once(path.read_text(), CAL_DIRECT, CAL_STAGE, "the outputs of the pin station", "zs_calpipe.v")
     path.write_text(text)
 
 
@@ -124,7 +147,9 @@ if mutate == "stages":
         shutil.copy(path, copy / path.name)
     rtl = [copy / path.name for path in rtl]
     mutate_core(copy / "zs_core.v")
+    mutate_calpipe(copy / "zs_calpipe.v")
     print(f"mutate: u_part1 takes its ADC inputs one cycle late and its stream passes four more stations, in {copy}")
+    print(f"mutate: the calibration pass-through has a fourth station, in {copy / 'zs_calpipe.v'}")
 
 print(f"read: {len(rtl)} RTL files from design.json, {bench}")
 print(f"read: SRAM and clock gate models of the kit in {sram} and {cells}")
@@ -155,10 +180,13 @@ for line in lines:
 verdicts = [line for line in lines if line.startswith("LATENCY ")]
 adc_lines = [line for line in lines if line.startswith("latency: adc")]
 stream_lines = [line for line in lines if line.startswith("latency: stream")]
+cal_lines = [line for line in lines if line.startswith("latency: calibration")]
 if run.returncode != 0 or not verdicts:
     fail(f"no verdict from the bench, exit {run.returncode}, see {out / 'sim.log'}")
 if verdicts[-1] != "LATENCY PASS":
     fail(f"{verdicts[-1]}, see {out / 'sim.log'}")
 if len(adc_lines) != 4 or len(stream_lines) != 4:
     fail(f"{len(adc_lines)} ADC and {len(stream_lines)} stream figures, 4 of each expected")
+if len(cal_lines) != 1:
+    fail(f"{len(cal_lines)} calibration figures, 1 expected")
 print("check_latency: PASS")

@@ -11,6 +11,8 @@ module zs_core_latency_tb;
   localparam int ADC_LIMIT = 4;
   localparam int STREAM_LIMIT = 8;
   localparam int SEARCH_CYCLES = 64;
+  localparam int CAL_LATENCY = 3;
+  localparam int CAL_SEARCH = 16;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -142,6 +144,17 @@ module zs_core_latency_tb;
       end
     end
   end
+
+  // calibration pins, sampled at the falling edge where inputs and outputs are settled
+  bit cal_watching = 0;
+  logic [64:0] cal_in_seen[$];
+  logic [64:0] cal_out_seen[$];
+
+  always @(negedge clk)
+    if (cal_watching) begin
+      cal_in_seen.push_back({cal_in_valid, cal_in_data});
+      cal_out_seen.push_back({cal_out_valid, cal_out_data});
+    end
 
   // apb master
   task automatic apb_transfer(input bit write, input int address, input logic [31:0] data, output bit error);
@@ -299,6 +312,88 @@ module zs_core_latency_tb;
       fail($sformatf("stream latency of u_part%0d is %0d cycles, above %0d", part, header_latency, STREAM_LIMIT));
   endtask
 
+  // calibration pass-through, walking ones and zeros in consecutive and in isolated cycles
+  task automatic cal_drive(logic [63:0] data, bit valid);
+    @(posedge clk);
+    #1.0;
+    cal_in_data = data;
+    cal_in_valid = valid;
+  endtask
+
+  task automatic measure_cal();
+    int words;
+    int missing;
+    int found;
+    int latency;
+    int low;
+    int high;
+    int out_valids;
+    logic [64:0] sent;
+    logic [64:0] seen;
+    cal_in_seen.delete();
+    cal_out_seen.delete();
+    cal_drive('0, 0);
+    cal_watching = 1;
+    repeat (4) cal_drive('0, 0);
+    for (int b = 0; b < 64; b++)
+      cal_drive(64'd1 << b, 1);
+    for (int b = 0; b < 64; b++)
+      cal_drive(~(64'd1 << b), 1);
+    for (int b = 0; b < 128; b++) begin
+      cal_drive('0, 0);
+      cal_drive('0, 0);
+      cal_drive(b < 64 ? 64'd1 << b : ~(64'd1 << (b - 64)), 1);
+    end
+    repeat (CAL_SEARCH + 2) cal_drive('0, 0);
+    cal_watching = 0;
+
+    // Repeated words are more than CAL_SEARCH cycles apart, so the search finds the copy that was sent.
+    words = 0;
+    missing = 0;
+    low = CAL_SEARCH;
+    high = -1;
+    for (int c = 0; c + CAL_SEARCH < cal_in_seen.size(); c++) begin
+      sent = cal_in_seen[c];
+      if (sent[64] !== 1'b1)
+        continue;
+      words++;
+      found = 0;
+      for (int k = 1; k <= CAL_SEARCH && !found; k++)
+        if (cal_out_seen[c + k] === sent) begin
+          found = 1;
+          latency = k;
+        end
+      if (!found) begin
+        missing++;
+        if (missing <= 4)
+          fail($sformatf("calibration word %h of cycle %0d never reached cal_out with cal_out_valid", sent[63:0], c));
+        continue;
+      end
+      low = latency < low ? latency : low;
+      high = latency > high ? latency : high;
+    end
+    out_valids = 0;
+    foreach (cal_out_seen[c]) begin
+      seen = cal_out_seen[c];
+      if (seen[64] !== 1'b0)
+        out_valids++;
+    end
+
+    if (high < 0)
+      $display("latency: calibration cal_in to cal_out: no word arrived of %0d sent", words);
+    else
+      $display("latency: calibration cal_in to cal_out: %0d to %0d cycles for %0d words (128 consecutive, 128 isolated, walking ones and zeros), %0d missing",
+               low, high, words, missing);
+    if (words != 256)
+      fail($sformatf("calibration bench sent %0d words, 256 expected", words));
+    if (missing > 0)
+      fail($sformatf("calibration words missing on cal_out: %0d of %0d", missing, words));
+    if (high >= 0 && (low != CAL_LATENCY || high != CAL_LATENCY))
+      fail($sformatf("calibration latency is %0d to %0d cycles, exactly %0d required", low, high, CAL_LATENCY));
+    if (out_valids != words)
+      fail($sformatf("cal_out_valid high or unknown in %0d cycles for %0d words", out_valids, words));
+  endtask
+
   initial begin
     int low;
     int high;
@@ -347,6 +442,8 @@ module zs_core_latency_tb;
 
     for (int p = 0; p < PARTITIONS; p++)
       measure_stream(p);
+
+    measure_cal();
 
     if (errors > 0)
       $display("LATENCY FAIL: %0d errors", errors);
