@@ -417,6 +417,13 @@ check-own-bad:
 	! MUTATE=strap $(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB) > $(OWN_OUT)/tm2_damaged.log 2>&1
 	grep "^FAIL: .* gap at" $(OWN_OUT)/tm2_damaged.log
 
+# the top's layout with the register stations of the long buses in colour
+STATIONS_PNG ?= runs/zs_core_stations.png
+
+.PHONY: picture-stations
+picture-stations:
+	$(OWN_PYTHON) scripts/layout_png.py --stations $(CORE)/final.odb $(STATIONS_PNG)
+
 # flat timing of both levels and the bus plan
 # FLAT_INPUTS=routed reads the sign-off runs of both levels. FLAT_INPUTS=placed writes netlists and
 # placement estimates of the wires from the placed databases, for development only.

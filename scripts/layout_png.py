@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Draws a placed database as a small PNG of cells, macros, keep-outs, pins and upper straps."""
+"""Draws a placed database as a small PNG of cells, macros, keep-outs, pins, upper straps and bus stations."""
 
 import argparse
+import fnmatch
 import os
 import subprocess
 import sys
@@ -32,6 +33,9 @@ foreach inst [$block getInsts] {{
     puts $out [box_line macro [$inst getBBox] $label/[$inst getOrient]]
   }} elseif {{![$master isFiller]}} {{
     puts $out [box_line cell [$inst getBBox]]
+    if {{[$master isSequential]}} {{
+      puts $out [box_line register [$inst getBBox] [string map {{\\ {{}}}} [$inst getName]]]
+    }}
   }}
 }}
 foreach blockage [$block getBlockages] {{
@@ -69,9 +73,33 @@ STYLE = [
     ("Metal5", 0x90c090, 0x90c090, 1, True),
     ("TopMetal1", 0xe8b0b0, 0xe8b0b0, 1, True),
     ("TopMetal2", 0xc0a0e0, 0xc0a0e0, 1, True),
+    ("cal_foot", 0xe020e0, 0x800080, 0, False),
+    ("cal_mid", 0x00b0d0, 0x006070, 0, False),
+    ("cal_out", 0x202020, 0x000000, 0, False),
+    ("cfgbus", 0x20b020, 0x006000, 0, False),
+    ("reset", 0xa05020, 0x603010, 0, False),
+    ("skid", 0xff8000, 0x904000, 0, False),
     ("pin", 0xff2020, 0xff2020, 0, False),
     ("die", 0xffffff, 0x000000, 1, True),
 ]
+
+
+# register stations of the long buses on the top, drawn enlarged with --stations
+STATIONS = [
+    ("cal_foot", "pass-through foot", ["u_calpipe.cal_foot_*"]),
+    ("cal_mid", "pass-through mid-strip", ["u_calpipe.cal_mid_*"]),
+    ("cal_out", "pass-through pins", ["u_calpipe.cal_out_*"]),
+    ("cfgbus", "configuration bus", ["u_cfgbus.*"]),
+    ("reset", "reset", ["reset_*", "u_reset_sync.*"]),
+    ("skid", "stream skid", ["u_station0.*", "u_station3.*"]),
+]
+
+
+def station_of(name):
+    for kind, _title, patterns in STATIONS:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return kind
+    return None
 
 
 def dump_geometry(database, directory):
@@ -84,7 +112,8 @@ def dump_geometry(database, directory):
     return geometry
 
 
-def build_layout(geometry):
+def build_layout(geometry, stations):
+    counts = {kind: 0 for kind, _title, _patterns in STATIONS}
     layout = kdb.Layout()
     top = layout.create_cell("layout")
     layers = {}
@@ -100,7 +129,14 @@ def build_layout(geometry):
             x0, y0, x1, y1 = (int(value) for value in fields[2:6])
             box = kdb.Box(x0, y0, x1, y1)
             if kind == "die":
+                die = box
                 marker = max(1, (x1 - x0) // 400)
+            if kind == "register":
+                kind = station_of(label) if stations else None
+                if kind is None:
+                    continue
+                counts[kind] += 1
+                box = box.enlarged(marker, marker)
             if kind == "pin":
                 box = box.enlarged(marker, marker)
             top.shapes(layers[kind]).insert(box)
@@ -108,7 +144,22 @@ def build_layout(geometry):
                 name = label.rsplit("/", 1)
                 text = kdb.Text(f"{name[0]} {name[1]}", kdb.Trans(box.center()))
                 top.shapes(layers[kind]).insert(text)
-    return layout, top
+    if stations:
+        draw_legend(top, layers, die, 2 * marker)
+    return layout, top, counts
+
+
+# two rows of swatches under the die
+def draw_legend(top, layers, die, size):
+    columns = (len(STATIONS) + 1) // 2
+    for number, (kind, title, _patterns) in enumerate(STATIONS):
+        x = die.left + (number % columns) * (die.width() // columns)
+        y = die.bottom - (3 + 3 * (number // columns)) * size
+        top.shapes(layers[kind]).insert(kdb.Box(x, y - size, x + 2 * size, y + size))
+        text = kdb.Text(title, kdb.Trans(x + 3 * size, y))
+        text.halign = kdb.Text.HAlignLeft
+        text.valign = kdb.Text.VAlignCenter
+        top.shapes(layers[kind]).insert(text)
 
 
 def render(layout, top, png, width):
@@ -141,12 +192,20 @@ def main():
     parser.add_argument("database")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--stations", action="store_true",
+                        help="colour the register stations of the long buses of the top, with a legend")
     arguments = parser.parse_args()
     if not os.path.exists(arguments.database):
         sys.exit(f"missing {arguments.database}")
     with tempfile.TemporaryDirectory() as directory:
         geometry = dump_geometry(os.path.abspath(arguments.database), directory)
-        layout, top = build_layout(geometry)
+        layout, top, counts = build_layout(geometry, arguments.stations)
+        if arguments.stations:
+            print("stations: " + ", ".join(f"{title} {counts[kind]}" for kind, title, _patterns in STATIONS)
+                  + " registers")
+            empty = [title for kind, title, _patterns in STATIONS if counts[kind] == 0]
+            if empty:
+                sys.exit(f"no registers of {', '.join(empty)} in {arguments.database}")
         render(layout, top, arguments.png, arguments.width)
     size = os.path.getsize(arguments.png)
     print(f"{arguments.png}: {size // 1024} kB")
