@@ -39,12 +39,14 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {link_data[*] link_valid}]
 set_input_delay {*}$core_outside -max 3.3 [get_ports link_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports link_ready]
 
-# test inputs and core scan chains on clk
-# the flow times them at the core period so that repair buffers the enables and fixes hold on the
-# chains, and sign-off times them in shift mode. 2.0 ns in and 3.0 ns out leave about 2.6 ns of wire to
-# the far partition beside its station shares.
-set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_en test_mode}]
+# test inputs on clk, at the tester's quarter of the shift period
+set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# core scan chains on clk
+# the flow times them at the core period so that repair fixes hold on the chains, and sign-off times
+# them in shift mode too. 2.0 ns in and 3.0 ns out leave about 2.6 ns of wire to the far partition
+# beside its station shares.
 set_input_delay {*}$core_outside -max 2.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 3.0 $core_scan_out
@@ -74,7 +76,8 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan_en and test_mode change only in test, where the clocks run at 40 ns. Bound them to the shift
-# budget of 30 ns so that repair buffers their trees across the strip without treating them as
-# core-period paths.
-set_max_delay 30.0 -from [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only in test, where the clocks run at 40 ns. Their paths are bounded to
+# the shift period less the uncertainty, 39.75 ns, which with the tester's 10 ns input delay gives the
+# shift mode's required time to the partition pins and the top's registers of both clocks, without
+# treating them as core-period paths or as crossings.
+set_max_delay 39.75 -from [get_ports {scan_en test_mode}]

@@ -7,7 +7,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# functional mode holds both test inputs low
+# test inputs
+# scan_en is low outside test, and test_mode selects the test configuration, so both are held low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

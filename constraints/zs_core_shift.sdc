@@ -7,14 +7,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# shift mode holds both test inputs high
-set_case_analysis 1 [get_ports scan_en]
+# test_mode selects the test configuration before the first shift and never changes during a test, so it
+# is held high. scan_en is left free, so that its move between shift and capture is timed.
 set_case_analysis 1 [get_ports test_mode]
-
-# functional inputs reach only scan muxes and clock-gate enables, which scan_en overrides while the chains
-# shift, so they are held to leave the scan path as the only timed path
-set_case_analysis 0 [get_ports {adc_data[*] adc_strobe adc_heartbeat cal_in_data[*] cal_in_valid link_ready}]
-set_case_analysis 0 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -33,24 +28,37 @@ for {set chain 0} {$chain < 27} {incr chain} {
 }
 
 # the tester drives and strobes every pin within a quarter of the 40 ns shift period, which leaves the
-# rest to the wires and the partitions
+# rest to the wires and the partitions. Shift and capture pulses both come at 40 ns, so the functional
+# pins are timed too.
 
-# core scan chains and outputs on clk
+# adc, calibration and link on clk
+set_input_delay {*}$core_outside -max 10.0 [get_ports {adc_data[*] adc_strobe adc_heartbeat cal_in_data[*] cal_in_valid link_ready}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {adc_data[*] adc_strobe adc_heartbeat cal_in_data[*] cal_in_valid link_ready}]
+set_output_delay {*}$core_outside -max 10.0 [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid}]
+
+# core scan chains on clk
 set_input_delay {*}$core_outside -max 10.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 10.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_output_delay {*}$core_outside -max 10.0 [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid}]
 
-# apb scan chain and outputs on pclk
-set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[27]}]
-set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[27]}]
+# apb and its scan chain on pclk
+set_input_delay {*}$apb_outside -max 10.0 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[27]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[27]}]
 set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 
-# functional outputs are not strobed while the chains shift
-set_false_path -to [get_ports {cal_out_data[*] cal_out_valid link_data[*] link_valid prdata[*] pready pslverr}]
+# scan enable on both clocks
+set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
+# The tester drives scan_en a quarter period after the edge of both shift clocks, so it has a delay
+# against each. Each copy is timed to its own clock's registers, and the copy that reaches the other
+# clock's registers is no path.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # resets
 # rst_n and preset_n assert asynchronously and leave reset through synchronizers, so they are bounded
@@ -62,8 +70,8 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
 # clk and pclk crossings
-# the tester's two shift clocks have no fixed phase, and the only paths between them are the bridge's
-# synchronized handshake and held data, which capture nothing while scan_en selects the scan inputs
+# every crossing passes a two-flop synchronizer or reads a register that is held while the handshake is
+# up, so it is bounded to one functional core period whatever the phase of the two clocks
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

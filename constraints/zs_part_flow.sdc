@@ -13,8 +13,8 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# adc, 8.333 - 0.25 - 4.28 share
-set_input_delay {*}$outside -max 3.80 [get_ports {adc_data[*]}]
+# adc, 8.333 - 0.25 - 3.88 share
+set_input_delay {*}$outside -max 4.20 [get_ports {adc_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {adc_data[*]}]
 
 # strobe and heartbeat, 8.333 - 0.25 - 3.08 share
@@ -37,14 +37,18 @@ set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 4.60 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# test inputs and scan chains
-# the flow times them at the core period with the station budgets, so that repair buffers the enables
-# and fixes hold on the chains. Sign-off times them in shift mode.
-set_input_delay {*}$outside -max 4.60 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 5.60 [get_ports {scan_out[*]}]
+# scan chains
+# the flow times them at the core period with the station budgets, so that repair fixes hold on the
+# chains. Sign-off times them in shift mode too.
+set_input_delay {*}$outside -max 4.60 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 6.30 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# scan_en and test_mode change only in test, where the clocks run at 40 ns. Bound them to the shift
-# budget of 20 ns so that repair buffers their trees without treating them as core-period paths.
-set_max_delay 20.0 -from [get_ports {scan_en test_mode}]
+# test inputs
+set_input_delay {*}$outside -max 20.00 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only in test, where the clock runs at 40 ns. Their paths are bounded to
+# the shift period less the uncertainty, 39.75 ns, which with the shift mode's input delay holds their
+# trees to the partition's share without treating them as core-period paths.
+set_max_delay 39.75 -from [get_ports {scan_en test_mode}]

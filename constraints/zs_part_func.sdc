@@ -6,7 +6,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# functional mode holds both test inputs low
+# test inputs
+# scan_en is low outside test, and test_mode selects the test configuration, so both are held low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -20,8 +21,8 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# adc, 8.333 - 0.25 - 4.28 share
-set_input_delay {*}$outside -max 3.80 [get_ports {adc_data[*]}]
+# adc, 8.333 - 0.25 - 3.88 share
+set_input_delay {*}$outside -max 4.20 [get_ports {adc_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {adc_data[*]}]
 
 # strobe and heartbeat, 8.333 - 0.25 - 3.08 share
@@ -44,6 +45,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 4.60 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# scan chain outputs, budgeted as the stream outputs
-set_output_delay {*}$outside -max 5.60 [get_ports {scan_out[*]}]
+# scan chain outputs, 8.333 - 0.25 - 1.78 share
+set_output_delay {*}$outside -max 6.30 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -6,14 +6,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# shift mode holds both test inputs high
-set_case_analysis 1 [get_ports scan_en]
+# test_mode selects the test configuration before the first shift and never changes during a test, so it
+# is held high. scan_en is left free, so that its move between shift and capture is timed.
 set_case_analysis 1 [get_ports test_mode]
-
-# functional inputs reach only scan muxes and clock-gate enables, which scan_en overrides while the chains
-# shift, so they are held to leave the scan path as the only timed path
-set_case_analysis 0 [get_ports {adc_data[*] adc_strobe adc_heartbeat}]
-set_case_analysis 0 [get_ports {stream_ready cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_apply rst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -22,13 +17,35 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan chains and outputs
-# half of the 40 ns shift period is left to the partition, the other half to the tester and the top's
-# wires from the east pins
-set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 20.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+# every port at the shift period, 40 - 0.25 - 19.75 share
+# shift and capture pulses both come at 40 ns, so the functional ports are timed too
 
-# functional outputs are not strobed while the chains shift
-set_false_path -to [get_ports {stream_data[*] stream_valid cfg_ack cfg_rdata[*]}]
+# adc
+set_input_delay {*}$outside -max 20.00 [get_ports {adc_data[*] adc_strobe adc_heartbeat}]
+set_input_delay {*}$outside -min 0.0 [get_ports {adc_data[*] adc_strobe adc_heartbeat}]
+
+# stream
+set_output_delay {*}$outside -max 20.00 [get_ports {stream_data[*] stream_valid}]
+set_output_delay {*}$outside -min 0.0 [get_ports {stream_data[*] stream_valid}]
+set_input_delay {*}$outside -max 20.00 [get_ports stream_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports stream_ready]
+
+# configuration bus
+set_input_delay {*}$outside -max 20.00 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_apply}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_apply}]
+set_output_delay {*}$outside -max 20.00 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# reset from the top's station
+set_input_delay {*}$outside -max 20.00 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan enable, from the tester through the top's tree
+set_input_delay {*}$outside -max 20.00 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
+# scan chains
+set_input_delay {*}$outside -max 20.00 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 20.00 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -46,13 +46,14 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 3.3]
 
+# shift and capture at 40 ns, with the tester's quarter of the period at every pin
 [[timing.port]]
-name = ["scan_in"]
+name = ["scan_in", "scan_en", "adc_data", "adc_strobe", "adc_heartbeat", "cal_in_data", "cal_in_valid", "link_ready", "paddr", "psel", "penable", "pwrite", "pwdata"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
-name = ["scan_out"]
+name = ["scan_out", "cal_out_data", "cal_out_valid", "link_data", "link_valid", "prdata", "pready", "pslverr"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 

@@ -24,11 +24,11 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# port budgets: the partition's share of each boundary path, from the budget table of the plan
+# port budgets: the partition's share of each boundary path, from the Budgets table of the specification
 [[timing.port]]
 name = ["adc_data"]
 modes = ["func"]
-input_ns = [0.0, 3.80]
+input_ns = [0.0, 4.20]
 
 [[timing.port]]
 name = ["adc_strobe", "adc_heartbeat"]
@@ -36,9 +36,14 @@ modes = ["func"]
 input_ns = [0.0, 5.00]
 
 [[timing.port]]
-name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata", "scan_out"]
+name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata"]
 modes = ["func"]
 output_ns = [0.0, 5.60]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 6.30]
 
 [[timing.port]]
 name = ["stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n"]
@@ -46,12 +51,12 @@ modes = ["func"]
 input_ns = [0.0, 4.60]
 
 [[timing.port]]
-name = ["scan_in"]
+name = ["adc_data", "adc_strobe", "adc_heartbeat", "stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n", "scan_en", "scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
-name = ["scan_out"]
+name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata", "scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
