@@ -39,9 +39,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {link_data[*] link_valid}]
 set_input_delay {*}$core_outside -max 3.3 [get_ports link_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports link_ready]
 
-# test inputs on clk, at the tester's quarter of the shift period
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+# test inputs on clk, from the edge at the pin as in shift mode
+set_input_delay -clock clk -max 4.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 3.0 [get_ports {scan_en test_mode}]
 
 # core scan chains on clk
 # the flow times them at the core period so that repair fixes hold on the chains, and sign-off times
@@ -77,7 +77,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # scan_en and test_mode change only in test, where the clocks run at 40 ns. Their paths are bounded to
-# the shift period less the uncertainty, 39.75 ns, which with the tester's 10 ns input delay gives the
-# shift mode's required time to the partition pins and the top's registers of both clocks, without
-# treating them as core-period paths or as crossings.
+# the shift period less the uncertainty, 39.75 ns, which with the input delay of shift mode gives that
+# mode's required time to the partition pins and the top's clk registers, without treating them as
+# core-period paths. The pclk registers take them as a crossing, as in shift mode.
 set_max_delay 39.75 -from [get_ports {scan_en test_mode}]
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

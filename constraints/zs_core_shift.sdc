@@ -49,16 +49,12 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {paddr[*] psel penable pwrit
 set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 
-# scan enable on both clocks
-set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
-# The tester drives scan_en a quarter period after the edge of both shift clocks, so it has a delay
-# against each. Each copy is timed to its own clock's registers, and the copy that reaches the other
-# clock's registers is no path.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan enable on clk, from the edge at the pin as the tester sees it
+# The APB chain's registers take scan_en as a crossing from clk, bounded like the others to one
+# functional core period from that edge, and the core registers next to the pin need it held past their
+# clock arrival. The tester must change scan_en between 3 and 4 ns after the edge.
+set_input_delay -clock clk -max 4.0 [get_ports scan_en]
+set_input_delay -clock clk -min 3.0 [get_ports scan_en]
 
 # resets
 # rst_n and preset_n assert asynchronously and leave reset through synchronizers, so they are bounded
@@ -70,8 +66,9 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
 # clk and pclk crossings
-# every crossing passes a two-flop synchronizer or reads a register that is held while the handshake is
-# up, so it is bounded to one functional core period whatever the phase of the two clocks
+# every crossing passes a two-flop synchronizer, reads a register that is held while the handshake is
+# up, or is scan_en into the APB chain, so it is bounded to one functional core period whatever the phase
+# of the two clocks
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

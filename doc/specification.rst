@@ -49,9 +49,26 @@ reset in the same cycle, which keeps the sample index and frame number equal acr
 ``link_valid`` and ``cal_out_valid`` are cleared synchronously from a separate two-flop synchronizer of
 ``rst_n``, so they fall just after a clock edge.
 
-The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1, 25 MHz on both
-clocks, only the scan path timed). Each level has an SDC for each mode under ``constraints/`` and a flow
-SDC, in which the test inputs are left free so that repair sees the shift paths.
+The modes are ``func`` and ``shift``. In ``func`` the test inputs are held at 0, because ``scan_en`` is low
+outside test and ``test_mode`` selects the test configuration. In ``shift`` both clocks run at 40 ns
+(25 MHz) from the tester, which drives every input pin and strobes every output pin within the first
+quarter of the period after the edge of both clocks. ``test_mode`` is held at 1 in ``shift``, because it is
+set before the first shift and never changes during a test. ``scan_en`` is left free, so the shift, the move
+of ``scan_en`` to capture and back, and the capture pulse are all timed at 40 ns, with every functional port
+and register path. The resets and the crossings keep their functional bounds of one core period in both
+modes.
+
+``scan_en`` is timed against ``clk`` from the clock edge at the pin. The registers of the APB chain take it
+as a crossing, bounded like the others to one core period from that edge, and the top's registers next to
+the east pins need it held until their clock has arrived. The tester must therefore change ``scan_en``
+between 3 and 4 ns after the edge at the ``clk`` pin.
+
+Each level has an SDC for each mode under ``constraints/`` and a flow SDC. The flow SDC times every port at
+the core period except ``scan_en`` and ``test_mode``, which keep the input delay of ``scan_en`` in the
+shift mode (20 ns at the partition, 3 to 4 ns at the top) and are bounded by ``set_max_delay`` to the
+shift period less the setup uncertainty, 39.75 ns, and at the APB registers to one core period. Their paths
+then see the required time of the shift mode, so that repair sizes their trees to their budgets without
+treating them as core-period paths.
 
 Channel partition
 -----------------
@@ -139,22 +156,70 @@ insertion delay added. ``pclk`` runs from the west edge along the strip to the A
 Budgets
 -------
 
-Register-to-register paths across the partition boundary keep 0.4 ns for skew and 5% OCV on the two clock
-branches, so 8.333 - 0.25 - 0.4 = 7.68 ns is shared between the levels. A partition port's delay in its own
-SDC is the period less the uncertainty less the partition's share.
+A path across the partition boundary is shared between the levels. Its total is the period less the setup
+uncertainty (0.25 ns) and an allowance for skew and 5% OCV, which is 0.4 ns on the two clock branches of a
+path between registers and 0.2 ns on the single branch of a path between a top pin and a partition
+register. A path to or from a top pin also gives up the pin's delay in the top's SDC, which is 3.0 ns at
+the ADC pins and 3.3 ns at ``scan_out`` in ``func``, and in ``shift`` 4 ns at ``scan_en`` and the tester's
+10 ns at every other pin. The 4 ns of ``scan_en`` count from the clock edge at the pin, which comes before
+the mean arrival, so counting them from the mean only adds margin. A partition port's delay in its own
+SDC is the period less the uncertainty less the partition's share, rounded to 10 ps. Every group of
+``zs_part`` ports has a row for each mode in which it is timed. ``test_mode`` is held in both modes, and
+``scan_in`` and ``scan_en`` are held in ``func``, so they have no row there.
 
-===================================================== ======== ========= =============== =================
-path                                                  total    top share partition share partition SDC
-===================================================== ======== ========= =============== =================
-ADC data pin to partition first register              4.88 ns  0.6 ns    4.28 ns         input 3.80 ns
-strobe and heartbeat pin to partition first register  4.88 ns  1.8 ns    3.08 ns         input 5.00 ns
-partition stream register to station or queue         7.68 ns  5.2 ns    2.48 ns         output 5.60 ns
-station or bus register to partition input register   7.68 ns  4.2 ns    3.48 ns         input 4.60 ns
-===================================================== ======== ========= =============== =================
+=================================================== ===== ========== ============== ==================== =============
+path                                                mode  total (ns) top share (ns) partition share (ns) partition SDC
+=================================================== ===== ========== ============== ==================== =============
+adc_data                                            func  4.88       1.00           3.88                 input 4.20
+adc_strobe, adc_heartbeat                           func  4.88       1.80           3.08                 input 5.00
+stream_data, stream_valid                           func  7.68       5.20           2.48                 output 5.60
+stream_ready                                        func  7.68       4.20           3.48                 input 4.60
+cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_apply  func  7.68       4.20           3.48                 input 4.60
+cfg_ack, cfg_rdata                                  func  7.68       5.20           2.48                 output 5.60
+rst_n                                               func  7.68       4.20           3.48                 input 4.60
+scan_out                                            func  4.58       2.80           1.78                 output 6.30
+adc_data                                            shift 29.55      9.80           19.75                input 20.00
+adc_strobe, adc_heartbeat                           shift 29.55      9.80           19.75                input 20.00
+stream_data, stream_valid                           shift 39.35      19.60          19.75                output 20.00
+stream_ready                                        shift 39.35      19.60          19.75                input 20.00
+cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_apply  shift 39.35      19.60          19.75                input 20.00
+cfg_ack, cfg_rdata                                  shift 39.35      19.60          19.75                output 20.00
+rst_n                                               shift 39.35      19.60          19.75                input 20.00
+scan_in                                             shift 29.55      9.80           19.75                input 20.00
+scan_out                                            shift 29.55      9.80           19.75                output 20.00
+scan_en                                             shift 35.55      15.80          19.75                input 20.00
+=================================================== ===== ========== ============== ==================== =============
 
-The ADC total is 8.333 ns less the 3.0 ns input delay, the 0.25 ns uncertainty and 0.2 ns for skew and OCV on
-the single clock branch. The configuration bus and the reset stations use the last two rows: ``cfg_ack`` and
-``cfg_rdata`` are budgeted as stream outputs, and the configuration inputs and ``rst_n`` as station inputs.
+In ``func`` each top share covers the longest routed top path of its group with at least 0.24 ns to spare,
+and the partition takes the rest. ``scan_out`` is the tightest row. Its path runs from the partition pin
+over up to 4.5 mm of the strip to the east pins, 2.49 ns for ``u_part0``, which leaves 1.78 ns to the
+partition. In ``shift`` the partition takes 19.75 ns of every path, a port delay of 20.00 ns, and the top
+the rest. For ``scan_en`` that is 4 ns from the tester at the pin, 15.80 ns for the top's tree across the
+strip, about 4.4 mm to ``u_part0``, and 19.75 ns for the partition's tree to every scan flip-flop and clock
+gate.
+
+The longest paths of each group at the slow corner on the routed layouts of run route_3 are given below.
+The top's use is measured with both levels linked flat, from the top pin or the mean clock arrival to the
+first partition cell, or from the last partition cell to the top pin or register. The partition's use is
+measured in the partition alone against its own mean clock arrival. Both are the same in the two modes.
+
+=================================================== =============== =====================
+path                                                top used (ns)   partition used (ns)
+=================================================== =============== =====================
+adc_data                                            0.76            1.52
+adc_strobe, adc_heartbeat                           0.65            1.42
+stream_data, stream_valid                           3.94            1.05
+stream_ready                                        2.39            2.83
+cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_apply  2.75            1.98
+cfg_ack, cfg_rdata                                  2.41            0.86
+rst_n                                               0.83            1.17
+scan_out                                            2.49            1.53
+scan_in                                             2.35            1.57
+scan_en                                             3.17            7.07
+=================================================== =============== =====================
+
+The ADC's top path holds a hold-fix delay cell of the top (0.60 ns on ``adc_data[159]`` to ``u_part1``),
+which the top share of 1.00 ns covers.
 
 Scan
 ----
