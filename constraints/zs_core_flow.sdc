@@ -39,7 +39,7 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {link_data[*] link_valid}]
 set_input_delay {*}$core_outside -max 3.3 [get_ports link_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports link_ready]
 
-# test inputs on clk, from the edge at the pin as in shift mode
+# test inputs on clk, from the edge at the pin as scan_en in shift mode
 set_input_delay -clock clk -max 4.0 [get_ports {scan_en test_mode}]
 set_input_delay -clock clk -min 3.0 [get_ports {scan_en test_mode}]
 
@@ -77,8 +77,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # scan_en and test_mode change only in test, where the clocks run at 40 ns. Their paths are bounded to
-# the shift period less the uncertainty, 39.75 ns, which with the input delay of shift mode gives that
-# mode's required time to the partition pins and the top's clk registers, without treating them as
+# the shift period, and the timer adds the clock latency and takes off the uncertainty, which gives the
+# required time of shift mode at the partition pins and the top's clk registers without treating them as
 # core-period paths. The pclk registers take them as a crossing, as in shift mode.
-set_max_delay 39.75 -from [get_ports {scan_en test_mode}]
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

@@ -49,6 +49,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 20.00 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 # scan_en and test_mode change only in test, where the clock runs at 40 ns. Their paths are bounded to
-# the shift period less the uncertainty, 39.75 ns, which with the shift mode's input delay holds their
-# trees to the partition's share without treating them as core-period paths.
-set_max_delay 39.75 -from [get_ports {scan_en test_mode}]
+# the shift period, and the timer adds the clock latency and takes off the uncertainty as in shift mode,
+# which holds their trees to the partition's share without treating them as core-period paths.
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]

@@ -66,9 +66,9 @@ between 3 and 4 ns after the edge at the ``clk`` pin.
 Each level has an SDC for each mode under ``constraints/`` and a flow SDC. The flow SDC times every port at
 the core period except ``scan_en`` and ``test_mode``, which keep the input delay of ``scan_en`` in the
 shift mode (20 ns at the partition, 3 to 4 ns at the top) and are bounded by ``set_max_delay`` to the
-shift period less the setup uncertainty, 39.75 ns, and at the APB registers to one core period. Their paths
-then see the required time of the shift mode, so that repair sizes their trees to their budgets without
-treating them as core-period paths.
+shift period of 40 ns, and at the APB registers to one core period. The timer adds the clock latency to
+the bound and takes off the uncertainty, so their paths see the required time of the shift mode and repair
+sizes their trees to their budgets without treating them as core-period paths.
 
 Channel partition
 -----------------
