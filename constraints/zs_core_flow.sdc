@@ -39,12 +39,14 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {link_data[*] link_valid}]
 set_input_delay {*}$core_outside -max 3.3 [get_ports link_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports link_ready]
 
-# test inputs and core scan chains on clk
-# the flow times them at the core period so that repair buffers the enables and fixes hold on the
-# chains, and sign-off times them in shift mode. 2.0 ns in and 3.0 ns out leave about 2.6 ns of wire to
-# the far partition beside its station shares.
-set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+# test inputs on clk, from the edge at the pin as scan_en in shift mode
+set_input_delay -clock clk -max 4.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 3.0 [get_ports {scan_en test_mode}]
+
+# core scan chains on clk
+# the flow times them at the core period so that repair fixes hold on the chains, and sign-off times
+# them in shift mode too. 2.0 ns in and 3.0 ns out leave about 2.6 ns of wire to the far partition
+# beside its station shares.
 set_input_delay {*}$core_outside -max 2.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 3.0 $core_scan_out
@@ -74,7 +76,9 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan_en and test_mode change only in test, where the clocks run at 40 ns. Bound them to the shift
-# budget of 30 ns so that repair buffers their trees across the strip without treating them as
-# core-period paths.
-set_max_delay 30.0 -from [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only in test, where the clocks run at 40 ns. Their paths are bounded to
+# the shift period, and the timer adds the clock latency and takes off the uncertainty, which gives the
+# required time of shift mode at the partition pins and the top's clk registers without treating them as
+# core-period paths. The pclk registers take them as a crossing, as in shift mode.
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
