@@ -607,7 +607,7 @@ handoff: views
 	    printf '%s\t%s\t%s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	  done; } > manifest.tsv
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/manifest.tsv) files listed in $(HANDOFF)/manifest.tsv"
-	@$(MAKE) --no-print-directory handoff-timing
+	@$(MAKE) --no-print-directory handoff-timing pin-table
 
 # the top's LEF abstract
 define core_abstract
@@ -641,7 +641,7 @@ handoff_timing = $(corner_names); status=0; for mode in $(2); do for corner in $
 	  LIBS="$$(kit_libs $$corner) $(HANDOFF)/zs_part/zs_part_$$corner.lib" TOP=zs_core NETLISTS=$(HANDOFF)/zs_core/zs_core.v \
 	    SPEF=$(HANDOFF)/zs_core/zs_core_$$corner.spef SDC=$(1)/zs_core_$${mode}_$$corner.sdc LABEL=model_$${mode}_$$corner \
 	    $(HANDOFF_STA) scripts/handoff_timing.tcl > $(3)/model_$${mode}_$$corner.log 2>&1 || status=1; \
-	  [ -z "$(4)" ] || { LIBS="$$(kit_libs $$corner)" TOP=zs_core NETLISTS="$(HANDOFF)/zs_part/zs_part.v $(HANDOFF)/zs_core/zs_core.v" \
+	  [ -z "$(4)" ] || { INSERTION=1 LIBS="$$(kit_libs $$corner)" TOP=zs_core NETLISTS="$(HANDOFF)/zs_part/zs_part.v $(HANDOFF)/zs_core/zs_core.v" \
 	    SPEF=$(HANDOFF)/zs_core/zs_core_$$corner.spef PART_SPEF=$(HANDOFF)/zs_part/zs_part_$$corner.spef \
 	    SDC=$(1)/zs_core_$${mode}_$$corner.sdc LABEL=flat_$${mode}_$$corner \
 	    $(HANDOFF_STA) scripts/handoff_timing.tcl > $(3)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -668,6 +668,33 @@ handoff-timing-bad:
 	@echo "handoff-timing-bad: the top's func constraints with damaged hold delays, which must fail"
 	@! { $(call handoff_timing,$(HANDOFF_CHECK)/damaged,func,$(HANDOFF_CHECK)/damaged,); } > $(HANDOFF_CHECK)/damaged.log 2>&1
 	grep "MISMATCH\|^FAIL" $(HANDOFF_CHECK)/damaged.log
+
+# pin table of the integration notes against the top's LEF, and a copy of the LEF with one pin moved to
+# another layer, which must fail
+PIN_LEF = $(HANDOFF)/zs_core/zs_core.lef
+
+.PHONY: pin-table pin-table-bad integration-notes
+
+pin-table: pin-table-bad
+	python3 scripts/pin_table.py check --lef $(PIN_LEF) --doc doc/integration.rst
+
+pin-table-bad:
+	@mkdir -p $(HANDOFF_CHECK)
+	awk '/PIN link_ready/ { moved = 1 } moved && /LAYER Metal2/ { sub("Metal2", "Metal3"); moved = 0 } { print }' \
+	  $(PIN_LEF) > $(HANDOFF_CHECK)/zs_core_moved_pin.lef
+	! python3 scripts/pin_table.py check --lef $(HANDOFF_CHECK)/zs_core_moved_pin.lef --doc doc/integration.rst \
+	  > $(HANDOFF_CHECK)/pin_table_damaged.log 2>&1
+	grep "^DIFF\|^FAIL" $(HANDOFF_CHECK)/pin_table_damaged.log
+
+# tables of the integration notes from the hand-off files, their timing check, the sign-off runs and the
+# scan chain reports of the named run
+RUN ?= route_3
+
+integration-notes: handoff-timing
+	python3 scripts/integration_notes.py --doc doc/integration.rst --run $(RUN) --handoff $(HANDOFF) \
+	  --timing $(HANDOFF_CHECK)/good --signoff $(SIGNOFF_OUT) --limits signoff \
+	  --part-chains $(PART)/reports/scan_chains.tsv --core-chains $(CORE)/reports/scan_chains.tsv
+	$(MAKE) --no-print-directory pin-table
 
 # the committed views and manifest, taken from the last make handoff
 handoff-views:

@@ -6,55 +6,340 @@ partition ``zs_part`` inside it. This note gives what the chip's integration nee
 registers of "Interface of the zero-suppression core" and the plan of "Specification of the
 zero-suppression core".
 
+The figures and tables below come from run route_3 and are written by ``make integration-notes`` from
+that run's hand-off files, sign-off runs and scan chain reports. The release run will replace them, with
+``RUN`` set to its name.
+
 Views
 -----
 
-``make handoff`` collects the views from the routed levels and their sign-off runs under
-``build/handoff``.
+``make handoff`` writes the views of both levels under ``build/handoff/zs_core`` and
+``build/handoff/zs_part`` from the routed databases and the sign-off runs, and lists every file with its
+size and SHA-256 in ``build/handoff/manifest.tsv``. The LEF and Liberty views and the manifest are also
+committed under ``views/``, and the sign-off run of each level compares the committed LEF and Liberty views
+with the ones just built.
 
-============== ======================================= =============================================
-view           ``zs_core``                             ``zs_part``
-============== ======================================= =============================================
-GDS            ``final.gds``, partitions and SRAMs in  ``final.gds``, SRAMs in
-LEF            ``zs_core.lef`` (abstract)              ``zs_part.lef`` (abstract)
-Liberty        ``zs_core_{slow,typ,fast}.lib``         ``zs_part_{slow,typ,fast}.lib``
-netlist        ``final.v``                             ``final.v``
-SPEF           one per corner, from sign-off           one per corner
-SDC            ``zs_core_func.sdc``, ``zs_core_shift.sdc`` ``zs_part_func.sdc``, ``zs_part_shift.sdc``
-============== ======================================= =============================================
+=========== =============================================== ================================================
+view        ``zs_core``                                     ``zs_part``
+=========== =============================================== ================================================
+GDS         ``zs_core.gds``, partitions and SRAMs included  ``zs_part.gds``, SRAMs included
+LEF         ``zs_core.lef``, abstract                       ``zs_part.lef``, abstract
+Liberty     ``zs_core_{slow,typ,fast}.lib``                 ``zs_part_{slow,typ,fast}.lib``
+netlist     ``zs_core.v``                                   ``zs_part.v``
+SPEF        ``zs_core_{slow,typ,fast}.spef``                ``zs_part_{slow,typ,fast}.spef``
+SDC         ``zs_core_{func,shift}_{slow,typ,fast}.sdc``    ``zs_part_{func,shift}_{slow,typ,fast}.sdc``
+=========== =============================================== ================================================
 
-Each Liberty view is a timing model of the routed level at one corner, written by OpenROAD's
-``write_timing_model`` in a session that loads only that corner, from the level's flow constraints less
-their driving cells, with the extracted parasitics of that corner; the top's view reads the partition's
-view of the same corner. The flow constraints leave ``scan_en`` and ``test_mode`` free, so the views
-hold the arcs of both modes. Flat timing, with both levels' netlists and the partition's SPEF read once
-for each instance, as ``make flat-timing`` does, remains the reference for the top.
+The corners are those of the kit's Liberty views.
 
-Placement and supply
---------------------
+======== ================================== ===================================================
+corner   standard cells                     SRAMs
+======== ================================== ===================================================
+slow     ``slow_1p08V_125C``                ``slow_1p08V_125C``
+typ      ``typ_1p20V_25C``                  ``typ_1p20V_25C``
+fast     ``fast_1p32V_m40C``                ``fast_1p32V_m55C``, the kit's nearest fast view
+======== ================================== ===================================================
 
-The block is 4889.36 x 1287.32 um and is placed R0 under the ADC row, with the ADC bus on its north
-edge, the link stream and calibration outputs at the south centre, APB, resets and scan on the east edge
-and the clocks on the west edge. Signals use Metal2 to TopMetal1. TopMetal2 carries only the supply
-straps, which end on the east and west die edges, where the chip grid must join them. The block's
-static drop share is 1.4% at the top and 1.5% in each partition.
+The SPEF of each corner is the extraction of the level's sign-off run, with maximum RC at the slow corner
+and minimum RC at the fast corner. The netlist of the top instantiates ``zs_part`` four times, and the
+partition's SPEF is read once for each instance (``read_spef -path u_part0`` and so on).
 
-Clocks and resets
------------------
+Constraints
+-----------
 
-``clk`` runs at 120 MHz and ``pclk`` at 20 MHz, asynchronous to each other, and both at 25 MHz in shift.
-The core clock's insertion delay from the ``clk`` pin to the registers is 3.83 to 4.35 ns at the slow
-corner and 1.56 to 1.84 ns at the fast corner, and ``pclk``'s is 3.98 to 3.99 ns and 1.64 to 1.65 ns
-(``make clock-skew-core``, run route_1). Port delays in the SDC count from the mean arrival at the
-registers, so the chip's clock tree must give the core the clock at its pins with that allowance.
+The mode constraints under ``constraints/`` count port delays from the mean clock arrival at the
+block's registers through a helper of the sign-off installation, so they cannot be read without it. The
+hand-off SDC of each mode and corner is written from them by ``scripts/handoff_sdc.tcl`` and contains
+only SDC commands with resolved numbers. Every port delay counts from the edge at the block's clock pin.
+An input delay is the budget of the mode plus the clock arrival at the reference register of that corner,
+and an output delay is the budget less it, with the late arrival for ``-max`` and the early arrival for
+``-min``. The reference register is the one nearest the mean arrival, and its name and arrivals are given
+at the head of each file. The derates of the mode (5% early and late) are part of the file, and the
+clocks are propagated.
 
-Both resets are asserted asynchronously and released through synchronizers inside the block. Their
-minimum lengths are in the interface document. ``test_mode`` and ``scan_en`` must be 0 in functional
-operation, and ``rst_n`` must be low while ``test_mode`` falls.
+``make handoff-timing`` times both levels in a plain OpenSTA session that reads only the kit's Liberty
+views and the hand-off files. With the partition read by its Liberty view, as its sign-off run reads it,
+every worst setup and hold slack of the top must lie within 10 ps of the top's sign-off run, and those
+of the partition within 10 ps of the partition's. Linked flat from both netlists, the top also times the
+partition's own paths and its boundary wires, so there every slack must only be met.
+``make handoff-timing-bad`` takes the clock arrival out of the top's ``clk`` hold delays and must fail.
 
-Scan
+.. begin generated hand-off timing
+
+Run route_3, worst slack of the top.
+
+======= ======== ====================== ================== ===================== =================
+mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
+======= ======== ====================== ================== ===================== =================
+func    slow     +0.428                 +0.428             +0.122                +0.122
+func    typ      +2.234                 +2.237             +0.080                +0.080
+func    fast     +3.173                 +3.175             +0.054                +0.047
+shift   slow     +6.187                 +6.187             +0.257                +0.198
+shift   typ      +7.084                 +7.084             +0.142                +0.116
+shift   fast     +7.570                 +7.570             +0.071                +0.047
+======= ======== ====================== ================== ===================== =================
+
+.. end generated hand-off timing
+
+Flat timing of both levels, as ``make flat-timing`` runs it, remains the reference for the top.
+
+Pins
 ----
 
-The block has 28 chains, each with its own ``scan_in`` and ``scan_out`` pin: chains 0 to 23 in the
-partitions (six each, at most 585 flops), 24 to 26 on ``clk`` and 27 on ``pclk``. They shift at 25 MHz
-with ``test_mode`` and ``scan_en`` high. SRAM enables are held off in test mode.
+The block is 4889.36 x 1287.32 um (run route_3) and is placed R0 under the ADC row. Positions are measured along the
+edge from the block's lower-left corner, x on the north and south edges and y on the east and west edges,
+and give the range of the pin centres of a bus. The position of each bit is in the LEF.
+
+.. begin generated pin table
+
+Run route_3, from the top's LEF abstract.
+
+====================== ============= ========= ========== ======================
+pins                   direction     edge      layer      position (um)
+====================== ============= ========= ========== ======================
+``adc_data[319:0]``    input         north     Metal2     83.52 to 4805.76
+``cal_in_data[63:0]``  input         north     Metal2     2380.32 to 2440.80
+``cal_in_valid``       input         north     Metal2     2441.76
+``adc_strobe``         input         north     Metal2     2443.68
+``adc_heartbeat``      input         north     Metal2     2445.60
+``cal_out_data[63:0]`` output        south     Metal2     2397.60 to 2458.08
+``cal_out_valid``      output        south     Metal2     2459.04
+``link_ready``         input         south     Metal2     2460.00
+``link_valid``         output        south     Metal2     2460.96
+``link_data[31:0]``    output        south     Metal2     2461.92 to 2491.68
+``scan_out[27:0]``     output        east      Metal3     23.94 to 46.62
+``scan_in[27:0]``      input         east      Metal3     47.46 to 70.14
+``scan_en``            input         east      Metal3     70.98
+``test_mode``          input         east      Metal3     71.82
+``rst_n``              input         east      Metal3     72.66
+``preset_n``           input         east      Metal3     73.50
+``pslverr``            output        east      Metal3     74.34
+``pready``             output        east      Metal3     75.18
+``prdata[31:0]``       output        east      Metal3     76.02 to 102.06
+``pwdata[31:0]``       input         east      Metal3     102.90 to 128.94
+``pwrite``             input         east      Metal3     129.78
+``penable``            input         east      Metal3     130.62
+``psel``               input         east      Metal3     131.46
+``paddr[15:0]``        input         east      Metal3     132.30 to 144.90
+``pclk``               input         west      Metal3     156.66
+``clk``                input         west      Metal3     165.06
+====================== ============= ========= ========== ======================
+
+.. end generated pin table
+
+``make pin-table`` compares this table with the top's LEF and fails on any difference, and
+``make pin-table-bad`` moves one pin to another layer in a copy of the LEF, which must fail.
+
+Supply
+------
+
+Signals use Metal2 to TopMetal1. TopMetal2 carries only the supply straps, which run across the whole die
+and join the partitions' TopMetal1 supply pins. The supply enters at the strap ends on the east and west
+edges, and the chip grid must join every strap end listed below.
+
+.. begin generated supply
+
+Run route_3, from the top's LEF abstract.
+
+===== =========== =============== ============ ===================== ============ ==================
+net   layer       edge            width (um)   strap ends per edge   pitch (um)   centres (um)
+===== =========== =============== ============ ===================== ============ ==================
+VSS   TopMetal2   east and west   28.00        9                     140.00       43.28 to 1163.28
+VSS   TopMetal2   east and west   4.00         1                     -            1261.87
+VDD   TopMetal2   east and west   28.00        9                     140.00       76.28 to 1196.28
+VDD   TopMetal2   east and west   4.00         1                     -            1267.87
+===== =========== =============== ============ ===================== ============ ==================
+
+.. end generated supply
+
+Of the static drop limit of 3% in "Specification of the zero-suppression core" (Power and clock
+structure), 1.5% is the partition's and 1.4% the top's. Both are counted from the strap ends, so the chip
+grid must hold the strap ends within the remaining 0.1% of the supply.
+
+.. begin generated static drop
+
+Limits of the sign-off configurations, measured in run route_3.
+
+============= =================== ==========
+level         static drop limit   measured
+============= =================== ==========
+``zs_core``   1.4%                0.355%
+``zs_part``   1.5%                0.078%
+============= =================== ==========
+
+.. end generated static drop
+
+Clocks
+------
+
+``clk`` runs at 120 MHz and ``pclk`` at 20 MHz, asynchronous to each other, and both at 25 MHz in
+``shift``. ``clk`` enters on the west edge and reaches the four partitions through an H tree with the
+top's registers on the branch of the partition that they face. ``pclk`` runs along the strip to the APB
+logic at the east end. The block's trees are built, so the chip's tree must end at the clock pins.
+
+The insertion delay is taken from each clock pin to every register and SRAM clock pin of both levels,
+without the derates of the constraints.
+
+.. begin generated clock insertion
+
+Run route_3, both levels linked flat from the hand-off netlists and SPEF, without derates.
+
+========== ======== ============ ========== =========== ========== =============
+clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
+========== ======== ============ ========== =========== ========== =============
+``clk``    slow     15541        3.823      4.027       4.430      0.607
+``pclk``   slow     56           4.143      4.147       4.152      0.009
+``clk``    typ      15541        2.368      2.495       2.783      0.415
+``pclk``   typ      56           2.568      2.570       2.573      0.006
+``clk``    fast     15541        1.570      1.649       1.871      0.301
+``pclk``   fast     56           1.717      1.719       1.721      0.004
+========== ======== ============ ========== =========== ========== =============
+
+.. end generated clock insertion
+
+Port timing
+-----------
+
+Each window gives the earliest and latest change of a port after the rising edge at its clock pin, in ns.
+The chip must change an input only inside its window, and the block changes an output only inside its
+own. The block's sign-off counts the clock uncertainty of the constraints (0.25 ns for setup and
+0.05 ns for hold) on its side of every window.
+
+.. begin generated func windows
+
+Run route_3, from the hand-off SDC of ``func``.
+
+================================================================== =========== ========== =============== =============== ===============
+ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)
+================================================================== =========== ========== =============== =============== ===============
+``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.93 to 7.34    2.42 to 5.68    1.60 to 4.77
+``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.93 to 8.04    2.42 to 6.38    1.60 to 5.47
+``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.93 to 8.97    2.42 to 7.31    1.60 to 6.40
+``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.93 to 9.37    2.42 to 7.71    1.60 to 6.80
+``link_ready``                                                     input       ``clk``    3.93 to 7.64    2.42 to 5.98    1.60 to 5.07
+``scan_out[26:0]``                                                 output      ``clk``    3.93 to 9.37    2.42 to 7.71    1.60 to 6.80
+``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.94 to 29.35   2.44 to 27.70   1.63 to 26.81
+``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.94 to 29.35   2.44 to 27.70   1.63 to 26.81
+``scan_out[27]``                                                   output      ``pclk``   3.94 to 29.35   2.44 to 27.70   1.63 to 26.81
+================================================================== =========== ========== =============== =============== ===============
+
+.. end generated func windows
+
+In ``shift`` only the scan chains are timed, at 40 ns on both clocks.
+
+.. begin generated shift windows
+
+Run route_3, from the hand-off SDC of ``shift``.
+
+==================== =========== ========== =============== =============== ===============
+ports                direction   clock      slow (ns)       typ (ns)        fast (ns)
+==================== =========== ========== =============== =============== ===============
+``scan_in[26:0]``    input       ``clk``    3.93 to 14.34   2.42 to 12.68   1.60 to 11.77
+``scan_out[26:0]``   output      ``clk``    3.93 to 34.34   2.42 to 32.68   1.60 to 31.77
+``scan_in[27]``      input       ``pclk``   3.94 to 14.35   2.44 to 12.70   1.63 to 11.81
+``scan_out[27]``     output      ``pclk``   3.94 to 34.35   2.44 to 32.70   1.63 to 31.81
+==================== =========== ========== =============== =============== ===============
+
+.. end generated shift windows
+
+``rst_n`` and ``preset_n`` have no window. Their assertion is asynchronous, and their release passes a
+two-flop synchronizer in the block, whose path from the pin the block bounds to one ``clk`` period.
+``scan_en`` and ``test_mode`` are static in each mode.
+
+Resets and test mode
+--------------------
+
+Both clocks must run while either reset is low. ``rst_n`` must stay low for at least 24 ``clk`` cycles
+and 4 ``pclk`` cycles (200 ns nominal), and ``preset_n`` for at least 4 ``pclk`` cycles (200 ns), as
+given in "Interface of the zero-suppression core" (Clocks and resets), which also gives what each reset
+does alone. All partitions and the top leave core reset in the same cycle ("Specification of the
+zero-suppression core", Clocks, resets and modes). After the release of ``rst_n``, the first word on the
+link is a frame header of frame 0 with the reset flag set.
+
+In functional operation ``scan_en`` and ``test_mode`` are held at 0. A scan test runs with ``test_mode``
+at 1 for its whole length and ``scan_en`` at 1 while the chains shift. With ``test_mode`` high every
+synchronized reset is inactive and the SRAM enables are off. ``rst_n`` must be low while ``test_mode``
+falls, and the pedestals must be loaded again after a scan test ("Interface of the zero-suppression
+core", Scan and test mode).
+
+Scan chains
+-----------
+
+Every flip-flop is on a chain, each chain stays in one clock domain and one level, and each has its own
+pins. The chains of the four partitions are equal.
+
+.. begin generated scan chains
+
+Run route_3, from the scan chain reports of both levels.
+
+======= ====================== ========== ======= ================= ==================
+chain   level                  clock      flops   input pin         output pin
+======= ====================== ========== ======= ================= ==================
+0       ``u_part0``, chain 0   ``clk``    585     ``scan_in[0]``    ``scan_out[0]``
+1       ``u_part0``, chain 1   ``clk``    585     ``scan_in[1]``    ``scan_out[1]``
+2       ``u_part0``, chain 2   ``clk``    585     ``scan_in[2]``    ``scan_out[2]``
+3       ``u_part0``, chain 3   ``clk``    585     ``scan_in[3]``    ``scan_out[3]``
+4       ``u_part0``, chain 4   ``clk``    585     ``scan_in[4]``    ``scan_out[4]``
+5       ``u_part0``, chain 5   ``clk``    581     ``scan_in[5]``    ``scan_out[5]``
+6       ``u_part1``, chain 0   ``clk``    585     ``scan_in[6]``    ``scan_out[6]``
+7       ``u_part1``, chain 1   ``clk``    585     ``scan_in[7]``    ``scan_out[7]``
+8       ``u_part1``, chain 2   ``clk``    585     ``scan_in[8]``    ``scan_out[8]``
+9       ``u_part1``, chain 3   ``clk``    585     ``scan_in[9]``    ``scan_out[9]``
+10      ``u_part1``, chain 4   ``clk``    585     ``scan_in[10]``   ``scan_out[10]``
+11      ``u_part1``, chain 5   ``clk``    581     ``scan_in[11]``   ``scan_out[11]``
+12      ``u_part2``, chain 0   ``clk``    585     ``scan_in[12]``   ``scan_out[12]``
+13      ``u_part2``, chain 1   ``clk``    585     ``scan_in[13]``   ``scan_out[13]``
+14      ``u_part2``, chain 2   ``clk``    585     ``scan_in[14]``   ``scan_out[14]``
+15      ``u_part2``, chain 3   ``clk``    585     ``scan_in[15]``   ``scan_out[15]``
+16      ``u_part2``, chain 4   ``clk``    585     ``scan_in[16]``   ``scan_out[16]``
+17      ``u_part2``, chain 5   ``clk``    581     ``scan_in[17]``   ``scan_out[17]``
+18      ``u_part3``, chain 0   ``clk``    585     ``scan_in[18]``   ``scan_out[18]``
+19      ``u_part3``, chain 1   ``clk``    585     ``scan_in[19]``   ``scan_out[19]``
+20      ``u_part3``, chain 2   ``clk``    585     ``scan_in[20]``   ``scan_out[20]``
+21      ``u_part3``, chain 3   ``clk``    585     ``scan_in[21]``   ``scan_out[21]``
+22      ``u_part3``, chain 4   ``clk``    585     ``scan_in[22]``   ``scan_out[22]``
+23      ``u_part3``, chain 5   ``clk``    581     ``scan_in[23]``   ``scan_out[23]``
+24      top                    ``clk``    499     ``scan_in[24]``   ``scan_out[24]``
+25      top                    ``clk``    499     ``scan_in[25]``   ``scan_out[25]``
+26      top                    ``clk``    499     ``scan_in[26]``   ``scan_out[26]``
+27      top                    ``pclk``   56      ``scan_in[27]``   ``scan_out[27]``
+======= ====================== ========== ======= ================= ==================
+
+.. end generated scan chains
+
+Calibration pass-through
+------------------------
+
+``cal_out_data`` and ``cal_out_valid`` equal ``cal_in_data`` and ``cal_in_valid`` exactly three ``clk``
+cycles earlier, and ``cal_out_valid`` is low in core reset ("Interface of the zero-suppression core",
+Calibration pass-through and Latencies). The latency is measured at 3 cycles by the top's bench in every
+sign-off run (route_3 included).
+
+Link stream
+-----------
+
+The link stream is a 32-bit valid/ready stream on ``clk``: a word moves in a cycle where ``link_valid``
+and ``link_ready`` are both high. The word types, the frame headers and the order of clusters are given in
+"Interface of the zero-suppression core" (Output words, Merge order, Rates and loss-free operation).
+``link_valid`` is low in core reset. While ``link_ready`` is low, the output buffer keeps taking the
+partitions' words until a queue is full, as given in Merge order.
+
+Timing models
+-------------
+
+Each Liberty view is a timing model of one routed level at one corner, written by OpenROAD's
+``write_timing_model`` in a session that loads only that corner. It is built from the level's flow
+constraints without their driving cells and from the flow's extracted parasitics of that corner, and
+the top's view reads the partition's view of the same corner. The views contain:
+
+- the arcs from ``clk`` and ``pclk`` to every output, as tables against the output load;
+- the setup and hold checks of every input against its clock, as fixed values;
+- the longest and shortest clock tree path of each clock;
+- the capacitance of every input pin;
+- the arcs of both modes, since the flow constraints leave ``scan_en`` and ``test_mode`` free.
+
+They leave out the derates of the constraints, which the chip's STA applies itself, the block's internal
+paths, and signal integrity.
+
+The top's sign-off run times the top with the partition's view in place of its netlist. The views are a
+model for the chip's STA, and flat timing from the netlists and SPEF of both levels remains the reference.

@@ -54,3 +54,31 @@ foreach {delay check} {max setup min hold} {
   }
   puts [format "figure %s %s %.6f" $::env(LABEL) $check [sta::time_sta_ui $wns]]
 }
+
+# clock insertion delay from each clock pin to the register and SRAM clock pins, without derates
+if {[info exists ::env(INSERTION)] && $::env(INSERTION) ne ""} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      # a pin that case analysis cuts off in shift has no arrival
+      if {[string is double -strict $arrival] && abs($arrival) < 1e10} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      puts "ERROR: no register clock pin of $name is timed"
+      exit 1
+    }
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    puts [format "insertion %s %s %d %.4f %.4f %.4f" $::env(LABEL) $name [llength $arrivals] \
+      [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+}
