@@ -686,14 +686,15 @@ pin-table-bad:
 	  > $(HANDOFF_CHECK)/pin_table_damaged.log 2>&1
 	grep "^DIFF\|^FAIL" $(HANDOFF_CHECK)/pin_table_damaged.log
 
-# tables of the integration notes from the hand-off files, their timing check, the sign-off runs and the
-# scan chain reports of the named run
+# tables of the integration and release notes from the hand-off files, their timing check, the sign-off
+# runs and the scan chain reports of the named run
 RUN ?= route_3
 
 integration-notes: handoff-timing
 	python3 scripts/integration_notes.py --doc doc/integration.rst --run $(RUN) --handoff $(HANDOFF) \
 	  --timing $(HANDOFF_CHECK)/good --signoff $(SIGNOFF_OUT) --limits signoff \
-	  --part-chains $(PART)/reports/scan_chains.tsv --core-chains $(CORE)/reports/scan_chains.tsv
+	  --part-chains $(PART)/reports/scan_chains.tsv --core-chains $(CORE)/reports/scan_chains.tsv \
+	  --release-notes doc/release_notes.rst
 	$(MAKE) --no-print-directory pin-table
 
 # the committed views and manifest, taken from the last make handoff

@@ -200,6 +200,42 @@ def hand_off_timing(logs, signoff):
                   "hold, flat (ns)"), rows)
 
 
+def signoff_figures(signoff):
+    reports = {}
+    for level in ("zs_part", "zs_core"):
+        with open(need(os.path.join(signoff, level, "report.json"))) as stream:
+            reports[level] = json.load(stream)
+
+    def row(label, format_one):
+        return (label, *(format_one(reports[level]) for level in ("zs_part", "zs_core")))
+
+    def count(report, status):
+        return sum(check["status"] == status for check in report["checks"].values())
+
+    def figures(report):
+        return report["figures"]
+
+    return table(("figure", "``zs_part``", "``zs_core``"), [
+        row("verdict", lambda report: f"SIGNOFF {report['verdict']}"),
+        row("run with the release bars", lambda report: "yes" if report["release"] else "no"),
+        row("checks passed, not applicable", lambda report: f"{count(report, 'pass')}, {count(report, 'n/a')}"),
+        row("worst setup slack", lambda report: f"{figures(report)['setup_slack_ns']:+.3f} ns"),
+        row("worst hold slack", lambda report: f"{figures(report)['hold_slack_ns']:+.3f} ns"),
+        row("static drop", lambda report: f"{figures(report)['ir_drop_pct']:.3f}%"),
+        row("DRC violations, LVS", lambda report: f"{figures(report)['drc_violations']}, "
+                                                  f"{report['checks']['lvs']['status']}"),
+        row("clock-pin slew at typical", lambda report: f"{figures(report)['clock_slew_ps']:.1f} ps"),
+        row("line and branch coverage", lambda report: f"{figures(report)['lines_percent']:.2f}%, "
+                                                       f"{figures(report)['branches_percent']:.2f}%"),
+        row("mutants caught, in control", lambda report: f"{figures(report)['mutants_percent']:.1f}%, "
+                                                         f"{figures(report)['control_mutants_percent']:.1f}%"),
+        row("bench throughput", lambda report: f"{figures(report)['bench_throughput_msps']:.2f} MS/s"),
+        row("calibration pass-through latency", lambda report: f"{figures(report)['bench_cal_latency_cycles']:.0f} cycles"),
+        row("die", lambda report: f"{figures(report)['die_width_um']:g} x {figures(report)['die_height_um']:g} um"),
+        row("placed cells", lambda report: f"{figures(report)['placed_cells']:,}"),
+    ])
+
+
 def main():
     parser = argparse.ArgumentParser(description="generated tables of the integration notes")
     parser.add_argument("--doc", required=True)
@@ -210,6 +246,7 @@ def main():
     parser.add_argument("--limits", required=True, help="folder of the locked limits")
     parser.add_argument("--part-chains", required=True)
     parser.add_argument("--core-chains", required=True)
+    parser.add_argument("--release-notes", required=True, help="document that holds the sign-off figures")
     arguments = parser.parse_args()
 
     lef = os.path.join(arguments.handoff, "zs_core", "zs_core.lef")
@@ -232,21 +269,31 @@ def main():
             "hand-off timing": [f"Run {run}, worst slack of the top.", ""]
                                + hand_off_timing(arguments.timing, arguments.signoff),
         }
-        with open(need(arguments.doc)) as stream:
-            lines = stream.read().splitlines()
+        release_blocks = {
+            "sign-off figures": [f"Run {run}, from the sign-off runs of both levels.", ""]
+                                + signoff_figures(arguments.signoff),
+        }
+        documents = {arguments.doc: blocks, arguments.release_notes: release_blocks}
+        texts = {}
+        for path in documents:
+            with open(need(path)) as stream:
+                texts[path] = stream.read().splitlines()
     except (OSError, ValueError, KeyError) as error:
         print(f"ERROR: {error}")
         return 1
 
-    for name, block in blocks.items():
-        begin, end = f".. begin generated {name}", f".. end generated {name}"
-        if lines.count(begin) != 1 or lines.count(end) != 1 or lines.index(begin) > lines.index(end):
-            print(f"ERROR: {arguments.doc} has no single block '{name}'")
-            return 1
-        lines[lines.index(begin) + 1:lines.index(end)] = [""] + block + [""]
-    with open(arguments.doc, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
-    print(f"wrote {len(blocks)} tables of run {run} into {arguments.doc}")
+    for path, named in documents.items():
+        lines = texts[path]
+        for name, block in named.items():
+            begin, end = f".. begin generated {name}", f".. end generated {name}"
+            if lines.count(begin) != 1 or lines.count(end) != 1 or lines.index(begin) > lines.index(end):
+                print(f"ERROR: {path} has no single block '{name}'")
+                return 1
+            lines[lines.index(begin) + 1:lines.index(end)] = [""] + block + [""]
+    for path, named in documents.items():
+        with open(path, "w") as stream:
+            stream.write("\n".join(texts[path]) + "\n")
+        print(f"wrote {len(named)} tables of run {run} into {path}")
     return 0
 
 

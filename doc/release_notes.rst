@@ -1,0 +1,115 @@
+Release notes of the zero-suppression core 1.0
+==============================================
+
+``zs_core`` is the zero-suppression core of a 32-channel TPC front-end ASIC in IHP SG13G2. It takes 32
+channels of 10-bit samples at 10 MS/s, subtracts a pedestal for each time bin, filters, tracks the
+baseline of every channel and keeps only clusters above a threshold, with three pre-samples and two
+post-samples. The clusters of four identical channel partitions (``zs_part``, 8 channels each) are merged
+with time-frame headers into a 1,024-word output buffer and leave on a 32-bit valid/ready link stream at
+120 MHz. Configuration and pedestals are loaded through APB at 20 MHz. The block is a 4:1 strip under the
+ADC row with 14 SRAMs. Its ports and registers are given in "Interface of the zero-suppression core",
+its structure and budgets in "Specification of the zero-suppression core", and what the chip's
+integration needs in "Integration notes".
+
+Release
+-------
+
+Release 1.0 is the RTL frozen at commit ``9cfe990``, laid out and signed off at both levels. The release
+run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty build folder, followed by
+``make integration-notes RUN=<name>``, which writes the tables of this note and of "Integration notes".
+
+============================ =====================================================
+release run                  *to be filled from the release run*
+commit of the release run    *to be filled from the release run*
+============================ =====================================================
+
+Until then every figure below is of run route_3 (commit ``e160021``, with the project's own checks at
+``e490bc9`` on the same build), which the release run will replace.
+
+The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
+netlist, SPEF at three corners and an SDC for each mode and corner that a plain STA session reads. Each
+file is listed with its size and SHA-256 in ``views/manifest.tsv``, and the LEF and Liberty views are
+committed under ``views/``.
+
+Signed off
+----------
+
+Both levels pass the sign-off command with every check it runs, each against the limits of its sign-off
+configuration.
+
+.. begin generated sign-off figures
+
+Run route_3, from the sign-off runs of both levels.
+
+================================== ================== ======================
+figure                             ``zs_part``        ``zs_core``
+================================== ================== ======================
+verdict                            SIGNOFF PASS       SIGNOFF PASS
+run with the release bars          no                 no
+checks passed, not applicable      27, 7              29, 5
+worst setup slack                  +0.545 ns          +0.428 ns
+worst hold slack                   +0.042 ns          +0.054 ns
+static drop                        0.078%             0.355%
+DRC violations, LVS                0, pass            0, pass
+clock-pin slew at typical          51.9 ps            64.5 ps
+line and branch coverage           100.00%, 99.59%    100.00%, 99.78%
+mutants caught, in control         93.3%, 85.0%       86.7%, 100.0%
+bench throughput                   320.01 MS/s        320.01 MS/s
+calibration pass-through latency   3 cycles           3 cycles
+die                                1190 x 922.32 um   4889.36 x 1287.32 um
+placed cells                       18,871             10,153
+================================== ================== ======================
+
+.. end generated sign-off figures
+
+The project's own checks cover what the sign-off command does not measure, and passed on route_3 at
+``e490bc9`` on the build of ``e160021``:
+
+- flat timing of both levels linked, ``func`` and ``shift`` at the slow and fast corners;
+- boundary skew and OCV of the top's clock tree against the 0.4 ns budget;
+- every scan chain of both levels shifted flop by flop in a gate-level simulation (28 chains, 15,577
+  flops);
+- ADC and link latencies, unknown values after reset, partition utilization and TopMetal2 spacing.
+
+The hand-off files are checked by ``make handoff``: both levels timed from them alone in OpenSTA are
+within 10 ps of their sign-off runs in every mode and corner, and the pin table of "Integration notes"
+equals the top's LEF.
+
+Not signed off
+--------------
+
+- The Liberty views are timing models for the chip's STA. Flat timing from the netlists and SPEF of both
+  levels is the reference, and linked flat the top's hold slack in ``shift`` is up to 59 ps below the
+  top's sign-off figure, since the flat link also times paths inside the partition and across its
+  boundary (route_3, ``make handoff-timing``). Every flat slack is met.
+- The sign-off run of route_3 was made without the release bars (``--release``), and its checks of
+  rebuilt views, planted faults and recorded figures had nothing to judge. The rebuilt views are
+  configured since; the release run must pass them.
+- The supply up to the TopMetal2 strap ends belongs to the chip. By the split of the static drop limit
+  in "Specification of the zero-suppression core" (Power and clock structure), the block takes 2.9% of the
+  3%, and the chip grid must hold the strap ends within the remaining 0.1%.
+
+Known limitations
+-----------------
+
+- The finish stage's repair sees no wire on a net that its own ``repair_design`` creates, because the
+  session reads SPEF and a new net has none until it is extracted. A first round can leave a buffer too
+  weak, and a miss left after the second round would be found by sign-off, not by the stage (route_3:
+  four pedestal SRAM pins at 0.97 ns after the first round, clean after the second).
+- An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
+  The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
+  ``scan_en``, route_3 has none).
+- The antenna count in the routing stage's refusals has not been seen to fail on its own, although the
+  overflow, setup, DRC and unrouted-net refusals have.
+- The stricter antenna deck of the kit's notes, which does not count a diode that only a higher metal
+  joins, finds two nets over its ratio of 200 in the top's GDS: 200.5 at a scan flop of
+  ``u_calpipe.cal_out_data[61]`` and 201.9 at a gate inside an output SRAM. They are not repaired. The
+  sign-off antenna check, which counts those diodes, passes at both levels.
+- The top's own logic places as 10,153 cells against a plan of 11,000, and the partition as 18,871
+  against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
+  or cut to meet the plan.
+- The mutants left alive are the saturation of the 16-bit DAMAGED counter, which needs 65,535 events in
+  a bench, and changes that no output can show.
+- One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge) holds only for resets
+  of at least the minimum length in "Interface of the zero-suppression core" (Clocks and resets), so the
+  chip must keep that minimum.
