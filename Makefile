@@ -550,7 +550,7 @@ liberty_mark = sed '1,/^ *comment *: "";/s/^\( *comment *:\) "";/\1 "generated b
 # LEF and Liberty of both levels, which sign-off compares with the committed ones, so they are made
 # before it, from the routed databases and the flow's parasitics. The top's timing views are written
 # like the partition's.
-.PHONY: views handoff handoff-timing handoff-timing-bad handoff-views
+.PHONY: views handoff handoff-timing handoff-timing-bad handoff-views handoff-manifest
 
 views: finish-part abstract-part finish-core
 	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/views
@@ -593,7 +593,7 @@ handoff: views
 # constraints that stand alone, one file a mode and corner
 	@$(corner_names); for level in zs_part zs_core; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  libs="$$(kit_libs $$corner)"; [ $$level = zs_core ] && libs="$$libs $(HANDOFF)/zs_part/zs_part_$$corner.lib"; \
-	  LEVEL=$$level MODE=$$mode CORNER=$$corner SDC=constraints/$${level}_$$mode.sdc LIBS="$$libs" \
+	  LEVEL=$$level CORNER=$$corner SDC=constraints/$${level}_$$mode.sdc LIBS="$$libs" \
 	    NETLIST=$(HANDOFF)/$$level/$$level.v SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef \
 	    OUT=$(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc $(HANDOFF_STA) scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_LOGS)/sdc/$${level}_$${mode}_$$corner.log 2>&1 \
@@ -697,10 +697,16 @@ integration-notes: handoff-timing
 	  --release-notes doc/release_notes.rst
 	$(MAKE) --no-print-directory pin-table
 
-# the committed views and manifest, taken from the last make handoff
+# the committed views, taken from the last make views, and the committed manifest, from the last make
+# handoff. The views are compared by sign-off, so a layout that changes them needs make views
+# handoff-views and a commit ahead of its sign-off run.
 handoff-views:
-	@test -f $(HANDOFF)/manifest.tsv || { echo "run make handoff first"; exit 1; }
+	@test -d $(HANDOFF_VIEWS)/zs_part -a -d $(HANDOFF_VIEWS)/zs_core || { echo "run make views first"; exit 1; }
 	mkdir -p $(VIEWS)/zs_part $(VIEWS)/zs_core
 	cp $(HANDOFF_VIEWS)/zs_part/* $(VIEWS)/zs_part/
 	cp $(HANDOFF_VIEWS)/zs_core/* $(VIEWS)/zs_core/
+
+handoff-manifest:
+	@test -f $(HANDOFF)/manifest.tsv || { echo "run make handoff first"; exit 1; }
 	cp $(HANDOFF)/manifest.tsv $(VIEWS)/manifest.tsv
+

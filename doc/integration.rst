@@ -48,7 +48,7 @@ Constraints
 -----------
 
 The mode constraints under ``constraints/`` count port delays from the mean clock arrival at the
-block's registers through a helper of the sign-off installation, so they cannot be read without it. The
+block's registers through procedures of the sign-off installation, so they cannot be read without it. The
 hand-off SDC of each mode and corner is written from them by ``scripts/handoff_sdc.tcl`` and contains
 only SDC commands with resolved numbers. Every port delay counts from the edge at the block's clock pin.
 An input delay is the budget of the mode plus the clock arrival at the reference register of that corner,
@@ -86,9 +86,10 @@ Flat timing of both levels, as ``make flat-timing`` runs it, remains the referen
 Pins
 ----
 
-The block is 4889.36 x 1287.32 um (run route_3) and is placed R0 under the ADC row. Positions are measured along the
-edge from the block's lower-left corner, x on the north and south edges and y on the east and west edges,
-and give the range of the pin centres of a bus. The position of each bit is in the LEF.
+The block is 4889.36 x 1287.32 um (run route_3) and is placed R0 under the ADC row. Positions are
+measured along the edge from the block's lower-left corner, x on the north and south edges and y on the
+east and west edges, and give the range of the pin centres of a bus. The position of each bit is in the
+LEF.
 
 .. begin generated pin table
 
@@ -242,8 +243,9 @@ ports                direction   clock      slow (ns)       typ (ns)        fast
 
 .. end generated shift windows
 
-``rst_n`` and ``preset_n`` have no window. Their assertion is asynchronous, and their release passes a
-two-flop synchronizer in the block, whose path from the pin the block bounds to one ``clk`` period.
+``rst_n`` and ``preset_n`` have no window. Their assertion is asynchronous and their release passes a
+two-flop synchronizer in the block. The block's own path from each reset pin is bounded to one ``clk``
+period.
 ``scan_en`` and ``test_mode`` are static in each mode.
 
 Resets and test mode

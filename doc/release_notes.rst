@@ -26,6 +26,11 @@ commit of the release run    *to be filled from the release run*
 Until then every figure below is of run route_3 (commit ``e160021``, with the project's own checks at
 ``e490bc9`` on the same build), which the release run will replace.
 
+Sign-off compares the committed LEF and Liberty views with the ones its build makes, so where the release
+build's layout differs from route_3, ``make views handoff-views`` and a commit of ``views/`` come before
+its sign-off runs. After the run, ``make handoff-manifest`` copies the manifest of its hand-off files into
+``views/manifest.tsv`` to be committed with the two documents.
+
 The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
 netlist, SPEF at three corners and an SDC for each mode and corner that a plain STA session reads. Each
 file is listed with its size and SHA-256 in ``views/manifest.tsv``, and the LEF and Liberty views are

@@ -1,11 +1,10 @@
-foreach name {LEVEL MODE CORNER SDC NETLIST SPEF LIBS OUT} {
+foreach name {LEVEL CORNER SDC NETLIST SPEF LIBS OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
     exit 2
   }
 }
 set level $::env(LEVEL)
-set mode $::env(MODE)
 set corner $::env(CORNER)
 set source_sdc $::env(SDC)
 
@@ -56,6 +55,8 @@ set recorder [interp create]
 set objects {}
 set written {}
 
+# an object query returns a token, which the writer turns back into the query with its patterns, and
+# lists of tokens of one kind into one query
 proc object_token {kind args} {
   global objects
   if {[llength $args] > 1 || ([llength $args] == 1 && [string match -* [lindex $args 0]])} {
@@ -153,9 +154,9 @@ proc at_mean_arrival {clock} {
   return [list -clock $clock -reference_pin @mean]
 }
 
-proc only_helper {file} {
+proc only_signoff_procedures {file} {
   if {$file ne "/opt/signoff/sdc.tcl"} {
-    error "source $file: only the sign-off helper is expected"
+    error "source $file: only the sign-off installation's SDC procedures are expected"
   }
 }
 
@@ -173,7 +174,7 @@ foreach command {set_input_delay set_output_delay} {
 }
 interp alias $recorder at_mean_arrival {} at_mean_arrival
 interp hide $recorder source
-interp alias $recorder source {} only_helper
+interp alias $recorder source {} only_signoff_procedures
 
 # comments go out with the command that follows them, and are dropped where it writes nothing
 set stream [open $source_sdc]

@@ -17,7 +17,7 @@ set stream [open $::env(SDC)]
 set text [regsub -all -line {^\s*#.*$} [read $stream] ""]
 close $stream
 foreach {pattern what} {{(^|\n)\s*source\M} "a source command" {(^|\n)\s*proc\M} "a proc" {\$} "a variable"
-                        {-reference_pin} "a reference pin" {at_mean_arrival|mean_clock_arrival} "a sign-off helper"} {
+                        {-reference_pin} "a reference pin" {at_mean_arrival|mean_clock_arrival} "a sign-off procedure"} {
   if {[regexp $pattern $text]} {
     puts "ERROR: $::env(SDC) holds $what"
     exit 1
