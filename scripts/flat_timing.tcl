@@ -281,8 +281,15 @@ set boundary_ports {
   out stream_out {stream_data* stream_valid}
   out cfg_out {cfg_ack cfg_rdata*}
   out scan_out {scan_out*}
+  in scan_en {scan_en}
 }
-set expected [dict create func {adc_data strobe stream_ready cfg_in rst_n stream_out cfg_out} shift {scan_in scan_out}]
+
+# groups that the SDC of each mode must time
+# Shift and capture pulses both come at the shift period, so the functional groups are timed in shift
+# as well. scan_en and scan_in are held in func, test_mode in both modes.
+set expected [dict create \
+  func {adc_data strobe stream_ready cfg_in rst_n stream_out cfg_out scan_out} \
+  shift {adc_data strobe stream_ready cfg_in rst_n stream_out cfg_out scan_in scan_out scan_en}]
 
 set boundary_report [file join $out boundary_${mode}_$corner.rpt]
 file delete $boundary_report
@@ -475,19 +482,9 @@ proc port_parts {basis pattern} {
   }
 }
 
+# Pins held by case analysis in the mode, test_mode always and scan_en and scan_in in func, have no path
+# and are written as none.
 port_parts $mode *
-
-# scan_en and test_mode are held by case analysis in both modes, so their top part is measured here with
-# the case analysis removed, after every figure of the mode is written
-set held [get_ports {scan_en test_mode}]
-if {[llength $held] != 2} {
-  miss "no scan_en or test_mode port"
-} else {
-  unset_case_analysis $held
-  set_input_delay 0.0 -clock clk $held
-  port_parts free scan_en
-  port_parts free test_mode
-}
 
 foreach text $misses {
   puts $summary "miss\t$text"
