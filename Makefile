@@ -490,8 +490,9 @@ bus-plan: flat-timing
 	  --command "make bus-plan FLAT_INPUTS=$(FLAT_INPUTS)$(if $(BUS_RUN), BUS_RUN=$(BUS_RUN))" --run "$(BUS_RUN)" \
 	  --output doc/bus_plan.rst
 
-# each must fail on a damaged input: the top linked without the partition, a cut bus, and a plan with a
-# station moved far from its registers, which needs the traces and timing of make bus-plan
+# each must fail on a damaged input: the top linked without the partition, a cut bus, a plan with a
+# station moved far from its registers, and budgets with a top share below the routed top path, the last
+# two with the traces and timing of make bus-plan
 flat-damaged: flat-export
 	@mkdir -p $(FLAT)/damaged
 	corner_name() { echo slow_1p08V_125C; }; corner=slow; ! $(flat_netlists) MODE=func CORNER=slow INPUTS=$(FLAT_INPUTS) OUT=$(FLAT)/damaged MUTATE=unlinked \
@@ -504,6 +505,11 @@ flat-damaged: flat-export
 	  --command "make flat-damaged FLAT_INPUTS=$(FLAT_INPUTS)" --plan tests/cases/long_buses_moved.rst \
 	  --output $(FLAT)/damaged/bus_plan.rst > $(FLAT)/damaged/bus_moved.log 2>&1
 	grep -E "^FAIL: station mid-strip \(calibration pass-through\): ([0-9]+) of \1 registers outside" $(FLAT)/damaged/bus_moved.log
+	! python3 scripts/bus_plan.py --inputs $(FLAT_INPUTS) --database $(BUS_DB) --trace $(FLAT_OUT) --timing $(FLAT_OUT) \
+	  --command "make flat-damaged FLAT_INPUTS=$(FLAT_INPUTS)" --budgets tests/cases/budgets_tight.rst \
+	  --output $(FLAT)/damaged/bus_plan_budgets.rst > $(FLAT)/damaged/bus_budgets.log 2>&1
+	grep -E "^FAIL: budget stream_data, stream_valid in func: top part [0-9.]+ ns over the top share of 3.00 ns" \
+	  $(FLAT)/damaged/bus_budgets.log
 
 # sign-off of record
 # both levels from their RTL to GDS, the sign-off command on each (the partition first, since the top's

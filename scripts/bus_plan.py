@@ -35,16 +35,6 @@ ORDER = [bus[0] for bus in BUSES]
 DIRECTIONS = {"in": "in", "out": "out", "ready": "ready", "return": "back"}
 DIRECTION_NAMES = {value: key for key, value in DIRECTIONS.items()}
 
-# ports of the Budgets rows that name no port, as the text below that table assigns them
-BUDGET_PHRASES = [
-    ("adc data pin", ["adc_data"]),
-    ("strobe and heartbeat pin", ["adc_strobe", "adc_heartbeat"]),
-    ("partition stream register to station or queue", ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata"]),
-    ("station or bus register to partition input register",
-     ["stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n"]),
-]
-
-
 def fail(text):
     print(f"ERROR: bus plan: {text}", file=sys.stderr)
     sys.exit(2)
@@ -299,44 +289,67 @@ def read_plan(path):
 def read_budgets(path, known_ports):
     source = f"{path}, section \"Budgets\""
     text = section(open(path).read(), "Budgets", path)
-    tables = simple_tables(text) + list_tables(text, source)
-    table = next((table for table in tables if any("top" in name.lower() for name in table[0])), None)
-    if table is None:
-        fail(f"{source} has no table with a top share")
-    header = table[0]
-    columns = {key: column(header, words, source, "Budgets") for key, words in [
-        ("total", ["total"]), ("top", ["top"]), ("part", ["partition", "share"])]}
-    sdc = next((index for index, name in enumerate(header) if "sdc" in name.lower()), None)
+    wanted = [("path", ["path"]), ("mode", ["mode"]), ("total", ["total"]), ("top", ["top", "share"]),
+              ("part", ["partition", "share"]), ("sdc", ["partition", "sdc"])]
+
+    # the budget table is the one with a mode and a total, not the table of routed figures below it
+    tables = [table for table in simple_tables(text) + list_tables(text, source)
+              if any("mode" in name.lower() for name in table[0]) and any("total" in name.lower() for name in table[0])]
+    if len(tables) != 1:
+        fail(f"{source} has {len(tables)} tables with a mode and a total column, not one")
+    header = tables[0][0]
+    columns = {key: column(header, words, source, "Budgets") for key, words in wanted}
+
     rows = []
-    for row in table[1:]:
-        where = f"{source}, row '{row[0]}'"
+    seen = set()
+    for row in tables[0][1:]:
+        where = f"{source}, row '{' '.join(row)}'"
         if len(row) != len(header):
             fail(f"{where} has {len(row)} cells, the header {len(header)}")
+        mode = row[columns["mode"]]
+        if mode not in MODES:
+            fail(f"{where}: '{mode}' is not a mode ({', '.join(MODES)})")
         values = {}
-        for key, index in columns.items():
-            match = re.match(r"^([\d.]+) ?ns$", row[index])
+        for key in ("total", "top", "part"):
+            match = re.match(r"^(\d+\.\d+)(?: ?ns)?$", row[columns[key]])
             if not match:
-                fail(f"{where}: cannot parse '{row[index]}' as a time in ns")
+                fail(f"{where}: cannot parse '{row[columns[key]]}' as a time in ns")
             values[key] = float(match.group(1))
-        ports = set()
-        for token in re.findall(r"``([^`]+)``", " ".join(row)):
-            regex = glob_regex(re.sub(r"\[[^\]]*\]$", "", token))
-            ports.update(port for port in known_ports if regex.match(port))
-        if not ports:
-            ports.update(word for word in re.findall(r"[a-z_]+", row[0]) if word in known_ports)
-        if not ports:
-            ports.update(next((names for phrase, names in BUDGET_PHRASES if phrase in row[0].lower()), []))
-        if not ports:
-            fail(f"{where} names no partition port")
-        direction = re.match(r"^(input|output)\b", row[sdc]) if sdc is not None else None
-        if direction:
-            ports = {port for port in ports if known_ports[port] == direction.group(1)}
-            if not ports:
-                fail(f"{where} names no partition {direction.group(1)}")
-        rows.append(dict(path=row[0], ports=sorted(ports), **values))
+        match = re.match(r"^(input|output) (\d+\.\d+)(?: ?ns)?$", row[columns["sdc"]])
+        if not match:
+            fail(f"{where}: cannot parse the partition SDC '{row[columns['sdc']]}' as input or output and a delay")
+        direction = match.group(1)
+        ports = [name.strip().strip("`") for name in row[columns["path"]].split(",")]
+        for port in ports:
+            if port not in known_ports:
+                fail(f"{where}: '{port}' is not a partition port in the flat timing")
+            if known_ports[port] != direction:
+                fail(f"{where}: '{port}' is a partition {known_ports[port]}, the row says {direction}")
+            if (port, mode) in seen:
+                fail(f"{where}: '{port}' has a row in {mode} already")
+            seen.add((port, mode))
+        rows.append(dict(path=row[columns["path"]], mode=mode, ports=ports, direction=direction,
+                         delay=float(match.group(2)), **values))
     if not rows:
         fail(f"{source} has an empty table")
     return rows
+
+
+def read_part_sdc(folder, mode):
+    path = os.path.join(folder, f"zs_part_{mode}.sdc")
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    text = open(path).read()
+    period = re.search(r"^create_clock -name clk -period ([\d.]+)", text, re.M)
+    uncertainty = re.search(r"^set_clock_uncertainty -setup ([\d.]+) \[get_clocks clk\]", text, re.M)
+    if not period or not uncertainty:
+        fail(f"{path} gives no period or setup uncertainty of clk")
+    delays = {}
+    for direction, value, patterns in re.findall(
+            r"^set_(input|output)_delay .*-max ([\d.]+) \[get_ports (.+)\]\s*$", text, re.M):
+        for pattern in patterns.strip("{}").split():
+            delays[re.sub(r"\[\*\]$", "", pattern)] = (direction, float(value))
+    return dict(path=path, period=float(period.group(1)), uncertainty=float(uncertainty.group(1)), delays=delays)
 
 
 # flat timing and traces
@@ -362,6 +375,8 @@ def read_timing(folder):
                     run["bus"].append(dict(bus=bus, check=check, slack=number(slack), start=start, end=end))
                 elif kind == "port":
                     basis, part, pin, direction, used, start, end, slack = row[1:9]
+                    if basis != mode:
+                        fail(f"{path}: the top part of {part}/{pin} is timed in '{basis}', not in {mode}")
                     run["ports"].append(dict(basis=basis, part=part, pin=pin, direction=direction, used=number(used),
                                              start=start, end=end, mode=mode, corner=corner))
                 elif kind == "miss":
@@ -518,7 +533,9 @@ def main():
     parser.add_argument("--run", default="", help="name of the run that built the database")
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--plan", help="file with the Long buses section, the specification by default")
+    parser.add_argument("--budgets", help="file with the Budgets section, the specification by default")
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--output", default="doc/bus_plan.rst")
     args = parser.parse_args()
 
@@ -530,7 +547,8 @@ def main():
             fail(f"flat timing in {args.timing} ran on {run['inputs']} inputs, not {args.inputs}")
     ports = [entry for run in runs.values() for entry in run["ports"]]
     known_ports = {re.sub(r"\[\d+\]$", "", entry["pin"]): entry["direction"] for entry in ports}
-    budget_rows = read_budgets(args.spec, known_ports)
+    budget_path = args.budgets or args.spec
+    budget_rows = read_budgets(budget_path, known_ports)
     bits, cells, layers, registers = read_traces(args.trace)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
 
@@ -702,37 +720,68 @@ def main():
             "signals on TopMetal1 in the channels and the strip",
             f"{len(top_metal)} of {len(long_buses)} long buses use it", bool(top_metal))
 
-    # budgets
+    # budgets, each row against the top part measured in its own mode
     budget_table = []
+    budget_lines = []
+    part_sdc = {mode: read_part_sdc(args.constraints, mode) for mode in MODES}
     for budget in budget_rows:
-        found = [entry for entry in ports if re.sub(r"\[\d+\]$", "", entry["pin"]) in budget["ports"]]
+        mode = budget["mode"]
+        found = [entry for entry in ports
+                 if entry["mode"] == mode and re.sub(r"\[\d+\]$", "", entry["pin"]) in budget["ports"]]
+        if not found:
+            fail(f"no partition pin of {budget['path']} in the flat timing of {mode}")
         timed = [entry for entry in found if entry["used"] is not None]
         notes = []
-        if budget["top"] + budget["part"] > budget["total"] + 0.005:
-            notes.append(f"the shares add up to {budget['top'] + budget['part']:.2f} ns")
-        if not found:
-            fail(f"no partition pin of {', '.join(budget['ports'])} in the flat timing")
-        if timed:
-            worst = max(timed, key=lambda entry: entry["used"])
-            basis = "case analysis removed" if worst["basis"] == "free" else worst["mode"]
-            measured = (f"{worst['used']:.3f} ({literal(worst['part'] + '/' + worst['pin'])}, {basis}, "
-                        f"{worst['corner']}, {literal(worst['start'])} to {literal(worst['end'])})")
-            if worst["used"] > budget["top"]:
-                notes.append(f"top part {worst['used']:.3f} ns")
-        else:
-            measured = "no timed path"
-            notes.append("no timed path")
+        shares = budget["top"] + budget["part"]
+        if abs(shares - budget["total"]) > 0.005:
+            notes.append(f"the shares add up to {shares:.2f} ns, not the total of {budget['total']:.2f} ns")
+        sdc = part_sdc[mode]
+        delay = round(sdc["period"] - sdc["uncertainty"] - budget["part"] + 1e-9, 2)
+        if abs(delay - budget["delay"]) > 0.001:
+            notes.append(f"a partition share of {budget['part']:.2f} ns gives a port delay of {delay:.2f} ns, "
+                         f"not {budget['delay']:.2f} ns")
+        for port in budget["ports"]:
+            if sdc["delays"].get(port) != (budget["direction"], budget["delay"]):
+                found_delay = sdc["delays"].get(port)
+                notes.append(f"{port} has " + (f"{found_delay[0]} delay {found_delay[1]:.2f} ns" if found_delay
+                                              else "no maximum delay") + f" in {sdc['path']}")
         by_part = []
         for part in PARTS:
             values = [entry["used"] for entry in timed if entry["part"] == part]
             by_part.append(f"{part} {max(values):.3f}" if values else f"{part} none")
-        result = "pass" if not notes else "fail: " + ", ".join(notes)
-        if notes:
-            differences.append(f"budget '{budget['path']}': {', '.join(notes)} against a top share of "
-                               f"{budget['top']:.2f} ns")
-        budget_table.append([budget["path"], ", ".join(f"``{port}``" for port in budget["ports"]),
-                             f"{budget['part']:.2f}", f"{budget['top']:.2f}", f"{budget['top'] + budget['part']:.2f}",
-                             f"{budget['total']:.2f}", ", ".join(by_part), measured, result])
+            if not values:
+                notes.append(f"no measured top part of {part} in {mode}")
+        if timed:
+            worst = max(timed, key=lambda entry: entry["used"])
+            margin = budget["top"] - worst["used"]
+            measured = (f"{worst['used']:.3f} ({literal(worst['part'] + '/' + worst['pin'])}, {worst['corner']}, "
+                        f"{literal(worst['start'])} to {literal(worst['end'])})")
+            if margin < 0:
+                notes.append(f"top part {worst['used']:.3f} ns over the top share of {budget['top']:.2f} ns")
+            summary = f"top part {worst['used']:.3f} of {budget['top']:.2f} ns ({worst['part']}/{worst['pin']}, " \
+                      f"{worst['corner']})"
+        else:
+            margin = None
+            measured = "none"
+            summary = "no top part measured"
+        result = "pass" if not notes else "fail: " + "; ".join(notes)
+        for note in notes:
+            differences.append(f"budget {budget['path']} in {mode}: {note}")
+        budget_table.append([budget["path"], mode, f"{budget['part']:.2f} + {budget['top']:.2f} = {shares:.2f}",
+                             f"{budget['total']:.2f}", ", ".join(by_part), measured,
+                             "-" if margin is None else f"{margin:.3f}", result])
+        budget_lines.append(f"budget {mode} {budget['path']}: {budget['part']:.2f} + {budget['top']:.2f} = "
+                            f"{shares:.2f} of {budget['total']:.2f} ns, {summary}, {result}")
+
+    # every group timed in a mode needs a row of that mode
+    covered = {(port, budget["mode"]) for budget in budget_rows for port in budget["ports"]}
+    unbudgeted = collections.defaultdict(set)
+    for entry in ports:
+        pin = re.sub(r"\[\d+\]$", "", entry["pin"])
+        if entry["used"] is not None and (pin, entry["mode"]) not in covered:
+            unbudgeted[(pin, entry["mode"])].add(entry["part"])
+    for (pin, mode), found in sorted(unbudgeted.items()):
+        differences.append(f"budget: {pin} is timed in {mode} ({', '.join(sorted(found))}) but has no row for {mode}")
 
     # document
     placed = args.inputs == "placed"
@@ -820,17 +869,21 @@ def main():
 
     lines += ["Budgets", "-------", ""]
     lines += [
-        "Each row of the Budgets table of the specification is checked for every partition. The partition "
-        "share and the top share must fit in the total, and the measured top part must fit in the top share. "
-        "For a partition input, the top part is the latest arrival at the first partition cell, counted from "
-        "the top pin or from the launching clock edge taken at the mean register clock arrival. For an output, "
-        "it runs from the last partition cell to the top pin, or to the capturing register's setup with its "
-        "clock taken at the mean arrival. Each partition's figure is the worst over both modes and both "
-        "corners, and the worst path is named. ``scan_en`` and ``test_mode`` are held by case analysis in both "
-        "modes, so they are timed with the case analysis removed.", ""]
-    lines += list_table(["path", "ports", "partition share (ns)", "top share (ns)", "sum (ns)", "total (ns)",
-                         "top part by partition (ns)", "worst top part (ns)", "result"], budget_table,
-                        [16, 12, 7, 7, 7, 7, 14, 22, 8])
+        "Each row of the Budgets table of the specification gives a group of partition ports in one mode. The "
+        "partition share and the top share must add up to the total, and the top part measured in that mode "
+        "must fit in the top share on every partition. For a partition input, the top part is the latest "
+        "arrival at the first partition cell, counted from the top pin or from the launching clock edge taken "
+        "at the mean register clock arrival. For an output, it runs from the last partition cell to the top "
+        "pin, or to the capturing register's setup with its clock taken at the mean arrival. Each partition's "
+        "figure is the worst over both corners of the mode, and the worst path of the group is named. The "
+        "partition SDC column must match the maximum delay of every port of the row in the partition's SDC of "
+        "the mode, and the clock period less the setup uncertainty less the partition share. A group "
+        "without a measured top part on a partition fails, and so does a group that is timed in a mode "
+        "without a row for it." + ("" if budget_path == args.spec else
+                                   f" The table is read from ``{budget_path}``."), ""]
+    lines += list_table(["path", "mode", "partition + top share (ns)", "total (ns)", "top part by partition (ns)",
+                         "worst top part (ns)", "margin (ns)", "result"], budget_table,
+                        [16, 6, 12, 7, 16, 24, 7, 8])
 
     lines += ["Differences", "-----------", ""]
     if differences:
@@ -847,6 +900,8 @@ def main():
 
     print(f"bus plan: {len(table)} buses compared, {len(station_rows)} stations, {len(budget_table)} budget rows, "
           f"written to {args.output}")
+    for text in budget_lines:
+        print(text)
     for text in differences:
         print(f"FAIL: {text}")
     if differences:
