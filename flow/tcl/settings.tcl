@@ -355,6 +355,16 @@ proc set_route_layers {} {
     set_global_routing_region_adjustment \
       [list [microns [$core xMin]] [microns $part_top] [microns [$core xMax]] [microns [$core yMax]]] \
       -layer Metal3 -adjustment 1.0
+
+    # Every write wire of an output SRAM runs along its pin edge to reach its pin, and the gcell row on
+    # that edge loses part of its capacity to the macro, so Metal3 there is not held back.
+    foreach inst [macros_of RM_IHPSG13_2P_512x32*] {
+      set box [$inst getBBox]
+      set_global_routing_region_adjustment \
+        [list [expr {[microns [$box xMin]] - 20.0}] [expr {[microns [$box yMax]] - 5.0}] \
+          [expr {[microns [$box xMax]] + 20.0}] [expr {[microns [$box yMax]] + 20.0}]] \
+        -layer Metal3 -adjustment 0.1
+    }
   }
 }
 

@@ -122,7 +122,8 @@ proc place_group {name insts x_centre y_start y_end width} {
     puts "ERROR: station $name: [llength $queue] registers find no room between y $y_start and $y_end"
     exit 1
   }
-  puts [format "station: %-24s %3d registers, box x %.1f to %.1f, y %.1f to %.1f" $name [llength $insts] \
+  puts [format "station: %-24s %3d registers in x %.1f to %.1f, y %.1f to %.1f, placed over x %.1f to %.1f, y %.1f to %.1f" \
+    $name [llength $insts] [microns $x0] [microns $x1] [expr {min($y_start, $y_end)}] [expr {max($y_start, $y_end)}] \
     [microns $xmin] [microns $xmax] [microns $ymin] [microns $ymax]]
 }
 
