@@ -9,9 +9,15 @@ set_corner_rc
 set_dont_use $dont_use
 set reports [file join $build reports]
 
-set trunk_cell sg13g2_buf_8
+# The trunk, arms and branches take a buf_16 every 900 um, eight stages from the pin to a port. A buf_8
+# every 400 um took fifteen stages and 2.5 ns at the slow corner in route_3, nearly all of it in the cells,
+# since each 375 um of wire added only 10 to 20 ps. TopMetal1 runs upright and carries the straps, so the
+# horizontal runs stay on Metal3 and Metal5.
+set trunk_cell sg13g2_buf_16
+set trunk_spacing 900.0
+set chain_cell sg13g2_buf_8
+set chain_spacing 400.0
 set delay_cell sg13g2_buf_2
-set buffer_spacing 400.0
 
 proc box_centre {box} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -77,13 +83,13 @@ proc points_along {path spacing from_start} {
 
 # buffers in series along a path
 # A net must not take its driver's name: SPEF nodes of such a net read back as pins of the instance.
-proc buffer_path {prefix cell path input_net from_start} {
-  global buffer_spacing tree_buffers
+proc buffer_path {prefix cell spacing path input_net from_start} {
+  global tree_buffers
   set block [ord::get_db_block]
   set net $input_net
   set buffers {}
   set index 0
-  foreach point [points_along $path $buffer_spacing $from_start] {
+  foreach point [points_along $path $spacing $from_start] {
     set inst [place_buffer ${prefix}_$index $cell {*}$point]
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block [$inst getName]_out]
@@ -216,7 +222,7 @@ foreach iterm [$clk_net getITerms] {
 # trunk from the west pin
 lassign [box_centre [[lindex [$clk_port getBPins] 0] getBBox]] port_x port_y
 set path [list [list $port_x $port_y] [list $port_x $trunk_y] [list $centre_x $trunk_y] [list $centre_x $bar_y]]
-set trunk [buffer_path clk_trunk $trunk_cell $path $clk_net 1]
+set trunk [buffer_path clk_trunk $trunk_cell $trunk_spacing $path $clk_net 1]
 set centre [lindex $trunk end]
 
 # arms, branches and taps
@@ -224,12 +230,12 @@ set centre [lindex $trunk end]
 # that the partition's pin load does not reach the top registers' chain beside it.
 set splits {}
 foreach {side arm_x members} [list west $west_x {0 1} east $east_x {2 3}] {
-  set arm [buffer_path clk_arm_$side $trunk_cell [list [list $centre_x $bar_y] [list $arm_x $bar_y]] [output_net $centre] 0]
+  set arm [buffer_path clk_arm_$side $trunk_cell $trunk_spacing [list [list $centre_x $bar_y] [list $arm_x $bar_y]] [output_net $centre] 0]
   foreach index $members {
     set x [lindex $pin_x $index]
-    set branch [buffer_path clk_branch_$index $trunk_cell [list [list $arm_x $bar_y] [list $x $bar_y]] \
+    set branch [buffer_path clk_branch_$index $trunk_cell $trunk_spacing [list [list $arm_x $bar_y] [list $x $bar_y]] \
       [output_net [lindex $arm end]] 0]
-    set tap [place_buffer clk_tap_$index $trunk_cell $x $tap_y]
+    set tap [place_buffer clk_tap_$index $chain_cell $x $tap_y]
     lappend tree_buffers $tap
     [$tap findITerm A] connect [output_net [lindex $branch end]]
     set net [odb::dbNet_create $block [$tap getName]_out]
@@ -246,7 +252,7 @@ foreach {side arm_x members} [list west $west_x {0 1} east $east_x {2 3}] {
 # partitions get a chain and leaf of their own up the channel, from that first buffer: in one leaf
 # with the strip, the tree builder moved the leaf's root to the middle of their span, inside a partition.
 proc leaf_chain {prefix input_net start_x members from_start} {
-  global bar_y tap_y trunk_cell leaf_nets
+  global bar_y tap_y chain_cell chain_spacing leaf_nets
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $members {
@@ -257,7 +263,7 @@ proc leaf_chain {prefix input_net start_x members from_start} {
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
   set path [list [list $start_x $bar_y] [list $x [expr {min($y, $tap_y)}]] [list $x $y]]
-  set chain [buffer_path $prefix $trunk_cell $path $input_net $from_start]
+  set chain [buffer_path $prefix $chain_cell $chain_spacing $path $input_net $from_start]
   set leaf [output_net [lindex $chain end]]
   foreach iterm $members {
     $iterm connect $leaf
@@ -302,7 +308,7 @@ foreach iterm $apb_sinks {
 set apb_x [expr {$sum_x / [llength $apb_sinks]}]
 lassign [box_centre [[lindex [$pclk_port getBPins] 0] getBBox]] port_x port_y
 set path [list [list $port_x $port_y] [list $port_x $apb_y] [list $apb_x $apb_y] [list $apb_x [expr {$sum_y / [llength $apb_sinks]}]]]
-set apb_trunk [buffer_path pclk_trunk $trunk_cell $path $pclk_net 1]
+set apb_trunk [buffer_path pclk_trunk $trunk_cell $trunk_spacing $path $pclk_net 1]
 set apb_leaf [output_net [lindex $apb_trunk end]]
 foreach iterm $apb_sinks {
   $iterm connect $apb_leaf
