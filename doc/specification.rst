@@ -133,8 +133,24 @@ static drop limit of 3% is shared as 1.5% in the partition and 1.4% at the top.
 
 The ``clk`` pin is on the west edge at the height of the strip. A placed trunk runs to the die centre, then an
 H of equal arms reaches the four partition clock ports, which sit at the same point of each partition's south
-edge. The top's own registers hang on the branch of the partition that they face, with the partitions'
-insertion delay added. ``pclk`` runs from the west edge along the strip to the APB logic at the east end.
+edge. The trunk, arms and branches run horizontally on Metal3 and Metal5 with an sg13g2_buf_16 every 900 um,
+so a port is eight stages from the pin. The top's own registers hang on the branch of the partition that they
+face, with the partitions' insertion delay added. ``pclk`` runs from the west edge along the strip to the APB
+logic at the east end.
+
+The insertion delay from the ``clk`` pin below is from a development run at commit 54459af, measured by
+``make clock-skew-core`` on extracted parasitics midway between early and late arrival. A partition register
+is taken at its port's arrival plus the earliest to latest register arrival in the partition's timing view.
+The run of record will replace these figures.
+
+====== ================ ================ ======== ================ ======== ====================
+corner partition ports  top registers    spread   partition        spread   boundary skew and
+                                                  registers                 OCV
+====== ================ ================ ======== ================ ======== ====================
+slow   1.53 to 1.57 ns  2.95 to 3.35 ns  0.40 ns  2.90 to 3.43 ns  0.53 ns  0.34 ns
+typ    1.02 to 1.04 ns  1.89 to 2.14 ns  0.25 ns  1.89 to 2.26 ns  0.37 ns  0.18 ns
+fast   0.71 to 0.73 ns  1.30 to 1.46 ns  0.16 ns  1.31 to 1.59 ns  0.28 ns  0.15 ns
+====== ================ ================ ======== ================ ======== ====================
 
 Budgets
 -------
