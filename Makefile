@@ -184,9 +184,11 @@ route-part-mutated: $(PART)/cts.odb
 	  $(STAGE_DIR)/route.tcl > $(PART)/route_late.log 2>&1
 	grep "^ERROR: global route not ready for detailed routing" $(PART)/route_late.log
 
-# the routing and finish stages must refuse a layout that detailed routing left unclean. Each runs in a
-# scratch copy of the project, with detailed routing cut to one iteration (the routing stage, which must
-# count DRC markers) or skipped (the finish stage's repair round, which must find unrouted nets).
+# the routing and finish stages must refuse a layout that detailed routing left unclean, and the finish
+# stage one that still misses a limit after its last round. Each runs in a scratch copy of the project,
+# with detailed routing cut to one iteration (the routing stage, which must count DRC markers), skipped
+# (the finish stage's repair round, which must find unrouted nets), or with the finish stage's repair
+# taken out (its final check must find the routed partition's slew misses).
 REFUSAL = build/refusal_bad
 
 .PHONY: route-refusals-bad
@@ -203,8 +205,13 @@ route-refusals-bad: $(PART)/cts.odb $(PART)/route.odb
 	  OUT=build/zs_part/final_bad.odb $(PART_OPENROAD) scripts/route_refusal_bad.tcl > finish.log 2>&1
 	grep "^mutate:" $(REFUSAL)/finish.log | sort | uniq -c
 	grep "^ERROR: the repaired routing is not clean" $(REFUSAL)/finish.log
-	test ! -f $(REFUSAL)/build/zs_part/route_bad.odb -a ! -f $(REFUSAL)/build/zs_part/final_bad.odb
-	@echo "route-refusals-bad: both stages refuse the damaged routing"
+	cd $(REFUSAL) && ! LEVEL=zs_part MUTATE=no_repair STAGE=flow/tcl/finish.tcl IN=build/zs_part/route.odb \
+	  OUT=build/zs_part/final_missed.odb $(PART_OPENROAD) scripts/route_refusal_bad.tcl > finish_missed.log 2>&1
+	grep "^mutate:" $(REFUSAL)/finish_missed.log | sort | uniq -c
+	grep "^ERROR: the final extraction misses slew" $(REFUSAL)/finish_missed.log
+	test ! -f $(REFUSAL)/build/zs_part/route_bad.odb -a ! -f $(REFUSAL)/build/zs_part/final_bad.odb \
+	  -a ! -f $(REFUSAL)/build/zs_part/final_missed.odb
+	@echo "route-refusals-bad: both stages refuse the damaged routing, and the finish stage a missed limit"
 
 $(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core,$(PART_VIEWS)))
 $(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core,$(PART_VIEWS)))

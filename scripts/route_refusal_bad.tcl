@@ -1,14 +1,17 @@
-# Runs a routing stage with its detailed routing damaged, so that the stage's refusal of an unclean
-# layout is seen to fail. The stage script ($STAGE) is run unchanged; once it has sourced its settings,
-# the procedure that runs detailed routing is replaced:
+# Runs a routing or finish stage with its repair damaged, so that the stage's refusals are seen to fail.
+# The stage script ($STAGE) is run unchanged; once it has sourced its settings, some of its commands
+# are replaced:
 #   MUTATE=one_iteration  detailed routing stops after its first iteration and leaves DRC markers
 #   MUTATE=no_detail      detailed routing is skipped, and the nets that it would route keep no wires
+#   MUTATE=no_repair      the finish stage's rounds repair, buffer and route nothing, so the routed
+#                         database's own misses (six pedestal SRAM pins over their slew limit in route_3)
+#                         reach its final check
 # The stage then writes its reports under reports/mutated of its build folder, so the caller runs it
 # in a scratch copy of the project.
 
 set damage $::env(MUTATE)
-if {$damage ni {one_iteration no_detail}} {
-  puts "ERROR: MUTATE must be one_iteration or no_detail, not $damage"
+if {$damage ni {one_iteration no_detail no_repair}} {
+  puts "ERROR: MUTATE must be one_iteration, no_detail or no_repair, not $damage"
   exit 1
 }
 
@@ -26,6 +29,12 @@ proc damage_routing {damage command code result op} {
     proc ::route_detailed {drc_report} {
       puts "mutate: detailed routing skipped"
       close [open $drc_report w]
+    }
+  }
+  if {$damage eq "no_repair"} {
+    foreach command {repair_design repair_timing insert_buffer repair_antennas} {
+      rename ::$command {}
+      proc ::$command {args} "puts {mutate: $command skipped}"
     }
   }
 }

@@ -11,6 +11,12 @@ set_corner_rc
 set_dont_use $dont_use
 set reports [file join $build reports]
 
+# A net that the repair creates has no wire in the extraction, and with nothing estimated the resizer
+# sized its new buffers for pin loads alone (route_3: four pedestal SRAM pins at 0.97 ns after the first
+# round). Placement estimates are made first, so that every new or changed net gets a Steiner wire as it
+# is made. Each extraction read afterwards replaces them on every routed net.
+estimate_parasitics -placement
+
 # post-route ECO
 # The routed database is repaired on its own extracted parasitics wherever it misses: a setup or hold
 # path, a slew or capacitance limit, or an input port left driving its whole net. Long nets around
@@ -19,10 +25,7 @@ set reports [file join $build reports]
 # 0.595, an output SRAM pin at 73.68 fF against 64). The tree stage gives every input a buffer beside
 # its pin, but timing repair may take it out again, and the port then carries its net's whole wire
 # (route_2: scan_en, 470 um and 12 antenna diodes, straight into three buffers); such a port gets a
-# buffer again. The session has estimated nothing, since the resizer refuses SPEF parasitics after a
-# global-route estimate, so a new net has no wire until it is routed and extracted; a second round
-# repairs what the first left. Every net whose pins changed or moved loses its wires and is routed
-# again.
+# buffer again. Every net whose pins changed or moved loses its wires and is routed again.
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -82,6 +85,44 @@ proc buffer_input {bterm} {
 
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Liberty's fanout limit, antenna diodes aside, as sign-off counts it
+proc fanout_misses {limit} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend misses [list [$net getName] $loads]
+    }
+  }
+  return [lsort -integer -decreasing -index 1 $misses]
+}
+
+# the first violator of a report_check_types section, worst first
+proc worst_violator {args} {
+  sta::redirect_string_begin
+  report_check_types {*}$args -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      return "$pin $value against $limit"
+    }
+  }
+  return "no pin named"
 }
 
 # Setup is repaired to 50 ps, room for the extraction of sign-off, which read route_2's partition 13 ps
@@ -175,18 +216,12 @@ puts [format "finish: %d standard cells, %d macros, %d fill cells, utilization %
   $standard_cells $macros $fill [utilization]]
 report_design_area
 
-# final views
-set final_odb [stage_output final]
-set final_def [file join $build final.def]
-set final_verilog [file join $build final.v]
-set final_gds [file join $build final.gds]
-write_db $final_odb
-write_def $final_def
-write_verilog -remove_cells $fill_cells $final_verilog
-report_run "finish: database" $start
-
-# extracted timing
-extract_corners [file join $build final]
+# final extraction
+# Each corner is extracted from a saved copy, and the database becomes the stage's output only once it
+# meets every limit that sign-off holds it to.
+set unchecked [file join $build finish_unchecked.odb]
+write_db $unchecked
+extract_apart $unchecked [file join $build final]
 report_stage_timing finish
 report_clock_arrivals finish
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
@@ -195,6 +230,52 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
   -fields {capacitance slew fanout} -digits 3 -scenes fast > [file join $reports finish_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports finish_electrical.rpt]
 report_run "finish: extraction" $start
+
+# final check
+set channel [open [file join $platform lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+set found [regexp {default_max_fanout\s*:\s*([0-9.]+)} [read $channel] -> max_fanout]
+close $channel
+if {!$found} {
+  puts "ERROR: no default_max_fanout in the standard cells' Liberty"
+  exit 1
+}
+set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set fanout [fanout_misses $max_fanout]
+puts [format "finish: final extraction setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %d slew, %d capacitance and %d fanout misses" \
+  $setup_wns $hold_wns $slew_misses $capacitance_misses [llength $fanout]]
+set misses {}
+if {$setup_wns < 0.0} {
+  lappend misses [format "setup at the slow corner, WNS %.3f ns" $setup_wns]
+}
+if {$hold_wns < 0.0} {
+  lappend misses [format "hold at the fast corner, WNS %.3f ns" $hold_wns]
+}
+if {$slew_misses > 0} {
+  lappend misses "slew at $slew_misses pins, worst [worst_violator -max_slew]"
+}
+if {$capacitance_misses > 0} {
+  lappend misses "capacitance at $capacitance_misses pins, worst [worst_violator -max_capacitance]"
+}
+if {[llength $fanout] > 0} {
+  lappend misses "fanout of $max_fanout on [llength $fanout] nets, worst [join [lindex $fanout 0] { with }] loads"
+}
+if {[llength $misses] > 0} {
+  puts "ERROR: the final extraction misses [join $misses {; }], see $unchecked"
+  exit 1
+}
+
+# final views
+set final_odb [stage_output final]
+set final_def [file join $build final.def]
+set final_verilog [file join $build final.v]
+set final_gds [file join $build final.gds]
+file rename -force $unchecked $final_odb
+write_def $final_def
+write_verilog -remove_cells $fill_cells $final_verilog
+report_run "finish: database" $start
 
 # stream
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file is written for that
