@@ -26,6 +26,62 @@ foreach inst [macros_of RM_IHPSG13_*] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - [dbu $halo]}] \
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + [dbu $halo]}]
 }
+
+# antenna diodes at the SRAM inputs
+# check_antennas leaves out the ratio that an SRAM's LEF gives for its own wiring from an input pin to the
+# gate (ANTENNAMAXAREACAR), which the kit's deck reads in the GDS: 20 on a data input, up to 82 on an
+# address input. Inputs whose own ratio is beyond the margin of the antenna repair after detailed
+# routing get a diode beside the pin. Nets from a tie cell are left alone, since the tie cell's
+# diffusion protects them.
+set own_ratio {}
+foreach sram $srams {
+  set channel [open [file join $sram_dir lef $sram.lef]]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set pin_name $pin
+    } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> ratio]
+              && (![dict exists $own_ratio $sram $pin_name] || $ratio > [dict get $own_ratio $sram $pin_name])} {
+      dict set own_ratio $sram $pin_name $ratio
+    }
+  }
+  close $channel
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set sram_diodes 0
+foreach inst [macros_of RM_IHPSG13_*] {
+  set master_name [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $own_ratio $master_name $pin]
+        || [dict get $own_ratio $master_name $pin] <= $antenna_ratio * $antenna_margin / 100.0} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$diode_master getWidth] / 2}]
+    if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+      set y [expr {[$box yMin] - [dbu [expr {$halo + $row_height}]] - $clearance}]
+    } else {
+      set y [expr {[$box yMax] + [dbu $halo] + $clearance}]
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_sram_$sram_diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr sram_diodes
+  }
+}
+puts "route: $sram_diodes antenna diodes beside SRAM inputs"
 detailed_placement
 
 # MUTATE=overflow takes Metal3 and Metal5 out of a band across the middle of the core, so that no

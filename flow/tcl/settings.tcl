@@ -363,18 +363,29 @@ proc route_detailed {drc_report} {
 }
 
 # antennas on the routed wires, a few rounds at most
+# Every net within 20% of the limit gets a diode, not only those over it. check_antennas leaves out the
+# ratio that a cell's LEF gives for its own wiring to the gate, which the kit's deck reads in the GDS:
+# about 1 in a standard cell and 20 at an SRAM data input. In route_3's top, a scan flop's D input stood
+# at 199.6 here and 200.5 in the deck, and an input of the top's SRAM at 181.2 here and 201.9 there.
+set antenna_ratio 200
+set antenna_margin 20
+
 proc route_antennas {drc_report antenna_report} {
+  global antenna_margin
   for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas -report_file $antenna_report]
-    puts "route: $antennas antenna violations after round [expr {$round - 1}]"
-    if {$antennas == 0} {
-      return 0
+    set diodes [llength [macros_of sg13g2_antennanp]]
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+    set added [expr {[llength [macros_of sg13g2_antennanp]] - $diodes}]
+    puts "route: antenna round $round adds $added diodes within $antenna_margin% of the limit"
+    if {$added == 0} {
+      break
     }
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_connect
     route_detailed $drc_report
   }
-  return [check_antennas -report_file $antenna_report]
+  set antennas [check_antennas -report_file $antenna_report]
+  puts "route: $antennas antenna violations"
+  return $antennas
 }
 
 # The router writes its report even when it is empty, so a missing one means it never finished.
