@@ -423,6 +423,20 @@ check-own-bad:
 	! MUTATE=strap $(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB) > $(OWN_OUT)/tm2_damaged.log 2>&1
 	grep "^FAIL: .* gap at" $(OWN_OUT)/tm2_damaged.log
 
+# stricter antenna deck on both levels' final GDS, from the kit's deck at run time. The partition
+# without its antenna diodes must fail it.
+ANTENNA_OUT = build/antenna_strict
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	$(OWN_PYTHON) scripts/antenna_strict.py
+
+antenna-strict-bad:
+	@mkdir -p $(ANTENNA_OUT)
+	! MUTATE=no_diodes $(OWN_PYTHON) scripts/antenna_strict.py > $(ANTENNA_OUT)/no_diodes.log 2>&1
+	grep "^mutate:" $(ANTENNA_OUT)/no_diodes.log
+	grep "^FAIL: zs_part: [1-9][0-9]* nets over 200" $(ANTENNA_OUT)/no_diodes.log
+
 # flat timing of both levels and the bus plan
 # FLAT_INPUTS=routed reads the sign-off runs of both levels. FLAT_INPUTS=placed writes netlists and
 # placement estimates of the wires from the placed databases, for development only.
@@ -527,6 +541,7 @@ signoff-scripts: finish-part finish-core
 	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
 	$(MAKE) --no-print-directory bus-plan flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory antenna-strict antenna-strict-bad || failed="$$failed antenna-strict"; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
