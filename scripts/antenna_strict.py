@@ -22,7 +22,7 @@ METAL_SUMS = {
 
 root = Path(__file__).resolve().parent.parent
 mutate = os.environ.get("MUTATE", "")
-out = root / "build/antenna_strict" / (mutate if mutate else "final")
+out = Path(os.environ.get("OUT") or root / "build/antenna_strict" / (mutate if mutate else "final")).resolve()
 levels = {"zs_part": root / "build/zs_part/final.gds", "zs_core": root / "build/zs_core/final.gds"}
 failures = []
 
@@ -213,7 +213,7 @@ print("\n".join(lines))
 
 for level, result in results.items():
     if result and result["over"]:
-        print(f"FAIL: {level}: {len(result['over'])} nets over {RATIO_LIMIT:.0f}, worst {result['over'][0]['ratio']:.1f}")
+        failures.insert(0, f"{level}: {len(result['over'])} nets over {RATIO_LIMIT:.0f}, worst {result['over'][0]['ratio']:.1f}")
 for text in failures:
     print(f"FAIL: {text}")
 if failures:
