@@ -206,61 +206,71 @@ on its north edge.
      - 1
    * - calibration pass-through
      - north margin to the central channel, down the channel on Metal2 and Metal4, then the strip to the
-       south pins
-     - Metal2, Metal4
-     - 1,500
+       south pins, with Metal3 jogs
+     - Metal2, Metal4, Metal3
+     - 1,700
      - 300
-     - \-
-     - 2
+     - 230
+     - 4
      - 3
    * - streams of ``u_part0`` and ``u_part3``
-     - strip band above the output SRAMs on horizontal Metal3, Metal2 drops
-     - Metal3, Metal2
+     - strip band above the output SRAMs on horizontal Metal3 and Metal5, Metal2 drops
+     - Metal3, Metal5, Metal2
      - 1,800
-     - 1,000
+     - 1,100
      - \-
      - 4
      - 2 out, 1 ready
    * - streams of ``u_part1`` and ``u_part2``
-     - strip band, straight down to the queue
-     - Metal3, Metal2
-     - 600
-     - 600
+     - strip band, down to the queue's fill counters between the output SRAMs
+     - Metal3, Metal5, Metal2
+     - 1,300
+     - 1,300
      - \-
      - 4
      - 1 out, 1 ready
    * - configuration bus
      - strip from the APB logic at the east end to the centre, then to each partition, and back the same way
      - Metal3, Metal5
-     - 4,500
-     - 2,400
+     - 4,900
+     - 2,500
      - \-
-     - 5
+     - 6
      - 4 out, 4 return, equal
    * - core reset
      - strip from the synchronizer at the east end through the trunk stations to the centre, then to each
        partition and to the top logic
      - Metal3, Metal5
-     - 4,500
+     - 4,600
      - 2,400
      - \-
      - 5
      - equal
    * - scan chains
      - strip from the east pins to each partition's south-edge ports
-     - Metal3, Metal5
+     - Metal3, Metal5, Metal2
      - 4,600
      - 4,600
      - \-
      - 10
      - 1 in, 0 out
+   * - link port
+     - output registers of the merger beside the south pins, and ``link_ready`` along the strip to the
+       merger's skid registers
+     - Metal3, Metal5, Metal2
+     - 1,900
+     - 1,900
+     - \-
+     - 6
+     - 0 out, 1 ready
 
 A bit is measured pin to pin along the cells of its path, and a segment from a pin or register output to the
 next register or pin. Latency counts the registers from one end of the bus to the other, including the
 register that takes the data at a partition or in the strip. A latency marked equal must be the same for
 every partition, and for the reset also for the top logic. Layers other than the planned ones may carry at
-most 10% of a bus's wire. The repeater counts are provisional until the first layout with placed stations,
-and a dash sets no limit.
+most 10% of a bus's wire. A dash sets no repeater limit. Every switching pin has a buffer beside it, which
+counts as a repeater, and hold repair adds delay cells on the input segments, so the pass-through has two
+buffers and up to two delay cells a bit.
 
 The centre of each of a station's registers must lie inside its box, given in um from the die's south-west
 corner. Where a station has a segment limit of its own, it replaces the bus's limit for the segments that end
@@ -280,125 +290,134 @@ pass-through and the east return stage of the configuration bus are listed under
    * - channel foot
      - calibration pass-through
      - ``u_calpipe.cal_foot_*``
-     - 2,405 to 2,485
-     - 262 to 326
-     - 1,150
+     - 2,404.7 to 2,484.7
+     - 248.0 to 328.0
+     - 1,200
    * - mid-strip
      - calibration pass-through
      - ``u_calpipe.cal_mid_*``
-     - 2,405 to 2,485
-     - 118 to 182
+     - 2,404.7 to 2,484.7
+     - 73.7 to 153.7
      - \-
    * - beside the pins
      - calibration pass-through
      - ``u_calpipe.cal_pin_*``, ``u_calpipe.cal_out_*``
-     - 2,385 to 2,465
-     - 8 to 72
+     - 2,388.3 to 2,468.3
+     - 3.8 to 83.8
      - \-
    * - skid of ``u_part0``
      - streams of ``u_part0`` and ``u_part3``
      - ``u_station0.*``
-     - 1,150 to 1,250
-     - 250 to 314
+     - 1,150.6 to 1,250.6
+     - 248.0 to 328.0
      - \-
    * - skid of ``u_part3``
      - streams of ``u_part0`` and ``u_part3``
      - ``u_station3.*``
-     - 3,730 to 3,830
-     - 250 to 314
+     - 3,732.6 to 3,832.6
+     - 248.0 to 328.0
      - \-
    * - east
      - configuration bus
      - ``u_cfgbus.down1_*``, ``u_cfgbus.up3_*``, ``u_cfgbus.ack*``, ``u_cfgbus.rdata*``
-     - 4,650 to 4,750
-     - 130 to 190
+     - 4,745.4 to 4,845.4
+     - 130.0 to 190.0
      - \-
    * - centre
      - configuration bus
      - ``u_cfgbus.down2_*``, ``u_cfgbus.up2_*``, ``u_cfgbus.answer_q*``
-     - 2,495 to 2,595
-     - 266 to 326
+     - 2,484.7 to 2,584.7
+     - 268.0 to 328.0
      - \-
    * - drop of ``u_part0``
      - configuration bus
      - ``u_cfgbus.g_drop[0].*``
-     - 685 to 785
-     - 280 to 326
+     - 685.8 to 785.8
+     - 268.0 to 328.0
      - \-
    * - drop of ``u_part1``
      - configuration bus
      - ``u_cfgbus.g_drop[1].*``
-     - 1,904.7 to 2,004.7
-     - 280 to 326
+     - 1,905.5 to 2,005.5
+     - 268.0 to 328.0
      - \-
    * - drop of ``u_part2``
      - configuration bus
      - ``u_cfgbus.g_drop[2].*``
-     - 3,124.4 to 3,224.4
-     - 280 to 326
+     - 3,125.2 to 3,225.2
+     - 268.0 to 328.0
      - \-
    * - drop of ``u_part3``
      - configuration bus
      - ``u_cfgbus.g_drop[3].*``
-     - 4,344.1 to 4,444.1
-     - 280 to 326
+     - 4,344.9 to 4,444.9
+     - 268.0 to 328.0
      - \-
    * - synchronizer
      - core reset
      - ``u_reset_sync.*``
-     - 4,780 to 4,820
-     - 60 to 100
+     - 4,819.0 to 4,839.0
+     - 62.7 to 82.7
      - \-
    * - trunk 1
      - core reset
      - ``reset_trunk1_n*``
-     - 3,980 to 4,020
-     - 140 to 180
+     - 4,054.2 to 4,074.2
+     - 248.0 to 268.0
      - \-
    * - trunk 2
      - core reset
      - ``reset_trunk2_n*``
-     - 3,250 to 3,290
-     - 240 to 280
+     - 3,289.5 to 3,309.5
+     - 248.0 to 268.0
      - \-
    * - centre
      - core reset
      - ``reset_trunk3_n*``, ``reset_top_n*``, ``reset_top_local_n*``
-     - 2,525 to 2,565
-     - 230 to 270
+     - 2,514.7 to 2,554.7
+     - 248.0 to 268.0
      - \-
    * - reset of ``u_part0``
      - core reset
      - ``reset_part_n[0]*``
-     - 694 to 734
-     - 295 to 335
+     - 703.8 to 723.8
+     - 308.0 to 328.0
      - \-
    * - reset of ``u_part1``
      - core reset
      - ``reset_part_n[1]*``
-     - 1,913.7 to 1,953.7
-     - 295 to 335
+     - 1,923.4 to 1,943.4
+     - 308.0 to 328.0
      - \-
    * - reset of ``u_part2``
      - core reset
      - ``reset_part_n[2]*``
-     - 3,133.4 to 3,173.4
-     - 295 to 335
+     - 3,143.1 to 3,163.1
+     - 308.0 to 328.0
      - \-
    * - reset of ``u_part3``
      - core reset
      - ``reset_part_n[3]*``
-     - 4,353.1 to 4,393.1
-     - 295 to 335
+     - 4,362.8 to 4,382.8
+     - 308.0 to 328.0
      - \-
 
 The longest bits follow from the stations. The strobe and heartbeat reach ``u_part0`` from the pins about
 1,830 um to the west, plus the drops. The pass-through runs about 1,000 um from the pins to the channel's
 foot and about 140 um between the later stations, and the longest bit is 1,300 um of vertical run and up to
-200 um of jogs. A stream of ``u_part3`` runs up to 800 um from its ports to the station and up to 1,000 um on
-to its queue. The configuration bus and the reset cross the strip twice, out to the centre and back to the
-farthest partition, about 2,300 um and 1,900 um, and with the stubs to the east end about 4,400 um. The
-scan chains of ``u_part0`` run 4,190 um west and 330 um down.
+400 um of jogs to the pins at either end. A stream of ``u_part3`` runs up to 800 um from its ports to the
+station and up to 1,100 um on to its queue. The configuration bus and the reset cross the strip twice, out
+to the centre and back to the farthest partition, about 2,300 um and 1,900 um, and with the stubs to the
+east end about 4,400 um. The scan chains of ``u_part0`` run 4,190 um west and 330 um down.
+
+The first plan was changed where the layout of run route_4, the first with placed stations, gave a better
+or a necessary route. The streams of ``u_part1`` and ``u_part2`` end on the queue's fill counters, which lie
+between the output SRAMs beside the merger that reads all four, up to 1,224 um from the partition pins,
+not 600 um. ``link_ready`` reaches the merger's skid registers up to 1,798 um along the strip and was not
+planned. The streams and the scan chains took Metal5 and Metal2 beside Metal3 (up to 30% of a stream's
+wire), and the pass-through Metal3 for its jogs. The configuration bus's longest segment is 2,441 um, from
+the east stage to the centre. The station boxes are the ones the flow packs the registers into, which it
+computes from the floorplan.
 
 Budgets
 -------
