@@ -367,14 +367,28 @@ proc route_detailed {drc_report} {
 # ratio that a cell's LEF gives for its own wiring to the gate, which the kit's deck reads in the GDS:
 # about 1 in a standard cell and 20 at an SRAM data input. In route_3's top, a scan flop's D input stood
 # at 199.6 here and 200.5 in the deck, and an input of the top's SRAM at 181.2 here and 201.9 there.
+# The repair runs against cumulative limits lowered by the margin, which are restored for the check,
+# because -ratio_margin of repair_antennas leaves cumulative ratios alone, and they are the only limit
+# on this kit's metal layers (an SRAM input at 192.1 of 200 got no diode with a margin of 20).
 set antenna_ratio 200
 set antenna_margin 20
 
 proc route_antennas {drc_report antenna_report} {
   global antenna_margin
+  set limits {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      set rule [$layer getDefaultAntennaRule]
+      set limit [$rule getCAR]
+      if {$limit > 0.0} {
+        lappend limits $rule $limit
+        $rule setCAR [expr {$limit * (1.0 - $antenna_margin / 100.0)}]
+      }
+    }
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set diodes [llength [macros_of sg13g2_antennanp]]
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+    repair_antennas sg13g2_antennanp -iterations 1
     set added [expr {[llength [macros_of sg13g2_antennanp]] - $diodes}]
     puts "route: antenna round $round adds $added diodes within $antenna_margin% of the limit"
     if {$added == 0} {
@@ -382,6 +396,9 @@ proc route_antennas {drc_report antenna_report} {
     }
     global_connect
     route_detailed $drc_report
+  }
+  foreach {rule limit} $limits {
+    $rule setCAR $limit
   }
   set antennas [check_antennas -report_file $antenna_report]
   puts "route: $antennas antenna violations"
