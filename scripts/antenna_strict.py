@@ -157,12 +157,15 @@ def read_report(level, report):
     return {"items": len(items), "over": over}
 
 
+# arguments LEVEL=GDS run those levels alone
 out.mkdir(parents=True, exist_ok=True)
+chosen = {}
 for argument in sys.argv[1:]:
     level, _, path = argument.partition("=")
     if level not in levels or not path:
         fail(f"argument '{argument}' is not zs_part=GDS or zs_core=GDS")
-    levels[level] = Path(path).resolve()
+    chosen[level] = Path(path).resolve()
+levels = chosen or levels
 if mutate == "no_diodes":
     levels = {"zs_part": strip_diodes(levels["zs_part"])}
 elif mutate:
