@@ -387,6 +387,12 @@ proc route_antennas {drc_report antenna_report} {
     }
   }
   for {set round 1} {$round <= 3} {incr round} {
+    # repair_antennas gives an unrouted net wires from its global route, which would hide it from the
+    # stage's check of the routing
+    if {![design_is_routed]} {
+      puts "route: nets left unrouted, no antenna repair"
+      break
+    }
     set diodes [llength [macros_of sg13g2_antennanp]]
     repair_antennas sg13g2_antennanp -iterations 1
     set added [expr {[llength [macros_of sg13g2_antennanp]] - $diodes}]
