@@ -88,12 +88,15 @@ The project's own checks cover what the sign-off command does not measure:
 | target | check |
 |---|---|
 | `check-xprop` | four-state Icarus run: no unknown `link_valid`, `cal_out_valid`, `pready` or `pslverr` after either reset |
-| `check-latency` | ADC pins to each partition's first register (at most 4 cycles, equal on all 32 channels) and each partition's stream to the link pins with the buffer empty (at most 8) |
+| `check-latency` | ADC pins to each partition's first register (at most 4 cycles, equal on all 32 channels), each partition's stream to the link pins with the buffer empty (at most 8), and the calibration pass-through (exactly 3 on every bit) |
 | `check-util` | partition utilization against the floorplan's 52% |
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
 | `flat-timing` | both levels linked flat, `func` and `shift` at the slow and fast corner, one session each |
-| `bus-plan` | every bus over 500 um traced in the top's database and written to `doc/bus_plan.rst` (now from route_3's routed top) |
+| `bus-plan` | every bus over 500 um traced in the top's routed database, compared with the plan of the specification's "Long buses" section (station boxes, layers, longest bit and segment, repeaters, latency, slack over both modes), and every partition port budget checked against the top's routed path, written to `doc/bus_plan.rst` |
+| `antenna-strict` | the kit's antenna deck made stricter at run time (a diode that only a higher metal joins is not counted) on both levels' final GDS; any net over the ratio of 200 fails |
+| `handoff-timing` | the top timed in a plain OpenSTA session from the hand-off files alone, against the sign-off figures |
+| `pin-table` | the pin table of `doc/integration.rst` against the top's LEF |
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes:
 
