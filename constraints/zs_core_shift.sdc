@@ -49,12 +49,12 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {paddr[*] psel penable pwrit
 set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 
-# scan enable on clk, from the edge at the pin as the tester sees it
+# scan enable on clk
 # The APB chain's registers take scan_en as a crossing from clk, bounded like the others to one
-# functional core period from that edge, and the core registers next to the pin need it held past their
-# clock arrival. The tester must change scan_en between 3 and 4 ns after the edge.
-set_input_delay -clock clk -max 4.0 [get_ports scan_en]
-set_input_delay -clock clk -min 3.0 [get_ports scan_en]
+# functional core period, which leaves the tester 0.7 ns after the mean clock arrival. The core registers
+# next to the pin need it held until their own clock arrival, which is no earlier than the mean.
+set_input_delay {*}$core_outside -max 0.7 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # resets
 # rst_n and preset_n assert asynchronously and leave reset through synchronizers, so they are bounded

@@ -47,8 +47,8 @@ port                         dir   clock  function
 Scan chains ``[6N+5:6N]`` belong to partition ``u_partN``. Chains 24 to 26 are the core clock chains of the
 top and chain 27 its APB clock chain. In functional mode ``scan_en`` and ``test_mode`` are held at 0. In
 shift mode ``test_mode`` is held at 1 for the whole test, and ``scan_en`` switches between shift and
-capture 3 to 4 ns after a rising edge of ``clk`` at its pin, with both clocks at 40 ns. The shift mode's
-constraints time it against ``clk`` in that window.
+capture within 0.7 ns after the mean arrival of ``clk`` at the top's registers, with both clocks at 40 ns.
+The integration notes give that window in terms of the ``clk`` pin at each corner.
 
 Ports of zs_part
 ----------------

@@ -58,14 +58,16 @@ of ``scan_en`` to capture and back, and the capture pulse are all timed at 40 ns
 and register path. The resets and the crossings keep their functional bounds of one core period in both
 modes.
 
-``scan_en`` is timed against ``clk`` from the clock edge at the pin. The registers of the APB chain take it
-as a crossing, bounded like the others to one core period from that edge, and the top's registers next to
-the east pins need it held until their clock has arrived. The tester must therefore change ``scan_en``
-between 3 and 4 ns after the edge at the ``clk`` pin.
+``scan_en`` is timed against ``clk`` from the mean clock arrival, as every other port. The registers of the
+APB chain take it as a crossing, bounded like the others to one core period, which leaves the tester at most
+0.7 ns after the mean arrival, and the top's registers next to the east pins need it held until their own
+clock has arrived, which is no earlier than the mean. The integration notes give the window in terms of the
+``clk`` pin at each corner.
 
 Each level has an SDC for each mode under ``constraints/`` and a flow SDC. The flow SDC times every port at
 the core period except ``scan_en`` and ``test_mode``, which keep the input delay of ``scan_en`` in the
-shift mode (20 ns at the partition, 3 to 4 ns at the top) and are bounded by ``set_max_delay`` to the
+shift mode (20 ns at the partition, and at the top 3 to 4 ns from the ``clk`` pin, which lies inside
+the sign-off window at the slow corner) and are bounded by ``set_max_delay`` to the
 shift period of 40 ns, and at the APB registers to one core period. The timer adds the clock latency to
 the bound and takes off the uncertainty, so their paths see the required time of the shift mode and repair
 sizes their trees to their budgets without treating them as core-period paths.
@@ -426,9 +428,8 @@ A path across the partition boundary is shared between the levels. Its total is 
 uncertainty (0.25 ns) and an allowance for skew and 5% OCV, which is 0.4 ns on the two clock branches of a
 path between registers and 0.2 ns on the single branch of a path between a top pin and a partition
 register. A path to or from a top pin also gives up the pin's delay in the top's SDC, which is 3.0 ns at
-the ADC pins and 3.3 ns at ``scan_out`` in ``func``, and in ``shift`` 4 ns at ``scan_en`` and the tester's
-10 ns at every other pin. The 4 ns of ``scan_en`` count from the clock edge at the pin, which comes before
-the mean arrival, so counting them from the mean only adds margin. A partition port's delay in its own
+the ADC pins and 3.3 ns at ``scan_out`` in ``func``, and in ``shift`` 0.7 ns at ``scan_en`` and the
+tester's 10 ns at every other pin. A partition port's delay in its own
 SDC is the period less the uncertainty less the partition's share, rounded to 10 ps. Every group of
 ``zs_part`` ports has a row for each mode in which it is timed. ``test_mode`` is held in both modes, and
 ``scan_in`` and ``scan_en`` are held in ``func``, so they have no row there.
@@ -453,14 +454,14 @@ cfg_ack, cfg_rdata                                  shift 39.35      19.60      
 rst_n                                               shift 39.35      19.60          19.75                input 20.00
 scan_in                                             shift 29.55      9.80           19.75                input 20.00
 scan_out                                            shift 29.55      9.80           19.75                output 20.00
-scan_en                                             shift 35.55      15.80          19.75                input 20.00
+scan_en                                             shift 38.85      19.10          19.75                input 20.00
 =================================================== ===== ========== ============== ==================== =============
 
 In ``func`` each top share covers the longest routed top path of its group with at least 0.24 ns to spare,
 and the partition takes the rest. ``scan_out`` is the tightest row. Its path runs from the partition pin
 over up to 4.5 mm of the strip to the east pins, 2.49 ns for ``u_part0``, which leaves 1.78 ns to the
 partition. In ``shift`` the partition takes 19.75 ns of every path, a port delay of 20.00 ns, and the top
-the rest. For ``scan_en`` that is 4 ns from the tester at the pin, 15.80 ns for the top's tree across the
+the rest. For ``scan_en`` that is 0.7 ns from the tester, 19.10 ns for the top's tree across the
 strip, about 4.4 mm to ``u_part0``, and 19.75 ns for the partition's tree to every scan flip-flop and clock
 gate.
 

@@ -61,12 +61,11 @@ name = ["scan_in", "adc_data", "adc_strobe", "adc_heartbeat", "cal_in_data", "ca
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
-# scan_en is timed from the clock edge at the pin, since the APB chain takes it as a crossing
+# scan_en reaches the APB chain as a crossing bounded to one core period, which leaves the tester 0.7 ns
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [3.0, 4.0]
-against = "pin"
+input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["scan_out", "cal_out_data", "cal_out_valid", "link_data", "link_valid", "prdata", "pready", "pslverr"]
@@ -117,6 +116,22 @@ scheme = "reset"
 from = ["preset_n"]
 modes = ["func"]
 reason = "the APB reset asserts asynchronously and is released through a two-flop synchronizer"
+
+# In shift mode scan_en is free, so the synchronizers' functional path is live there too, and the resets
+# reach the same two-flop synchronizers as in func.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_apb.u_core_up_sync.sync_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+modes = ["shift"]
+reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains, as in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_apb.u_preset_sync.meta_q", "u_apb.u_preset_sync.sync_q"]
+modes = ["shift"]
+reason = "the APB reset asserts asynchronously and is released through a two-flop synchronizer, as in func"
 
 [[crossing]]
 scheme = "qualified"
