@@ -208,8 +208,8 @@ on its north edge.
      - 1
    * - calibration pass-through
      - north margin to the central channel, down the channel on Metal2 and Metal4, then the strip to the
-       south pins, with Metal3 jogs
-     - Metal2, Metal4, Metal3
+       south pins, with jogs on Metal5 in the north margin and on Metal3 in the strip
+     - Metal2, Metal4, Metal5, Metal3
      - 1,700
      - 300
      - 230
@@ -223,7 +223,15 @@ on its north edge.
      - \-
      - 4
      - 2 out, 1 ready
-   * - streams of ``u_part1`` and ``u_part2``
+   * - stream of ``u_part1``
+     - strip band, down to the queue's fill counters between the output SRAMs
+     - Metal3, Metal2
+     - 1,300
+     - 1,300
+     - \-
+     - 4
+     - 1 out, 1 ready
+   * - stream of ``u_part2``
      - strip band, down to the queue's fill counters between the output SRAMs
      - Metal3, Metal5, Metal2
      - 1,300
@@ -234,7 +242,7 @@ on its north edge.
    * - configuration bus
      - strip from the APB logic at the east end to the centre, then to each partition, and back the same way
      - Metal3, Metal5
-     - 4,900
+     - 5,000
      - 2,500
      - \-
      - 6
@@ -417,7 +425,8 @@ or a necessary route. The streams of ``u_part1`` and ``u_part2`` end on the queu
 between the output SRAMs beside the merger that reads all four, up to 1,224 um from the partition pins,
 not 600 um. ``link_ready`` reaches the merger's skid registers up to 1,798 um along the strip and was not
 planned. The streams and the scan chains took Metal5 and Metal2 beside Metal3 (up to 30% of a stream's
-wire), and the pass-through Metal3 for its jogs. The configuration bus's longest segment is 2,441 um, from
+wire) except the stream of ``u_part1``, which uses no Metal5, and the pass-through took Metal5 for its jogs
+in the north margin, where Metal3 is taken out of the router's capacity, and Metal3 for those in the strip. The configuration bus's longest segment is 2,441 um, from
 the east stage to the centre. The station boxes are the ones the flow packs the registers into, which it
 computes from the floorplan.
 
