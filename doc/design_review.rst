@@ -129,3 +129,86 @@ Second review
      - From the COMMIT write until 16 cycles after the heartbeat that applies it, shadow writes and COMMIT end
        with ``pslverr`` and have no effect, and COMMIT bit 0 shows the commit pending.
      - ``test=commit``
+
+Review of the signed-off layout
+-------------------------------
+
+The layout of run route_3, which passed sign-off at both levels, was read against the requirements and the
+specification without running a flow. Nothing in it failed sign-off. Each row is a case that a chip team would
+not accept at hand-off, with its fix and the run that shows the result, route_5 unless another is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by, and result
+   * - L1
+     - The bus plan compared the routed top with a plan outside the specification, which gave no route,
+       layer or station position.
+     - The specification's "Long buses" section plans every bus over 500 um (route, layers, station boxes,
+       repeater rule, longest bit and segment, latency), and ``scripts/bus_plan.py`` reads it.
+     - ``make bus-plan``: every planned figure met, no difference. A copy of the plan with a moved station
+       fails (``make flat-damaged``).
+   * - L2
+     - The 150 um station rule was applied only to the pass-through, so stations spread over 3.4 mm were
+       called planned. Layer shares left out TopMetal1, and slack was taken in the bus's own mode only.
+     - Every station's registers are held to their planned box, every layer's share is given, the longest
+       register-to-register segment of each bus is compared, and slack is the worst over both modes and
+       corners.
+     - ``make bus-plan``: 19 stations, all registers inside their boxes.
+   * - L3
+     - The pass-through's stations were spread over 1.1 by 1.15 mm, its longest bit was 2,844 um and its
+       fast-corner hold of +0.024 ns was the worst of the flat timing.
+     - The placement stage packs each station into rows at a place computed from the floorplan and fixes it
+       (``flow/tcl/stations.tcl``). The cause of the spread, two-pin chains at a placement density of 0.20,
+       is in run record route_4.
+     - Foot station within x 2,413 to 2,465 and y 263 to 323 um, longest bit 1,663 um, 207 repeaters (port
+       buffers and hold cells, none between stations), hold +0.071 ns. Latency 3 cycles in the bench and in
+       ``make check-latency``.
+   * - L4
+     - Strobe and heartbeat ran on Metal3 where Metal5 was planned, and three streams differed from the plan
+       in length or layers.
+     - The routing stage takes Metal3 out of the north margin, so the strobe and heartbeat run on Metal5. The
+       plan of the streams was corrected to route_4, with its reason in the specification.
+     - ``make bus-plan``: strobe and heartbeat 97% on Metal5, streams as planned.
+   * - L5
+     - The partition's ``scan_out`` was budgeted as a stream output, 5.2 ns to the top, while the top's path to
+       the east pins had about 1.9 ns.
+     - The Budgets table has a row for every partition port group in each mode, derived from the top's routed
+       path, and the partition SDCs follow it (``scan_out`` 2.80 ns top share, output delay 6.30 ns).
+     - ``make bus-plan``: 18 budget rows, each share covering its routed top path.
+   * - L6
+     - Both sign-off modes held ``scan_en`` by case analysis, so its move to capture was timed only by flow
+       bounds that did not compose.
+     - In ``shift`` only ``test_mode`` is held. ``scan_en`` has an input delay from the mean clock arrival at
+       the top and a budget of 20.00 ns at the partition pin.
+     - Sign-off in ``shift`` at both levels, and ``make flat-timing``.
+   * - L7
+     - The finish stage's ECO could leave a slew miss that only sign-off would find.
+     - After its last round the stage reads slew, capacitance, fanout, setup and hold on its own extraction
+       and refuses any miss. New buffers are sized with estimated wire.
+     - ``make route-refusals-bad``: ``ERROR: the final extraction misses slew at 6 pins``, on a damaged
+       partition whose repair rounds are skipped.
+   * - L8
+     - Two nets of the top GDS were over the stricter antenna deck's ratio of 200 (200.5 and 201.9).
+     - The cell's and the SRAM's own wiring ratio is allowed for: the repair after detailed routing works to
+       limits 20% lower, and SRAM inputs with a large own ratio get a diode before routing.
+     - ``make antenna-strict`` on both GDS: 0 items. The partition without its diodes fails
+       (``make antenna-strict-bad``).
+   * - L9
+     - The integration notes gave the insertion delay of route_1, two layouts old, about 2.1 ns of it in the
+       top's trunk and H.
+     - The trunk, arms and branches use ``sg13g2_buf_16`` every 900 um, eight stages from the pin to a
+       partition port where there were fifteen.
+     - ``make clock-skew-core``: top registers at 3.149 to 3.317 ns at the slow corner (route_3: 3.91 to
+       4.29 ns), boundary skew and OCV 0.295 ns.
+   * - L10
+     - The hand-off SDCs sourced a helper of the sign-off installation and counted delays from the mean
+       register arrival.
+     - ``make handoff`` writes an SDC for each mode and corner with resolved numbers, referenced to the clock
+       pin.
+     - ``make handoff-timing``: a plain OpenSTA session on the hand-off files gives the sign-off slacks within
+       10 ps, and a damaged copy fails.

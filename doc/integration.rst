@@ -6,9 +6,9 @@ partition ``zs_part`` inside it. This note gives what the chip's integration nee
 registers of "Interface of the zero-suppression core" and the plan of "Specification of the
 zero-suppression core".
 
-The figures and tables below come from run route_3 and are written by ``make integration-notes`` from
-that run's hand-off files, sign-off runs and scan chain reports. The release run will replace them, with
-``RUN`` set to its name.
+The figures and tables below come from run route_5 (commit ``f131e8b``) and are written by
+``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports. The
+release run will replace them, with ``RUN`` set to its name.
 
 Views
 -----
@@ -66,17 +66,17 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run route_3, worst slack of the top.
+Run route_5, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
 ======= ======== ====================== ================== ===================== =================
-func    slow     +0.428                 +0.428             +0.122                +0.122
-func    typ      +2.234                 +2.237             +0.080                +0.080
-func    fast     +3.173                 +3.175             +0.054                +0.047
-shift   slow     +6.187                 +6.187             +0.257                +0.198
-shift   typ      +7.084                 +7.084             +0.142                +0.116
-shift   fast     +7.570                 +7.570             +0.071                +0.047
+func    slow     +0.324                 +0.324             +0.149                +0.149
+func    typ      +2.207                 +2.210             +0.128                +0.113
+func    fast     +3.004                 +3.006             +0.084                +0.043
+shift   slow     +0.530                 +0.535             +0.383                +0.196
+shift   typ      +3.210                 +3.213             +0.195                +0.113
+shift   fast     +4.743                 +4.745             +0.093                +0.043
 ======= ======== ====================== ================== ===================== =================
 
 .. end generated hand-off timing
@@ -86,14 +86,14 @@ Flat timing of both levels, as ``make flat-timing`` runs it, remains the referen
 Pins
 ----
 
-The block is 4889.36 x 1287.32 um (run route_3) and is placed R0 under the ADC row. Positions are
+The block is 4889.36 x 1287.32 um (run route_5) and is placed R0 under the ADC row. Positions are
 measured along the edge from the block's lower-left corner, x on the north and south edges and y on the
 east and west edges, and give the range of the pin centres of a bus. The position of each bit is in the
 LEF.
 
 .. begin generated pin table
 
-Run route_3, from the top's LEF abstract.
+Run route_5, from the top's LEF abstract.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -140,7 +140,7 @@ edges, and the chip grid must join every strap end listed below.
 
 .. begin generated supply
 
-Run route_3, from the top's LEF abstract.
+Run route_5, from the top's LEF abstract.
 
 ===== =========== =============== ============ ===================== ============ ==================
 net   layer       edge            width (um)   strap ends per edge   pitch (um)   centres (um)
@@ -159,12 +159,12 @@ grid must hold the strap ends within the remaining 0.1% of the supply.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run route_3.
+Limits of the sign-off configurations, measured in run route_5.
 
 ============= =================== ==========
 level         static drop limit   measured
 ============= =================== ==========
-``zs_core``   1.4%                0.355%
+``zs_core``   1.4%                0.370%
 ``zs_part``   1.5%                0.078%
 ============= =================== ==========
 
@@ -183,17 +183,17 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run route_3, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run route_5, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
 ========== ======== ============ ========== =========== ========== =============
-``clk``    slow     15541        3.823      4.027       4.430      0.607
-``pclk``   slow     56           4.143      4.147       4.152      0.009
-``clk``    typ      15541        2.368      2.495       2.783      0.415
-``pclk``   typ      56           2.568      2.570       2.573      0.006
-``clk``    fast     15541        1.570      1.649       1.871      0.301
-``pclk``   fast     56           1.717      1.719       1.721      0.004
+``clk``    slow     15541        3.013      3.153       3.493      0.480
+``pclk``   slow     56           3.215      3.225       3.233      0.018
+``clk``    typ      15541        1.944      2.039       2.285      0.340
+``pclk``   typ      56           2.081      2.088       2.093      0.012
+``clk``    fast     15541        1.341      1.408       1.603      0.262
+``pclk``   fast     56           1.452      1.456       1.461      0.009
 ========== ======== ============ ========== =========== ========== =============
 
 .. end generated clock insertion
@@ -208,37 +208,40 @@ own. The block's sign-off counts the clock uncertainty of the constraints (0.25 
 
 .. begin generated func windows
 
-Run route_3, from the hand-off SDC of ``func``.
+Run route_5, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== ===============
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)
 ================================================================== =========== ========== =============== =============== ===============
-``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.93 to 7.34    2.42 to 5.68    1.60 to 4.77
-``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.93 to 8.04    2.42 to 6.38    1.60 to 5.47
-``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.93 to 8.97    2.42 to 7.31    1.60 to 6.40
-``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.93 to 9.37    2.42 to 7.71    1.60 to 6.80
-``link_ready``                                                     input       ``clk``    3.93 to 7.64    2.42 to 5.98    1.60 to 5.07
-``scan_out[26:0]``                                                 output      ``clk``    3.93 to 9.37    2.42 to 7.71    1.60 to 6.80
-``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.94 to 29.35   2.44 to 27.70   1.63 to 26.81
-``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.94 to 29.35   2.44 to 27.70   1.63 to 26.81
-``scan_out[27]``                                                   output      ``pclk``   3.94 to 29.35   2.44 to 27.70   1.63 to 26.81
+``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.06 to 6.38    1.97 to 5.17    1.36 to 4.50
+``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.06 to 7.08    1.97 to 5.87    1.36 to 5.20
+``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.06 to 8.02    1.97 to 6.81    1.36 to 6.13
+``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.06 to 8.42    1.97 to 7.21    1.36 to 6.53
+``link_ready``                                                     input       ``clk``    3.06 to 6.68    1.97 to 5.47    1.36 to 4.80
+``scan_out[26:0]``                                                 output      ``clk``    3.06 to 8.42    1.97 to 7.21    1.36 to 6.53
+``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.06 to 28.39   1.98 to 27.19   1.38 to 26.53
+``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.06 to 28.39   1.98 to 27.19   1.38 to 26.53
+``scan_out[27]``                                                   output      ``pclk``   3.06 to 28.39   1.98 to 27.19   1.38 to 26.53
 ================================================================== =========== ========== =============== =============== ===============
 
 .. end generated func windows
 
-In ``shift`` only the scan chains are timed, at 40 ns on both clocks.
+In ``shift`` both clocks run at 40 ns. The table gives the scan ports and ``scan_en``, which moves between
+shift and capture inside its window. The functional ports are timed in ``shift`` too, with the tester's
+10 ns, and their windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run route_3, from the hand-off SDC of ``shift``.
+Run route_5, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== ===============
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)
 ==================== =========== ========== =============== =============== ===============
-``scan_in[26:0]``    input       ``clk``    3.93 to 14.34   2.42 to 12.68   1.60 to 11.77
-``scan_out[26:0]``   output      ``clk``    3.93 to 34.34   2.42 to 32.68   1.60 to 31.77
-``scan_in[27]``      input       ``pclk``   3.94 to 14.35   2.44 to 12.70   1.63 to 11.81
-``scan_out[27]``     output      ``pclk``   3.94 to 34.35   2.44 to 32.70   1.63 to 31.81
+``scan_in[26:0]``    input       ``clk``    3.06 to 13.38   1.97 to 12.17   1.36 to 11.50
+``scan_out[26:0]``   output      ``clk``    3.06 to 33.38   1.97 to 32.17   1.36 to 31.50
+``scan_in[27]``      input       ``pclk``   3.06 to 13.39   1.98 to 12.19   1.38 to 11.53
+``scan_out[27]``     output      ``pclk``   3.06 to 33.39   1.98 to 32.19   1.38 to 31.53
+``scan_en``          input       ``clk``    3.06 to 4.08    1.97 to 2.87    1.36 to 2.20
 ==================== =========== ========== =============== =============== ===============
 
 .. end generated shift windows
@@ -246,7 +249,7 @@ ports                direction   clock      slow (ns)       typ (ns)        fast
 ``rst_n`` and ``preset_n`` have no window. Their assertion is asynchronous and their release passes a
 two-flop synchronizer in the block. The block's own path from each reset pin is bounded to one ``clk``
 period.
-``scan_en`` and ``test_mode`` are static in each mode.
+``test_mode`` is static in each mode, and ``scan_en`` is static in ``func``.
 
 Resets and test mode
 --------------------
@@ -272,7 +275,7 @@ pins. The chains of the four partitions are equal.
 
 .. begin generated scan chains
 
-Run route_3, from the scan chain reports of both levels.
+Run route_5, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin
@@ -315,7 +318,7 @@ Calibration pass-through
 ``cal_out_data`` and ``cal_out_valid`` equal ``cal_in_data`` and ``cal_in_valid`` exactly three ``clk``
 cycles earlier, and ``cal_out_valid`` is low in core reset ("Interface of the zero-suppression core",
 Calibration pass-through and Latencies). The latency is measured at 3 cycles by the top's bench in every
-sign-off run (route_3 included).
+sign-off run (route_5 included).
 
 Link stream
 -----------

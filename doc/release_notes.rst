@@ -14,22 +14,20 @@ integration needs in "Integration notes".
 Release
 -------
 
-Release 1.0 is the RTL frozen at commit ``9cfe990``, laid out and signed off at both levels. The release
-run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty build folder, followed by
-``make integration-notes RUN=<name>``, which writes the tables of this note and of "Integration notes".
+This note describes the candidate for release 1.0: the RTL frozen at commit ``9cfe990``, laid out and
+signed off at both levels in run route_5 (commit ``f131e8b``, ``make signoff`` from a clean clone with an
+empty build folder, then ``make signoff SIGNOFF_FLAGS=--record`` in the same clone), followed by
+``make integration-notes RUN=route_5``, which writes the tables of this note and of "Integration notes".
+
+The release run itself, with the sign-off command's release bars (``signoff run --release``), has not been
+made. The command compares a release with the committed record, so it needs a clean build of a commit that
+holds route_5's record, and until it passes this block is not released.
 
 ============================ =====================================================
-release run                  *to be filled from the release run*
-commit of the release run    *to be filled from the release run*
+run of the figures below     route_5
+commit of that run           ``f131e8b``
+release run                  not made
 ============================ =====================================================
-
-Until then every figure below is of run route_3 (commit ``e160021``, with the project's own checks at
-``e490bc9`` on the same build), which the release run will replace.
-
-Sign-off compares the committed LEF and Liberty views with the ones its build makes, so where the release
-build's layout differs from route_3, ``make views handoff-views`` and a commit of ``views/`` come before
-its sign-off runs. After the run, ``make handoff-manifest`` copies the manifest of its hand-off files into
-``views/manifest.tsv`` to be committed with the two documents.
 
 The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
 netlist, SPEF at three corners and an SDC for each mode and corner that a plain STA session reads. Each
@@ -44,37 +42,41 @@ configuration.
 
 .. begin generated sign-off figures
 
-Run route_3, from the sign-off runs of both levels.
+Run route_5, from the sign-off runs of both levels.
 
 ================================== ================== ======================
 figure                             ``zs_part``        ``zs_core``
 ================================== ================== ======================
 verdict                            SIGNOFF PASS       SIGNOFF PASS
 run with the release bars          no                 no
-checks passed, not applicable      27, 7              29, 5
-worst setup slack                  +0.545 ns          +0.428 ns
-worst hold slack                   +0.042 ns          +0.054 ns
-static drop                        0.078%             0.355%
+checks passed, not applicable      30, 4              31, 3
+worst setup slack                  +0.412 ns          +0.324 ns
+worst hold slack                   +0.038 ns          +0.084 ns
+static drop                        0.078%             0.370%
 DRC violations, LVS                0, pass            0, pass
-clock-pin slew at typical          51.9 ps            64.5 ps
+clock-pin slew at typical          44.8 ps            50.8 ps
 line and branch coverage           100.00%, 99.59%    100.00%, 99.78%
 mutants caught, in control         93.3%, 85.0%       86.7%, 100.0%
 bench throughput                   320.01 MS/s        320.01 MS/s
 calibration pass-through latency   3 cycles           3 cycles
 die                                1190 x 922.32 um   4889.36 x 1287.32 um
-placed cells                       18,871             10,153
+placed cells                       18,927             10,265
 ================================== ================== ======================
 
 .. end generated sign-off figures
 
-The project's own checks cover what the sign-off command does not measure, and passed on route_3 at
-``e490bc9`` on the build of ``e160021``:
+The project's own checks cover what the sign-off command does not measure, and passed in the same make
+as route_5's sign-off runs:
 
 - flat timing of both levels linked, ``func`` and ``shift`` at the slow and fast corners;
 - boundary skew and OCV of the top's clock tree against the 0.4 ns budget;
 - every scan chain of both levels shifted flop by flop in a gate-level simulation (28 chains, 15,577
   flops);
-- ADC and link latencies, unknown values after reset, partition utilization and TopMetal2 spacing.
+- ADC, link and pass-through latencies, unknown values after reset, partition utilization and TopMetal2
+  spacing;
+- the bus plan against the specification's "Long buses" section and the partition budgets against the
+  top's routed paths, with no difference;
+- the stricter antenna deck of the kit's notes on both GDS, with no item.
 
 The hand-off files are checked by ``make handoff``: both levels timed from them alone in OpenSTA are
 within 10 ps of their sign-off runs in every mode and corner, and the pin table of "Integration notes"
@@ -86,10 +88,9 @@ Not signed off
 - The Liberty views are timing models for the chip's STA. Flat timing from the netlists and SPEF of both
   levels is the reference, and linked flat the top's hold slack in ``shift`` is up to 59 ps below the
   top's sign-off figure, since the flat link also times paths inside the partition and across its
-  boundary (route_3, ``make handoff-timing``). Every flat slack is met.
-- The sign-off run of route_3 was made without the release bars (``--release``), and its checks of
-  rebuilt views, planted faults and recorded figures had nothing to judge. The rebuilt views are
-  configured since; the release run must pass them.
+  boundary (``make handoff-timing``). Every flat slack is met.
+- The sign-off runs of route_5 were made without the release bars (``--release``), and the release run
+  has not been made.
 - The supply up to the TopMetal2 strap ends belongs to the chip. By the split of the static drop limit
   in "Specification of the zero-suppression core" (Power and clock structure), the block takes 2.9% of the
   3%, and the chip grid must hold the strap ends within the remaining 0.1%.
@@ -97,20 +98,17 @@ Not signed off
 Known limitations
 -----------------
 
-- The finish stage's repair sees no wire on a net that its own ``repair_design`` creates, because the
-  session reads SPEF and a new net has none until it is extracted. A first round can leave a buffer too
-  weak, and a miss left after the second round would be found by sign-off, not by the stage (route_3:
-  four pedestal SRAM pins at 0.97 ns after the first round, clean after the second).
+- The station registers of the long buses are fixed by the placement stage, and repair never resizes a
+  fixed cell, so a station that drives a long wire keeps the smallest scan flip-flop (route_5: the last
+  reset station drives 157 fF at a 0.99 ns slew, recovery slack +3.03 ns).
+- The ``scan_en`` window counts from the mean clock arrival at the top's registers, so at the ``clk`` pin
+  it moves with the corner, as "Integration notes" gives.
 - An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
   The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
-  ``scan_en``, route_3 has none).
+  ``scan_en``, route_5 has none).
 - The antenna count in the routing stage's refusals has not been seen to fail on its own, although the
-  overflow, setup, DRC and unrouted-net refusals have.
-- The stricter antenna deck of the kit's notes, which does not count a diode that only a higher metal
-  joins, finds two nets over its ratio of 200 in the top's GDS: 200.5 at a scan flop of
-  ``u_calpipe.cal_out_data[61]`` and 201.9 at a gate inside an output SRAM. They are not repaired. The
-  sign-off antenna check, which counts those diodes, passes at both levels.
-- The top's own logic places as 10,153 cells against a plan of 11,000, and the partition as 18,871
+  overflow, setup, DRC, unrouted-net and final-extraction refusals have.
+- The top's own logic places as 10,265 cells against a plan of 11,000, and the partition as 18,927
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.
 - The mutants left alive are the saturation of the 16-bit DAMAGED counter, which needs 65,535 events in

@@ -24,6 +24,9 @@ route_2    zs_part   sign-off        +0.561    0         +0.040    0         0  
 route_2    zs_core   routed (flow)   +0.169    0         +0.070    0         0     78.17%
 route_3    zs_part   sign-off        +0.545    0         +0.042    0         0     56.71%, 18,871 cells
 route_3    zs_core   sign-off        +0.428    0         +0.054    0         0     78.19%, 10,153 cells
+route_4    zs_core   sign-off timing +0.268    0         +0.053    0         0     78.20%, 10,230 cells
+route_5    zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+route_5    zs_core   sign-off        +0.324    0         +0.084    0         0     78.19%, 10,265 cells
 ========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -39,6 +42,8 @@ place_3        804e78e    both levels placed within the timing target
 route_1        e1f234b    both levels routed and signed off in full; the partition passes
 route_2        9cfe990    layout of the frozen RTL; three flow items left open
 route_3        e160021    post-route ECO; clean ``make signoff`` of record
+route_4        c1c12b3    stations placed as groups; the long-bus plan corrected to its layout
+route_5        f131e8b    budgets, ``scan_en``, clock trunk and antennas closed; clean build of record
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst`` and ``route_3.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst`` and ``route_5.rst`` in this folder.

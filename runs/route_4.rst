@@ -112,4 +112,34 @@ routes, and the plan was changed for each:
   was not in the first plan.
 - The streams and scan chains use Metal5 and Metal2 beside the planned Metal3.
 
+Clean build of 044aa44
+----------------------
+
+With the clock trunk, the antenna repair and the finish stage's refusal merged, both levels were built
+again by ``make signoff`` from a clean clone of ``044aa44`` beside the checkout, with an empty build folder.
+Its layouts are the ones route_5 reproduced, and its views were committed (``0aa4e5a``). Its sign-off runs
+failed where the configuration was wrong, not the layout::
+
+    FAIL  lock         2 of 3 items passed
+            fail against: 1 files that are not locked set timing.port.against, which moves the locked
+            budgets: signoff/zs_core.toml
+    FAIL  crossings    8 of 9 items passed
+            fail unlisted/shift: 7 crossings with no [[crossing]] entry: preset_n (asynchronous) to
+            u_apb.u_preset_sync.sync_q (pclk), rst_n (asynchronous) to u_apb.u_core_up_sync.sync_q (pclk), ...
+
+The top's ``scan_en`` had been timed from the ``clk`` pin, with a pin-referenced budget in the unlocked
+configuration. It now counts from the mean clock arrival like every other port (``82e2dc8``). With
+``scan_en`` free in shift, the synchronizers' functional path is live there too, so the two reset crossings
+got shift-mode entries. Both were checked on this build with the sign-off groups concerned (lock, sdc,
+crossings, slack, clocks, constrained, exceptions and electrical all passed). Its bus plan found two
+differences::
+
+    FAIL: stream of ``u_part1``: no wire on Metal5
+    FAIL: calibration pass-through: 17% on other layers
+
+The pass-through's jogs in the north margin had moved to Metal5 (15%), where the routing stage takes
+Metal3 out, and the stream of ``u_part1`` used no Metal5 while that of ``u_part2`` did, so the plan
+gives the two streams rows of their own (``f131e8b``). Its stricter antenna deck found no item on either
+GDS, and its own scripts otherwise passed.
+
 The development run's stations, bus plan and timing are superseded by route_5.

@@ -10,13 +10,16 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: both levels signed off at the frozen RTL** (`SIGNOFF PASS zs_part`, `SIGNOFF PASS zs_core`, run
-route_3). The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the floorplan and
-56.71% routed, die 4889.36 x 1287.32 um). `make signoff SIGNOFF_FLAGS=--record` built both levels from a
-clean clone of `e160021` with an empty build folder to GDS in 62 minutes and ran the sign-off command on
-each. That commit's `make signoff` had lost the recipe of its own scripts; they ran on the same build with
-`make signoff-scripts` at `e490bc9`, which restores it, and passed (run record route_3 in `runs/`). `signoff/pending`
-is empty. The open items are listed below.
+**Status: both levels signed off with the locked outline** (`SIGNOFF PASS zs_part`, `SIGNOFF PASS
+zs_core`, run route_5 at commit `f131e8b`, with `lock`, `goals` and `rebuilt` passing at both levels). A
+clean clone of `f131e8b` beside the checkout, with an empty build folder, was built to GDS by `make signoff`
+in 41 minutes, and `make signoff SIGNOFF_FLAGS=--record` then ran both sign-off runs, every own script and
+the hand-off in the same clone (the first invocation had asked for `--record --release` together, which the
+sign-off command refuses; run record route_5 in `runs/`). The long buses are laid out as the specification's
+"Long buses" section plans them, with every station placed as one group by the flow, and the bus plan finds
+no difference. The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the
+floorplan). `signoff/pending` is empty. The release run with the release bars has not been made; the open
+items are listed below.
 
 ## Targets and results
 
@@ -25,30 +28,34 @@ is empty. The open items are listed below.
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, 804e78e |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, 804e78e |
 | bench runs | at most 12, under 40 s | 11 runs, 7.1 s in Verilator | `signoff --only bench`, 823bf3e |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff`, route_3, e160021 |
-| line and branch coverage | 90% | lines 100% at both levels; branches 99.59% partition, 99.78% top (2 exclusions with reasons) | `signoff`, route_3, e160021 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff`, route_5, f131e8b |
+| line and branch coverage | 90% | lines 100% at both levels; branches 99.59% partition, 99.78% top (2 exclusions with reasons) | `signoff`, route_5, f131e8b |
 | partition size | about 16,000 cells | 14,650 synthesized, 17,206 placed | place_3, 804e78e |
 | top's own size | about 11,000 cells | 5,420 synthesized, 7,784 placed (off plan) | place_3, 804e78e |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
 | partition utilization | 52% | 52.07% at the floorplan, 53.43% placed | place_3, 804e78e |
-| partition outline | width set by the channel pitch | 1190 x 922.32 um | route_3, e160021 |
-| die | 4:1 strip | 4889.36 x 1287.32 um | route_3, e160021 |
+| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, route_5, f131e8b |
+| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, route_5, f131e8b |
 | placed setup WNS, slow corner, partition | at least -0.42 ns | +0.679 ns, TNS 0 | place_3, 804e78e |
 | placed setup WNS, slow corner, top | at least -0.42 ns | +0.480 ns, TNS 0 | place_3, 804e78e |
 | global-route overflow after placement | 0 | 0 at both levels | place_3, 804e78e |
-| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.71% routed (clock tree, hold and port buffers added) | route_3, e160021 |
-| partition sign-off | SIGNOFF PASS | PASS, 27 checks | `make signoff SIGNOFF_FLAGS=--record`, route_3, e160021 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff SIGNOFF_FLAGS=--record`, route_3, e160021 |
-| partition setup / hold slack | 0 or more | +0.545 ns slow / +0.042 ns fast | `signoff`, route_3, e160021 |
-| partition static drop | 1.5% | 0.078% | `signoff`, route_3, e160021 |
-| top setup / hold slack | 0 or more | +0.428 ns slow / +0.054 ns fast | `signoff`, route_3, e160021 |
-| top static drop | 1.4% | 0.355% | `signoff`, route_3, e160021 |
-| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_3, e160021 |
-| clock-pin slew at typical | at most 150 ps | 51.9 ps partition, 64.5 ps top | `signoff`, route_3, e160021 |
-| boundary skew and OCV | 0.4 ns | 0.144 + 0.185 = 0.329 ns slow, 0.171 ns fast | `make clock-skew-core`, route_3, e490bc9 on the build of e160021 |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, longest 585, all flushed | `make scan-flush` on the routed databases, route_3, e490bc9 on the build of e160021 |
-| flat timing, both levels linked | 0 or more | func +0.428 ns setup slow, +0.024 ns hold fast; shift +6.187 / +0.047 ns | `make flat-timing`, route_3, e490bc9 on the build of e160021 |
-| top gate-level simulation | all runs pass | 22 of 22 | `signoff`, route_3, e160021 |
+| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.74% routed (clock tree, hold and port buffers added) | route_5, f131e8b |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks | `make signoff SIGNOFF_FLAGS=--record`, route_5, f131e8b |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks | `make signoff SIGNOFF_FLAGS=--record`, route_5, f131e8b |
+| partition setup / hold slack | 0 or more | +0.412 ns slow / +0.038 ns fast | `signoff`, route_5, f131e8b |
+| partition static drop | 1.5% | 0.078% | `signoff`, route_5, f131e8b |
+| top setup / hold slack | 0 or more | +0.324 ns slow / +0.084 ns fast | `signoff`, route_5, f131e8b |
+| top static drop | 1.4% | 0.370% | `signoff`, route_5, f131e8b |
+| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_5, f131e8b |
+| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 50.8 ps top | `signoff`, route_5, f131e8b |
+| boundary skew and OCV | 0.4 ns | 0.111 + 0.184 = 0.295 ns slow, 0.145 ns fast | `make clock-skew-core`, route_5, f131e8b |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, route_5, f131e8b |
+| flat timing, both levels linked | 0 or more | func +0.324 ns setup slow, +0.043 ns hold fast; shift +0.609 / +0.043 ns | `make flat-timing`, route_5, f131e8b |
+| `scan_en` timed in shift | budgeted at both levels | 0.0 to 0.7 ns from the mean clock arrival at the top, 20.00 ns at the partition pin; shift setup +0.530 ns top, +12.685 ns partition | `signoff`, route_5, f131e8b |
+| top clock insertion, slow corner | shortest trunk that meets skew | top registers 3.149 to 3.317 ns after the pin (route_3: 3.91 to 4.29) | `make clock-skew-core`, route_5, f131e8b |
+| long buses | as the specification plans | 20 buses, 19 stations in their boxes, 18 budget rows, no difference | `make bus-plan`, route_5, f131e8b |
+| stricter antenna deck | no net over 200 | 0 items at both levels | `make antenna-strict`, route_5, f131e8b |
+| top gate-level simulation | all runs pass | 22 of 22 | `signoff`, route_5, f131e8b |
 
 ## Layout of the repository
 
@@ -60,8 +67,9 @@ is empty. The open items are listed below.
 | `flow/` | ORFS synthesis configuration per level and the project's own Tcl stages |
 | `scripts/` | the floorplan and scan check, scan flush, own checks, flat timing, bus plan, layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, bus plan |
+| `doc/` | specification, interface, design review, bus plan, integration notes, release notes |
 | `runs/` | table of runs, run records, layout pictures |
+| `views/` | LEF and Liberty views of both levels and the manifest of the hand-off files, generated by `make views` and `make handoff` |
 
 ## Tools
 
@@ -71,7 +79,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building and testing
 
-`make ci` is the test command, and `.ci/run` calls it. It takes about 9 minutes on 8 threads and runs:
+`make ci` is the test command, and `.ci/run` calls it. It takes about 10 minutes on 8 threads and runs:
 
 | step | what it runs |
 |---|---|
@@ -106,34 +114,40 @@ Each stage writes a database under `build/` and is redone when the content of it
     make cts-core route-core finish-core
 
 `make signoff` takes both levels from their RTL to GDS (the partition's finish, its views, the top's finish,
-each in a make of its own), runs `signoff run` on the partition and then on the top (into
-`build/signoff/`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the project's own checks, the scan flush, the clock skew measurement,
-flat timing and the bus plan on the routed databases, and `make handoff`, which collects GDS, LEF,
-Liberty, netlists, SPEF and SDC of both levels under `build/handoff/`. The top's Liberty views are timing
-models written one corner a session, as the partition's are. Every step runs, and the target fails
-at the end if any failed.
+each in a make of its own), builds the LEF and Liberty views that sign-off compares with the committed ones
+in `views/`, runs `signoff run` on the partition and then on the top (into `build/signoff/`;
+`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the project's own checks, the scan flush, the
+clock skew measurement, flat timing, the bus plan and the stricter antenna deck on the routed databases,
+and `make handoff`, which collects GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels
+under `build/handoff/` with a manifest, and times the top from those files alone. The Liberty views are
+timing models written one corner a session. Every step runs, and the target fails at the end if any
+failed. `make integration-notes RUN=name` then writes the tables of `doc/integration.rst` and
+`doc/release_notes.rst` from that run, and `make handoff-manifest` copies its manifest to `views/`.
 
 ## Open items
 
-- The finish stage's ECO sees no wire on the nets that its own `repair_design` creates (the session reads
-  SPEF, and a new net has none until it is extracted), so a first round can leave a buffer too weak; in
-  route_3 four pedestal SRAM pins were at 0.97 ns after the first round and passed after the second. A miss
-  left after the second round would be found by sign-off, not by the stage.
-- The extraction open of route_2 (an antenna diode reached by a via at the end of a Metal2 segment, whose
-  resistor joins nothing else) is gone from route_3 because `scan_en` was routed again behind its new port
-  buffer. The flow does not prevent it elsewhere; sign-off's parasitics check is what finds it.
-- The routing stage's refusals have been seen to fail on damaged inputs: overflow and missed setup at the
-  gate to detailed routing (`make route-part-mutated`), and DRC markers after detailed routing cut to one
-  iteration (1,591 markers); so has the finish stage's refusal of a repair round that leaves nets unrouted
-  (`make route-refusals-bad`, about 8 minutes). The antenna count in the same refusals has not been seen
-  to fail on its own.
-- The stricter antenna deck of the kit's notes (a diode that only a higher metal joins is not counted) finds
-  two nets over its ratio of 200 in route_3's top GDS: 200.5 (Metal1 and Metal2) at a scan flop of
-  `u_calpipe.cal_out_data[61]`, and 201.9 (Metal1 to Metal4) at a gate inside the SRAM
-  `u_outbuf.g_pair[0].u_sram.u_macro`, each reported once a gate and a metal level (20 items). They are
-  not repaired. The sign-off antenna check passes at both levels.
-- The top's own logic places as 10,153 cells against the plan's 11,000 (5,474 synthesized); the partition
-  places as 18,871 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
+- The release run has not been made. The sign-off command compares a release with the committed record
+  and refuses `--record` and `--release` together, so the release needs route_5's record committed (it is)
+  and then a clean build of that commit with `SIGNOFF_FLAGS=--release`, which did not fit in this round of
+  work. The release bars have therefore not been seen, and the integration and release notes speak of
+  route_5.
+- The station registers are fixed, and repair never resizes a fixed cell, so a station that drives a long
+  wire keeps `sg13g2_sdfrbpq_1`: in route_5 the last reset station, `reset_top_local_n`, drives 157 fF at a
+  0.99 ns slew before its buffer tree (recovery slack +3.03 ns). Sizing the stations up before they are
+  fixed was not tried.
+- The `scan_en` budget counts from the mean clock arrival at the top's registers, as every port budget
+  does, so its window at the `clk` pin moves with the corner; the integration notes give it per corner.
+- The finish stage's refusal of a final extraction that misses a limit was seen to fail on a damaged
+  partition (`make route-refusals-bad`: `ERROR: the final extraction misses slew at 6 pins`) in a
+  development build, not in route_5, since that target is not part of `make signoff`.
+- An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow. The finish
+  stage's check reads slew, capacitance, fanout, setup and hold but not the parasitics' completeness;
+  sign-off's parasitics check finds it.
+- The antenna count in the routing refusals has not been seen to fail on its own.
+- The bus plan counts a planned layer that carries no wire as a difference, so buses that route alike but
+  not on the same layers need rows of their own (the streams of `u_part1` and `u_part2`).
+- The top's own logic places as 10,265 cells against the plan's 11,000 (5,474 synthesized); the partition
+  places as 18,927 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
 - Mutants left alive are listed in the sign-off reports: the saturation of the 16-bit DAMAGED counter,
   which needs 65,535 events, and changes that no output can show.
 - One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
