@@ -19,9 +19,11 @@ signed off at both levels in run route_5 (commit ``f131e8b``, ``make signoff`` f
 empty build folder, then ``make signoff SIGNOFF_FLAGS=--record`` in the same clone), followed by
 ``make integration-notes RUN=route_5``, which writes the tables of this note and of "Integration notes".
 
-The release run itself, with the sign-off command's release bars (``signoff run --release``), has not been
-made. The command compares a release with the committed record, so it needs a clean build of a commit that
-holds route_5's record, and until it passes this block is not released.
+The release run itself has not been made. The sign-off command compares a release with the committed
+record, so the release run is a clean build of a commit that holds route_5's record, with the release bars
+(``signoff run --release``) and the own scripts in one make. On route_5's own build, at commit
+``822759a``, the release bars pass at both levels (``SIGNOFF PASS`` with the record check), and until the
+release run passes this block is not released.
 
 ============================ =====================================================
 run of the figures below     route_5
@@ -89,8 +91,9 @@ Not signed off
   levels is the reference, and linked flat the top's hold slack in ``shift`` is up to 59 ps below the
   top's sign-off figure, since the flat link also times paths inside the partition and across its
   boundary (``make handoff-timing``). Every flat slack is met.
-- The sign-off runs of route_5 were made without the release bars (``--release``), and the release run
-  has not been made.
+- The sign-off runs of record of route_5 were made without the release bars. The release bars were run
+  later on the same build and passed, and the release run from a new build has not been made. At a release
+  of over 10,000 cells the sign-off command runs neither the kit's extra DRC rules nor the density check.
 - The supply up to the TopMetal2 strap ends belongs to the chip. By the split of the static drop limit
   in "Specification of the zero-suppression core" (Power and clock structure), the block takes 2.9% of the
   3%, and the chip grid must hold the strap ends within the remaining 0.1%.

@@ -97,8 +97,23 @@ hold slack, fast           +0.024 ns                        +0.071 ns
 latency                    3 cycles                         3 cycles
 ========================== ================================ ==================================
 
+Release bars
+------------
+
+Once this record was committed (``822759a``), the clone was brought to that commit, which changes only
+documents and records, and ``signoff run --release`` was run on both levels on route_5's build::
+
+    SIGNOFF PASS zs_part: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zs_core: 32 passed; not applicable: frozen, faults
+
+``record`` passed at both levels against the committed figures (22 and 23 items). Among the command's
+notes: the kit's extra DRC rules and the density check were not run for a release of over 10,000 cells,
+and the antenna check does not reach the partition's inputs at the top, for want of ANTENNAGATEAREA in its
+LEF (the stricter deck above covers the GDS).
+
 What is still open
 ------------------
 
-The release run. The sign-off command compares a release with the committed record, so it needs this
-record committed first and then a clean build of that commit with ``SIGNOFF_FLAGS=--release``.
+The release run of record: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of a commit that
+holds this record, with an empty build folder, so that the release bars and the own scripts run in one
+make. The release-bar runs above used route_5's build, not a new one.

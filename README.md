@@ -18,8 +18,8 @@ the hand-off in the same clone (the first invocation had asked for `--record --r
 sign-off command refuses; run record route_5 in `runs/`). The long buses are laid out as the specification's
 "Long buses" section plans them, with every station placed as one group by the flow, and the bus plan finds
 no difference. The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the
-floorplan). `signoff/pending` is empty. The release run with the release bars has not been made; the open
-items are listed below.
+floorplan). `signoff/pending` is empty. `signoff run --release` also passes at both levels on route_5's
+build, but the release run from a new build has not been made; the open items are listed below.
 
 ## Targets and results
 
@@ -126,10 +126,12 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
 
 ## Open items
 
-- The release run has not been made. The sign-off command compares a release with the committed record
-  and refuses `--record` and `--release` together, so the release needs route_5's record committed (it is)
-  and then a clean build of that commit with `SIGNOFF_FLAGS=--release`, which did not fit in this round of
-  work. The release bars have therefore not been seen, and the integration and release notes speak of
+- The release run of record has not been made. The sign-off command refuses `--record` and `--release`
+  together and compares a release with the committed record, so the release needs a clean build, with an
+  empty build folder, of a commit that holds route_5's record, and `make signoff SIGNOFF_FLAGS=--release`
+  on it. On route_5's own build at `822759a`, `signoff run --release` gave `SIGNOFF PASS` at both levels
+  (record check included; run record route_5), but that build was not new and the own scripts did not run
+  in the same make. Until then the block is not released, and the integration and release notes speak of
   route_5.
 - The station registers are fixed, and repair never resizes a fixed cell, so a station that drives a long
   wire keeps `sg13g2_sdfrbpq_1`: in route_5 the last reset station, `reset_top_local_n`, drives 157 fF at a
