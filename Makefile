@@ -719,7 +719,7 @@ handoff-timing-bad:
 # another layer, which must fail
 PIN_LEF = $(HANDOFF)/zs_core/zs_core.lef
 
-.PHONY: pin-table pin-table-bad integration-notes
+.PHONY: pin-table pin-table-bad integration-notes port-cells
 
 pin-table: pin-table-bad
 	python3 scripts/pin_table.py check --lef $(PIN_LEF) --doc doc/integration.rst
@@ -731,6 +731,10 @@ pin-table-bad:
 	! python3 scripts/pin_table.py check --lef $(HANDOFF_CHECK)/zs_core_moved_pin.lef --doc doc/integration.rst \
 	  > $(HANDOFF_CHECK)/pin_table_damaged.log 2>&1
 	grep "^DIFF\|^FAIL" $(HANDOFF_CHECK)/pin_table_damaged.log
+
+# cells on the top's ports, for the antenna table of the integration notes
+port-cells:
+	DB=$(CORE)/final.odb openroad -exit -no_splash -threads 1 scripts/port_cells.tcl | grep "^ports:"
 
 # tables of the integration and release notes from the hand-off files, their timing check, the sign-off
 # runs and the scan chain reports of the named run

@@ -6,9 +6,8 @@ partition ``zs_part`` inside it. This note gives what the chip's integration nee
 registers of "Interface of the zero-suppression core" and the plan of "Specification of the
 zero-suppression core".
 
-The figures and tables below come from run route_5 (commit ``f131e8b``) and are written by
-``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports. The
-release run will replace them, with ``RUN`` set to its name.
+The figures and tables below come from the release run release_1 (commit ``03c3e98``) and are written
+by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
 
 Views
 -----
@@ -44,6 +43,32 @@ The SPEF of each corner is the extraction of the level's sign-off run, with maxi
 and minimum RC at the fast corner. The netlist of the top instantiates ``zs_part`` four times, and the
 partition's SPEF is read once for each instance (``read_spef -path u_part0`` and so on).
 
+Antenna data at the pins
+------------------------
+
+The LEF abstracts of both levels carry no antenna areas (no ANTENNAGATEAREA or ANTENNADIFFAREA on any
+pin), so the chip's router cannot judge the antenna ratio of a net that it routes to the block. Every
+port of the top is buffered at its pin, and the cells on each port are given below with their areas from
+the kit's LEF. The table comes from ``make port-cells`` on the routed top of run release_1.
+
+========= ===== ==================================================== =============== ====================
+direction ports cell pins on the port net                            gate area (um2) diffusion area (um2)
+========= ===== ==================================================== =============== ====================
+input     328   ``sg13g2_buf_4/A``                                   0.3146          none
+input     100   ``sg13g2_dlygate4sd3_1/A``                           0.1092          none
+input     13    ``sg13g2_buf_8/A``                                   0.7254          none
+input     7     ``sg13g2_buf_8/A`` and an ``sg13g2_antennanp`` diode 0.7254          2.0154
+input     2     ``sg13g2_buf_16/A`` (``clk``, ``pclk``)              1.4508          none
+input     1     ``sg13g2_buf_2/A``                                   0.2132          none
+input     22    none, since the block does not read them             none            none
+output    152   ``sg13g2_buf_4/X``                                   none            1.4136
+output    8     ``sg13g2_tielo/L_LO``, outputs tied low              none            0.2992
+========= ===== ==================================================== =============== ====================
+
+The chip must either give its router these areas or run the kit's antenna deck on the merged GDS. The
+stricter deck of ``make antenna-strict`` found no item in the block's own GDS in run release_1, which
+covers the wiring inside the block only.
+
 Constraints
 -----------
 
@@ -66,7 +91,7 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run route_5, worst slack of the top.
+Run release_1, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
@@ -86,14 +111,14 @@ Flat timing of both levels, as ``make flat-timing`` runs it, remains the referen
 Pins
 ----
 
-The block is 4889.36 x 1287.32 um (run route_5) and is placed R0 under the ADC row. Positions are
+The block is 4889.36 x 1287.32 um (run release_1) and is placed R0 under the ADC row. Positions are
 measured along the edge from the block's lower-left corner, x on the north and south edges and y on the
 east and west edges, and give the range of the pin centres of a bus. The position of each bit is in the
 LEF.
 
 .. begin generated pin table
 
-Run route_5, from the top's LEF abstract.
+Run release_1, from the top's LEF abstract.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -140,7 +165,7 @@ edges, and the chip grid must join every strap end listed below.
 
 .. begin generated supply
 
-Run route_5, from the top's LEF abstract.
+Run release_1, from the top's LEF abstract.
 
 ===== =========== =============== ============ ===================== ============ ==================
 net   layer       edge            width (um)   strap ends per edge   pitch (um)   centres (um)
@@ -159,7 +184,7 @@ grid must hold the strap ends within the remaining 0.1% of the supply.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run route_5.
+Limits of the sign-off configurations, measured in run release_1.
 
 ============= =================== ==========
 level         static drop limit   measured
@@ -183,7 +208,7 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run route_5, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run release_1, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
@@ -208,7 +233,7 @@ own. The block's sign-off counts the clock uncertainty of the constraints (0.25 
 
 .. begin generated func windows
 
-Run route_5, from the hand-off SDC of ``func``.
+Run release_1, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== ===============
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)
@@ -232,7 +257,7 @@ shift and capture inside its window. The functional ports are timed in ``shift``
 
 .. begin generated shift windows
 
-Run route_5, from the hand-off SDC of ``shift``.
+Run release_1, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== ===============
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)
@@ -275,7 +300,7 @@ pins. The chains of the four partitions are equal.
 
 .. begin generated scan chains
 
-Run route_5, from the scan chain reports of both levels.
+Run release_1, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin
@@ -318,7 +343,7 @@ Calibration pass-through
 ``cal_out_data`` and ``cal_out_valid`` equal ``cal_in_data`` and ``cal_in_valid`` exactly three ``clk``
 cycles earlier, and ``cal_out_valid`` is low in core reset ("Interface of the zero-suppression core",
 Calibration pass-through and Latencies). The latency is measured at 3 cycles by the top's bench in every
-sign-off run (route_5 included).
+sign-off run (release_1 included).
 
 Link stream
 -----------

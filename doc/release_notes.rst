@@ -14,21 +14,17 @@ integration needs in "Integration notes".
 Release
 -------
 
-This note describes the candidate for release 1.0: the RTL frozen at commit ``9cfe990``, laid out and
-signed off at both levels in run route_5 (commit ``f131e8b``, ``make signoff`` from a clean clone with an
-empty build folder, then ``make signoff SIGNOFF_FLAGS=--record`` in the same clone), followed by
-``make integration-notes RUN=route_5``, which writes the tables of this note and of "Integration notes".
-
-The release run itself has not been made. The sign-off command compares a release with the committed
-record, so the release run is a clean build of a commit that holds route_5's record, with the release bars
-(``signoff run --release``) and the own scripts in one make. On route_5's own build, at commit
-``822759a``, the release bars pass at both levels (``SIGNOFF PASS`` with the record check), and until the
-release run passes this block is not released.
+This note describes release 1.0: the RTL frozen at commit ``9cfe990``, laid out and signed off at both
+levels in the release run release_1. That run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit ``03c3e98`` with an empty build folder, so both sign-off runs carry the release bars and
+compare their figures with the committed record of route_5. Its layouts equal route_5's. The tables of
+this note and of "Integration notes" are written by ``make integration-notes RUN=release_1``.
 
 ============================ =====================================================
-run of the figures below     route_5
-commit of that run           ``f131e8b``
-release run                  not made
+run of the figures below     release_1 (release bars, own scripts in the same make)
+release commit               ``03c3e98``
+run of the record            route_5 (commit ``f131e8b``), written again on
+                             release_1's build with equal figures
 ============================ =====================================================
 
 The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
@@ -44,14 +40,14 @@ configuration.
 
 .. begin generated sign-off figures
 
-Run route_5, from the sign-off runs of both levels.
+Run release_1, from the sign-off runs of both levels.
 
 ================================== ================== ======================
 figure                             ``zs_part``        ``zs_core``
 ================================== ================== ======================
 verdict                            SIGNOFF PASS       SIGNOFF PASS
-run with the release bars          no                 no
-checks passed, not applicable      30, 4              31, 3
+run with the release bars          yes                yes
+checks passed, not applicable      31, 3              32, 2
 worst setup slack                  +0.412 ns          +0.324 ns
 worst hold slack                   +0.038 ns          +0.084 ns
 static drop                        0.078%             0.370%
@@ -68,7 +64,7 @@ placed cells                       18,927             10,265
 .. end generated sign-off figures
 
 The project's own checks cover what the sign-off command does not measure, and passed in the same make
-as route_5's sign-off runs:
+as release_1's sign-off runs:
 
 - flat timing of both levels linked, ``func`` and ``shift`` at the slow and fast corners;
 - boundary skew and OCV of the top's clock tree against the 0.4 ns budget;
@@ -91,9 +87,11 @@ Not signed off
   levels is the reference, and linked flat the top's hold slack in ``shift`` is up to 59 ps below the
   top's sign-off figure, since the flat link also times paths inside the partition and across its
   boundary (``make handoff-timing``). Every flat slack is met.
-- The sign-off runs of record of route_5 were made without the release bars. The release bars were run
-  later on the same build and passed, and the release run from a new build has not been made. At a release
-  of over 10,000 cells the sign-off command runs neither the kit's extra DRC rules nor the density check.
+- At a release of over 10,000 cells the sign-off command runs neither the kit's extra DRC rules nor the
+  density check, and the block carries no metal fill. Both are left to the chip's fill and full-chip DRC.
+- The LEF views carry no antenna areas (ANTENNAGATEAREA, ANTENNADIFFAREA). The top's antenna check
+  therefore does not reach the partition's inputs, and the chip's router cannot judge the nets that it
+  routes to the block's pins. The stricter antenna deck reads both levels' GDS instead, with no item.
 - The supply up to the TopMetal2 strap ends belongs to the chip. By the split of the static drop limit
   in "Specification of the zero-suppression core" (Power and clock structure), the block takes 2.9% of the
   3%, and the chip grid must hold the strap ends within the remaining 0.1%.
@@ -102,13 +100,13 @@ Known limitations
 -----------------
 
 - The station registers of the long buses are fixed by the placement stage, and repair never resizes a
-  fixed cell, so a station that drives a long wire keeps the smallest scan flip-flop (route_5: the last
+  fixed cell, so a station that drives a long wire keeps the smallest scan flip-flop (release_1: the last
   reset station drives 157 fF at a 0.99 ns slew, recovery slack +3.03 ns).
 - The ``scan_en`` window counts from the mean clock arrival at the top's registers, so at the ``clk`` pin
   it moves with the corner, as "Integration notes" gives.
 - An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
   The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
-  ``scan_en``, route_5 has none).
+  ``scan_en``, release_1 has none).
 - The antenna count in the routing stage's refusals has not been seen to fail on its own, although the
   overflow, setup, DRC, unrouted-net and final-extraction refusals have.
 - The top's own logic places as 10,265 cells against a plan of 11,000, and the partition as 18,927

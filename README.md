@@ -10,16 +10,14 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: both levels signed off with the locked outline** (`SIGNOFF PASS zs_part`, `SIGNOFF PASS
-zs_core`, run route_5 at commit `f131e8b`, with `lock`, `goals` and `rebuilt` passing at both levels). A
-clean clone of `f131e8b` beside the checkout, with an empty build folder, was built to GDS by `make signoff`
-in 41 minutes, and `make signoff SIGNOFF_FLAGS=--record` then ran both sign-off runs, every own script and
-the hand-off in the same clone (the first invocation had asked for `--record --release` together, which the
-sign-off command refuses; run record route_5 in `runs/`). The long buses are laid out as the specification's
-"Long buses" section plans them, with every station placed as one group by the flow, and the bus plan finds
-no difference. The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the
-floorplan). `signoff/pending` is empty. `signoff run --release` also passes at both levels on route_5's
-build, but the release run from a new build has not been made; the open items are listed below.
+**Status: release 1.0** (release commit `03c3e98`, release run release_1). A clean clone of that
+commit beside the checkout, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 80
+minutes: both levels to GDS, `SIGNOFF PASS zs_part` (31 checks) and `SIGNOFF PASS zs_core` (32 checks)
+with the release bars and the record check, and every own script and the hand-off in the same make. The
+layouts equal those of route_5, the run of record (commit `f131e8b`), whose figures the release run
+matched. The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the floorplan).
+`signoff/pending` is empty. The release notes and the integration notes in `doc/` are written from
+release_1, and `views/manifest.tsv` gives the size and SHA-256 of every hand-off file of that run.
 
 ## Targets and results
 
@@ -28,34 +26,34 @@ build, but the release run from a new build has not been made; the open items ar
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, 804e78e |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, 804e78e |
 | bench runs | at most 12, under 40 s | 11 runs, 7.1 s in Verilator | `signoff --only bench`, 823bf3e |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff`, route_5, f131e8b |
-| line and branch coverage | 90% | lines 100% at both levels; branches 99.59% partition, 99.78% top (2 exclusions with reasons) | `signoff`, route_5, f131e8b |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff`, release_1, 03c3e98 |
+| line and branch coverage | 90% | lines 100% at both levels; branches 99.59% partition, 99.78% top (2 exclusions with reasons) | `signoff`, release_1, 03c3e98 |
 | partition size | about 16,000 cells | 14,650 synthesized, 17,206 placed | place_3, 804e78e |
 | top's own size | about 11,000 cells | 5,420 synthesized, 7,784 placed (off plan) | place_3, 804e78e |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
 | partition utilization | 52% | 52.07% at the floorplan, 53.43% placed | place_3, 804e78e |
-| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, route_5, f131e8b |
-| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, route_5, f131e8b |
+| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, release_1, 03c3e98 |
+| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, release_1, 03c3e98 |
 | placed setup WNS, slow corner, partition | at least -0.42 ns | +0.679 ns, TNS 0 | place_3, 804e78e |
 | placed setup WNS, slow corner, top | at least -0.42 ns | +0.480 ns, TNS 0 | place_3, 804e78e |
 | global-route overflow after placement | 0 | 0 at both levels | place_3, 804e78e |
-| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.74% routed (clock tree, hold and port buffers added) | route_5, f131e8b |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | `make signoff SIGNOFF_FLAGS=--record`, route_5, f131e8b |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks | `make signoff SIGNOFF_FLAGS=--record`, route_5, f131e8b |
-| partition setup / hold slack | 0 or more | +0.412 ns slow / +0.038 ns fast | `signoff`, route_5, f131e8b |
-| partition static drop | 1.5% | 0.078% | `signoff`, route_5, f131e8b |
-| top setup / hold slack | 0 or more | +0.324 ns slow / +0.084 ns fast | `signoff`, route_5, f131e8b |
-| top static drop | 1.4% | 0.370% | `signoff`, route_5, f131e8b |
-| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_5, f131e8b |
-| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 50.8 ps top | `signoff`, route_5, f131e8b |
-| boundary skew and OCV | 0.4 ns | 0.111 + 0.184 = 0.295 ns slow, 0.145 ns fast | `make clock-skew-core`, route_5, f131e8b |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, route_5, f131e8b |
-| flat timing, both levels linked | 0 or more | func +0.324 ns setup slow, +0.043 ns hold fast; shift +0.609 / +0.043 ns | `make flat-timing`, route_5, f131e8b |
-| `scan_en` timed in shift | budgeted at both levels | 0.0 to 0.7 ns from the mean clock arrival at the top, 20.00 ns at the partition pin; shift setup +0.530 ns top, +12.685 ns partition | `signoff`, route_5, f131e8b |
-| top clock insertion, slow corner | shortest trunk that meets skew | top registers 3.149 to 3.317 ns after the pin (route_3: 3.91 to 4.29) | `make clock-skew-core`, route_5, f131e8b |
-| long buses | as the specification plans | 20 buses, 19 stations in their boxes, 18 budget rows, no difference | `make bus-plan`, route_5, f131e8b |
-| stricter antenna deck | no net over 200 | 0 items at both levels | `make antenna-strict`, route_5, f131e8b |
-| top gate-level simulation | all runs pass | 22 of 22 | `signoff`, route_5, f131e8b |
+| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.74% routed (clock tree, hold and port buffers added) | release_1, 03c3e98 |
+| partition sign-off | SIGNOFF PASS | PASS, 31 checks with the release bars and the record | `make signoff SIGNOFF_FLAGS=--release`, release_1, 03c3e98 |
+| top sign-off | SIGNOFF PASS | PASS, 32 checks with the release bars and the record | `make signoff SIGNOFF_FLAGS=--release`, release_1, 03c3e98 |
+| partition setup / hold slack | 0 or more | +0.412 ns slow / +0.038 ns fast | `signoff`, release_1, 03c3e98 |
+| partition static drop | 1.5% | 0.078% | `signoff`, release_1, 03c3e98 |
+| top setup / hold slack | 0 or more | +0.324 ns slow / +0.084 ns fast | `signoff`, release_1, 03c3e98 |
+| top static drop | 1.4% | 0.370% | `signoff`, release_1, 03c3e98 |
+| DRC, LVS | clean | 0 and clean at both levels | `signoff`, release_1, 03c3e98 |
+| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 50.8 ps top | `signoff`, release_1, 03c3e98 |
+| boundary skew and OCV | 0.4 ns | 0.111 + 0.184 = 0.295 ns slow, 0.145 ns fast | `make clock-skew-core`, release_1, 03c3e98 |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, release_1, 03c3e98 |
+| flat timing, both levels linked | 0 or more | func +0.324 ns setup slow, +0.043 ns hold fast; shift +0.609 / +0.043 ns | `make flat-timing`, release_1, 03c3e98 |
+| `scan_en` timed in shift | budgeted at both levels | 0.0 to 0.7 ns from the mean clock arrival at the top, 20.00 ns at the partition pin; shift setup +0.530 ns top, +12.685 ns partition | `signoff`, release_1, 03c3e98 |
+| top clock insertion, slow corner | shortest trunk that meets skew | top registers 3.149 to 3.317 ns after the pin (route_3: 3.91 to 4.29) | `make clock-skew-core`, release_1, 03c3e98 |
+| long buses | as the specification plans | 20 buses, 19 stations in their boxes, 18 budget rows, no difference | `make bus-plan`, release_1, 03c3e98 |
+| stricter antenna deck | no net over 200 | 0 items at both levels | `make antenna-strict`, release_1, 03c3e98 |
+| top gate-level simulation | all runs pass | 22 of 22 | `signoff`, release_1, 03c3e98 |
 
 ## Layout of the repository
 
@@ -126,22 +124,21 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
 
 ## Open items
 
-- The release run of record has not been made. The sign-off command refuses `--record` and `--release`
-  together and compares a release with the committed record, so the release needs a clean build, with an
-  empty build folder, of a commit that holds route_5's record, and `make signoff SIGNOFF_FLAGS=--release`
-  on it. On route_5's own build at `822759a`, `signoff run --release` gave `SIGNOFF PASS` at both levels
-  (record check included; run record route_5), but that build was not new and the own scripts did not run
-  in the same make. Until then the block is not released, and the integration and release notes speak of
-  route_5.
+- The LEF views of both levels carry no antenna areas, so the top's sign-off antenna check does not reach
+  the partition's inputs, and the chip's router cannot judge nets to the block's pins. The stricter
+  antenna deck reads both GDS files instead, and the integration notes give the cells on every top port
+  with their gate and diffusion areas (`make port-cells`).
+- At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
+  is not checked, since the block carries no metal fill.
 - The station registers are fixed, and repair never resizes a fixed cell, so a station that drives a long
-  wire keeps `sg13g2_sdfrbpq_1`: in route_5 the last reset station, `reset_top_local_n`, drives 157 fF at a
+  wire keeps `sg13g2_sdfrbpq_1`: in release_1 the last reset station, `reset_top_local_n`, drives 157 fF at a
   0.99 ns slew before its buffer tree (recovery slack +3.03 ns). Sizing the stations up before they are
   fixed was not tried.
 - The `scan_en` budget counts from the mean clock arrival at the top's registers, as every port budget
   does, so its window at the `clk` pin moves with the corner; the integration notes give it per corner.
 - The finish stage's refusal of a final extraction that misses a limit was seen to fail on a damaged
   partition (`make route-refusals-bad`: `ERROR: the final extraction misses slew at 6 pins`) in a
-  development build, not in route_5, since that target is not part of `make signoff`.
+  development build, not in the release run, since that target is not part of `make signoff`.
 - An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow. The finish
   stage's check reads slew, capacitance, fanout, setup and hold but not the parasitics' completeness;
   sign-off's parasitics check finds it.
