@@ -209,9 +209,13 @@ route-refusals-bad: $(PART)/cts.odb $(PART)/route.odb
 	  OUT=build/zs_part/final_missed.odb $(PART_OPENROAD) scripts/route_refusal_bad.tcl > finish_missed.log 2>&1
 	grep "^mutate:" $(REFUSAL)/finish_missed.log | sort | uniq -c
 	grep "^ERROR: the final extraction misses slew" $(REFUSAL)/finish_missed.log
+	cd $(REFUSAL) && ! LEVEL=zs_part MUTATE=no_antennas STAGE=flow/tcl/route.tcl IN=build/zs_part/cts.odb \
+	  OUT=build/zs_part/route_antennas.odb $(PART_OPENROAD) scripts/route_refusal_bad.tcl > route_antennas.log 2>&1
+	grep "^mutate:" $(REFUSAL)/route_antennas.log | sort | uniq -c
+	grep "^ERROR: routing left 0 DRC markers and [1-9][0-9]* antenna violations" $(REFUSAL)/route_antennas.log
 	test ! -f $(REFUSAL)/build/zs_part/route_bad.odb -a ! -f $(REFUSAL)/build/zs_part/final_bad.odb \
-	  -a ! -f $(REFUSAL)/build/zs_part/final_missed.odb
-	@echo "route-refusals-bad: both stages refuse the damaged routing, and the finish stage a missed limit"
+	  -a ! -f $(REFUSAL)/build/zs_part/final_missed.odb -a ! -f $(REFUSAL)/build/zs_part/route_antennas.odb
+	@echo "route-refusals-bad: both stages refuse the damaged routing, the routing stage unrepaired antennas, and the finish stage a missed limit"
 
 $(eval $(call physical_stage,$(CORE),floorplan,synth,zs_core,$(PART_VIEWS)))
 $(eval $(call physical_stage,$(CORE),pdn,floorplan,zs_core,$(PART_VIEWS)))

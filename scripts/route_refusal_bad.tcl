@@ -6,17 +6,26 @@
 #   MUTATE=no_repair      the finish stage's rounds repair, buffer and route nothing, so the routed
 #                         database's own misses (six pedestal SRAM pins over their slew limit in route_3)
 #                         reach its final check
+#   MUTATE=no_antennas    repair_antennas does nothing, so the routing stage's antenna count alone must
+#                         refuse the routed database
 # The stage then writes its reports under reports/mutated of its build folder, so the caller runs it
 # in a scratch copy of the project.
 
 set damage $::env(MUTATE)
-if {$damage ni {one_iteration no_detail no_repair}} {
-  puts "ERROR: MUTATE must be one_iteration, no_detail or no_repair, not $damage"
+if {$damage ni {one_iteration no_detail no_repair no_antennas}} {
+  puts "ERROR: MUTATE must be one_iteration, no_detail, no_repair or no_antennas, not $damage"
   exit 1
 }
 
 proc damage_routing {damage command code result op} {
   if {![string match *settings.tcl* $command] || [llength [info procs ::route_detailed]] == 0} {
+    return
+  }
+  if {$damage eq "no_antennas"} {
+    rename ::repair_antennas {}
+    proc ::repair_antennas {args} {
+      puts "mutate: repair_antennas skipped"
+    }
     return
   }
   if {$damage eq "one_iteration"} {
