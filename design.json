@@ -68,7 +68,8 @@
    "+test=corereset",
    "+test=apbreset",
    "+test=resets",
-   "+test=pedestal"
+   "+test=pedestal",
+   "+test=damage"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1491,6 +1491,37 @@ module zs_core_tb;
     check_counters();
   endtask
 
+  // a slow link keeps the pool of partition 0 full until its DAMAGED count passes 128
+  task automatic test_damage();
+    int strobes;
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    allow_loss = 1;
+    run_low = 35;
+    run_high = 50;
+    gap_low = 6;
+    gap_high = 8;
+    set_pattern();
+    for (int c = LANES; c < CHANNELS; c++)
+      kind[c] = SILENT;
+    start_traffic(64);
+    ready_mode = 2;
+    ready_percent = 12;
+    strobes = 0;
+    while (damaged_seen[0] <= 128) begin
+      wait_strobes(10);
+      strobes += 10;
+      if (strobes > 4000)
+        fail($sformatf("the slow link damaged only %0d clusters of partition 0 in %0d samples", damaged_seen[0], strobes));
+    end
+    ready_mode = 0;
+    drain();
+    check_counters(1);
+    $display("damaged clusters seen: %0d %0d %0d %0d after %0d samples", damaged_seen[0], damaged_seen[1], damaged_seen[2],
+             damaged_seen[3], strobes);
+  endtask
+
   // pulses on every channel around the heartbeat that applies a commit
   task automatic pulses_at_heartbeat();
     longint ahead;
@@ -2033,6 +2064,7 @@ module zs_core_tb;
       "apbreset": test_apbreset();
       "resets": test_resets();
       "pedestal": test_pedestal();
+      "damage": test_damage();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
