@@ -112,8 +112,11 @@ Known limitations
 - The top's own logic places as 10,265 cells against a plan of 11,000, and the partition as 18,927
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.
-- The mutants left alive are the saturation of the 16-bit DAMAGED counter, which needs 65,535 events in
-  a bench, and changes that no output can show.
+- Nine of the 100 mutants drawn over both levels (30 and 20 at each) were left alive in release_1. Two
+  need the 16-bit DAMAGED counter to saturate (about 65,500 damaged clusters), and one its bit 7 (128
+  damaged clusters). The other six change
+  nothing that the interface lets an output show, such as a register without reset that is cleared
+  within the minimum reset length, or SRAM writes under ``test_mode`` that only a core reset can follow.
 - One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge) holds only for resets
   of at least the minimum length in "Interface of the zero-suppression core" (Clocks and resets), so the
   chip must keep that minimum.

@@ -18,6 +18,8 @@ layouts equal those of route_5, the run of record (commit `f131e8b`), whose figu
 matched. The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the floorplan).
 `signoff/pending` is empty. The release notes and the integration notes in `doc/` are written from
 release_1, and `views/manifest.tsv` gives the size and SHA-256 of every hand-off file of that run.
+Since the release, main adds the bench run `test=damage` and an antenna-only damage to `make
+route-refusals-bad`, and neither changes the layout or the views.
 
 ## Targets and results
 
@@ -25,8 +27,8 @@ release_1, and `views/manifest.tsv` gives the size and SHA-256 of every hand-off
 |---|---|---|---|
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, 804e78e |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, 804e78e |
-| bench runs | at most 12, under 40 s | 11 runs, 7.1 s in Verilator | `signoff --only bench`, 823bf3e |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 17 of 20 | `signoff`, release_1, 03c3e98 |
+| bench runs | at most 12, under 40 s | 12 runs, 5.7 s in Verilator (release_1: 11 runs) | `signoff --only bench` and its runs repeated one after another, 4b42a49 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 18 of 20 (release_1: 17 of 20) | `signoff --only design,bench,gatesim,coverage,mutants` on release_1's netlists, 4b42a49 |
 | line and branch coverage | 90% | lines 100% at both levels; branches 99.59% partition, 99.78% top (2 exclusions with reasons) | `signoff`, release_1, 03c3e98 |
 | partition size | about 16,000 cells | 14,650 synthesized, 17,206 placed | place_3, 804e78e |
 | top's own size | about 11,000 cells | 5,420 synthesized, 7,784 placed (off plan) | place_3, 804e78e |
@@ -147,7 +149,14 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
   not on the same layers need rows of their own (the streams of `u_part1` and `u_part2`).
 - The top's own logic places as 10,265 cells against the plan's 11,000 (5,474 synthesized); the partition
   places as 18,927 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
-- Mutants left alive are listed in the sign-off reports: the saturation of the 16-bit DAMAGED counter,
-  which needs 65,535 events, and changes that no output can show.
+- The eight mutants left alive by the bench at `4b42a49` were each traced through the RTL and the
+  interface, and none has an output that a short run can change. Two need the
+  16-bit DAMAGED counter to reach its saturation, about 65,500 damaged clusters. The other six change
+  nothing that the interface lets an output show: a register that is cleared within the minimum reset
+  length although it has no reset of its own (`block_owned` of one cluster row, the baseline's
+  `a_valid`), a payload stage that equals the one read while strobes are at least 12 cycles apart, an
+  index bit read only with channel 0, SRAM writes under `test_mode` that only a core reset can follow,
+  and extra ring SRAM reads whose data are not used. The DAMAGED counter's bit 7, alive in release_1, is
+  caught since `4b42a49` by the run `test=damage`, which is not part of release 1.0.
 - One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
   at least the minimum length of the interface.
