@@ -107,8 +107,9 @@ Known limitations
 - An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
   The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
   ``scan_en``, release_1 has none).
-- The antenna count in the routing stage's refusals has not been seen to fail on its own, although the
-  overflow, setup, DRC, unrouted-net and final-extraction refusals have.
+- The routing refusals are not run in ``make signoff``. On release_1's partition, after the release, the
+  routing stage refused a layout without antenna repair on its antenna count alone (21 violations), and
+  the DRC, unrouted-net and final-extraction refusals failed their damaged inputs too.
 - The top's own logic places as 10,265 cells against a plan of 11,000, and the partition as 18,927
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.

@@ -72,5 +72,11 @@ by it equals route_5's. ``make integration-notes RUN=release_1`` and ``make hand
 tables of the integration notes and the release notes, and ``views/manifest.tsv`` holds the checksums of
 this run's hand-off files. ``doc/bus_plan.rst`` changed only in the commit that it names.
 
-Not run in this make: ``make route-refusals-bad``, which damages a partition in a development build, and
-the Verilator assertion build of the bench, which is part of ``make ci``.
+Not run in this make: the Verilator assertion build of the bench, which is part of ``make ci``, and
+``make route-refusals-bad``. The commands of the latter, with the antenna-only damage of commit
+``078d1c4``, then ran on this build's partition, and every refusal fired::
+
+    ERROR: routing left 1564 DRC markers and 0 antenna violations
+    ERROR: the repaired routing is not clean
+    ERROR: the final extraction misses slew at 4 pins, worst u_pedestal.u_high_memory.u_macro/A_DIN[34] 0.68 against 0.60
+    ERROR: routing left 0 DRC markers and 21 antenna violations

@@ -138,13 +138,13 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
   fixed was not tried.
 - The `scan_en` budget counts from the mean clock arrival at the top's registers, as every port budget
   does, so its window at the `clk` pin moves with the corner; the integration notes give it per corner.
-- The finish stage's refusal of a final extraction that misses a limit was seen to fail on a damaged
-  partition (`make route-refusals-bad`: `ERROR: the final extraction misses slew at 6 pins`) in a
-  development build, not in the release run, since that target is not part of `make signoff`.
+- `make route-refusals-bad` is not part of `make signoff`. Its commands ran on release_1's partition at
+  commit `078d1c4`, each damage refused as it must: one detailed-routing iteration (1,564 DRC markers),
+  no detailed routing in the finish stage, no repair in the finish stage (slew missed at 4 pins), and
+  no antenna repair (0 DRC markers and 21 antenna violations, so the antenna count refused alone).
 - An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow. The finish
   stage's check reads slew, capacitance, fanout, setup and hold but not the parasitics' completeness;
   sign-off's parasitics check finds it.
-- The antenna count in the routing refusals has not been seen to fail on its own.
 - The bus plan counts a planned layer that carries no wire as a difference, so buses that route alike but
   not on the same layers need rows of their own (the streams of `u_part1` and `u_part2`).
 - The top's own logic places as 10,265 cells against the plan's 11,000 (5,474 synthesized); the partition
