@@ -48,8 +48,8 @@ Antenna data at the pins
 
 The LEF abstracts of both levels carry no antenna areas (no ANTENNAGATEAREA or ANTENNADIFFAREA on any
 pin), so the chip's router cannot judge the antenna ratio of a net that it routes to the block. Every
-port of the top is buffered at its pin, and the cells on each port are given below with their areas from
-the kit's LEF. The table comes from ``make port-cells`` on the routed top of run release_1.
+port that the block reads or drives has one buffer at its pin, and the cells on each port are given below
+with their areas from the kit's LEF. The table comes from ``make port-cells`` on the routed top of run release_1.
 
 ========= ===== ==================================================== =============== ====================
 direction ports cell pins on the port net                            gate area (um2) diffusion area (um2)
