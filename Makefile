@@ -67,13 +67,15 @@ taps-part:
 # Either is taken as it stands, so it is hashed here but not remade, and make finish-part or place-part
 # comes first where the stages should run again. The timing models are written with the flow
 # constraints less the drivers, which write_timing_model would count into every arc. Each corner gets a
-# session of its own, since with several corners loaded every view takes the slow clock-to-output.
+# session of its own, since with several corners loaded every view takes the slow clock-to-output. The
+# LEF carries the antenna areas of each pin, and from the placed partition only those of the pin shapes
+# and the cells, since it has no wires yet.
 PART_ROUTED = $(wildcard $(PART)/final.odb)
 PART_ABSTRACT = $(if $(PART_ROUTED),6_final,3_place)
 PART_ABSTRACT_FILES = $(if $(PART_ROUTED),$(PART)/final.odb $(PART)/final_slow.spef $(PART)/final_fast.spef \
   $(PART)/final_typ.spef,$(PART)/place.odb)
 
-$(PART)/abstract.stamp: $(PART_CONFIG) constraints/zs_part_flow.sdc FORCE
+$(PART)/abstract.stamp: $(PART_CONFIG) constraints/zs_part_flow.sdc scripts/lef_antenna.tcl scripts/lef_antenna.py FORCE
 	$(call stamp,$(PART_ABSTRACT_FILES))
 
 $(PART_VIEWS) &: $(PART)/abstract.stamp
@@ -85,8 +87,12 @@ $(PART_VIEWS) &: $(PART)/abstract.stamp
 	  $(FLOW_MAKE) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART) ABSTRACT_SOURCE=$(PART_ABSTRACT) CORNERS=$$corner \
 	    do-generate_abstract || exit 1; \
 	done
-	cp $(PART_RESULTS)/zs_part.lef $(PART_RESULTS)/zs_part_slow.lib $(PART_RESULTS)/zs_part_fast.lib \
-	  $(PART_RESULTS)/zs_part_typ.lib $(PART)/
+	DB=$(firstword $(PART_ABSTRACT_FILES)) OUT=$(PART_RESULTS)/zs_part_antenna.tsv $(LEF_ANTENNA) scripts/lef_antenna.tcl \
+	  > $(PART_RESULTS)/lef_antenna.log 2>&1 || { tail -5 $(PART_RESULTS)/lef_antenna.log; exit 1; }
+	python3 scripts/lef_antenna.py --lef $(PART_RESULTS)/zs_part.lef --table $(PART_RESULTS)/zs_part_antenna.tsv \
+	  --output $(PART_RESULTS)/zs_part_antenna.lef
+	cp $(PART_RESULTS)/zs_part_antenna.lef $(PART)/zs_part.lef
+	cp $(PART_RESULTS)/zs_part_slow.lib $(PART_RESULTS)/zs_part_fast.lib $(PART_RESULTS)/zs_part_typ.lib $(PART)/
 
 # top synthesis
 # the partition is a black box here. The database for the physical stages also needs the partition's
@@ -254,7 +260,7 @@ clock-skew-core:
 	for corner in slow typ fast; do for mode in func shift; do \
 	  LEVEL=zs_core ODB=$(SKEW_DB) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/clock_skew.tcl \
 	    > $(SKEW_LOGS)/$${corner}_$$mode.log 2>&1; status=$$?; \
-	  grep "^clock_skew: .*\(boundary\|top registers\|flat\|PASS\|FAIL\)\|^FAIL\|^ERROR" $(SKEW_LOGS)/$${corner}_$$mode.log; \
+	  grep "^clock_skew: .*\(boundary\|top registers\|flat\|stage to\|PASS\|FAIL\)\|^FAIL\|^ERROR" $(SKEW_LOGS)/$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; done; [ -z "$$failed" ]
 
@@ -388,6 +394,57 @@ scan-flush-bad: $(FLUSH)/cells.v
 	grep -qE '^ +1 .*FAIL$$' $(FLUSH)/zs_part_bad/flush.log
 	@echo "scan flush: the damaged partition fails on chains 0 and 1, as it must"
 
+# scan test then reset
+# Both levels' routed netlists are written as for the scan flush, with probes of the macro enables, the
+# reset stations and the partitions' sample counters, and simulated with the kit's SRAM models. Random
+# data is shifted into every chain, rst_n is low while test_mode falls, and traffic follows the reset.
+RESET_PART_DB ?= $(PART)/final.odb
+RESET_CORE_DB ?= $(CORE)/final.odb
+SCAN_RESET = build/scan_reset
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x48_c2_bm_bist.v \
+  2P_512x16_c2_bm_bist.v 2P_512x32_c2_bm_bist.v 1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)
+RESET_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 --top-module scan_reset_tb
+
+.PHONY: scan-reset-write scan-reset-gates scan-reset-gates-bad
+
+# $(1) folder, $(2) database, $(3) writer environment
+define reset_probes
+	mkdir -p $(1)
+	$(3) IN=$(2) OUT=$(1) $(FLUSH_OPENROAD) scripts/scan_reset.tcl > $(1)/probes.log 2>&1; status=$$?; \
+	  grep -E "^(scan reset|mutate|ERROR)" $(1)/probes.log; exit $$status
+endef
+
+# $(1) folder, $(2) partition folder
+define reset_build
+	$(RESET_VERILATE) -Mdir $(1)/obj -I$(2) -I$(SCAN_RESET)/zs_core $(FLUSH)/cells.v $(SRAM_MODELS) $(2)/netlist.v \
+	  $(SCAN_RESET)/zs_core/netlist.v scripts/scan_reset.sv -o reset > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	grep "Walltime" $(1)/build.log
+endef
+
+scan-reset-write:
+	rm -rf $(SCAN_RESET)/zs_core
+	$(call flush_write,$(SCAN_RESET)/zs_core/zs_part,$(RESET_PART_DB))
+	$(call reset_probes,$(SCAN_RESET)/zs_core/zs_part,$(RESET_PART_DB))
+	$(call flush_write,$(SCAN_RESET)/zs_core,$(RESET_CORE_DB),PART=$(SCAN_RESET)/zs_core/zs_part)
+	$(call reset_probes,$(SCAN_RESET)/zs_core,$(RESET_CORE_DB))
+
+scan-reset-gates: $(FLUSH)/cells.v scan-reset-write
+	$(call reset_build,$(SCAN_RESET)/zs_core,$(SCAN_RESET)/zs_core/zs_part)
+	start=$$(date +%s); $(SCAN_RESET)/zs_core/obj/reset > $(SCAN_RESET)/zs_core/reset.log 2>&1; status=$$?; \
+	  cat $(SCAN_RESET)/zs_core/reset.log; echo "scan reset: simulation $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# test_mode cut from the enables of one pedestal macro in the partition: must fail on the enables alone
+scan-reset-gates-bad: $(FLUSH)/cells.v scan-reset-write
+	rm -rf $(SCAN_RESET)/bad
+	$(call reset_probes,$(SCAN_RESET)/bad/zs_part,$(RESET_PART_DB),MUTATE=sram)
+	$(call reset_build,$(SCAN_RESET)/bad,$(SCAN_RESET)/bad/zs_part)
+	! $(SCAN_RESET)/bad/obj/reset > $(SCAN_RESET)/bad/reset.log 2>&1
+	grep -E "FAIL" $(SCAN_RESET)/bad/reset.log
+	test "$$(grep -cE '^[a-z ]+ FAIL  ' $(SCAN_RESET)/bad/reset.log)" -eq 1
+	grep -qE '^sram enables +FAIL  ' $(SCAN_RESET)/bad/reset.log
+	@echo "scan reset: the damaged partition fails on the macro enables, as it must"
+
 # own checks
 # what sign-off leaves out: unknown control outputs after either reset, the ADC and stream latencies,
 # the partition's utilization against the floorplan's target and the spacing beside wide TopMetal2 at
@@ -427,6 +484,9 @@ check-own-bad:
 	grep "^FAIL: utilization" $(OWN_OUT)/util_damaged.log
 	! MUTATE=strap $(OWN_PYTHON) scripts/check_tm2_spacing.py $(TM2_DB) > $(OWN_OUT)/tm2_damaged.log 2>&1
 	grep "^FAIL: .* gap at" $(OWN_OUT)/tm2_damaged.log
+	printf '\000\006\000\002\002\130' > $(OWN_OUT)/header_only.gds
+	! python3 scripts/gds_undate.py $(OWN_OUT)/header_only.gds > $(OWN_OUT)/gds_undate_damaged.log 2>&1
+	grep "^FAIL: .*no ENDLIB record" $(OWN_OUT)/gds_undate_damaged.log
 
 # the top's layout with the register stations of the long buses in colour
 STATIONS_PNG ?= runs/zs_core_stations.png
@@ -566,10 +626,12 @@ signoff-scripts: finish-part finish-core
 	@failed=""; \
 	$(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || failed="$$failed check-own"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory scan-reset-gates scan-reset-gates-bad || failed="$$failed scan-reset"; \
 	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
 	$(MAKE) --no-print-directory bus-plan FLAT_INPUTS=routed || failed="$$failed bus-plan"; \
 	$(MAKE) --no-print-directory flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-damaged"; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-bad || failed="$$failed antenna-strict"; \
+	$(MAKE) --no-print-directory lef-antenna-bad || failed="$$failed lef-antenna-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
@@ -605,14 +667,20 @@ liberty_mark = sed '1,/^ *comment *: "";/s/^\( *comment *:\) "";/\1 "generated b
 views: finish-part abstract-part finish-core
 	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/views
 	mkdir -p $(HANDOFF_VIEWS)/zs_part $(HANDOFF_VIEWS)/zs_core $(HANDOFF_LOGS)/views
-	{ echo "# generated by make views: abstract of the routed zs_part"; cat $(PART)/zs_part.lef; } > $(HANDOFF_VIEWS)/zs_part/zs_part.lef
+	{ echo "# generated by make views: abstract of the routed zs_part with the antenna areas of its pins"; \
+	  cat $(PART)/zs_part.lef; } > $(HANDOFF_VIEWS)/zs_part/zs_part.lef
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call liberty_mark,timing model of the routed zs_part$(comma) '$$corner' corner,$(PART)/zs_part_$$corner.lib,$(HANDOFF_VIEWS)/zs_part/zs_part_$$corner.lib); \
 	done
 	printf '%s\n' "$$core_abstract" | IN=$(CORE)/final.odb OUT=$(HANDOFF_LOGS)/views/zs_core.lef \
 	  openroad -exit -no_init -threads 2 /dev/stdin > $(HANDOFF_LOGS)/views/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views/abstract.log; exit 1; }
-	{ echo "# generated by make views: abstract of the routed zs_core"; cat $(HANDOFF_LOGS)/views/zs_core.lef; } > $(HANDOFF_VIEWS)/zs_core/zs_core.lef
+	DB=$(CORE)/final.odb PART_LEF=$(PART)/zs_part.lef OUT=$(HANDOFF_LOGS)/views/zs_core_antenna.tsv $(LEF_ANTENNA) \
+	  scripts/lef_antenna.tcl > $(HANDOFF_LOGS)/views/lef_antenna.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/views/lef_antenna.log; exit 1; }
+	python3 scripts/lef_antenna.py --lef $(HANDOFF_LOGS)/views/zs_core.lef --table $(HANDOFF_LOGS)/views/zs_core_antenna.tsv \
+	  --output $(HANDOFF_LOGS)/views/zs_core_antenna.lef
+	{ echo "# generated by make views: abstract of the routed zs_core with the antenna areas of its pins"; \
+	  cat $(HANDOFF_LOGS)/views/zs_core_antenna.lef; } > $(HANDOFF_VIEWS)/zs_core/zs_core.lef
 	sed '/^set_driving_cell/d' constraints/zs_core_flow.sdc > $(HANDOFF_LOGS)/views/model.sdc
 	@$(corner_names); for corner in $(HANDOFF_CORNERS); do \
 	  printf '%s\n' "$$core_model" | LIBS="$$(kit_libs $$corner) $(PART)/zs_part_$$corner.lib" IN=$(CORE)/final.odb \
@@ -636,7 +704,8 @@ handoff: views
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$(full $$corner).spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	    sed 's/^\*DATE .*/*DATE ""/' $(SIGNOFF_OUT)/$$level/parasitics/$$(full $$corner).spef \
+	      > $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	done
 
@@ -665,6 +734,40 @@ read_db $$::env(IN)
 write_abstract_lef -bloat_occupied_layers $$::env(OUT)
 endef
 export core_abstract
+
+# antenna areas of the LEF views
+# the case pins of the partition must be annotated, and every damage refused: a table written without the
+# libraries' areas, a pin left out of the table, a row of a pin that the LEF lacks, an unparsed line in
+# the table and in the LEF, and a LEF that already carries the areas
+LEF_ANTENNA = openroad -exit -no_init -threads 1
+LEF_ANTENNA_CASE = tests/cases/lef_antenna
+LEF_ANTENNA_CHECK = $(HANDOFF_CHECK)/lef_antenna
+lef_antenna_refused = ! python3 scripts/lef_antenna.py --lef $(2) --table $(3) --output $(LEF_ANTENNA_CHECK)/$(1).lef \
+	  > $(LEF_ANTENNA_CHECK)/$(1).log 2>&1 && grep "^FAIL: $(4)" $(LEF_ANTENNA_CHECK)/$(1).log \
+	  && test ! -f $(LEF_ANTENNA_CHECK)/$(1).lef
+
+.PHONY: lef-antenna-bad
+lef-antenna-bad:
+	@test -f $(PART)/final.odb || { echo "$(PART)/final.odb is missing: make finish-part"; exit 1; }
+	rm -rf $(LEF_ANTENNA_CHECK)
+	mkdir -p $(LEF_ANTENNA_CHECK)
+	python3 scripts/lef_antenna.py --lef $(LEF_ANTENNA_CASE).lef --table $(LEF_ANTENNA_CASE).tsv \
+	  --output $(LEF_ANTENNA_CHECK)/case.lef
+	DB=$(PART)/final.odb OUT=$(LEF_ANTENNA_CHECK)/no_gates.tsv MUTATE=no_gates $(LEF_ANTENNA) scripts/lef_antenna.tcl \
+	  > $(LEF_ANTENNA_CHECK)/no_gates_table.log 2>&1 || { tail -5 $(LEF_ANTENNA_CHECK)/no_gates_table.log; exit 1; }
+	grep "^mutate:" $(LEF_ANTENNA_CHECK)/no_gates_table.log
+	$(call lef_antenna_refused,no_gates,$(LEF_ANTENNA_CASE).lef,$(LEF_ANTENNA_CHECK)/no_gates.tsv,.* no gate or diffusion area)
+	grep -v "^stream_valid" $(LEF_ANTENNA_CASE).tsv > $(LEF_ANTENNA_CHECK)/missing_pin.tsv
+	$(call lef_antenna_refused,missing_pin,$(LEF_ANTENNA_CASE).lef,$(LEF_ANTENNA_CHECK)/missing_pin.tsv,pin stream_valid of the LEF is not in the table)
+	{ cat $(LEF_ANTENNA_CASE).tsv; printf 'stream_ready\tINPUT\t1\t%s\tMetal2\t0.18070\n' gate diff; } \
+	  > $(LEF_ANTENNA_CHECK)/extra_pin.tsv
+	$(call lef_antenna_refused,extra_pin,$(LEF_ANTENNA_CASE).lef,$(LEF_ANTENNA_CHECK)/extra_pin.tsv,pins of the table that the LEF lacks: stream_ready)
+	sed '/^clk\tINPUT\t2\tgate/s/\t/ /' $(LEF_ANTENNA_CASE).tsv > $(LEF_ANTENNA_CHECK)/unparsed.tsv
+	$(call lef_antenna_refused,unparsed,$(LEF_ANTENNA_CASE).lef,$(LEF_ANTENNA_CHECK)/unparsed.tsv,.* unparsed line 'clk INPUT)
+	sed '0,/USE SIGNAL ;/s/USE SIGNAL ;/USE SIGNAL/' $(LEF_ANTENNA_CASE).lef > $(LEF_ANTENNA_CHECK)/damaged.lef
+	$(call lef_antenna_refused,unparsed_lef,$(LEF_ANTENNA_CHECK)/damaged.lef,$(LEF_ANTENNA_CASE).tsv,.* unparsed line 'USE SIGNAL')
+	$(call lef_antenna_refused,annotated,$(LEF_ANTENNA_CHECK)/case.lef,$(LEF_ANTENNA_CASE).tsv,.* already carries antenna areas)
+	@echo "lef-antenna-bad: the case pins annotated, and all six damages refused"
 
 # the top's timing view of one corner, in a session of its own, since with several corners loaded a
 # view takes the slow corner's delays. It is written from the flow constraints less the drivers, which
@@ -764,3 +867,18 @@ handoff-manifest:
 	@test -f $(HANDOFF)/manifest.tsv || { echo "run make handoff first"; exit 1; }
 	cp $(HANDOFF)/manifest.tsv $(VIEWS)/manifest.tsv
 
+
+# cells and utilization of both levels after synthesis, placement and finish, for the run records
+.PHONY: size-figures
+size-figures:
+	@for level in zs_part zs_core; do for stage in synth floorplan place final; do \
+	  test -f build/$$level/$$stage.odb || { echo "build/$$level/$$stage.odb is missing"; exit 1; }; \
+	  LEVEL=$$level STAGE=$$stage ODB=build/$$level/$$stage.odb openroad -exit -no_init -no_splash -threads 1 \
+	    scripts/size_figures.tcl | grep "^size:" || exit 1; \
+	done; done
+
+# output slew of the top's station registers on the routed database, largest first
+.PHONY: station-drive
+station-drive:
+	LEVEL=zs_core ODB=$(CORE)/final.odb SPEF=$(CORE)/final_slow.spef openroad -exit -no_splash -threads 2 \
+	  scripts/station_drive.tcl | grep "^station drive\|^ERROR"

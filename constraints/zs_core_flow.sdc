@@ -39,9 +39,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {link_data[*] link_valid}]
 set_input_delay {*}$core_outside -max 3.3 [get_ports link_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports link_ready]
 
-# test inputs on clk, from the edge at the pin as scan_en in shift mode
-set_input_delay -clock clk -max 4.0 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk -min 3.0 [get_ports {scan_en test_mode}]
+# test inputs on clk, with the tester's window of shift mode
+set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 
 # core scan chains on clk
 # the flow times them at the core period so that repair fixes hold on the chains, and sign-off times
@@ -72,13 +72,12 @@ set_false_path -hold -from [get_ports {rst_n preset_n}]
 # up, so it is bounded to one core period
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
-# the two clocks have no phase relation, so a hold check between them means nothing
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between the two clocks is kept on their common edge, because in shift mode the tester runs them in
+# phase and a capture cycle pulses both, so repair mends it. In func mode it means nothing and costs only
+# the buffers.
 
-# scan_en and test_mode change only in test, where the clocks run at 40 ns. Their paths are bounded to
+# scan_en and test_mode change only in test, where both clocks run at 40 ns. Their paths are bounded to
 # the shift period, and the timer adds the clock latency and takes off the uncertainty, which gives the
-# required time of shift mode at the partition pins and the top's clk registers without treating them as
-# core-period paths. The pclk registers take them as a crossing, as in shift mode.
+# required time of shift mode at the partition pins and at the registers of both clocks without treating
+# them as core-period paths.
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

@@ -3,6 +3,9 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
+# The tester gives clk and pclk the same edges and pulses both in a capture cycle, so paths between the
+# two clocks are timed as within one clock, setup and hold.
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
@@ -50,26 +53,18 @@ set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[27] prdata[*] pr
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[27] prdata[*] pready pslverr}]
 
 # scan enable on clk
-# The APB chain's registers take scan_en as a crossing from clk, bounded like the others to one
-# functional core period, which leaves the tester 0.7 ns after the mean clock arrival. The core registers
-# next to the pin need it held until their own clock arrival, which is no earlier than the mean.
-set_input_delay {*}$core_outside -max 0.7 [get_ports scan_en]
+# The tester moves scan_en with its other inputs. The APB chain takes it on pclk, which the tester runs in
+# phase with clk, so those paths are timed at the shift period like the rest.
+set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # resets
 # rst_n and preset_n assert asynchronously and leave reset through synchronizers, so they are bounded
-# to the functional core period from a nominal arrival at the edge of their own clock
+# to the functional core period from a nominal arrival at the edge of their own clock. The tester holds
+# both high through shift and capture.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock pclk 0.0 [get_ports preset_n]
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n preset_n}]
 # the synchronizers take up the release, so the reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
-# clk and pclk crossings
-# every crossing passes a two-flop synchronizer, reads a register that is held while the handshake is
-# up, or is scan_en into the APB chain, so it is bounded to one functional core period whatever the phase
-# of the two clocks
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

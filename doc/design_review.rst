@@ -62,14 +62,14 @@ First review
        select between two SRAMs, a load enable and setup.
      - high
      - Every SRAM's read data is registered in its wrapper at the macro pins, with no logic in between.
-     - placed timing at the slow corner, then flat timing (not yet run)
+     - ``make flat-timing`` in RELEASE_RUN: R6_RESULT
    * - R7
      - The stream budgets split all of 8.08 ns and left 83 ps, while 5% OCV on two clock branches of about
        1.2 ns costs 120 ps before any skew.
      - high
      - 0.4 ns is kept for skew and OCV across the boundary before the split, and top registers take their
        clock from the branch of the partition that they face.
-     - flat timing across both levels in both modes (not yet run)
+     - ``make flat-timing`` and ``make clock-skew-core`` in RELEASE_RUN: R7_RESULT
    * - R8
      - The header's time bin was the pedestal address, held at 255, so clusters at samples 300 and 800 of one
        frame carried the same time.
@@ -90,7 +90,7 @@ First review
      - medium
      - SRAM enables are forced off while ``test_mode`` is high, the test-mode force is applied after the last
        reset station, and ``rst_n`` must be low while ``test_mode`` falls.
-     - scan shift simulation followed by a reset and a functional run (not yet built)
+     - ``test=resets`` and ``make scan-reset-gates`` in RELEASE_RUN, rows H5 below: R10_RESULT
    * - R11
      - With 2.1 ns of clock trunk before any register, calibration station 3 was said to keep only 0.2 to
        0.4 ns before its output delay.
@@ -98,7 +98,7 @@ First review
      - Not a fault as stated: port delays count from the mean clock arrival at the registers, so the common
        insertion delay cancels. The real risk, a port register far from the mean, is bounded by the sign-off
        window on port registers.
-     - sign-off clock check on port registers and flat timing of ``cal_out_*`` and ``link_*`` (not yet run)
+     - sign-off's clock check of port registers and ``make flat-timing`` in RELEASE_RUN: R11_RESULT
 
 Second review
 -------------
@@ -212,3 +212,75 @@ not accept at hand-off, with its fix and the run that shows the result, route_5 
        pin.
      - ``make handoff-timing``: a plain OpenSTA session on the hand-off files gives the sign-off slacks within
        10 ps, and a damaged copy fails.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as a chip team would receive it, against the requirements and its own hand-off
+documents. Nothing in it failed sign-off. Each row is a fault that would send the hand-off back, with its fix
+and the run that shows the result, RUN_RECORD unless another is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by, and result
+   * - H1
+     - In ``shift`` the tester had to move ``scan_en`` within 0.7 ns after the mean clock arrival, because
+       its path into the APB chain was bounded as a crossing of one core period. At the ``clk`` pin that
+       was 3.06 to 4.08 ns at the slow corner and 1.36 to 2.20 ns at the fast one, so no single tester edge
+       met both. ``shift`` also removed hold between ``clk`` and ``pclk``, although capture is timed and the
+       top's tree balances ``pclk`` to ``clk``.
+     - The specification states how a tester clocks the block in ``shift``: both clocks at 40 ns in phase,
+       both pulsed in every shift and capture cycle. ``shift`` times the paths between them as within one
+       clock, setup and hold, and ``scan_en`` has the tester's 10 ns like every other input. The top's flow
+       SDC keeps hold between the two clocks, so repair mends it. Only the resets keep an exception, since
+       the tester holds them high through shift and capture.
+     - H1_RESULT
+   * - H2
+     - The top's trunk and H ran on default-rule Metal3 and Metal5 with a ``buf_16`` every 900 um, eight
+       stages from the pin to a partition port. Insertion at the slow corner was 3.23 ns at the top's
+       registers, 39% of the period, and at the fast corner 1.43 ns.
+     - Open. The top's tree is as in 1.0. ``make clock-skew-core`` now reports the delay, slew and span of
+       every stage from the pin to a partition port and to an APB register, at every corner. Trials of a
+       trunk at the pin's height over the output SRAMs, an H in the strip, three stages to a port and a
+       non-default rule of double width and spacing brought the top's registers to 2.56 to 2.65 ns at the
+       slow corner on their trial routes, but none could be routed: the rule on Metal3 stalled the
+       detailed router for over ten minutes in its third iteration, and without it, or with clock nets
+       held to Metal4 and up, global routing left one to eleven gcells over capacity beside the output
+       SRAMs and the stations.
+     - H2_RESULT
+   * - H3
+     - Neither LEF view carried antenna areas, so the top's antenna check never reached the partition's
+       inputs and a chip router could not judge a net to the block's pins.
+     - ``make abstract-part`` and ``make views`` write the gate, diffusion, partial metal and partial cut
+       areas of every pin from the routed databases (``scripts/lef_antenna.tcl`` and
+       ``scripts/lef_antenna.py``). The top's flow and sign-off read the annotated partition LEF.
+     - H3_RESULT
+   * - H4
+     - The integration notes asked the chip to hold the strap ends within 0.1% of the supply, about 1 mV,
+       which no chip grid can be signed off against. The grid was derived for 400 mW at 1.2 V.
+     - The notes give each level's measured drop and limit, the current at each strap end and the supply
+       pins of the LEF, and the block's 3% is counted from the strap ends. The grid derivation in the
+       specification (Power and clock structure) and in ``flow/tcl/pdn.tcl`` is redone at 1.08 V against
+       the 91.9 mW of release_1.
+     - H4_RESULT
+   * - H5
+     - Row R10 had no test: the bench held ``test_mode`` at 0 and the scan flush held ``rst_n`` high.
+     - The bench run ``test=resets`` starts with 1,200 cycles of scan test with random inputs and APB
+       traffic, then ``rst_n`` low while ``test_mode`` falls, then traffic checked against the model, with
+       every pedestal loaded before the test checked after it. ``make scan-reset-gates`` does the same on
+       the routed netlists of both levels with random data in every chain, and checks the macro enables,
+       the reset stations, the release cycle of each partition, their counters and the first link word.
+     - H5_RESULT
+   * - H6
+     - The station registers were fixed at ``sg13g2_sdfrbpq_1`` and never resized. The last reset station
+       drove 157 fF at 0.99 ns, and the slowest station output, a configuration return bit, reached
+       1.81 ns at the slow corner.
+     - The placement stage sizes each station register for its planned load, the wire to the fixed points
+       that it reaches through up to four gates and the pins it drives, before the groups are fixed. Above
+       62 fF a register takes ``sg13g2_sdfrbpq_2``, the strongest scan flip-flop with reset of the kit.
+     - H6_RESULT

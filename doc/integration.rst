@@ -46,28 +46,25 @@ partition's SPEF is read once for each instance (``read_spef -path u_part0`` and
 Antenna data at the pins
 ------------------------
 
-The LEF abstracts of both levels carry no antenna areas (no ANTENNAGATEAREA or ANTENNADIFFAREA on any
-pin), so the chip's router cannot judge the antenna ratio of a net that it routes to the block. Every
-port that the block reads or drives has one buffer at its pin, and the cells on each port are given below
-with their areas from the kit's LEF. The table comes from ``make port-cells`` on the routed top of run release_1.
+The LEF views of both levels carry the antenna areas of every signal pin, in the form of the kit's cell
+LEF. An input gives the gate area of the cells that its net reaches inside the block (ANTENNAGATEAREA
+under ANTENNAMODEL OXIDE1), and an output the diffusion area of its driver (ANTENNADIFFAREA). An input
+with an antenna diode gives the diode's diffusion area as well. Gate and diffusion areas are given on the
+layer of the pin. Every pin also gives the metal and cut area of its net inside the block on each layer
+(ANTENNAPARTIALMETALAREA, ANTENNAPARTIALCUTAREA). The areas are taken from the routed databases by
+``scripts/lef_antenna.tcl`` and written into the abstracts by ``scripts/lef_antenna.py``. A partition pin
+on a port's net would be counted with the areas of the partition's view, but no port of the top reaches a
+partition pin without a buffer between them.
 
-========= ===== ==================================================== =============== ====================
-direction ports cell pins on the port net                            gate area (um2) diffusion area (um2)
-========= ===== ==================================================== =============== ====================
-input     328   ``sg13g2_buf_4/A``                                   0.3146          none
-input     100   ``sg13g2_dlygate4sd3_1/A``                           0.1092          none
-input     13    ``sg13g2_buf_8/A``                                   0.7254          none
-input     7     ``sg13g2_buf_8/A`` and an ``sg13g2_antennanp`` diode 0.7254          2.0154
-input     2     ``sg13g2_buf_16/A`` (``clk``, ``pclk``)              1.4508          none
-input     1     ``sg13g2_buf_2/A``                                   0.2132          none
-input     22    none, since the block does not read them             none            none
-output    152   ``sg13g2_buf_4/X``                                   none            1.4136
-output    8     ``sg13g2_tielo/L_LO``, outputs tied low              none            0.2992
-========= ===== ==================================================== =============== ====================
+.. begin generated antenna
 
-The chip must either give its router these areas or run the kit's antenna deck on the merged GDS. The
-stricter deck of ``make antenna-strict`` found no item in the block's own GDS in run release_1, which
-covers the wiring inside the block only.
+.. end generated antenna
+
+Every port that the block reads or drives has one buffer at its pin, and ``make port-cells`` lists the
+cells on each port. The inputs that the block does not read (``paddr[1:0]`` and ``pwdata[31:12]``) reach
+no cell and give only the metal area of their pin shape. The views give no ANTENNAMAXAREACAR, so the
+chip's router judges a net to the block by its gate and diffusion areas. The stricter deck of ``make
+antenna-strict`` covers the wiring inside the block only.
 
 Constraints
 -----------
@@ -161,39 +158,91 @@ Supply
 
 Signals use Metal2 to TopMetal1. TopMetal2 carries only the supply straps, which run across the whole die
 and join the partitions' TopMetal1 supply pins. The supply enters at the strap ends on the east and west
-edges, and the chip grid must join every strap end listed below.
+edges. Each strap end is one pin shape of ``VDD`` or ``VSS`` in the top's LEF, as wide as its strap, and
+the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
 Run release_1, from the top's LEF abstract.
 
-===== =========== =============== ============ ===================== ============ ==================
-net   layer       edge            width (um)   strap ends per edge   pitch (um)   centres (um)
-===== =========== =============== ============ ===================== ============ ==================
-VSS   TopMetal2   east and west   28.00        9                     140.00       43.28 to 1163.28
-VSS   TopMetal2   east and west   4.00         1                     -            1261.87
-VDD   TopMetal2   east and west   28.00        9                     140.00       76.28 to 1196.28
-VDD   TopMetal2   east and west   4.00         1                     -            1267.87
-===== =========== =============== ============ ===================== ============ ==================
+===== =========== =============== ============ ============ ===================== ============ ==================
+net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
+===== =========== =============== ============ ============ ===================== ============ ==================
+VSS   TopMetal2   east and west   28.00        10.00        9                     140.00       43.28 to 1163.28
+VSS   TopMetal2   east and west   4.00         10.00        1                     -            1261.87
+VDD   TopMetal2   east and west   28.00        10.00        9                     140.00       76.28 to 1196.28
+VDD   TopMetal2   east and west   4.00         10.00        1                     -            1267.87
+===== =========== =============== ============ ============ ===================== ============ ==================
 
 .. end generated supply
 
-Of the static drop limit of 3% in "Specification of the zero-suppression core" (Power and clock
-structure), 1.5% is the partition's and 1.4% the top's. Both are counted from the strap ends, so the chip
-grid must hold the strap ends within the remaining 0.1% of the supply.
+The static analysis of the top's sign-off run holds every strap end at the ideal supply and feeds the
+grid there only, so the current through each strap end is the load that the chip's grid carries to it.
+The chip's own grid analysis can take the block as these currents. Note that the analysis takes each
+partition's power at a single node, given with the table, so the straps nearest that height carry more
+than they would with the power spread over the partition's pins. The total of each net holds, but the
+split between straps follows that model, and every strap-end connection must carry the largest current of
+its net. The analysis draws the power of the typical corner at 1.2 V, so the same power at the slow
+corner's 1.08 V takes 11% more current.
+
+.. begin generated strap currents
+
+Run release_1, static analysis of the top's sign-off run, 91.87 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 76.56 mA on VDD and 76.56 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+
+===== =========== ============ ============= =============== ===============
+net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
+===== =========== ============ ============= =============== ===============
+VSS   TopMetal2   28.00        43.28         2.455           2.700
+VDD   TopMetal2   28.00        76.28         2.964           3.314
+VSS   TopMetal2   28.00        183.28        2.610           3.013
+VDD   TopMetal2   28.00        216.28        3.018           3.425
+VSS   TopMetal2   28.00        323.28        3.349           3.496
+VDD   TopMetal2   28.00        356.28        2.789           2.720
+VSS   TopMetal2   28.00        463.28        2.928           2.941
+VDD   TopMetal2   28.00        496.28        3.242           3.171
+VSS   TopMetal2   28.00        603.28        3.948           3.944
+VDD   TopMetal2   28.00        636.28        4.951           4.842
+VSS   TopMetal2   28.00        743.28        9.028           8.834
+VDD   TopMetal2   28.00        776.28        12.690          12.170
+VSS   TopMetal2   28.00        883.28        6.967           6.908
+VDD   TopMetal2   28.00        916.28        2.317           2.252
+VSS   TopMetal2   28.00        1023.28       2.699           2.680
+VDD   TopMetal2   28.00        1056.28       2.576           2.506
+VSS   TopMetal2   28.00        1163.28       3.659           3.644
+VDD   TopMetal2   28.00        1196.28       3.539           3.437
+VSS   TopMetal2   4.00         1261.87       0.380           0.380
+VDD   TopMetal2   4.00         1267.87       0.321           0.314
+===== =========== ============ ============= =============== ===============
+
+.. end generated strap currents
+
+The static drop limit of 3% in "Specification of the zero-suppression core" (Power and clock structure)
+is the block's own drop below the strap ends. It is shared as 1.5% in the partition, counted from the
+partition's TopMetal1 supply pins, and 1.4% at the top, counted from the strap ends to the top's cells and
+the partitions' pins, and 0.1% is held in reserve. Each level's sign-off holds its supply pins at the
+ideal supply and applies its limit to ``VDD`` and ``VSS`` separately, in percent of 1.2 V. A cell in a
+partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run release_1.
+Limits of the sign-off configurations, measured in run release_1 in percent of the 1.2 V of its static analysis.
 
-============= =================== ==========
-level         static drop limit   measured
-============= =================== ==========
-``zs_core``   1.4%                0.370%
-``zs_part``   1.5%                0.078%
-============= =================== ==========
+=========================== ================= =================== ===================== =============== ============
+level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
+=========================== ================= =================== ===================== =============== ============
+``zs_part``                 TopMetal1 pins    1.5%                0.078%                0.94            18.59
+``zs_core``                 TopMetal2 pins    1.4%                0.370%                4.44            91.87
+both, to a partition cell   TopMetal2 pins    2.9%                0.448% or less        5.38 or less    -
+=========================== ================= =================== ===================== =============== ============
 
 .. end generated static drop
+
+The chip's grid from its supply to the strap ends is not part of these limits. Its drop is the chip's own
+budget, which the chip sets and signs off with its own grid analysis and the strap-end currents above.
+The block is timed with its cells at 1.08 V to 1.32 V, the slow and fast corners of the kit, and its 3%
+may lower ``VDD`` and raise ``VSS`` by 36 mV each. The chip must therefore hold the voltage between the
+``VDD`` and ``VSS`` strap ends at 1.152 V or more at the slow corner and at 1.32 V or less at the fast
+corner.
 
 Clocks
 ------
@@ -229,7 +278,8 @@ Port timing
 Each window gives the earliest and latest change of a port after the rising edge at its clock pin, in ns.
 The chip must change an input only inside its window, and the block changes an output only inside its
 own. The block's sign-off counts the clock uncertainty of the constraints (0.25 ns for setup and
-0.05 ns for hold) on its side of every window.
+0.05 ns for hold) on its side of every window. The windows move with the block's clock insertion delay, so
+a chip or a tester that does not follow the corner uses the last column, which holds at every corner.
 
 .. begin generated func windows
 
@@ -251,9 +301,10 @@ ports                                                              direction   c
 
 .. end generated func windows
 
-In ``shift`` both clocks run at 40 ns. The table gives the scan ports and ``scan_en``, which moves between
-shift and capture inside its window. The functional ports are timed in ``shift`` too, with the tester's
-10 ns, and their windows are in the hand-off SDC of that mode.
+In ``shift`` both clocks run at 40 ns in phase and pulse together in every shift and capture cycle. The
+table gives the scan ports and ``scan_en``, which moves between shift and capture inside its window, like
+every other input. The functional ports are timed in ``shift`` too, with the tester's 10 ns, and their
+windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 

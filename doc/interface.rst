@@ -46,9 +46,10 @@ port                         dir   clock  function
 
 Scan chains ``[6N+5:6N]`` belong to partition ``u_partN``. Chains 24 to 26 are the core clock chains of the
 top and chain 27 its APB clock chain. In functional mode ``scan_en`` and ``test_mode`` are held at 0. In
-shift mode ``test_mode`` is held at 1 for the whole test, and ``scan_en`` switches between shift and
-capture within 0.7 ns after the mean arrival of ``clk`` at the top's registers, with both clocks at 40 ns.
-The integration notes give that window in terms of the ``clk`` pin at each corner.
+shift mode ``test_mode`` is held at 1 for the whole test, both clocks run at 40 ns in phase and pulse
+together in every shift and capture cycle, and ``scan_en`` switches between shift and capture within
+10 ns after the mean arrival of ``clk`` at the top's registers, like every other input. The integration
+notes give one window at the ``clk`` pin that holds at every corner.
 
 Ports of zs_part
 ----------------
@@ -110,9 +111,10 @@ minimum of ``preset_n`` covers the core side's 2-cycle synchronizer of the reque
 fall before the APB side leaves reset.
 
 The synchronized core reset reaches all four partitions and the top logic in the same cycle, so every
-partition and the merger leave reset together. The first strobe after ``rst_n`` rises has sample index 0
-in frame 0, or in frame 1 if it carries a heartbeat. While ``link_ready`` is high, the first word on the link after a core reset is a frame header with
-the reset flag set.
+partition and the merger leave reset together, 7 ``clk`` cycles after ``rst_n`` rises. A strobe in those
+7 cycles is not taken. The first strobe taken has sample index 0 in frame 0, or in frame 1 if it carries a
+heartbeat. While ``link_ready`` is high, the first word on the link after a core reset is a frame header
+with the reset flag set.
 
 Sample timing
 -------------

@@ -1,4 +1,4 @@
-Release notes of the zero-suppression core 1.0
+Release notes of the zero-suppression core 1.1
 ==============================================
 
 ``zs_core`` is the zero-suppression core of a 32-channel TPC front-end ASIC in IHP SG13G2. It takes 32
@@ -14,18 +14,46 @@ integration needs in "Integration notes".
 Release
 -------
 
-This note describes release 1.0: the RTL frozen at commit ``9cfe990``, laid out and signed off at both
-levels in the release run release_1. That run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-clone of commit ``03c3e98`` with an empty build folder, so both sign-off runs carry the release bars and
-compare their figures with the committed record of route_5. Its layouts equal route_5's. The tables of
-this note and of "Integration notes" are written by ``make integration-notes RUN=release_1``.
+This note describes release 1.1: the RTL frozen at commit ``9cfe990``, as in 1.0, laid out again and signed
+off at both levels in the release run RELEASE_RUN. That run is ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit ``RELEASE_COMMIT``, so both sign-off runs carry the release bars and compare their
+figures with the committed record of RECORD_RUN, the run of record, made from a clean clone of commit
+``RECORD_SOURCE`` with an empty build folder. The tables of this note and of "Integration notes" are written
+by ``make integration-notes RUN=RELEASE_RUN``. Release 1.0 stays buildable from the tag ``v1.0``.
 
 ============================ =====================================================
-run of the figures below     release_1 (release bars, own scripts in the same make)
-release commit               ``03c3e98``
-run of the record            route_5 (commit ``f131e8b``), written again on
-                             release_1's build with equal figures
+run of the figures below     RELEASE_RUN (release bars, own scripts in the same make)
+release commit               ``RELEASE_COMMIT``
+run of the record            RECORD_RUN (commit ``RECORD_SOURCE``)
 ============================ =====================================================
+
+Changes from 1.0
+----------------
+
+Release 1.0 was read as a chip team would receive it, and six faults were found that would send the
+hand-off back. Five are fixed at their cause and one stays open, each with its row (H1 to H6) in "Design
+review" (Review of release 1.0). The RTL is unchanged.
+
+- Scan timing (H1). ``shift`` now times ``clk`` and ``pclk`` as the tester runs them, in phase with both
+  pulsed in every shift and capture cycle, setup and hold, with no exception between them. ``scan_en`` has
+  the tester's 10 ns like every other input, where 1.0 allowed it 0.7 ns after the mean clock arrival, so
+  that no single tester edge served both corners. "Integration notes" gives one window at the pin that holds
+  at every corner.
+- Clock distribution (H2) is not changed and stays open. ``make clock-skew-core`` now reports every stage
+  from the pin to a partition port at each corner, and "Known limitations" gives where the insertion goes
+  and why the trials of a wide, shorter trunk and H did not reach a routed layout.
+- Antenna data (H3). Both LEF views carry the gate, diffusion, partial metal and partial cut areas of every
+  pin, written from the routed databases, and the top's flow and sign-off read the annotated partition.
+- Supply hand-off (H4). "Integration notes" gives each level's measured drop and limit, the current at
+  each strap end and the supply pins of the LEF, and counts the block's 3% from the strap ends. 1.0 asked
+  the chip to hold the strap ends within 0.1% of the supply.
+- Scan test and reset (H5). The bench run ``test=resets`` and the gate-level run ``make
+  scan-reset-gates`` shift random data with ``test_mode`` high, then reset, and check that no SRAM is
+  written during the test and that all partitions leave reset in one cycle.
+- Station drive (H6). Each station register is sized for its planned load before it is fixed, and
+  STATIONS_SIZED of them take ``sg13g2_sdfrbpq_2``. The slowest station output is STATION_SLEW ns at the slow
+  corner, against 1.808 ns in 1.0.
+- The GDS files and the hand-off SPEF carry no date, so a rebuild reproduces ``views/manifest.tsv``.
 
 The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
 netlist, SPEF at three corners and an SDC for each mode and corner that a plain STA session reads. Each
@@ -84,40 +112,38 @@ Not signed off
 --------------
 
 - The Liberty views are timing models for the chip's STA. Flat timing from the netlists and SPEF of both
-  levels is the reference, and linked flat the top's hold slack in ``shift`` is up to 59 ps below the
-  top's sign-off figure, since the flat link also times paths inside the partition and across its
-  boundary (``make handoff-timing``). Every flat slack is met.
+  levels is the reference, and linked flat it also times paths inside the partition and across its
+  boundary, which neither sign-off run does (``make handoff-timing``). Every flat slack is met.
 - At a release of over 10,000 cells the sign-off command runs neither the kit's extra DRC rules nor the
   density check, and the block carries no metal fill. Both are left to the chip's fill and full-chip DRC.
-- The LEF views carry no antenna areas (ANTENNAGATEAREA, ANTENNADIFFAREA). The top's antenna check
-  therefore does not reach the partition's inputs, and the chip's router cannot judge the nets that it
-  routes to the block's pins. The stricter antenna deck reads both levels' GDS instead, with no item.
-- The supply up to the TopMetal2 strap ends belongs to the chip. By the split of the static drop limit
-  in "Specification of the zero-suppression core" (Power and clock structure), the block takes 2.9% of the
-  3%, and the chip grid must hold the strap ends within the remaining 0.1%.
+- The supply up to the TopMetal2 strap ends belongs to the chip. The block's static drop of 3% is counted
+  from the strap ends, and "Integration notes" gives the current that each strap end carries.
 
 Known limitations
 -----------------
 
-- The station registers of the long buses are fixed by the placement stage, and repair never resizes a
-  fixed cell, so a station that drives a long wire keeps the smallest scan flip-flop (release_1: the last
-  reset station drives 157 fF at a 0.99 ns slew, recovery slack +3.03 ns).
-- The ``scan_en`` window counts from the mean clock arrival at the top's registers, so at the ``clk`` pin
-  it moves with the corner, as "Integration notes" gives.
+- The mean clock insertion at the top's registers at the slow corner is INSERTION_SLOW ns, 39% of the period,
+  above the 2.5 ns aimed at. The partition's own tree takes 1.62 ns of it (the middle of its view's 1.39 to
+  1.85 ns), and the top's trunk, arms and branches, eight ``buf_16`` stages on default-rule Metal3 and
+  Metal5, PORT_SLOW ns to a partition port. TopMetal1, the top's only layer of lower resistance, runs
+  upright between its straps and cannot carry the horizontal runs. Trials of a trunk over the output
+  SRAMs, three stages to a port and a non-default rule of double width and spacing reached 2.56 to 2.65 ns
+  on their trial routes, but the rule on Metal3 stalled the detailed router, and without it global routing
+  left one to eleven gcells over capacity beside the output SRAMs and the stations.
+- For up to five ``clk`` cycles after ``test_mode`` falls, the partitions run on the data that the scan
+  test left in them, before the reset that the stations carry reaches them, because the reset
+  synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal SRAM in those
+  cycles is possible. None was seen in 20 seeds of ``make scan-reset-gates``, and "Interface of the
+  zero-suppression core" asks for the pedestals to be loaded again after a scan test.
 - An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
   The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
-  ``scan_en``, release_1 has none).
-- The routing refusals are not run in ``make signoff``. On release_1's partition, after the release, the
-  routing stage refused a layout without antenna repair on its antenna count alone (21 violations), and
-  the DRC, unrouted-net and final-extraction refusals failed their damaged inputs too.
-- The top's own logic places as 10,265 cells against a plan of 11,000, and the partition as 18,927
+  ``scan_en``).
+- The routing refusals are not run in ``make signoff``. They ran on release_1's partition, whose layout
+  1.1 keeps, and each damaged input was refused.
+- The top's own logic places as TOP_CELLS cells against a plan of 11,000, and the partition as PART_CELLS
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.
-- Nine of the 100 mutants drawn over both levels (30 and 20 at each) were left alive in release_1. Two
-  need the 16-bit DAMAGED counter to saturate (about 65,500 damaged clusters), and one its bit 7 (128
-  damaged clusters). The other six change
-  nothing that the interface lets an output show, such as a register without reset that is cleared
-  within the minimum reset length, or SRAM writes under ``test_mode`` that only a core reset can follow.
+- MUTANT_TEXT
 - One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge) holds only for resets
   of at least the minimum length in "Interface of the zero-suppression core" (Clocks and resets), so the
   chip must keep that minimum.

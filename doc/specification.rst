@@ -39,8 +39,9 @@ clock    port     period in func   period in shift   domain
 
 The two clocks are asynchronous. The only crossings are inside the APB bridge: a four-phase request and
 acknowledge through two-flop synchronizers, with address, data and response held in registers while the
-handshake is up, and the core reset seen from the APB side through a reset synchronizer. Each crossing is
-bounded by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``.
+handshake is up, and the core reset seen from the APB side through a reset synchronizer. In ``func`` each
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``.
 
 ``rst_n`` enters a reset synchronizer at the east end of the strip. Three shared reset stations and one
 station per destination carry it to the four partitions and to the top logic, and each destination
@@ -50,27 +51,34 @@ reset in the same cycle, which keeps the sample index and frame number equal acr
 ``rst_n``, so they fall just after a clock edge.
 
 The modes are ``func`` and ``shift``. In ``func`` the test inputs are held at 0, because ``scan_en`` is low
-outside test and ``test_mode`` selects the test configuration. In ``shift`` both clocks run at 40 ns
-(25 MHz) from the tester, which drives every input pin and strobes every output pin within the first
-quarter of the period after the edge of both clocks. ``test_mode`` is held at 1 in ``shift``, because it is
-set before the first shift and never changes during a test. ``scan_en`` is left free, so the shift, the move
-of ``scan_en`` to capture and back, and the capture pulse are all timed at 40 ns, with every functional port
-and register path. The resets and the crossings keep their functional bounds of one core period in both
-modes.
+outside test and ``test_mode`` selects the test configuration. ``test_mode`` is held at 1 in ``shift``,
+because it is set before the first shift and never changes during a test. ``scan_en`` is left free, so the
+shift, the move of ``scan_en`` to capture and back, and the capture pulse are all timed at 40 ns, with every
+functional port and register path.
 
-``scan_en`` is timed against ``clk`` from the mean clock arrival, as every other port. The registers of the
-APB chain take it as a crossing, bounded like the others to one core period, which leaves the tester at most
-0.7 ns after the mean arrival, and the top's registers next to the east pins need it held until their own
-clock has arrived, which is no earlier than the mean. The integration notes give the window in terms of the
-``clk`` pin at each corner.
+A tester clocks the block in ``shift`` as follows.
+
+* ``clk`` and ``pclk`` run at 40 ns (25 MHz) with the same phase: both rise at the start of the period, and
+  their pins are driven from one tester edge.
+* In a shift cycle and in a capture cycle both clocks pulse once. A capture cycle is a cycle with
+  ``scan_en`` low between shift cycles, and it is not pulsed on one clock alone.
+* Every input pin, ``scan_en`` included, changes within the first quarter of the period (10 ns) after the
+  clock edge, and every output pin is strobed within the first quarter after the next edge.
+* ``rst_n`` and ``preset_n`` are held high through shift and capture.
+
+Paths between ``clk`` and ``pclk`` are therefore timed in ``shift`` as within one clock, setup and hold,
+and the top's tree balances ``pclk`` to ``clk``. Only the resets keep their functional bounds of one core
+period in both modes. Every port delay, ``scan_en``'s too, counts from the mean clock arrival at the
+registers, so its window at the ``clk`` pin moves with the insertion delay. The integration notes give one
+window at the pin that holds at every corner.
 
 Each level has an SDC for each mode under ``constraints/`` and a flow SDC. The flow SDC times every port at
 the core period except ``scan_en`` and ``test_mode``, which keep the input delay of ``scan_en`` in the
-shift mode (20 ns at the partition, and at the top 3 to 4 ns from the ``clk`` pin, which lies inside
-the sign-off window at the slow corner) and are bounded by ``set_max_delay`` to the
-shift period of 40 ns, and at the APB registers to one core period. The timer adds the clock latency to
-the bound and takes off the uncertainty, so their paths see the required time of the shift mode and repair
-sizes their trees to their budgets without treating them as core-period paths.
+shift mode (20 ns at the partition and 10 ns at the top, from the mean clock arrival) and are bounded by
+``set_max_delay`` to the shift period of 40 ns. The timer adds the clock latency to the bound and takes off
+the uncertainty, so their paths see the required time of the shift mode and repair sizes their trees to
+their budgets without treating them as core-period paths. The top's flow SDC keeps hold between ``clk`` and
+``pclk`` on their common edge, as in ``shift``, so repair mends it.
 
 Channel partition
 -----------------
@@ -148,7 +156,55 @@ The partition uses Metal1 to Metal5 for signals. Its grid has Metal1 rails, Meta
 Metal4 supply pins and TopMetal1 straps, which are the partition's supply pins. The top adds TopMetal1 for
 signals in the channels and the strip, and TopMetal2 carries power only, in straps over the whole die that join
 the partitions' TopMetal1 pins. The supply enters at the TopMetal2 strap ends on the east and west edges. The
-static drop limit of 3% is shared as 1.5% in the partition and 1.4% at the top.
+static drop limit of 3% is shared as 1.5% in the partition and 1.4% at the top, and 0.1% is held in reserve.
+Each share is counted from the supply pins of its level, so the block's 3% is counted from the strap ends and
+the chip's grid up to the strap ends lies outside it.
+
+================ ============================ ========================= =====================================
+layer            width                        pitch of one net          use
+================ ============================ ========================= =====================================
+Metal1           0.44 um                      one row (3.78 um)         rails, both levels
+Metal5           2 um                         20 um                     straps over the SRAMs, both levels
+TopMetal1        4 um                         50 um                     partition supply pins, top straps
+TopMetal2        28 um, 9 a net               140 um                    top straps, ends are the supply pins
+TopMetal2        4 um, 1 a net                one pair                  north margin above the partitions
+================ ============================ ========================= =====================================
+
+In run release_1 the sign-off workload (the bench run ``test=workload`` in ``func`` at the typical corner)
+draws 18.6 mW in each partition and 91.9 mW in the block, of which 17.5 mW is the top's own logic and SRAMs.
+The grid is checked against this power taken at the slow corner's 1.08 V, which gives 17.2 mA in a partition
+and 85.1 mA on each net of the block. Dividing the typical corner's power by the lowest supply overstates the
+current by 11% against the sign-off analysis, which draws it at 1.2 V. At 1.08 V the shares are 16.2 mV in
+the partition, 15.1 mV at the top and 32.4 mV for the block.
+
+In the partition a Metal1 rail runs 50 um between two TopMetal1 straps of its net and carries about
+0.06 uA/um, and each rail-to-strap via stack takes about 3 uA through some 21 ohm. Rails and stacks stay
+below 0.1 mV.
+
+At the top the TopMetal2 straps run the whole 4,889 um and are fed from both ends. If every point draws alike,
+the drop at the centre is I * Rs * L / (8 * W), with W the total strap width of one net and Rs the TopMetal2
+sheet resistance of 0.0145 ohm that the sign-off analysis uses. Nine straps of 28 um (W = 252 um) give
+0.0851 A * 0.0145 ohm * 4,889 um / (8 * 252 um) = 3.0 mV, a fifth of the top's share. The straps were sized
+for an early estimate of 400 mW (333 mA at 1.2 V), and 85.1 mA would need only 63 um to stay within the
+12 mV allotted to TopMetal2 then, so the straps are four times as wide as the current needs.
+
+The sign-off analysis of each level gives the drop from its supply pins held at 1.2 V. Scaled by 1.2/1.08 to
+the currents above, run release_1 leaves the following margins.
+
+=================== ============== ============================ ============================ =============
+level               share, 1.08 V  measured in release_1, 1.2 V scaled to 1.08 V             margin
+=================== ============== ============================ ============================ =============
+``zs_part``         16.2 mV        0.94 mV (0.078%)             1.04 mV                      15.2 mV
+``zs_core``         15.1 mV        4.44 mV (0.370%)             4.94 mV                      10.2 mV
+block, both levels  32.4 mV        5.38 mV or less              5.98 mV or less              26.4 mV
+=================== ============== ============================ ============================ =============
+
+The worst point of the top lies in the north margin near the centre (x 2,386 um, y 1,258 um), which the
+4 um margin straps feed, so the estimate for the main straps does not cover it. The top's analysis takes each
+partition's power at a single node at the partition's centre, and the partition's analysis holds its
+TopMetal1 pins at the supply. The partition's TopMetal1 straps between two TopMetal2 straps of their net
+(140 um) are therefore counted by neither level. At about 0.8 uA/um on a 4 um strap their drop is near
+0.01 mV.
 
 The ``clk`` pin is on the west edge at the height of the strip. A placed trunk runs to the die centre, then an
 H of equal arms reaches the four partition clock ports, which sit at the same point of each partition's south
@@ -437,8 +493,7 @@ A path across the partition boundary is shared between the levels. Its total is 
 uncertainty (0.25 ns) and an allowance for skew and 5% OCV, which is 0.4 ns on the two clock branches of a
 path between registers and 0.2 ns on the single branch of a path between a top pin and a partition
 register. A path to or from a top pin also gives up the pin's delay in the top's SDC, which is 3.0 ns at
-the ADC pins and 3.3 ns at ``scan_out`` in ``func``, and in ``shift`` 0.7 ns at ``scan_en`` and the
-tester's 10 ns at every other pin. A partition port's delay in its own
+the ADC pins and 3.3 ns at ``scan_out`` in ``func``, and in ``shift`` the tester's 10 ns at every pin. A partition port's delay in its own
 SDC is the period less the uncertainty less the partition's share, rounded to 10 ps. Every group of
 ``zs_part`` ports has a row for each mode in which it is timed. ``test_mode`` is held in both modes, and
 ``scan_in`` and ``scan_en`` are held in ``func``, so they have no row there.
@@ -463,16 +518,15 @@ cfg_ack, cfg_rdata                                  shift 39.35      19.60      
 rst_n                                               shift 39.35      19.60          19.75                input 20.00
 scan_in                                             shift 29.55      9.80           19.75                input 20.00
 scan_out                                            shift 29.55      9.80           19.75                output 20.00
-scan_en                                             shift 38.85      19.10          19.75                input 20.00
+scan_en                                             shift 29.55      9.80           19.75                input 20.00
 =================================================== ===== ========== ============== ==================== =============
 
 In ``func`` each top share covers the longest routed top path of its group with at least 0.24 ns to spare,
 and the partition takes the rest. ``scan_out`` is the tightest row. Its path runs from the partition pin
 over up to 4.5 mm of the strip to the east pins, 2.49 ns for ``u_part0``, which leaves 1.78 ns to the
 partition. In ``shift`` the partition takes 19.75 ns of every path, a port delay of 20.00 ns, and the top
-the rest. For ``scan_en`` that is 0.7 ns from the tester, 19.10 ns for the top's tree across the
-strip, about 4.4 mm to ``u_part0``, and 19.75 ns for the partition's tree to every scan flip-flop and clock
-gate.
+the rest. For ``scan_en`` that is 10 ns from the tester, 9.80 ns for the top's tree across the strip, about
+4.4 mm to ``u_part0``, and 19.75 ns for the partition's tree to every scan flip-flop and clock gate.
 
 The longest paths of each group at the slow corner on the routed layouts of run route_3 are given below.
 The top's use is measured with both levels linked flat, from the top pin or the mean clock arrival to the

@@ -283,6 +283,35 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "%s: partition latency from the view %.3f to %.3f ns, middle %.3f ns" $label {*}$part_latency $part_delay]
 puts [format "%s: %d top registers on clk, insertion delay min %.3f mean %.3f max %.3f ns, spread %.3f ns" $label \
   [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+# stages from the pin to the first partition's port and to an APB register
+proc report_stages {label target} {
+  set previous 0.0
+  foreach inst [ancestors [sta::find_pin $target]] {
+    set pin [sta::find_pin [$inst getName]/X]
+    set time [arrival $pin]
+    set net [[$inst findITerm X] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set length [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    puts [format "%s: stage to %s, %s %s, delay %.3f ns, arrival %.3f ns, slew %.3f ns, fanout %d, span %.0f um%s" \
+      $label $target [$inst getName] [[$inst getMaster] getName] [expr {$time - $previous}] $time \
+      [get_property $pin slew_max] [expr {[llength [$net getITerms]] - 1}] $length \
+      [expr {[$net getNonDefaultRule] ne "NULL" ? ", wide rule" : ""}]]
+    set previous $time
+  }
+}
+report_stages $label [get_full_name [lindex [dict get $ports [lindex [dict keys $ports] 0]] 0]]
+set apb_pins [all_registers -clock [get_clocks pclk] -clock_pins]
+if {[llength $apb_pins] > 0} {
+  report_stages $label [get_full_name [lindex $apb_pins 0]]
+}
+
 set flat {}
 dict for {name item} $ports {
   lassign $item pin port

@@ -47,11 +47,11 @@ def compress(ports):
     return " ".join(f"``{name}``" for name in names)
 
 
-def supply(lef):
+def supply_pins(lef):
     with open(need(lef)) as stream:
         text = stream.read()
     width, height = (float(value) for value in re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", text).groups())
-    rows = []
+    pins = {}
     for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         name, body = match.groups()
         if not re.search(r"USE\s+(POWER|GROUND)", body):
@@ -62,40 +62,206 @@ def supply(lef):
         kept = [one for one in rectangles if not any(
             other != one and other[0] == one[0] and other[1] <= one[1] and other[2] <= one[2]
             and other[3] >= one[3] and other[4] >= one[4] for other in rectangles)]
-        groups = {}
+        if not kept:
+            raise ValueError(f"{lef}: no shapes of {name}")
+        ends = []
         for layer, left, bottom, right, top in kept:
             edge = "west" if left <= 0 else "east" if right >= width else "south" if bottom <= 0 \
                 else "north" if top >= height else None
             if edge is None:
                 raise ValueError(f"{lef}: a {name} shape is on no edge")
+            ends.append((layer, edge, left, bottom, right, top))
+        pins[name] = ends
+    if not pins:
+        raise ValueError(f"{lef}: no supply pins")
+    return pins
+
+
+def supply(lef):
+    rows = []
+    for name, ends in supply_pins(lef).items():
+        groups = {}
+        for layer, edge, left, bottom, right, top in ends:
             low, high = (bottom, top) if edge in ("east", "west") else (left, right)
-            groups.setdefault((layer, round(high - low, 2)), {}).setdefault(edge, []).append(round((low + high) / 2, 2))
-        if not groups:
-            raise ValueError(f"{lef}: no shapes of {name}")
-        for (layer, size), edges in sorted(groups.items(), key=lambda item: -item[0][1]):
+            depth = right - left if edge in ("east", "west") else top - bottom
+            groups.setdefault((layer, round(high - low, 2), round(depth, 2)), {}).setdefault(edge, []).append(
+                round((low + high) / 2, 2))
+        for (layer, size, depth), edges in sorted(groups.items(), key=lambda item: -item[0][1]):
             by_centres = {}
             for edge, centres in sorted(edges.items()):
                 by_centres.setdefault(tuple(sorted(centres)), []).append(edge)
             for centres, names in by_centres.items():
                 pitches = sorted({round(later - earlier, 2) for earlier, later in zip(centres, centres[1:])})
                 span = f"{centres[0]:.2f}" if len(centres) == 1 else f"{centres[0]:.2f} to {centres[-1]:.2f}"
-                rows.append((name, layer, " and ".join(names), f"{size:.2f}", len(centres),
+                rows.append((name, layer, " and ".join(names), f"{size:.2f}", f"{depth:.2f}", len(centres),
                              " and ".join(f"{pitch:.2f}" for pitch in pitches) or "-", span))
-    if not rows:
-        raise ValueError(f"{lef}: no supply pins")
-    return table(("net", "layer", "edge", "width (um)", "strap ends per edge", "pitch (um)", "centres (um)"), rows)
+    return table(("net", "layer", "edge", "width (um)", "depth (um)", "strap ends per edge", "pitch (um)",
+                  "centres (um)"), rows)
+
+
+CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
+                   "Node1 Y location", "Current"]
+
+
+def read_report(signoff, level):
+    with open(need(os.path.join(signoff, level, "report.json"))) as stream:
+        return json.load(stream)
+
+
+def workload(report):
+    for item in report["checks"]["power"]["items"]:
+        found = re.fullmatch(r"(\S+) mW on the run (\S+), mode (\S+), corner (\S+)", item["text"])
+        if item["name"] == "total" and found:
+            return found.groups()
+    raise ValueError(f"no workload in the power check of {report['name']}")
+
+
+def supply_voltage(ir):
+    volts = []
+    for path in sorted(glob.glob(os.path.join(ir, "*.log"))):
+        with open(path) as stream:
+            volts += [float(value) for value in re.findall(r"^Supply voltage\s*:\s*(\S+) V$", stream.read(), re.M)]
+    if not volts or max(volts) <= 0:
+        raise ValueError(f"no supply voltage in the logs of {ir}")
+    return max(volts)
+
+
+def partition_nodes(ir, name):
+    path = need(os.path.join(ir, f"{name}.voltage.csv"))
+    nodes = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream):
+            if re.fullmatch(r"u_part\d+", row["Instance"] or ""):
+                nodes.setdefault(row["Instance"], []).append(float(row["Y location"]))
+    if sorted(nodes) != [f"u_part{index}" for index in range(4)]:
+        raise ValueError(f"{path}: not the nodes of u_part0 to u_part3")
+    return nodes
+
+
+def strap_currents(signoff, lef):
+    ir = os.path.join(signoff, "zs_core", "ir")
+    report = read_report(signoff, "zs_core")
+    power = report["figures"]["power_mw"]
+    volts = supply_voltage(ir)
+    rows, totals = [], []
+    for name, ends in supply_pins(lef).items():
+        layers = {end[0] for end in ends}
+        flows = [0.0] * len(ends)
+        links = [0] * len(ends)
+        path = need(os.path.join(ir, f"{name}.current.csv"))
+        with open(path) as stream:
+            lines = csv.reader(stream)
+            if next(lines, None) != CURRENT_COLUMNS:
+                raise ValueError(f"{path}: not the columns of a current report")
+            for number, line in enumerate(lines, 2):
+                try:
+                    first_layer, first_x, first_y, second_layer, second_x, second_y, current = line
+                    nodes = ((first_layer, float(first_x), float(first_y)),
+                             (second_layer, float(second_x), float(second_y)))
+                    current = float(current)
+                except ValueError:
+                    raise ValueError(f"{path}:{number}: unparsed line") from None
+                if first_layer not in layers and second_layer not in layers:
+                    continue
+                inside = [{index for index, (layer, edge, left, bottom, right, top) in enumerate(ends)
+                           if layer == node[0] and left <= node[1] <= right and bottom <= node[2] <= top}
+                          for node in nodes]
+                if inside[0] == inside[1]:
+                    continue
+                if inside[0] and inside[1]:
+                    raise ValueError(f"{path}:{number}: a segment joins two strap ends")
+                # the solver feeds the net at the nodes inside the pin shapes, so what enters a strap
+                # end leaves it through the segments that cross its border
+                for index in inside[0] | inside[1]:
+                    flows[index] += current
+                    links[index] += 1
+        for (layer, edge, left, bottom, right, top), link in zip(ends, links):
+            if not link:
+                raise ValueError(f"{path}: no segment leaves the {name} strap end at {edge} {(bottom + top) / 2:.2f}")
+        total = sum(flows)
+        if abs(total * volts - power / 1000) > 0.01 * power / 1000:
+            raise ValueError(f"{path}: {total * 1000:.2f} mA at {volts:g} V is not the {power:.2f} mW of the run")
+        totals.append((name, total))
+        straps = {}
+        for (layer, edge, left, bottom, right, top), flow in zip(ends, flows):
+            key = (round((bottom + top) / 2, 2), round(top - bottom, 2), layer)
+            straps.setdefault(key, {})[edge] = flow
+        for (centre, size, layer), edges in straps.items():
+            if set(edges) != {"west", "east"}:
+                raise ValueError(f"{name}: the strap at {centre:.2f} is not fed from both edges")
+            rows.append((centre, name, layer, f"{size:.2f}", f"{centre:.2f}", f"{edges['west'] * 1000:.3f}",
+                         f"{edges['east'] * 1000:.3f}"))
+    rows = [row[1:] for row in sorted(rows)]
+    bench, mode, corner = workload(report)[1:]
+    caption = (f"{power:.2f} mW of the run ``{bench}`` in ``{mode}`` at {corner}, drawn at {volts:g} V, so "
+               + " and ".join(f"{total * 1000:.2f} mA on {name}" for name, total in sorted(totals)) + ".")
+    counts, heights = set(), []
+    for name, total in sorted(totals):
+        nodes = partition_nodes(ir, name)
+        counts |= {len(found) for found in nodes.values()}
+        low, high = min(min(found) for found in nodes.values()), max(max(found) for found in nodes.values())
+        heights.append(f"{low:.2f} um on {name}" if low == high else f"{low:.2f} to {high:.2f} um on {name}")
+    caption += (f" The analysis takes each partition's power at "
+                f"{' or '.join('one' if count == 1 else str(count) for count in sorted(counts))} "
+                f"node{'' if counts == {1} else 's'}, at y {' and '.join(heights)}.")
+    return caption, table(("net", "layer", "width (um)", "centre (um)", "west end (mA)", "east end (mA)"), rows)
 
 
 def drop(signoff, limits):
-    rows = []
-    for level in ("zs_core", "zs_part"):
+    rows, sums = [], [0.0, 0.0, 0.0]
+    for level in ("zs_part", "zs_core"):
         with open(need(os.path.join(limits, f"{level}.limits.toml"))) as stream:
             limit = re.search(r"^ir_drop_pct\s*=\s*(\S+)", stream.read(), re.M)
         if not limit:
             raise ValueError(f"no ir_drop_pct in {level}.limits.toml")
-        measured = read_figures(os.path.join(signoff, level, "report.json"))["ir_drop_pct"]
-        rows.append((f"``{level}``", f"{float(limit.group(1)):.1f}%", f"{measured:.3f}%"))
-    return table(("level", "static drop limit", "measured"), rows)
+        report = read_report(signoff, level)
+        figures = report["figures"]
+        fed = [found for note in report["checks"]["ir"]["notes"]
+               for found in re.findall(r"(\w+) over its \d+ pin shapes on (\w+)", note)]
+        if sorted(net for net, layer in fed) != ["VDD", "VSS"]:
+            raise ValueError(f"the ir check of {level} does not say where VDD and VSS are fed")
+        where = " and ".join(sorted({layer for net, layer in fed})) + " pins"
+        share = float(limit.group(1))
+        sums = [sums[0] + share, sums[1] + figures["ir_drop_pct"], sums[2] + figures["ir_drop_mv"]]
+        rows.append((f"``{level}``", where, f"{share:.1f}%", f"{figures['ir_drop_pct']:.3f}%",
+                     f"{figures['ir_drop_mv']:.2f}", f"{figures['power_mw']:.2f}"))
+    rows.append(("both, to a partition cell", where, f"{sums[0]:.1f}%", f"{sums[1]:.3f}% or less",
+                 f"{sums[2]:.2f} or less", "-"))
+    return table(("level", "ideal supply at", "static drop limit", "measured, worse net", "measured (mV)",
+                  "power (mW)"), rows)
+
+
+def antenna_pins(lef):
+    with open(need(lef)) as stream:
+        text = stream.read()
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        areas = {kind: re.findall(rf"^\s*ANTENNA{kind}AREA\s+(\S+)\s+LAYER\s+\S+\s*;", body, re.M)
+                 for kind in ("GATE", "DIFF", "PARTIALMETAL")}
+        # every annotated pin has the metal of its own shape at least
+        if not direction or not areas["PARTIALMETAL"]:
+            raise ValueError(f"{lef}: pin {name} carries no antenna areas")
+        pins[name] = (direction.group(1).lower(), max(areas["GATE"], key=float, default="none"),
+                      max(areas["DIFF"], key=float, default="none"), sum(float(area) for area in areas["PARTIALMETAL"]))
+    if not pins:
+        raise ValueError(f"{lef}: no signal pins")
+    return pins
+
+
+def antenna(handoff):
+    rows = []
+    for level in ("zs_core", "zs_part"):
+        groups = {}
+        for direction, gate, diff, metal in antenna_pins(os.path.join(handoff, level, f"{level}.lef")).values():
+            groups.setdefault((direction, gate, diff), []).append(metal)
+        for (direction, gate, diff), metals in sorted(groups.items(), key=lambda item: (item[0][0], -len(item[1]))):
+            rows.append((f"``{level}``", direction, len(metals), gate, diff, f"{max(metals):.2f}"))
+    return table(("level", "direction", "pins", "gate area (um2)", "diffusion area (um2)",
+                  "largest partial metal (um2)"), rows)
 
 
 def insertion(logs):
@@ -147,16 +313,23 @@ def windows(handoff, mode, only_scan):
     for (ports, kind, clock), corners in limits.items():
         period = PERIODS[mode][clock]
         cells = []
+        spans = []
         for corner in CORNERS:
             if set(corners.get(corner, {})) != {"max", "min"}:
                 raise ValueError(f"{ports}: no -max and -min delay in {mode} at the {corner} corner")
             high, low = corners[corner]["max"], corners[corner]["min"]
             earliest, latest = (low, high) if kind == "input" else (-low, period - high)
             cells.append(f"{earliest:.2f} to {latest:.2f}")
+            spans.append((earliest, latest))
+        earliest = max(span[0] for span in spans)
+        latest = min(span[1] for span in spans)
+        if latest <= earliest:
+            raise ValueError(f"{ports}: no window in {mode} holds at every corner")
+        cells.append(f"{earliest:.2f} to {latest:.2f}")
         rows.append((compress(ports.split()), kind, f"``{clock}``", *cells))
     if not rows:
         raise ValueError(f"no port delays in the {mode} constraints")
-    return table(("ports", "direction", "clock", "slow (ns)", "typ (ns)", "fast (ns)"), rows)
+    return table(("ports", "direction", "clock", "slow (ns)", "typ (ns)", "fast (ns)", "every corner (ns)"), rows)
 
 
 def chains(part_chains, core_chains, lef):
@@ -252,12 +425,21 @@ def main():
     lef = os.path.join(arguments.handoff, "zs_core", "zs_core.lef")
     run = arguments.run
     try:
+        currents = strap_currents(arguments.signoff, lef)
+        volts = {supply_voltage(os.path.join(arguments.signoff, level, "ir")) for level in ("zs_part", "zs_core")}
+        if len(volts) != 1:
+            raise ValueError(f"the levels' static analyses ran at {sorted(volts)} V")
+        volts = volts.pop()
         blocks = {
             "pin table": [f"Run {run}, from the top's LEF abstract.", ""]
                          + pin_table.render(pin_table.rows(pin_table.read_lef(need(lef)))),
+            "antenna": [f"Run {run}, from the LEF views of both levels, which carry the antenna areas of every "
+                        "signal pin.", ""] + antenna(arguments.handoff),
             "supply": [f"Run {run}, from the top's LEF abstract.", ""] + supply(lef),
-            "static drop": [f"Limits of the sign-off configurations, measured in run {run}.", ""]
-                           + drop(arguments.signoff, arguments.limits),
+            "strap currents": [f"Run {run}, static analysis of the top's sign-off run, {currents[0]}", ""]
+                              + currents[1],
+            "static drop": [f"Limits of the sign-off configurations, measured in run {run} in percent of the "
+                            f"{volts:g} V of its static analysis.", ""] + drop(arguments.signoff, arguments.limits),
             "clock insertion": [f"Run {run}, both levels linked flat from the hand-off netlists and SPEF, "
                                 "without derates.", ""] + insertion(arguments.timing),
             "func windows": [f"Run {run}, from the hand-off SDC of ``func``.", ""]

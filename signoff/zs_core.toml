@@ -57,15 +57,9 @@ output_ns = [0.0, 3.3]
 
 # shift and capture at 40 ns, with the tester's quarter of the period at every pin
 [[timing.port]]
-name = ["scan_in", "adc_data", "adc_strobe", "adc_heartbeat", "cal_in_data", "cal_in_valid", "link_ready", "paddr", "psel", "penable", "pwrite", "pwdata"]
+name = ["scan_en", "scan_in", "adc_data", "adc_strobe", "adc_heartbeat", "cal_in_data", "cal_in_valid", "link_ready", "paddr", "psel", "penable", "pwrite", "pwdata"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
-
-# scan_en reaches the APB chain as a crossing bounded to one core period, which leaves the tester 0.7 ns
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["scan_out", "cal_out_data", "cal_out_valid", "link_data", "link_valid", "prdata", "pready", "pslverr"]

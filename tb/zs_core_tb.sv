@@ -26,6 +26,7 @@ module zs_core_tb;
   localparam int RELEASE_CYCLES = 7;
   localparam int RING = 4096;
   localparam int HEADER_LAG = 60;
+  localparam int SCAN_CYCLES = 1200;
 
   typedef enum int {SILENT, ANALOG, PATTERN} signal_kind_t;
 
@@ -210,6 +211,8 @@ module zs_core_tb;
   longint rise_cycle;
   int preset_edges = 0;
   bit apb_cut = 0;
+  // outputs are not judged while test_mode is high
+  bit scan_test = 0;
 
   // calibration pass-through
   logic [63:0] cal_data_ring[16];
@@ -443,6 +446,9 @@ module zs_core_tb;
       adc_heartbeat = random32() % 2;
     end
 
+    if (scan_test)
+      scan_in = 28'(random32());
+
     case (ready_mode)
       0: link_ready = 1;
       1: link_ready = 0;
@@ -487,14 +493,15 @@ module zs_core_tb;
       #(period * 0.25);
       drive_inputs();
       #(period * 0.5);
-      check_calibration();
-      if (!rst_n && reset_edges >= 3) begin
+      if (!scan_test)
+        check_calibration();
+      if (!rst_n && reset_edges >= 3 && !scan_test) begin
         if (link_valid)
           fail($sformatf("link_valid high %0d cycles into the core reset", reset_edges));
         if (cal_out_valid)
           fail($sformatf("cal_out_valid high %0d cycles into the core reset", reset_edges));
       end
-      if (epoch_due && reset_edges >= 4)
+      if (epoch_due && reset_edges >= 4 && !scan_test)
         new_epoch();
       if (measuring)
         measure_cycles++;
@@ -1999,10 +2006,115 @@ module zs_core_tb;
     check_reg(page_address(3, REG_STEP), model.read_shadow(3, REG_STEP), "STEP after the reset");
   endtask
 
+  // APB traffic of a tester during the scan test, whose responses are not judged. Pedestal writes go to
+  // bins in use with new values and are returned in written, since none may take effect.
+  task automatic scan_test_accesses(longint end_cycle, ref int written[$]);
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    int offsets[6];
+    int c;
+    int b;
+    int value;
+    offsets = '{0, 4 * (FIR_TAPS - 1), REG_THRESHOLD, REG_STEP, REG_BIN_SHIFT, REG_LOST};
+    while (cycle < end_cycle) begin
+      case (uniform(0, 9))
+        0, 1, 2, 3, 4: begin
+          c = uniform(0, CHANNELS - 1);
+          b = uniform(0, 3);
+          value = (model.pedestal[c][b] + uniform(1, 4095)) % 4096;
+          apb_transfer(1, pedestal_address(c, b), 32'(value), data, error, cut);
+          written.push_back(c * BINS + b);
+        end
+        5, 6: apb_transfer(1, page_address(uniform(PAGE_ALL, PARTITIONS - 1), offsets[uniform(0, 5)]), random32(), data, error, cut);
+        7: apb_transfer(1, REG_COMMIT, 1, data, error, cut);
+        default: apb_transfer(0, pedestal_address(uniform(0, CHANNELS - 1), uniform(0, 3)), 0, data, error, cut);
+      endcase
+    end
+  endtask
+
+  // Scan test with random inputs, then a core reset that is low while test_mode falls (row R10 of the
+  // design review). The reset takes effect only when test_mode falls, so its checks count from there.
+  // The first strobe comes in the first cycle that the partitions take and opens frame 1, so a partition
+  // that left reset later would lag by one frame in every cluster header.
+  task automatic scan_test_then_reset();
+    int written[$];
+    int clusters_before[PARTITIONS];
+    longint start;
+    scan_test = 1;
+    epoch_due = 1;
+    model_live = 0;
+    strobe_on = 1;
+    strobe_blocked = 0;
+    strobe_jitter = 20;
+    ready_mode = 2;
+    ready_percent = 50;
+    @(posedge clk);
+    #(period * 0.25);
+    test_mode = 1;
+    scan_en = 1;
+    start = cycle;
+    fork
+      scan_test_accesses(start + SCAN_CYCLES - 100, written);
+      while (cycle < start + SCAN_CYCLES)
+        @(posedge clk);
+    join
+    @(posedge clk);
+    #(period * 0.25);
+    scan_en = 0;
+    @(posedge clk);
+    #(period * 0.25);
+    rst_n = 0;
+    #(reset_length());
+    @(posedge clk);
+    #(period * 0.25);
+    test_mode = 0;
+    scan_test = 0;
+    reset_edges = 0;
+    #(uniform_real(1.0, period - 1.0));
+    core_reset(reset_length());
+
+    strobe_jitter = 0;
+    ready_mode = 0;
+    frame_length = 4;
+    next_heartbeat = 0;
+    next_strobe = rise_cycle + RELEASE_CYCLES;
+    strobe_blocked = 0;
+    model_live = 1;
+    workload_signals();
+    set_analog();
+    model.clear_statistics();
+    for (int p = 0; p < PARTITIONS; p++)
+      clusters_before[p] = clusters_of[p];
+    wait_strobes(200);
+    drain();
+    check_counters();
+    for (int p = 0; p < PARTITIONS; p++)
+      if (clusters_of[p] - clusters_before[p] < 10)
+        fail($sformatf("partition %0d sent %0d clusters after the scan test, expected 10 or more", p,
+                       clusters_of[p] - clusters_before[p]));
+    $display("after the scan test: occupancy %0.1f%%, clusters %0d %0d %0d %0d, %0d pedestal writes in test mode",
+             100.0 * model.occupancy(), clusters_of[0] - clusters_before[0], clusters_of[1] - clusters_before[1],
+             clusters_of[2] - clusters_before[2], clusters_of[3] - clusters_before[3], written.size());
+
+    // registers written in test mode are back at their reset values, and no pedestal write took effect
+    strobe_on = 0;
+    check_reg(REG_COMMIT, 0, "COMMIT after the scan test");
+    check_reg(REG_FRAME, model.frame, "FRAME after the scan test");
+    for (int p = PAGE_ALL; p < PARTITIONS; p++)
+      check_shadows(p);
+    if (written.size() == 0)
+      fail("no pedestal write in test mode");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int b = 0; b < 4; b++)
+        check_reg(pedestal_address(c, b), model.pedestal[c][b], $sformatf("pedestal of ch %0d bin %0d after the scan test", c, b));
+  endtask
+
   task automatic test_resets();
     int span;
     check_register_map();
     load_pedestals(0, 3, 60, 320);
+    scan_test_then_reset();
     restart_random();
     workload_signals();
     set_analog();
@@ -2178,6 +2290,7 @@ module zs_core_tb;
     rise_cycle = 0;
     preset_edges = 0;
     apb_cut = 0;
+    scan_test = 0;
     for (int k = 0; k < 16; k++) begin
       cal_data_ring[k] = 0;
       cal_valid_ring[k] = 0;

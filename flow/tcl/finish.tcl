@@ -307,4 +307,7 @@ exec klayout -zz -rd design_name=$level -rd in_def=$stream_def -rd in_files=[joi
   -rd seal_file= -rd out_file=$final_gds -rd tech_file=$technology -rd layer_map= \
   -r [file join $::env(FLOW_HOME) util def2stream.py] >@ stdout 2>@ stderr
 need_file $final_gds
+
+# without the stream's dates a rebuild gives the same bytes
+exec python3 [file join $root scripts gds_undate.py] $final_gds >@ stdout 2>@ stderr
 report_run finish $start

@@ -13,15 +13,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Budget for the sizing below: 90 mW a partition (report_power of the placed partition at 20% input
-# activity) and 40 mW of top logic, 400 mW in all, so 333 mA on each net at 1.2 V. The shares of the 3%
-# static drop are 18 mV in the partition and 17 mV at the top.
+# Budget for the grid below: 18.6 mW a partition and 17.5 mW of top logic and SRAMs, 91.9 mW in all at
+# the sign-off workload of release_1, so 85 mA on each net when taken at the slow corner's 1.08 V. The
+# shares of the 3% static drop at 1.08 V are 16.2 mV in the partition and 15.1 mV at the top.
 
 if {$level eq "zs_part"} {
   # partition grid, TopMetal1 straps as supply pins
-  # Each rail segment between straps of one net is 50 um long and carries about 0.25 uA/um, and each
-  # rail-to-strap via stack about 12 uA through some 21 ohm, so rails and stacks stay near 0.3 mV,
-  # far inside 18 mV. Four via columns a stack carry that and leave Metal2 and Metal4 free beside it.
+  # Each rail segment between straps of one net is 50 um long and carries about 0.06 uA/um, and each
+  # rail-to-strap via stack about 3 uA through some 21 ohm, so rails and stacks stay below 0.1 mV,
+  # far inside 16.2 mV. Four via columns a stack carry that and leave Metal2 and Metal4 free beside it.
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
   add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
   add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 10.0
@@ -37,9 +37,10 @@ if {$level eq "zs_part"} {
 } else {
   # top grid, TopMetal2 fed from the die's east and west edges
   # The TopMetal2 straps run the whole 4.9 mm and every point draws alike, so the drop at the
-  # centre is I * R_sheet * L / (8 * W) for a total strap width W of one net. Keeping that at
-  # 12 mV for 333 mA needs W = 0.333 * 0.0145 * 4890 / (8 * 0.012) = 246 um, which gives 9 straps
-  # of 28 um a net. The 5 mV left covers TopMetal1, the vias and the partitions' own grids.
+  # centre is I * R_sheet * L / (8 * W) for a total strap width W of one net. The 9 straps of 28 um a
+  # net (W = 252 um) give 0.085 * 0.0145 * 4890 / (8 * 252) = 3.0 mV of the top's 15.1 mV. They were
+  # sized for an early 400 mW budget, so they are four times wider than 85 mA needs. The rest covers
+  # TopMetal1, the vias and the north margin pair, where the sign-off finds the worst point.
   # Straps wider than 5 um need 5 um to a neighbour over a run of more than 50 um (TM2.bR). There
   # is no ring: the strap ends on the die edge are the supply pins.
   set die [$block getDieArea]

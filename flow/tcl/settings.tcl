@@ -335,7 +335,7 @@ proc extract_apart {odb stem} {
 # Metal3 keeps 60% because every wire into the pedestal channel enters at its east end, where half
 # of Metal3 left a few gcells over capacity.
 proc set_route_layers {} {
-  global signal_layers max_signal_layer
+  global signal_layers max_signal_layer level
   set_routing_layers -signal $signal_layers
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.4
@@ -344,7 +344,6 @@ proc set_route_layers {} {
   # The top's north margin carries the strobe and heartbeat along the strip on Metal5, as planned,
   # since Metal3 there would double their capacitance. The router prefers the lower layer, so Metal3
   # is taken out of the margin.
-  global level
   if {$level eq "zs_core"} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

@@ -49,10 +49,13 @@ foreach row [[ord::get_db_block] getRows] {
 
 # Packs the registers row by row, from the row at y_start towards y_end, each row centred on x_centre
 # and at most width wide. Cells keep the row's orientation. One free site follows every cell, because
-# repair sizes a station register that drives a long wire up from sg13g2_sdfrbpq_1 to _2, one site
-# wider, and a fixed cell cannot be moved aside.
+# a station register that drives a long wire is sized up from sg13g2_sdfrbpq_1 to _2, one site wider,
+# once every group is placed.
+set station_registers {}
+
 proc place_group {name insts x_centre y_start y_end width} {
-  global row_free
+  global row_free station_registers
+  lappend station_registers {*}$insts
   if {[llength $insts] == 0} {
     puts "ERROR: station $name has no registers"
     exit 1
@@ -193,3 +196,147 @@ foreach {station part_index buffer_index side} {u_station0 0 0 xMin u_station3 3
   place_group $station [registers_matching "^$station\\."] [expr {($stream_x + $edge_x) / 2.0}] $foot_y \
     [expr {$foot_y - 80.0}] $station_width
 }
+
+# station drive
+# Repair never resizes a fixed cell, so each station register is sized here for its planned load: the
+# wire to the fixed points that it reaches directly or through up to four gates (stations, macro pins and
+# ports)
+# and the pins that it drives. A register whose net reaches a gate that fans out to more than 64 pins
+# drives that tree's root, which the placer puts among its loads, so a quarter of the strip is planned
+# for it. Above 62 fF sg13g2_sdfrbpq_1 gives
+# more than 0.4 ns of slew at the slow corner, and the register takes sg13g2_sdfrbpq_2, of twice the
+# drive and one site wider.
+set wire_ff_per_um 0.173
+set strong_load_ff 62.0
+set tree_fanout 64
+set strong_master [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set quarter_um [expr {[microns [[$block getDieArea] dx]] / 4.0}]
+
+proc pin_capacitance_ff {iterm} {
+  set pins [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  return [expr {[get_property [lindex $pins 0] capacitance] * 1.0}]
+}
+
+proc fixed_place {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}}]
+}
+
+# cell edges by row, so that a register at a row's end grows only into a free site
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc site_is_free {inst} {
+  global row_cells
+  set box [$inst getBBox]
+  set site [[[$inst getMaster] getSite] getWidth]
+  foreach cell [dict get $row_cells [$box yMin]] {
+    lassign $cell x0 x1
+    if {$x0 >= [$box xMax] && $x0 < [$box xMax] + $site} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set sized 0
+set largest {0.0 none}
+foreach inst $station_registers {
+  set master [$inst getMaster]
+  if {[$master getName] ne "sg13g2_sdfrbpq_1"} {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  lassign [pin_centre $inst Q] x0 y0
+  set xs [list $x0]
+  set ys [list $y0]
+  set pins_ff 0.0
+  set tree 0
+  foreach iterm [$output getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    set pins_ff [expr {$pins_ff + [pin_capacitance_ff $iterm]}]
+    if {[fixed_place $sink]} {
+      set box [$iterm getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend xs $x
+      lappend ys $y
+      continue
+    }
+    set front [list $sink]
+    set seen [dict create [$sink getName] 1]
+    for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+      set next_front {}
+      foreach gate $front {
+        foreach gate_output [$gate getITerms] {
+          set next [$gate_output getNet]
+          if {![$gate_output isOutputSignal] || $next eq "NULL"} {
+            continue
+          }
+          if {[llength [$next getITerms]] > $tree_fanout + 1} {
+            set tree 1
+            continue
+          }
+          foreach far [$next getITerms] {
+            set far_inst [$far getInst]
+            if {$far_inst eq $gate || [dict exists $seen [$far_inst getName]]} {
+              continue
+            }
+            dict set seen [$far_inst getName] 1
+            if {[fixed_place $far_inst]} {
+              set box [$far getBBox]
+              lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+              lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } elseif {![[$far_inst getMaster] isSequential]} {
+              lappend next_front $far_inst
+            }
+          }
+          foreach bterm [$next getBTerms] {
+            lassign [port_centre [$bterm getName]] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      set front $next_front
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    lassign [port_centre [$bterm getName]] x y
+    lappend xs $x
+    lappend ys $y
+    set pins_ff [expr {$pins_ff + 20.0}]
+  }
+  set wire_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$tree} {
+    set wire_um [expr {max($wire_um, $quarter_um)}]
+  }
+  set load_ff [expr {$wire_um * $wire_ff_per_um + $pins_ff}]
+  if {$load_ff > [lindex $largest 0]} {
+    set largest [list $load_ff [$inst getName]]
+  }
+  if {$load_ff > $strong_load_ff} {
+    if {![site_is_free $inst]} {
+      puts "ERROR: station register [$inst getName] has no free site to grow into"
+      exit 1
+    }
+    $inst swapMaster $strong_master
+    incr sized
+  }
+}
+puts [format "station: %d of %d registers sized to sg13g2_sdfrbpq_2, largest planned load %.0f fF at %s" \
+  $sized [llength $station_registers] {*}$largest]

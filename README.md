@@ -10,16 +10,18 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 1.0** (release commit `03c3e98`, release run release_1). A clean clone of that
-commit beside the checkout, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 80
-minutes: both levels to GDS, `SIGNOFF PASS zs_part` (31 checks) and `SIGNOFF PASS zs_core` (32 checks)
-with the release bars and the record check, and every own script and the hand-off in the same make. The
-layouts equal those of route_5, the run of record (commit `f131e8b`), whose figures the release run
-matched. The RTL is frozen at commit `9cfe990` (partition 1190 x 922.32 um at 51.93% at the floorplan).
-`signoff/pending` is empty. The release notes and the integration notes in `doc/` are written from
-release_1, and `views/manifest.tsv` gives the size and SHA-256 of every hand-off file of that run.
-Since the release, main adds the bench run `test=damage` and an antenna-only damage to `make
-route-refusals-bad`, and neither changes the layout or the views.
+**Status: release 1.1** (release commit `RELEASE_COMMIT`, release run RELEASE_RUN). A clean clone of that
+commit beside the checkout ran `make signoff SIGNOFF_FLAGS=--release`: both levels to GDS, `SIGNOFF PASS
+zs_part` and `SIGNOFF PASS zs_core` with the release bars and the record check, and every own script and
+the hand-off in the same make. The run of record is RECORD_RUN, from a clean clone of commit `RECORD_SOURCE`
+with an empty build folder. Release 1.1 fixes six faults found in a reading of release 1.0 (scan timing as
+the tester drives it, the clock trunk and H, antenna data in the LEF views, the supply hand-off, a test of
+scan test followed by reset, and the drive of the station registers), each with its row in
+`doc/design_review.rst` and its change in the release notes. The RTL is frozen at commit `9cfe990`
+(partition 1190 x 922.32 um at 51.93% at the floorplan). `signoff/pending` is empty. The release notes and
+the integration notes in `doc/` are written from RELEASE_RUN, and `views/manifest.tsv` gives the size and
+SHA-256 of every hand-off file of that run, which a rebuild reproduces. Release 1.0 stays buildable from the
+tag `v1.0`.
 
 ## Targets and results
 
@@ -100,6 +102,8 @@ The project's own checks cover what the sign-off command does not measure:
 | `check-util` | partition utilization against the floorplan's 52% |
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
+| `scan-reset-gates` | the routed netlists of both levels with random data shifted into every chain and `test_mode` high, then `rst_n` low while `test_mode` falls, then traffic: no SRAM enable while `test_mode` is high, every reset station low at the release, all partitions and the top out of reset in one cycle with equal counters, and the first link word the frame-0 header with the reset flag |
+| `lef-antenna-bad` | the antenna annotation of the LEF views on a three-pin case and six damaged inputs, each of which must be refused |
 | `flat-timing` | both levels linked flat, `func` and `shift` at the slow and fast corner, one session each |
 | `bus-plan` | every bus over 500 um traced in the top's routed database, compared with the plan of the specification's "Long buses" section (station boxes, layers, longest bit and segment, repeaters, latency, slack over both modes), and every partition port budget checked against the top's routed path, written to `doc/bus_plan.rst` |
 | `antenna-strict` | the kit's antenna deck made stricter at run time (a diode that only a higher metal joins is not counted) on both levels' final GDS; any net over the ratio of 200 fails |
@@ -117,10 +121,11 @@ Each stage writes a database under `build/` and is redone when the content of it
 each in a make of its own), builds the LEF and Liberty views that sign-off compares with the committed ones
 in `views/`, runs `signoff run` on the partition and then on the top (into `build/signoff/`;
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the project's own checks, the scan flush, the
-clock skew measurement, flat timing, the bus plan and the stricter antenna deck on the routed databases,
-and `make handoff`, which collects GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels
+clock skew measurement, the scan test and reset run, flat timing, the bus plan and the stricter antenna deck
+on the routed databases, and `make handoff`, which collects GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels
 under `build/handoff/` with a manifest, and times the top from those files alone. The Liberty views are
-timing models written one corner a session. Every step runs, and the target fails at the end if any
+timing models written one corner a session, and the LEF views carry the antenna areas of every pin. The GDS
+files and the hand-off SPEF carry no date, so a rebuild reproduces the manifest. Every step runs, and the target fails at the end if any
 failed. `make integration-notes RUN=name` then writes the tables of `doc/integration.rst` and
 `doc/release_notes.rst` from that run, and `make handoff-manifest` copies its manifest to `views/`.
 
