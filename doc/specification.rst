@@ -561,7 +561,10 @@ top-level ``scan_in`` and ``scan_out`` pin, and the top has three core-clock cha
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9cfe990``. At the freeze the partition is 1190 x 922.32 um, at 51.93%
+The RTL is frozen at commit ``9cfe990``, apart from its simulation checks. At the freeze the partition is 1190 x 922.32 um, at 51.93%
 utilization at the floorplan and 56.70% routed, and the die is 4889.36 x 1287.32 um (run route_2). A later
 RTL change needs a reason from a report, a review or a failing test, and is listed with it in the run
-records.
+records. The checks that the RTL keeps for simulation (``ifndef SYNTHESIS``) in ``zs_cluster``, ``zs_part``
+and ``zs_readout`` stop at a scan shift until the next reset, since the gate-level run of ``test=resets``
+on the top's final netlist, where random data is shifted into the top's chains, failed on them (assertion
+in ``zs_cluster``). ``zs_readout`` takes ``scan_en`` for that, and the synthesized netlists are unchanged.

@@ -253,13 +253,15 @@ module zs_cluster (
 
   // pool checks
   // they hold from the partition's first reset on, since rst_n arrives through station flops that start
-  // in any state
+  // in any state, and a scan shift voids them until the next reset
 `ifndef SYNTHESIS
   bit checking = 1'b0;
 
   always @(posedge clk)
     if (!rst_n)
       checking <= 1'b1;
+    else if (scan_en)
+      checking <= 1'b0;
     else if (checking) begin
       if (take)
         assert (free_map[new_block]);

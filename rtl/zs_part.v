@@ -244,13 +244,15 @@ module zs_part #(
 
     // the pool SRAM has no conflict handling between its ports
     // the check holds from the partition's first reset on, since rst_n arrives through a station flop
-    // that starts in any state
+    // that starts in any state, and a scan shift voids it until the next reset
 `ifndef SYNTHESIS
     bit checking = 1'b0;
 
     always @(posedge clk)
         if (!rst_int_n)
             checking <= 1'b1;
+        else if (scan_en)
+            checking <= 1'b0;
         else if (checking && ring_wr_en && ring_rd_en && !test_mode)
             assert (ring_wr_addr != ring_rd_addr);
 `endif
@@ -259,6 +261,7 @@ module zs_part #(
     zs_readout u_readout (
         .clk          (clk),
         .rst_n        (rst_int_n),
+        .scan_en      (scan_en),
         .desc_valid   (desc_valid),
         .desc_data    (desc_data),
         .desc_ready   (desc_ready),

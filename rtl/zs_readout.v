@@ -1,6 +1,7 @@
 module zs_readout (
   input clk,
   input rst_n,
+  input scan_en,
   input desc_valid,
   input [37:0] desc_data,
   output desc_ready,
@@ -213,13 +214,15 @@ module zs_readout (
 
   // buffer check
   // it holds from the partition's first reset on, since rst_n arrives through station flops that start
-  // in any state
+  // in any state, and a scan shift voids it until the next reset
 `ifndef SYNTHESIS
   bit checking = 1'b0;
 
   always @(posedge clk)
     if (!rst_n)
       checking <= 1'b1;
+    else if (scan_en)
+      checking <= 1'b0;
     else if (checking && valid2)
       assert (!(kept2 && p2_completes));
 `endif
