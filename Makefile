@@ -833,7 +833,7 @@ pin-table: pin-table-bad
 
 pin-table-bad:
 	@mkdir -p $(HANDOFF_CHECK)
-	awk '/PIN link_ready/ { moved = 1 } moved && /LAYER Metal2/ { sub("Metal2", "Metal3"); moved = 0 } { print }' \
+	awk '/PIN link_ready/ { moved = 1 } moved && /^ *LAYER Metal2 ;/ { sub("Metal2", "Metal3"); moved = 0 } { print }' \
 	  $(PIN_LEF) > $(HANDOFF_CHECK)/zs_core_moved_pin.lef
 	! python3 scripts/pin_table.py check --lef $(HANDOFF_CHECK)/zs_core_moved_pin.lef --doc doc/integration.rst \
 	  > $(HANDOFF_CHECK)/pin_table_damaged.log 2>&1

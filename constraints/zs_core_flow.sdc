@@ -72,9 +72,12 @@ set_false_path -hold -from [get_ports {rst_n preset_n}]
 # up, so it is bounded to one core period
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between the two clocks is kept on their common edge, because in shift mode the tester runs them in
-# phase and a capture cycle pulses both, so repair mends it. In func mode it means nothing and costs only
-# the buffers.
+# Hold between the two clocks is kept as on a common edge, because in shift mode the tester runs them in
+# phase and a capture cycle pulses both, so repair mends it. The func periods have no common period, so
+# the requirement is given as a minimum delay of zero from edge to edge. In func mode it means nothing
+# and costs only the buffers.
+set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks pclk]
+set_min_delay 0.0 -from [get_clocks pclk] -to [get_clocks clk]
 
 # scan_en and test_mode change only in test, where both clocks run at 40 ns. Their paths are bounded to
 # the shift period, and the timer adds the clock latency and takes off the uncertainty, which gives the
