@@ -62,14 +62,17 @@ First review
        select between two SRAMs, a load enable and setup.
      - high
      - Every SRAM's read data is registered in its wrapper at the macro pins, with no logic in between.
-     - ``make flat-timing`` in RELEASE_RUN: R6_RESULT
+     - ``make flat-timing`` in route_6: worst setup +0.483 ns at the slow corner, on the output SRAM's read
+       data into its wrapper register (``B_DOUT[12]`` to ``rd_data[12]``).
    * - R7
      - The stream budgets split all of 8.08 ns and left 83 ps, while 5% OCV on two clock branches of about
        1.2 ns costs 120 ps before any skew.
      - high
      - 0.4 ns is kept for skew and OCV across the boundary before the split, and top registers take their
        clock from the branch of the partition that they face.
-     - ``make flat-timing`` and ``make clock-skew-core`` in RELEASE_RUN: R7_RESULT
+     - ``make flat-timing`` and ``make clock-skew-core`` in route_6: both levels linked flat meet setup and
+       hold in both modes (``func`` +0.483 ns and +0.030 ns, ``shift`` +7.672 ns and +0.030 ns), and boundary
+       skew and OCV are 0.281 ns at the slow corner against the 0.4 ns kept.
    * - R8
      - The header's time bin was the pedestal address, held at 255, so clusters at samples 300 and 800 of one
        frame carried the same time.
@@ -90,7 +93,8 @@ First review
      - medium
      - SRAM enables are forced off while ``test_mode`` is high, the test-mode force is applied after the last
        reset station, and ``rst_n`` must be low while ``test_mode`` falls.
-     - ``test=resets`` and ``make scan-reset-gates`` in RELEASE_RUN, rows H5 below: R10_RESULT
+     - ``test=resets`` and ``make scan-reset-gates`` in route_6 (row H5): no SRAM enable while
+       ``test_mode`` is high, every partition and the top out of reset in the same cycle.
    * - R11
      - With 2.1 ns of clock trunk before any register, calibration station 3 was said to keep only 0.2 to
        0.4 ns before its output delay.
@@ -98,7 +102,8 @@ First review
      - Not a fault as stated: port delays count from the mean clock arrival at the registers, so the common
        insertion delay cancels. The real risk, a port register far from the mean, is bounded by the sign-off
        window on port registers.
-     - sign-off's clock check of port registers and ``make flat-timing`` in RELEASE_RUN: R11_RESULT
+     - sign-off's clock check of port registers and ``make flat-timing`` in route_6: the check passed at both
+       levels, and the flat timing of both levels meets every port path.
 
 Second review
 -------------
@@ -218,7 +223,7 @@ Review of release 1.0
 
 Release 1.0 was read as a chip team would receive it, against the requirements and its own hand-off
 documents. Nothing in it failed sign-off. Each row is a fault that would send the hand-off back, with its fix
-and the run that shows the result, RUN_RECORD unless another is named.
+and the run that shows the result, route_6 (the run of record of release 1.1) unless another is named.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +244,11 @@ and the run that shows the result, RUN_RECORD unless another is named.
        clock, setup and hold, and ``scan_en`` has the tester's 10 ns like every other input. The top's flow
        SDC keeps hold between the two clocks, so repair mends it. Only the resets keep an exception, since
        the tester holds them high through shift and capture.
-     - H1_RESULT
+     - Sign-off in ``shift`` at the top: setup +7.672 ns at the slow corner and hold +0.048 ns at the fast
+       one, with every path between ``clk`` and ``pclk`` timed (the exceptions fell from 16 to 12, the
+       resets' alone left). The window of ``scan_en`` at the ``clk`` pin is 3.12 to 13.44 ns at the slow
+       corner and 1.39 to 11.54 ns at the fast one, so 3.12 to 11.54 ns holds at every corner ("Integration
+       notes", Port timing).
    * - H2
      - The top's trunk and H ran on default-rule Metal3 and Metal5 with a ``buf_16`` every 900 um, eight
        stages from the pin to a partition port. Insertion at the slow corner was 3.23 ns at the top's
@@ -252,14 +261,20 @@ and the run that shows the result, RUN_RECORD unless another is named.
        detailed router for over ten minutes in its third iteration, and without it, or with clock nets
        held to Metal4 and up, global routing left one to eleven gcells over capacity beside the output
        SRAMs and the stations.
-     - H2_RESULT
+     - Open. ``make clock-skew-core``: the top's registers at 3.182 to 3.345 ns, mean 3.285 ns, at the slow
+       corner (3.228 ns in 1.0), 2.117 ns typical and 1.464 ns fast; boundary skew and OCV 0.281 ns slow,
+       0.210 ns typical and 0.161 ns fast against 0.4 ns; clock-pin slew 46.7 ps at the typical corner. A
+       partition port is 1.66 ns after the pin at the slow corner, of which the eight ``buf_16`` stages take
+       0.15 to 0.32 ns each and the partition's own tree adds 1.39 to 1.85 ns.
    * - H3
      - Neither LEF view carried antenna areas, so the top's antenna check never reached the partition's
        inputs and a chip router could not judge a net to the block's pins.
      - ``make abstract-part`` and ``make views`` write the gate, diffusion, partial metal and partial cut
        areas of every pin from the routed databases (``scripts/lef_antenna.tcl`` and
        ``scripts/lef_antenna.py``). The top's flow and sign-off read the annotated partition LEF.
-     - H3_RESULT
+     - route_6: the partition's LEF gives gate areas on 120 of its 178 pins, diffusion areas on 56 and
+       metal areas on 176, and the top's on 451, 168 and 633 of 635. The top's antenna check in sign-off
+       then reaches the partitions' inputs, and ``make lef-antenna-bad`` refuses six damaged inputs.
    * - H4
      - The integration notes asked the chip to hold the strap ends within 0.1% of the supply, about 1 mV,
        which no chip grid can be signed off against. The grid was derived for 400 mW at 1.2 V.
@@ -267,7 +282,8 @@ and the run that shows the result, RUN_RECORD unless another is named.
        pins of the LEF, and the block's 3% is counted from the strap ends. The grid derivation in the
        specification (Power and clock structure) and in ``flow/tcl/pdn.tcl`` is redone at 1.08 V against
        the 91.9 mW of release_1.
-     - H4_RESULT
+     - "Integration notes" (Supply), written from route_6 by ``make integration-notes``. The derivation
+       at 1.08 V gives 85.1 mA on each net and 3.0 mV along the TopMetal2 straps, a fifth of the top's share.
    * - H5
      - Row R10 had no test: the bench held ``test_mode`` at 0 and the scan flush held ``rst_n`` high.
      - The bench run ``test=resets`` starts with 1,200 cycles of scan test with random inputs and APB
@@ -275,7 +291,15 @@ and the run that shows the result, RUN_RECORD unless another is named.
        every pedestal loaded before the test checked after it. ``make scan-reset-gates`` does the same on
        the routed netlists of both levels with random data in every chain, and checks the macro enables,
        the reset stations, the release cycle of each partition, their counters and the first link word.
-     - H5_RESULT
+     - route_6: ``test=resets`` passes at both levels and in gate-level simulation, and ``make
+       scan-reset-gates`` passes with no macro enable high while ``test_mode`` is high, all partitions and
+       the top out of reset 7 cycles after ``rst_n`` rises and the first link word the frame-0 header. A
+       partition with ``test_mode`` cut from one pedestal macro's enables fails it. The mutant that lets
+       writes to the output buffer through under ``test_mode`` survives: the reset empties every queue, and
+       every word is written again before it is read, so no port shows it. For up to five cycles after
+       ``test_mode`` falls a partition runs on shift data before the reset reaches it (enables seen high in
+       one partition for 5 cycles, no write in 20 seeds), which the interface's reload of the pedestals
+       after a scan test covers.
    * - H6
      - The station registers were fixed at ``sg13g2_sdfrbpq_1`` and never resized. The last reset station
        drove 157 fF at 0.99 ns, and the slowest station output, a configuration return bit, reached
@@ -283,4 +307,8 @@ and the run that shows the result, RUN_RECORD unless another is named.
      - The placement stage sizes each station register for its planned load, the wire to the fixed points
        that it reaches through up to four gates and the pins it drives, before the groups are fixed. Above
        62 fF a register takes ``sg13g2_sdfrbpq_2``, the strongest scan flip-flop with reset of the kit.
-     - H6_RESULT
+     - route_6, ``make station-drive``: 155 of 588 station registers are ``sg13g2_sdfrbpq_2``. The last
+       reset station switches in 0.232 ns at the slow corner (0.993 ns in 1.0), and the configuration
+       return bits, the slowest stations of 1.0 at up to 1.808 ns, in at most 0.803 ns. The slowest station
+       output is now 1.655 ns, on a configuration address stage that drives six long wires and was already
+       ``sg13g2_sdfrbpq_2`` in 1.0 (1.525 ns then), the kit's strongest scan flip-flop with reset.

@@ -58,6 +58,26 @@ partition pin without a buffer between them.
 
 .. begin generated antenna
 
+Run route_6, from the LEF views of both levels, which carry the antenna areas of every signal pin.
+
+============= =========== ====== ================= ====================== =============================
+level         direction   pins   gate area (um2)   diffusion area (um2)   largest partial metal (um2)
+============= =========== ====== ================= ====================== =============================
+``zs_core``   input       300    0.3146            none                   10.89
+``zs_core``   input       129    0.1092            none                   7.07
+``zs_core``   input       22     none              none                   0.14
+``zs_core``   input       12     0.7254            none                   61.01
+``zs_core``   input       8      0.7254            2.0154                 237.10
+``zs_core``   input       2      1.4508            none                   3.20
+``zs_core``   output      152    none              1.4136                 17.49
+``zs_core``   output      8      none              0.2992                 4.99
+``zs_part``   input       73     0.1092            none                   4.35
+``zs_part``   input       45     0.1807            none                   10.89
+``zs_part``   input       1      2.9016            none                   120.01
+``zs_part``   input       1      0.3146            none                   2.54
+``zs_part``   output      56     none              0.7086                 4.69
+============= =========== ====== ================= ====================== =============================
+
 .. end generated antenna
 
 Every port that the block reads or drives has one buffer at its pin, and ``make port-cells`` lists the
@@ -88,17 +108,17 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run release_1, worst slack of the top.
+Run route_6, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
 ======= ======== ====================== ================== ===================== =================
-func    slow     +0.324                 +0.324             +0.149                +0.149
-func    typ      +2.207                 +2.210             +0.128                +0.113
-func    fast     +3.004                 +3.006             +0.084                +0.043
-shift   slow     +0.530                 +0.535             +0.383                +0.196
-shift   typ      +3.210                 +3.213             +0.195                +0.113
-shift   fast     +4.743                 +4.745             +0.093                +0.043
+func    slow     +0.467                 +0.471             +0.100                +0.100
+func    typ      +2.045                 +2.048             +0.067                +0.067
+func    fast     +2.740                 +2.742             +0.036                +0.036
+shift   slow     +7.672                 +7.672             +0.245                +0.196
+shift   typ      +7.940                 +7.940             +0.122                +0.113
+shift   fast     +8.076                 +8.076             +0.048                +0.043
 ======= ======== ====================== ================== ===================== =================
 
 .. end generated hand-off timing
@@ -115,7 +135,7 @@ LEF.
 
 .. begin generated pin table
 
-Run release_1, from the top's LEF abstract.
+Run route_6, from the top's LEF abstract.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -163,7 +183,7 @@ the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
-Run release_1, from the top's LEF abstract.
+Run route_6, from the top's LEF abstract.
 
 ===== =========== =============== ============ ============ ===================== ============ ==================
 net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
@@ -187,31 +207,31 @@ corner's 1.08 V takes 11% more current.
 
 .. begin generated strap currents
 
-Run release_1, static analysis of the top's sign-off run, 91.87 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 76.56 mA on VDD and 76.56 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+Run route_6, static analysis of the top's sign-off run, 92.11 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 76.76 mA on VDD and 76.76 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
 
 ===== =========== ============ ============= =============== ===============
 net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
 ===== =========== ============ ============= =============== ===============
-VSS   TopMetal2   28.00        43.28         2.455           2.700
-VDD   TopMetal2   28.00        76.28         2.964           3.314
-VSS   TopMetal2   28.00        183.28        2.610           3.013
-VDD   TopMetal2   28.00        216.28        3.018           3.425
-VSS   TopMetal2   28.00        323.28        3.349           3.496
-VDD   TopMetal2   28.00        356.28        2.789           2.720
-VSS   TopMetal2   28.00        463.28        2.928           2.941
-VDD   TopMetal2   28.00        496.28        3.242           3.171
-VSS   TopMetal2   28.00        603.28        3.948           3.944
-VDD   TopMetal2   28.00        636.28        4.951           4.842
-VSS   TopMetal2   28.00        743.28        9.028           8.834
-VDD   TopMetal2   28.00        776.28        12.690          12.170
-VSS   TopMetal2   28.00        883.28        6.967           6.908
-VDD   TopMetal2   28.00        916.28        2.317           2.252
-VSS   TopMetal2   28.00        1023.28       2.699           2.680
-VDD   TopMetal2   28.00        1056.28       2.576           2.506
-VSS   TopMetal2   28.00        1163.28       3.659           3.644
-VDD   TopMetal2   28.00        1196.28       3.539           3.437
-VSS   TopMetal2   4.00         1261.87       0.380           0.380
-VDD   TopMetal2   4.00         1267.87       0.321           0.314
+VSS   TopMetal2   28.00        43.28         2.459           2.723
+VDD   TopMetal2   28.00        76.28         2.977           3.353
+VSS   TopMetal2   28.00        183.28        2.613           3.020
+VDD   TopMetal2   28.00        216.28        3.030           3.433
+VSS   TopMetal2   28.00        323.28        3.353           3.494
+VDD   TopMetal2   28.00        356.28        2.793           2.725
+VSS   TopMetal2   28.00        463.28        2.933           2.948
+VDD   TopMetal2   28.00        496.28        3.247           3.176
+VSS   TopMetal2   28.00        603.28        3.956           3.953
+VDD   TopMetal2   28.00        636.28        4.958           4.849
+VSS   TopMetal2   28.00        743.28        9.044           8.853
+VDD   TopMetal2   28.00        776.28        12.710          12.190
+VSS   TopMetal2   28.00        883.28        6.980           6.923
+VDD   TopMetal2   28.00        916.28        2.323           2.257
+VSS   TopMetal2   28.00        1023.28       2.707           2.688
+VDD   TopMetal2   28.00        1056.28       2.581           2.511
+VSS   TopMetal2   28.00        1163.28       3.669           3.654
+VDD   TopMetal2   28.00        1196.28       3.545           3.443
+VSS   TopMetal2   4.00         1261.87       0.392           0.393
+VDD   TopMetal2   4.00         1267.87       0.332           0.329
 ===== =========== ============ ============= =============== ===============
 
 .. end generated strap currents
@@ -225,14 +245,14 @@ partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run release_1 in percent of the 1.2 V of its static analysis.
+Limits of the sign-off configurations, measured in run route_6 in percent of the 1.2 V of its static analysis.
 
 =========================== ================= =================== ===================== =============== ============
 level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
 =========================== ================= =================== ===================== =============== ============
 ``zs_part``                 TopMetal1 pins    1.5%                0.078%                0.94            18.59
-``zs_core``                 TopMetal2 pins    1.4%                0.370%                4.44            91.87
-both, to a partition cell   TopMetal2 pins    2.9%                0.448% or less        5.38 or less    -
+``zs_core``                 TopMetal2 pins    1.4%                0.445%                5.34            92.11
+both, to a partition cell   TopMetal2 pins    2.9%                0.523% or less        6.28 or less    -
 =========================== ================= =================== ===================== =============== ============
 
 .. end generated static drop
@@ -257,17 +277,17 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run release_1, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run route_6, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
 ========== ======== ============ ========== =========== ========== =============
-``clk``    slow     15541        3.013      3.153       3.493      0.480
-``pclk``   slow     56           3.215      3.225       3.233      0.018
-``clk``    typ      15541        1.944      2.039       2.285      0.340
-``pclk``   typ      56           2.081      2.088       2.093      0.012
-``clk``    fast     15541        1.341      1.408       1.603      0.262
-``pclk``   fast     56           1.452      1.456       1.461      0.009
+``clk``    slow     15541        3.087      3.219       3.561      0.474
+``pclk``   slow     56           3.164      3.172       3.179      0.014
+``clk``    typ      15541        2.000      2.088       2.339      0.339
+``pclk``   typ      56           2.045      2.049       2.053      0.008
+``clk``    fast     15541        1.383      1.444       1.645      0.262
+``pclk``   fast     56           1.425      1.428       1.431      0.006
 ========== ======== ============ ========== =========== ========== =============
 
 .. end generated clock insertion
@@ -283,21 +303,21 @@ a chip or a tester that does not follow the corner uses the last column, which h
 
 .. begin generated func windows
 
-Run release_1, from the hand-off SDC of ``func``.
+Run route_6, from the hand-off SDC of ``func``.
 
-================================================================== =========== ========== =============== =============== ===============
-ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)
-================================================================== =========== ========== =============== =============== ===============
-``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.06 to 6.38    1.97 to 5.17    1.36 to 4.50
-``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.06 to 7.08    1.97 to 5.87    1.36 to 5.20
-``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.06 to 8.02    1.97 to 6.81    1.36 to 6.13
-``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.06 to 8.42    1.97 to 7.21    1.36 to 6.53
-``link_ready``                                                     input       ``clk``    3.06 to 6.68    1.97 to 5.47    1.36 to 4.80
-``scan_out[26:0]``                                                 output      ``clk``    3.06 to 8.42    1.97 to 7.21    1.36 to 6.53
-``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.06 to 28.39   1.98 to 27.19   1.38 to 26.53
-``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.06 to 28.39   1.98 to 27.19   1.38 to 26.53
-``scan_out[27]``                                                   output      ``pclk``   3.06 to 28.39   1.98 to 27.19   1.38 to 26.53
-================================================================== =========== ========== =============== =============== ===============
+================================================================== =========== ========== =============== =============== =============== ===================
+ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
+================================================================== =========== ========== =============== =============== =============== ===================
+``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.12 to 6.44    2.01 to 5.22    1.39 to 4.54    3.12 to 4.54
+``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.12 to 7.14    2.01 to 5.92    1.39 to 5.24    3.12 to 5.24
+``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.12 to 8.08    2.01 to 6.85    1.39 to 6.17    3.12 to 6.17
+``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    3.12 to 6.57
+``link_ready``                                                     input       ``clk``    3.12 to 6.74    2.01 to 5.52    1.39 to 4.84    3.12 to 4.84
+``scan_out[26:0]``                                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    3.12 to 6.57
+``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
+``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
+``scan_out[27]``                                                   output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
+================================================================== =========== ========== =============== =============== =============== ===================
 
 .. end generated func windows
 
@@ -308,17 +328,17 @@ windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run release_1, from the hand-off SDC of ``shift``.
+Run route_6, from the hand-off SDC of ``shift``.
 
-==================== =========== ========== =============== =============== ===============
-ports                direction   clock      slow (ns)       typ (ns)        fast (ns)
-==================== =========== ========== =============== =============== ===============
-``scan_in[26:0]``    input       ``clk``    3.06 to 13.38   1.97 to 12.17   1.36 to 11.50
-``scan_out[26:0]``   output      ``clk``    3.06 to 33.38   1.97 to 32.17   1.36 to 31.50
-``scan_in[27]``      input       ``pclk``   3.06 to 13.39   1.98 to 12.19   1.38 to 11.53
-``scan_out[27]``     output      ``pclk``   3.06 to 33.39   1.98 to 32.19   1.38 to 31.53
-``scan_en``          input       ``clk``    3.06 to 4.08    1.97 to 2.87    1.36 to 2.20
-==================== =========== ========== =============== =============== ===============
+==================== =========== ========== =============== =============== =============== ===================
+ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
+==================== =========== ========== =============== =============== =============== ===================
+``scan_in[26:0]``    input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.54   3.12 to 11.54
+``scan_out[26:0]``   output      ``clk``    3.12 to 33.44   2.01 to 32.22   1.39 to 31.54   3.12 to 31.54
+``scan_in[27]``      input       ``pclk``   3.01 to 13.33   1.95 to 12.15   1.36 to 11.50   3.01 to 11.50
+``scan_out[27]``     output      ``pclk``   3.01 to 33.33   1.95 to 32.15   1.36 to 31.50   3.01 to 31.50
+``scan_en``          input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.54   3.12 to 11.54
+==================== =========== ========== =============== =============== =============== ===================
 
 .. end generated shift windows
 
@@ -351,7 +371,7 @@ pins. The chains of the four partitions are equal.
 
 .. begin generated scan chains
 
-Run release_1, from the scan chain reports of both levels.
+Run route_6, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin

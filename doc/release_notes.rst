@@ -1,5 +1,5 @@
-Release notes of the zero-suppression core 1.1
-==============================================
+Release notes of the zero-suppression core 1.1 (candidate)
+==========================================================
 
 ``zs_core`` is the zero-suppression core of a 32-channel TPC front-end ASIC in IHP SG13G2. It takes 32
 channels of 10-bit samples at 10 MS/s, subtracts a pedestal for each time bin, filters, tracks the
@@ -14,17 +14,17 @@ integration needs in "Integration notes".
 Release
 -------
 
-This note describes release 1.1: the RTL frozen at commit ``9cfe990``, as in 1.0, laid out again and signed
-off at both levels in the release run RELEASE_RUN. That run is ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone of commit ``RELEASE_COMMIT``, so both sign-off runs carry the release bars and compare their
-figures with the committed record of RECORD_RUN, the run of record, made from a clean clone of commit
-``RECORD_SOURCE`` with an empty build folder. The tables of this note and of "Integration notes" are written
-by ``make integration-notes RUN=RELEASE_RUN``. Release 1.0 stays buildable from the tag ``v1.0``.
+This note describes the candidate for release 1.1: the RTL of commit ``9cfe990`` with simulation checks that
+stop at a scan shift, laid out again and signed off at both levels in route_6, the run of record, made by
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``5298081`` with an empty build folder.
+The release run, with the release bars, has not been made, because the bus plan check of route_6 failed
+(Known limitations). The tables of this note and of "Integration notes" are written by ``make
+integration-notes RUN=route_6``. Release 1.0 stays the current release, buildable from the tag ``v1.0``.
 
 ============================ =====================================================
-run of the figures below     RELEASE_RUN (release bars, own scripts in the same make)
-release commit               ``RELEASE_COMMIT``
-run of the record            RECORD_RUN (commit ``RECORD_SOURCE``)
+run of the figures below     route_6 (record, own scripts in the same make)
+source commit                ``5298081``
+release run                  not made
 ============================ =====================================================
 
 Changes from 1.0
@@ -51,8 +51,8 @@ review" (Review of release 1.0). The RTL is unchanged.
   scan-reset-gates`` shift random data with ``test_mode`` high, then reset, and check that no SRAM is
   written during the test and that all partitions leave reset in one cycle.
 - Station drive (H6). Each station register is sized for its planned load before it is fixed, and
-  STATIONS_SIZED of them take ``sg13g2_sdfrbpq_2``. The slowest station output is STATION_SLEW ns at the slow
-  corner, against 1.808 ns in 1.0.
+  155 of 588 take ``sg13g2_sdfrbpq_2``. The slowest station output is 1.655 ns at the slow corner,
+  against 1.808 ns in 1.0, and the last reset station switches in 0.232 ns (0.993 ns).
 - The GDS files and the hand-off SPEF carry no date, so a rebuild reproduces ``views/manifest.tsv``.
 
 The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
@@ -68,25 +68,25 @@ configuration.
 
 .. begin generated sign-off figures
 
-Run release_1, from the sign-off runs of both levels.
+Run route_6, from the sign-off runs of both levels.
 
 ================================== ================== ======================
 figure                             ``zs_part``        ``zs_core``
 ================================== ================== ======================
 verdict                            SIGNOFF PASS       SIGNOFF PASS
-run with the release bars          yes                yes
-checks passed, not applicable      31, 3              32, 2
-worst setup slack                  +0.412 ns          +0.324 ns
-worst hold slack                   +0.038 ns          +0.084 ns
-static drop                        0.078%             0.370%
+run with the release bars          no                 no
+checks passed, not applicable      30, 4              31, 3
+worst setup slack                  +0.412 ns          +0.467 ns
+worst hold slack                   +0.038 ns          +0.036 ns
+static drop                        0.078%             0.445%
 DRC violations, LVS                0, pass            0, pass
-clock-pin slew at typical          44.8 ps            50.8 ps
-line and branch coverage           100.00%, 99.59%    100.00%, 99.78%
-mutants caught, in control         93.3%, 85.0%       86.7%, 100.0%
+clock-pin slew at typical          44.8 ps            46.7 ps
+line and branch coverage           100.00%, 100.00%   100.00%, 100.00%
+mutants caught, in control         93.3%, 90.0%       86.7%, 100.0%
 bench throughput                   320.01 MS/s        320.01 MS/s
 calibration pass-through latency   3 cycles           3 cycles
 die                                1190 x 922.32 um   4889.36 x 1287.32 um
-placed cells                       18,927             10,265
+placed cells                       18,927             10,390
 ================================== ================== ======================
 
 .. end generated sign-off figures
@@ -122,10 +122,16 @@ Not signed off
 Known limitations
 -----------------
 
-- The mean clock insertion at the top's registers at the slow corner is INSERTION_SLOW ns, 39% of the period,
+- The bus plan of route_6 differs from "Specification of the zero-suppression core" (Long buses) on three
+  buses: the core reset to ``u_part1``, ``u_part2`` and the top logic has 11% of its wire on layers other
+  than Metal3 and Metal5 (limit 10%), one bit of the calibration pass-through has 5 repeaters (plan 4,
+  hold cells of the fast corner counted), and the link port's ready path runs 2,510 um from ``link_ready``
+  to ``u_merge.link_data[2]`` (plan 1,900 um), although that register stands 50 um from its pin. Timing
+  is met on all three. Until the layout or the plan is corrected, 1.1 is not released.
+- The mean clock insertion at the top's registers at the slow corner is 3.285 ns, 39% of the period,
   above the 2.5 ns aimed at. The partition's own tree takes 1.62 ns of it (the middle of its view's 1.39 to
   1.85 ns), and the top's trunk, arms and branches, eight ``buf_16`` stages on default-rule Metal3 and
-  Metal5, PORT_SLOW ns to a partition port. TopMetal1, the top's only layer of lower resistance, runs
+  Metal5, 1.66 ns to a partition port. TopMetal1, the top's only layer of lower resistance, runs
   upright between its straps and cannot carry the horizontal runs. Trials of a trunk over the output
   SRAMs, three stages to a port and a non-default rule of double width and spacing reached 2.56 to 2.65 ns
   on their trial routes, but the rule on Metal3 stalled the detailed router, and without it global routing
@@ -140,10 +146,15 @@ Known limitations
   ``scan_en``).
 - The routing refusals are not run in ``make signoff``. They ran on release_1's partition, whose layout
   1.1 keeps, and each damaged input was refused.
-- The top's own logic places as TOP_CELLS cells against a plan of 11,000, and the partition as PART_CELLS
+- The top's own logic ends as 10,390 cells against a plan of 11,000, and the partition as 18,927
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.
-- MUTANT_TEXT
+- Eight of the 100 mutants drawn over both levels (30 and 20 at each) are left alive in route_6, the same as
+  in 1.0 less the DAMAGED counter's bit 7, which ``test=damage`` catches. Two need the 16-bit DAMAGED
+  counter to saturate (about 65,500 damaged clusters). The other six change nothing that the interface lets
+  an output show, such as a register without reset that is cleared within the minimum reset length, or
+  writes to the output buffer under ``test_mode``, which the reset after a scan test empties before any word
+  is read.
 - One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge) holds only for resets
   of at least the minimum length in "Interface of the zero-suppression core" (Clocks and resets), so the
   chip must keep that minimum.

@@ -213,18 +213,18 @@ so a port is eight stages from the pin. The top's own registers hang on the bran
 face, with the partitions' insertion delay added. ``pclk`` runs from the west edge along the strip to the APB
 logic at the east end.
 
-The insertion delay from the ``clk`` pin below is from a development run at commit 54459af, measured by
-``make clock-skew-core`` on extracted parasitics midway between early and late arrival. A partition register
-is taken at its port's arrival plus the earliest to latest register arrival in the partition's timing view.
-The run of record will replace these figures.
+The insertion delay from the ``clk`` pin below is from route_6, measured by ``make clock-skew-core`` on
+extracted parasitics midway between early and late arrival, which also gives every stage from the pin to a
+partition port. A partition register is taken at its port's arrival plus the earliest to latest register
+arrival in the partition's timing view.
 
 ====== ================ ================ ======== ================ ======== ====================
 corner partition ports  top registers    spread   partition        spread   boundary skew and
                                                   registers                 OCV
 ====== ================ ================ ======== ================ ======== ====================
-slow   1.53 to 1.57 ns  2.95 to 3.35 ns  0.40 ns  2.90 to 3.43 ns  0.53 ns  0.34 ns
-typ    1.02 to 1.04 ns  1.89 to 2.14 ns  0.25 ns  1.89 to 2.26 ns  0.37 ns  0.18 ns
-fast   0.71 to 0.73 ns  1.30 to 1.46 ns  0.16 ns  1.31 to 1.59 ns  0.28 ns  0.15 ns
+slow   1.66 to 1.67 ns  3.18 to 3.35 ns  0.16 ns  3.05 to 3.52 ns  0.47 ns  0.28 ns
+typ    1.10 to 1.12 ns  2.05 to 2.16 ns  0.10 ns  1.98 to 2.32 ns  0.34 ns  0.21 ns
+fast   0.77 to 0.79 ns  1.42 to 1.50 ns  0.08 ns  1.38 to 1.64 ns  0.26 ns  0.16 ns
 ====== ================ ================ ======== ================ ======== ====================
 
 Long buses
@@ -567,4 +567,5 @@ RTL change needs a reason from a report, a review or a failing test, and is list
 records. The checks that the RTL keeps for simulation (``ifndef SYNTHESIS``) in ``zs_cluster``, ``zs_part``
 and ``zs_readout`` stop at a scan shift until the next reset, since the gate-level run of ``test=resets``
 on the top's final netlist, where random data is shifted into the top's chains, failed on them (assertion
-in ``zs_cluster``). ``zs_readout`` takes ``scan_en`` for that, and the synthesized netlists are unchanged.
+in ``zs_cluster``). ``zs_readout`` takes ``scan_en`` for that. Synthesis reads none of it: the synthesized netlists differ from
+those of 1.0 only in the source line numbers of their attributes, and the routed partition is equal.

@@ -7,19 +7,19 @@ zs_core,bench_lone_latency_cycles,80
 zs_core,bench_lone_latency_spread_cycles,1
 zs_core,bench_occupancy_pct,34.1
 zs_core,bench_throughput_msps,320.01
-zs_core,cell_area_um2,185406
+zs_core,cell_area_um2,187756
 zs_core,core_area_um2,6.23693e+06
 zs_core,die_area_um2,6.29417e+06
-zs_core,excepted_endpoints,332
-zs_core,exceptions,16
-zs_core,hold_slack_ns,0.084186
+zs_core,excepted_endpoints,124
+zs_core,exceptions,12
+zs_core,hold_slack_ns,0.035536
 zs_core,max_delays_ns,8.333
 zs_core,period_ns,8.333
-zs_core,power_mw,91.8732
-zs_core,setup_slack_ns,0.324485
+zs_core,power_mw,92.1064
+zs_core,setup_slack_ns,0.467385
 zs_core,synth_cells,5474
 zs_core,timed_endpoints,9467
-zs_core,wire_length_um,1.28368e+06
+zs_core,wire_length_um,1.28066e+06
 zs_part,bench_bound_link_use_words_per_cycle,0.92
 zs_part,bench_cal_latency_cycles,3
 zs_part,bench_cycles,23318
