@@ -268,8 +268,8 @@ on its north edge.
      - Metal2, Metal4, Metal5, Metal3
      - 1,700
      - 300
-     - 230
-     - 4
+     - 260
+     - 5
      - 3
    * - streams of ``u_part0`` and ``u_part3``
      - strip band above the output SRAMs on horizontal Metal3 and Metal5, Metal2 drops
@@ -305,8 +305,8 @@ on its north edge.
      - 4 out, 4 return, equal
    * - core reset
      - strip from the synchronizer at the east end through the trunk stations to the centre, then to each
-       partition and to the top logic
-     - Metal3, Metal5
+       partition and to the top logic, rising on Metal2 from the synchronizer to the band
+     - Metal3, Metal5, Metal2
      - 4,600
      - 2,400
      - \-
@@ -322,10 +322,10 @@ on its north edge.
      - 1 in, 0 out
    * - link port
      - output registers of the merger beside the south pins, and ``link_ready`` along the strip to the
-       merger's skid registers
+       merger's skid registers and to the read-data select beside the output SRAMs
      - Metal3, Metal5, Metal2
-     - 1,900
-     - 1,900
+     - 2,700
+     - 2,700
      - \-
      - 6
      - 0 out, 1 ready
@@ -335,8 +335,19 @@ next register or pin. Latency counts the registers from one end of the bus to th
 register that takes the data at a partition or in the strip. A latency marked equal must be the same for
 every partition, and for the reset also for the top logic. Layers other than the planned ones may carry at
 most 10% of a bus's wire. A dash sets no repeater limit. Every switching pin has a buffer beside it, which
-counts as a repeater, and hold repair adds delay cells on the input segments, so the pass-through has two
-buffers and up to two delay cells a bit.
+counts as a repeater, and hold repair adds delay cells on the input segments. The pass-through's stations
+stand at the centre, where the top registers' east and west clock trees meet, so two stations of one bit can
+be clocked from different halves, 0.17 ns apart at the fast corner (route_6), and hold repair can add a
+delay cell on that segment too. A pass-through bit then has two buffers and up to three delay cells.
+
+The core reset rises about 190 um from the synchronizer beside the east pins to the trunk stations in the
+band. Metal3 and Metal5 run horizontally, so that rise and each station's pin drops take the vertical
+Metal2. The link's ready path reaches the select between the skid entries and the read data, which the
+placement puts near the output SRAMs' data pins. Bits 0 to 15 of the western SRAM leave its north edge at
+x 1,694 to 1,969, under the band that the stations fill, and route_6 placed the select of bit 2 past the
+SRAM's western side (x 1,521). With the select up to 300 um west of that side (x 1,390), the path runs
+about 280 um up from the pin to the skid control in the band, 1,090 um west, 1,100 um back east to the
+output registers and 230 um down, or 2,700 um.
 
 The centre of each of a station's registers must lie inside its box, given in um from the die's south-west
 corner. Where a station has a segment limit of its own, it replaces the bus's limit for the segments that end
