@@ -96,12 +96,7 @@ if {$mutate eq "overflow"} {
 }
 
 # global route
-# At the top every clock net that reaches no register clock pin, the trunk and H among them, is held to
-# Metal4 and above, where the trunk's wide rule applies. Left free, the wide nets took default-width Metal3.
 set_route_layers
-if {$level eq "zs_core"} {
-  set_routing_layers -signal $signal_layers -clock Metal4-$max_signal_layer
-}
 pin_access
 set congestion [file join $reports route_congestion.rpt]
 
