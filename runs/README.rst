@@ -31,6 +31,8 @@ release_1  zs_part   release         +0.412    0         +0.038    0         0  
 release_1  zs_core   release         +0.324    0         +0.084    0         0     78.19%, 10,265 cells
 route_6    zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
 route_6    zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+route_7    zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+route_7    zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
 ========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -50,6 +52,7 @@ route_4        c1c12b3    stations placed as groups; the long-bus plan corrected
 route_5        f131e8b    budgets, ``scan_en``, clock trunk and antennas closed; clean build of record
 release_1      03c3e98    release 1.0: release bars and own scripts in one make from a clean build
 route_6        5298081    candidate for 1.1 signed off; bus plan differs on three buses; clock tree open
+route_7        574abfa    run of record of 1.1: route_6's layout, bus plan met; wide clock trial reverted
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst`` and ``route_6.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst`` and ``route_7.rst`` in this folder.
