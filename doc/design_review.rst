@@ -223,7 +223,9 @@ Review of release 1.0
 
 Release 1.0 was read as a chip team would receive it, against the requirements and its own hand-off
 documents. Nothing in it failed sign-off. Each row is a fault that would send the hand-off back, with its fix
-and the run that shows the result, route_6 (the run of record of release 1.1) unless another is named.
+and the run that shows the result. route_7, the run of record of release 1.1, and release_1_1, its release
+run, rebuilt route_6's layout of both levels exactly (equal GDS, netlists and views), so the figures of
+route_6 below hold for both.
 
 .. list-table::
    :header-rows: 1
@@ -254,18 +256,25 @@ and the run that shows the result, route_6 (the run of record of release 1.1) un
        stages from the pin to a partition port. Insertion at the slow corner was 3.23 ns at the top's
        registers, 39% of the period, and at the fast corner 1.43 ns.
      - Open. The top's tree is as in 1.0. ``make clock-skew-core`` now reports the delay, slew and span of
-       every stage from the pin to a partition port and to an APB register, at every corner. Trials of a
-       trunk at the pin's height over the output SRAMs, an H in the strip, three stages to a port and a
-       non-default rule of double width and spacing brought the top's registers to 2.56 to 2.65 ns at the
-       slow corner on their trial routes, but none could be routed: the rule on Metal3 stalled the
-       detailed router for over ten minutes in its third iteration, and without it, or with clock nets
-       held to Metal4 and up, global routing left one to eleven gcells over capacity beside the output
-       SRAMs and the stations.
-     - Open. ``make clock-skew-core``: the top's registers at 3.182 to 3.345 ns, mean 3.285 ns, at the slow
-       corner (3.228 ns in 1.0), 2.117 ns typical and 1.464 ns fast; boundary skew and OCV 0.281 ns slow,
-       0.210 ns typical and 0.161 ns fast against 0.4 ns; clock-pin slew 46.7 ps at the typical corner. A
-       partition port is 1.66 ns after the pin at the slow corner, of which the eight ``buf_16`` stages take
-       0.15 to 0.32 ns each and the partition's own tree adds 1.39 to 1.85 ns.
+       every stage from the pin to a partition port and to an APB register, at every corner. The trial of
+       commit ``ab36676`` runs the trunk at the pin's height to the gap between the output SRAMs and the H
+       bar over them on Metal5, in the gcell row between their straps (y 180 to 187.2 um), five stages to a
+       port, with double width and spacing from Metal4 up and the clock nets above the leaves held to
+       Metal4 and up. Its development build routed with no DRC, met timing in the finish stage (+0.166 ns,
+       hold +0.045 ns) and put the top's registers at 2.258 to 2.592 ns, mean 2.441 ns, at the slow corner,
+       the ports at 0.78 to 0.85 ns, with boundary skew and OCV of 0.340, 0.247 and 0.185 ns. Its global
+       route, though, sent 16 of the 65 calibration inputs through the channel west of ``u_part1``, up to
+       3,542 um against the plan's 1,700, so the bus plan refused it. With Metal4 at its full capacity at
+       the top the inputs kept to the central channel, but the finish stage then ended with a hold miss of
+       29 ps on ``cal_in_data[5]`` and an SRAM output at 0.07 pF (limit 0.06). The trial was reverted
+       (``67e5745``).
+     - Open. ``make clock-skew-core`` on route_6's layout: the top's registers at 3.182 to 3.345 ns, mean
+       3.285 ns, at the slow corner (3.228 ns in 1.0), 2.117 ns typical and 1.464 ns fast; boundary skew and
+       OCV 0.281 ns slow, 0.210 ns typical and 0.161 ns fast against 0.4 ns; clock-pin slew 46.7 ps at the
+       typical corner. A partition port is 1.66 ns after the pin at the slow corner, of which the eight
+       ``buf_16`` stages take 0.15 to 0.32 ns each, and the partition's own tree adds 1.39 to 1.85 ns. In
+       the trial, five stages brought the port to 0.83 ns, and the partition's tree then sets the floor of
+       the mean at about the port's arrival plus 1.6 ns.
    * - H3
      - Neither LEF view carried antenna areas, so the top's antenna check never reached the partition's
        inputs and a chip router could not judge a net to the block's pins.
@@ -312,3 +321,14 @@ and the run that shows the result, route_6 (the run of record of release 1.1) un
        return bits, the slowest stations of 1.0 at up to 1.808 ns, in at most 0.803 ns. The slowest station
        output is now 1.655 ns, on a configuration address stage that drives six long wires and was already
        ``sg13g2_sdfrbpq_2`` in 1.0 (1.525 ns then), the kit's strongest scan flip-flop with reset.
+   * - H7
+     - route_6 differed from the bus plan on three buses. The core reset to ``u_part1``, ``u_part2`` and the
+       top logic had 11% of its wire off Metal3 and Metal5, one calibration bit had 5 repeaters (plan 4)
+       and the link's ready path ran 2,510 um to ``u_merge.link_data[2]`` (plan 1,900).
+     - The plan is corrected with each cause (specification, Long buses). The reset's 190 um rise from the
+       synchronizer to the band can only run on a vertical layer, and takes Metal2. The pass-through's
+       stations straddle the east and west halves of the top's register tree, 0.17 ns apart at the fast
+       corner, so hold repair adds a delay cell on a station segment. The ready path reaches the select
+       between skid and read data, which the placement puts past the western output SRAM's side (x 1,521
+       for bit 2), and is planned to 2,700 um for a select up to 300 um beyond that side.
+     - route_7 and release_1_1, ``make bus-plan``: every planned figure met, on a layout equal to route_6's.

@@ -58,7 +58,7 @@ partition pin without a buffer between them.
 
 .. begin generated antenna
 
-Run route_6, from the LEF views of both levels, which carry the antenna areas of every signal pin.
+Run release_1_1, from the LEF views of both levels, which carry the antenna areas of every signal pin.
 
 ============= =========== ====== ================= ====================== =============================
 level         direction   pins   gate area (um2)   diffusion area (um2)   largest partial metal (um2)
@@ -108,7 +108,7 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run route_6, worst slack of the top.
+Run release_1_1, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
@@ -135,7 +135,7 @@ LEF.
 
 .. begin generated pin table
 
-Run route_6, from the top's LEF abstract.
+Run release_1_1, from the top's LEF abstract.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -183,7 +183,7 @@ the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
-Run route_6, from the top's LEF abstract.
+Run release_1_1, from the top's LEF abstract.
 
 ===== =========== =============== ============ ============ ===================== ============ ==================
 net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
@@ -207,7 +207,7 @@ corner's 1.08 V takes 11% more current.
 
 .. begin generated strap currents
 
-Run route_6, static analysis of the top's sign-off run, 92.11 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 76.76 mA on VDD and 76.76 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+Run release_1_1, static analysis of the top's sign-off run, 92.11 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 76.76 mA on VDD and 76.76 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
 
 ===== =========== ============ ============= =============== ===============
 net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
@@ -245,7 +245,7 @@ partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run route_6 in percent of the 1.2 V of its static analysis.
+Limits of the sign-off configurations, measured in run release_1_1 in percent of the 1.2 V of its static analysis.
 
 =========================== ================= =================== ===================== =============== ============
 level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
@@ -277,7 +277,7 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run route_6, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run release_1_1, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
@@ -303,7 +303,7 @@ a chip or a tester that does not follow the corner uses the last column, which h
 
 .. begin generated func windows
 
-Run route_6, from the hand-off SDC of ``func``.
+Run release_1_1, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== =============== ===================
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
@@ -328,7 +328,7 @@ windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run route_6, from the hand-off SDC of ``shift``.
+Run release_1_1, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== =============== ===================
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
@@ -371,7 +371,7 @@ pins. The chains of the four partitions are equal.
 
 .. begin generated scan chains
 
-Run route_6, from the scan chain reports of both levels.
+Run release_1_1, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin

@@ -1,5 +1,5 @@
-Release notes of the zero-suppression core 1.1 (candidate)
-==========================================================
+Release notes of the zero-suppression core 1.1
+==============================================
 
 ``zs_core`` is the zero-suppression core of a 32-channel TPC front-end ASIC in IHP SG13G2. It takes 32
 channels of 10-bit samples at 10 MS/s, subtracts a pedestal for each time bin, filters, tracks the
@@ -14,17 +14,18 @@ integration needs in "Integration notes".
 Release
 -------
 
-This note describes the candidate for release 1.1: the RTL of commit ``9cfe990`` with simulation checks that
-stop at a scan shift, laid out again and signed off at both levels in route_6, the run of record, made by
-``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``5298081`` with an empty build folder.
-The release run, with the release bars, has not been made, because the bus plan check of route_6 failed
-(Known limitations). The tables of this note and of "Integration notes" are written by ``make
-integration-notes RUN=route_6``. Release 1.0 stays the current release, buildable from the tag ``v1.0``.
+Release 1.1 is the RTL of commit ``9cfe990`` with simulation checks that stop at a scan shift, laid out and
+signed off at both levels from commit ``574abfa``. Its run of record, route_7, was made by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of that commit with an empty build folder, and its release run,
+release_1_1, by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit ``5f3a898``, which
+holds that record, with route_7's build folder. Both ended with every step passed. The release is tagged
+``v1.1`` at ``5f3a898``, and release 1.0 stays buildable from the tag ``v1.0``. The tables of this note and
+of "Integration notes" are written by ``make integration-notes RUN=release_1_1``.
 
 ============================ =====================================================
-run of the figures below     route_6 (record, own scripts in the same make)
-source commit                ``5298081``
-release run                  not made
+run of the figures below     release_1_1 (release bars, own scripts in the same make)
+run of record                route_7, from commit ``574abfa``
+release commit and tag       ``5f3a898``, ``v1.1``
 ============================ =====================================================
 
 Changes from 1.0
@@ -32,7 +33,8 @@ Changes from 1.0
 
 Release 1.0 was read as a chip team would receive it, and six faults were found that would send the
 hand-off back. Five are fixed at their cause and one stays open, each with its row (H1 to H6) in "Design
-review" (Review of release 1.0). The RTL is unchanged.
+review" (Review of release 1.0). The RTL is unchanged, apart from simulation checks that stop at a scan
+shift.
 
 - Scan timing (H1). ``shift`` now times ``clk`` and ``pclk`` as the tester runs them, in phase with both
   pulsed in every shift and capture cycle, setup and hold, with no exception between them. ``scan_en`` has
@@ -41,7 +43,7 @@ review" (Review of release 1.0). The RTL is unchanged.
   at every corner.
 - Clock distribution (H2) is not changed and stays open. ``make clock-skew-core`` now reports every stage
   from the pin to a partition port at each corner, and "Known limitations" gives where the insertion goes
-  and why the trials of a wide, shorter trunk and H did not reach a routed layout.
+  and why the trial of a wide, shorter trunk and H was not released.
 - Antenna data (H3). Both LEF views carry the gate, diffusion, partial metal and partial cut areas of every
   pin, written from the routed databases, and the top's flow and sign-off read the annotated partition.
 - Supply hand-off (H4). "Integration notes" gives each level's measured drop and limit, the current at
@@ -54,6 +56,11 @@ review" (Review of release 1.0). The RTL is unchanged.
   155 of 588 take ``sg13g2_sdfrbpq_2``. The slowest station output is 1.655 ns at the slow corner,
   against 1.808 ns in 1.0, and the last reset station switches in 0.232 ns (0.993 ns).
 - The GDS files and the hand-off SPEF carry no date, so a rebuild reproduces ``views/manifest.tsv``.
+  route_7 and release_1_1 reproduced route_6's manifest, every file's size and SHA-256.
+- The plan of the long buses gives the causes of three differences that route_6 showed (H7): the core
+  reset rises to the band on Metal2, a pass-through bit may carry a delay cell where its stations sit on
+  different halves of the top's register tree, and the link's ready path reaches a read-data select
+  beside the western output SRAM (planned to 2,700 um).
 
 The delivered files are those of ``make handoff`` for both levels: GDS, LEF, Liberty at three corners,
 netlist, SPEF at three corners and an SDC for each mode and corner that a plain STA session reads. Each
@@ -68,14 +75,14 @@ configuration.
 
 .. begin generated sign-off figures
 
-Run route_6, from the sign-off runs of both levels.
+Run release_1_1, from the sign-off runs of both levels.
 
 ================================== ================== ======================
 figure                             ``zs_part``        ``zs_core``
 ================================== ================== ======================
 verdict                            SIGNOFF PASS       SIGNOFF PASS
-run with the release bars          no                 no
-checks passed, not applicable      30, 4              31, 3
+run with the release bars          yes                yes
+checks passed, not applicable      31, 3              32, 2
 worst setup slack                  +0.412 ns          +0.467 ns
 worst hold slack                   +0.038 ns          +0.036 ns
 static drop                        0.078%             0.445%
@@ -92,7 +99,7 @@ placed cells                       18,927             10,390
 .. end generated sign-off figures
 
 The project's own checks cover what the sign-off command does not measure, and passed in the same make
-as release_1's sign-off runs:
+as release_1_1's sign-off runs:
 
 - flat timing of both levels linked, ``func`` and ``shift`` at the slow and fast corners;
 - boundary skew and OCV of the top's clock tree against the 0.4 ns budget;
@@ -102,6 +109,7 @@ as release_1's sign-off runs:
   spacing;
 - the bus plan against the specification's "Long buses" section and the partition budgets against the
   top's routed paths, with no difference;
+- a scan test with random data followed by reset on the routed netlists of both levels;
 - the stricter antenna deck of the kit's notes on both GDS, with no item.
 
 The hand-off files are checked by ``make handoff``: both levels timed from them alone in OpenSTA are
@@ -122,20 +130,13 @@ Not signed off
 Known limitations
 -----------------
 
-- The bus plan of route_6 differs from "Specification of the zero-suppression core" (Long buses) on three
-  buses: the core reset to ``u_part1``, ``u_part2`` and the top logic has 11% of its wire on layers other
-  than Metal3 and Metal5 (limit 10%), one bit of the calibration pass-through has 5 repeaters (plan 4,
-  hold cells of the fast corner counted), and the link port's ready path runs 2,510 um from ``link_ready``
-  to ``u_merge.link_data[2]`` (plan 1,900 um), although that register stands 50 um from its pin. Timing
-  is met on all three. Until the layout or the plan is corrected, 1.1 is not released.
 - The mean clock insertion at the top's registers at the slow corner is 3.285 ns, 39% of the period,
   above the 2.5 ns aimed at. The partition's own tree takes 1.62 ns of it (the middle of its view's 1.39 to
   1.85 ns), and the top's trunk, arms and branches, eight ``buf_16`` stages on default-rule Metal3 and
-  Metal5, 1.66 ns to a partition port. TopMetal1, the top's only layer of lower resistance, runs
-  upright between its straps and cannot carry the horizontal runs. Trials of a trunk over the output
-  SRAMs, three stages to a port and a non-default rule of double width and spacing reached 2.56 to 2.65 ns
-  on their trial routes, but the rule on Metal3 stalled the detailed router, and without it global routing
-  left one to eleven gcells over capacity beside the output SRAMs and the stations.
+  Metal5, 1.66 ns to a partition port. A trial with the H over the output SRAMs on Metal5, five stages to
+  a port and a rule of double width and spacing routed without DRC and reached 2.441 ns, but it sent 16
+  calibration inputs around the channel west of ``u_part1``, and with that corrected its finish stage
+  missed hold by 29 ps (run record route_7). It is not part of 1.1.
 - For up to five ``clk`` cycles after ``test_mode`` falls, the partitions run on the data that the scan
   test left in them, before the reset that the stations carry reaches them, because the reset
   synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal SRAM in those
@@ -149,7 +150,7 @@ Known limitations
 - The top's own logic ends as 10,390 cells against a plan of 11,000, and the partition as 18,927
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.
-- Eight of the 100 mutants drawn over both levels (30 and 20 at each) are left alive in route_6, the same as
+- Eight of the 100 mutants drawn over both levels (30 and 20 at each) are left alive in release_1_1, the same as
   in 1.0 less the DAMAGED counter's bit 7, which ``test=damage`` catches. Two need the 16-bit DAMAGED
   counter to saturate (about 65,500 damaged clusters). The other six change nothing that the interface lets
   an output show, such as a register without reset that is cleared within the minimum reset length, or

@@ -8,32 +8,34 @@ figures on the extracted layout, with hold at the fast corner. Hold is not repai
 is not reported here. Overflow is the global-route estimate after placement. DRC counts are given only
 where detailed routing ran. A dash marks a figure that the run did not produce or whose log was not kept.
 
-========== ========= =============== ========= ========= ========= ========= ===== ==============================
-run        level     stage reached   WNS (ns)  TNS (ns)  hold (ns) overflow  DRC   area
-========== ========= =============== ========= ========= ========= ========= ===== ==============================
-taps_count zs_part   synthesis       --        --        --        --        --    14,674 cells at 4 taps
-place_1    zs_part   placement       -2.117    --        --        0         --    1190 x 1001.7 um, 52%
-place_1    zs_core   placement       -4.272    --        --        0         --    --
-place_2    zs_part   placement       -0.183    -1.32     --        0         --    1190 x 918.54 um, 17,290 cells
-place_2    zs_core   placement       +0.386    0         --        0         --    4889.36 x 1283.54 um
-place_3    zs_part   placement       +0.679    0         --        0         --    1190 x 918.54 um, 17,206 cells
-place_3    zs_core   placement       +0.480    0         --        0         --    4889.36 x 1283.54 um, 7,784
-route_1    zs_part   sign-off        +0.179    0         +0.037    0         0     57.01%, 18,778 cells
-route_1    zs_core   sign-off        +0.450    0         +0.067    0         0     78.14%, 10,261 cells
-route_2    zs_part   sign-off        +0.561    0         +0.040    0         0     56.70%, 18,859 cells
-route_2    zs_core   routed (flow)   +0.169    0         +0.070    0         0     78.17%
-route_3    zs_part   sign-off        +0.545    0         +0.042    0         0     56.71%, 18,871 cells
-route_3    zs_core   sign-off        +0.428    0         +0.054    0         0     78.19%, 10,153 cells
-route_4    zs_core   sign-off timing +0.268    0         +0.053    0         0     78.20%, 10,230 cells
-route_5    zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
-route_5    zs_core   sign-off        +0.324    0         +0.084    0         0     78.19%, 10,265 cells
-release_1  zs_part   release         +0.412    0         +0.038    0         0     56.74%, 18,927 cells
-release_1  zs_core   release         +0.324    0         +0.084    0         0     78.19%, 10,265 cells
-route_6    zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
-route_6    zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
-route_7    zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
-route_7    zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
-========== ========= =============== ========= ========= ========= ========= ===== ==============================
+=========== ========= =============== ========= ========= ========= ========= ===== ==============================
+run         level     stage reached   WNS (ns)  TNS (ns)  hold (ns) overflow  DRC   area
+=========== ========= =============== ========= ========= ========= ========= ===== ==============================
+taps_count  zs_part   synthesis       --        --        --        --        --    14,674 cells at 4 taps
+place_1     zs_part   placement       -2.117    --        --        0         --    1190 x 1001.7 um, 52%
+place_1     zs_core   placement       -4.272    --        --        0         --    --
+place_2     zs_part   placement       -0.183    -1.32     --        0         --    1190 x 918.54 um, 17,290 cells
+place_2     zs_core   placement       +0.386    0         --        0         --    4889.36 x 1283.54 um
+place_3     zs_part   placement       +0.679    0         --        0         --    1190 x 918.54 um, 17,206 cells
+place_3     zs_core   placement       +0.480    0         --        0         --    4889.36 x 1283.54 um, 7,784
+route_1     zs_part   sign-off        +0.179    0         +0.037    0         0     57.01%, 18,778 cells
+route_1     zs_core   sign-off        +0.450    0         +0.067    0         0     78.14%, 10,261 cells
+route_2     zs_part   sign-off        +0.561    0         +0.040    0         0     56.70%, 18,859 cells
+route_2     zs_core   routed (flow)   +0.169    0         +0.070    0         0     78.17%
+route_3     zs_part   sign-off        +0.545    0         +0.042    0         0     56.71%, 18,871 cells
+route_3     zs_core   sign-off        +0.428    0         +0.054    0         0     78.19%, 10,153 cells
+route_4     zs_core   sign-off timing +0.268    0         +0.053    0         0     78.20%, 10,230 cells
+route_5     zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+route_5     zs_core   sign-off        +0.324    0         +0.084    0         0     78.19%, 10,265 cells
+release_1   zs_part   release         +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+release_1   zs_core   release         +0.324    0         +0.084    0         0     78.19%, 10,265 cells
+route_6     zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+route_6     zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+route_7     zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+route_7     zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+release_1_1 zs_part   release         +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+release_1_1 zs_core   release         +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+=========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
 -------
@@ -53,6 +55,7 @@ route_5        f131e8b    budgets, ``scan_en``, clock trunk and antennas closed;
 release_1      03c3e98    release 1.0: release bars and own scripts in one make from a clean build
 route_6        5298081    candidate for 1.1 signed off; bus plan differs on three buses; clock tree open
 route_7        574abfa    run of record of 1.1: route_6's layout, bus plan met; wide clock trial reverted
+release_1_1    5f3a898    release 1.1: release bars and own scripts in one make, tag ``v1.1``
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst`` and ``route_7.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst`` and ``release_1_1.rst`` in this folder.

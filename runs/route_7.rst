@@ -2,7 +2,7 @@ Run of record of 1.1: route_6's layout against the corrected bus plan
 ======================================================================
 
 Both levels built from a clean clone of commit ``574abfa`` in a folder beside the checkout, with an empty
-build folder, by ``make signoff SIGNOFF_FLAGS=--record``. Against route_5 the sources are route_6's with two
+build folder, by ``make signoff SIGNOFF_FLAGS=--record``. Its sources are route_6's with two
 changes: the top's flow SDC gives hold between ``clk`` and ``pclk`` as a minimum delay of zero
 (``60f6775``), and the specification's plan of the long buses gives the causes of route_6's three
 differences (``574abfa``). Neither changes the layout. The make ended with ``signoff: all steps passed``.
@@ -82,19 +82,19 @@ double width and spacing from Metal4 up, and the clock nets above the leaves hel
 routing stage. Earlier trials with the bar in the band had left 2 to 6 gcells over capacity beside the
 SRAMs' corners, where the wide wire met the stations' buses.
 
-========================================== =================== =================== ====================
+========================================== =================== ==================== ====================
 figure, slow corner unless named           route_6 (released)  trial, eight threads trial, Metal4 full
-========================================== =================== =================== ====================
-partition ports                            1.66 to 1.67 ns     0.78 to 0.85 ns     not measured
-top registers, mean                        3.285 ns            2.441 ns            not measured
-boundary skew and OCV, slow / typ / fast   0.281 / 0.210 /     0.340 / 0.247 /     not measured
+========================================== =================== ==================== ====================
+partition ports                            1.66 to 1.67 ns     0.78 to 0.85 ns      not measured
+top registers, mean                        3.285 ns            2.441 ns             not measured
+boundary skew and OCV, slow / typ / fast   0.281 / 0.210 /     0.340 / 0.247 /      not measured
                                            0.161 ns            0.185 ns
-detailed routing                           0 DRC               0 DRC               0 DRC
-finish stage                               +0.467 / +0.036 ns  +0.166 / +0.045 ns  refused: hold
-                                                                                   -0.029 ns, 1 cap miss
-calibration inputs off the central channel 0                   16 of 65, up to     0
+detailed routing                           0 DRC               0 DRC                0 DRC
+finish stage, setup / hold                 +0.480 / +0.036 ns  +0.166 / +0.045 ns   refused: hold
+                                                                                    -0.029 ns, 1 cap miss
+calibration inputs off the central channel 0                   16 of 65, up to      0
                                                                3,542 um
-========================================== =================== =================== ====================
+========================================== =================== ==================== ====================
 
 The trial was built at eight threads, where the flow runs at four, and its bus traces showed 16
 calibration inputs routed through the channel west of ``u_part1``: the global router took them along the

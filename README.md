@@ -10,60 +10,59 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 1.0, with the candidate for 1.1 signed off** (release 1.0: tag `v1.0`, commit `03c3e98`,
-release run release_1). The candidate for 1.1 fixes five of six faults found in a reading of release 1.0:
-scan timing as the tester drives it, antenna data in the LEF views, the supply hand-off, a test of scan test
-followed by reset, and the drive of the station registers. The sixth, a shorter and wider clock trunk and H,
-stays open. Each has its row in `doc/design_review.rst`. Its run of record, route_6, from a clean clone of
-commit `5298081` with an empty build folder, gave `SIGNOFF PASS zs_part` and `SIGNOFF PASS zs_core`
-(30 and 31 checks with the record written), but the bus plan check failed on three buses (Open items), so the release run of 1.1 has
-not been made. The RTL is that of commit `9cfe990` with simulation checks that stop at a scan shift
-(partition 1190 x 922.32 um at 51.93% at the floorplan). `signoff/pending` is empty. The release notes and
-the integration notes in `doc/` are written from route_6, and `views/manifest.tsv` gives the size and
-SHA-256 of every hand-off file of that run, which a rebuild of commit `5298081` reproduces. Since route_6 the
-top's flow SDC gives hold between `clk` and `pclk` as a minimum delay of zero (commit `60f6775`, for a
-warning of `check-sdc`), so the committed views belong to route_6's layout and the next record is built
-anew.
+**Status: release 1.1** (tag `v1.1`, commit `5f3a898`, release run release_1_1; release 1.0 stays at tag
+`v1.0`). Release 1.1 fixes five of six faults found in a reading of release 1.0: scan timing as the
+tester drives it, antenna data in the LEF views, the supply hand-off, a test of scan test followed by
+reset, and the drive of the station registers. The sixth, a shorter and wider clock trunk and H, stays open
+(Open items). Each has its row in `doc/design_review.rst`, as has the corrected plan of the long buses.
+The run of record, route_7, from a clean clone of commit `574abfa` with an empty build folder, and the
+release run, release_1_1, from a clean clone of `5f3a898` with route_7's build folder, both gave `SIGNOFF
+PASS zs_part` and `SIGNOFF PASS zs_core` (30 and 31 checks with the record, 31 and 32 with the release
+bars), with every own script passing in the same make.
+Both rebuilt route_6's layout exactly. The RTL is that of commit `9cfe990` with simulation checks that stop
+at a scan shift (partition 1190 x 922.32 um at 51.93% at the floorplan). `signoff/pending` is empty. The
+release notes and the integration notes in `doc/` are written from release_1_1, and `views/manifest.tsv`
+gives the size and SHA-256 of every hand-off file of that run, which a rebuild reproduces.
 
 ## Targets and results
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, route_6, 5298081 |
-| calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, route_6, 5298081 |
-| bench runs | at most 12, under 40 s | 12 runs, 5.9 s in Verilator, one after another | `signoff`, route_6, 5298081 |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 18 of 20 | `signoff`, route_6, 5298081 |
-| line and branch coverage | 90% | lines and branches 100% at both levels (2 exclusions with reasons) | `signoff`, route_6, 5298081 |
-| partition size | about 16,000 cells | 14,733 synthesized, 17,295 placed, 18,927 at the end | `make size-figures`, route_6, 5298081 |
-| top's own size | about 11,000 cells | 5,474 synthesized, 7,925 placed, 10,390 at the end (off plan) | `make size-figures`, route_6, 5298081 |
+| throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, release_1_1, 5f3a898 |
+| calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, release_1_1, 5f3a898 |
+| bench runs | at most 12, under 40 s | 12 runs, 5.9 s in Verilator, one after another | `signoff`, release_1_1, 5f3a898 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 18 of 20 | `signoff`, release_1_1, 5f3a898 |
+| line and branch coverage | 90% | lines and branches 100% at both levels (2 exclusions with reasons) | `signoff`, release_1_1, 5f3a898 |
+| partition size | about 16,000 cells | 14,733 synthesized, 17,295 placed, 18,927 at the end | `make size-figures`, release_1_1, 5f3a898 |
+| top's own size | about 11,000 cells | 5,474 synthesized, 7,925 placed, 10,390 at the end (off plan) | `make size-figures`, release_1_1, 5f3a898 |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
-| partition utilization | 52% | 51.93% at the floorplan, 53.27% placed | `make size-figures`, route_6, 5298081 |
-| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, route_6, 5298081 |
-| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, route_6, 5298081 |
-| placed setup WNS, slow corner, partition | at least -0.42 ns | +0.450 ns, TNS 0 | placement stage, route_6, 5298081 |
-| placed setup WNS, slow corner, top | at least -0.42 ns | +0.505 ns, TNS 0 | placement stage, route_6, 5298081 |
-| global-route overflow after placement | 0 | 0 at both levels | placement stage, route_6, 5298081 |
-| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.74% routed (clock tree, hold and port buffers added) | route_6, 5298081 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks with the record | `make signoff SIGNOFF_FLAGS=--record`, route_6, 5298081 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks with the record | `make signoff SIGNOFF_FLAGS=--record`, route_6, 5298081 |
-| partition setup / hold slack | 0 or more | +0.412 ns slow / +0.038 ns fast | `signoff`, route_6, 5298081 |
-| partition static drop | 1.5% | 0.078% | `signoff`, route_6, 5298081 |
-| top setup / hold slack | 0 or more | +0.467 ns slow / +0.036 ns fast | `signoff`, route_6, 5298081 |
-| top static drop | 1.4% | 0.445% | `signoff`, route_6, 5298081 |
-| DRC, LVS | clean | 0 and clean at both levels | `signoff`, route_6, 5298081 |
-| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 46.7 ps top | `signoff`, route_6, 5298081 |
-| boundary skew and OCV | 0.4 ns | 0.088 + 0.192 = 0.281 ns slow, 0.210 ns typical, 0.161 ns fast | `make clock-skew-core`, route_6, 5298081 |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, route_6, 5298081 |
-| scan test then reset | no SRAM written, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates`, route_6, 5298081 |
-| flat timing, both levels linked | 0 or more | func +0.483 ns setup slow, +0.030 ns hold fast; shift +7.672 / +0.030 ns | `make flat-timing`, route_6, 5298081 |
-| `scan_en` timed in shift | the tester's window at every corner | 10 ns from the mean clock arrival at the top like every input, 3.12 to 11.54 ns after the `clk` pin at every corner; `clk` and `pclk` in phase, setup and hold; shift setup +7.672 ns top, +12.685 ns partition | `signoff`, route_6, 5298081 |
-| top clock insertion, slow corner | mean below 2.5 ns | top registers 3.182 to 3.345 ns, mean 3.285 ns, as in 1.0 (3.228 ns); open | `make clock-skew-core`, route_6, 5298081 |
-| station drive | each station sized for its planned load | 155 of 588 `sg13g2_sdfrbpq_2`; slowest output 1.655 ns slow (1.0: 1.808 ns), last reset station 0.232 ns (1.0: 0.993 ns) | `make station-drive`, route_6, 5298081 |
-| long buses | as the specification plans | 20 buses, 19 stations in their boxes, 18 budget rows; three buses differ (open items) | `make bus-plan`, route_6, 5298081 |
-| antenna data in the LEF views | gate and diffusion area of every pin that reaches a cell | partition: gate 120, diffusion 56, metal 176 of 178 pins; top: 451, 168 and 633 of 635 | `make views`, route_6, 5298081 |
-| stricter antenna deck | no net over 200 | 0 items at both levels | `make antenna-strict`, route_6, 5298081 |
-| top gate-level simulation | all runs pass | 24 of 24 | `signoff`, route_6, 5298081 |
-| hand-off rebuild | the manifest reproduced | `views/manifest.tsv` of route_6 equal to that of a development build of the same flow, GDS and SPEF included | `make handoff`, route_6, 5298081 |
+| partition utilization | 52% | 51.93% at the floorplan, 53.27% placed | `make size-figures`, release_1_1, 5f3a898 |
+| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, release_1_1, 5f3a898 |
+| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, release_1_1, 5f3a898 |
+| placed setup WNS, slow corner, partition | at least -0.42 ns | +0.450 ns, TNS 0 | placement stage, route_7 (reused by release_1_1), 574abfa |
+| placed setup WNS, slow corner, top | at least -0.42 ns | +0.505 ns, TNS 0 | placement stage, route_7 (reused by release_1_1), 574abfa |
+| global-route overflow after placement | 0 | 0 at both levels | placement stage, route_7 (reused by release_1_1), 574abfa |
+| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.74% routed (clock tree, hold and port buffers added) | release_1_1, 5f3a898 |
+| partition sign-off | SIGNOFF PASS | PASS, 31 checks with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_1, 5f3a898 |
+| top sign-off | SIGNOFF PASS | PASS, 32 checks with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_1, 5f3a898 |
+| partition setup / hold slack | 0 or more | +0.412 ns slow / +0.038 ns fast | `signoff`, release_1_1, 5f3a898 |
+| partition static drop | 1.5% | 0.078% | `signoff`, release_1_1, 5f3a898 |
+| top setup / hold slack | 0 or more | +0.467 ns slow / +0.036 ns fast | `signoff`, release_1_1, 5f3a898 |
+| top static drop | 1.4% | 0.445% | `signoff`, release_1_1, 5f3a898 |
+| DRC, LVS | clean | 0 and clean at both levels | `signoff`, release_1_1, 5f3a898 |
+| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 46.7 ps top | `signoff`, release_1_1, 5f3a898 |
+| boundary skew and OCV | 0.4 ns | 0.088 + 0.192 = 0.281 ns slow, 0.210 ns typical, 0.161 ns fast | `make clock-skew-core`, release_1_1, 5f3a898 |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, release_1_1, 5f3a898 |
+| scan test then reset | no SRAM written, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates`, release_1_1, 5f3a898 |
+| flat timing, both levels linked | 0 or more | func +0.483 ns setup slow, +0.030 ns hold fast; shift +7.672 / +0.030 ns | `make flat-timing`, release_1_1, 5f3a898 |
+| `scan_en` timed in shift | the tester's window at every corner | 10 ns from the mean clock arrival at the top like every input, 3.12 to 11.54 ns after the `clk` pin at every corner; `clk` and `pclk` in phase, setup and hold; shift setup +7.672 ns top, +12.685 ns partition | `signoff`, release_1_1, 5f3a898 |
+| top clock insertion, slow corner | mean below 2.5 ns | top registers 3.182 to 3.345 ns, mean 3.285 ns, as in 1.0 (3.228 ns); open, a reverted trial reached 2.441 ns (route_7) | `make clock-skew-core`, release_1_1, 5f3a898 |
+| station drive | each station sized for its planned load | 155 of 588 `sg13g2_sdfrbpq_2`; slowest output 1.655 ns slow (1.0: 1.808 ns), last reset station 0.232 ns (1.0: 0.993 ns) | `make station-drive`, release_1_1, 5f3a898 |
+| long buses | as the specification plans | 20 buses, 19 stations in their boxes, 18 budget rows, every planned figure met | `make bus-plan`, release_1_1, 5f3a898 |
+| antenna data in the LEF views | gate and diffusion area of every pin that reaches a cell | partition: gate 120, diffusion 56, metal 176 of 178 pins; top: 451, 168 and 633 of 635 | `make views`, release_1_1, 5f3a898 |
+| stricter antenna deck | no net over 200 | 0 items at both levels | `make antenna-strict`, release_1_1, 5f3a898 |
+| top gate-level simulation | all runs pass | 24 of 24 | `signoff`, release_1_1, 5f3a898 |
+| hand-off rebuild | the manifest reproduced | `views/manifest.tsv` of release_1_1 equal to route_7's and route_6's, GDS and SPEF included | `make handoff`, release_1_1, 5f3a898 |
 
 ## Layout of the repository
 
@@ -137,18 +136,12 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
 
 ## Open items
 
-- Release 1.1 is not made yet. Its run of record, route_6, signed off both levels, but its bus plan check
-  failed on three buses (below), so the release run, with the release bars, waits for them.
-- The bus plan differs from the specification's "Long buses" in route_6: the core reset to `u_part1`,
-  `u_part2` and the top logic has 11% of its wire on layers other than Metal3 and Metal5 (limit 10%), one
-  bit of the calibration pass-through has 5 repeaters (plan 4, hold cells at the fast corner counted), and
-  the link port's ready path runs 2,510 um from `link_ready` to `u_merge.link_data[2]` (plan 1,900 um),
-  although that register stands 50 um from its pin. The cause of each is not found yet.
 - The top's clock tree is route_5's, eight `buf_16` stages from the pin to a partition port, and its
-  registers sit at 3.285 ns mean at the slow corner, over the 2.5 ns aimed at. Trials of a shorter tree
-  with a non-default rule of double width and spacing reached 2.56 to 2.65 ns on their trial routes, but
-  either left gcells over capacity at the routing gate or stalled the detailed router (run record
-  route_6).
+  registers sit at 3.285 ns mean at the slow corner, over the 2.5 ns aimed at. The trial of commit
+  `ab36676` (an H over the output SRAMs on Metal5, five stages to a port, double width and spacing) routed
+  without DRC and put them at 2.441 ns, but its global route sent 16 calibration inputs around the channel
+  west of `u_part1`, and with Metal4's full capacity given back at the top, which cured that, the finish
+  stage missed hold by 29 ps and an SRAM output's capacitance limit (run record route_7). It was reverted.
 - At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
   is not checked, since the block carries no metal fill.
 - Sized stations reach `sg13g2_sdfrbpq_2`, the kit's strongest scan flip-flop with reset, and the
@@ -158,7 +151,7 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
   the stations carry reaches them, so a pedestal write is possible then (none seen in 20 seeds of `make
   scan-reset-gates`). The interface asks for the pedestals to be loaded again after a scan test.
 - `make route-refusals-bad` is not part of `make signoff`. Its commands ran on release_1's partition, whose
-  layout route_6 keeps, each damage refused as it must.
+  layout release 1.1 keeps, each damage refused as it must.
 - An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow. The finish
   stage's check reads slew, capacitance, fanout, setup and hold but not the parasitics' completeness;
   sign-off's parasitics check finds it.
@@ -166,7 +159,7 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
   not on the same layers need rows of their own (the streams of `u_part1` and `u_part2`).
 - The top's own logic places as 7,925 and ends as 10,390 cells against the plan's 11,000; the partition places as 17,295
   and ends as 18,927 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
-- The eight mutants left alive in route_6, the same as at `4b42a49`, were each traced through the RTL and the
+- The eight mutants left alive in release_1_1, the same as at `4b42a49`, were each traced through the RTL and the
   interface, and none has an output that a short run can change. Two need the
   16-bit DAMAGED counter to reach its saturation, about 65,500 damaged clusters. The other six change
   nothing that the interface lets an output show: a register that is cleared within the minimum reset
