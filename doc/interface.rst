@@ -136,8 +136,8 @@ complement. ``sat12(v)`` limits v to the range -2048 to 2047.
    ``f = sat12((C[0]*x[n] + C[1]*x[n-1] + ... + C[N-1]*x[n-N+1]) >>> 10)``, an arithmetic shift that rounds
    toward minus infinity. Values of x before the core reset count as 0.
 3. Detection. With the committed baseline B of the channel (signed 12 bits, 0 after reset),
-   ``d = f - B`` in 13 bits. The sample is *above* when ``d > THRESHOLD`` (signed 12 bits). Its *level*
-   is d limited to the range 0 to 1023.
+   ``d = f - B`` in 13 bits. The sample is *above* when ``d > THRESHOLD`` (signed 12 bits) and its
+   channel's bit of CHANNEL_MASK in use is 0. Its *level* is d limited to the range 0 to 1023.
 4. Membership. A sample n is a cluster member when any of the samples n-2 to n+3 of its channel is above.
    Samples taken before the core reset are never above and never members. Member n is therefore known when
    sample n+3 has been processed.
@@ -277,6 +277,7 @@ offset              name         access reset        function
 ``0x20``            THRESHOLD    RW     ``0x040``    shadow, bits ``[11:0]``, signed
 ``0x24``            STEP         RW     ``0x01``     shadow, bits ``[7:0]``, unsigned
 ``0x28``            BIN_SHIFT    RW     ``0x0``      shadow, bits ``[3:0]``
+``0x2C``            CHANNEL_MASK RW     ``0x00``     shadow, bits ``[7:0]``, bit c masks local channel c
 ``0x40``            DAMAGED      RC     0            damaged clusters, 16 bits, saturating
 ``0x44``            LOST         RC     0            lost clusters, 16 bits, saturating
 ``0x48``            FREE_BLOCKS  RO     64           free blocks of the pool, bits ``[6:0]``
@@ -285,6 +286,15 @@ offset              name         access reset        function
 Coefficient 0 resets to ``0x400`` (1.0) and the others to 0, so after reset the filter passes x unchanged.
 RC registers clear to 0 on any write. Shadow registers are read back as written. The values in use change
 only at a commit.
+
+Channel mask. CHANNEL_MASK is added in release 1.2. Bit c of a partition's mask masks its local channel c,
+which is global channel ``8*N + c`` of ``u_partN``. A sample of a masked channel is never above, and every
+other rule applies unchanged: its samples are members only through above samples of their own channel
+before the mask took effect, its baseline keeps tracking, and a cluster that is open when the mask takes
+effect ends with the post-samples of its last above sample. A masked channel therefore takes no descriptor
+and no block once its open cluster has closed, which keeps a noisy or dead channel from filling its
+partition's queue and pool. Like every shadow register, the mask is reset by ``rst_n`` and not by
+``preset_n``, is written through the broadcast page or a partition's page, and comes into use at a commit.
 
 Commit and heartbeat. A write to COMMIT sends one apply pulse to all four partitions, which take their shadow
 values into use from the first sample of the next frame whose heartbeat reaches the partitions after the

@@ -580,3 +580,50 @@ and ``zs_readout`` stop at a scan shift until the next reset, since the gate-lev
 on the top's final netlist, where random data is shifted into the top's chains, failed on them (assertion
 in ``zs_cluster``). ``zs_readout`` takes ``scan_en`` for that. Synthesis reads none of it: the synthesized netlists differ from
 those of 1.0 only in the source line numbers of their attributes, and the routed partition is equal.
+
+Channel mask ECO
+----------------
+
+Release 1.2 adds CHANNEL_MASK ("Interface of the zero-suppression core", Registers) as a functional ECO on
+the routed databases of release 1.1. Chip integration plans around 1.1's outline, pins, ports and clock
+trees, so the ECO keeps them at both levels, and release 1.1 stays buildable from the same commit. The RTL
+under ``rtl/`` stays at 1.1. The change lives as patches under ``eco/``, which ``make eco-sources`` applies
+to copies of ``rtl/`` and ``tb/``.
+
+=========== ========================================== ====================================================
+level       registers                                  change
+=========== ========================================== ====================================================
+partition   ``u_regs.channel_mask[7:0]``               new shadow register, word 11
+partition   ``u_baseline.active_mask[7:0]``            new, the mask in use, loaded with the threshold
+partition   ``u_baseline.b_above``                     low for a channel that the mask in use masks
+partition   ``u_regs.rdata_q[7:0]``                    read data of word 11
+top         ``u_apb`` decode state and response        refusal of word 11 while a commit is pending
+=========== ========================================== ====================================================
+
+The mask takes effect where the threshold does: ``active_mask`` loads at the first sample of a period with
+``in_apply``, and ``b_above`` reads it with the threshold in the same stage, so all 32 channels switch at
+the same sample.
+
+Each level's ECO is a chain of scripted stages under ``make``, and reads 1.1's routed database without
+writing it.
+
+1. The patched RTL is synthesized with 1.1's synthesis settings. That netlist is the reference for
+   equivalence.
+2. Both netlists are simulated with the same random values on every register output, port and macro
+   output, registers matched by name. A register that is new, or whose next-state values differ, is a
+   changed register. Its fan-in cone in the patched netlist is copied into the database, back to the first
+   nets whose values equal those of a net already in the database, which it then reads. Sign-off's
+   equivalence check proves the result.
+3. Cells of the database that drive nothing afterwards are removed.
+4. Each new flip-flop is a scan flip-flop, clocked from the nearest leaf buffer of the tree that has fanout
+   to spare, and stitched into the chain link nearest to it.
+5. New cells start at the centre of their pins and are legalized with every cell of 1.1 held. Setup and
+   hold are repaired with new cells only.
+6. The changed nets are routed incrementally, antennas are repaired, and the finish stage's fill,
+   extraction, checks, GDS and views follow.
+7. The top's ECO reads the ECO'd partition's LEF, Liberty, GDS and netlist.
+
+Each level has a sign-off configuration of its own for the ECO, which includes the level's limits and
+holds the layout of 1.1 as frozen: ports, pins, pin order, outline, placement and the clock tree, except
+the new flip-flops and the cells that the ECO removes or must move, each listed with its reason. Its goals
+are at most 200 added cells in the partition and 50 at the top, and at most 10 moved cells at each level.
