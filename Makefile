@@ -882,3 +882,19 @@ size-figures:
 station-drive:
 	LEVEL=zs_core ODB=$(CORE)/final.odb SPEF=$(CORE)/final_slow.spef openroad -exit -no_splash -threads 2 \
 	  scripts/station_drive.tcl | grep "^station drive\|^ERROR"
+
+# release 1.2: the channel-mask ECO
+# rtl/ and tb/ stay at release 1.1; eco/ holds the change as patches, applied here to copies
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/applied.stamp
+
+$(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv) FORCE
+	$(call stamp)
+	@if [ ! -f $(ECO_SRC)/applied ] || ! cmp -s $@ $(ECO_SRC)/applied; then \
+	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
+	  cp $@ $(ECO_SRC)/applied && echo "eco-sources: $(words $(ECO_PATCHES)) patches applied"; fi
