@@ -332,3 +332,160 @@ route_6 below hold for both.
        between skid and read data, which the placement puts past the western output SRAM's side (x 1,521
        for bit 2), and is planned to 2,700 um for a select up to 300 um beyond that side.
      - route_7 and release_1_1, ``make bus-plan``: every planned figure met, on a layout equal to route_6's.
+
+Review of the channel mask
+--------------------------
+
+The interface text of CHANNEL_MASK and the plan of its ECO (specification, Channel mask ECO) were read
+before the patch was written, by a reviewer who had no part in the change, with cases worked through the
+text and the 1.1 RTL. Rows M1 to M6 changed the text as their last column says. Rows E1 to E6 are the
+cases that the bench and the ECO's own checks must fail when broken. The runs that cover each row are
+named in the release notes of 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 30 38
+
+   * - id
+     - case
+     - reading of the text
+     - fix, and the test that must cover it
+   * - M1
+     - Membership of samples taken while the channel is masked, at the end of the mask.
+     - "Interface of the zero-suppression core" (Registers, Channel mask) says that a masked channel's
+       samples are members only through above samples from before the mask took effect. With the mask
+       removed from sample U on, an above sample at U to U+2 makes samples U-3 to U-1, which were taken
+       while masked, its pre-samples. The sentence contradicts Membership.
+     - Text changed. The clause should say that samples are members only through above samples of their
+       own channel, and that no sample is above while the mask is in use. It should add that a channel
+       leaves the mask with the baseline that it tracked while masked. Test: a channel above at U and
+       after, unmasked by a commit at U, gives a cluster that starts at U-3 with the levels of the masked
+       samples.
+   * - M2
+     - A run longer than 56 samples when the mask takes effect.
+     - The paragraph says that a cluster open at the switch ends with the post-samples of its last above
+       sample, and that the channel then takes no descriptor and no block. A cluster is one part of a
+       run. If the 56th member of a part is the first post-sample, the second post-sample opens a
+       continued part of length 1 after the switch, which takes a descriptor (LOST counts 1 if none is
+       free). If the run ends at the last slot of a block, the channel keeps the block that it took
+       (Clusters), and holds it for as long as it stays masked.
+     - Text changed. Say "the run that is open", allow a last continued part made of post-samples, and
+       state that a masked channel may keep one block, so FREE_BLOCKS can read 63 with every cluster
+       read. Tests: last part of L = 1 with the continued flag, and FREE_BLOCKS after a run of 56 samples
+       that ends at the switch.
+   * - M3
+     - Changed registers at the top.
+     - "Specification of the zero-suppression core" (Channel mask ECO) names only "``u_apb`` decode state
+       and response". A refused write of word 11 goes from decode to the acknowledge without a bus
+       request, so the next states of ``core_state``, ``bus_req_q``, ``ack_flag_q`` and ``resp_hold_err``
+       change. The partition rows are complete (``channel_mask``, ``active_mask``, ``b_above``,
+       ``rdata_q[7:0]``).
+     - Text changed. Name the four registers, since the sign-off configuration of the ECO and step 2 match
+       registers by name. State that the refusal extends to word 11 only, because words 12 to 15 are
+       unmapped and end without error.
+   * - M4
+     - Clock and reset of the new flip-flops.
+     - Step 4 takes "the nearest leaf buffer of the tree that has fanout to spare". The partition's tree
+       contains gated branches (row banks behind ``sg13g2_slgcp_1``), and the nearest leaf can be behind
+       a gate that is closed for most cycles. The reset pin is not named.
+     - Text changed. The leaf must be on the same clock net as the register in the reference netlist (the
+       ungated ``clk`` for ``channel_mask`` and ``active_mask``), and the reset pin must take the
+       partition's reset net that ``test_mode`` holds inactive, as ``threshold`` does. Sign-off's
+       equivalence check with this mapping covers it.
+   * - M5
+     - Detecting release 1.2 from software.
+     - ID stays ``0x5A530001``. On a 1.1 core, word 11 reads 0 and ignores writes, so software can tell
+       the releases apart only by writing CHANNEL_MASK and reading it back.
+     - Text changed (decision): ID stays, and the readback is named as the check. Either give 1.2 its own ID, which is a few tie cells at the top within
+       its 50, or state in Registers that ID is unchanged and name the readback as the check.
+   * - M6
+     - RTL freeze against the ECO.
+     - RTL freeze requires every later RTL change to be listed with its reason in the run records.
+       Channel mask ECO keeps ``rtl/`` at 1.1 and carries the change as patches, and neither section
+       points to the other.
+     - Text changed. RTL freeze should state that 1.2 is the frozen RTL with the patches of the ECO, and
+       name its reason and the run record that lists it.
+   * - M7
+     - Switch sample against the pipeline and THRESHOLD.
+     - ``active_mask`` loads with ``active_threshold`` and ``b_above`` reads both in one stage, so the
+       mask and THRESHOLD switch at the same first sample S of the frame for all 32 channels. Samples
+       S-3 to S-1, whose levels are still in the look-ahead, keep the above flags of the old mask. This
+       is complete and consistent with Commit and heartbeat.
+     - No text change. Test: one commit that masks channel c and changes THRESHOLD, with c above at S-1
+       and S. The cluster must end at S+1, sample S must not be above although d exceeds THRESHOLD, and
+       the other channels must switch THRESHOLD at S.
+   * - M8
+     - Reads and writes of words 12 to 15, and bits above 7.
+     - Unmapped words read 0, ignore writes and end without error. Unlisted bits read 0 and are ignored.
+       Consistent.
+     - No text change. Test: while a commit is pending, writes to ``0x4030`` to ``0x403C`` end without
+       ``pslverr``. Outside it they leave CHANNEL_MASK unchanged, and they read 0. A write of ``0xFFF``
+       to ``0x402C`` reads back ``0xFF``.
+   * - M9
+     - Commit window against the stage where the mask loads.
+     - The mask is taken in the baseline stage with THRESHOLD and STEP, which already sets the 16 cycles
+       after the heartbeat (review row S2). Nothing new.
+     - No text change. Test: a CHANNEL_MASK write accepted in the first transfer after COMMIT bit 0
+       falls is not used by that commit and is used by the next one.
+   * - M10
+     - Size of the ECO against its goals.
+     - The RTL estimate, before repair, is 16 new flip-flops in the partition (8 in ``channel_mask``, 8 in
+       ``active_mask``) with their load multiplexers, one 8-to-1 select and gate for ``b_above``, eight
+       read-data gates and one address decode, about 50 cells against 200. At the top one comparator
+       bound moves from 11 to 12, a few cells against 50. No flip-flop is added at the top. The longest
+       partition chain has 585 flip-flops, so 601 at most.
+     - No text change. The ECO's sign-off reports must give the added and moved cell counts and each
+       chain's length.
+   * - E1
+     - CHANNEL_MASK written while a commit is pending.
+     - Shadow writes are refused with ``pslverr`` and have no effect, once the top's refusal covers
+       word 11 (M3). Reads of word 11 and writes of RC registers and pedestals are accepted.
+     - Test: COMMIT, then writes to ``0x402C`` and ``0x422C`` before the heartbeat. Both end with
+       ``pslverr``, every partition reads back its old value, and the mask in use after the heartbeat is
+       the committed one. The 1.1 top fails it, since the write lands in the shadow.
+   * - E2
+     - Mask takes effect during an open cluster, and during a run in its continued parts.
+     - The cluster ends with the post-samples (a+1, a+2) of its last above sample a before S. It is
+       neither damaged nor counted. Its blocks are freed as they are read, except the kept block of M2.
+       LOST or DAMAGED count only by the rules of Clusters.
+     - Text changed through M2. Test: masks at S with the last above sample at S-1, S-2 and S-3, in a
+       first part and in a continued part, each checking length, continued flag, LOST, DAMAGED and
+       FREE_BLOCKS against the model.
+   * - E3
+     - Channel masked for some frames, then unmasked.
+     - While masked, no sample is above. The freeze ends with the run that was open, pending updates then
+       commit by the normal rules, and the baseline follows f by at most STEP a sample, signal included.
+       From the unmask sample U, detection uses that baseline, and pending updates from the masked
+       samples are discarded if U is above. Baseline and clusters never return to those of an unmasked
+       channel.
+     - Text changed through M1. Test: the model runs the rules with the mask per sample, and a channel
+       with a step of height D above its baseline, masked for more than D/STEP samples and then unmasked,
+       gives no cluster after U.
+   * - E4
+     - Hot channel held above threshold for whole frames.
+     - Without the mask, the run never ends and is sent as 56-sample continued parts, each with the frame
+       of its first sample. Its baseline stays frozen, so the channel does not recover. With the link free it
+       holds about 8 blocks and 2 descriptors at a time. With the mask, the run ends as in E2, the
+       baseline tracks, and the channel takes nothing more. Other channels lose nothing in either case
+       while the occupancy stays within Rates and loss-free operation.
+     - Test: one channel above for three frames with the other 31 at a normal load, with and without the
+       mask. The 31 channels' clusters equal the model's, LOST and DAMAGED stay 0, and the masked channel
+       sends nothing after its run ends.
+   * - E5
+     - Broadcast and partition writes, resets, broadcast read.
+     - A broadcast write reaches all four partitions, and a partition write reaches one. A broadcast read
+       answers from ``u_part0``. ``rst_n`` clears the shadow and the mask in use. ``preset_n`` alone
+       leaves both, and an access that it cuts short may or may not take effect.
+     - Test: write ``0x402C`` = ``0xFF``, then ``0x412C`` = ``0x01`` and ``0x432C`` = ``0x80``. Each page
+       reads back its own value, and ``0x402C`` reads ``0x01``. After ``rst_n`` alone, every page reads 0
+       and every channel gives clusters from the first sample. After ``preset_n`` alone, values and
+       traffic are unchanged.
+   * - E6
+     - New flip-flops in the scan chains, scan flush and scan reset.
+     - Step 4 stitches each new flip-flop into the nearest chain link. The four partitions stay equal,
+       and every chain stays under 1,000 flip-flops.
+     - Test: the scan flush on the ECO'd netlists of both levels, with chain lengths from the ECO's scan
+       reports and each of the 16 new flip-flops found on a chain. The generated scan chain table of the
+       integration notes is written again from those reports. ``make scan-reset-gates`` shifts random data
+       into ``channel_mask`` and ``active_mask``, and after ``rst_n`` low while ``test_mode`` falls, every
+       page reads 0 and no channel is masked. A mask flip-flop left without reset must fail it.

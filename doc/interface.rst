@@ -288,13 +288,19 @@ RC registers clear to 0 on any write. Shadow registers are read back as written.
 only at a commit.
 
 Channel mask. CHANNEL_MASK is added in release 1.2. Bit c of a partition's mask masks its local channel c,
-which is global channel ``8*N + c`` of ``u_partN``. A sample of a masked channel is never above, and every
-other rule applies unchanged: its samples are members only through above samples of their own channel
-before the mask took effect, its baseline keeps tracking, and a cluster that is open when the mask takes
-effect ends with the post-samples of its last above sample. A masked channel therefore takes no descriptor
-and no block once its open cluster has closed, which keeps a noisy or dead channel from filling its
-partition's queue and pool. Like every shadow register, the mask is reset by ``rst_n`` and not by
-``preset_n``, is written through the broadcast page or a partition's page, and comes into use at a commit.
+which is global channel ``8*N + c`` of ``u_partN``. No sample of a channel is above while the mask in use
+masks it, and every other rule applies unchanged. Membership still counts the above samples of the channel
+itself, so a run that is open when the mask takes effect ends with the post-samples of its last above
+sample. If that run is longer than 56 members, its last continued part can consist of post-samples alone,
+and it takes a descriptor like any part. A run that ends on the last slot of a block keeps its next block
+(see Clusters), and a masked channel keeps that block until its next cluster, so FREE_BLOCKS can read 63
+with every cluster read. Otherwise a masked channel takes no descriptor and no block, which keeps a noisy
+or dead channel from filling its partition's queue and pool. The baseline keeps tracking while the channel
+is masked, and the channel leaves the mask with that baseline. Samples taken while masked become members
+again through above samples after the mask is removed, as pre-samples of a run that starts then. Like every
+shadow register, the mask is reset by ``rst_n`` and not by ``preset_n``, is written through the broadcast
+page or a partition's page, and comes into use at a commit. ID is unchanged in release 1.2, and software
+tells the releases apart by writing CHANNEL_MASK and reading it back, since release 1.1 reads word 11 as 0.
 
 Commit and heartbeat. A write to COMMIT sends one apply pulse to all four partitions, which take their shadow
 values into use from the first sample of the next frame whose heartbeat reaches the partitions after the

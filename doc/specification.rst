@@ -572,7 +572,9 @@ top-level ``scan_in`` and ``scan_out`` pin, and the top has three core-clock cha
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9cfe990``, apart from its simulation checks. At the freeze the partition is 1190 x 922.32 um, at 51.93%
+The RTL is frozen at commit ``9cfe990``, apart from its simulation checks. Release 1.2 changes it only by
+the patches of the channel-mask ECO (see Channel mask ECO), for the reason given in "Interface of the
+zero-suppression core" (Registers), and its run record lists them. At the freeze the partition is 1190 x 922.32 um, at 51.93%
 utilization at the floorplan and 56.70% routed, and the die is 4889.36 x 1287.32 um (run route_2). A later
 RTL change needs a reason from a report, a review or a failing test, and is listed with it in the run
 records. The checks that the RTL keeps for simulation (``ifndef SYNTHESIS``) in ``zs_cluster``, ``zs_part``
@@ -597,10 +599,12 @@ partition   ``u_regs.channel_mask[7:0]``               new shadow register, word
 partition   ``u_baseline.active_mask[7:0]``            new, the mask in use, loaded with the threshold
 partition   ``u_baseline.b_above``                     low for a channel that the mask in use masks
 partition   ``u_regs.rdata_q[7:0]``                    read data of word 11
-top         ``u_apb`` decode state and response        refusal of word 11 while a commit is pending
+top         ``u_apb.core_state``, ``bus_req_q``,       refusal of word 11 while a commit is pending
+            ``ack_flag_q``, ``resp_hold_err``
 =========== ========================================== ====================================================
 
-The mask takes effect where the threshold does: ``active_mask`` loads at the first sample of a period with
+The refusal at the top extends to word 11 only. Words 12 to 15 stay unmapped and end without error. The
+mask takes effect where the threshold does: ``active_mask`` loads at the first sample of a period with
 ``in_apply``, and ``b_above`` reads it with the threshold in the same stage, so all 32 channels switch at
 the same sample.
 
@@ -615,8 +619,10 @@ writing it.
    nets whose values equal those of a net already in the database, which it then reads. Sign-off's
    equivalence check proves the result.
 3. Cells of the database that drive nothing afterwards are removed.
-4. Each new flip-flop is a scan flip-flop, clocked from the nearest leaf buffer of the tree that has fanout
-   to spare, and stitched into the chain link nearest to it.
+4. Each new flip-flop is a scan flip-flop. It is clocked from the nearest leaf buffer with fanout to spare
+   on the ungated ``clk`` tree, as the patched netlist clocks it, takes the reset net that the nearby
+   registers of 1.1 take (held inactive by ``test_mode``), and is stitched into the chain link nearest
+   to it.
 5. New cells start at the centre of their pins and are legalized with every cell of 1.1 held. Setup and
    hold are repaired with new cells only.
 6. The changed nets are routed incrementally, antennas are repaired, and the finish stage's fill,
