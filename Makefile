@@ -167,7 +167,10 @@ PART_OPENROAD = openroad -exit -threads 6
 .PHONY: cts-part route-part finish-part route-part-mutated
 cts-part: $(PART)/cts.odb
 route-part: $(PART)/route.odb
+# ECO_PASS=1 takes the routed databases as the ECO built them, for the steps after it
+ifeq ($(ECO_PASS),)
 finish-part: $(PART)/final.odb
+endif
 
 define part_stage
 $(PART)/$(1).stamp: $(PART)/$(2).odb $(STAGE_DIR)/$(1).tcl $(STAGE_HELPERS) constraints/zs_part_flow.sdc FORCE
@@ -233,7 +236,9 @@ $(eval $(call physical_stage,$(CORE),place,pdn,zs_core,$(PART_VIEWS)))
 .PHONY: cts-core route-core finish-core clock-skew-core clock-skew-core-bad
 cts-core: $(CORE)/cts.odb
 route-core: $(CORE)/route.odb
+ifeq ($(ECO_PASS),)
 finish-core: $(CORE)/final.odb
+endif
 
 $(CORE)/cts.stamp: $(CORE)/place.odb $(STAGE_DIR)/cts_core.tcl $(STAGE_HELPERS) constraints/zs_core_flow.sdc FORCE
 	$(call stamp,$(PART_VIEWS))
@@ -258,7 +263,8 @@ SKEW_LOGS = $(CORE)/reports/clock_skew
 clock-skew-core:
 	mkdir -p $(SKEW_LOGS)
 	for corner in slow typ fast; do for mode in func shift; do \
-	  LEVEL=zs_core ODB=$(SKEW_DB) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/clock_skew.tcl \
+	  LEVEL=zs_core ODB=$(SKEW_DB) PART_LEF=$(PART)/zs_part.lef PART_LIB=$(PART)/zs_part_slow.lib CORNER=$$corner MODE=$$mode \
+	    $(OPENROAD) scripts/clock_skew.tcl \
 	    > $(SKEW_LOGS)/$${corner}_$$mode.log 2>&1; status=$$?; \
 	  grep "^clock_skew: .*\(boundary\|top registers\|flat\|stage to\|PASS\|FAIL\)\|^FAIL\|^ERROR" $(SKEW_LOGS)/$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; \
@@ -266,7 +272,8 @@ clock-skew-core:
 
 clock-skew-core-bad:
 	mkdir -p $(SKEW_LOGS)
-	! LEVEL=zs_core ODB=$(SKEW_DB) CORNER=fast MODE=func MUTATE=branch $(OPENROAD) scripts/clock_skew.tcl \
+	! LEVEL=zs_core ODB=$(SKEW_DB) PART_LEF=$(PART)/zs_part.lef PART_LIB=$(PART)/zs_part_slow.lib CORNER=fast MODE=func \
+	  MUTATE=branch $(OPENROAD) scripts/clock_skew.tcl \
 	  > $(SKEW_LOGS)/damaged.log 2>&1
 	grep "^mutate\|^FAIL" $(SKEW_LOGS)/damaged.log
 
@@ -276,9 +283,9 @@ clock-skew-core-bad:
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
+.PHONY: ci ci-function ci-eco-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
 
-ci: ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
+ci: ci-function ci-eco-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
 	@echo "ci: all steps passed"
 
 # the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
@@ -304,6 +311,11 @@ ci-assertions: ci-function
 ci-function:
 	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/zs_part_function
 	$(SIGNOFF) signoff/zs_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/zs_core_function
+
+# release 1.2's function, on the patched copies of the RTL and the bench
+ci-eco-function: eco-sources
+	$(SIGNOFF) signoff/zs_part_eco.toml --only lock,design,bench --out $(CI_OUT)/zs_part_eco_function
+	$(SIGNOFF) signoff/zs_core_eco.toml --only lock,design,bench --out $(CI_OUT)/zs_core_eco_function
 
 # the partition's views come ahead of the top's synthesis, whose database needs them
 ci-views: place-part abstract-part
@@ -453,6 +465,7 @@ OWN_OUT = build/own_checks
 OWN_OPENROAD = openroad -exit -no_init -threads 1
 OWN_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set))
 UTIL_DB ?= $(PART)/place.odb
+DESIGN_JSON ?= design.json
 TM2_DB ?= $(CORE)/pdn.odb
 
 .PHONY: check-own check-xprop check-latency check-util check-tm2 check-own-bad
@@ -461,10 +474,10 @@ check-own: check-xprop check-latency check-util check-tm2 check-own-bad
 	@echo "check-own: all steps passed"
 
 check-xprop:
-	scripts/check_xprop.sh
+	DESIGN=$(DESIGN_JSON) scripts/check_xprop.sh
 
 check-latency:
-	$(OWN_PYTHON) scripts/check_latency.py
+	DESIGN=$(DESIGN_JSON) $(OWN_PYTHON) scripts/check_latency.py
 
 check-util:
 	IN=$(UTIL_DB) $(OWN_OPENROAD) scripts/check_utilization.tcl
@@ -474,9 +487,9 @@ check-tm2:
 
 check-own-bad:
 	@mkdir -p $(OWN_OUT)
-	! MUTATE=reset scripts/check_xprop.sh > $(OWN_OUT)/xprop_damaged.log 2>&1
+	! DESIGN=$(DESIGN_JSON) MUTATE=reset scripts/check_xprop.sh > $(OWN_OUT)/xprop_damaged.log 2>&1
 	grep -m 3 "FAIL: .*pready is x" $(OWN_OUT)/xprop_damaged.log
-	! MUTATE=stages $(OWN_PYTHON) scripts/check_latency.py > $(OWN_OUT)/latency_damaged.log 2>&1
+	! DESIGN=$(DESIGN_JSON) MUTATE=stages $(OWN_PYTHON) scripts/check_latency.py > $(OWN_OUT)/latency_damaged.log 2>&1
 	grep "^FAIL: adc latency differs" $(OWN_OUT)/latency_damaged.log
 	grep "^FAIL: stream latency of u_part1" $(OWN_OUT)/latency_damaged.log
 	grep "^FAIL: calibration latency" $(OWN_OUT)/latency_damaged.log
@@ -501,11 +514,12 @@ ANTENNA_OUT = build/antenna_strict
 
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
-	$(OWN_PYTHON) scripts/antenna_strict.py
+	PART_GDS=$(PART)/final.gds CORE_GDS=$(CORE)/final.gds $(OWN_PYTHON) scripts/antenna_strict.py
 
 antenna-strict-bad:
 	@mkdir -p $(ANTENNA_OUT)
-	! MUTATE=no_diodes $(OWN_PYTHON) scripts/antenna_strict.py > $(ANTENNA_OUT)/no_diodes.log 2>&1
+	! PART_GDS=$(PART)/final.gds CORE_GDS=$(CORE)/final.gds MUTATE=no_diodes $(OWN_PYTHON) scripts/antenna_strict.py \
+	  > $(ANTENNA_OUT)/no_diodes.log 2>&1
 	grep "^mutate:" $(ANTENNA_OUT)/no_diodes.log
 	grep "^FAIL: zs_part: [1-9][0-9]* nets over 200" $(ANTENNA_OUT)/no_diodes.log
 
@@ -609,18 +623,24 @@ SIGNOFF_OUT = build/signoff
 
 signoff:
 	@failed=""; \
-	for step in finish-part abstract-part finish-core views signoff-part signoff-core signoff-scripts handoff; do \
+	for step in finish-part abstract-part finish-core signoff-part signoff-core eco-part-views eco-core; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in views signoff-part signoff-core signoff-scripts handoff; do \
+	  $(MAKE) --no-print-directory $(ECO_VARS) $$step || failed="$$failed eco:$$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"
 
+PART_TOML ?= signoff/zs_part.toml
+CORE_TOML ?= signoff/zs_core.toml
+
 signoff-part: finish-part abstract-part
-	$(SIGNOFF_RUN) signoff/zs_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_part
+	$(SIGNOFF_RUN) $(PART_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_part
 
 signoff-core: finish-part abstract-part finish-core
 	@test -f $(SIGNOFF_OUT)/zs_part/report.json || { echo "run make signoff-part first: the levels check reads it"; exit 1; }
-	$(SIGNOFF_RUN) signoff/zs_core.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
+	$(SIGNOFF_RUN) $(CORE_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
 
 signoff-scripts: finish-part finish-core
 	@failed=""; \
@@ -898,3 +918,90 @@ $(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv)
 	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
 	  cp $@ $(ECO_SRC)/applied && echo "eco-sources: $(words $(ECO_PATCHES)) patches applied"; fi
+
+# The ECO runs the stage scripts of 1.1 unchanged, with the ECO's own, from a root of its own whose build
+# folders are the ECO's, so that nothing of 1.1's build is written. 1.1's routed databases are only read,
+# and nothing of 1.1 depends on the ECO.
+ECO_ROOT = build/eco/root
+PART_START = build/zs_part
+CORE_START = build/zs_core
+PART_ECO = build/zs_part_eco
+CORE_ECO = build/zs_core_eco
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PART_SRAM_LEFS = $(SRAM_LEFS)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SRAM_LEFS)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+CORE_SRAM_LEFS = $(SRAM_LEFS)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+ECO_ROOT_FILES = $(wildcard flow/tcl/*.tcl) $(wildcard flow/eco/*.tcl) $(wildcard constraints/*.sdc) scripts/gds_undate.py
+PART_ECO_VIEWS = $(PART_ECO)/zs_part.lef $(PART_ECO)/zs_part_slow.lib $(PART_ECO)/zs_part_fast.lib $(PART_ECO)/zs_part_typ.lib
+PART_ECO_FINAL = $(PART_ECO)/final.odb $(PART_ECO)/final.gds $(PART_ECO)/final.v $(PART_ECO)/final_slow.spef \
+  $(PART_ECO)/final_fast.spef $(PART_ECO)/final_typ.spef
+CORE_ECO_FINAL = $(CORE_ECO)/final.odb $(CORE_ECO)/final.gds $(CORE_ECO)/final.v $(CORE_ECO)/final_slow.spef \
+  $(CORE_ECO)/final_fast.spef $(CORE_ECO)/final_typ.spef
+
+.PHONY: eco-root eco-part eco-part-views eco-core eco-signoff
+
+eco-root: $(ECO_ROOT)/root.stamp
+
+$(ECO_ROOT)/root.stamp: $(ECO_ROOT_FILES) FORCE
+	$(stamp)
+	rm -rf $(ECO_ROOT)/flow $(ECO_ROOT)/constraints $(ECO_ROOT)/scripts
+	mkdir -p $(ECO_ROOT)/flow/tcl $(ECO_ROOT)/scripts $(ECO_ROOT)/build $(PART_ECO) $(CORE_ECO)
+	cp flow/tcl/*.tcl flow/eco/*.tcl $(ECO_ROOT)/flow/tcl/
+	cp -r constraints $(ECO_ROOT)/
+	cp scripts/gds_undate.py $(ECO_ROOT)/scripts/
+	ln -sfn ../../../zs_part_eco $(ECO_ROOT)/build/zs_part
+	ln -sfn ../../../zs_core_eco $(ECO_ROOT)/build/zs_core
+
+# $(1) level, $(2) start folder, $(3) ECO folder, $(4) configuration, $(5) RTL, $(6) macro LEFs, $(7) other
+# inputs of the patch, $(8) OpenROAD
+define eco_level
+# synthesis of the patched RTL, with 1.1's settings
+$(3)/synth.stamp: $(4) $(ECO_SRC)/applied.stamp constraints/$(1)_flow.sdc $(7) FORCE
+	$$(stamp)
+
+$(3)/synth.v: $(3)/synth.stamp
+	$(FLOW_MAKE) DESIGN_CONFIG=$(4) WORK_HOME=$(3) clean_synth
+	$(FLOW_MAKE) DESIGN_CONFIG=$(4) WORK_HOME=$(3) VERILOG_FILES="$(addprefix $(ECO_SRC)/,$(5))" synth
+	cp $(3)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+
+# the patch from the routed 1.1 netlist to the resynthesized one
+$(3)/patch.stamp: $(3)/synth.v $(2)/final.odb $(2)/final.v $(2)/final.def scripts/eco_patch.py $(7) FORCE
+	$$(stamp)
+
+$(3)/patch.tcl: $(3)/patch.stamp
+	python3 scripts/eco_patch.py --old $(2)/final.v --def $(2)/final.def --new $(3)/synth.v --lef $(6) \
+	  --liberty $(ECO_LIBERTY) --tcl $$@ --report $(3)/patch.rpt
+
+# the patch placed and routed on the routed 1.1 database, then the finish stage of 1.1
+$(3)/eco.stamp: $(3)/patch.tcl $(2)/final.odb $(ECO_ROOT)/root.stamp $(7) FORCE
+	$$(stamp)
+
+$(3)/eco.odb: $(3)/eco.stamp
+	LEVEL=$(1) PATCH=$(3)/patch.tcl IN=$(2)/final.odb OUT=$$@ $(8) $(ECO_ROOT)/flow/tcl/eco.tcl
+
+$(3)/finish.stamp: $(3)/eco.odb $(ECO_ROOT)/root.stamp $(7) FORCE
+	$$(stamp)
+
+$(3)/final.odb $(3)/final.gds $(3)/final.v $(3)/final_slow.spef $(3)/final_fast.spef $(3)/final_typ.spef &: $(3)/finish.stamp
+	LEVEL=$(1) IN=$(3)/eco.odb OUT=$(3)/final.odb $(8) $(ECO_ROOT)/flow/tcl/finish.tcl
+endef
+
+ifeq ($(ECO_PASS),)
+$(eval $(call eco_level,zs_part,$(PART_START),$(PART_ECO),$(PART_CONFIG),$(PART_RTL),$(PART_SRAM_LEFS),,$(PART_OPENROAD)))
+$(eval $(call eco_level,zs_core,$(CORE_START),$(CORE_ECO),$(CORE_CONFIG),$(CORE_RTL),$(CORE_SRAM_LEFS) $(PART_ECO)/zs_part.lef,$(PART_ECO_VIEWS) $(PART_ECO)/final.gds,$(OPENROAD)))
+endif
+
+eco-part: $(PART_ECO)/final.odb
+
+# the ECO'd partition's views, made by the partition's own rule on the ECO's folder
+eco-part-views: eco-part
+	$(MAKE) --no-print-directory ECO_PASS=1 PART=$(PART_ECO) abstract-part
+
+eco-core: eco-part-views
+	$(MAKE) --no-print-directory $(CORE_ECO)/final.odb
+
+# views, sign-off, own scripts and hand-off of the ECO'd design, by the targets of 1.1 on the ECO's folders
+ECO_SIGNOFF_OUT = build/signoff_eco
+ECO_VARS = ECO_PASS=1 PART=$(PART_ECO) CORE=$(CORE_ECO) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) PART_TOML=signoff/zs_part_eco.toml \
+  CORE_TOML=signoff/zs_core_eco.toml PART_SIGNOFF=$(ECO_SIGNOFF_OUT)/zs_part CORE_SIGNOFF=$(ECO_SIGNOFF_OUT)/zs_core \
+  DESIGN_JSON=designs/zs_core_eco.json

@@ -23,7 +23,8 @@ METAL_SUMS = {
 root = Path(__file__).resolve().parent.parent
 mutate = os.environ.get("MUTATE", "")
 out = Path(os.environ.get("OUT") or root / "build/antenna_strict" / (mutate if mutate else "final")).resolve()
-levels = {"zs_part": root / "build/zs_part/final.gds", "zs_core": root / "build/zs_core/final.gds"}
+levels = {"zs_part": Path(os.environ.get("PART_GDS") or root / "build/zs_part/final.gds").resolve(),
+          "zs_core": Path(os.environ.get("CORE_GDS") or root / "build/zs_core/final.gds").resolve()}
 failures = []
 
 

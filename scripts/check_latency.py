@@ -9,6 +9,7 @@ from pathlib import Path
 root = Path(__file__).resolve().parent.parent
 os.chdir(root)
 mutate = os.environ.get("MUTATE", "")
+design = os.environ.get("DESIGN", "design.json")
 out = Path("build/own_checks") / ("latency_" + mutate if mutate else "latency")
 bench = Path("scripts/check_latency.sv")
 
@@ -124,9 +125,9 @@ for tool in ("iverilog", "vvp"):
     if shutil.which(tool) is None:
         fail(f"{tool} not found")
 try:
-    rtl = [Path(name) for name in json.loads(Path("design.json").read_text())["files"]]
+    rtl = [Path(name) for name in json.loads(Path(design).read_text())["files"]]
 except (OSError, ValueError, KeyError) as error:
-    fail(f"no RTL list in design.json ({error})")
+    fail(f"no RTL list in {design} ({error})")
 sram = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cells = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 models = [sram / "RM_IHPSG13_1P_256x48_c2_bm_bist.v", sram / "RM_IHPSG13_2P_512x16_c2_bm_bist.v",
@@ -151,7 +152,7 @@ if mutate == "stages":
     print(f"mutate: u_part1 takes its ADC inputs one cycle late and its stream passes four more stations, in {copy}")
     print(f"mutate: the calibration pass-through has a fourth station, in {copy / 'zs_calpipe.v'}")
 
-print(f"read: {len(rtl)} RTL files from design.json, {bench}")
+print(f"read: {len(rtl)} RTL files from {design}, {bench}")
 print(f"read: SRAM and clock gate models of the kit in {sram} and {cells}")
 
 # build and run

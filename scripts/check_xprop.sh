@@ -6,6 +6,7 @@ mutate=${MUTATE:-}
 seeds=${SEEDS:-1 2 3}
 out=build/own_checks/xprop${mutate:+_$mutate}
 bench=tb/zs_core_xprop_tb.sv
+design=${DESIGN:-design.json}
 
 fail() {
   echo "FAIL: $*"
@@ -26,9 +27,9 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
-rtl=$("${PYTHON_EXE:-python3}" -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "no RTL list in design.json"
-[ -n "$rtl" ] || fail "empty RTL list in design.json"
+rtl=$("${PYTHON_EXE:-python3}" -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "no RTL list in $design"
+[ -n "$rtl" ] || fail "empty RTL list in $design"
 for file in $rtl $bench $models; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -41,12 +42,13 @@ if [ "$mutate" = reset ]; then
   mkdir -p "$out/rtl"
   cp $rtl "$out/rtl/"
   sed -i '/if (!apb_rst_n) begin/,/end else begin/{/pready_q <= 1.b0;/d}' "$out/rtl/zs_apb.v"
-  [ "$(diff rtl/zs_apb.v "$out/rtl/zs_apb.v" | grep -c '^<')" = 1 ] || fail "the reset of pready_q was not found"
+  apb=$(for file in $rtl; do [ "$(basename "$file")" = zs_apb.v ] && echo "$file"; done)
+  [ "$(diff "$apb" "$out/rtl/zs_apb.v" | grep -c '^<')" = 1 ] || fail "the reset of pready_q was not found"
   rtl=$(for file in $rtl; do echo "$out/rtl/$(basename "$file")"; done)
   echo "mutate: pready_q of zs_apb has no reset in $out/rtl"
 fi
 
-echo "read: $(echo $rtl | wc -w) RTL files from design.json, $bench"
+echo "read: $(echo $rtl | wc -w) RTL files from $design, $bench"
 echo "read: SRAM and clock gate models of the kit in $sram and $cells"
 
 # build

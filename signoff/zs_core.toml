@@ -31,15 +31,6 @@ gds = "build/zs_part/final.gds"
 lib = { slow = "build/zs_part/zs_part_slow.lib", typical = "build/zs_part/zs_part_typ.lib", fast = "build/zs_part/zs_part_fast.lib" }
 model = ["rtl/zs_part.v"]
 
-# committed hand-off views, made again by make views before sign-off
-[[rebuilt]]
-committed = "views/zs_core/*.lef"
-built = "build/views/zs_core/*.lef"
-
-[[rebuilt]]
-committed = "views/zs_core/*.lib"
-built = "build/views/zs_core/*.lib"
-
 [[timing.port]]
 name = ["link_ready"]
 modes = ["func"]

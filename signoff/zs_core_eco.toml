@@ -2,6 +2,19 @@ include = "signoff/zs_core.limits.toml"
 design = "designs/zs_core_eco.json"
 patience = 4
 
+# the channel-mask ECO on the routed database of 1.1
+[frozen]
+start = "build/zs_core/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
 [files]
 synth = "build/zs_core_eco/synth.v"
 odb = "build/zs_core_eco/final.odb"
@@ -30,9 +43,9 @@ lef = "build/zs_part_eco/zs_part.lef"
 gds = "build/zs_part_eco/final.gds"
 lib = { slow = "build/zs_part_eco/zs_part_slow.lib", typical = "build/zs_part_eco/zs_part_typ.lib", fast = "build/zs_part_eco/zs_part_fast.lib" }
 model = ["build/eco/src/rtl/zs_part.v"]
-report = "build/signoff/zs_part_eco/report.json"
+report = "build/signoff_eco/zs_part/report.json"
 
-# committed hand-off views, made again by make views before sign-off
+# committed hand-off views of 1.2, made again from the ECO by make views before sign-off
 [[rebuilt]]
 committed = "views/zs_core/*.lef"
 built = "build/views/zs_core/*.lef"

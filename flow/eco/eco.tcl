@@ -1,0 +1,253 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set start [clock seconds]
+read_stage_database [stage_input final] both
+set block [ord::get_db_block]
+need_file $sdc_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_corner_rc
+set_dont_use $dont_use
+set reports [file join $build reports]
+set patch $::env(PATCH)
+need_file $patch
+
+# cells of the start database, held in place through every legalization below
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  }
+}
+remove_fillers
+set_route_layers
+global_route -start_incremental
+
+# patch
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "eco: net $name exists already"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master x y pins} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $master has no pin $pin"
+    }
+    $iterm connect [find_net $net]
+  }
+  lappend ::eco_added $name
+}
+
+proc eco_connect {name pin net} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_nets [$old getName]
+  }
+  $iterm disconnect
+  $iterm connect [find_net $net]
+}
+
+set eco_added {}
+set eco_nets {}
+source $patch
+puts "eco: [llength $eco_added] cells added by the patch"
+
+# dead logic
+# Gates whose outputs reach no load any more are removed, with the antenna diodes of their nets, until
+# none is left. Registers, macros, ties and clock cells stay.
+proc is_load {iterm} {
+  return [expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"}]
+}
+
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master isFiller] || [$master isSequential] ||
+        [string match sg13g2_tie* $name] || [string match sg13g2_antenna* $name] ||
+        [string match sg13g2_*lgcp* $name]} {
+      continue
+    }
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        incr used
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[is_load $load]} {
+          incr used
+          break
+        }
+      }
+    }
+    if {$outputs > 0 && $used == 0} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend eco_nets [$net getName]
+      }
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend removed [[$load getInst] getName]
+            odb::dbInst_destroy [$load getInst]
+          }
+        }
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $removed] cells removed as dead logic"
+set channel [open [file join $build eco_removed.txt] w]
+foreach name [lsort $removed] {
+  puts $channel $name
+}
+close $channel
+
+# placement
+# Only new cells move: every start cell is locked around each legalization and given its status back.
+proc hold_start_cells {} {
+  global start_cells
+  set block [ord::get_db_block]
+  dict for {name status} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc release_start_cells {} {
+  global start_cells
+  set block [ord::get_db_block]
+  dict for {name status} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+global_connect
+hold_start_cells
+detailed_placement
+check_placement
+release_start_cells
+
+# timing
+# Placement estimates on every net read setup about 0.5 ns worse than the extraction of 1.1, so the
+# paths through new cells are reported here and repaired, if they must be, by the finish stage on
+# extracted parasitics.
+estimate_parasitics -placement
+report_stage_timing "eco: placed"
+report_checks -path_delay max -group_path_count 5 -scenes slow -through [get_nets -quiet {eco_*}] -format end
+report_checks -path_delay max -scenes slow -fields {capacitance slew fanout} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [llength $removed] removed"
+
+# routing
+# Nets whose pins changed lose their wires and are routed again with the new ones.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {[$net getName] in $eco_nets} {
+    set touched 1
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+set congestion [file join $reports eco_congestion.rpt]
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set drc_report [file join $reports eco_drc.rpt]
+set antenna_report [file join $reports eco_antennas.log]
+route_detailed $drc_report
+set antennas [route_antennas $drc_report $antenna_report]
+set markers [count_markers $drc_report]
+puts "eco: routing leaves $markers DRC markers, $antennas antenna violations, overflow [route_overflow $congestion]"
+if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
+  puts "ERROR: the ECO's routing is not clean"
+  exit 1
+}
+write_db [stage_output eco]
+report_run eco $start
