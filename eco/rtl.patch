@@ -38,22 +38,25 @@
      end
  
    // index and frame history
-@@ -147,7 +151,8 @@
-   end
+@@ -155,6 +159,12 @@
+                        - {{4{a_pending_sum[9]}}, a_pending_sum};
+   wire [9:0] level = difference[12] ? 10'd0 : |difference[11:10] ? 10'd1023 : difference[9:0];
+   wire commit_overflow = a_commit_sum[12] != a_commit_sum[11];
++
++  // a masked channel is never above
++  // The comparison is kept as a net of its own so that an ECO on the layout of release 1.1 can take it
++  // as it stands.
++  (* keep *) wire over_threshold = $signed(margin) >= 14'sd0;
++  wire masked = active_mask[a_channel];
+   wire [11:0] committed = commit_overflow ? {a_commit_sum[12], {11{~a_commit_sum[12]}}} : a_commit_sum[11:0];
  
-   // stage b: detection, level, residual, commit candidate
--  // above is d > threshold, taken from the sign of d - threshold - 1 (~threshold is -threshold - 1)
-+  // above is d > threshold, taken from the sign of d - threshold - 1 (~threshold is -threshold - 1),
-+  // and never for a channel that the mask in use masks
-   wire [12:0] difference = {a_value[11], a_value} - {a_baseline[11], a_baseline};
-   wire [13:0] margin = {{2{a_value[11]}}, a_value} - {{2{a_baseline[11]}}, a_baseline}
-                      + {{2{~active_threshold[11]}}, ~active_threshold};
-@@ -169,7 +174,7 @@
+   reg [13:0] b_residual;
+@@ -169,7 +179,7 @@
  
    always @(posedge clk) begin
      b_channel <= a_channel;
 -    b_above <= $signed(margin) >= 14'sd0;
-+    b_above <= $signed(margin) >= 14'sd0 && !active_mask[a_channel];
++    b_above <= over_threshold && !masked;
      b_level <= level;
      b_residual <= residual;
      b_committed <= committed;
@@ -119,11 +122,26 @@
          end
      end
  
-@@ -130,6 +136,7 @@
-             ADDR_THRESHOLD:   read_value = {4'd0, threshold};
-             ADDR_STEP:        read_value = {8'd0, step};
-             ADDR_BIN_SHIFT:   read_value = {12'd0, bin_shift};
-+            ADDR_CHANNEL_MASK: read_value = {8'd0, channel_mask};
-             ADDR_DAMAGED:     read_value = damaged_q;
-             ADDR_LOST:        read_value = lost_q;
-             ADDR_FREE_BLOCKS: read_value = {9'd0, free_blocks};
+@@ -138,8 +144,13 @@
+     end
+ 
+     // acknowledge, read data is zero outside the acknowledge cycle
++    // The mask is read beside the other registers, whose select is kept as a net of its own so that
++    // an ECO on the layout of release 1.1 can take that select as it stands.
+     reg        ack_q;
+     reg [15:0] rdata_q;
++    wire       read_access = register_access & ~write_q;
++    (* keep *) wire [15:0] register_data = read_access ? read_value : 16'd0;
++    wire [15:0] mask_data = (read_access && address_q == ADDR_CHANNEL_MASK) ? {8'd0, channel_mask} : 16'd0;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -147,7 +158,7 @@
+             rdata_q <= 16'd0;
+         end else begin
+             ack_q <= register_access;
+-            rdata_q <= (register_access & ~write_q) ? read_value : 16'd0;
++            rdata_q <= register_data | mask_data;
+         end
+     end
+ 

@@ -361,6 +361,8 @@ def main():
     parser.add_argument('--prefix', default='eco_')
     parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--clock', default='clk')
+    parser.add_argument('--buffer', default='sg13g2_buf_1')
+    parser.add_argument('--max-taps', type=int, default=4, help='new loads on one net of the database')
     parser.add_argument('--inserted', nargs='*', default=[r'scan_out\[\d+\]'],
                         help='outputs that scan insertion rewired, left out of the comparison')
     parser.add_argument('--tcl', required=True)
@@ -414,6 +416,20 @@ def main():
                 loads[old.resolve(net)] += 1
     for name in old_netlist.outputs:
         loads[old.resolve(name)] += 1
+
+    load_pins = defaultdict(list)
+    for inst, (master, pins) in old_netlist.instances.items():
+        cell = cells.get(master)
+        if master == 'sg13g2_antennanp' or cell is None:
+            continue
+        for pin, net in pins.items():
+            if cell['pins'].get(pin, (None,))[0] == 'input':
+                load_pins[old.resolve(net)].append((inst, pin))
+
+    def distance_to(place, anchor):
+        if place is None or anchor is None:
+            return 1e12
+        return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
 
     def place_of(net):
         if net in old.driver:
@@ -483,6 +499,9 @@ def main():
     for inst in added:
         register_net[new_netlist.instances[inst][1]['Q']] = inst
 
+    def nearest_any(candidates, anchor):
+        return min(candidates, key=lambda net: distance_to(place_of(net), anchor))
+
     def nearest(candidates, anchor):
         # a net at Liberty's fanout limit takes no further load
         candidates = [net for net in candidates if loads[net] < args.max_fanout]
@@ -497,39 +516,73 @@ def main():
             return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
         return min(candidates, key=distance)
 
+    # Each old net takes at most a few new loads, within Liberty's fanout limit, so that the paths of 1.1
+    # through it keep their timing. A net whose every copy is full is made again from its driver.
+    taps = defaultdict(int)
+    buffered = {}
+    reconnections = []
+
+    def tap(candidates, anchor):
+        candidates = [net for net in candidates if loads[net] < args.max_fanout and taps[net] < args.max_taps]
+        if not candidates:
+            return None
+        match = nearest(candidates, anchor)
+        loads[match] += 1
+        taps[match] += 1
+        return match
+
     def copy_net(net, anchor, cone):
         net = new.resolve(net)
         if net == '<0>' or net == '<1>':
             return ('tie', net)
-        if net in copied:
-            if copied[net][0] == 'old':
-                loads[copied[net][1]] += 1
-            return copied[net]
         if net in register_net:
-            result = ('new', net)
-        else:
-            value = new.net_value(net)
-            # a net whose every copy is at the fanout limit is made again from its driver
-            match = nearest(by_value[value], anchor) if value in by_value else None
-            if match is not None:
-                result = ('old', match)
-                loads[match] += 1
+            return ('new', net)
+        if net in copied and loads[copied[net][1]] < args.max_fanout:
+            loads[copied[net][1]] += 1
+            return copied[net]
+        value = new.net_value(net)
+        match = tap(by_value[value], anchor) if value in by_value else None
+        if match is not None:
+            return ('old', match)
+        inst, pin = new.driver[net]
+        master, pins = new_netlist.instances[inst]
+        if master not in cells or cells[master]['sequential']:
+            # a register's or macro's output that is full gets a buffer of its own for the new loads
+            if net in buffered and loads[buffered[net]] < args.max_fanout:
+                loads[buffered[net]] += 1
+                return ('new', buffered[net])
+            candidates = [other for other in by_value.get(value, []) if loads[other] < args.max_fanout]
+            name = f'{args.prefix}{next(serial)}'
+            buffered[net] = f'{name}_X'
+            if candidates:
+                source = nearest(candidates, anchor)
+                loads[source] += 1
+                loads[buffered[net]] = 1
             else:
-                inst, pin = new.driver[net]
-                master, pins = new_netlist.instances[inst]
-                if master not in cells or cells[master]['sequential']:
+                # every copy is full: the buffer takes over the load of the nearest copy that lies nearest
+                # to the new cells
+                if not by_value.get(value):
                     raise SystemExit(f'eco: net {net} comes from {inst} ({master}), which the database lacks')
-                name = f'{args.prefix}{next(serial)}'
-                wiring = {}
-                result = ('new', f'{name}_{pin}')
-                copied[net] = result
-                for input_pin, input_net in pins.items():
-                    if cells[master]['pins'].get(input_pin, (None,))[0] == 'input':
-                        wiring[input_pin] = copy_net(input_net, anchor, cone)
-                wiring[pin] = result
-                new_cells.append((name, master, wiring, cone))
-                new_nets.append(result[1])
+                source = nearest_any(by_value[value], anchor)
+                moved = min(load_pins[source], key=lambda load: distance_to(locations.get(load[0]), anchor))
+                load_pins[source].remove(moved)
+                reconnections.append((moved[0], moved[1], buffered[net]))
+                loads[buffered[net]] = 2
+                log(f'  {moved[0]}/{moved[1]} moves from {source} to the new buffer {name}')
+            new_cells.append((name, args.buffer, {'A': ('old', source), 'X': ('new', buffered[net])}, cone))
+            new_nets.append(buffered[net])
+            return ('new', buffered[net])
+        name = f'{args.prefix}{next(serial)}'
+        result = ('new', f'{name}_{pin}')
+        wiring = {}
+        for input_pin, input_net in pins.items():
+            if cells[master]['pins'].get(input_pin, (None,))[0] == 'input':
+                wiring[input_pin] = copy_net(input_net, anchor, cone)
+        wiring[pin] = result
+        new_cells.append((name, master, wiring, cone))
+        new_nets.append(result[1])
         copied[net] = result
+        loads[result[1]] = 1
         return result
 
     # anchors: an existing register's place, or for a new one the place of its cone's old inputs
@@ -641,10 +694,14 @@ def main():
         anchor = anchors[inst]
         q = new_netlist.instances[inst][1]['Q']
         leaf = leaf_for(anchor)
-        follower = min(scan_in, key=lambda other: abs(locations[other][0] - anchor[0]) +
+        followers = [other for other in scan_in
+                     if loads[scan_flops[other]['SCE']] < args.max_fanout and taps[scan_flops[other]['SCE']] < args.max_taps]
+        follower = min(followers, key=lambda other: abs(locations[other][0] - anchor[0]) +
                        abs(locations[other][1] - anchor[1]))
         scan_data = scan_in[follower]
         enable = scan_flops[follower]['SCE']
+        loads[enable] += 1
+        taps[enable] += 1
         pins = (f'D {{{reference_name(data[inst])}}} RESET_B {{{reference_name(resets[inst])}}} CLK {{{leaf}}} '
                 f'Q {{{q}}} SCD {{{scan_data}}} SCE {{{enable}}}')
         tcl.write(f'eco_cell {{{inst}}} {args.scan_flop} {anchor[0]:.3f} {anchor[1]:.3f} {{{pins}}}\n')
@@ -656,6 +713,8 @@ def main():
         log(f'  {inst}: clock {leaf}, scan ahead of {follower}')
     for inst in changed:
         tcl.write(f'eco_connect {{{inst}}} D {{{reference_name(data[inst])}}}\n')
+    for inst, pin, net in reconnections:
+        tcl.write(f'eco_connect {{{inst}}} {pin} {{{net}}}\n')
     log(f'eco: {len(new_cells)} gates, {len(added)} flops and {len(ties)} tie cells to add')
     per_cone = defaultdict(int)
     for _, _, _, cone in new_cells:

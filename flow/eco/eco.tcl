@@ -249,5 +249,92 @@ if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
   puts "ERROR: the ECO's routing is not clean"
   exit 1
 }
+# timing repair on extracted parasitics
+# The new loads slow the paths of 1.1 through the nets they tap (route of the first ECO: a register
+# address decode of the partition at -0.19 ns). The routed ECO is extracted, and any miss is repaired by
+# sizing and buffering only. Start cells keep their places unless repair resizes them, and the nets
+# whose pins changed are routed again.
+proc pin_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set routed [file join $build eco_routed.odb]
+write_db $routed
+estimate_parasitics -placement
+extract_apart $routed [file join $build eco_routed]
+report_stage_timing "eco: routed"
+set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_wns < 0.05 || $hold_wns < 0.0 || $electrical > 0} {
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [pin_signatures]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_size_down -skip_vt_swap -skip_crit_vt_swap
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+  }
+  puts "eco: repair resizes [llength $resized] start cells: [join $resized {, }]"
+  global_connect
+  hold_start_cells
+  foreach name $resized {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  detailed_placement
+  check_placement
+  release_start_cells
+  set rerouted 0
+  dict for {name pins} [pin_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: repair reroutes $rerouted nets"
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  route_detailed $drc_report
+  set antennas [route_antennas $drc_report $antenna_report]
+  set markers [count_markers $drc_report]
+  puts "eco: repaired routing leaves $markers DRC markers, $antennas antenna violations, overflow [route_overflow $congestion]"
+  if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
+    puts "ERROR: the ECO's repaired routing is not clean"
+    exit 1
+  }
+}
+
+set added 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller] && ![dict exists $start_cells [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [llength $removed] removed"
 write_db [stage_output eco]
 report_run eco $start
