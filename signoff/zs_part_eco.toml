@@ -5,6 +5,11 @@ design = "designs/zs_part_eco.json"
 [frozen]
 start = "build/zs_part/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 16 flip-flops of CHANNEL_MASK and of the mask in use are new sinks of the clock tree. The six gates
+# were the last stages of 1.1's read-data select of four bits and of the threshold comparison, which the
+# patch builds again from the resynthesized netlist, so that they drive nothing and are removed.
+except = ["u_regs.channel_mask*", "u_baseline.active_mask*", "_18088_", "_18096_", "_18105_", "_18117_", "_19554_", "_19616_"]
+reason = "new flip-flops of the channel mask on the clock tree, and gates of 1.1 left without load by the patch"
 
 [[goal]]
 figure = "cells_added"
