@@ -621,11 +621,21 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-part signoff-core signoff-scripts handoff
 
+# 1.1's two sign-off runs go beside the ECO's build, with their output in build/signoff_logs.
+SIGNOFF_LOGS = build/signoff_logs
+
 signoff:
-	@failed=""; \
-	for step in finish-part abstract-part finish-core signoff-part signoff-core eco-part-views eco-core; do \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	for step in finish-part abstract-part finish-core; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	{ $(MAKE) --no-print-directory signoff-part && $(MAKE) --no-print-directory signoff-core; } \
+	  > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & release_1_1=$$!; \
+	for step in eco-part-views eco-core; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	wait $$release_1_1 || failed="$$failed signoff-part/signoff-core"; \
+	grep -E "^(signoff|PASS|FAIL|ERROR|OPEN|SIGNOFF|  +(fail|error))" $(SIGNOFF_LOGS)/release_1_1.log; \
 	for step in views signoff-part signoff-core signoff-scripts handoff; do \
 	  $(MAKE) --no-print-directory $(ECO_VARS) $$step || failed="$$failed eco:$$step"; \
 	done; \
@@ -721,8 +731,9 @@ handoff: views
 	mkdir -p $(HANDOFF)/zs_part $(HANDOFF)/zs_core $(HANDOFF_LOGS)/sdc
 	@$(corner_names); for level in zs_part zs_core; do \
 	  cp $(HANDOFF_VIEWS)/$$level/* $(HANDOFF)/$$level/; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  folder=$$([ $$level = zs_part ] && echo $(PART) || echo $(CORE)); \
+	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    sed 's/^\*DATE .*/*DATE ""/' $(SIGNOFF_OUT)/$$level/parasitics/$$(full $$corner).spef \
 	      > $(HANDOFF)/$$level/$${level}_$$corner.spef; \

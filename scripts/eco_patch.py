@@ -420,10 +420,11 @@ def main():
     load_pins = defaultdict(list)
     for inst, (master, pins) in old_netlist.instances.items():
         cell = cells.get(master)
-        if master == 'sg13g2_antennanp' or cell is None:
+        if master == 'sg13g2_antennanp':
             continue
         for pin, net in pins.items():
-            if cell['pins'].get(pin, (None,))[0] == 'input':
+            direction = cell['pins'].get(pin, (None,))[0] if cell else macros.get(master, {}).get(pin)
+            if direction in ('input', 'INPUT'):
                 load_pins[old.resolve(net)].append((inst, pin))
 
     def distance_to(place, anchor):
@@ -715,6 +716,47 @@ def main():
         tcl.write(f'eco_connect {{{inst}}} D {{{reference_name(data[inst])}}}\n')
     for inst, pin, net in reconnections:
         tcl.write(f'eco_connect {{{inst}}} {pin} {{{net}}}\n')
+    # dead logic of 1.1: gates whose outputs keep no load once the changed registers read their new cones,
+    # removed with the antenna diodes of their nets
+    remaining = defaultdict(set)
+    for net, pins in load_pins.items():
+        remaining[net] = set(pins)
+    for net, count in taps.items():
+        if count:
+            remaining[net].add(('<patch>', net))
+    for inst in changed:
+        remaining[old.resolve(old_netlist.instances[inst][1]['D'])].discard((inst, 'D'))
+    ports = set(old.resolve(name) for name in old_netlist.outputs)
+    keep_prefixes = ('sg13g2_tie', 'sg13g2_antenna', 'sg13g2_slgcp', 'sg13g2_lgcp', 'sg13g2_sdfrbp', 'sg13g2_dfrbp')
+    dead = []
+    changed_any = True
+    while changed_any:
+        changed_any = False
+        for inst, (master, pins) in old_netlist.instances.items():
+            if inst in dead or master not in cells or cells[master]['sequential'] or master.startswith(keep_prefixes):
+                continue
+            outputs = [old.resolve(net) for pin, net in pins.items()
+                       if cells[master]['pins'].get(pin, (None,))[0] == 'output']
+            if not outputs or any(remaining[net] or net in ports for net in outputs):
+                continue
+            dead.append(inst)
+            changed_any = True
+            for pin, net in pins.items():
+                if cells[master]['pins'].get(pin, (None,))[0] == 'input':
+                    remaining[old.resolve(net)].discard((inst, pin))
+    diodes = []
+    dead_nets = set()
+    for inst in dead:
+        master, pins = old_netlist.instances[inst]
+        for pin, net in pins.items():
+            if cells[master]['pins'].get(pin, (None,))[0] == 'output':
+                dead_nets.add(old.resolve(net))
+    for inst, (master, pins) in old_netlist.instances.items():
+        if master == 'sg13g2_antennanp' and any(old.resolve(net) in dead_nets for net in pins.values()):
+            diodes.append(inst)
+    for inst in sorted(dead) + sorted(diodes):
+        tcl.write(f'eco_remove {{{inst}}}\n')
+    log(f'eco: {len(dead)} gates of the database left without load, removed with {len(diodes)} antenna diodes')
     log(f'eco: {len(new_cells)} gates, {len(added)} flops and {len(ties)} tie cells to add')
     per_cone = defaultdict(int)
     for _, _, _, cone in new_cells:

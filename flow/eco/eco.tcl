@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set_route_layers
-global_route -start_incremental
 
 # patch
 proc find_net {name} {
@@ -34,6 +33,9 @@ proc find_net {name} {
 }
 
 proc eco_net {name} {
+  if {$::eco_pass ne "add"} {
+    return
+  }
   if {[[ord::get_db_block] findNet $name] ne "NULL"} {
     error "eco: net $name exists already"
   }
@@ -41,6 +43,9 @@ proc eco_net {name} {
 }
 
 proc eco_cell {name master x y pins} {
+  if {$::eco_pass ne "add"} {
+    return
+  }
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
@@ -63,6 +68,9 @@ proc eco_cell {name master x y pins} {
 }
 
 proc eco_connect {name pin net} {
+  if {$::eco_pass ne "add"} {
+    return
+  }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     error "eco: no cell $name"
@@ -76,88 +84,47 @@ proc eco_connect {name pin net} {
   $iterm connect [find_net $net]
 }
 
+# Gates of 1.1 that the patch leaves without load are removed first, with the antenna diodes of their
+# nets, and the nets that lose pins keep their guides and are routed again. Removing cells inside the
+# global router's session crashed repair_antennas on the top (signal 11 in setDiodeLoc).
+proc eco_remove {name} {
+  if {$::eco_pass ne "remove"} {
+    return
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend ::eco_nets [$net getName]
+    }
+  }
+  lappend ::eco_removed $name
+  odb::dbInst_destroy $inst
+}
+
 set eco_added {}
+set eco_removed {}
 set eco_nets {}
+set eco_pass remove
+source $patch
+foreach name [lsort -unique $eco_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $eco_removed] cells of 1.1 removed"
+set channel [open [file join $build eco_removed.txt] w]
+puts $channel [join [lsort $eco_removed] "\n"]
+close $channel
+
+global_route -start_incremental
+set eco_pass add
 source $patch
 puts "eco: [llength $eco_added] cells added by the patch"
-
-# dead logic
-# Gates whose outputs reach no load any more are removed, with the antenna diodes of their nets, until
-# none is left. Registers, macros, ties and clock cells stay.
-proc is_load {iterm} {
-  return [expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"}]
-}
-
-set removed {}
-while {1} {
-  set dead {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock] || [$master isFiller] || [$master isSequential] ||
-        [string match sg13g2_tie* $name] || [string match sg13g2_antenna* $name] ||
-        [string match sg13g2_*lgcp* $name]} {
-      continue
-    }
-    set outputs 0
-    set used 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      incr outputs
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      if {[llength [$net getBTerms]] > 0} {
-        incr used
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[is_load $load]} {
-          incr used
-          break
-        }
-      }
-    }
-    if {$outputs > 0 && $used == 0} {
-      lappend dead $inst
-    }
-  }
-  if {[llength $dead] == 0} {
-    break
-  }
-  foreach inst $dead {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend eco_nets [$net getName]
-      }
-      if {$net ne "NULL" && [$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-            lappend removed [[$load getInst] getName]
-            odb::dbInst_destroy [$load getInst]
-          }
-        }
-      }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
-puts "eco: [llength $removed] cells removed as dead logic"
-set channel [open [file join $build eco_removed.txt] w]
-foreach name [lsort $removed] {
-  puts $channel $name
-}
-close $channel
 
 # placement
 # Only new cells move: every start cell is locked around each legalization and given its status back.
@@ -208,7 +175,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, [llength $removed] removed"
+puts "eco: $added cells added"
 
 # routing
 # Nets whose pins changed lose their wires and are routed again with the new ones.
@@ -239,6 +206,50 @@ puts "eco: $rerouted nets to route again"
 set congestion [file join $reports eco_congestion.rpt]
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
+
+# every gate still drives a load, or the patch's list of removals was short
+proc is_load {iterm} {
+  return [expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"}]
+}
+
+set unloaded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master isFiller] || [$master isSequential] || [string match sg13g2_tie* $name] ||
+      [string match sg13g2_antenna* $name] || [string match sg13g2_*lgcp* $name]} {
+    continue
+  }
+  set outputs 0
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      incr used
+      continue
+    }
+    if {$net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[is_load $load]} {
+          incr used
+          break
+        }
+      }
+    }
+  }
+  if {$outputs > 0 && $used == 0} {
+    lappend unloaded [$inst getName]
+  }
+}
+if {[llength $unloaded] > 0} {
+  puts "ERROR: the patch leaves [llength $unloaded] gates without load: [lrange $unloaded 0 9]"
+  exit 1
+}
+
 set drc_report [file join $reports eco_drc.rpt]
 set antenna_report [file join $reports eco_antennas.log]
 route_detailed $drc_report
@@ -335,6 +346,12 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, [llength $removed] removed"
+puts "eco: $added cells added, [llength $eco_removed] removed"
+# nets that the patch emptied
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
 write_db [stage_output eco]
 report_run eco $start
