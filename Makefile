@@ -396,17 +396,22 @@ scan-flush-bad: $(FLUSH)/cells.v
 
 # scan test then reset
 # Both levels' routed netlists are written as for the scan flush, with probes of the macro enables, the
-# reset stations and the partitions' sample counters, and simulated with the kit's SRAM models. Random
-# data is shifted into every chain, rst_n is low while test_mode falls, and traffic follows the reset.
+# reset stations, the partitions' sample counters and the APB side's state, and simulated with the kit's
+# SRAM models. Random data is shifted into every chain, rst_n and preset_n are low while test_mode falls,
+# traffic follows the reset, then every register page is read and RESET_BINS pedestal bins of every
+# channel are loaded through APB. Each seed of RESET_SEEDS is a run of its own, RESET_JOBS at a time.
 RESET_PART_DB ?= $(PART)/final.odb
 RESET_CORE_DB ?= $(CORE)/final.odb
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+RESET_JOBS ?= 4
+RESET_BINS ?= 256
 SCAN_RESET = build/scan_reset
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x48_c2_bm_bist.v \
   2P_512x16_c2_bm_bist.v 2P_512x32_c2_bm_bist.v 1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)
 RESET_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 --top-module scan_reset_tb
 
-.PHONY: scan-reset-write scan-reset-gates scan-reset-gates-bad
+.PHONY: scan-reset-write scan-reset-build scan-reset-gates scan-reset-hang scan-reset-gates-bad
 
 # $(1) folder, $(2) database, $(3) writer environment
 define reset_probes
@@ -429,17 +434,47 @@ scan-reset-write:
 	$(call flush_write,$(SCAN_RESET)/zs_core,$(RESET_CORE_DB),PART=$(SCAN_RESET)/zs_core/zs_part)
 	$(call reset_probes,$(SCAN_RESET)/zs_core,$(RESET_CORE_DB))
 
-scan-reset-gates: $(FLUSH)/cells.v scan-reset-write
+scan-reset-build: $(FLUSH)/cells.v scan-reset-write
 	$(call reset_build,$(SCAN_RESET)/zs_core,$(SCAN_RESET)/zs_core/zs_part)
-	start=$$(date +%s); $(SCAN_RESET)/zs_core/obj/reset > $(SCAN_RESET)/zs_core/reset.log 2>&1; status=$$?; \
-	  cat $(SCAN_RESET)/zs_core/reset.log; echo "scan reset: simulation $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# every seed's checks, then the SRAM writes between the fall of test_mode and each reset over all seeds
+scan-reset-gates: scan-reset-build
+	@start=$$(date +%s); printf '%s\n' $(RESET_SEEDS) | xargs -P $(RESET_JOBS) -I{} sh -c \
+	  '$(SCAN_RESET)/zs_core/obj/reset +seed={} +bins=$(RESET_BINS) > $(SCAN_RESET)/zs_core/seed_{}.log 2>&1'; \
+	  cat $(SCAN_RESET)/zs_core/seed_$(firstword $(RESET_SEEDS)).log; \
+	  echo "scan reset: $(words $(RESET_SEEDS)) seeds, $(RESET_JOBS) at a time, simulation $$(( $$(date +%s) - start )) s"; \
+	  failed=""; for seed in $(RESET_SEEDS); do \
+	    grep -q "^scan reset: PASS" $(SCAN_RESET)/zs_core/seed_$$seed.log || failed="$$failed $$seed"; \
+	    grep -E "^window " $(SCAN_RESET)/zs_core/seed_$$seed.log | sed -e "s/^window */seed $$seed: /" -e "s/, from the fall.*//"; \
+	  done; \
+	  cat $(addprefix $(SCAN_RESET)/zs_core/seed_,$(addsuffix .log,$(RESET_SEEDS))) | awk '/^window / { seeds++; \
+	    for (k = 4; k <= 7; k++) { enables += $$k; opened += ($$k + 0 > 0) } \
+	    for (k = 10; k <= 13; k++) pedestal += $$k; for (k = 16; k <= 19; k++) pool += $$k; buffer += $$23 } \
+	    END { printf "scan reset: window over %d seeds: %d cycles with a macro enable high in %d of %d partition resets, %d pedestal writes, %d pool writes, %d output buffer writes\n", \
+	      seeds, enables, opened, 4 * seeds, pedestal, pool, buffer }'; \
+	  if [ -n "$$failed" ]; then echo "scan reset: FAIL at seeds$$failed"; exit 1; fi; \
+	  echo "scan reset: every seed passed"
+
+# the APB side left idle with its request flag set by the last pattern: with preset_n high while test_mode
+# falls, the first access to the core must never end, and the six other checks pass. The same state with
+# preset_n low must pass.
+scan-reset-hang: scan-reset-build
+	! $(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale +preset_high > $(SCAN_RESET)/zs_core/hang.log 2>&1
+	grep -E "FAIL|APB flops" $(SCAN_RESET)/zs_core/hang.log
+	grep -q "APB flops loaded as intended, state" $(SCAN_RESET)/zs_core/hang.log
+	grep -qE '^apb +FAIL .*no pready in' $(SCAN_RESET)/zs_core/hang.log
+	test "$$(grep -cE '^(scan load|sram enables|stations|release|counters|link) +pass  ' $(SCAN_RESET)/zs_core/hang.log)" -eq 6
+	$(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale +bins=8 > $(SCAN_RESET)/zs_core/stale.log 2>&1
+	grep -E "^(apb|registers) |APB flops" $(SCAN_RESET)/zs_core/stale.log
+	grep -q "APB flops loaded as intended, state" $(SCAN_RESET)/zs_core/stale.log
+	@echo "scan reset: the stale request hangs the first access to the core with preset_n high and is cleared with preset_n low, as it must"
 
 # test_mode cut from the enables of one pedestal macro in the partition: must fail on the enables alone
-scan-reset-gates-bad: $(FLUSH)/cells.v scan-reset-write
+scan-reset-gates-bad: $(FLUSH)/cells.v scan-reset-write scan-reset-hang
 	rm -rf $(SCAN_RESET)/bad
 	$(call reset_probes,$(SCAN_RESET)/bad/zs_part,$(RESET_PART_DB),MUTATE=sram)
 	$(call reset_build,$(SCAN_RESET)/bad,$(SCAN_RESET)/bad/zs_part)
-	! $(SCAN_RESET)/bad/obj/reset > $(SCAN_RESET)/bad/reset.log 2>&1
+	! $(SCAN_RESET)/bad/obj/reset +bins=8 > $(SCAN_RESET)/bad/reset.log 2>&1
 	grep -E "FAIL" $(SCAN_RESET)/bad/reset.log
 	test "$$(grep -cE '^[a-z ]+ FAIL  ' $(SCAN_RESET)/bad/reset.log)" -eq 1
 	grep -qE '^sram enables +FAIL  ' $(SCAN_RESET)/bad/reset.log

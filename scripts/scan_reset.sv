@@ -12,6 +12,11 @@ module scan_reset_tb;
   localparam int STROBES = 64;
   localparam int LINK_CLEAR_CYCLES = 3;
   localparam logic [31:0] RESET_HEADER = 32'h2000_0000;
+  localparam int APB_LIMIT = 40;
+  localparam int APB_TIMEOUT = 200;
+  localparam logic [31:0] CHIP_ID = 32'h5A53_0001;
+  localparam int CHANNELS = 8;
+  localparam int BINS = 256;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -86,6 +91,7 @@ module scan_reset_tb;
   int window_enables [4];
   int window_pedestal [4];
   int window_pool [4];
+  int window_outbuf = 0;
   int release_cycle [5];
   int counter_cycles = 0;
   int counter_mismatches = 0;
@@ -95,6 +101,21 @@ module scan_reset_tb;
   int valid_in_reset = 0;
   int word_cycle = -1;
   logic [31:0] first_word = '0;
+  bit traffic_done = 1'b0;
+
+  // APB transfers after the reset
+  int apb_transfers = 0;
+  int apb_ended = 0;
+  int apb_longest = 0;
+  string apb_first_late = "";
+  int apb_errors = 0;
+  int apb_mismatches = 0;
+  string apb_first_wrong = "";
+  int register_reads = 0;
+  int register_writes = 0;
+  int pedestal_writes = 0;
+  int pedestal_reads = 0;
+  logic [11:0] pedestal [4][CHANNELS][BINS];
 
   function automatic logic [31:0] random32();
     rng ^= rng << 13;
@@ -119,18 +140,23 @@ module scan_reset_tb;
     cycle++;
   end
 
-  function automatic int part_pin_index(string name);
-    for (int k = 0; k < PART_PINS; k++) begin
-      if (PART_PIN_NAME[k] == name) begin
-        return k;
+  // writes in this cycle on the ports whose macro name starts with prefix, any macro if it is empty
+  function automatic int part_writes(int p, string prefix);
+    automatic int writes = 0;
+    for (int k = 0; k < PART_PORTS; k++) begin
+      if (prefix == "" || PART_PORT_NAME[k].substr(0, prefix.len() - 1) == prefix) begin
+        writes += part_pin[p][PART_PORT_MEN[k]] && part_pin[p][PART_PORT_WEN[k]];
       end
     end
-    $fatal(1, "scan reset: no probe of %s", name);
-    return 0;
+    return writes;
   endfunction
 
-  function automatic bit part_write(int p, string macro);
-    return part_pin[p][part_pin_index({macro, " A_MEN"})] && part_pin[p][part_pin_index({macro, " A_WEN"})];
+  function automatic int core_writes();
+    automatic int writes = 0;
+    for (int k = 0; k < CORE_PORTS; k++) begin
+      writes += core_pin[0][CORE_PORT_MEN[k]] && core_pin[0][CORE_PORT_WEN[k]];
+    end
+    return writes;
   endfunction
 
   // inputs a quarter period after the edge
@@ -153,6 +179,131 @@ module scan_reset_tb;
     paddr = 16'(random32());
     pwdata = random32();
     scan_in = 28'(random32());
+  endtask
+
+  // one APB transfer, inputs a quarter pclk period after the edge. A pready seen after an edge ends
+  // the transfer at the next edge, where the bench samples it. Cycles count from the setup cycle.
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output bit ended, output logic [31:0] read_data, output bit error);
+    automatic int cycles;
+
+    @(posedge pclk);
+    #(pclk_period * 0.25);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    #(pclk_period * 0.25);
+    penable = 1'b1;
+    cycles = 1;
+    do begin
+      @(posedge pclk);
+      #(pclk_period * 0.25);
+      cycles++;
+    end while (!pready && cycles < APB_TIMEOUT);
+    ended = pready;
+    read_data = prdata;
+    error = pslverr;
+    if (ended) begin
+      @(posedge pclk);
+      #(pclk_period * 0.25);
+      cycles++;
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+
+    apb_transfers++;
+    apb_longest = cycles > apb_longest ? cycles : apb_longest;
+    if (ended && cycles <= APB_LIMIT) begin
+      apb_ended++;
+    end else if (apb_first_late == "") begin
+      apb_first_late = $sformatf("%s of 0x%04h, transfer %0d, %s", write ? "write" : "read", address, apb_transfers,
+        ended ? $sformatf("ended after %0d pclk cycles", cycles) : $sformatf("no pready in %0d pclk cycles", cycles));
+    end
+    apb_errors += ended && error;
+    if (ended) begin
+      if (address[15]) begin
+        pedestal_writes += write;
+        pedestal_reads += !write;
+      end else begin
+        register_writes += write;
+        register_reads += !write;
+      end
+    end
+  endtask
+
+  task automatic apb_expect(input string name, input logic [15:0] address, input logic [31:0] expected, input bit check,
+                            output bit ended);
+    automatic logic [31:0] data;
+    automatic bit error;
+
+    apb_transfer(1'b0, address, 32'd0, ended, data, error);
+    if (ended && check && data !== expected) begin
+      apb_mismatches++;
+      if (apb_first_wrong == "") begin
+        apb_first_wrong = $sformatf("%s at 0x%04h read 0x%08h, expected 0x%08h", name, address, data, expected);
+      end
+    end
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, output bit ended);
+    automatic logic [31:0] unused;
+    automatic bit error;
+
+    apb_transfer(1'b1, address, data, ended, unused, error);
+  endtask
+
+  // every register page after the reset, then a register write of each kind and the pedestals.
+  // Shadow registers read their reset values, and the counters any value. Word 11 reads 0 whether
+  // mapped or not. The first transfer that does not end stops the sequence.
+  task automatic apb_after_reset(input int reload_bins);
+    automatic bit ended = 1'b1;
+    automatic logic [15:0] base;
+
+    apb_expect("ID", 16'h0000, CHIP_ID, 1'b1, ended);
+    if (ended) apb_expect("COMMIT", 16'h0004, 32'd0, 1'b1, ended);
+    if (ended) apb_expect("FRAME", 16'h0008, 32'd0, 1'b0, ended);
+    for (int page = 0; page < 5 && ended; page++) begin
+      base = page == 0 ? 16'h4000 : 16'h4000 + 16'(page * 'h100);
+      for (int word = 0; word < 12 && ended; word++) begin
+        apb_expect(word < 8 ? $sformatf("COEFF %0d", word) : word == 8 ? "THRESHOLD" : word == 9 ? "STEP" :
+          word == 10 ? "BIN_SHIFT" : "word 11", base + 16'(4 * word),
+          word == 0 ? 32'h400 : word == 8 ? 32'h040 : word == 9 ? 32'h01 : 32'd0, 1'b1, ended);
+      end
+      for (int word = 16; word < 19 && ended; word++) begin
+        apb_expect(word == 16 ? "DAMAGED" : word == 17 ? "LOST" : "FREE_BLOCKS", base + 16'(4 * word), 32'd0, 1'b0, ended);
+      end
+    end
+
+    // a shadow write on the broadcast page, its own reset value, and a counter clear
+    if (ended) apb_write(16'h4020, 32'h040, ended);
+    if (ended) apb_write(16'h4040, 32'd0, ended);
+    for (int page = 1; page < 5 && ended; page++) begin
+      apb_expect("THRESHOLD", 16'h4020 + 16'(page * 'h100), 32'h040, 1'b1, ended);
+      if (ended) apb_expect("DAMAGED", 16'h4040 + 16'(page * 'h100), 32'd0, 1'b1, ended);
+    end
+
+    // pedestal reload, then the first and last bin of every channel read back
+    for (int p = 0; p < 4 && ended; p++) begin
+      for (int channel = 0; channel < CHANNELS && ended; channel++) begin
+        for (int bin = 0; bin < reload_bins && ended; bin++) begin
+          pedestal[p][channel][bin] = 12'(random32());
+          apb_write(16'h8000 + 16'(p * 'h2000) + 16'({channel[2:0], bin[7:0], 2'b00}), {20'd0, pedestal[p][channel][bin]}, ended);
+        end
+      end
+    end
+    for (int p = 0; p < 4 && ended; p++) begin
+      for (int channel = 0; channel < CHANNELS && ended; channel++) begin
+        for (int end_bin = 0; end_bin < (reload_bins > 1 ? 2 : 1) && ended; end_bin++) begin
+          automatic int bin = end_bin == 0 ? 0 : reload_bins - 1;
+          apb_expect($sformatf("pedestal of channel %0d bin %0d in u_part%0d", channel, bin, p),
+            16'h8000 + 16'(p * 'h2000) + 16'({channel[2:0], bin[7:0], 2'b00}), {20'd0, pedestal[p][channel][bin]}, 1'b1,
+            ended);
+        end
+      end
+    end
   endtask
 
   task automatic quiet_inputs();
@@ -191,14 +342,17 @@ module scan_reset_tb;
       end
     end
 
-    // enables and writes between the fall of test_mode and each partition's reset
+    // enables and writes between the fall of test_mode and the reset of each partition and the top
     if (fall_cycle >= 0 && rise_cycle < 0) begin
       for (int p = 0; p < 4; p++) begin
         if (part_station[p]) begin
           window_enables[p] += |part_pin[p];
-          window_pedestal[p] += part_write(p, "u_pedestal.u_high_memory.u_macro") | part_write(p, "u_pedestal.u_low_memory.u_macro");
-          window_pool[p] += part_write(p, "u_ring.u_macro");
+          window_pedestal[p] += part_writes(p, "u_pedestal.");
+          window_pool[p] += part_writes(p, "") - part_writes(p, "u_pedestal.");
         end
+      end
+      if (top_station) begin
+        window_outbuf += core_writes();
       end
     end
     if (fall_cycle >= 0 && rise_cycle < 0 && cycle > fall_cycle + LINK_CLEAR_CYCLES && link_valid) begin
@@ -206,7 +360,7 @@ module scan_reset_tb;
     end
 
     // release, counters and the first link word
-    if (rise_cycle >= 0) begin
+    if (rise_cycle >= 0 && !traffic_done) begin
       for (int p = 0; p < 4; p++) begin
         if (release_cycle[p] < 0 && part_station[p]) begin
           release_cycle[p] = cycle - rise_cycle;
@@ -242,8 +396,19 @@ module scan_reset_tb;
     automatic logic [11:0] loaded_index [4];
     automatic int release_spread;
     automatic int seed = 1;
+    automatic int reload_bins = BINS;
+    automatic bit stale = $test$plusargs("stale");
+    automatic bit preset_high = $test$plusargs("preset_high");
+    automatic string setup = "";
+    automatic int stale_loaded = 0;
+    automatic bit apb_pass;
+    automatic bit registers_pass;
 
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("bins=%d", reload_bins));
+    if (reload_bins < 1 || reload_bins > BINS) begin
+      $fatal(1, "scan reset: %0d pedestal bins, not 1 to %0d", reload_bins, BINS);
+    end
     rng ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
     for (int k = 0; k < 5; k++) begin
       release_cycle[k] = -1;
@@ -253,8 +418,14 @@ module scan_reset_tb;
       window_pedestal[p] = 0;
       window_pool[p] = 0;
     end
-    $display("scan reset: %0d patterns of %0d shift cycles at %0.0f ns, chains of up to %0d flops, seed %0d", PATTERNS,
-      SHIFT_CYCLES, SHIFT_PERIOD, MAX_LATENCY, seed);
+    if (stale) begin
+      setup = {setup, ", the APB side left idle with its request flag set"};
+    end
+    if (preset_high) begin
+      setup = {setup, ", preset_n high while test_mode falls"};
+    end
+    $display("scan reset: %0d patterns of %0d shift cycles at %0.0f ns, chains of up to %0d flops, seed %0d%s", PATTERNS,
+      SHIFT_CYCLES, SHIFT_PERIOD, MAX_LATENCY, seed, setup);
     if (SHIFT_CYCLES < MAX_LATENCY) begin
       $fatal(1, "scan reset: %0d shift cycles do not fill a chain of %0d flops", SHIFT_CYCLES, MAX_LATENCY);
     end
@@ -269,9 +440,19 @@ module scan_reset_tb;
     test_mode = 1'b1;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       scan_en = 1'b1;
-      repeat (SHIFT_CYCLES) begin
+      for (int shift = 1; shift <= SHIFT_CYCLES; shift++) begin
         next_cycle();
         random_inputs();
+
+        // the last pattern leaves the APB side idle with its request flag set, and no access in capture
+        if (stale && pattern == PATTERNS - 1) begin
+          {psel, penable} = '0;
+          for (int k = 0; k < STALE_FLOPS; k++) begin
+            if (shift == SHIFT_CYCLES + 1 - STALE_DEPTH[k]) begin
+              scan_in[STALE_CHAIN[k]] = STALE_SCAN_IN[k];
+            end
+          end
+        end
       end
       if (pattern == 0) begin
         for (int p = 0; p < 4; p++) begin
@@ -279,14 +460,20 @@ module scan_reset_tb;
         end
       end
       next_cycle();
+      if (stale && pattern == PATTERNS - 1) begin
+        for (int k = 0; k < STALE_FLOPS; k++) begin
+          stale_loaded += stale_q[k] == STALE_Q[k];
+        end
+      end
       scan_en = 1'b0;
       next_cycle();
     end
     quiet_inputs();
 
-    // core reset, low while test_mode falls
+    // both resets low while test_mode falls
     next_cycle();
     rst_n = 1'b0;
+    preset_n = preset_high;
     repeat (RESET_CYCLES) next_cycle();
     test_mode = 1'b0;
     fall_cycle = cycle;
@@ -300,6 +487,7 @@ module scan_reset_tb;
       stations_high += part_station[p];
     end
     rst_n = 1'b1;
+    preset_n = 1'b1;
     rise_cycle = cycle;
 
     // traffic from the first cycle in which the partitions take a strobe, which opens frame 1
@@ -316,6 +504,10 @@ module scan_reset_tb;
       repeat (STROBE_GAP - 1) next_cycle();
     end
     repeat (100) next_cycle();
+    traffic_done = 1'b1;
+
+    // registers and pedestals through APB
+    apb_after_reset(reload_bins);
 
     // one line per check
     loaded = loaded_index[0] != loaded_index[1] || loaded_index[0] != loaded_index[2] || loaded_index[0] != loaded_index[3];
@@ -353,12 +545,38 @@ module scan_reset_tb;
       word_cycle >= 0 && first_word == RESET_HEADER && valid_in_reset == 0 ? "pass" : "FAIL", valid_in_reset, first_word,
       word_cycle);
 
-    $display("note: cycles between the fall of test_mode and the reset of partitions 0 to 3 with a macro enable high %0d %0d %0d %0d, a pedestal write %0d %0d %0d %0d, a pool write %0d %0d %0d %0d",
+    apb_pass = apb_transfers > 0 && apb_ended == apb_transfers;
+    failed += !apb_pass;
+    if (apb_first_late != "") begin
+      apb_first_late = {", first miss: ", apb_first_late};
+    end
+    $display("apb            %s  %0d of %0d transfers after the reset ended with pready within %0d pclk cycles, longest %0d%s",
+      apb_pass ? "pass" : "FAIL", apb_ended, apb_transfers, APB_LIMIT, apb_longest, apb_first_late);
+
+    registers_pass = apb_pass && apb_mismatches == 0 && apb_errors == 0;
+    failed += !registers_pass;
+    if (apb_first_wrong != "") begin
+      apb_first_wrong = {", first ", apb_first_wrong};
+    end
+    if (!apb_pass) begin
+      apb_first_wrong = {apb_first_wrong, ", stopped at the first transfer that did not end"};
+    end
+    $display("registers      %s  %0d register reads of the global, broadcast and four partition pages, %0d register writes, %0d pedestal writes (%0d bins a channel), %0d pedestal reads; %0d values wrong, %0d with pslverr%s",
+      registers_pass ? "pass" : "FAIL", register_reads, register_writes, pedestal_writes, reload_bins, pedestal_reads,
+      apb_mismatches, apb_errors, apb_first_wrong);
+
+    $display("window         enable cycles %0d %0d %0d %0d, pedestal writes %0d %0d %0d %0d, pool writes %0d %0d %0d %0d, output buffer writes %0d, from the fall of test_mode to the reset of partitions 0 to 3 and the top",
       window_enables[0], window_enables[1], window_enables[2], window_enables[3], window_pedestal[0], window_pedestal[1],
-      window_pedestal[2], window_pedestal[3], window_pool[0], window_pool[1], window_pool[2], window_pool[3]);
+      window_pedestal[2], window_pedestal[3], window_pool[0], window_pool[1], window_pool[2], window_pool[3], window_outbuf);
+    if (stale && stale_loaded == STALE_FLOPS) begin
+      $display("note: %0d of %0d APB flops loaded as intended, state at its reset value and request flag set", stale_loaded,
+        STALE_FLOPS);
+    end else if (stale) begin
+      $display("note: %0d of %0d APB flops loaded as intended", stale_loaded, STALE_FLOPS);
+    end
 
     if (failed > 0) begin
-      $fatal(1, "scan reset: FAIL, %0d of 6 checks", failed);
+      $fatal(1, "scan reset: FAIL, %0d of 8 checks", failed);
     end
     $display("scan reset: PASS");
     $finish;

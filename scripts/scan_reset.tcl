@@ -207,6 +207,38 @@ foreach entry $pins {
 puts $svh "localparam int [string toupper $prefix]_PINS = $count;"
 puts $svh "localparam string [string toupper $prefix]_PIN_NAME \[$count\] = '{\n  [join $names ",\n  "]\n};"
 puts $svh "wire \[$count-1:0\] ${prefix}_pin \[[llength $instances]\];"
+
+# write ports, each a pair of enables in the list above
+set places {}
+set index 0
+foreach entry $pins {
+  dict set places "[lindex $entry 0] [lindex $entry 1]" $index
+  incr index
+}
+set ports {}
+foreach entry $pins {
+  lassign $entry macro pin
+  if {[regexp {^([AB])_MEN$} $pin -> side] && [dict exists $places "$macro ${side}_WEN"]} {
+    lappend ports [list "[plain $macro] $side" [dict get $places "$macro $pin"] [dict get $places "$macro ${side}_WEN"]]
+  }
+}
+if {[llength $ports] == 0} {
+  puts "ERROR: $level has no macro write port"
+  exit 1
+}
+set names {}
+set mens {}
+set wens {}
+foreach port $ports {
+  lappend names "\"[lindex $port 0]\""
+  lappend mens [lindex $port 1]
+  lappend wens [lindex $port 2]
+}
+set upper [string toupper $prefix]
+puts $svh "localparam int ${upper}_PORTS = [llength $ports];"
+puts $svh "localparam string ${upper}_PORT_NAME \[[llength $ports]\] = '{[join $names {, }]};"
+puts $svh "localparam int ${upper}_PORT_MEN \[[llength $ports]\] = '{[join $mens {, }]};"
+puts $svh "localparam int ${upper}_PORT_WEN \[[llength $ports]\] = '{[join $wens {, }]};"
 set slot 0
 foreach instance $instances {
   set path [expr {$instance eq "" ? "dut" : "dut.$instance"}]
@@ -294,6 +326,63 @@ if {$level eq "zs_part"} {
     exit 1
   }
   puts $svh "localparam int MAX_LATENCY = $latency;"
+
+  # APB side flops for the run that keeps preset_n high: the state register at its reset value and
+  # the request flag set, as a scan pattern can leave them. The flops of the kit reset to 0, and a
+  # register bit that resets to 1 is stored inverted, so the state's reset value is 0 on every flop.
+  set apb_flops [dict values [register_bits {u_apb\.apb_state}]]
+  set request [single_flop {u_apb\.req_flag_q}]
+  if {[llength $apb_flops] == 0 || $request eq "NULL"} {
+    puts "ERROR: zs_core has no u_apb.apb_state or u_apb.req_flag_q flops"
+    exit 1
+  }
+  set chain_places {}
+  set file [open $table]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain position instance clock edge inverted depth
+    dict set chain_places $instance [list $chain $depth $inverted]
+  }
+  close $file
+  set names {}
+  set chains {}
+  set depths {}
+  set scan_values {}
+  set values {}
+  set probes {}
+  foreach inst [concat $apb_flops [list $request]] {
+    set name [plain [$inst getName]]
+    set master [$inst getMaster]
+    if {[$master findMTerm RESET_B] eq "NULL" || [$master findMTerm SET_B] ne "NULL"} {
+      puts "ERROR: $name is a [$master getName], not a flop that resets to 0"
+      exit 1
+    }
+    if {![dict exists $chain_places $name]} {
+      puts "ERROR: $name is on no chain of $table"
+      exit 1
+    }
+    lassign [dict get $chain_places $name] chain depth inverted
+    set value [expr {$inst eq $request}]
+    lappend names "\"[regsub {\$_.*$} $name {}]\""
+    lappend chains $chain
+    lappend depths $depth
+    lappend scan_values [expr {$value ^ $inverted}]
+    lappend values $value
+    lappend probes "dut.[verilog_name [$inst getName]].Q"
+  }
+  set flops [llength $probes]
+  puts $svh "localparam int STALE_FLOPS = $flops;"
+  puts $svh "localparam string STALE_NAME \[$flops\] = '{[join $names {, }]};"
+  puts $svh "localparam int STALE_CHAIN \[$flops\] = '{[join $chains {, }]};"
+  puts $svh "localparam int STALE_DEPTH \[$flops\] = '{[join $depths {, }]};"
+  puts $svh "localparam bit STALE_SCAN_IN \[$flops\] = '{[join $scan_values {, }]};"
+  puts $svh "localparam bit STALE_Q \[$flops\] = '{[join $values {, }]};"
+  puts $svh "wire \[$flops-1:0\] stale_q;"
+  set index 0
+  foreach probe $probes {
+    puts $svh "assign stale_q\[$index\] = $probe;"
+    incr index
+  }
 }
 close $svh
 puts "scan reset: $level probes written, $count macro enable pins[expr {[llength $mutations] ? ", damaged" : ""}]"
