@@ -879,15 +879,28 @@ port-cells:
 	DB=$(CORE)/final.odb openroad -exit -no_splash -threads 1 scripts/port_cells.tcl | grep "^ports:"
 
 # tables of the integration and release notes from the hand-off files, their timing check, the sign-off
-# runs and the scan chain reports of the named run
+# runs and the scan chain reports of the named run. The generator refuses port windows whose every-corner
+# column is not the intersection of the corners for an input and their union for an output.
 RUN ?= route_3
+WINDOWS_CASE = tests/cases/windows_intersection.rst
 
-integration-notes: handoff-timing
+.PHONY: integration-notes-bad
+
+integration-notes: handoff-timing integration-notes-bad
 	python3 scripts/integration_notes.py --doc doc/integration.rst --run $(RUN) --handoff $(HANDOFF) \
 	  --timing $(HANDOFF_CHECK)/good --signoff $(SIGNOFF_OUT) --limits signoff \
 	  --part-chains $(PART)/reports/scan_chains.tsv --core-chains $(CORE)/reports/scan_chains.tsv \
 	  --release-notes doc/release_notes.rst
+	python3 scripts/integration_notes.py --check --doc doc/integration.rst
 	$(MAKE) --no-print-directory pin-table
+
+# windows whose outputs hold the intersection of their corners, as 1.1 wrote them: must fail on every output
+integration-notes-bad:
+	@mkdir -p $(HANDOFF_CHECK)
+	! python3 scripts/integration_notes.py --check --doc $(WINDOWS_CASE) > $(HANDOFF_CHECK)/windows_damaged.log 2>&1
+	grep "^FAIL" $(HANDOFF_CHECK)/windows_damaged.log
+	test "$$(grep -c '^FAIL: .* output on .*, where the union of its corners is' $(HANDOFF_CHECK)/windows_damaged.log)" -eq 7
+	! grep -q "input on" $(HANDOFF_CHECK)/windows_damaged.log
 
 # the committed views, taken from the last make views, and the committed manifest, from the last make
 # handoff. The views are compared by sign-off, so a layout that changes them needs make views

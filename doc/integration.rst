@@ -6,8 +6,11 @@ partition ``zs_part`` inside it. This note gives what the chip's integration nee
 registers of "Interface of the zero-suppression core" and the plan of "Specification of the
 zero-suppression core".
 
-The figures and tables below come from the release run release_1 (commit ``03c3e98``) and are written
-by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
+.. begin generated source
+
+The figures and tables below come from run release_1_1 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
+
+.. end generated source
 
 Views
 -----
@@ -128,14 +131,14 @@ Flat timing of both levels, as ``make flat-timing`` runs it, remains the referen
 Pins
 ----
 
-The block is 4889.36 x 1287.32 um (run release_1) and is placed R0 under the ADC row. Positions are
+The block is placed R0 under the ADC row, and its size is given with the table. Positions are
 measured along the edge from the block's lower-left corner, x on the north and south edges and y on the
 east and west edges, and give the range of the pin centres of a bus. The position of each bit is in the
 LEF.
 
 .. begin generated pin table
 
-Run release_1_1, from the top's LEF abstract.
+Run release_1_1, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -299,7 +302,9 @@ Each window gives the earliest and latest change of a port after the rising edge
 The chip must change an input only inside its window, and the block changes an output only inside its
 own. The block's sign-off counts the clock uncertainty of the constraints (0.25 ns for setup and
 0.05 ns for hold) on its side of every window. The windows move with the block's clock insertion delay, so
-a chip or a tester that does not follow the corner uses the last column, which holds at every corner.
+a chip or a tester that does not follow the corner uses the last column, which holds at every corner. For
+an input it is the part of the window that every corner shares, and for an output the whole span in which
+the output can change at one corner or another.
 
 .. begin generated func windows
 
@@ -310,13 +315,13 @@ ports                                                              direction   c
 ================================================================== =========== ========== =============== =============== =============== ===================
 ``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.12 to 6.44    2.01 to 5.22    1.39 to 4.54    3.12 to 4.54
 ``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.12 to 7.14    2.01 to 5.92    1.39 to 5.24    3.12 to 5.24
-``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.12 to 8.08    2.01 to 6.85    1.39 to 6.17    3.12 to 6.17
-``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    3.12 to 6.57
+``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.12 to 8.08    2.01 to 6.85    1.39 to 6.17    1.39 to 8.08
+``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    1.39 to 8.48
 ``link_ready``                                                     input       ``clk``    3.12 to 6.74    2.01 to 5.52    1.39 to 4.84    3.12 to 4.84
-``scan_out[26:0]``                                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    3.12 to 6.57
+``scan_out[26:0]``                                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    1.39 to 8.48
 ``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
-``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
-``scan_out[27]``                                                   output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
+``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   1.36 to 28.33
+``scan_out[27]``                                                   output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   1.36 to 28.33
 ================================================================== =========== ========== =============== =============== =============== ===================
 
 .. end generated func windows
@@ -334,13 +339,32 @@ Run release_1_1, from the hand-off SDC of ``shift``.
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ==================== =========== ========== =============== =============== =============== ===================
 ``scan_in[26:0]``    input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.54   3.12 to 11.54
-``scan_out[26:0]``   output      ``clk``    3.12 to 33.44   2.01 to 32.22   1.39 to 31.54   3.12 to 31.54
+``scan_out[26:0]``   output      ``clk``    3.12 to 33.44   2.01 to 32.22   1.39 to 31.54   1.39 to 33.44
 ``scan_in[27]``      input       ``pclk``   3.01 to 13.33   1.95 to 12.15   1.36 to 11.50   3.01 to 11.50
-``scan_out[27]``     output      ``pclk``   3.01 to 33.33   1.95 to 32.15   1.36 to 31.50   3.01 to 31.50
+``scan_out[27]``     output      ``pclk``   3.01 to 33.33   1.95 to 32.15   1.36 to 31.50   1.36 to 33.33
 ``scan_en``          input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.54   3.12 to 11.54
 ==================== =========== ========== =============== =============== =============== ===================
 
 .. end generated shift windows
+
+A tester drives both clock pins from one edge. It changes an input after the edge inside the window
+of every input of that clock at every corner, and strobes an output after its latest change and before
+its earliest change in the next cycle, so the strobe window runs past the next edge. The last row holds
+for every pin of both clocks.
+
+.. begin generated tester windows
+
+Run release_1_1, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
+
+========== ==================== ======================
+clock      inputs change (ns)   outputs strobed (ns)
+========== ==================== ======================
+``clk``    3.12 to 11.54        33.44 to 41.39
+``pclk``   3.01 to 11.50        33.33 to 41.36
+both       3.12 to 11.50        33.44 to 41.36
+========== ==================== ======================
+
+.. end generated tester windows
 
 ``rst_n`` and ``preset_n`` have no window. Their assertion is asynchronous and their release passes a
 two-flop synchronizer in the block. The block's own path from each reset pin is bounded to one ``clk``

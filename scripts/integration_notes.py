@@ -47,6 +47,14 @@ def compress(ports):
     return " ".join(f"``{name}``" for name in names)
 
 
+def die_size(lef):
+    with open(need(lef)) as stream:
+        found = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", stream.read())
+    if not found:
+        raise ValueError(f"{lef}: no SIZE")
+    return float(found.group(1)), float(found.group(2))
+
+
 def supply_pins(lef):
     with open(need(lef)) as stream:
         text = stream.read()
@@ -290,7 +298,7 @@ def expand(patterns, pins):
     return ports
 
 
-def windows(handoff, mode, only_scan):
+def port_windows(handoff, mode):
     pins = pin_table.read_lef(need(os.path.join(handoff, "zs_core", "zs_core.lef")))
     limits = {}
     for corner in CORNERS:
@@ -303,33 +311,128 @@ def windows(handoff, mode, only_scan):
         for kind, clock, bound, value, patterns in re.findall(
                 r"^set_(input|output)_delay -clock (\S+) -(max|min) (\S+) \[get_ports \{([^}]*)\}\]$", text, re.M):
             ports = [port for port in expand(patterns.split(), pins) if port not in excluded]
-            if only_scan:
-                ports = [port for port in ports if port.startswith("scan_")]
             if not ports:
                 continue
             key = (" ".join(ports), kind, clock)
             limits.setdefault(key, {}).setdefault(corner, {})[bound] = float(value)
-    rows = []
+    windows = []
     for (ports, kind, clock), corners in limits.items():
         period = PERIODS[mode][clock]
-        cells = []
         spans = []
         for corner in CORNERS:
             if set(corners.get(corner, {})) != {"max", "min"}:
                 raise ValueError(f"{ports}: no -max and -min delay in {mode} at the {corner} corner")
             high, low = corners[corner]["max"], corners[corner]["min"]
-            earliest, latest = (low, high) if kind == "input" else (-low, period - high)
-            cells.append(f"{earliest:.2f} to {latest:.2f}")
-            spans.append((earliest, latest))
-        earliest = max(span[0] for span in spans)
-        latest = min(span[1] for span in spans)
-        if latest <= earliest:
-            raise ValueError(f"{ports}: no window in {mode} holds at every corner")
-        cells.append(f"{earliest:.2f} to {latest:.2f}")
-        rows.append((compress(ports.split()), kind, f"``{clock}``", *cells))
-    if not rows:
+            spans.append((low, high) if kind == "input" else (-low, period - high))
+        windows.append((ports.split(), kind, clock, spans, every_corner(kind, spans)))
+    if not windows:
         raise ValueError(f"no port delays in the {mode} constraints")
+    return windows
+
+
+# An input must change inside the window of every corner, so the window that holds at every corner is
+# their intersection. An output may change anywhere in the window of any corner, so there it is their union.
+def every_corner(kind, spans):
+    if kind == "input":
+        earliest, latest = max(span[0] for span in spans), min(span[1] for span in spans)
+    else:
+        earliest, latest = min(span[0] for span in spans), max(span[1] for span in spans)
+    if latest <= earliest:
+        raise ValueError(f"no {kind} window holds at every corner")
+    return earliest, latest
+
+
+def span_text(span):
+    return f"{span[0]:.2f} to {span[1]:.2f}"
+
+
+def windows_table(windows, only_scan):
+    rows = []
+    for ports, kind, clock, spans, every in windows:
+        if only_scan:
+            ports = [port for port in ports if port.startswith("scan_")]
+        if ports:
+            rows.append((compress(ports), kind, f"``{clock}``", *(span_text(span) for span in spans), span_text(every)))
+    if not rows:
+        raise ValueError("no port windows to list")
     return table(("ports", "direction", "clock", "slow (ns)", "typ (ns)", "fast (ns)", "every corner (ns)"), rows)
+
+
+# a tester that drives both clock pins from one edge: inputs change inside the window of every input of
+# a clock, and an output is strobed after its latest change and before the next edge's earliest change
+def tester_table(windows, mode):
+    inputs, outputs = {}, {}
+    for ports, kind, clock, spans, every in windows:
+        (inputs if kind == "input" else outputs).setdefault(clock, []).append(every)
+    rows = []
+    for clock in PERIODS[mode]:
+        if clock not in inputs or clock not in outputs:
+            raise ValueError(f"no inputs and outputs on {clock} in {mode}")
+        change = (max(span[0] for span in inputs[clock]), min(span[1] for span in inputs[clock]))
+        strobe = (max(span[1] for span in outputs[clock]), PERIODS[mode][clock] + min(span[0] for span in outputs[clock]))
+        rows.append((f"``{clock}``", span_text(change), span_text(strobe)))
+    rows.append(("both", *(span_text(both) for both in tester_both(
+        [(parse_span(row[1]), parse_span(row[2])) for row in rows]))))
+    return table(("clock", "inputs change (ns)", "outputs strobed (ns)"), rows)
+
+
+def tester_both(clocks):
+    return [(max(pair[column][0] for pair in clocks), min(pair[column][1] for pair in clocks)) for column in (0, 1)]
+
+
+def parse_span(text):
+    found = re.fullmatch(r"(-?[\d.]+) to (-?[\d.]+)", text.strip())
+    if not found:
+        raise ValueError(f"not a window: {text}")
+    return float(found.group(1)), float(found.group(2))
+
+
+# the consistency check of the generated windows, on the blocks of a document
+def table_rows(lines):
+    rows, rules, columns = [], 0, []
+    for line in lines:
+        if re.fullmatch(r"=+( +=+)*", line):
+            rules += 1
+            columns = [match.start() for match in re.finditer(r"=+", line)]
+        elif rules == 2 and line.strip():
+            rows.append([line[start:end].strip() for start, end in zip(columns, columns[1:] + [None])])
+    return rows
+
+
+def check_windows(blocks):
+    problems = []
+    for name in ("func windows", "shift windows"):
+        rows = table_rows(blocks.get(name, []))
+        if not rows:
+            problems.append(f"no rows in the block '{name}'")
+        for ports, kind, clock, *spans in rows:
+            spans = [parse_span(span) for span in spans]
+            want = every_corner(kind, spans[:-1])
+            if span_text(want) != span_text(spans[-1]):
+                problems.append(f"{name}: {ports} {kind} on {clock} holds {span_text(spans[-1])} at every corner, "
+                                f"where the {'intersection' if kind == 'input' else 'union'} of its corners is "
+                                f"{span_text(want)}")
+    rows = table_rows(blocks.get("tester windows", []))
+    if not rows or rows[-1][0] != "both":
+        problems.append("no row 'both' in the block 'tester windows'")
+    else:
+        want = tester_both([(parse_span(row[1]), parse_span(row[2])) for row in rows[:-1]])
+        if [span_text(span) for span in want] != [rows[-1][1], rows[-1][2]]:
+            problems.append(f"tester windows: both clocks give {' and '.join(rows[-1][1:])}, where their clocks' rows "
+                            f"give {' and '.join(span_text(span) for span in want)}")
+    return problems
+
+
+def blocks_of(lines):
+    blocks = {}
+    for index, line in enumerate(lines):
+        found = re.fullmatch(r"\.\. begin generated (.+)", line)
+        if found:
+            end = f".. end generated {found.group(1)}"
+            if end not in lines[index:]:
+                raise ValueError(f"the block '{found.group(1)}' has no end")
+            blocks[found.group(1)] = lines[index + 1:index + lines[index:].index(end)]
+    return blocks
 
 
 def chains(part_chains, core_chains, lef):
@@ -412,15 +515,35 @@ def signoff_figures(signoff):
 def main():
     parser = argparse.ArgumentParser(description="generated tables of the integration notes")
     parser.add_argument("--doc", required=True)
-    parser.add_argument("--run", required=True, help="name of the run the figures come from")
-    parser.add_argument("--handoff", required=True, help="folder of make handoff")
-    parser.add_argument("--timing", required=True, help="logs of make handoff-timing")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs of both levels")
-    parser.add_argument("--limits", required=True, help="folder of the locked limits")
-    parser.add_argument("--part-chains", required=True)
-    parser.add_argument("--core-chains", required=True)
-    parser.add_argument("--release-notes", required=True, help="document that holds the sign-off figures")
+    parser.add_argument("--check", action="store_true",
+                        help="only check the port windows of the document, as written")
+    parser.add_argument("--run", help="name of the run the figures come from")
+    parser.add_argument("--handoff", help="folder of make handoff")
+    parser.add_argument("--timing", help="logs of make handoff-timing")
+    parser.add_argument("--signoff", help="folder of the sign-off runs of both levels")
+    parser.add_argument("--limits", help="folder of the locked limits")
+    parser.add_argument("--part-chains")
+    parser.add_argument("--core-chains")
+    parser.add_argument("--release-notes", help="document that holds the sign-off figures")
     arguments = parser.parse_args()
+
+    if arguments.check:
+        try:
+            with open(need(arguments.doc)) as stream:
+                problems = check_windows(blocks_of(stream.read().splitlines()))
+        except (OSError, ValueError) as error:
+            print(f"ERROR: {error}")
+            return 1
+        for problem in problems:
+            print(f"FAIL: {problem}")
+        if problems:
+            return 1
+        print(f"PASS: the port windows of {arguments.doc} hold at every corner")
+        return 0
+    missing = [name for name in ("run", "handoff", "timing", "signoff", "limits", "part_chains", "core_chains",
+                                 "release_notes") if getattr(arguments, name) is None]
+    if missing:
+        parser.error("the tables need " + ", ".join("--" + name.replace("_", "-") for name in missing))
 
     lef = os.path.join(arguments.handoff, "zs_core", "zs_core.lef")
     run = arguments.run
@@ -430,9 +553,14 @@ def main():
         if len(volts) != 1:
             raise ValueError(f"the levels' static analyses ran at {sorted(volts)} V")
         volts = volts.pop()
+        width, height = die_size(lef)
+        func = port_windows(arguments.handoff, "func")
+        shift = port_windows(arguments.handoff, "shift")
         blocks = {
-            "pin table": [f"Run {run}, from the top's LEF abstract.", ""]
-                         + pin_table.render(pin_table.rows(pin_table.read_lef(need(lef)))),
+            "source": [f"The figures and tables below come from run {run} and are written by ``make "
+                       "integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports."],
+            "pin table": [f"Run {run}, from the top's LEF abstract, which gives the block as {width:g} x {height:g} um.",
+                          ""] + pin_table.render(pin_table.rows(pin_table.read_lef(need(lef)))),
             "antenna": [f"Run {run}, from the LEF views of both levels, which carry the antenna areas of every "
                         "signal pin.", ""] + antenna(arguments.handoff),
             "supply": [f"Run {run}, from the top's LEF abstract.", ""] + supply(lef),
@@ -442,10 +570,10 @@ def main():
                             f"{volts:g} V of its static analysis.", ""] + drop(arguments.signoff, arguments.limits),
             "clock insertion": [f"Run {run}, both levels linked flat from the hand-off netlists and SPEF, "
                                 "without derates.", ""] + insertion(arguments.timing),
-            "func windows": [f"Run {run}, from the hand-off SDC of ``func``.", ""]
-                            + windows(arguments.handoff, "func", False),
-            "shift windows": [f"Run {run}, from the hand-off SDC of ``shift``.", ""]
-                             + windows(arguments.handoff, "shift", True),
+            "func windows": [f"Run {run}, from the hand-off SDC of ``func``.", ""] + windows_table(func, False),
+            "shift windows": [f"Run {run}, from the hand-off SDC of ``shift``.", ""] + windows_table(shift, True),
+            "tester windows": [f"Run {run}, from the hand-off SDC of ``shift``, every port of each clock, in ns after "
+                               "the edge that launches the cycle.", ""] + tester_table(shift, "shift"),
             "scan chains": [f"Run {run}, from the scan chain reports of both levels.", ""]
                            + chains(arguments.part_chains, arguments.core_chains, lef),
             "hand-off timing": [f"Run {run}, worst slack of the top.", ""]
@@ -464,6 +592,11 @@ def main():
         print(f"ERROR: {error}")
         return 1
 
+    problems = check_windows(blocks)
+    for problem in problems:
+        print(f"FAIL: {problem}")
+    if problems:
+        return 1
     for path, named in documents.items():
         lines = texts[path]
         for name, block in named.items():
