@@ -383,9 +383,26 @@ link is a frame header of frame 0 with the reset flag set.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. A scan test runs with ``test_mode``
 at 1 for its whole length and ``scan_en`` at 1 while the chains shift. With ``test_mode`` high every
-synchronized reset is inactive and the SRAM enables are off. ``rst_n`` must be low while ``test_mode``
-falls, and the pedestals must be loaded again after a scan test ("Interface of the zero-suppression
-core", Scan and test mode).
+synchronized reset is inactive and the SRAM enables are off. After the test ``rst_n`` and ``preset_n``
+must both be low while ``test_mode`` falls, each for its minimum low time after the fall, and the
+pedestals must be loaded again ("Interface of the zero-suppression core", Scan and test mode).
+
+``preset_n`` is needed because the APB side of the bridge keeps what the last pattern shifted into it, and
+``test_mode`` holds its synchronized reset inactive until it falls. A pattern that leaves the APB side idle
+with its request flag set makes the core side run that stale request once it leaves reset, with whatever
+address and data the APB inputs hold, a write included. The core side then waits for the flag to fall,
+which the idle APB side never clears, and the APB side serves no access to the core while the
+acknowledge is up. Every later access to the core, the pedestal reload among them, waits without end for
+``pready``. ``make scan-reset-hang`` loads that state through the APB clock chain of the routed netlist
+and holds ``preset_n`` high while ``test_mode`` falls: the read of ID ends, and the read of COMMIT that
+follows has no ``pready`` after 200 ``pclk`` cycles. The same state with ``preset_n`` low passes, with
+every transfer ending within the 40 ``pclk`` cycles of the interface.
+
+Until the reset that the stations carry reaches them, up to five ``clk`` cycles after ``test_mode``
+falls, the partitions and the top run on the state that the test left. In those cycles the pedestal, pool
+and output buffer SRAMs can be written. The reset empties the pool and the output buffer, whose words are
+all written again before they are read, and the reload after the test restores the pedestals.
+``make scan-reset-gates`` counts these writes over its seeds.
 
 Scan chains
 -----------
@@ -438,7 +455,7 @@ Calibration pass-through
 ``cal_out_data`` and ``cal_out_valid`` equal ``cal_in_data`` and ``cal_in_valid`` exactly three ``clk``
 cycles earlier, and ``cal_out_valid`` is low in core reset ("Interface of the zero-suppression core",
 Calibration pass-through and Latencies). The latency is measured at 3 cycles by the top's bench in every
-sign-off run (release_1 included).
+sign-off run ("Release notes of the zero-suppression core", Signed off).
 
 Link stream
 -----------

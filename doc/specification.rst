@@ -62,9 +62,11 @@ A tester clocks the block in ``shift`` as follows.
   their pins are driven from one tester edge.
 * In a shift cycle and in a capture cycle both clocks pulse once. A capture cycle is a cycle with
   ``scan_en`` low between shift cycles, and it is not pulsed on one clock alone.
-* Every input pin, ``scan_en`` included, changes within the first quarter of the period (10 ns) after the
-  clock edge, and every output pin is strobed within the first quarter after the next edge.
-* ``rst_n`` and ``preset_n`` are held high through shift and capture.
+* Every input pin, ``scan_en`` included, changes 3.12 to 11.50 ns after the clock edge at the pins, and every
+  output pin is strobed 33.44 to 41.36 ns after the edge that launched its value, so up to 1.36 ns after the
+  next edge. These windows hold at every corner in run release_1_1 ("Integration notes", Port timing).
+* ``rst_n`` and ``preset_n`` are held high through shift and capture. After the test both are driven low,
+  ``test_mode`` falls while they are low, and each stays low for its minimum time after that.
 
 Paths between ``clk`` and ``pclk`` are therefore timed in ``shift`` as within one clock, setup and hold,
 and the top's tree balances ``pclk`` to ``clk``. Only the resets keep their functional bounds of one core
@@ -170,10 +172,10 @@ TopMetal2        28 um, 9 a net               140 um                    top stra
 TopMetal2        4 um, 1 a net                one pair                  north margin above the partitions
 ================ ============================ ========================= =====================================
 
-In run release_1 the sign-off workload (the bench run ``test=workload`` in ``func`` at the typical corner)
-draws 18.6 mW in each partition and 91.9 mW in the block, of which 17.5 mW is the top's own logic and SRAMs.
+In run release_1_1 the sign-off workload (the bench run ``test=workload`` in ``func`` at the typical corner)
+draws 18.6 mW in each partition and 92.1 mW in the block, of which 17.8 mW is the top's own logic and SRAMs.
 The grid is checked against this power taken at the slow corner's 1.08 V, which gives 17.2 mA in a partition
-and 85.1 mA on each net of the block. Dividing the typical corner's power by the lowest supply overstates the
+and 85.3 mA on each net of the block. Dividing the typical corner's power by the lowest supply overstates the
 current by 11% against the sign-off analysis, which draws it at 1.2 V. At 1.08 V the shares are 16.2 mV in
 the partition, 15.1 mV at the top and 32.4 mV for the block.
 
@@ -184,20 +186,20 @@ below 0.1 mV.
 At the top the TopMetal2 straps run the whole 4,889 um and are fed from both ends. If every point draws alike,
 the drop at the centre is I * Rs * L / (8 * W), with W the total strap width of one net and Rs the TopMetal2
 sheet resistance of 0.0145 ohm that the sign-off analysis uses. Nine straps of 28 um (W = 252 um) give
-0.0851 A * 0.0145 ohm * 4,889 um / (8 * 252 um) = 3.0 mV, a fifth of the top's share. The straps were sized
-for an early estimate of 400 mW (333 mA at 1.2 V), and 85.1 mA would need only 63 um to stay within the
+0.0853 A * 0.0145 ohm * 4,889 um / (8 * 252 um) = 3.0 mV, a fifth of the top's share. The straps were sized
+for an early estimate of 400 mW (333 mA at 1.2 V), and 85.3 mA would need only 63 um to stay within the
 12 mV allotted to TopMetal2 then, so the straps are four times as wide as the current needs.
 
 The sign-off analysis of each level gives the drop from its supply pins held at 1.2 V. Scaled by 1.2/1.08 to
-the currents above, run release_1 leaves the following margins.
+the currents above, run release_1_1 leaves the following margins.
 
-=================== ============== ============================ ============================ =============
-level               share, 1.08 V  measured in release_1, 1.2 V scaled to 1.08 V             margin
-=================== ============== ============================ ============================ =============
-``zs_part``         16.2 mV        0.94 mV (0.078%)             1.04 mV                      15.2 mV
-``zs_core``         15.1 mV        4.44 mV (0.370%)             4.94 mV                      10.2 mV
-block, both levels  32.4 mV        5.38 mV or less              5.98 mV or less              26.4 mV
-=================== ============== ============================ ============================ =============
+=================== ============== ============================== ============================ =============
+level               share, 1.08 V  measured in release_1_1, 1.2 V scaled to 1.08 V             margin
+=================== ============== ============================== ============================ =============
+``zs_part``         16.2 mV        0.94 mV (0.078%)               1.04 mV                      15.2 mV
+``zs_core``         15.1 mV        5.34 mV (0.445%)               5.93 mV                      9.2 mV
+block, both levels  32.4 mV        6.28 mV or less                6.98 mV or less              25.4 mV
+=================== ============== ============================== ============================ =============
 
 The worst point of the top lies in the north margin near the centre (x 2,386 um, y 1,258 um), which the
 4 um margin straps feed, so the estimate for the main straps does not cover it. The top's analysis takes each
