@@ -18,14 +18,14 @@ Release 1.1 is the RTL of commit ``9cfe990`` with simulation checks that stop at
 signed off at both levels from commit ``574abfa``. Its run of record, route_7, was made by ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of that commit with an empty build folder, and its release run,
 release_1_1, by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit ``5f3a898``, which
-holds that record, with route_7's build folder. Both ended with every step passed. The release is tagged
-``v1.1`` at ``5f3a898``, and release 1.0 stays buildable from the tag ``v1.0``. The tables of this note and
+holds that record, with route_7's build folder. Both ended with every step passed. Release 1.1 is
+commit ``5f3a898``, and release 1.0, commit ``03c3e98``, stays buildable from that commit. The tables of this note and
 of "Integration notes" are written by ``make integration-notes RUN=release_1_1``.
 
 ============================ =====================================================
 run of the figures below     release_1_1 (release bars, own scripts in the same make)
 run of record                route_7, from commit ``574abfa``
-release commit and tag       ``5f3a898``, ``v1.1``
+release commit               ``5f3a898``
 ============================ =====================================================
 
 Changes from 1.0

@@ -10,8 +10,8 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 1.1** (tag `v1.1`, commit `5f3a898`, release run release_1_1; release 1.0 stays at tag
-`v1.0`). Release 1.1 fixes five of six faults found in a reading of release 1.0: scan timing as the
+**Status: release 1.1** (commit `5f3a898`, release run release_1_1; release 1.0 is commit `03c3e98`).
+Release 1.1 fixes five of six faults found in a reading of release 1.0: scan timing as the
 tester drives it, antenna data in the LEF views, the supply hand-off, a test of scan test followed by
 reset, and the drive of the station registers. The sixth, a shorter and wider clock trunk and H, stays open
 (Open items). Each has its row in `doc/design_review.rst`, as has the corrected plan of the long buses.
