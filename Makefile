@@ -437,21 +437,24 @@ scan-reset-write:
 scan-reset-build: $(FLUSH)/cells.v scan-reset-write
 	$(call reset_build,$(SCAN_RESET)/zs_core,$(SCAN_RESET)/zs_core/zs_part)
 
-# every seed's checks, then the SRAM writes between the fall of test_mode and each reset over all seeds
+# every seed's checks, then the SRAM writes between the fall of test_mode and each reset over all seeds.
+# The seeds' logs are kept apart from the netlists, which every scan-reset-write removes.
 scan-reset-gates: scan-reset-build
+	@rm -rf $(SCAN_RESET)/seeds && mkdir -p $(SCAN_RESET)/seeds
 	@start=$$(date +%s); printf '%s\n' $(RESET_SEEDS) | xargs -P $(RESET_JOBS) -I{} sh -c \
-	  '$(SCAN_RESET)/zs_core/obj/reset +seed={} +bins=$(RESET_BINS) > $(SCAN_RESET)/zs_core/seed_{}.log 2>&1'; \
-	  cat $(SCAN_RESET)/zs_core/seed_$(firstword $(RESET_SEEDS)).log; \
+	  '$(SCAN_RESET)/zs_core/obj/reset +seed={} +bins=$(RESET_BINS) > $(SCAN_RESET)/seeds/seed_{}.log 2>&1'; \
+	  cat $(SCAN_RESET)/seeds/seed_$(firstword $(RESET_SEEDS)).log; \
 	  echo "scan reset: $(words $(RESET_SEEDS)) seeds, $(RESET_JOBS) at a time, simulation $$(( $$(date +%s) - start )) s"; \
 	  failed=""; for seed in $(RESET_SEEDS); do \
-	    grep -q "^scan reset: PASS" $(SCAN_RESET)/zs_core/seed_$$seed.log || failed="$$failed $$seed"; \
-	    grep -E "^window " $(SCAN_RESET)/zs_core/seed_$$seed.log | sed -e "s/^window */seed $$seed: /" -e "s/, from the fall.*//"; \
+	    grep -q "^scan reset: PASS" $(SCAN_RESET)/seeds/seed_$$seed.log || failed="$$failed $$seed"; \
+	    grep -E "^window " $(SCAN_RESET)/seeds/seed_$$seed.log | sed -e "s/^window */seed $$seed: /" -e "s/, from the fall.*//"; \
 	  done; \
-	  cat $(addprefix $(SCAN_RESET)/zs_core/seed_,$(addsuffix .log,$(RESET_SEEDS))) | awk '/^window / { seeds++; \
+	  cat $(addprefix $(SCAN_RESET)/seeds/seed_,$(addsuffix .log,$(RESET_SEEDS))) | awk '/^window / { seeds++; \
 	    for (k = 4; k <= 7; k++) { enables += $$k; opened += ($$k + 0 > 0) } \
-	    for (k = 10; k <= 13; k++) pedestal += $$k; for (k = 16; k <= 19; k++) pool += $$k; buffer += $$23 } \
-	    END { printf "scan reset: window over %d seeds: %d cycles with a macro enable high in %d of %d partition resets, %d pedestal writes, %d pool writes, %d output buffer writes\n", \
-	      seeds, enables, opened, 4 * seeds, pedestal, pool, buffer }'; \
+	    for (k = 10; k <= 13; k++) pedestal += $$k; for (k = 16; k <= 19; k++) pool += $$k; \
+	    buffer += $$23; written += ($$23 + 0 > 0) } \
+	    END { printf "scan reset: window over %d seeds: %d cycles with a macro enable high in %d of %d partition resets, %d pedestal writes, %d pool writes, %d output buffer writes in %d seeds\n", \
+	      seeds, enables, opened, 4 * seeds, pedestal, pool, buffer, written }'; \
 	  if [ -n "$$failed" ]; then echo "scan reset: FAIL at seeds$$failed"; exit 1; fi; \
 	  echo "scan reset: every seed passed"
 

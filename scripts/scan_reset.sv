@@ -219,8 +219,15 @@ module scan_reset_tb;
     if (ended && cycles <= APB_LIMIT) begin
       apb_ended++;
     end else if (apb_first_late == "") begin
-      apb_first_late = $sformatf("%s of 0x%04h, transfer %0d, %s", write ? "write" : "read", address, apb_transfers,
-        ended ? $sformatf("ended after %0d pclk cycles", cycles) : $sformatf("no pready in %0d pclk cycles", cycles));
+      apb_first_late = $sformatf("read of 0x%04h, transfer %0d, ", address, apb_transfers);
+      if (write) begin
+        apb_first_late = $sformatf("write of 0x%04h, transfer %0d, ", address, apb_transfers);
+      end
+      if (ended) begin
+        apb_first_late = {apb_first_late, $sformatf("ended after %0d pclk cycles", cycles)};
+      end else begin
+        apb_first_late = {apb_first_late, $sformatf("no pready in %0d pclk cycles", cycles)};
+      end
     end
     apb_errors += ended && error;
     if (ended) begin
