@@ -92,9 +92,14 @@ First review
        Reset stations still hold shift data afterwards, so partitions could leave reset in different cycles.
      - medium
      - SRAM enables are forced off while ``test_mode`` is high, the test-mode force is applied after the last
-       reset station, and ``rst_n`` must be low while ``test_mode`` falls.
+       reset station, and ``rst_n`` and ``preset_n`` must both be low while ``test_mode`` falls (row H8).
+       The reset reaches the partitions and the top up to five cycles after ``test_mode`` falls, and until
+       then they run on the state that the test left, so a write to the pedestal, pool or output buffer
+       SRAMs stays possible. The reset empties the pool and the output buffer, whose words are all written
+       again before they are read, and the pedestals must be loaded again after every scan test.
      - ``test=resets`` and ``make scan-reset-gates`` in route_6 (row H5): no SRAM enable while
-       ``test_mode`` is high, every partition and the top out of reset in the same cycle.
+       ``test_mode`` is high, every partition and the top out of reset in the same cycle. Over 20 seeds on
+       release_1_1's databases the output buffer is written in those cycles in 17 seeds (row H11).
    * - R11
      - With 2.1 ns of clock trunk before any register, calibration station 3 was said to keep only 0.2 to
        0.4 ns before its output delay.
@@ -306,9 +311,11 @@ route_6 below hold for both.
        partition with ``test_mode`` cut from one pedestal macro's enables fails it. The mutant that lets
        writes to the output buffer through under ``test_mode`` survives: the reset empties every queue, and
        every word is written again before it is read, so no port shows it. For up to five cycles after
-       ``test_mode`` falls a partition runs on shift data before the reset reaches it (enables seen high in
-       one partition for 5 cycles, no write in 20 seeds), which the interface's reload of the pedestals
-       after a scan test covers.
+       ``test_mode`` falls a partition runs on shift data before the reset reaches it. route_6 ran one
+       seed, with enables high in one partition for 5 cycles and no pedestal or pool write. Over 20 seeds
+       (row H11) no pedestal or pool write was seen either, but the output buffer was written, which the
+       reset covers. A pedestal write stays possible, and the interface's reload of the pedestals after a
+       scan test covers it.
    * - H6
      - The station registers were fixed at ``sg13g2_sdfrbpq_1`` and never resized. The last reset station
        drove 157 fF at 0.99 ns, and the slowest station output, a configuration return bit, reached
@@ -332,3 +339,76 @@ route_6 below hold for both.
        between skid and read data, which the placement puts past the western output SRAM's side (x 1,521
        for bit 2), and is planned to 2,700 um for a select up to 300 um beyond that side.
      - route_7 and release_1_1, ``make bus-plan``: every planned figure met, on a layout equal to route_6's.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read against its own hand-off documents and runs. Nothing in it failed sign-off. Each row
+is a fault in what the chip team receives, with its fix and the run that shows the result. The runs use
+the routed databases, hand-off files and sign-off runs of release_1_1 with the scripts of commit
+``f3a9c07``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by, and result
+   * - H8
+     - After a scan test the APB side kept its scan state, since ``test_mode`` holds its synchronized reset
+       inactive and the interface asked only for ``rst_n`` low while ``test_mode`` falls. A last pattern
+       that leaves the APB state machine idle with ``req_flag_q`` set makes the core side run the stale
+       request, possibly a write, and then wait in ``CORE_DONE``. ``APB_IDLE`` serves no core access while
+       ``ack_seen`` is high, so the pedestal reload that the interface requires never gets ``pready``.
+     - ``preset_n`` must be low together with ``rst_n`` while ``test_mode`` falls, in the interface (Scan
+       and test mode), the specification (Clocks, resets and modes) and "Integration notes" (Resets and
+       test mode). ``make
+       scan-reset-gates`` does so, then reads the global, broadcast and four partition pages (word 11
+       included) and loads every pedestal through APB, each transfer held to 40 ``pclk`` cycles. ``make
+       scan-reset-hang`` loads the stale state through the APB clock chain.
+     - ``make scan-reset-gates``: 8,344 transfers in each of 20 seeds, every one ended within 8 ``pclk``
+       cycles with the expected data. ``make scan-reset-hang``: with ``preset_n`` high the read of ID ends
+       and the read of COMMIT has no ``pready`` after 200 cycles. With ``preset_n`` low the same state
+       passes.
+   * - H9
+     - The specification had the tester change inputs within 10 ns after the clock edge and strobe outputs
+       within 10 ns after the next edge. The signed-off windows put the inputs at 3.12 to 11.54 ns after the
+       ``clk`` pin, and ``scan_out`` changes from 41.39 ns after its launching edge at the fast corner,
+       inside that strobe window.
+     - The specification gives the input and strobe windows at the pins from the tester windows of the
+       integration notes (Port timing), which the generator writes from the hand-off SDC of ``shift``
+       with both clock pins driven from one edge.
+     - ``make integration-notes RUN=release_1_1``: inputs change 3.12 to 11.54 ns after the edge on
+       ``clk`` and 3.01 to 11.50 ns on ``pclk``, so 3.12 to 11.50 ns for both, and outputs are strobed
+       33.44 to 41.36 ns after their launching edge.
+   * - H10
+     - The every-corner column of the integration notes' port windows took the intersection of the corners
+       for an output as for an input. ``link_data`` was given as changing 3.12 to 6.57 ns after ``clk``,
+       where it changes from 1.39 ns at the fast corner to 8.48 ns at the slow one.
+     - For an output the column is the union of the corners. The generator checks every row of its window
+       tables before it writes them, and ``--check`` runs the same check on a document.
+     - ``make integration-notes RUN=release_1_1``: seven output rows corrected, ``link_data`` 1.39 to
+       8.48 ns. ``make integration-notes-bad`` refuses the windows of 1.1 as written on all seven rows.
+   * - H11
+     - ``make scan-reset-gates`` counted the SRAM writes between the fall of ``test_mode`` and each
+       partition's reset in the partitions only, not in the top's output buffer, and ran one seed, while
+       the status page ("TPC zero-suppression core", Open items), the release notes and row H5 gave
+       20 seeds and no SRAM written.
+     - ``RESET_SEEDS`` names the seeds (1 to 20), each a run of its own, and every write port of the
+       pedestal, pool and output buffer SRAMs is counted until the reset reaches its partition or the top.
+       Rows R10 and H5 state what stays possible.
+     - ``make scan-reset-gates``, 20 seeds: a macro enable high in 34 of 80 partition windows (140 cycles),
+       no pedestal or pool write, 51 output buffer writes in 17 seeds.
+   * - H12
+     - Stale figures. The integration notes' header named release_1, the specification gave the top's drop
+       as 0.370% (release_1) where release_1_1 measured 0.445%, which overstated the top's supply margin by
+       1.0 mV, and the README and release notes cited tags ``v1.0`` and ``v1.1`` that the repository does
+       not hold.
+     - The generator writes the source run and the block's size. The power derivation and its margin table
+       in the specification are recomputed from release_1_1. Releases are named by commit, 1.0 as
+       ``03c3e98`` and 1.1 as ``5f3a898``.
+     - ``make integration-notes RUN=release_1_1``. Specification (Power and clock structure): the top's
+       5.34 mV is 5.93 mV at 1.08 V, a margin of 9.2 mV (10.2 mV before), and 25.4 mV for the block
+       (26.4 mV before).

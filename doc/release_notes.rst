@@ -50,8 +50,8 @@ shift.
   each strap end and the supply pins of the LEF, and counts the block's 3% from the strap ends. 1.0 asked
   the chip to hold the strap ends within 0.1% of the supply.
 - Scan test and reset (H5). The bench run ``test=resets`` and the gate-level run ``make
-  scan-reset-gates`` shift random data with ``test_mode`` high, then reset, and check that no SRAM is
-  written during the test and that all partitions leave reset in one cycle.
+  scan-reset-gates`` shift random data with ``test_mode`` high, then reset, and check that no SRAM enable
+  is raised while ``test_mode`` is high and that all partitions leave reset in one cycle.
 - Station drive (H6). Each station register is sized for its planned load before it is fixed, and
   155 of 588 take ``sg13g2_sdfrbpq_2``. The slowest station output is 1.655 ns at the slow corner,
   against 1.808 ns in 1.0, and the last reset station switches in 0.232 ns (0.993 ns).
@@ -137,11 +137,17 @@ Known limitations
   a port and a rule of double width and spacing routed without DRC and reached 2.441 ns, but it sent 16
   calibration inputs around the channel west of ``u_part1``, and with that corrected its finish stage
   missed hold by 29 ps (run record route_7). It is not part of 1.1.
-- For up to five ``clk`` cycles after ``test_mode`` falls, the partitions run on the data that the scan
-  test left in them, before the reset that the stations carry reaches them, because the reset
-  synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal SRAM in those
-  cycles is possible. None was seen in 20 seeds of ``make scan-reset-gates``, and "Interface of the
-  zero-suppression core" asks for the pedestals to be loaded again after a scan test.
+- For up to five ``clk`` cycles after ``test_mode`` falls, the partitions and the top run on the data that
+  the scan test left in them, before the reset that the stations carry reaches them, because the reset
+  synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal, pool or
+  output buffer SRAM in those cycles is possible. Over 20 seeds of ``make scan-reset-gates`` on the routed
+  databases of release_1_1, the output buffer was written 51 times in 17 seeds, and no pedestal or pool
+  write was seen. The reset empties the pool and the output buffer, and "Interface of the zero-suppression
+  core" asks for the pedestals to be loaded again after a scan test.
+- After a scan test ``preset_n`` must be low together with ``rst_n`` while ``test_mode`` falls, which the
+  documents of 1.1 did not ask for. Without it the APB side keeps the state of the last pattern, and a
+  request left pending there holds every later APB access to the core without ``pready`` ("Integration
+  notes", Resets and test mode).
 - An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
   The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
   ``scan_en``).

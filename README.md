@@ -53,7 +53,9 @@ gives the size and SHA-256 of every hand-off file of that run, which a rebuild r
 | clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 46.7 ps top | `signoff`, release_1_1, 5f3a898 |
 | boundary skew and OCV | 0.4 ns | 0.088 + 0.192 = 0.281 ns slow, 0.210 ns typical, 0.161 ns fast | `make clock-skew-core`, release_1_1, 5f3a898 |
 | scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, release_1_1, 5f3a898 |
-| scan test then reset | no SRAM written, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates`, release_1_1, 5f3a898 |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates`, release_1_1, 5f3a898 |
+| APB after a scan test | every transfer ends within 40 `pclk` cycles | with `preset_n` low too, 8,344 transfers in each of 20 seeds (every register page, every pedestal loaded), all ended within 8 cycles; `preset_n` held high leaves the first core access without `pready` | `make scan-reset-gates` and `make scan-reset-hang` on release_1_1's databases, f3a9c07 |
+| SRAM writes after a scan test | only where the reset or the pedestal reload covers them | between the fall of `test_mode` and each reset, 20 seeds: 51 output buffer writes in 17 seeds, no pedestal or pool write | `make scan-reset-gates` on release_1_1's databases, f3a9c07 |
 | flat timing, both levels linked | 0 or more | func +0.483 ns setup slow, +0.030 ns hold fast; shift +7.672 / +0.030 ns | `make flat-timing`, release_1_1, 5f3a898 |
 | `scan_en` timed in shift | the tester's window at every corner | 10 ns from the mean clock arrival at the top like every input, 3.12 to 11.54 ns after the `clk` pin at every corner; `clk` and `pclk` in phase, setup and hold; shift setup +7.672 ns top, +12.685 ns partition | `signoff`, release_1_1, 5f3a898 |
 | top clock insertion, slow corner | mean below 2.5 ns | top registers 3.182 to 3.345 ns, mean 3.285 ns, as in 1.0 (3.228 ns); open, a reverted trial reached 2.441 ns (route_7) | `make clock-skew-core`, release_1_1, 5f3a898 |
@@ -107,7 +109,9 @@ The project's own checks cover what the sign-off command does not measure:
 | `check-util` | partition utilization against the floorplan's 52% |
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
-| `scan-reset-gates` | the routed netlists of both levels with random data shifted into every chain and `test_mode` high, then `rst_n` low while `test_mode` falls, then traffic: no SRAM enable while `test_mode` is high, every reset station low at the release, all partitions and the top out of reset in one cycle with equal counters, and the first link word the frame-0 header with the reset flag |
+| `scan-reset-gates` | the routed netlists of both levels with random data shifted into every chain and `test_mode` high, then `rst_n` and `preset_n` low while `test_mode` falls, then traffic, every register page read and every pedestal loaded through APB, once for each seed of `RESET_SEEDS`: no SRAM enable while `test_mode` is high, every reset station low at the release, all partitions and the top out of reset in one cycle with equal counters, the first link word the frame-0 header with the reset flag, and every APB transfer ended within 40 `pclk` cycles with the expected data. The SRAM writes between the fall of `test_mode` and each reset are counted over the seeds |
+| `scan-reset-hang` | the same run with the APB side left idle with its request flag set by the last pattern: with `preset_n` high while `test_mode` falls the first access to the core must get no `pready`, and with `preset_n` low it must pass |
+| `integration-notes-bad` | the port window check of the integration notes' generator on windows whose outputs hold the intersection of their corners, which must be refused |
 | `lef-antenna-bad` | the antenna annotation of the LEF views on a three-pin case and six damaged inputs, each of which must be refused |
 | `flat-timing` | both levels linked flat, `func` and `shift` at the slow and fast corner, one session each |
 | `bus-plan` | every bus over 500 um traced in the top's routed database, compared with the plan of the specification's "Long buses" section (station boxes, layers, longest bit and segment, repeaters, latency, slack over both modes), and every partition port budget checked against the top's routed path, written to `doc/bus_plan.rst` |
@@ -147,9 +151,11 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
 - Sized stations reach `sg13g2_sdfrbpq_2`, the kit's strongest scan flip-flop with reset, and the
   configuration stations that drive six long wires still switch at up to 1.655 ns at the slow corner
   (`make station-drive`).
-- For up to five cycles after `test_mode` falls, the partitions run on shift data before the reset that
-  the stations carry reaches them, so a pedestal write is possible then (none seen in 20 seeds of `make
-  scan-reset-gates`). The interface asks for the pedestals to be loaded again after a scan test.
+- For up to five cycles after `test_mode` falls, the partitions and the top run on the state that the scan
+  test left, before the reset that the stations carry reaches them, so a write to the pedestal, pool or
+  output buffer SRAMs is possible then. The output buffer is written in most seeds (Targets and results).
+  The reset empties the pool and the output buffer, and the interface asks for the pedestals to be loaded
+  again after a scan test, with `preset_n` low together with `rst_n` while `test_mode` falls.
 - `make route-refusals-bad` is not part of `make signoff`. Its commands ran on release_1's partition, whose
   layout release 1.1 keeps, each damage refused as it must.
 - An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow. The finish
