@@ -412,6 +412,7 @@ the routed databases, hand-off files and sign-off runs of release_1_1 with the s
      - ``make integration-notes RUN=release_1_1``. Specification (Power and clock structure): the top's
        5.34 mV is 5.93 mV at 1.08 V, a margin of 9.2 mV (10.2 mV before), and 25.4 mV for the block
        (26.4 mV before).
+
 Review of the channel mask
 --------------------------
 
