@@ -690,16 +690,25 @@ signoff-core: finish-part abstract-part finish-core
 	@test -f $(SIGNOFF_OUT)/zs_part/report.json || { echo "run make signoff-part first: the levels check reads it"; exit 1; }
 	$(SIGNOFF_RUN) $(CORE_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
 
-signoff-scripts: finish-part finish-core
-	@failed=""; \
-	$(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || failed="$$failed check-own"; \
-	$(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || failed="$$failed scan-flush"; \
-	$(MAKE) --no-print-directory scan-reset-gates scan-reset-gates-bad || failed="$$failed scan-reset"; \
-	$(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || failed="$$failed clock-skew"; \
-	$(MAKE) --no-print-directory bus-plan FLAT_INPUTS=routed || failed="$$failed bus-plan"; \
-	$(MAKE) --no-print-directory flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-damaged"; \
-	$(MAKE) --no-print-directory antenna-strict antenna-strict-bad || failed="$$failed antenna-strict"; \
-	$(MAKE) --no-print-directory lef-antenna-bad || failed="$$failed lef-antenna-bad"; \
+# four groups side by side, each with its log, shown when all have ended
+signoff-scripts: finish-part finish-core $(FLUSH)/cells.v
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	{ $(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || echo "failed: check-own"; \
+	  $(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || echo "failed: scan-flush"; \
+	  $(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || echo "failed: clock-skew"; \
+	  $(MAKE) --no-print-directory lef-antenna-bad || echo "failed: lef-antenna-bad"; } > $(SIGNOFF_LOGS)/scripts_checks.log 2>&1 & \
+	{ $(MAKE) --no-print-directory scan-reset-gates scan-reset-gates-bad || echo "failed: scan-reset"; } \
+	  > $(SIGNOFF_LOGS)/scripts_reset.log 2>&1 & \
+	{ $(MAKE) --no-print-directory bus-plan FLAT_INPUTS=routed || echo "failed: bus-plan"; \
+	  $(MAKE) --no-print-directory flat-damaged FLAT_INPUTS=routed || echo "failed: flat-damaged"; } \
+	  > $(SIGNOFF_LOGS)/scripts_buses.log 2>&1 & \
+	{ $(MAKE) --no-print-directory antenna-strict antenna-strict-bad || echo "failed: antenna-strict"; } \
+	  > $(SIGNOFF_LOGS)/scripts_antenna.log 2>&1 & \
+	wait; \
+	for group in checks reset buses antenna; do \
+	  echo "== signoff-scripts: $$group"; cat $(SIGNOFF_LOGS)/scripts_$$group.log; \
+	  failed="$$failed$$(grep '^failed: ' $(SIGNOFF_LOGS)/scripts_$$group.log | sed 's/^failed:/ /' | tr -d '\n')"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
