@@ -177,6 +177,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added"
 
+# antennas
+# The routed ECO is checked at the rule's limits, and only a violation brings the repair of the 1.1
+# flow, which adds diodes within 20% of the limits. On the top that repair crashed (signal 11 in
+# setDiodeLoc) on two nets at 181.6 of 200 that the patch had lengthened, which the check at the limit
+# passes; the stricter deck then judges the GDS.
+proc eco_antennas {drc_report antenna_report} {
+  set antennas [check_antennas -report_file $antenna_report]
+  puts "eco: $antennas antenna violations at the rule's limits"
+  if {$antennas > 0} {
+    set antennas [route_antennas $drc_report $antenna_report]
+  }
+  return $antennas
+}
+
 # routing
 # Nets whose pins changed lose their wires and are routed again with the new ones.
 set rerouted 0
@@ -253,7 +267,7 @@ if {[llength $unloaded] > 0} {
 set drc_report [file join $reports eco_drc.rpt]
 set antenna_report [file join $reports eco_antennas.log]
 route_detailed $drc_report
-set antennas [route_antennas $drc_report $antenna_report]
+set antennas [eco_antennas $drc_report $antenna_report]
 set markers [count_markers $drc_report]
 puts "eco: routing leaves $markers DRC markers, $antennas antenna violations, overflow [route_overflow $congestion]"
 if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
@@ -331,7 +345,7 @@ if {$setup_wns < 0.05 || $hold_wns < 0.0 || $electrical > 0} {
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   route_detailed $drc_report
-  set antennas [route_antennas $drc_report $antenna_report]
+  set antennas [eco_antennas $drc_report $antenna_report]
   set markers [count_markers $drc_report]
   puts "eco: repaired routing leaves $markers DRC markers, $antennas antenna violations, overflow [route_overflow $congestion]"
   if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
