@@ -663,19 +663,27 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
-	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
 	for step in finish-part abstract-part finish-core; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	{ $(MAKE) --no-print-directory signoff-part && $(MAKE) --no-print-directory signoff-core; } \
-	  > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & release_1_1=$$!; \
+	{ $(MAKE) --no-print-directory signoff-part && $(MAKE) --no-print-directory signoff-core \
+	  || echo "failed: signoff-part/signoff-core"; } > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & release_1_1=$$!; \
 	for step in eco-part-views eco-core; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	wait $$release_1_1 || failed="$$failed signoff-part/signoff-core"; \
-	grep -E "^(signoff|PASS|FAIL|ERROR|OPEN|SIGNOFF|  +(fail|error))" $(SIGNOFF_LOGS)/release_1_1.log; \
-	for step in views signoff-part signoff-core signoff-scripts handoff; do \
+	{ $(MAKE) --no-print-directory $(ECO_VARS) signoff-scripts-layout || echo "failed: eco:signoff-scripts-layout"; } \
+	  > $(SIGNOFF_LOGS)/eco_scripts.log 2>&1 & scripts=$$!; \
+	$(MAKE) --no-print-directory $(ECO_VARS) views || failed="$$failed eco:views"; \
+	wait $$release_1_1; \
+	for step in signoff-part signoff-core signoff-scripts-flat handoff; do \
 	  $(MAKE) --no-print-directory $(ECO_VARS) $$step || failed="$$failed eco:$$step"; \
+	done; \
+	wait $$scripts; \
+	echo "== 1.1 sign-off"; grep -E "^(signoff|PASS|FAIL|ERROR|OPEN|SIGNOFF|failed)|^ +(fail|error) " $(SIGNOFF_LOGS)/release_1_1.log; \
+	echo "== own scripts on the ECO"; cat $(SIGNOFF_LOGS)/eco_scripts.log; \
+	for log in release_1_1 eco_scripts; do \
+	  failed="$$failed$$(grep '^failed: ' $(SIGNOFF_LOGS)/$$log.log | sed 's/^failed:/ /' | tr -d '\n')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"
@@ -690,8 +698,13 @@ signoff-core: finish-part abstract-part finish-core
 	@test -f $(SIGNOFF_OUT)/zs_part/report.json || { echo "run make signoff-part first: the levels check reads it"; exit 1; }
 	$(SIGNOFF_RUN) $(CORE_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core
 
-# four groups side by side, each with its log, shown when all have ended
-signoff-scripts: finish-part finish-core $(FLUSH)/cells.v
+# the own scripts on the routed databases, in three groups side by side, each with its log, shown when all
+# have ended; then those that read the sign-off runs' parasitics
+.PHONY: signoff-scripts-layout signoff-scripts-flat
+
+signoff-scripts: signoff-scripts-layout signoff-scripts-flat
+
+signoff-scripts-layout: finish-part finish-core $(FLUSH)/cells.v
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	{ $(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || echo "failed: check-own"; \
 	  $(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || echo "failed: scan-flush"; \
@@ -699,18 +712,22 @@ signoff-scripts: finish-part finish-core $(FLUSH)/cells.v
 	  $(MAKE) --no-print-directory lef-antenna-bad || echo "failed: lef-antenna-bad"; } > $(SIGNOFF_LOGS)/scripts_checks.log 2>&1 & \
 	{ $(MAKE) --no-print-directory scan-reset-gates scan-reset-gates-bad || echo "failed: scan-reset"; } \
 	  > $(SIGNOFF_LOGS)/scripts_reset.log 2>&1 & \
-	{ $(MAKE) --no-print-directory bus-plan FLAT_INPUTS=routed || echo "failed: bus-plan"; \
-	  $(MAKE) --no-print-directory flat-damaged FLAT_INPUTS=routed || echo "failed: flat-damaged"; } \
-	  > $(SIGNOFF_LOGS)/scripts_buses.log 2>&1 & \
 	{ $(MAKE) --no-print-directory antenna-strict antenna-strict-bad || echo "failed: antenna-strict"; } \
 	  > $(SIGNOFF_LOGS)/scripts_antenna.log 2>&1 & \
 	wait; \
-	for group in checks reset buses antenna; do \
+	for group in checks reset antenna; do \
 	  echo "== signoff-scripts: $$group"; cat $(SIGNOFF_LOGS)/scripts_$$group.log; \
 	  failed="$$failed$$(grep '^failed: ' $(SIGNOFF_LOGS)/scripts_$$group.log | sed 's/^failed:/ /' | tr -d '\n')"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
-	echo "signoff-scripts: all passed"
+	if [ -n "$$failed" ]; then echo "signoff-scripts-layout: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts-layout: all passed"
+
+signoff-scripts-flat: finish-part finish-core
+	@failed=""; \
+	$(MAKE) --no-print-directory bus-plan FLAT_INPUTS=routed || failed="$$failed bus-plan"; \
+	$(MAKE) --no-print-directory flat-damaged FLAT_INPUTS=routed || failed="$$failed flat-damaged"; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts-flat: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts-flat: all passed"
 
 # hand-off views for chip integration, from the routed databases and the sign-off runs of both levels
 # GDS, LEF, Liberty at each corner, netlist, the sign-off run's SPEF at each corner and an SDC for each
