@@ -364,7 +364,7 @@ $(FLUSH)/cells.v: $(FLUSH_LIB)
 # $(1) folder, $(2) database, $(3) writer environment
 define flush_write
 	mkdir -p $(1)
-	$(3) IN=$(2) OUT=$(1) $(FLUSH_OPENROAD) scripts/scan_flush.tcl > $(1)/write.log 2>&1; status=$$?; \
+	env -u PART $(3) IN=$(2) OUT=$(1) $(FLUSH_OPENROAD) scripts/scan_flush.tcl > $(1)/write.log 2>&1; status=$$?; \
 	  grep -E "^(scan|mutate|FAIL|ERROR)" $(1)/write.log; exit $$status
 endef
 
@@ -428,7 +428,7 @@ RESET_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal
 # $(1) folder, $(2) database, $(3) writer environment
 define reset_probes
 	mkdir -p $(1)
-	$(3) IN=$(2) OUT=$(1) $(FLUSH_OPENROAD) scripts/scan_reset.tcl > $(1)/probes.log 2>&1; status=$$?; \
+	env -u PART $(3) IN=$(2) OUT=$(1) $(FLUSH_OPENROAD) scripts/scan_reset.tcl > $(1)/probes.log 2>&1; status=$$?; \
 	  grep -E "^(scan reset|mutate|ERROR)" $(1)/probes.log; exit $$status
 endef
 
@@ -1053,12 +1053,14 @@ $(3)/synth.v: $(3)/synth.stamp
 	cp $(3)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
 
 # the patch from the routed 1.1 netlist to the resynthesized one
-$(3)/patch.stamp: $(3)/synth.v $(2)/final.odb $(2)/final.v $(2)/final.def scripts/eco_patch.py $(7) FORCE
+$(3)/patch.stamp: $(3)/synth.v $(2)/final.odb $(2)/final.v $(2)/final.def $(2)/reports/scan_chains.tsv scripts/eco_patch.py $(7) FORCE
 	$$(stamp)
 
 $(3)/patch.tcl: $(3)/patch.stamp
+	mkdir -p $(3)/reports
 	python3 scripts/eco_patch.py --old $(2)/final.v --def $(2)/final.def --new $(3)/synth.v --lef $(6) \
-	  --liberty $(ECO_LIBERTY) --tcl $$@ --report $(3)/patch.rpt
+	  --liberty $(ECO_LIBERTY) --chains $(2)/reports/scan_chains.tsv --chains-out $(3)/reports/scan_chains.tsv \
+	  --tcl $$@ --report $(3)/patch.rpt
 
 # the patch placed and routed on the routed 1.1 database, then the finish stage of 1.1
 $(3)/eco.stamp: $(3)/patch.tcl $(2)/final.odb $(ECO_ROOT)/root.stamp $(7) FORCE

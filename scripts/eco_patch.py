@@ -350,6 +350,25 @@ def read_locations(path):
     return locations
 
 
+# the stitching report of 1.1 with each new flip-flop ahead of the one that follows it
+def write_chains(path, out, inserted, log):
+    lines = open(path).read().splitlines()
+    header, rows = lines[0], [line.split('\t') for line in lines[1:] if line.strip()]
+    for inst, follower in inserted:
+        index = next((number for number, row in enumerate(rows) if row[3] == follower), None)
+        if index is None:
+            raise SystemExit(f'eco: {follower} is not in {path}')
+        rows.insert(index, [rows[index][0], rows[index][1], '', inst])
+    lengths = defaultdict(int)
+    with open(out, 'w') as table:
+        table.write(header + '\n')
+        for row in rows:
+            row[2] = str(lengths[row[0]])
+            lengths[row[0]] += 1
+            table.write('\t'.join(row) + '\n')
+    log('eco: chain lengths ' + ', '.join(f'{chain} {count}' for chain, count in sorted(lengths.items())))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--old', required=True, help='netlist of the routed database')
@@ -368,6 +387,8 @@ def main():
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--chains', help='stitching report of the database')
+    parser.add_argument('--chains-out', help='stitching report with the new flip-flops')
     args = parser.parse_args()
 
     report = open(args.report, 'w')
@@ -521,6 +542,7 @@ def main():
     # through it keep their timing. A net whose every copy is full is made again from its driver.
     taps = defaultdict(int)
     buffered = {}
+    inserted = []
     reconnections = []
 
     def tap(candidates, anchor):
@@ -707,11 +729,14 @@ def main():
                 f'Q {{{q}}} SCD {{{scan_data}}} SCE {{{enable}}}')
         tcl.write(f'eco_cell {{{inst}}} {args.scan_flop} {anchor[0]:.3f} {anchor[1]:.3f} {{{pins}}}\n')
         tcl.write(f'eco_connect {{{follower}}} SCD {{{q}}}\n')
+        inserted.append((inst, follower))
         scan_in[follower] = q
         scan_in[inst] = scan_data
         locations[inst] = anchor
         scan_flops[inst] = {'SCD': scan_data, 'SCE': enable}
         log(f'  {inst}: clock {leaf}, scan ahead of {follower}')
+    if args.chains:
+        write_chains(args.chains, args.chains_out, inserted, log)
     for inst in changed:
         tcl.write(f'eco_connect {{{inst}}} D {{{reference_name(data[inst])}}}\n')
     for inst, pin, net in reconnections:
