@@ -7,9 +7,9 @@ patience = 4
 start = "build/zs_core/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # gates of 1.1's APB decode that the patch leaves without load, since it builds the refusal of word 11
-# again from the resynthesized netlist, with the antenna diodes of their nets
-except = ["_3784_", "_3786_", "_3794_", "_3796_", "_3797_", "_3799_", "_3804_", "_3806_", "_4802_", "_4820_", "_4821_", "_6609_", "_6626_", "_6628_", "_6629_", "_6630_", "fanout5722", "ANTENNA_132", "ANTENNA_136", "ANTENNA_137", "ANTENNA_141"]
-reason = "gates of 1.1 and their antenna diodes left without load by the patch"
+# again from the resynthesized netlist (the four antenna diodes removed with them are not counted)
+except = ["_3784_", "_3786_", "_3794_", "_3796_", "_3797_", "_3799_", "_3804_", "_3806_", "_4802_", "_4820_", "_4821_", "_6609_", "_6626_", "_6628_", "_6629_", "_6630_", "fanout5722"]
+reason = "gates of 1.1 left without load by the patch"
 
 [[goal]]
 figure = "cells_added"
