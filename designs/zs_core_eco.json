@@ -65,8 +65,7 @@
    "+test=stall",
    "+test=commit",
    "+test=longframe",
-   "+test=corereset",
-   "+test=apbreset",
+   "+test=corereset,apbreset",
    "+test=resets",
    "+test=pedestal",
    "+test=damage"
