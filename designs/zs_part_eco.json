@@ -57,7 +57,8 @@
    "+test=corereset,apbreset",
    "+test=resets",
    "+test=pedestal",
-   "+test=damage"
+   "+test=damage",
+   "+test=mask"
   ]
  },
  "spec": "doc/interface.rst",
