@@ -659,7 +659,9 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-part signoff-core signoff-scripts handoff
 
-# 1.1's two sign-off runs go beside the ECO's build, with their output in build/signoff_logs.
+# 1.1's two sign-off runs go beside the ECO's build, with their output in build/signoff_logs, and the own
+# scripts that read only the layout beside the ECO's sign-off runs. A record waits for 1.1's runs before
+# the ECO's, since each run writes runs/signoff.csv.
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
@@ -675,11 +677,11 @@ signoff:
 	{ $(MAKE) --no-print-directory $(ECO_VARS) signoff-scripts-layout || echo "failed: eco:signoff-scripts-layout"; } \
 	  > $(SIGNOFF_LOGS)/eco_scripts.log 2>&1 & scripts=$$!; \
 	$(MAKE) --no-print-directory $(ECO_VARS) views || failed="$$failed eco:views"; \
-	wait $$release_1_1; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) wait $$release_1_1;; esac; \
 	for step in signoff-part signoff-core signoff-scripts-flat handoff; do \
 	  $(MAKE) --no-print-directory $(ECO_VARS) $$step || failed="$$failed eco:$$step"; \
 	done; \
-	wait $$scripts; \
+	wait; \
 	echo "== 1.1 sign-off"; grep -E "^(signoff|PASS|FAIL|ERROR|OPEN|SIGNOFF|failed)|^ +(fail|error) " $(SIGNOFF_LOGS)/release_1_1.log; \
 	echo "== own scripts on the ECO"; cat $(SIGNOFF_LOGS)/eco_scripts.log; \
 	for log in release_1_1 eco_scripts; do \
