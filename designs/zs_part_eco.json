@@ -58,7 +58,7 @@
    "+test=resets",
    "+test=pedestal",
    "+test=damage",
-   "+test=mask"
+   "+test=mask,hotmask"
   ]
  },
  "spec": "doc/interface.rst",

@@ -225,7 +225,7 @@
      check_shadows(0);
      check_shadows(PAGE_ALL);
      foreach (unmapped[k]) begin
-@@ -2163,6 +2180,224 @@
+@@ -2163,6 +2180,293 @@
      check_counters();
    endtask
  
@@ -447,14 +447,84 @@
 +        fail($sformatf("ch %0d sent no cluster after the core reset", scripted[k]));
 +  endtask
 +
++  // A hot channel of partition 0, above the threshold for whole frames, over a slow link: unmasked it
++  // fills the pool and the descriptor queue, so the other channels of its partition lose clusters.
++  // Masked, with the same traffic, every cluster arrives.
++  task automatic test_hotmask();
++    localparam int HOT = 5;
++    localparam int HOT_FRAMES = 24;
++    localparam int HOT_READY_PERCENT = 4;
++    int scripted[$];
++    int others_lost;
++    int delivered;
++    zs_run run;
++    load_pedestals(0, 0, 60, 320);
++    standard_config(60, 2, 12);
++    commit();
++    run_low = 1;
++    run_high = 2;
++    gap_low = 40;
++    gap_high = 80;
++    set_pattern();
++    for (int c = LANES; c < CHANNELS; c++)
++      kind[c] = SILENT;
++    scripted.push_back(HOT);
++    scripted_only(scripted);
++    start_traffic(64);
++    wait_strobes(20);
++    wait_commit_applied();
++
++    for (int round = 0; round < 2; round++) begin
++      if (round == 1) begin
++        clear_counters();
++        allow_loss = 0;
++        write_config(0, REG_CHANNEL_MASK, 1 << HOT);
++        commit();
++        wait_sample(next_heartbeat + 1);
++        wait_commit_applied();
++      end else
++        allow_loss = 1;
++      delivered = clusters_of[0] - clusters_of_channel[HOT];
++      wait_sample(next_heartbeat - 2);
++      script_run(HOT, next_heartbeat, HOT_FRAMES * frame_length);
++      ready_mode = 2;
++      ready_percent = HOT_READY_PERCENT;
++      wait_strobes(HOT_FRAMES * frame_length + 10);
++      ready_mode = 0;
++      drain();
++      check_counters(round == 0);
++      delivered = clusters_of[0] - clusters_of_channel[HOT] - delivered;
++
++      // losses of the other channels of partition 0, which the counters already matched
++      others_lost = 0;
++      foreach (model.runs[i]) begin
++        run = model.runs[i];
++        if (run.epoch != model.epoch || run.id < count_base_run || run.channel >= LANES || run.channel == HOT)
++          continue;
++        foreach (run.pieces[k])
++          if (!run.pieces[k].seen || run.pieces[k].seen_damaged) begin
++            others_lost++;
++            break;
++          end
++      end
++      $display("hot channel %0s: %0d clusters of the other channels of partition 0 arrived, %0d runs lost or damaged",
++               pick(round == 1, "masked", "unmasked"), delivered, others_lost);
++      if (round == 0 && others_lost == 0)
++        fail("the unmasked hot channel cost the other channels of its partition no cluster");
++      if (delivered < 100)
++        fail($sformatf("only %0d clusters of the other channels of partition 0", delivered));
++    end
++  endtask
++
    task automatic run_entry();
      case (test_name)
        "workload": test_workload();
-@@ -2177,30 +2412,22 @@
+@@ -2177,30 +2481,23 @@
        "resets": test_resets();
        "pedestal": test_pedestal();
        "damage": test_damage();
 +      "mask": test_mask();
++      "hotmask": test_hotmask();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
@@ -484,7 +554,7 @@
      quiet = 0;
      for (int c = 0; c < CHANNELS; c++) begin
        kind[c] = SILENT;
-@@ -2216,6 +2443,9 @@
+@@ -2216,6 +2513,9 @@
        gap_max[c] = 12;
        gated[c] = 0;
        inverted[c] = 0;
@@ -494,7 +564,7 @@
        for (int w = 0; w < 4; w++) begin
          window_from[c][w] = 0;
          window_to[c][w] = -1;
-@@ -2224,8 +2454,6 @@
+@@ -2224,8 +2524,6 @@
      upcoming_index = 0;
      frame_position = 0;
      upcoming_position = 0;
@@ -503,7 +573,7 @@
      analog_gap_low = 10;
      analog_gap_high = 40;
      analog_amp_low = 80;
-@@ -2249,24 +2477,6 @@
+@@ -2249,24 +2547,6 @@
      measure_cycles = 0;
      ready_mode = 0;
      ready_percent = 100;
@@ -528,7 +598,7 @@
      allow_loss = 0;
      for (int p = 0; p < PARTITIONS; p++) begin
        order_time[p] = -1;
-@@ -2285,6 +2495,64 @@
+@@ -2285,6 +2565,64 @@
      measure_span = 0;
      header_cycle = 0;
      spans_checked = 0;
@@ -593,7 +663,7 @@
      reset_edges = 0;
      epoch_due = 1;
      rise_cycle = 0;
-@@ -2317,7 +2585,7 @@
+@@ -2317,7 +2655,7 @@
        end
      join_none
      start_up();
