@@ -208,7 +208,17 @@
      end
      wait_strobes(quiet_samples);
      start = cycle;
-@@ -1922,7 +1938,7 @@
+@@ -1101,7 +1117,8 @@
+       if (!allow_loss && pending_clusters() == 0 && header_frame + 1 == heartbeat_sample.size() && !in_cluster
+           && cycle > last_word_cycle + 40)
+         break;
+-      if (allow_loss && cycle > last_word_cycle + 400 && !in_cluster)
++      // a heartbeat in the last cycles may still have its frame header on the way
++      if (allow_loss && cycle > last_word_cycle + 400 && !in_cluster && header_frame + 1 == heartbeat_sample.size())
+         break;
+       if (cycle > start + limit)
+         fail($sformatf("%0d clusters never arrived, the first %s; frame headers up to %0d of %0d", pending_clusters(),
+@@ -1922,7 +1939,7 @@
    // field widths and unmapped addresses
    task automatic check_register_map();
      int unmapped[10];
@@ -217,7 +227,7 @@
      for (int k = 0; k < 8; k++) begin
        write_reg(page_address(0, 4 * k), 32'hFFFF_FFFF);
        if (k < FIR_TAPS)
-@@ -1931,6 +1947,7 @@
+@@ -1931,6 +1948,7 @@
      write_config(0, REG_THRESHOLD, 32'hFFFF_FFFF);
      write_config(0, REG_STEP, 32'hFFFF_FFFF);
      write_config(0, REG_BIN_SHIFT, 32'hFFFF_FFFF);
@@ -225,7 +235,7 @@
      check_shadows(0);
      check_shadows(PAGE_ALL);
      foreach (unmapped[k]) begin
-@@ -2163,6 +2180,293 @@
+@@ -2163,6 +2181,293 @@
      check_counters();
    endtask
  
@@ -519,7 +529,7 @@
    task automatic run_entry();
      case (test_name)
        "workload": test_workload();
-@@ -2177,30 +2481,23 @@
+@@ -2177,30 +2482,23 @@
        "resets": test_resets();
        "pedestal": test_pedestal();
        "damage": test_damage();
@@ -554,7 +564,7 @@
      quiet = 0;
      for (int c = 0; c < CHANNELS; c++) begin
        kind[c] = SILENT;
-@@ -2216,6 +2513,9 @@
+@@ -2216,6 +2514,9 @@
        gap_max[c] = 12;
        gated[c] = 0;
        inverted[c] = 0;
@@ -564,7 +574,7 @@
        for (int w = 0; w < 4; w++) begin
          window_from[c][w] = 0;
          window_to[c][w] = -1;
-@@ -2224,8 +2524,6 @@
+@@ -2224,8 +2525,6 @@
      upcoming_index = 0;
      frame_position = 0;
      upcoming_position = 0;
@@ -573,7 +583,7 @@
      analog_gap_low = 10;
      analog_gap_high = 40;
      analog_amp_low = 80;
-@@ -2249,24 +2547,6 @@
+@@ -2249,24 +2548,6 @@
      measure_cycles = 0;
      ready_mode = 0;
      ready_percent = 100;
@@ -598,7 +608,7 @@
      allow_loss = 0;
      for (int p = 0; p < PARTITIONS; p++) begin
        order_time[p] = -1;
-@@ -2285,6 +2565,64 @@
+@@ -2285,6 +2566,64 @@
      measure_span = 0;
      header_cycle = 0;
      spans_checked = 0;
@@ -663,7 +673,7 @@
      reset_edges = 0;
      epoch_due = 1;
      rise_cycle = 0;
-@@ -2317,7 +2655,7 @@
+@@ -2317,7 +2656,7 @@
        end
      join_none
      start_up();
