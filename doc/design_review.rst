@@ -419,8 +419,8 @@ Review of the channel mask
 The interface text of CHANNEL_MASK and the plan of its ECO (specification, Channel mask ECO) were read
 before the patch was written, by a reviewer who had no part in the change, with cases worked through the
 text and the 1.1 RTL. Rows M1 to M6 changed the text as their last column says. Rows E1 to E6 are the
-cases that the bench and the ECO's own checks must fail when broken. The runs that cover each row are
-named in the release notes of 1.2.
+cases that the bench and the ECO's own checks must fail when broken. The table after the rows names the
+run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -569,3 +569,45 @@ named in the release notes of 1.2.
        integration notes is written again from those reports. ``make scan-reset-gates`` shifts random data
        into ``channel_mask`` and ``active_mask``, and after ``rst_n`` low while ``test_mode`` falls, every
        page reads 0 and no channel is masked. A mask flip-flop left without reset must fail it.
+
+Runs that cover the rows of the channel mask, each in release_1_2 unless named otherwise. The bench run
+``test=mask,hotmask`` was also run on eight copies of the patched RTL, each broken for one case: ``zs_apb``
+refusing only words below 11, or forwarding a refused write of word 11 (E1); membership gated by the mask
+(E2); the baseline frozen while masked (E3); ``b_above`` ignoring the mask (E4); the shadow or the mask in
+use left without reset, or the partitions reset by ``preset_n`` (E5). It failed on every copy. The check
+that the hot channel costs the other channels clusters without the mask was not run on a broken copy.
+
+=========== =====================================================================================================
+row         run and what it checks
+=========== =====================================================================================================
+M1, E3      ``test=mask,hotmask`` (bench of ``zs_core_eco`` and ``zs_part_eco``): channels unmasked three
+            frames after they were masked, with baselines moved while masked; the first clusters after the
+            unmasking start with pre-samples taken while masked, and stream and counters equal the model's
+M2, E2      ``test=mask,hotmask``: masks taken into use over open short clusters, continued parts of runs longer than
+            56, a run of exactly 56 members, a continued part of one sample, and runs that end or start at
+            the commit; LOST, DAMAGED and FREE_BLOCKS against the model
+M3, E1      ``test=mask,hotmask``: writes of ``0x402C`` and ``0x412C + 0x100*N`` while a commit is pending end with
+            ``pslverr`` and change neither the shadow nor the mask in use. Sign-off's equivalence check of
+            ``zs_core_eco`` against the patched RTL
+M4, E6      ``make scan-flush`` on the ECO netlists: the 16 new flip-flops on chain 2 of each partition (601
+            flip-flops), shifted flop by flop; ``make scan-reset-gates``: random data in every chain, then
+            both resets, every page read with word 11 at 0. Sign-off's ``clocks`` and ``frozen`` checks of
+            ``zs_part_eco`` (the new flip-flops on the ungated ``clk`` tree, listed as new sinks)
+M5          no run; ID is unchanged, and the readback is named as the check
+M6          the specification (RTL freeze) and this run's record, route_8
+M7          no test of its own (open): the mask run takes masks into use at a commit that leaves THRESHOLD
+            as it was, so the same sample for both is not shown
+M8          the mask run writes ``0xFFFFFF00`` with the mask in the low bits and reads back 8 bits. Reads of
+            words 12 to 15 are not tested (open)
+M9          no test of its own (open): the mask run writes each mask only after the commit before it has
+            applied
+M10         sign-off goals of ``zs_part_eco`` and ``zs_core_eco`` (cells added and moved) and the chain
+            lengths of route_8's patch report
+E4          ``test=mask,hotmask``: a channel of partition 0 held above the threshold for 24 frames, with the
+            link ready in 4% of cycles, costs the other channels of its partition clusters (3 to 15 runs
+            over seeds 1 to 31), LOST and DAMAGED equal to the model's; masked, every cluster of the other
+            channels arrives. ``test=workload`` gives 320.01 MS/s
+E5          ``test=mask,hotmask``: a broadcast write then writes to each partition page, read back on every page
+            with the broadcast page answering from ``u_part0``; an APB reset keeps the masks, a core reset
+            clears them
+=========== =====================================================================================================

@@ -298,7 +298,8 @@ with every cluster read. Otherwise a masked channel takes no descriptor and no b
 or dead channel from filling its partition's queue and pool. The baseline keeps tracking while the channel
 is masked, and the channel leaves the mask with that baseline. Samples taken while masked become members
 again through above samples after the mask is removed, as pre-samples of a run that starts then. Like every
-shadow register, the mask is reset by ``rst_n`` and not by ``preset_n``, is written through the broadcast
+shadow register, the mask is reset by ``rst_n``, which clears both the shadow and the mask in use, and not
+by ``preset_n``, is written through the broadcast
 page or a partition's page, and comes into use at a commit. ID is unchanged in release 1.2, and software
 tells the releases apart by writing CHANNEL_MASK and reading it back, since release 1.1 reads word 11 as 0.
 
