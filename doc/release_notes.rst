@@ -1,4 +1,4 @@
-Release notes of the zero-suppression core 1.1
+Release notes of the zero-suppression core 1.2
 ==============================================
 
 ``zs_core`` is the zero-suppression core of a 32-channel TPC front-end ASIC in IHP SG13G2. It takes 32
@@ -14,22 +14,70 @@ integration needs in "Integration notes".
 Release
 -------
 
-Release 1.1 is the RTL of commit ``9cfe990`` with simulation checks that stop at a scan shift, laid out and
-signed off at both levels from commit ``574abfa``. Its run of record, route_7, was made by ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean clone of that commit with an empty build folder, and its release run,
-release_1_1, by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit ``5f3a898``, which
-holds that record, with route_7's build folder. Both ended with every step passed. Release 1.1 is
-commit ``5f3a898``, and release 1.0, commit ``03c3e98``, stays buildable from that commit. The tables of this note and
-of "Integration notes" are written by ``make integration-notes RUN=release_1_1``.
+Release 1.2 adds a per-channel mask, CHANNEL_MASK ("Interface of the zero-suppression core", Registers), as
+a functional ECO on the routed databases of release 1.1. Both levels keep 1.1's outline, pins, ports, pin
+order, placement and clock trees, so a chip floorplan and its routes to the block made for 1.1 stay
+valid. ``rtl/`` holds the RTL of 1.1, and the change is the patch ``eco/rtl.patch``, with the bench's in
+``eco/tb.patch`` ("Specification of the zero-suppression core", Channel mask ECO).
+
+Its run of record, route_8, was made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit ``8d106d6`` with an empty build folder. That make builds 1.1 from its RTL to GDS, signs it off, then
+builds the ECO of each level from 1.1's routed database and signs off the four configurations ``zs_part``,
+``zs_core``, ``zs_part_eco`` and ``zs_core_eco``, with every own script on the ECO'd design. The release
+run, release_1_2, was made by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+``RELEASE_COMMIT``, which holds that record, with route_8's build folder. Release 1.2 is commit
+``RELEASE_COMMIT``. Release 1.1 (commit ``5f3a898``) is built again, and signed off, by every such make,
+and release 1.0 is commit ``03c3e98``. The tables of this note and of "Integration notes" are written by
+``make integration-notes`` from release_1_2.
 
 ============================ =====================================================
-run of the figures below     release_1_1 (release bars, own scripts in the same make)
-run of record                route_7, from commit ``574abfa``
-release commit               ``5f3a898``
+run of the figures below     release_1_2 (release bars, own scripts in the same make)
+run of record                route_8, from commit ``8d106d6``
+release commit               ``RELEASE_COMMIT``
 ============================ =====================================================
 
-Changes from 1.0
+Changes from 1.1
 ----------------
+
+- Channel mask. CHANNEL_MASK, at word 11 (``0x2C``) of each partition page, masks a partition's channels
+  one bit each. A masked channel's samples are never above, so a noisy or dead channel no longer fills its
+  partition's descriptor queue and pool, and THRESHOLD stays where the other channels need it. The mask is
+  a shadow register: it comes into use at a commit, at the same sample for all 32 channels, is refused
+  with ``pslverr`` while a commit is pending, and is reset by ``rst_n`` alone. The top's refusal of shadow
+  writes now covers word 11. ID is unchanged, and software tells 1.2 from 1.1 by writing CHANNEL_MASK and
+  reading it back.
+- The ECO. Each level's patched RTL is synthesized with 1.1's settings, and the fan-in cones of the
+  registers that it changes are copied into 1.1's routed database, back to the nets that the database
+  already holds. The 16 new flip-flops of the partition are scan flip-flops on its chain 2 (601
+  flip-flops). Only new cells are placed, every cell of 1.1 held, and the changed nets are routed again.
+
+  ========================================= ======================== ========================
+  figure (sign-off, release_1_2)            ``zs_part``              ``zs_core``
+  ========================================= ======================== ========================
+  cells added (goal at most)                118 (200)                20 (50)
+  cells removed, resized                    6, 0                     17, 0
+  cells moved (goal at most)                0 (10)                   0 (10)
+  nets rerouted                             386                      85
+  setup slack, func, slow, 1.1 then 1.2     +0.412, +0.411 ns        +0.467, +0.466 ns
+  hold slack, func, fast, 1.1 then 1.2      +0.038, +0.035 ns        +0.036, +0.036 ns
+  placed cells, utilization                 19,047, 56.91%           10,389, 78.23%
+  ========================================= ======================== ========================
+
+- Hand-off corrections (rows H8 to H12 of "Design review", Review of release 1.1):
+
+  - ``preset_n`` must be low with ``rst_n`` while ``test_mode`` falls (H8). Without it a request left
+    pending on the APB side by the last scan pattern holds every later APB access to the core without
+    ``pready``. ``make scan-reset-hang`` shows that case, and ``make scan-reset-gates`` now reads every
+    register page and loads the pedestals after the reset, each transfer ending within 40 ``pclk`` cycles.
+  - The shift tester windows are given at the pins, from the same run as the integration notes (H9).
+  - The "every corner" column of the integration notes gives the union of the corners' windows for an
+    output (H10), and the generator refuses the intersection that 1.1 printed.
+  - The SRAM writes between the fall of ``test_mode`` and the reset are counted over 20 seeds (H11).
+  - Stale figures are corrected (H12): the integration notes name their run, the specification gives the
+    top's drop and supply margin of 1.1, and releases are named by commit.
+
+Changes from 1.0 to 1.1
+-----------------------
 
 Release 1.0 was read as a chip team would receive it, and six faults were found that would send the
 hand-off back. Five are fixed at their cause and one stays open, each with its row (H1 to H6) in "Design
@@ -136,7 +184,8 @@ Known limitations
   Metal5, 1.66 ns to a partition port. A trial with the H over the output SRAMs on Metal5, five stages to
   a port and a rule of double width and spacing routed without DRC and reached 2.441 ns, but it sent 16
   calibration inputs around the channel west of ``u_part1``, and with that corrected its finish stage
-  missed hold by 29 ps (run record route_7). It is not part of 1.1.
+  missed hold by 29 ps (run record route_7). It is not part of 1.1, and the ECO of 1.2 keeps 1.1's clock
+  trees.
 - For up to five ``clk`` cycles after ``test_mode`` falls, the partitions and the top run on the data that
   the scan test left in them, before the reset that the stations carry reaches them, because the reset
   synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal, pool or

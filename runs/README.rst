@@ -35,6 +35,14 @@ route_7     zs_part   sign-off        +0.412    0         +0.038    0         0 
 route_7     zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
 release_1_1 zs_part   release         +0.412    0         +0.038    0         0     56.74%, 18,927 cells
 release_1_1 zs_core   release         +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+route_8     zs_part   sign-off        +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+route_8     zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+route_8     part ECO  sign-off        +0.411    0         +0.035    --        0     56.91%, 19,047 cells
+route_8     core ECO  sign-off        +0.466    0         +0.036    --        0     78.23%, 10,389 cells
+release_1_2 zs_part   release         RP_S      0         RP_H      0         0     56.74%, 18,927 cells
+release_1_2 zs_core   release         RC_S      0         RC_H      0         0     78.23%, 10,390 cells
+release_1_2 part ECO  release         EP_S      0         EP_H      --        0     56.91%, 19,047 cells
+release_1_2 core ECO  release         EC_S      0         EC_H      --        0     78.23%, 10,389 cells
 =========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -55,7 +63,9 @@ route_5        f131e8b    budgets, ``scan_en``, clock trunk and antennas closed;
 release_1      03c3e98    release 1.0: release bars and own scripts in one make from a clean build
 route_6        5298081    candidate for 1.1 signed off; bus plan differs on three buses; clock tree open
 route_7        574abfa    run of record of 1.1: route_6's layout, bus plan met; wide clock trial reverted
-release_1_1    5f3a898    release 1.1: release bars and own scripts in one make, tag ``v1.1``
+release_1_1    5f3a898    release 1.1: release bars and own scripts in one make
+route_8        8d106d6    run of record of 1.2: 1.1 rebuilt, then the channel-mask ECO at both levels
+release_1_2    RELCOMMIT  release 1.2: four configurations, release bars and own scripts in one make
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst`` and ``release_1_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst`` and ``release_1_2.rst`` in this folder.
