@@ -346,7 +346,9 @@ Review of release 1.1
 Release 1.1 was read against its own hand-off documents and runs. Nothing in it failed sign-off. Each row
 is a fault in what the chip team receives, with its fix and the run that shows the result. The runs use
 the routed databases, hand-off files and sign-off runs of release_1_1 with the scripts of commit
-``f3a9c07``.
+``f3a9c07``. release_1_2 ran the same scripts on the ECO'd design of 1.2 in its ``make signoff``: the APB
+check after a scan test, the hang with ``preset_n`` high, the SRAM writes in the window (52 output buffer
+writes in 17 of 20 seeds, no pedestal or pool write) and the window checks of the integration notes.
 
 .. list-table::
    :header-rows: 1

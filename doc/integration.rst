@@ -8,7 +8,7 @@ zero-suppression core".
 
 .. begin generated source
 
-The figures and tables below come from run release_1_1 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
+The figures and tables below come from run release_1_2 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
 
 .. end generated source
 
@@ -61,7 +61,7 @@ partition pin without a buffer between them.
 
 .. begin generated antenna
 
-Run release_1_1, from the LEF views of both levels, which carry the antenna areas of every signal pin.
+Run release_1_2, from the LEF views of both levels, which carry the antenna areas of every signal pin.
 
 ============= =========== ====== ================= ====================== =============================
 level         direction   pins   gate area (um2)   diffusion area (um2)   largest partial metal (um2)
@@ -111,17 +111,17 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run release_1_1, worst slack of the top.
+Run release_1_2, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
 ======= ======== ====================== ================== ===================== =================
-func    slow     +0.467                 +0.471             +0.100                +0.100
-func    typ      +2.045                 +2.048             +0.067                +0.067
-func    fast     +2.740                 +2.742             +0.036                +0.036
-shift   slow     +7.672                 +7.672             +0.245                +0.196
-shift   typ      +7.940                 +7.940             +0.122                +0.113
-shift   fast     +8.076                 +8.076             +0.048                +0.043
+func    slow     +0.466                 +0.470             +0.100                +0.100
+func    typ      +2.047                 +2.050             +0.067                +0.067
+func    fast     +2.741                 +2.743             +0.036                +0.036
+shift   slow     +7.672                 +7.672             +0.247                +0.192
+shift   typ      +7.940                 +7.940             +0.122                +0.109
+shift   fast     +8.076                 +8.076             +0.049                +0.040
 ======= ======== ====================== ================== ===================== =================
 
 .. end generated hand-off timing
@@ -138,7 +138,7 @@ LEF.
 
 .. begin generated pin table
 
-Run release_1_1, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
+Run release_1_2, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -186,7 +186,7 @@ the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
-Run release_1_1, from the top's LEF abstract.
+Run release_1_2, from the top's LEF abstract.
 
 ===== =========== =============== ============ ============ ===================== ============ ==================
 net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
@@ -210,31 +210,31 @@ corner's 1.08 V takes 11% more current.
 
 .. begin generated strap currents
 
-Run release_1_1, static analysis of the top's sign-off run, 92.11 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 76.76 mA on VDD and 76.76 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+Run release_1_2, static analysis of the top's sign-off run, 92.60 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 77.17 mA on VDD and 77.17 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
 
 ===== =========== ============ ============= =============== ===============
 net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
 ===== =========== ============ ============= =============== ===============
-VSS   TopMetal2   28.00        43.28         2.459           2.723
-VDD   TopMetal2   28.00        76.28         2.977           3.353
-VSS   TopMetal2   28.00        183.28        2.613           3.020
-VDD   TopMetal2   28.00        216.28        3.030           3.433
-VSS   TopMetal2   28.00        323.28        3.353           3.494
-VDD   TopMetal2   28.00        356.28        2.793           2.725
-VSS   TopMetal2   28.00        463.28        2.933           2.948
-VDD   TopMetal2   28.00        496.28        3.247           3.176
-VSS   TopMetal2   28.00        603.28        3.956           3.953
-VDD   TopMetal2   28.00        636.28        4.958           4.849
-VSS   TopMetal2   28.00        743.28        9.044           8.853
-VDD   TopMetal2   28.00        776.28        12.710          12.190
-VSS   TopMetal2   28.00        883.28        6.980           6.923
-VDD   TopMetal2   28.00        916.28        2.323           2.257
-VSS   TopMetal2   28.00        1023.28       2.707           2.688
-VDD   TopMetal2   28.00        1056.28       2.581           2.511
-VSS   TopMetal2   28.00        1163.28       3.669           3.654
-VDD   TopMetal2   28.00        1196.28       3.545           3.443
-VSS   TopMetal2   4.00         1261.87       0.392           0.393
-VDD   TopMetal2   4.00         1267.87       0.332           0.329
+VSS   TopMetal2   28.00        43.28         2.470           2.734
+VDD   TopMetal2   28.00        76.28         2.979           3.355
+VSS   TopMetal2   28.00        183.28        2.624           3.032
+VDD   TopMetal2   28.00        216.28        3.032           3.436
+VSS   TopMetal2   28.00        323.28        3.369           3.510
+VDD   TopMetal2   28.00        356.28        2.811           2.742
+VSS   TopMetal2   28.00        463.28        2.950           2.965
+VDD   TopMetal2   28.00        496.28        3.268           3.196
+VSS   TopMetal2   28.00        603.28        3.978           3.976
+VDD   TopMetal2   28.00        636.28        4.989           4.879
+VSS   TopMetal2   28.00        743.28        9.096           8.904
+VDD   TopMetal2   28.00        776.28        12.790          12.260
+VSS   TopMetal2   28.00        883.28        7.020           6.963
+VDD   TopMetal2   28.00        916.28        2.337           2.271
+VSS   TopMetal2   28.00        1023.28       2.722           2.703
+VDD   TopMetal2   28.00        1056.28       2.598           2.526
+VSS   TopMetal2   28.00        1163.28       3.689           3.675
+VDD   TopMetal2   28.00        1196.28       3.568           3.465
+VSS   TopMetal2   4.00         1261.87       0.393           0.394
+VDD   TopMetal2   4.00         1267.87       0.333           0.330
 ===== =========== ============ ============= =============== ===============
 
 .. end generated strap currents
@@ -248,14 +248,14 @@ partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run release_1_1 in percent of the 1.2 V of its static analysis.
+Limits of the sign-off configurations, measured in run release_1_2 in percent of the 1.2 V of its static analysis.
 
 =========================== ================= =================== ===================== =============== ============
 level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
 =========================== ================= =================== ===================== =============== ============
-``zs_part``                 TopMetal1 pins    1.5%                0.078%                0.94            18.59
-``zs_core``                 TopMetal2 pins    1.4%                0.445%                5.34            92.11
-both, to a partition cell   TopMetal2 pins    2.9%                0.523% or less        6.28 or less    -
+``zs_part``                 TopMetal1 pins    1.5%                0.078%                0.94            18.71
+``zs_core``                 TopMetal2 pins    1.4%                0.446%                5.35            92.60
+both, to a partition cell   TopMetal2 pins    2.9%                0.524% or less        6.29 or less    -
 =========================== ================= =================== ===================== =============== ============
 
 .. end generated static drop
@@ -280,16 +280,16 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run release_1_1, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run release_1_2, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
 ========== ======== ============ ========== =========== ========== =============
-``clk``    slow     15541        3.087      3.219       3.561      0.474
-``pclk``   slow     56           3.164      3.172       3.179      0.014
-``clk``    typ      15541        2.000      2.088       2.339      0.339
+``clk``    slow     15605        3.091      3.222       3.567      0.476
+``pclk``   slow     56           3.164      3.172       3.180      0.016
+``clk``    typ      15605        2.004      2.091       2.344      0.339
 ``pclk``   typ      56           2.045      2.049       2.053      0.008
-``clk``    fast     15541        1.383      1.444       1.645      0.262
+``clk``    fast     15605        1.383      1.446       1.649      0.266
 ``pclk``   fast     56           1.425      1.428       1.431      0.006
 ========== ======== ============ ========== =========== ========== =============
 
@@ -308,16 +308,16 @@ the output can change at one corner or another.
 
 .. begin generated func windows
 
-Run release_1_1, from the hand-off SDC of ``func``.
+Run release_1_2, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== =============== ===================
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ================================================================== =========== ========== =============== =============== =============== ===================
-``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.12 to 6.44    2.01 to 5.22    1.39 to 4.54    3.12 to 4.54
-``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.12 to 7.14    2.01 to 5.92    1.39 to 5.24    3.12 to 5.24
+``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.12 to 6.44    2.01 to 5.22    1.39 to 4.53    3.12 to 4.53
+``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.12 to 7.14    2.01 to 5.92    1.39 to 5.23    3.12 to 5.23
 ``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.12 to 8.08    2.01 to 6.85    1.39 to 6.17    1.39 to 8.08
 ``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    1.39 to 8.48
-``link_ready``                                                     input       ``clk``    3.12 to 6.74    2.01 to 5.52    1.39 to 4.84    3.12 to 4.84
+``link_ready``                                                     input       ``clk``    3.12 to 6.74    2.01 to 5.52    1.39 to 4.83    3.12 to 4.83
 ``scan_out[26:0]``                                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    1.39 to 8.48
 ``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
 ``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   1.36 to 28.33
@@ -333,16 +333,16 @@ windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run release_1_1, from the hand-off SDC of ``shift``.
+Run release_1_2, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== =============== ===================
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ==================== =========== ========== =============== =============== =============== ===================
-``scan_in[26:0]``    input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.54   3.12 to 11.54
-``scan_out[26:0]``   output      ``clk``    3.12 to 33.44   2.01 to 32.22   1.39 to 31.54   1.39 to 33.44
+``scan_in[26:0]``    input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.53   3.12 to 11.53
+``scan_out[26:0]``   output      ``clk``    3.12 to 33.44   2.01 to 32.22   1.39 to 31.53   1.39 to 33.44
 ``scan_in[27]``      input       ``pclk``   3.01 to 13.33   1.95 to 12.15   1.36 to 11.50   3.01 to 11.50
 ``scan_out[27]``     output      ``pclk``   3.01 to 33.33   1.95 to 32.15   1.36 to 31.50   1.36 to 33.33
-``scan_en``          input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.54   3.12 to 11.54
+``scan_en``          input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.53   3.12 to 11.53
 ==================== =========== ========== =============== =============== =============== ===================
 
 .. end generated shift windows
@@ -354,12 +354,12 @@ for every pin of both clocks.
 
 .. begin generated tester windows
 
-Run release_1_1, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
+Run release_1_2, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
 
 ========== ==================== ======================
 clock      inputs change (ns)   outputs strobed (ns)
 ========== ==================== ======================
-``clk``    3.12 to 11.54        33.44 to 41.39
+``clk``    3.12 to 11.53        33.44 to 41.39
 ``pclk``   3.01 to 11.50        33.33 to 41.36
 both       3.12 to 11.50        33.44 to 41.36
 ========== ==================== ======================
@@ -412,32 +412,32 @@ pins. The chains of the four partitions are equal.
 
 .. begin generated scan chains
 
-Run release_1_1, from the scan chain reports of both levels.
+Run release_1_2, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin
 ======= ====================== ========== ======= ================= ==================
 0       ``u_part0``, chain 0   ``clk``    585     ``scan_in[0]``    ``scan_out[0]``
 1       ``u_part0``, chain 1   ``clk``    585     ``scan_in[1]``    ``scan_out[1]``
-2       ``u_part0``, chain 2   ``clk``    585     ``scan_in[2]``    ``scan_out[2]``
+2       ``u_part0``, chain 2   ``clk``    601     ``scan_in[2]``    ``scan_out[2]``
 3       ``u_part0``, chain 3   ``clk``    585     ``scan_in[3]``    ``scan_out[3]``
 4       ``u_part0``, chain 4   ``clk``    585     ``scan_in[4]``    ``scan_out[4]``
 5       ``u_part0``, chain 5   ``clk``    581     ``scan_in[5]``    ``scan_out[5]``
 6       ``u_part1``, chain 0   ``clk``    585     ``scan_in[6]``    ``scan_out[6]``
 7       ``u_part1``, chain 1   ``clk``    585     ``scan_in[7]``    ``scan_out[7]``
-8       ``u_part1``, chain 2   ``clk``    585     ``scan_in[8]``    ``scan_out[8]``
+8       ``u_part1``, chain 2   ``clk``    601     ``scan_in[8]``    ``scan_out[8]``
 9       ``u_part1``, chain 3   ``clk``    585     ``scan_in[9]``    ``scan_out[9]``
 10      ``u_part1``, chain 4   ``clk``    585     ``scan_in[10]``   ``scan_out[10]``
 11      ``u_part1``, chain 5   ``clk``    581     ``scan_in[11]``   ``scan_out[11]``
 12      ``u_part2``, chain 0   ``clk``    585     ``scan_in[12]``   ``scan_out[12]``
 13      ``u_part2``, chain 1   ``clk``    585     ``scan_in[13]``   ``scan_out[13]``
-14      ``u_part2``, chain 2   ``clk``    585     ``scan_in[14]``   ``scan_out[14]``
+14      ``u_part2``, chain 2   ``clk``    601     ``scan_in[14]``   ``scan_out[14]``
 15      ``u_part2``, chain 3   ``clk``    585     ``scan_in[15]``   ``scan_out[15]``
 16      ``u_part2``, chain 4   ``clk``    585     ``scan_in[16]``   ``scan_out[16]``
 17      ``u_part2``, chain 5   ``clk``    581     ``scan_in[17]``   ``scan_out[17]``
 18      ``u_part3``, chain 0   ``clk``    585     ``scan_in[18]``   ``scan_out[18]``
 19      ``u_part3``, chain 1   ``clk``    585     ``scan_in[19]``   ``scan_out[19]``
-20      ``u_part3``, chain 2   ``clk``    585     ``scan_in[20]``   ``scan_out[20]``
+20      ``u_part3``, chain 2   ``clk``    601     ``scan_in[20]``   ``scan_out[20]``
 21      ``u_part3``, chain 3   ``clk``    585     ``scan_in[21]``   ``scan_out[21]``
 22      ``u_part3``, chain 4   ``clk``    585     ``scan_in[22]``   ``scan_out[22]``
 23      ``u_part3``, chain 5   ``clk``    581     ``scan_in[23]``   ``scan_out[23]``

@@ -25,15 +25,15 @@ commit ``8d106d6`` with an empty build folder. That make builds 1.1 from its RTL
 builds the ECO of each level from 1.1's routed database and signs off the four configurations ``zs_part``,
 ``zs_core``, ``zs_part_eco`` and ``zs_core_eco``, with every own script on the ECO'd design. The release
 run, release_1_2, was made by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
-``RELEASE_COMMIT``, which holds that record, with route_8's build folder. Release 1.2 is commit
-``RELEASE_COMMIT``. Release 1.1 (commit ``5f3a898``) is built again, and signed off, by every such make,
+``7f74fbe``, which holds that record, with route_8's build folder. Release 1.2 is commit
+``7f74fbe``. Release 1.1 (commit ``5f3a898``) is built again, and signed off, by every such make,
 and release 1.0 is commit ``03c3e98``. The tables of this note and of "Integration notes" are written by
 ``make integration-notes`` from release_1_2.
 
 ============================ =====================================================
 run of the figures below     release_1_2 (release bars, own scripts in the same make)
 run of record                route_8, from commit ``8d106d6``
-release commit               ``RELEASE_COMMIT``
+release commit               ``7f74fbe``
 ============================ =====================================================
 
 Changes from 1.1
@@ -123,17 +123,17 @@ configuration.
 
 .. begin generated sign-off figures
 
-Run release_1_1, from the sign-off runs of both levels.
+Run release_1_2, from the sign-off runs of both levels.
 
 ================================== ================== ======================
 figure                             ``zs_part``        ``zs_core``
 ================================== ================== ======================
 verdict                            SIGNOFF PASS       SIGNOFF PASS
 run with the release bars          yes                yes
-checks passed, not applicable      31, 3              32, 2
-worst setup slack                  +0.412 ns          +0.467 ns
-worst hold slack                   +0.038 ns          +0.036 ns
-static drop                        0.078%             0.445%
+checks passed, not applicable      32, 2              33, 1
+worst setup slack                  +0.411 ns          +0.466 ns
+worst hold slack                   +0.035 ns          +0.036 ns
+static drop                        0.078%             0.446%
 DRC violations, LVS                0, pass            0, pass
 clock-pin slew at typical          44.8 ps            46.7 ps
 line and branch coverage           100.00%, 100.00%   100.00%, 100.00%
@@ -141,17 +141,17 @@ mutants caught, in control         93.3%, 90.0%       86.7%, 100.0%
 bench throughput                   320.01 MS/s        320.01 MS/s
 calibration pass-through latency   3 cycles           3 cycles
 die                                1190 x 922.32 um   4889.36 x 1287.32 um
-placed cells                       18,927             10,390
+placed cells                       19,047             10,389
 ================================== ================== ======================
 
 .. end generated sign-off figures
 
 The project's own checks cover what the sign-off command does not measure, and passed in the same make
-as release_1_1's sign-off runs:
+as release_1_2's sign-off runs, on the ECO'd design:
 
 - flat timing of both levels linked, ``func`` and ``shift`` at the slow and fast corners;
 - boundary skew and OCV of the top's clock tree against the 0.4 ns budget;
-- every scan chain of both levels shifted flop by flop in a gate-level simulation (28 chains, 15,577
+- every scan chain of both levels shifted flop by flop in a gate-level simulation (28 chains, 15,641
   flops);
 - ADC, link and pass-through latencies, unknown values after reset, partition utilization and TopMetal2
   spacing;
@@ -190,7 +190,7 @@ Known limitations
   the scan test left in them, before the reset that the stations carry reaches them, because the reset
   synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal, pool or
   output buffer SRAM in those cycles is possible. Over 20 seeds of ``make scan-reset-gates`` on the routed
-  databases of release_1_1, the output buffer was written 51 times in 17 seeds, and no pedestal or pool
+  databases of release_1_2, the output buffer was written 52 times in 17 seeds, and no pedestal or pool
   write was seen. The reset empties the pool and the output buffer, and "Interface of the zero-suppression
   core" asks for the pedestals to be loaded again after a scan test.
 - After a scan test ``preset_n`` must be low together with ``rst_n`` while ``test_mode`` falls, which the
@@ -205,7 +205,7 @@ Known limitations
 - The top's own logic ends as 10,390 cells against a plan of 11,000, and the partition as 18,927
   against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
   or cut to meet the plan.
-- Eight of the 100 mutants drawn over both levels (30 and 20 at each) are left alive in release_1_1, the same as
+- Eight of the 100 mutants drawn over both levels (30 and 20 at each) are left alive in release_1_2, as in release_1_1 and
   in 1.0 less the DAMAGED counter's bit 7, which ``test=damage`` catches. Two need the 16-bit DAMAGED
   counter to saturate (about 65,500 damaged clusters). The other six change nothing that the interface lets
   an output show, such as a register without reset that is cleared within the minimum reset length, or

@@ -64,7 +64,7 @@ A tester clocks the block in ``shift`` as follows.
   ``scan_en`` low between shift cycles, and it is not pulsed on one clock alone.
 * Every input pin, ``scan_en`` included, changes 3.12 to 11.50 ns after the clock edge at the pins, and every
   output pin is strobed 33.44 to 41.36 ns after the edge that launched its value, so up to 1.36 ns after the
-  next edge. These windows hold at every corner in run release_1_1 ("Integration notes", Port timing).
+  next edge. These windows hold at every corner in run release_1_2, as in release_1_1 ("Integration notes", Port timing).
 * ``rst_n`` and ``preset_n`` are held high through shift and capture. After the test both are driven low,
   ``test_mode`` falls while they are low, and each stays low for its minimum time after that.
 

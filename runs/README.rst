@@ -65,7 +65,7 @@ route_6        5298081    candidate for 1.1 signed off; bus plan differs on thre
 route_7        574abfa    run of record of 1.1: route_6's layout, bus plan met; wide clock trial reverted
 release_1_1    5f3a898    release 1.1: release bars and own scripts in one make
 route_8        8d106d6    run of record of 1.2: 1.1 rebuilt, then the channel-mask ECO at both levels
-release_1_2    RELCOMMIT  release 1.2: four configurations, release bars and own scripts in one make
+release_1_2    7f74fbe    release 1.2: four configurations, release bars and own scripts in one make
 ============== ========== =======================================================================
 
 The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst`` and ``release_1_2.rst`` in this folder.

@@ -10,70 +10,75 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 1.1** (commit `5f3a898`, release run release_1_1; release 1.0 is commit `03c3e98`).
-Release 1.1 fixes five of six faults found in a reading of release 1.0: scan timing as the
-tester drives it, antenna data in the LEF views, the supply hand-off, a test of scan test followed by
-reset, and the drive of the station registers. The sixth, a shorter and wider clock trunk and H, stays open
-(Open items). Each has its row in `doc/design_review.rst`, as has the corrected plan of the long buses.
-The run of record, route_7, from a clean clone of commit `574abfa` with an empty build folder, and the
-release run, release_1_1, from a clean clone of `5f3a898` with route_7's build folder, both gave `SIGNOFF
-PASS zs_part` and `SIGNOFF PASS zs_core` (30 and 31 checks with the record, 31 and 32 with the release
-bars), with every own script passing in the same make.
-Both rebuilt route_6's layout exactly. The RTL is that of commit `9cfe990` with simulation checks that stop
-at a scan shift (partition 1190 x 922.32 um at 51.93% at the floorplan). `signoff/pending` is empty. The
-release notes and the integration notes in `doc/` are written from release_1_1, and `views/manifest.tsv`
-gives the size and SHA-256 of every hand-off file of that run, which a rebuild reproduces.
+**Status: release 1.2** (commit `7f74fbe`, release run release_1_2; release 1.1 is commit `5f3a898`
+and release 1.0 commit `03c3e98`). Release 1.2 adds a per-channel mask, CHANNEL_MASK at word 11 of each
+partition page, as a functional ECO on the routed databases of 1.1: outline, pins, ports, pin order,
+placement and clock trees of both levels are 1.1's, and the ECO added 118 cells to the partition and 20 to
+the top and moved none. `rtl/` and `tb/` hold 1.1, and `eco/` the patches of the change. It also corrects
+five faults of the 1.1 hand-off (H8 to H12 in `doc/design_review.rst`), among them that `preset_n` must be
+low with `rst_n` while `test_mode` falls. The run of record, route_8, from a clean clone of commit
+`8d106d6` with an empty build folder, and the release run, release_1_2, from a clean clone of
+`7f74fbe` with route_8's build folder, both built 1.1 and then the ECO and gave `SIGNOFF PASS` for
+`zs_part`, `zs_core`, `zs_part_eco` and `zs_core_eco`, with every own script passing on the ECO'd design
+in the same make. The clock trees stay as in 1.1, so the shorter trunk and H (H2) stays open. `signoff/pending`
+is empty. The release notes and the integration notes in `doc/` are written from release_1_2, and
+`views/manifest.tsv` gives the size and SHA-256 of every hand-off file of that run.
 
 ## Targets and results
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, release_1_1, 5f3a898 |
-| calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, release_1_1, 5f3a898 |
-| bench runs | at most 12, under 40 s | 12 runs, 5.9 s in Verilator, one after another | `signoff`, release_1_1, 5f3a898 |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core` 26 of 30 and 20 of 20, `zs_part` 28 of 30 and 18 of 20 | `signoff`, release_1_1, 5f3a898 |
-| line and branch coverage | 90% | lines and branches 100% at both levels (2 exclusions with reasons) | `signoff`, release_1_1, 5f3a898 |
-| partition size | about 16,000 cells | 14,733 synthesized, 17,295 placed, 18,927 at the end | `make size-figures`, release_1_1, 5f3a898 |
-| top's own size | about 11,000 cells | 5,474 synthesized, 7,925 placed, 10,390 at the end (off plan) | `make size-figures`, release_1_1, 5f3a898 |
+| throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, release_1_2, 7f74fbe |
+| calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, release_1_2, 7f74fbe |
+| bench runs | at most 12, under 40 s | 12 runs, 7.5 s top and 8.2 s partition in Verilator, one after another; two runs carry two tests each (`corereset,apbreset`, `mask,hotmask`) | `signoff` of the ECO, release_1_2, 7f74fbe |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core_eco` 26 of 30 and 20 of 20, `zs_part_eco` 28 of 30 and 18 of 20 (as 1.1) | `signoff`, release_1_2, 7f74fbe |
+| line and branch coverage | 90% | lines and branches 100% at both levels of the ECO (2 exclusions with reasons) | `signoff`, release_1_2, 7f74fbe |
+| partition size | about 16,000 cells | 14,837 synthesized from the patched RTL, 17,295 placed (1.1), 19,047 at the end | `signoff` figures, release_1_2, 7f74fbe |
+| top's own size | about 11,000 cells | 5,474 synthesized, 7,925 placed (1.1), 10,389 at the end (off plan) | `signoff` figures, release_1_2, 7f74fbe |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
-| partition utilization | 52% | 51.93% at the floorplan, 53.27% placed | `make size-figures`, release_1_1, 5f3a898 |
-| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, release_1_1, 5f3a898 |
-| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, release_1_1, 5f3a898 |
+| partition utilization | 52% | 51.93% at the floorplan, 53.27% placed (1.1, kept by the ECO) | `make size-figures`, release_1_1, 5f3a898 |
+| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, release_1_2, 7f74fbe |
+| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, release_1_2, 7f74fbe |
 | placed setup WNS, slow corner, partition | at least -0.42 ns | +0.450 ns, TNS 0 | placement stage, route_7 (reused by release_1_1), 574abfa |
 | placed setup WNS, slow corner, top | at least -0.42 ns | +0.505 ns, TNS 0 | placement stage, route_7 (reused by release_1_1), 574abfa |
 | global-route overflow after placement | 0 | 0 at both levels | placement stage, route_7 (reused by release_1_1), 574abfa |
-| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.74% routed (clock tree, hold and port buffers added) | release_1_1, 5f3a898 |
-| partition sign-off | SIGNOFF PASS | PASS, 31 checks with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_1, 5f3a898 |
-| top sign-off | SIGNOFF PASS | PASS, 32 checks with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_1, 5f3a898 |
-| partition setup / hold slack | 0 or more | +0.412 ns slow / +0.038 ns fast | `signoff`, release_1_1, 5f3a898 |
-| partition static drop | 1.5% | 0.078% | `signoff`, release_1_1, 5f3a898 |
-| top setup / hold slack | 0 or more | +0.467 ns slow / +0.036 ns fast | `signoff`, release_1_1, 5f3a898 |
-| top static drop | 1.4% | 0.445% | `signoff`, release_1_1, 5f3a898 |
-| DRC, LVS | clean | 0 and clean at both levels | `signoff`, release_1_1, 5f3a898 |
-| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 46.7 ps top | `signoff`, release_1_1, 5f3a898 |
-| boundary skew and OCV | 0.4 ns | 0.088 + 0.192 = 0.281 ns slow, 0.210 ns typical, 0.161 ns fast | `make clock-skew-core`, release_1_1, 5f3a898 |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,577 flops, all flushed | `make scan-flush` on the routed databases, release_1_1, 5f3a898 |
-| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates`, release_1_1, 5f3a898 |
-| APB after a scan test | every transfer ends within 40 `pclk` cycles | with `preset_n` low too, 8,344 transfers in each of 20 seeds (every register page, every pedestal loaded), all ended within 8 cycles; `preset_n` held high leaves the first core access without `pready` | `make scan-reset-gates` and `make scan-reset-hang` on release_1_1's databases, f3a9c07 |
-| SRAM writes after a scan test | only where the reset or the pedestal reload covers them | between the fall of `test_mode` and each reset, 20 seeds: 51 output buffer writes in 17 seeds, no pedestal or pool write | `make scan-reset-gates` on release_1_1's databases, f3a9c07 |
-| flat timing, both levels linked | 0 or more | func +0.483 ns setup slow, +0.030 ns hold fast; shift +7.672 / +0.030 ns | `make flat-timing`, release_1_1, 5f3a898 |
-| `scan_en` timed in shift | the tester's window at every corner | 10 ns from the mean clock arrival at the top like every input, 3.12 to 11.54 ns after the `clk` pin at every corner; `clk` and `pclk` in phase, setup and hold; shift setup +7.672 ns top, +12.685 ns partition | `signoff`, release_1_1, 5f3a898 |
-| top clock insertion, slow corner | mean below 2.5 ns | top registers 3.182 to 3.345 ns, mean 3.285 ns, as in 1.0 (3.228 ns); open, a reverted trial reached 2.441 ns (route_7) | `make clock-skew-core`, release_1_1, 5f3a898 |
+| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.91% routed with the ECO (56.74% in 1.1) | release_1_2, 7f74fbe |
+| partition sign-off | SIGNOFF PASS | `zs_part` (1.1) and `zs_part_eco` (1.2) PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_2, 7f74fbe |
+| top sign-off | SIGNOFF PASS | `zs_core` (1.1) and `zs_core_eco` (1.2) PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_2, 7f74fbe |
+| ECO cells added | at most 200 partition, 50 top | 118 and 20 | `signoff` goals, release_1_2, 7f74fbe |
+| ECO cells moved | at most 10 at each level | 0 and 0 (6 and 17 gates of 1.1 removed, 386 and 85 nets rerouted) | `signoff` goals, release_1_2, 7f74fbe |
+| 1.1 layout kept | ports, pins, pin order, outline, placement, clock tree | `frozen` passes at both levels, with the new flops and removed gates listed | `signoff`, release_1_2, 7f74fbe |
+| channel mask | cases E1 to E6 of the review | `test=mask,hotmask` at both levels, RTL and gate level; failed on eight broken copies | `signoff`, release_1_2, 7f74fbe |
+| partition setup / hold slack | 0 or more | +0.411 ns slow / +0.035 ns fast (1.1: +0.412 / +0.038) | `signoff`, release_1_2, 7f74fbe |
+| partition static drop | 1.5% | 0.078% | `signoff`, release_1_2, 7f74fbe |
+| top setup / hold slack | 0 or more | +0.466 ns slow / +0.036 ns fast (1.1: +0.467 / +0.036) | `signoff`, release_1_2, 7f74fbe |
+| top static drop | 1.4% | 0.446% | `signoff`, release_1_2, 7f74fbe |
+| DRC, LVS | clean | 0 and clean at both levels, 1.1 and the ECO | `signoff`, release_1_2, 7f74fbe |
+| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 46.7 ps top | `signoff`, release_1_2, 7f74fbe |
+| boundary skew and OCV | 0.4 ns | 0.093 + 0.193 = 0.286 ns slow, 0.214 ns typical, 0.163 ns fast | `make clock-skew-core`, release_1_2, 7f74fbe |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,641 flops, all flushed; the 16 new flops of each partition on its chain 2 (601) | `make scan-flush` on the ECO netlists, release_1_2, 7f74fbe |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates` on the ECO netlists, release_1_2, 7f74fbe |
+| APB after a scan test | every transfer ends within 40 `pclk` cycles | with `preset_n` low too, 8,344 transfers in each of 20 seeds (every register page with word 11, every pedestal loaded), all ended within 8 cycles; `preset_n` held high leaves the first core access without `pready` | `make scan-reset-gates` and `make scan-reset-hang` on the ECO netlists, release_1_2, 7f74fbe |
+| SRAM writes after a scan test | only where the reset or the pedestal reload covers them | between the fall of `test_mode` and each reset, 20 seeds: 52 output buffer writes in 17 seeds, no pedestal or pool write | `make scan-reset-gates` on the ECO netlists, release_1_2, 7f74fbe |
+| flat timing, both levels linked | 0 or more | func +0.480 ns setup slow, +0.032 ns hold fast; shift +7.672 ns setup slow | `make flat-timing`, release_1_2, 7f74fbe |
+| `scan_en` timed in shift | the tester's window at every corner | 10 ns from the mean clock arrival at the top like every input; every input pin 3.12 to 11.50 ns after the clock edge at every corner for both clocks; `clk` and `pclk` in phase, setup and hold; shift setup +7.672 ns top, +12.677 ns partition | `signoff` and `make integration-notes`, release_1_2, 7f74fbe |
+| top clock insertion, slow corner | mean below 2.5 ns | top registers 3.182 to 3.344 ns, mean 3.284 ns, the clock trees of 1.1 (H2, open) | `make clock-skew-core`, release_1_2, 7f74fbe |
 | station drive | each station sized for its planned load | 155 of 588 `sg13g2_sdfrbpq_2`; slowest output 1.655 ns slow (1.0: 1.808 ns), last reset station 0.232 ns (1.0: 0.993 ns) | `make station-drive`, release_1_1, 5f3a898 |
-| long buses | as the specification plans | 20 buses, 19 stations in their boxes, 18 budget rows, every planned figure met | `make bus-plan`, release_1_1, 5f3a898 |
-| antenna data in the LEF views | gate and diffusion area of every pin that reaches a cell | partition: gate 120, diffusion 56, metal 176 of 178 pins; top: 451, 168 and 633 of 635 | `make views`, release_1_1, 5f3a898 |
-| stricter antenna deck | no net over 200 | 0 items at both levels | `make antenna-strict`, release_1_1, 5f3a898 |
-| top gate-level simulation | all runs pass | 24 of 24 | `signoff`, release_1_1, 5f3a898 |
-| hand-off rebuild | the manifest reproduced | `views/manifest.tsv` of release_1_1 equal to route_7's and route_6's, GDS and SPEF included | `make handoff`, release_1_1, 5f3a898 |
+| long buses | as the specification plans | every planned figure met on the ECO'd top | `make bus-plan`, release_1_2, 7f74fbe |
+| antenna data in the LEF views | gate and diffusion area of every pin that reaches a cell | partition: gate 120, diffusion 56, metal 176 of 178 pins; top: 451, 168 and 633 of 635 (LEF views equal to 1.1's) | `make views`, release_1_2, 7f74fbe |
+| stricter antenna deck | no net over 200 | 0 items on both ECO GDS files | `make antenna-strict`, release_1_2, 7f74fbe |
+| top gate-level simulation | all runs pass | 24 of 24 on the ECO netlists | `signoff`, release_1_2, 7f74fbe |
+| hand-off rebuild | the manifest reproduced | `views/manifest.tsv` of release_1_2 equal to route_8's, GDS and SPEF included | `make handoff`, release_1_2, 7f74fbe |
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | Verilog, one module per file; SRAMs, the clock gate and synchronizers are behind wrappers |
+| `rtl/` | Verilog of release 1.1, one module per file; SRAMs, the clock gate and synchronizers are behind wrappers |
+| `eco/` | the change of release 1.2 as patches to `rtl/` and `tb/` |
 | `tb/` | reference model (`zs_model.sv`), the self-checking top-level bench `zs_core_tb` and the four-state reset bench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and a flow SDC per level |
-| `flow/` | ORFS synthesis configuration per level and the project's own Tcl stages |
+| `flow/` | ORFS synthesis configuration per level, the project's own Tcl stages, and the ECO's stage in `flow/eco/` |
 | `scripts/` | the floorplan and scan check, scan flush, own checks, flat timing, bus plan, layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, bus plan, integration notes, release notes |
@@ -88,11 +93,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building and testing
 
-`make ci` is the test command, and `.ci/run` calls it. It takes about 10 minutes on 8 threads and runs:
+`make ci` is the test command, and `.ci/run` calls it. It takes about 13 minutes on 8 threads and runs:
 
 | step | what it runs |
 |---|---|
 | `ci-function` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
+| `ci-eco-function` | `signoff run --only lock,design,bench` of `zs_part_eco` and `zs_core_eco` on the patched copies |
 | `ci-assertions` | the same bench built with Verilator's `--assert`, which the sign-off build leaves out, every run |
 | `ci-views`, `ci-flow` | the partition's flow through placement, its views, the top's synthesis and `check-sdc` (every mode at both levels in OpenSTA; any warning fails) |
 | `ci-early` | `signoff run --early` on the placed partition and on the synthesized top |
@@ -126,17 +132,32 @@ Each stage writes a database under `build/` and is redone when the content of it
     make cts-part route-part finish-part abstract-part
     make cts-core route-core finish-core
 
-`make signoff` takes both levels from their RTL to GDS (the partition's finish, its views, the top's finish,
-each in a make of its own), builds the LEF and Liberty views that sign-off compares with the committed ones
-in `views/`, runs `signoff run` on the partition and then on the top (into `build/signoff/`;
-`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the project's own checks, the scan flush, the
-clock skew measurement, the scan test and reset run, flat timing, the bus plan and the stricter antenna deck
-on the routed databases, and `make handoff`, which collects GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels
-under `build/handoff/` with a manifest, and times the top from those files alone. The Liberty views are
-timing models written one corner a session, and the LEF views carry the antenna areas of every pin. The GDS
-files and the hand-off SPEF carry no date, so a rebuild reproduces the manifest. Every step runs, and the target fails at the end if any
-failed. `make integration-notes RUN=name` then writes the tables of `doc/integration.rst` and
-`doc/release_notes.rst` from that run, and `make handoff-manifest` copies its manifest to `views/`.
+Release 1.2's ECO takes each level's routed 1.1 database and writes its own folders
+(`build/zs_part_eco`, `build/zs_core_eco`), so that no stage of 1.1 is redone for it:
+
+    make eco-part eco-part-views eco-core
+
+`make eco-sources` applies `eco/rtl.patch` and `eco/tb.patch` to copies of `rtl/` and `tb/` in
+`build/eco/src`. Each level's patched RTL is synthesized with 1.1's settings, `scripts/eco_patch.py` writes
+the patch from 1.1's routed netlist to the new one, and `flow/eco/eco.tcl` removes the gates that the
+patch leaves without load, adds the new cells, legalizes them with every cell of 1.1 locked and routes the
+changed nets. The finish stage of 1.1 then runs unchanged on the result, from a root of the ECO's own
+(`build/eco/root`). The ECO's sign-off configurations are `signoff/zs_part_eco.toml` and
+`signoff/zs_core_eco.toml`, which include the locked limits of their level and hold 1.1's layout frozen.
+
+`make signoff` takes both levels of 1.1 from their RTL to GDS and signs them off (into `build/signoff/`),
+and beside those runs builds the ECO of both levels. On the ECO'd design it then builds the LEF and
+Liberty views that sign-off compares with the committed ones in `views/`, runs `signoff run` on
+`zs_part_eco` and `zs_core_eco` (into `build/signoff_eco/`), every own check (scan flush, scan test and
+reset, clock skew, flat timing, bus plan, stricter antenna deck and the rest) and `make handoff`, which
+collects GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels under `build/handoff/` with a
+manifest and times the top from those files alone. `SIGNOFF_FLAGS=--record` writes the figures of all
+four runs to `runs/signoff.csv`. The Liberty views are timing models written one corner a session, and the
+LEF views carry the antenna areas of every pin. The GDS files and the hand-off SPEF carry no date, so a
+rebuild reproduces the manifest. Every step runs, and the target fails at the end if any failed. `make
+integration-notes RUN=name` with the ECO's folders (`ECO_PASS=1 PART=build/zs_part_eco
+CORE=build/zs_core_eco SIGNOFF_OUT=build/signoff_eco`) then writes the tables of `doc/integration.rst`
+and `doc/release_notes.rst` from that run, and `make handoff-manifest` copies its manifest to `views/`.
 
 ## Open items
 
@@ -145,7 +166,8 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
   `ab36676` (an H over the output SRAMs on Metal5, five stages to a port, double width and spacing) routed
   without DRC and put them at 2.441 ns, but its global route sent 16 calibration inputs around the channel
   west of `u_part1`, and with Metal4's full capacity given back at the top, which cured that, the finish
-  stage missed hold by 29 ps and an SRAM output's capacitance limit (run record route_7). It was reverted.
+  stage missed hold by 29 ps and an SRAM output's capacitance limit (run record route_7). It was reverted,
+  and the ECO of 1.2 keeps the clock trees of 1.1, so this stays open (H2).
 - At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
   is not checked, since the block carries no metal fill.
 - Sized stations reach `sg13g2_sdfrbpq_2`, the kit's strongest scan flip-flop with reset, and the
@@ -165,7 +187,19 @@ failed. `make integration-notes RUN=name` then writes the tables of `doc/integra
   not on the same layers need rows of their own (the streams of `u_part1` and `u_part2`).
 - The top's own logic places as 7,925 and ends as 10,390 cells against the plan's 11,000; the partition places as 17,295
   and ends as 18,927 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
-- The eight mutants left alive in release_1_1, the same as at `4b42a49`, were each traced through the RTL and the
+- Cases of the channel-mask review with no test of their own (rows M7 to M9 of `doc/design_review.rst`):
+  the mask and THRESHOLD taken into use by one commit at the same sample, reads of words 12 to 15 of a
+  partition page, and a mask written just after the pending flag falls. A shadow write to COEFF k at or
+  above `FIR_TAPS` while a commit is pending is refused by the RTL and the model, and no test checks it.
+  "Until 16 cycles after that heartbeat" does not say where the heartbeat is counted, and the bench ends
+  the pending state at least 40 cycles after the heartbeat at the pins.
+- In route_8, the run of record of 1.2, the clone's parent folder held no copy of the locked limits when
+  1.1's two sign-off runs started, so `lock` was not applicable to them; the ECO's runs of route_8 and all
+  four runs of release_1_2 passed it.
+- The ECO checks antennas at the rule's limits and uses the 1.1 flow's repair, which adds diodes within
+  20% of them, only on a violation, since that repair crashed on the top (signal 11 in `setDiodeLoc`). Two
+  of the top's nets stand at 181.6 of 200 in `check_antennas`; the stricter deck passes both GDS files.
+- The eight mutants left alive in release_1_2, the same as in release_1_1 and at `4b42a49`, were each traced through the RTL and the
   interface, and none has an output that a short run can change. Two need the
   16-bit DAMAGED counter to reach its saturation, about 65,500 damaged clusters. The other six change
   nothing that the interface lets an output show: a register that is cleared within the minimum reset
