@@ -119,7 +119,8 @@ Signed off
 ----------
 
 Both levels pass the sign-off command with every check it runs, each against the limits of its sign-off
-configuration.
+configuration. The table gives the ECO's configurations, ``zs_part_eco`` and ``zs_core_eco``, which the
+hand-off is built from. 1.1's configurations passed in the same make, with 30 and 31 checks.
 
 .. begin generated sign-off figures
 
