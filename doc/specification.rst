@@ -618,17 +618,19 @@ writing it.
 2. Both netlists are simulated with the same random values on every register output, port and macro
    output, registers matched by name. A register that is new, or whose next-state values differ, is a
    changed register. Its fan-in cone in the patched netlist is copied into the database, back to the first
-   nets whose values equal those of a net already in the database, which it then reads. Sign-off's
-   equivalence check proves the result.
-3. Cells of the database that drive nothing afterwards are removed.
+   nets whose values equal those of a net already in the database, which it then reads. A net of the
+   database takes at most four new loads within the fanout limit, so that 1.1's paths through it keep
+   their timing. Sign-off's equivalence check proves the result.
+3. Cells of the database that drive nothing afterwards are removed, before the global router's session.
 4. Each new flip-flop is a scan flip-flop. It is clocked from the nearest leaf buffer with fanout to spare
    on the ungated ``clk`` tree, as the patched netlist clocks it, takes the reset net that the nearby
    registers of 1.1 take (held inactive by ``test_mode``), and is stitched into the chain link nearest
    to it.
-5. New cells start at the centre of their pins and are legalized with every cell of 1.1 held. Setup and
-   hold are repaired with new cells only.
-6. The changed nets are routed incrementally, antennas are repaired, and the finish stage's fill,
-   extraction, checks, GDS and views follow.
+5. New cells start at the register that their cone feeds and are legalized with every cell of 1.1 held.
+   A setup or hold miss on the routed ECO's extracted parasitics is repaired by sizing and buffering, with
+   the cells of 1.1 held in place unless resized; release_1_2 needed none.
+6. The changed nets are routed incrementally. Antennas are checked at the rule's limits and repaired on a
+   violation, and the finish stage's fill, extraction, checks, GDS and views follow.
 7. The top's ECO reads the ECO'd partition's LEF, Liberty, GDS and netlist.
 
 Each level has a sign-off configuration of its own for the ECO, which includes the level's limits and
