@@ -18,9 +18,9 @@ the top and moved none. `rtl/` and `tb/` hold 1.1, and `eco/` the patches of the
 five faults of the 1.1 hand-off (H8 to H12 in `doc/design_review.rst`), among them that `preset_n` must be
 low with `rst_n` while `test_mode` falls. The run of record, route_8, from a clean clone of commit
 `8d106d6` with an empty build folder, and the release run, release_1_2, from a clean clone of
-`7f74fbe` with route_8's build folder, both built 1.1 and then the ECO and gave `SIGNOFF PASS` for
-`zs_part`, `zs_core`, `zs_part_eco` and `zs_core_eco`, with every own script passing on the ECO'd design
-in the same make. The clock trees stay as in 1.1, so the shorter trunk and H (H2) stays open. `signoff/pending`
+`7f74fbe` with route_8's build folder, both gave `SIGNOFF PASS` for `zs_part`, `zs_core`, `zs_part_eco`
+and `zs_core_eco`, with every own script passing on the ECO'd design in the same make (route_8's two runs
+of 1.1 found no locked limits beside their folder, see Open items). The clock trees stay as in 1.1, so the shorter trunk and H (H2) stays open. `signoff/pending`
 is empty. The release notes and the integration notes in `doc/` are written from release_1_2, and
 `views/manifest.tsv` gives the size and SHA-256 of every hand-off file of that run.
 
