@@ -65,11 +65,11 @@
    "+test=stall",
    "+test=commit",
    "+test=longframe",
-   "+test=corereset",
-   "+test=apbreset",
+   "+test=corereset,apbreset",
    "+test=resets",
    "+test=pedestal",
-   "+test=damage"
+   "+test=damage",
+   "+test=mask,hotmask"
   ]
  },
  "spec": "doc/interface.rst",

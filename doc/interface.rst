@@ -261,7 +261,7 @@ Global registers:
 ========== ============ ====== =================================================================
 offset     name         access function
 ========== ============ ====== =================================================================
-``0x00``   ID           RO     ``0x5A530001``
+``0x00``   ID           RO     ``0x5A530002`` (release 2.0)
 ``0x04``   COMMIT       RW     write: apply the shadow registers at the next heartbeat. Read:
                                bit 0, a commit is pending
 ``0x08``   FRAME        RO     frame number of the last heartbeat, bits ``[15:0]``
@@ -300,13 +300,17 @@ is masked, and the channel leaves the mask with that baseline. Samples taken whi
 again through above samples after the mask is removed, as pre-samples of a run that starts then. Like every
 shadow register, the mask is reset by ``rst_n``, which clears both the shadow and the mask in use, and not
 by ``preset_n``, is written through the broadcast
-page or a partition's page, and comes into use at a commit. ID is unchanged in release 1.2, and software
-tells the releases apart by writing CHANNEL_MASK and reading it back, since release 1.1 reads word 11 as 0.
+page or a partition's page, and comes into use at a commit.
+
+Releases. ID reads ``0x5A530002`` in release 2.0 and ``0x5A530001`` in releases 1.0 to 1.2. Release 2.0
+has the function of release 1.2, so software that needs CHANNEL_MASK accepts either ID. It tells release 1.2
+from 1.1, whose word 11 reads 0 and ignores writes, by writing CHANNEL_MASK and reading it back.
 
 Commit and heartbeat. A write to COMMIT sends one apply pulse to all four partitions, which take their shadow
 values into use from the first sample of the next frame whose heartbeat reaches the partitions after the
-pulse. All 32 channels switch at the same sample. From the COMMIT write until 16 cycles after that heartbeat
-the commit is pending (COMMIT bit 0). While it is pending, a write to a shadow register or to COMMIT ends with
+pulse. All 32 channels switch at the same sample. The commit is pending (COMMIT bit 0) from the COMMIT
+write until 16 ``clk`` cycles after that heartbeat, counted from the rising ``clk`` edge that samples
+``adc_strobe`` and ``adc_heartbeat`` high at the core's pins: the flag falls at the 16th edge after it. While it is pending, a write to a shadow register or to COMMIT ends with
 ``pslverr`` and has no effect. Writes to the RC registers and to pedestals are accepted while a commit is
 pending.
 

@@ -26,7 +26,7 @@ module zs_apb (
     input  wire [15:0] bus_rdata
 );
 
-    localparam [31:0] CHIP_ID = 32'h5A53_0001;
+    localparam [31:0] CHIP_ID = 32'h5A53_0002;
 
     localparam [1:0] APB_IDLE = 2'd0;
     localparam [1:0] APB_WAIT = 2'd1;
@@ -190,7 +190,7 @@ module zs_apb (
     wire       is_frame = is_global & (command_addr[5:0] == 6'd2);
     wire       is_page = (command_addr[13:9] == 5'b01000) & (command_addr[8:6] < 3'd5);
     wire       is_pedestal = command_addr[13];
-    wire       is_shadow = is_page & (command_addr[5:0] < 6'd11);
+    wire       is_shadow = is_page & (command_addr[5:0] < 6'd12);
     wire [2:0] page_number = command_addr[8:6];
     wire [1:0] page_index = page_number[1:0] - 2'd1;
 

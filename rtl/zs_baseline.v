@@ -10,6 +10,7 @@ module zs_baseline (
   input in_apply,
   input [11:0] threshold,
   input [7:0] step,
+  input [7:0] channel_mask,
   output out_valid,
   output [2:0] out_channel,
   output out_member,
@@ -20,15 +21,18 @@ module zs_baseline (
   // settings in use
   reg [11:0] active_threshold;
   reg [7:0] active_step;
+  reg [7:0] active_mask;
   wire period_start = in_valid && in_channel == 3'd0;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       active_threshold <= 12'h040;
       active_step <= 8'h01;
+      active_mask <= 8'h00;
     end else if (period_start && in_apply) begin
       active_threshold <= threshold;
       active_step <= step;
+      active_mask <= channel_mask;
     end
 
   // index and frame history
@@ -155,6 +159,9 @@ module zs_baseline (
                        - {{4{a_pending_sum[9]}}, a_pending_sum};
   wire [9:0] level = difference[12] ? 10'd0 : |difference[11:10] ? 10'd1023 : difference[9:0];
   wire commit_overflow = a_commit_sum[12] != a_commit_sum[11];
+
+  // a masked channel is never above
+  wire masked = active_mask[a_channel];
   wire [11:0] committed = commit_overflow ? {a_commit_sum[12], {11{~a_commit_sum[12]}}} : a_commit_sum[11:0];
 
   reg [13:0] b_residual;
@@ -169,7 +176,7 @@ module zs_baseline (
 
   always @(posedge clk) begin
     b_channel <= a_channel;
-    b_above <= $signed(margin) >= 14'sd0;
+    b_above <= $signed(margin) >= 14'sd0 && !masked;
     b_level <= level;
     b_residual <= residual;
     b_committed <= committed;

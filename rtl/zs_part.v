@@ -44,6 +44,7 @@ module zs_part #(
     wire [11:0]            threshold;
     wire [7:0]             step;
     wire [3:0]             bin_shift;
+    wire [7:0]             channel_mask;
     wire                   damaged_inc;
     wire                   lost_inc;
     wire [6:0]             free_blocks;
@@ -69,6 +70,7 @@ module zs_part #(
         .threshold   (threshold),
         .step        (step),
         .bin_shift   (bin_shift),
+        .channel_mask (channel_mask),
         .damaged_inc (damaged_inc),
         .lost_inc    (lost_inc),
         .free_blocks (free_blocks),
@@ -187,6 +189,7 @@ module zs_part #(
         .in_apply    (fir_apply),
         .threshold   (threshold),
         .step        (step),
+        .channel_mask (channel_mask),
         .out_valid   (baseline_valid),
         .out_channel (baseline_channel),
         .out_member  (baseline_member),

@@ -13,6 +13,7 @@ module zs_part_regs #(
     output reg  [11:0]        threshold,
     output reg  [7:0]         step,
     output reg  [3:0]         bin_shift,
+    output reg  [7:0]         channel_mask,
     input  wire               damaged_inc,
     input  wire               lost_inc,
     input  wire [6:0]         free_blocks,
@@ -27,6 +28,7 @@ module zs_part_regs #(
     localparam ADDR_THRESHOLD = 12'h008;
     localparam ADDR_STEP = 12'h009;
     localparam ADDR_BIN_SHIFT = 12'h00A;
+    localparam ADDR_CHANNEL_MASK = 12'h00B;
     localparam ADDR_DAMAGED = 12'h010;
     localparam ADDR_LOST = 12'h011;
     localparam ADDR_FREE_BLOCKS = 12'h012;
@@ -67,6 +69,7 @@ module zs_part_regs #(
             threshold <= 12'h040;
             step <= 8'h01;
             bin_shift <= 4'h0;
+            channel_mask <= 8'h00;
         end else if (register_write) begin
             for (integer tap = 0; tap < TAPS; tap = tap + 1) begin
                 if (address_q == tap[11:0]) begin
@@ -81,6 +84,9 @@ module zs_part_regs #(
             end
             if (address_q == ADDR_BIN_SHIFT) begin
                 bin_shift <= wdata_q[3:0];
+            end
+            if (address_q == ADDR_CHANNEL_MASK) begin
+                channel_mask <= wdata_q[7:0];
             end
         end
     end
@@ -130,6 +136,7 @@ module zs_part_regs #(
             ADDR_THRESHOLD:   read_value = {4'd0, threshold};
             ADDR_STEP:        read_value = {8'd0, step};
             ADDR_BIN_SHIFT:   read_value = {12'd0, bin_shift};
+            ADDR_CHANNEL_MASK: read_value = {8'd0, channel_mask};
             ADDR_DAMAGED:     read_value = damaged_q;
             ADDR_LOST:        read_value = lost_q;
             ADDR_FREE_BLOCKS: read_value = {9'd0, free_blocks};

@@ -16,6 +16,7 @@ package zs_model_pkg;
     logic [11:0] threshold;
     logic [7:0] step;
     logic [3:0] bin_shift;
+    logic [LANES-1:0] channel_mask;
   } zs_config_t;
 
   function automatic zs_config_t reset_config();
@@ -25,6 +26,7 @@ package zs_model_pkg;
     value.threshold = 12'h040;
     value.step = 8'h01;
     value.bin_shift = 4'h0;
+    value.channel_mask = 8'h00;
     return value;
   endfunction
 
@@ -118,6 +120,9 @@ package zs_model_pkg;
     zs_config_t shadow[PARTITIONS];
     zs_config_t active[PARTITIONS];
     bit commit_armed;
+    // pending lasts 16 cycles past the applying heartbeat, which a model fed by samples cannot see, so
+    // settle_commit ends it
+    bit commit_pending;
     int commits_applied;
 
     int pedestal[CHANNELS][BINS];
@@ -194,6 +199,7 @@ package zs_model_pkg;
         active[p] = reset_config();
       end
       commit_armed = 0;
+      commit_pending = 0;
       since_reset = 0;
       frame = 0;
       index = -1;
@@ -237,8 +243,15 @@ package zs_model_pkg;
       pedestal_known[channel][bin] = 1;
     endfunction
 
-    // register writes that were accepted
+    // shadow registers and COMMIT refuse writes while a commit is pending
+    function bit refuses(int offset);
+      return commit_pending && offset <= 'h2C;
+    endfunction
+
+    // register writes, with no effect where refused
     function void write_shadow(int partition, int offset, logic [31:0] data);
+      if (refuses(offset))
+        return;
       if (offset < 'h20) begin
         if (offset / 4 < FIR_TAPS)
           shadow[partition].coeff[offset / 4] = data[11:0];
@@ -248,6 +261,8 @@ package zs_model_pkg;
         shadow[partition].step = data[7:0];
       else if (offset == 'h28)
         shadow[partition].bin_shift = data[3:0];
+      else if (offset == 'h2C)
+        shadow[partition].channel_mask = data[7:0];
     endfunction
 
     function logic [31:0] read_shadow(int partition, int offset);
@@ -259,12 +274,25 @@ package zs_model_pkg;
         return {24'd0, shadow[partition].step};
       if (offset == 'h28)
         return {28'd0, shadow[partition].bin_shift};
+      if (offset == 'h2C)
+        return {24'd0, shadow[partition].channel_mask};
       return 32'd0;
     endfunction
 
     // the next heartbeat takes the shadows into use
     function void arm_commit();
       commit_armed = 1;
+      commit_pending = 1;
+    endfunction
+
+    function void settle_commit();
+      if (commit_armed)
+        fail("a commit settles before its heartbeat");
+      commit_pending = 0;
+    endfunction
+
+    function bit masked(int channel);
+      return active[channel / LANES].channel_mask[channel % LANES];
     endfunction
 
     function int bin_of(int partition);
@@ -384,7 +412,7 @@ package zs_model_pkg;
 
       // detection
       d = f - baseline[c];
-      above = d > signed12(active[p].threshold);
+      above = d > signed12(active[p].threshold) && !masked(c);
       level = clamp(d, 0, LEVEL_MAX);
       if (window_unknown && above)
         fail($sformatf("ch %0d is above with unknown pedestals in its filter window", c));

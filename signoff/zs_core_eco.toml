@@ -1,156 +1,0 @@
-include = "signoff/zs_core.limits.toml"
-design = "designs/zs_core_eco.json"
-patience = 4
-
-# the channel-mask ECO on the routed database of 1.1
-[frozen]
-start = "build/zs_core/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# gates of 1.1's APB decode that the patch leaves without load, since it builds the refusal of word 11
-# again from the resynthesized netlist (the four antenna diodes removed with them are not counted)
-except = ["_3784_", "_3786_", "_3794_", "_3796_", "_3797_", "_3799_", "_3804_", "_3806_", "_4802_", "_4820_", "_4821_", "_6609_", "_6626_", "_6628_", "_6629_", "_6630_", "fanout5722"]
-reason = "gates of 1.1 left without load by the patch"
-
-[[goal]]
-figure = "cells_added"
-max = 50
-
-[[goal]]
-figure = "cells_moved"
-max = 10
-
-[files]
-synth = "build/zs_core_eco/synth.v"
-odb = "build/zs_core_eco/final.odb"
-gds = "build/zs_core_eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/zs_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zs_core_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "zs_part"
-lef = "build/zs_part_eco/zs_part.lef"
-gds = "build/zs_part_eco/final.gds"
-lib = { slow = "build/zs_part_eco/zs_part_slow.lib", typical = "build/zs_part_eco/zs_part_typ.lib", fast = "build/zs_part_eco/zs_part_fast.lib" }
-model = ["build/eco/src/rtl/zs_part.v"]
-report = "build/signoff_eco/zs_part/report.json"
-
-# committed hand-off views of 1.2, made again from the ECO by make views before sign-off
-[[rebuilt]]
-committed = "views/zs_core/*.lef"
-built = "build/views/zs_core/*.lef"
-
-[[rebuilt]]
-committed = "views/zs_core/*.lib"
-built = "build/views/zs_core/*.lib"
-
-[[timing.port]]
-name = ["link_ready"]
-modes = ["func"]
-input_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = ["prdata", "pready", "pslverr"]
-modes = ["func"]
-output_ns = [0.0, 25.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 3.3]
-
-# shift and capture at 40 ns, with the tester's quarter of the period at every pin
-[[timing.port]]
-name = ["scan_en", "scan_in", "adc_data", "adc_strobe", "adc_heartbeat", "cal_in_data", "cal_in_valid", "link_ready", "paddr", "psel", "penable", "pwrite", "pwdata"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["scan_out", "cal_out_data", "cal_out_valid", "link_data", "link_valid", "prdata", "pready", "pslverr"]
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# coverage exclusions, each reached by no input in functional mode
-[[coverage.exclude]]
-module = "zs_baseline"
-text = ["committed = commit_overflow ?"]
-reason = "The 13-bit sum of the 12-bit baseline and the oldest live 9-bit update never leaves the 12-bit range, so the saturation of step 5b of \"Processing of one channel\" in \"Interface of the zero-suppression core\" has no input. An update u[n] is f[n] - E[n] limited to STEP, so E[n] + u[n] lies between E[n] and f[n], and f is the saturated 12-bit filter output. While no non-zero update is discarded, the baseline at the commit of u[n] equals E[n], so the sum is E[n] + u[n] = E[n+1], which stays in -2048 to 2047 by induction from B = 0 with no update after reset. A non-zero update is discarded only when a later sample is above, and step c then discards every other pending update, which restarts the chain at E = B. The sum is formed the same way for member samples, whose result is not used."
-
-[[coverage.exclude]]
-module = "zs_apb"
-text = ["else if (!ack_seen) begin"]
-reason = "ack_seen is high in APB_IDLE only after a request that the APB side stopped waiting for, and core_up is then low. An APB reset clears the acknowledge synchronizer and holds it until two pclk edges after preset_n rises, while the core side drops ack_flag_q within three clk cycles of the request falling. The APB side gives up on core_up falling, which follows rst_n at once; the reset stations clear ack_flag_q five clk cycles later, so ack_seen is low again within three pclk cycles of rst_n falling, while core_up stays low for the at least four pclk cycles of rst_n low and two pclk edges more."
-
-[[allow]]
-what = "unread_input"
-names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "paddr[0]", "paddr[1]"]
-reason = "the APB data bus is 32 bits wide and no register holds more than 12 written bits; registers are word-aligned, so the two low address bits are not decoded"
-
-[[allow]]
-what = "constant_output"
-names = ["prdata[18]", "prdata[19]", "prdata[21]", "prdata[23]", "prdata[24]", "prdata[26]", "prdata[29]", "prdata[31]"]
-reason = "only the ID register drives the upper half of prdata, and these bits of its constant value are 0"
-
-# clock and reset crossings, all inside the APB bridge and the reset synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req_flag_q", "u_apb.ack_flag_q"]
-reason = "four-phase request and acknowledge flags, each taken through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["preset_n"]
-modes = ["func"]
-reason = "the APB reset asserts asynchronously and is released through a two-flop synchronizer"
-
-# In shift mode scan_en is free, so the synchronizers' functional path is live there too, and the resets
-# reach the same two-flop synchronizers as in func.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_apb.u_core_up_sync.sync_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
-modes = ["shift"]
-reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains, as in func"
-
-[[crossing]]
-scheme = "reset"
-from = ["preset_n"]
-to = ["u_apb.u_preset_sync.meta_q", "u_apb.u_preset_sync.sync_q"]
-modes = ["shift"]
-reason = "the APB reset asserts asynchronously and is released through a two-flop synchronizer, as in func"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.req_hold_addr", "u_apb.req_hold_write", "u_apb.req_hold_wdata"]
-reason = "held on the APB side from before the request flag rises until the acknowledge is seen; the core side loads them when its synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.resp_hold_rdata", "u_apb.resp_hold_err"]
-reason = "held on the core side from before the acknowledge flag rises until the request falls; the APB side loads them when its synchronized acknowledge rises"

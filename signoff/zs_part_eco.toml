@@ -1,100 +1,0 @@
-include = "signoff/zs_part.limits.toml"
-design = "designs/zs_part_eco.json"
-
-# the channel-mask ECO on the routed database of 1.1
-[frozen]
-start = "build/zs_part/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 16 flip-flops of CHANNEL_MASK and of the mask in use are new sinks of the clock tree. The six gates
-# were the last stages of 1.1's read-data select of four bits and of the threshold comparison, which the
-# patch builds again from the resynthesized netlist, so that they drive nothing and are removed.
-except = ["u_regs.channel_mask*", "u_baseline.active_mask*", "_18088_", "_18096_", "_18105_", "_18117_", "_19554_", "_19616_"]
-reason = "new flip-flops of the channel mask on the clock tree, and gates of 1.1 left without load by the patch"
-
-[[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_moved"
-max = 10
-
-[files]
-synth = "build/zs_part_eco/synth.v"
-odb = "build/zs_part_eco/final.odb"
-gds = "build/zs_part_eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/zs_part_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zs_part_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-# the output SRAMs of the top, which the bench instantiates around the partition
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# port budgets: the partition's share of each boundary path, from the Budgets table of the specification
-[[timing.port]]
-name = ["adc_data"]
-modes = ["func"]
-input_ns = [0.0, 4.20]
-
-[[timing.port]]
-name = ["adc_strobe", "adc_heartbeat"]
-modes = ["func"]
-input_ns = [0.0, 5.00]
-
-[[timing.port]]
-name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata"]
-modes = ["func"]
-output_ns = [0.0, 5.60]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 6.30]
-
-[[timing.port]]
-name = ["stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 4.60]
-
-[[timing.port]]
-name = ["adc_data", "adc_strobe", "adc_heartbeat", "stream_ready", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_apply", "rst_n", "scan_en", "scan_in"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["stream_data", "stream_valid", "cfg_ack", "cfg_rdata", "scan_out"]
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# coverage exclusions, each reached by no input in functional mode
-[[coverage.exclude]]
-module = "zs_baseline"
-text = ["committed = commit_overflow ?"]
-reason = "The 13-bit sum of the 12-bit baseline and the oldest live 9-bit update never leaves the 12-bit range, so the saturation of step 5b of \"Processing of one channel\" in \"Interface of the zero-suppression core\" has no input. An update u[n] is f[n] - E[n] limited to STEP, so E[n] + u[n] lies between E[n] and f[n], and f is the saturated 12-bit filter output. While no non-zero update is discarded, the baseline at the commit of u[n] equals E[n], so the sum is E[n] + u[n] = E[n+1], which stays in -2048 to 2047 by induction from B = 0 with no update after reset. A non-zero update is discarded only when a later sample is above, and step c then discards every other pending update, which restarts the chain at E = B. The sum is formed the same way for member samples, whose result is not used."
-
-# committed hand-off views of 1.2, made again from the ECO by make views before sign-off
-[[rebuilt]]
-committed = "views/zs_part/*.lef"
-built = "build/views/zs_part/*.lef"
-
-[[rebuilt]]
-committed = "views/zs_part/*.lib"
-built = "build/views/zs_part/*.lib"
