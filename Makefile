@@ -964,6 +964,36 @@ integration-notes-bad:
 	test "$$(grep -c '^FAIL: .* output on .*, where the union of its corners is' $(HANDOFF_CHECK)/windows_damaged.log)" -eq 7
 	! grep -q "input on" $(HANDOFF_CHECK)/windows_damaged.log
 
+# the block's abstract against release 1.2's, so that the chip floorplan and the bus plan's channels stand:
+# outline, pins, their shapes, layers and order of both levels, antenna areas and obstructions aside. A copy
+# of the top's LEF with one pin moved by one track must fail.
+ABSTRACT_REFERENCE = views/release_1_2
+ABSTRACT_CHECK = $(HANDOFF_CHECK)/abstract
+
+.PHONY: check-abstract check-abstract-bad abstract-reference
+# the reference, written once from the views of release 1.2's commit
+abstract-reference:
+	mkdir -p $(ABSTRACT_REFERENCE)
+	for level in zs_part zs_core; do \
+	  { echo "# release 1.2 (commit 7f74fbe), written by make abstract-reference: the reference of make check-abstract"; \
+	    git show 7f74fbe:views/$$level/$$level.lef; } > $(ABSTRACT_REFERENCE)/$$level.lef || exit 1; \
+	done
+
+check-abstract: check-abstract-bad
+	@test -d $(HANDOFF_VIEWS)/zs_part -a -d $(HANDOFF_VIEWS)/zs_core || { echo "run make views first"; exit 1; }
+	python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE)/zs_part.lef --lef $(HANDOFF_VIEWS)/zs_part/zs_part.lef --macro zs_part
+	python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE)/zs_core.lef --lef $(HANDOFF_VIEWS)/zs_core/zs_core.lef --macro zs_core
+
+check-abstract-bad:
+	@mkdir -p $(ABSTRACT_CHECK)
+	awk '/^  PIN link_data\[5\]$$/ { moved = 1 } moved && /^ *RECT / { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; moved = 0 } { print }' \
+	  $(ABSTRACT_REFERENCE)/zs_core.lef > $(ABSTRACT_CHECK)/zs_core_moved_pin.lef
+	! python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE)/zs_core.lef --lef $(ABSTRACT_CHECK)/zs_core_moved_pin.lef \
+	  --macro zs_core > $(ABSTRACT_CHECK)/moved_pin.log 2>&1
+	cat $(ABSTRACT_CHECK)/moved_pin.log
+	grep -q "^DIFF: zs_core: pin link_data\[5\]: shapes " $(ABSTRACT_CHECK)/moved_pin.log
+	test "$$(grep -c '^DIFF' $(ABSTRACT_CHECK)/moved_pin.log)" -eq 1
+
 # the committed views, taken from the last make views, and the committed manifest, from the last make
 # handoff. The views are compared by sign-off, so a layout that changes them needs make views
 # handoff-views and a commit ahead of its sign-off run.
