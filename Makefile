@@ -283,9 +283,9 @@ clock-skew-core-bad:
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-eco-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
+.PHONY: ci ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
 
-ci: ci-function ci-eco-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
+ci: ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
 	@echo "ci: all steps passed"
 
 # the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
@@ -311,11 +311,6 @@ ci-assertions: ci-function
 ci-function:
 	$(SIGNOFF) signoff/zs_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/zs_part_function
 	$(SIGNOFF) signoff/zs_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/zs_core_function
-
-# release 1.2's function, on the patched copies of the RTL and the bench
-ci-eco-function: eco-sources
-	$(SIGNOFF) signoff/zs_part_eco.toml --only lock,design,bench --out $(CI_OUT)/zs_part_eco_function
-	$(SIGNOFF) signoff/zs_core_eco.toml --only lock,design,bench --out $(CI_OUT)/zs_core_eco_function
 
 # the partition's views come ahead of the top's synthesis, whose database needs them
 ci-views: place-part abstract-part
@@ -659,34 +654,23 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-part signoff-core signoff-scripts handoff
 
-# 1.1's two sign-off runs go beside the ECO's build, with their output in build/signoff_logs, and the own
-# scripts that read only the layout beside the ECO's sign-off runs. A record waits for 1.1's runs before
-# the ECO's, since each run writes runs/signoff.csv.
+# the own scripts that read only the layout run beside the two sign-off runs, with their output in
+# build/signoff_logs. The views come first, since sign-off compares them with the committed ones.
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
-	for step in finish-part abstract-part finish-core; do \
+	for step in finish-part abstract-part finish-core views; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	{ $(MAKE) --no-print-directory signoff-part && $(MAKE) --no-print-directory signoff-core \
-	  || echo "failed: signoff-part/signoff-core"; } > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & release_1_1=$$!; \
-	for step in eco-part-views eco-core; do \
+	{ $(MAKE) --no-print-directory signoff-scripts-layout || echo "failed: signoff-scripts-layout"; } \
+	  > $(SIGNOFF_LOGS)/scripts.log 2>&1 & \
+	for step in signoff-part signoff-core signoff-scripts-flat handoff check-abstract; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	{ $(MAKE) --no-print-directory $(ECO_VARS) signoff-scripts-layout || echo "failed: eco:signoff-scripts-layout"; } \
-	  > $(SIGNOFF_LOGS)/eco_scripts.log 2>&1 & scripts=$$!; \
-	$(MAKE) --no-print-directory $(ECO_VARS) views || failed="$$failed eco:views"; \
-	case "$(SIGNOFF_FLAGS)" in *--record*) wait $$release_1_1;; esac; \
-	for step in signoff-part signoff-core signoff-scripts-flat handoff; do \
-	  $(MAKE) --no-print-directory $(ECO_VARS) $$step || failed="$$failed eco:$$step"; \
 	done; \
 	wait; \
-	echo "== 1.1 sign-off"; grep -E "^(signoff|PASS|FAIL|ERROR|OPEN|SIGNOFF|failed)|^ +(fail|error) " $(SIGNOFF_LOGS)/release_1_1.log; \
-	echo "== own scripts on the ECO"; cat $(SIGNOFF_LOGS)/eco_scripts.log; \
-	for log in release_1_1 eco_scripts; do \
-	  failed="$$failed$$(grep '^failed: ' $(SIGNOFF_LOGS)/$$log.log | sed 's/^failed:/ /' | tr -d '\n')"; \
-	done; \
+	echo "== own scripts on the layout"; cat $(SIGNOFF_LOGS)/scripts.log; \
+	failed="$$failed$$(grep '^failed: ' $(SIGNOFF_LOGS)/scripts.log | sed 's/^failed:/ /' | tr -d '\n')"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"
 
@@ -1023,8 +1007,10 @@ station-drive:
 	LEVEL=zs_core ODB=$(CORE)/final.odb SPEF=$(CORE)/final_slow.spef openroad -exit -no_splash -threads 2 \
 	  scripts/station_drive.tcl | grep "^station drive\|^ERROR"
 
-# release 1.2: the channel-mask ECO
-# rtl/ and tb/ stay at release 1.1; eco/ holds the change as patches, applied here to copies
+# functional ECO on the routed databases, as release 1.2's channel mask was made
+# rtl/ and tb/ stay as frozen; eco/ holds a change as patches, applied here to copies. Its sign-off
+# configurations are signoff/zs_part_eco.toml and zs_core_eco.toml, with designs/zs_part_eco.json and
+# designs/zs_core_eco.json for the patched sources. Release 2.0 has no ECO, so eco/ is empty.
 ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
@@ -1039,9 +1025,9 @@ $(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv)
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
 	  cp $@ $(ECO_SRC)/applied && echo "eco-sources: $(words $(ECO_PATCHES)) patches applied"; fi
 
-# The ECO runs the stage scripts of 1.1 unchanged, with the ECO's own, from a root of its own whose build
-# folders are the ECO's, so that nothing of 1.1's build is written. 1.1's routed databases are only read,
-# and nothing of 1.1 depends on the ECO.
+# The ECO runs the frozen stage scripts unchanged, with the ECO's own, from a root of its own whose build
+# folders are the ECO's, so that nothing of the frozen build is written. Its routed databases are only
+# read, and nothing of the frozen build depends on the ECO.
 ECO_ROOT = build/eco/root
 PART_START = build/zs_part
 CORE_START = build/zs_core
@@ -1075,7 +1061,7 @@ $(ECO_ROOT)/root.stamp: $(ECO_ROOT_FILES) FORCE
 # $(1) level, $(2) start folder, $(3) ECO folder, $(4) configuration, $(5) RTL, $(6) macro LEFs, $(7) other
 # inputs of the patch, $(8) OpenROAD
 define eco_level
-# synthesis of the patched RTL, with 1.1's settings
+# synthesis of the patched RTL, with the frozen settings
 $(3)/synth.stamp: $(4) $(ECO_SRC)/applied.stamp constraints/$(1)_flow.sdc $(7) FORCE
 	$$(stamp)
 
@@ -1084,7 +1070,7 @@ $(3)/synth.v: $(3)/synth.stamp
 	$(FLOW_MAKE) DESIGN_CONFIG=$(4) WORK_HOME=$(3) VERILOG_FILES="$(addprefix $(ECO_SRC)/,$(5))" synth
 	cp $(3)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
 
-# the patch from the routed 1.1 netlist to the resynthesized one
+# the patch from the routed netlist to the resynthesized one
 $(3)/patch.stamp: $(3)/synth.v $(2)/final.odb $(2)/final.v $(2)/final.def $(2)/reports/scan_chains.tsv scripts/eco_patch.py $(7) FORCE
 	$$(stamp)
 
@@ -1094,7 +1080,7 @@ $(3)/patch.tcl: $(3)/patch.stamp
 	  --liberty $(ECO_LIBERTY) --chains $(2)/reports/scan_chains.tsv --chains-out $(3)/reports/scan_chains.tsv \
 	  --tcl $$@ --report $(3)/patch.rpt
 
-# the patch placed and routed on the routed 1.1 database, then the finish stage of 1.1
+# the patch placed and routed on the routed database, then the frozen finish stage
 $(3)/eco.stamp: $(3)/patch.tcl $(2)/final.odb $(ECO_ROOT)/root.stamp $(7) FORCE
 	$$(stamp)
 
@@ -1122,7 +1108,7 @@ eco-part-views: eco-part
 eco-core: eco-part-views
 	$(MAKE) --no-print-directory $(CORE_ECO)/final.odb
 
-# views, sign-off, own scripts and hand-off of the ECO'd design, by the targets of 1.1 on the ECO's folders
+# views, sign-off, own scripts and hand-off of the ECO'd design, by the main targets on the ECO's folders
 ECO_SIGNOFF_OUT = build/signoff_eco
 ECO_VARS = ECO_PASS=1 PART=$(PART_ECO) CORE=$(CORE_ECO) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) PART_TOML=signoff/zs_part_eco.toml \
   CORE_TOML=signoff/zs_core_eco.toml PART_SIGNOFF=$(ECO_SIGNOFF_OUT)/zs_part CORE_SIGNOFF=$(ECO_SIGNOFF_OUT)/zs_core \

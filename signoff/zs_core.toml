@@ -127,3 +127,12 @@ reason = "held on the APB side from before the request flag rises until the ackn
 scheme = "qualified"
 from = ["u_apb.resp_hold_rdata", "u_apb.resp_hold_err"]
 reason = "held on the core side from before the acknowledge flag rises until the request falls; the APB side loads them when its synchronized acknowledge rises"
+
+# committed hand-off views, made again by make views before sign-off
+[[rebuilt]]
+committed = "views/zs_core/*.lef"
+built = "build/views/zs_core/*.lef"
+
+[[rebuilt]]
+committed = "views/zs_core/*.lib"
+built = "build/views/zs_core/*.lib"

@@ -72,3 +72,12 @@ module = "zs_baseline"
 text = ["committed = commit_overflow ?"]
 reason = "The 13-bit sum of the 12-bit baseline and the oldest live 9-bit update never leaves the 12-bit range, so the saturation of step 5b of \"Processing of one channel\" in \"Interface of the zero-suppression core\" has no input. An update u[n] is f[n] - E[n] limited to STEP, so E[n] + u[n] lies between E[n] and f[n], and f is the saturated 12-bit filter output. While no non-zero update is discarded, the baseline at the commit of u[n] equals E[n], so the sum is E[n] + u[n] = E[n+1], which stays in -2048 to 2047 by induction from B = 0 with no update after reset. A non-zero update is discarded only when a later sample is above, and step c then discards every other pending update, which restarts the chain at E = B. The sum is formed the same way for member samples, whose result is not used."
 
+
+# committed hand-off views, made again by make views before sign-off
+[[rebuilt]]
+committed = "views/zs_part/*.lef"
+built = "build/views/zs_part/*.lef"
+
+[[rebuilt]]
+committed = "views/zs_part/*.lib"
+built = "build/views/zs_part/*.lib"
