@@ -574,66 +574,49 @@ top-level ``scan_in`` and ``scan_out`` pin, and the top has three core-clock cha
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9cfe990``, apart from its simulation checks. Release 1.2 changes it only by
-the patches of the channel-mask ECO (see Channel mask ECO), for the reason given in "Interface of the
-zero-suppression core" (Registers), and its run record lists them. At the freeze the partition is 1190 x 922.32 um, at 51.93%
-utilization at the floorplan and 56.70% routed, and the die is 4889.36 x 1287.32 um (run route_2). A later
-RTL change needs a reason from a report, a review or a failing test, and is listed with it in the run
-records. The checks that the RTL keeps for simulation (``ifndef SYNTHESIS``) in ``zs_cluster``, ``zs_part``
-and ``zs_readout`` stop at a scan shift until the next reset, since the gate-level run of ``test=resets``
-on the top's final netlist, where random data is shifted into the top's chains, failed on them (assertion
-in ``zs_cluster``). ``zs_readout`` takes ``scan_en`` for that. Synthesis reads none of it: the synthesized netlists differ from
-those of 1.0 only in the source line numbers of their attributes, and the routed partition is equal.
+Release 2.0's RTL is frozen at commit ``aa0c6d3``. It is the RTL of release 1.1 (frozen at ``9cfe990``)
+with the channel mask of release 1.2 written into ``zs_part_regs``, ``zs_baseline``, ``zs_part`` and
+``zs_apb``, and ID ``0x5A530002`` ("Interface of the zero-suppression core", Registers). Release 1.2 carried
+the same function as patches on 1.1's layout (see Functional ECO). A later RTL change needs a reason from a
+report, a review or a failing test, and is listed with it in the run records. The checks that the RTL
+keeps for simulation (``ifndef SYNTHESIS``) in ``zs_cluster``, ``zs_part`` and ``zs_readout`` stop at a scan
+shift until the next reset, since the gate-level run of ``test=resets`` on the top's final netlist, where
+random data is shifted into the top's chains, failed on them (assertion in ``zs_cluster``). ``zs_readout``
+takes ``scan_en`` for that. Synthesis reads none of it.
 
-Channel mask ECO
-----------------
+Functional ECO
+--------------
 
-Release 1.2 adds CHANNEL_MASK ("Interface of the zero-suppression core", Registers) as a functional ECO on
-the routed databases of release 1.1. Chip integration plans around 1.1's outline, pins, ports and clock
-trees, so the ECO keeps them at both levels, and release 1.1 stays buildable from the same commit. The RTL
-under ``rtl/`` stays at 1.1. The change lives as patches under ``eco/``, which ``make eco-sources`` applies
-to copies of ``rtl/`` and ``tb/``.
+A change of function on a routed release is made as an ECO on its routed databases, as release 1.2 added
+CHANNEL_MASK to release 1.1. The frozen RTL under ``rtl/`` stays as it is, so that ``make`` still builds the
+frozen release. The change lives as patches under ``eco/``, which ``make eco-sources`` applies to copies of
+``rtl/`` and ``tb/``, and its sign-off configurations hold the frozen layout. Release 2.0 has no ECO and
+``eco/`` is empty. Release 1.2 is rebuilt by ``make signoff`` from a clean clone of its commit ``7f74fbe``.
 
-=========== ========================================== ====================================================
-level       registers                                  change
-=========== ========================================== ====================================================
-partition   ``u_regs.channel_mask[7:0]``               new shadow register, word 11
-partition   ``u_baseline.active_mask[7:0]``            new, the mask in use, loaded with the threshold
-partition   ``u_baseline.b_above``                     low for a channel that the mask in use masks
-partition   ``u_regs.rdata_q[7:0]``                    read data of word 11
-top         ``u_apb.core_state``, ``bus_req_q``,       refusal of word 11 while a commit is pending
-            ``ack_flag_q``, ``resp_hold_err``
-=========== ========================================== ====================================================
-
-The refusal at the top extends to word 11 only. Words 12 to 15 stay unmapped and end without error. The
-mask takes effect where the threshold does: ``active_mask`` loads at the first sample of a period with
-``in_apply``, and ``b_above`` reads it with the threshold in the same stage, so all 32 channels switch at
-the same sample.
-
-Each level's ECO is a chain of scripted stages under ``make``, and reads 1.1's routed database without
+Each level's ECO is a chain of scripted stages under ``make``, and reads the routed database without
 writing it.
 
-1. The patched RTL is synthesized with 1.1's synthesis settings. That netlist is the reference for
+1. The patched RTL is synthesized with the frozen synthesis settings. That netlist is the reference for
    equivalence.
 2. Both netlists are simulated with the same random values on every register output, port and macro
    output, registers matched by name. A register that is new, or whose next-state values differ, is a
    changed register. Its fan-in cone in the patched netlist is copied into the database, back to the first
    nets whose values equal those of a net already in the database, which it then reads. A net of the
-   database takes at most four new loads within the fanout limit, so that 1.1's paths through it keep
+   database takes at most four new loads within the fanout limit, so that the frozen paths through it keep
    their timing. Sign-off's equivalence check proves the result.
 3. Cells of the database that drive nothing afterwards are removed, before the global router's session.
 4. Each new flip-flop is a scan flip-flop. It is clocked from the nearest leaf buffer with fanout to spare
    on the ungated ``clk`` tree, as the patched netlist clocks it, takes the reset net that the nearby
-   registers of 1.1 take (held inactive by ``test_mode``), and is stitched into the chain link nearest
+   frozen registers take (held inactive by ``test_mode``), and is stitched into the chain link nearest
    to it.
-5. New cells start at the register that their cone feeds and are legalized with every cell of 1.1 held.
+5. New cells start at the register that their cone feeds and are legalized with every frozen cell held.
    A setup or hold miss on the routed ECO's extracted parasitics is repaired by sizing and buffering, with
-   the cells of 1.1 held in place unless resized; release_1_2 needed none.
+   the frozen cells held in place unless resized; release_1_2 needed none.
 6. The changed nets are routed incrementally. Antennas are checked at the rule's limits and repaired on a
    violation, and the finish stage's fill, extraction, checks, GDS and views follow.
 7. The top's ECO reads the ECO'd partition's LEF, Liberty, GDS and netlist.
 
 Each level has a sign-off configuration of its own for the ECO, which includes the level's limits and
-holds the layout of 1.1 as frozen: ports, pins, pin order, outline, placement and the clock tree, except
-the new flip-flops and the cells that the ECO removes or must move, each listed with its reason. Its goals
-are at most 200 added cells in the partition and 50 at the top, and at most 10 moved cells at each level.
+holds the start layout as frozen: ports, pins, pin order, outline, placement and the clock tree, except
+the new flip-flops and the cells that the ECO removes or must move, each listed with its reason. Release 1.2's goals
+were at most 200 added cells in the partition and 50 at the top, and at most 10 moved cells at each level.

@@ -39,10 +39,10 @@ route_8     zs_part   sign-off        +0.412    0         +0.038    0         0 
 route_8     zs_core   sign-off        +0.467    0         +0.036    0         0     78.23%, 10,390 cells
 route_8     part ECO  sign-off        +0.411    0         +0.035    --        0     56.91%, 19,047 cells
 route_8     core ECO  sign-off        +0.466    0         +0.036    --        0     78.23%, 10,389 cells
-release_1_2 zs_part   release         RP_S      0         RP_H      0         0     56.74%, 18,927 cells
-release_1_2 zs_core   release         RC_S      0         RC_H      0         0     78.23%, 10,390 cells
-release_1_2 part ECO  release         EP_S      0         EP_H      --        0     56.91%, 19,047 cells
-release_1_2 core ECO  release         EC_S      0         EC_H      --        0     78.23%, 10,389 cells
+release_1_2 zs_part   release         +0.412    0         +0.038    0         0     56.74%, 18,927 cells
+release_1_2 zs_core   release         +0.467    0         +0.036    0         0     78.23%, 10,390 cells
+release_1_2 part ECO  release         +0.411    0         +0.035    --        0     56.91%, 19,047 cells
+release_1_2 core ECO  release         +0.466    0         +0.036    --        0     78.23%, 10,389 cells
 =========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
