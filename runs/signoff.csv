@@ -20,27 +20,6 @@ zs_core,setup_slack_ns,0.467385
 zs_core,synth_cells,5474
 zs_core,timed_endpoints,9467
 zs_core,wire_length_um,1.28066e+06
-zs_core_eco,bench_bound_link_use_words_per_cycle,0.92
-zs_core_eco,bench_cal_latency_cycles,3
-zs_core_eco,bench_cycles,23318
-zs_core_eco,bench_link_use_words_per_cycle,0.416
-zs_core_eco,bench_lone_latency_cycles,80
-zs_core_eco,bench_lone_latency_spread_cycles,1
-zs_core_eco,bench_occupancy_pct,34.1
-zs_core_eco,bench_throughput_msps,320.01
-zs_core_eco,cell_area_um2,187743
-zs_core_eco,core_area_um2,6.23693e+06
-zs_core_eco,die_area_um2,6.29417e+06
-zs_core_eco,excepted_endpoints,124
-zs_core_eco,exceptions,12
-zs_core_eco,hold_slack_ns,0.035811
-zs_core_eco,max_delays_ns,8.333
-zs_core_eco,period_ns,8.333
-zs_core_eco,power_mw,92.6008
-zs_core_eco,setup_slack_ns,0.466354
-zs_core_eco,synth_cells,5474
-zs_core_eco,timed_endpoints,9467
-zs_core_eco,wire_length_um,1.28272e+06
 zs_part,bench_bound_link_use_words_per_cycle,0.92
 zs_part,bench_cal_latency_cycles,3
 zs_part,bench_cycles,23318
@@ -61,23 +40,3 @@ zs_part,setup_slack_ns,0.412464
 zs_part,synth_cells,14733
 zs_part,timed_endpoints,20321
 zs_part,wire_length_um,901292
-zs_part_eco,bench_bound_link_use_words_per_cycle,0.92
-zs_part_eco,bench_cal_latency_cycles,3
-zs_part_eco,bench_cycles,23318
-zs_part_eco,bench_link_use_words_per_cycle,0.416
-zs_part_eco,bench_lone_latency_cycles,80
-zs_part_eco,bench_lone_latency_spread_cycles,1
-zs_part_eco,bench_occupancy_pct,34.1
-zs_part_eco,bench_throughput_msps,320.01
-zs_part_eco,cell_area_um2,384283
-zs_part_eco,core_area_um2,1.07971e+06
-zs_part_eco,die_area_um2,1.09756e+06
-zs_part_eco,excepted_endpoints,0
-zs_part_eco,exceptions,4
-zs_part_eco,hold_slack_ns,0.034544
-zs_part_eco,period_ns,8.333
-zs_part_eco,power_mw,18.7085
-zs_part_eco,setup_slack_ns,0.410545
-zs_part_eco,synth_cells,14837
-zs_part_eco,timed_endpoints,20417
-zs_part_eco,wire_length_um,915033
