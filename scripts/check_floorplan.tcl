@@ -471,10 +471,11 @@ if {$level eq "zs_core"} {
 
 # scan chains
 
+# spare flip-flops stay off the chains
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL"} {
+  if {[$master findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] $inst
   }
 }

@@ -240,12 +240,15 @@ foreach entry $scan_ports {
   dict set chains $chain [list $stages $end]
 }
 
-# every flop on a chain
+# every flop on a chain, spares aside
 set flops 0
 set latches 0
 set missed {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^sg13g2_s?df} $master]} {
     incr flops
     if {![dict exists $on_chain [$inst getName]]} {

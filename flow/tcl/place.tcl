@@ -16,6 +16,26 @@ if {$level eq "zs_core"} {
   source [file join [file dirname [info script]] stations.tcl]
 }
 
+# tied scan outputs
+# The netlist ties every scan output until the chains are stitched. Those tie cells are removed here,
+# before the timing-driven placer, whose resizer keeps every driver that it has seen and crashes in
+# repair_design (signal 11) on a tie cell destroyed after it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_out* [$bterm getName]] || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+    $bterm disconnect
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# spare cell groups, fixed ahead of the placer
+source [file join [file dirname [info script]] spares.tcl]
+
 # global placement
 # The target density sits ten points over the cells' share of the free core, which spreads them
 # over the whole partition instead of packing them at the stock 0.65.
@@ -29,7 +49,7 @@ report_run "place: global placement" $start
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL" && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] $inst
   }
 }
@@ -205,14 +225,8 @@ foreach {clock count} $chains {
       puts "ERROR: no port scan_out\[$chain_index\]"
       exit 1
     }
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
+    if {[$scan_out getNet] ne "NULL"} {
       $scan_out disconnect
-      set tie [driver_of $old]
-      if {$tie ne "NULL" && [string match sg13g2_tie* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
     }
     $scan_out connect $previous
     puts "scan: chain $chain_index on $clock, [llength $order] flops"
@@ -258,6 +272,7 @@ report_design_area
 
 # legalization
 detailed_placement
+
 check_placement -verbose
 estimate_parasitics -placement
 puts [format "place: setup WNS %.3f ns, TNS %.3f ns after legalization" \
