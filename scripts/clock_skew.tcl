@@ -66,6 +66,16 @@ proc driver_of {net} {
   return NULL
 }
 
+# the output pin of a tree cell, buffer or inverter
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  error "[$inst getName] has no output pin"
+}
+
 # bad input: one branch made late by four delay cells ahead of its top chain
 if {$mutate ne ""} {
   if {$mutate ne "branch"} {
@@ -141,6 +151,13 @@ proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
+# At the output of an inverting tree cell the clock's rising edge arrives as a fall, and the rise there
+# comes from the falling edge half a period later, so the earlier of the two edges is taken.
+proc tree_arrival {pin} {
+  set fall [expr {([get_property $pin arrival_min_fall] + [get_property $pin arrival_max_fall]) / 2.0}]
+  return [expr {min([arrival $pin], $fall)}]
+}
+
 # the tree's buffers from the port down to a pin
 proc ancestors {pin} {
   set path {}
@@ -177,7 +194,7 @@ proc common_arrival {first second} {
   if {$common eq ""} {
     return [arrival [sta::find_pin clk]]
   }
-  return [arrival [sta::find_pin [$common getName]/X]]
+  return [tree_arrival [output_pin $common]]
 }
 
 # partition ports and their branches
@@ -287,9 +304,9 @@ puts [format "%s: %d top registers on clk, insertion delay min %.3f mean %.3f ma
 proc report_stages {label target} {
   set previous 0.0
   foreach inst [ancestors [sta::find_pin $target]] {
-    set pin [sta::find_pin [$inst getName]/X]
-    set time [arrival $pin]
-    set net [[$inst findITerm X] getNet]
+    set pin [output_pin $inst]
+    set time [tree_arrival $pin]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -302,7 +319,7 @@ proc report_stages {label target} {
     puts [format "%s: stage to %s, %s %s, delay %.3f ns, arrival %.3f ns, slew %.3f ns, fanout %d, span %.0f um%s" \
       $label $target [$inst getName] [[$inst getMaster] getName] [expr {$time - $previous}] $time \
       [get_property $pin slew_max] [expr {[llength [$net getITerms]] - 1}] $length \
-      [expr {[$net getNonDefaultRule] ne "NULL" ? ", wide rule" : ""}]]
+      [expr {[$net getNonDefaultRule] ne "NULL" ? ", non-default rule" : ""}]]
     set previous $time
   }
 }

@@ -9,12 +9,14 @@ set_corner_rc
 set_dont_use $dont_use
 set reports [file join $build reports]
 
-# The trunk, arms and branches take a buf_16 every 900 um, eight stages from the pin to a port. A buf_8
-# every 400 um took fifteen stages and 2.5 ns at the slow corner in route_3, nearly all of it in the cells,
-# since each 375 um of wire added only 10 to 20 ps. TopMetal1 runs upright and carries the straps, so the
-# horizontal runs stay on Metal3 and Metal5.
-set trunk_cell sg13g2_buf_16
-set trunk_spacing 900.0
+# The trunk and arms take an inv_16 every 1,300 um at most, four stages to the arm ends, and each port
+# a buf_16 tap. An inv_16 stage on 1,200 um of Metal5 took 0.07 to 0.10 ns at the slow corner where a
+# buf_16 took 0.13 to 0.17 ns, since most of a buffer's delay is its first stage. Each net stays below
+# the resizer's 1,500 um wire limit, so no repeater lands on the trunk.
+set trunk_cell sg13g2_inv_16
+set trunk_spacing 1300.0
+set tap_cell sg13g2_buf_16
+set apb_cell sg13g2_buf_16
 set chain_cell sg13g2_buf_8
 set chain_spacing 400.0
 set delay_cell sg13g2_buf_2
@@ -81,20 +83,43 @@ proc points_along {path spacing from_start} {
   return $points
 }
 
+# A point over a macro or within 10 um of its side moves sideways out of it, since the routing stage
+# widens the keep-out beside the SRAMs and a fixed buffer there could not move.
+proc clear_of_macros {point} {
+  lassign $point x y
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[microns [$box xMin]] - 10.0}]
+    set x1 [expr {[microns [$box xMax]] + 10.0}]
+    if {$x > $x0 && $x < $x1 && $y > [microns [$box yMin]] - 10.0 && $y < [microns [$box yMax]] + 10.0} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - 10.0 : $x1 + 10.0}]
+    }
+  }
+  return [list $x $y]
+}
+
 # buffers in series along a path
-# A net must not take its driver's name: SPEF nodes of such a net read back as pins of the instance.
 proc buffer_path {prefix cell spacing path input_net from_start} {
+  return [buffer_points $prefix $cell [lmap point [points_along $path $spacing $from_start] {clear_of_macros $point}] \
+    $input_net]
+}
+
+# A net must not take its driver's name: SPEF nodes of such a net read back as pins of the instance.
+proc buffer_points {prefix cell points input_net} {
   global tree_buffers
   set block [ord::get_db_block]
   set net $input_net
   set buffers {}
   set index 0
-  foreach point [points_along $path $spacing $from_start] {
+  foreach point $points {
     set inst [place_buffer ${prefix}_$index $cell {*}$point]
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block [$inst getName]_out]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    [output_iterm $inst] connect $net
     lappend buffers $inst
     lappend tree_buffers $inst
     incr index
@@ -111,8 +136,17 @@ proc driver_of {net} {
   return NULL
 }
 
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc output_net {inst} {
-  return [[$inst findITerm X] getNet]
+  return [[output_iterm $inst] getNet]
 }
 
 set tree_buffers {}
@@ -156,13 +190,15 @@ foreach inst $part_insts {
 set band_low [expr {$sram_top + $halo}]
 set band_high [expr {$part_bottom - $halo}]
 set tap_y [expr {$band_high - $row_height / 2}]
-set bar_y [expr {($band_low + $band_high) / 2}]
-set trunk_y [expr {($band_low + $bar_y) / 2}]
-set apb_y [expr {$band_low + $row_height / 2}]
+
+# The bar runs over the output SRAMs on Metal5. In the band's sixth row it put two gcells over capacity
+# beside an SRAM's corner, where the macro's pin wires and the stations' buses fill the horizontal tracks.
+# Over the SRAMs the router keeps the spaced wire out of every gcell row (7.2 um) that one of their Metal5
+# straps (2 um every 10 um) crosses, so the bar takes the free row from 180 to 187.2 um.
+set bar_y 183.6
 
 # H centre and arm ends
-# The bar runs at the middle of the band, its centre at the mean of the four ports, so both arms
-# and all four branches are equally long.
+# The centre is the mean of the four ports, so both arms and all four branches are equally long.
 set centre_x [expr {[tcl::mathop::+ {*}$pin_x] / 4.0}]
 set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
@@ -220,29 +256,32 @@ foreach iterm [$clk_net getITerms] {
 }
 
 # trunk from the west pin
+# It runs at the pin's height and ends at the arms' buffers in the gap between the output SRAMs.
 lassign [box_centre [[lindex [$clk_port getBPins] 0] getBBox]] port_x port_y
-set path [list [list $port_x $port_y] [list $port_x $trunk_y] [list $centre_x $trunk_y] [list $centre_x $bar_y]]
-set trunk [buffer_path clk_trunk $trunk_cell $trunk_spacing $path $clk_net 1]
-set centre [lindex $trunk end]
+set path [list [list $port_x $port_y] [list $centre_x $port_y] [list $centre_x $bar_y]]
+set trunk [buffer_points clk_trunk $trunk_cell [lrange [points_along $path $trunk_spacing 1] 0 end-1] $clk_net]
 
 # arms, branches and taps
-# Each branch ends in a split over its partition's port. The tap there drives the port alone, so
-# that the partition's pin load does not reach the top registers' chain beside it.
+# A branch whose port lies over an SRAM rises beside the macro to a tap there. With the tap over the port,
+# the arm's wire left the bar at the macro's side and ran back along the SRAM's pin edge, over capacity
+# there. The tap drives the port alone, so that the partition's pin load (0.106 pF) does not reach the
+# top registers' chain at the split.
 set splits {}
+set trunk_nets [list [$clk_net getName] {*}[lmap inst $trunk {[output_net $inst] getName}]]
 foreach {side arm_x members} [list west $west_x {0 1} east $east_x {2 3}] {
-  set arm [buffer_path clk_arm_$side $trunk_cell $trunk_spacing [list [list $centre_x $bar_y] [list $arm_x $bar_y]] [output_net $centre] 0]
+  set arm [buffer_points clk_arm_$side $trunk_cell [list [clear_of_macros [list $centre_x $bar_y]] \
+    [clear_of_macros [list $arm_x $bar_y]]] [output_net [lindex $trunk end]]]
+  lappend trunk_nets {*}[lmap inst $arm {[output_net $inst] getName}]
   foreach index $members {
-    set x [lindex $pin_x $index]
-    set branch [buffer_path clk_branch_$index $trunk_cell $trunk_spacing [list [list $arm_x $bar_y] [list $x $bar_y]] \
-      [output_net [lindex $arm end]] 0]
-    set tap [place_buffer clk_tap_$index $chain_cell $x $tap_y]
+    set riser_x [lindex [clear_of_macros [list [lindex $pin_x $index] $bar_y]] 0]
+    set tap [place_buffer clk_tap_$index $tap_cell $riser_x $tap_y]
     lappend tree_buffers $tap
-    [$tap findITerm A] connect [output_net [lindex $branch end]]
+    [$tap findITerm A] connect [output_net [lindex $arm end]]
     set net [odb::dbNet_create $block [$tap getName]_out]
     $net setSigType CLOCK
     [$tap findITerm X] connect $net
     [[lindex $part_insts $index] findITerm clk] connect $net
-    dict set splits $index [lindex $branch end]
+    dict set splits $index [lindex $arm end]
   }
 }
 
@@ -294,6 +333,7 @@ dict for {channel members} $channels {
 }
 
 # pclk along the strip to the APB logic
+# Like the trunk it runs at its pin's height, south of the band that the H and the stations share.
 set pclk_port [find_port pclk]
 set pclk_net [$pclk_port getNet]
 set apb_sinks [$pclk_net getITerms]
@@ -307,8 +347,9 @@ foreach iterm $apb_sinks {
 }
 set apb_x [expr {$sum_x / [llength $apb_sinks]}]
 lassign [box_centre [[lindex [$pclk_port getBPins] 0] getBBox]] port_x port_y
-set path [list [list $port_x $port_y] [list $port_x $apb_y] [list $apb_x $apb_y] [list $apb_x [expr {$sum_y / [llength $apb_sinks]}]]]
-set apb_trunk [buffer_path pclk_trunk $trunk_cell $trunk_spacing $path $pclk_net 1]
+set path [list [list $port_x $port_y] [list $apb_x $port_y] [list $apb_x [expr {$sum_y / [llength $apb_sinks]}]]]
+set apb_trunk [buffer_path pclk_trunk $apb_cell $trunk_spacing $path $pclk_net 1]
+lappend trunk_nets [$pclk_net getName] {*}[lmap inst [lrange $apb_trunk 0 end-1] {[output_net $inst] getName}]
 set apb_leaf [output_net [lindex $apb_trunk end]]
 foreach iterm $apb_sinks {
   $iterm connect $apb_leaf
@@ -316,6 +357,36 @@ foreach iterm $apb_sinks {
 lappend leaf_nets [$apb_leaf getName]
 
 puts "clock: [llength $tree_buffers] trunk, H and chain buffers placed, leaf nets $leaf_nets"
+
+# double spacing on the trunk and the H from Metal4 up
+# The extraction gives the same resistance for a wire of two and four times the width, but default
+# spacing raised an arm's capacitance from 112 to 196 fF. With double width the finish stage's detailed
+# routing left a gap in six of the trunk's wires next to a load's via stack, so the width stays at one.
+create_ndr -name clock_spaced -width {Metal1:TopMetal2 *1} -spacing {Metal1:Metal3 *1 Metal4:TopMetal2 *2}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_spaced -net $name
+}
+
+# The router holds every clock net that reaches no register clock pin to the clock layers, the trunk and
+# the H among them, so that they take Metal5 and not Metal3.
+set trunk_layers Metal4-$max_signal_layer
+
+# The other clock nets are set to signal type before the trial route and at the end of the stage. The
+# global router marks them as clock nets again. In two runs without this step, both with the detailed
+# router below at verbose level 0, the trial route's detailed routing ran past 8 GB and was stopped.
+proc hold_trunk_nets {} {
+  global trunk_nets
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getName] in $trunk_nets} {
+      $net setSigType CLOCK
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      $net setSigType SIGNAL
+      incr released
+    }
+  }
+  puts "clock: [llength $trunk_nets] trunk nets of clock type, $released other clock nets released to signal type"
+}
 report_run "cts: trunk and H" $start
 
 # leaf trees
@@ -371,6 +442,25 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell sg13g2_buf_4
 repair_design -max_wire_length 1500
 report_run "cts: repeaters" $start
+
+# The resizer repeats the trunk and the arms at its wire limit too, and the spacing follows its repeaters.
+for {set grown 1} {$grown} {} {
+  set grown 0
+  foreach name $trunk_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match wire* [$inst getName]]} {
+        set next [[output_net $inst] getName]
+        if {$next ni $trunk_nets} {
+          assign_ndr -ndr clock_spaced -net $next
+          lappend trunk_nets $next
+          set grown 1
+        }
+      }
+    }
+  }
+}
+puts "clock: spacing rule on [llength $trunk_nets] nets after repair: $trunk_nets"
 
 # antenna diodes at the partitions' edges
 # The partition's abstract carries no antenna area, so a net across its edge can break the rule in
@@ -449,11 +539,11 @@ proc view_latency {corner} {
 # rising clock arrival at one corner, midway between early and late
 # get_property takes the early arrival over every corner of the session, so the pin's paths are read
 # by their scene instead.
-proc clock_arrival {pin scene} {
+proc clock_arrival {pin scene {edge rise}} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
       if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $scene} {
@@ -602,8 +692,9 @@ proc remove_delay {index} {
   set delay_buffers [lsearch -all -inline -not -exact $delay_buffers $head]
   odb::dbInst_destroy $head
   odb::dbNet_destroy $output
+  set pattern [expr {$index eq "apb" ? {^pclk_} : "^clk_(top|delay)_${index}_"}]
   foreach iterm [$input getITerms] {
-    if {[$iterm isInputSignal] && ![string match clk_tap_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [regexp $pattern [[$iterm getInst] getName]]} {
       dict set heads $index [$iterm getInst]
     }
   }
@@ -716,14 +807,25 @@ report_stage_timing "cts: balanced"
 # hold on the long calibration inputs looked 0.2 ns better than it was. The top is therefore routed
 # once here and extracted. Each branch's offset there sets the target of a second balance, hold is
 # repaired on the extracted wires, and the trial wires are then removed.
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+hold_trunk_nets
+set_route_layers
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 pin_access
 set congestion [file join $reports cts_congestion.rpt]
 file delete $congestion
 global_route -allow_congestion -congestion_report_file $congestion
+foreach name $trunk_nets {
+  set lengths {}
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+  set parts {}
+  dict for {layer length} $lengths {
+    lappend parts [format "%s %.0f" $layer [microns $length]]
+  }
+  puts "clock: $name guides, um by layer: [join $parts {, }]"
+}
 set overflow 0
 if {[file exists $congestion]} {
   set file [open $congestion]
@@ -735,9 +837,33 @@ if {[file exists $congestion]} {
   close $file
 }
 puts "cts: trial global route overflow $overflow"
-detailed_route -droute_end_iter 3 -verbose 0
+# The trial stops after three iterations of the detailed router. A fourth stalled for more than six
+# minutes on this design, and the trial's wires are removed anyway.
+detailed_route -droute_end_iter 2 -verbose 1
 extract_corners [file join $build cts_trial]
 set extracted [report_branches extracted]
+
+# trunk and H stages on the extracted wires: delay, and slew at the far loads against 0.15 ns
+# An inverter's rising output follows the clock's falling edge, so its delay is read to its falling output.
+foreach inst $tree_buffers {
+  if {![regexp {^(clk_trunk|clk_arm|clk_tap|pclk_trunk)_} [$inst getName]]} {
+    continue
+  }
+  set input [sta::find_pin [$inst getName]/A]
+  set output [sta::find_pin [$inst getName]/[[[output_iterm $inst] getMTerm] getName]]
+  set edge [expr {[string match *_inv_* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+  set far 0.0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set far [expr {max($far, [get_property $pin slew_max])}]
+    }
+  }
+  puts [format "clock: stage %s %s, delay %.3f ns slow, %.3f ns fast, far slew %.3f ns slow%s" [$inst getName] \
+    [[$inst getMaster] getName] [expr {[clock_arrival $output slow $edge] - [clock_arrival $input slow]}] \
+    [expr {[clock_arrival $output fast $edge] - [clock_arrival $input fast]}] $far \
+    [expr {$far > 0.15 ? ", over plan" : ""}]]
+}
 report_stage_timing "cts: trial route"
 repair_timing -hold -hold_margin $hold_margin
 report_stage_timing "cts: trial route hold repair"
@@ -758,6 +884,8 @@ foreach corner {slow fast} {
 balance_branches $targets
 report_branches placement
 report_run "cts: second balance" $start
+
+hold_trunk_nets
 
 # tree held where it was legalized
 foreach inst [concat $tree_buffers $delay_buffers] {

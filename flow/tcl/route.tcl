@@ -96,7 +96,12 @@ if {$mutate eq "overflow"} {
 }
 
 # global route
+# At the top every clock net that reaches no register clock pin, the trunk and H among them, is held to
+# Metal4 and above, where the trunk's spacing rule applies. Left free, the trunk took Metal3.
 set_route_layers
+if {$level eq "zs_core"} {
+  set_routing_layers -signal $signal_layers -clock Metal4-$max_signal_layer
+}
 pin_access
 set congestion [file join $reports route_congestion.rpt]
 

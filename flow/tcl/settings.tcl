@@ -341,6 +341,13 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment Metal3 0.4
   set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
 
+  # The top keeps all of Metal4. On the clock tree database of the inverter trunk the global route left
+  # 15 of the calibration inputs' nets over 1,500 um with 15% held back, 46 with Metal4 held back in the
+  # strip alone, and none with all of it.
+  if {$level eq "zs_core"} {
+    set_global_routing_layer_adjustment Metal4 0.0
+  }
+
   # The top's north margin carries the strobe and heartbeat along the strip on Metal5, as planned,
   # since Metal3 there would double their capacitance. The router prefers the lower layer, so Metal3
   # is taken out of the margin.
