@@ -208,14 +208,25 @@ TopMetal1 pins at the supply. The partition's TopMetal1 straps between two TopMe
 (140 um) are therefore counted by neither level. At about 0.8 uA/um on a 4 um strap their drop is near
 0.01 mV.
 
-The ``clk`` pin is on the west edge at the height of the strip. A placed trunk runs to the die centre, then an
-H of equal arms reaches the four partition clock ports, which sit at the same point of each partition's south
-edge. The trunk, arms and branches run horizontally on Metal3 and Metal5 with an sg13g2_buf_16 every 900 um,
-so a port is eight stages from the pin. The top's own registers hang on the branch of the partition that they
-face, with the partitions' insertion delay added. ``pclk`` runs from the west edge along the strip to the APB
-logic at the east end.
+The ``clk`` pin is on the west edge at the height of the strip (y 165 um). The trunk runs at that height to
+the gap between the output SRAMs and rises there to the bar of an H at y 183.6 um, the gcell row over the
+SRAMs that their Metal5 straps leave free. The H is centred on the mean x of the four partition clock ports
+(2,541 um), so both arms (1,220 um) and all four branches (610 um) are equally long. The trunk, arms and
+branches run horizontally on Metal5 and rise on Metal4, at the default width and twice the default spacing
+from Metal4 up. An sg13g2_inv_16 is placed at the pin and at x 1,283 um on the trunk, at the centre for
+each arm and at each arm's end for its two branches. Each port is driven by an sg13g2_buf_16 tap in the
+band below it, or beside the SRAM where the port lies over one, so a port is five stages from the pin, four
+of them inverting.
 
-The insertion delay from the ``clk`` pin below is from route_6, measured by ``make clock-skew-core`` on
+The top's own registers hang on the arm end of the partition that they face, through chains of
+sg13g2_buf_8 and the leaf trees. Delay buffers at the head of each chain bring the mean arrival of the
+branch's registers to the port's arrival plus the middle of the earliest and latest register arrival in the
+partition's timing view (1.616 ns at the slow corner). The count is set on a trial route that the clock
+stage extracts, at the slow and the fast corner together. ``pclk`` runs from the west edge along the strip
+to the APB logic at the east end with an sg13g2_buf_16 every 1,300 um, and delay buffers bring the APB
+registers to the mean of the registers on ``clk``.
+
+The insertion delay from the ``clk`` pin below is from run trunk_1, measured by ``make clock-skew-core`` on
 extracted parasitics midway between early and late arrival, which also gives every stage from the pin to a
 partition port. A partition register is taken at its port's arrival plus the earliest to latest register
 arrival in the partition's timing view.
@@ -224,10 +235,15 @@ arrival in the partition's timing view.
 corner partition ports  top registers    spread   partition        spread   boundary skew and
                                                   registers                 OCV
 ====== ================ ================ ======== ================ ======== ====================
-slow   1.66 to 1.67 ns  3.18 to 3.35 ns  0.16 ns  3.05 to 3.52 ns  0.47 ns  0.28 ns
-typ    1.10 to 1.12 ns  2.05 to 2.16 ns  0.10 ns  1.98 to 2.32 ns  0.34 ns  0.21 ns
-fast   0.77 to 0.79 ns  1.42 to 1.50 ns  0.08 ns  1.38 to 1.64 ns  0.26 ns  0.16 ns
+slow   0.85 to 0.88 ns  2.38 to 2.62 ns  0.23 ns  2.23 to 2.72 ns  0.49 ns  0.34 ns
+typ    0.62 to 0.64 ns  1.58 to 1.72 ns  0.14 ns  1.50 to 1.84 ns  0.34 ns  0.20 ns
+fast   0.48 to 0.49 ns  1.13 to 1.22 ns  0.08 ns  1.08 to 1.34 ns  0.26 ns  0.15 ns
 ====== ================ ================ ======== ================ ======== ====================
+
+The mean insertion of the top's registers is 2.516 ns at the slow corner, above the target of 2.5 ns. The
+``u_part1`` branch holds 511 of the 1,497 top registers and ends 0.080 ns later than its target at the slow
+corner. A delay buffer is worth 0.098 ns there and 0.042 ns at the fast corner, and one fewer on that branch
+would have left it 0.065 ns early at the fast corner, so the balance kept it.
 
 Long buses
 ----------
