@@ -107,7 +107,9 @@ typ    0.618 to 0.635   1.658 ns         0.137    1.498 to 1.838   0.203 ns
 fast   0.476 to 0.488   1.181 ns         0.083    1.079 to 1.337   0.154 ns
 ====== ================ ================ ======== ================ ===============
 
-The worst clock-pin slew at the typical corner is 70 ps, at ``u_part1/clk``. The mean misses the target
+The committed ``scripts/clock_skew.tcl`` gives the same figures, and ``make clock-skew-core-bad`` fails on
+its damaged branch with 1.105 ns of boundary skew and OCV, as it must. The worst clock-pin slew at the
+typical corner is 70 ps, at ``u_part1/clk``. The mean misses the target
 by 16 ps. The ``u_part1`` branch, 511 of the 1,497 registers, ends 0.080 ns later than its target::
 
     clock_skew: slow func (extracted): u_part1 port 0.854 ns, registers 2.240 to 2.700 ns, 511 top registers on its branch at mean 2.550 ns, offset +0.080 ns
@@ -169,13 +171,42 @@ The strip needs Metal4's whole capacity, so the top keeps all of it. Traced alon
 trial 5 leaves two calibration inputs over 1,500 um (``cal_in`` to ``cal_foot_data[7]`` and ``[10]``, 3,451
 and 3,342 um), where the released layout leaves 15.
 
+Bus plan
+--------
+
+``scripts/bus_plan.tcl`` and ``scripts/bus_plan.py`` ran on trial 5's finished database, after
+``scripts/flat_timing.tcl`` on its netlist and parasitics with the partition's own, in both modes at the slow
+and the fast corner. The plan's document was written beside the trial and ``doc/bus_plan.rst`` was left as it
+is.
+
+========== ========== ================ =============== ==============
+mode       corner     setup WNS (ns)   hold WNS (ns)   TNS (ns)
+========== ========== ================ =============== ==============
+func       slow       +0.408           +0.195          0
+func       fast       +3.274           +0.040          0
+shift      slow       +7.684           +0.195          0
+shift      fast       +8.079           +0.040          0
+========== ========== ================ =============== ==============
+
+The calibration pass-through meets its plan, 1,363 to 1,667 um a bit against 1,700 um, with its 209
+repeaters between x 2,350 and 2,482 um. Every budget row passes. Two buses differ from the plan on their
+layers::
+
+    FAIL: stream of ``u_part1``: 10% on other layers
+    FAIL: scan chains of ``u_part3``: 17% on other layers
+    bus plan: 2 differences from the plan
+
+The stream of ``u_part1`` takes 9% Metal5 and 1% Metal4 beside its planned Metal3 and Metal2, and the scan
+chains of ``u_part3`` 17% Metal4. The released layout met the plan on both, so the cause lies in the whole of
+Metal4 at the top or in the new trunk. No route was run to tell the two apart.
+
 Not run
 -------
 
 - Synthesis, placement, the partition and the release 2.0 RTL. The trials ran on release 1.1's placed top.
 - Sign-off, ``make check-tm2`` and the antenna and scan scripts. No wide metal was added, so TopMetal2's
   spacing was not rechecked.
+- ``make bus-plan`` itself, which reads the sign-off runs. Its scripts were run by hand as above.
 - A clean build from an empty folder, and any thread count other than four.
 - The split wires were found in the extraction and were not checked as opens in the layout.
-- ``make clock-skew-core`` before the stage report was changed for inverters, and the
-  label of a non-default rule in its stage lines, which the logs above still call the wide rule.
+- Any repair of the two bus-plan differences.
