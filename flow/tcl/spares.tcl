@@ -31,9 +31,6 @@ set spare_row_height [dbu $row_height]
 # free intervals of every row
 # A row loses the span of every placed standard cell on it, and of every macro and placement blockage
 # that overlaps it. Blockages already hold the macro halos.
-# The routing stage widens the keep-out beside every SRAM by one site (NW.b1) and moves the cells there,
-# which a fixed spare cannot follow, so spares keep that clearance from the start.
-set spare_clearance [dbu [expr {$halo + $site_width}]]
 set spare_taken {}
 set spare_obstacles {}
 foreach inst [$spare_block getInsts] {
@@ -42,8 +39,7 @@ foreach inst [$spare_block getInsts] {
   }
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    lappend spare_obstacles [list [expr {[$box xMin] - $spare_clearance}] [expr {[$box yMin] - [dbu $halo]}] \
-      [expr {[$box xMax] + $spare_clearance}] [expr {[$box yMax] + [dbu $halo]}]]
+    lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     continue
   }
   dict lappend spare_taken [$box yMin] [list [$box xMin] [$box xMax]]
