@@ -534,6 +534,30 @@ check-own-bad:
 	! python3 scripts/gds_undate.py $(OWN_OUT)/header_only.gds > $(OWN_OUT)/gds_undate_damaged.log 2>&1
 	grep "^FAIL: .*no ENDLIB record" $(OWN_OUT)/gds_undate_damaged.log
 
+# spare cells of both levels on their final databases: every group complete, tied and open, and the
+# distance bound met, with a table and a map of each level for the run record. A copy with one spare
+# removed and one with a floating spare input must fail.
+SPARES_OUT = build/own_checks/spares
+SPARES_PART_DB ?= $(PART)/final.odb
+SPARES_CORE_DB ?= $(CORE)/final.odb
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@mkdir -p $(SPARES_OUT)
+	LEVEL=zs_part IN=$(SPARES_PART_DB) OUT=$(SPARES_OUT) $(OWN_OPENROAD) scripts/check_spares.tcl
+	LEVEL=zs_core IN=$(SPARES_CORE_DB) OUT=$(SPARES_OUT) $(OWN_OPENROAD) scripts/check_spares.tcl
+	$(OWN_PYTHON) scripts/layout_png.py --spares --width 600 $(SPARES_PART_DB) $(SPARES_OUT)/spares_zs_part.png
+	$(OWN_PYTHON) scripts/layout_png.py --spares --width 1200 $(SPARES_CORE_DB) $(SPARES_OUT)/spares_zs_core.png
+
+check-spares-bad:
+	@mkdir -p $(SPARES_OUT)/damaged
+	! LEVEL=zs_part IN=$(SPARES_PART_DB) OUT=$(SPARES_OUT)/damaged MUTATE=removed $(OWN_OPENROAD) \
+	  scripts/check_spares.tcl > $(SPARES_OUT)/damaged/removed.log 2>&1
+	grep "^FAIL: group .*: flop missing" $(SPARES_OUT)/damaged/removed.log
+	! LEVEL=zs_core IN=$(SPARES_CORE_DB) OUT=$(SPARES_OUT)/damaged MUTATE=floating $(OWN_OPENROAD) \
+	  scripts/check_spares.tcl > $(SPARES_OUT)/damaged/floating.log 2>&1
+	grep "^FAIL: group .*: mux/S floating" $(SPARES_OUT)/damaged/floating.log
+
 # the top's layout with the register stations of the long buses in colour
 STATIONS_PNG ?= runs/zs_core_stations.png
 
@@ -694,6 +718,7 @@ signoff-scripts-layout: finish-part finish-core $(FLUSH)/cells.v
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	{ $(MAKE) --no-print-directory check-own UTIL_DB=$(PART)/final.odb TM2_DB=$(CORE)/final.odb || echo "failed: check-own"; \
 	  $(MAKE) --no-print-directory scan-flush SCAN_PART_DB=$(PART)/final.odb SCAN_CORE_DB=$(CORE)/final.odb || echo "failed: scan-flush"; \
+	  $(MAKE) --no-print-directory check-spares check-spares-bad || echo "failed: check-spares"; \
 	  $(MAKE) --no-print-directory clock-skew-core clock-skew-core-bad || echo "failed: clock-skew"; \
 	  $(MAKE) --no-print-directory lef-antenna-bad || echo "failed: lef-antenna-bad"; } > $(SIGNOFF_LOGS)/scripts_checks.log 2>&1 & \
 	{ $(MAKE) --no-print-directory scan-reset-gates scan-reset-gates-bad || echo "failed: scan-reset"; } \
@@ -936,9 +961,14 @@ integration-notes: handoff-timing integration-notes-bad
 	python3 scripts/integration_notes.py --doc doc/integration.rst --run $(RUN) --handoff $(HANDOFF) \
 	  --timing $(HANDOFF_CHECK)/good --signoff $(SIGNOFF_OUT) --limits signoff \
 	  --part-chains $(PART)/reports/scan_chains.tsv --core-chains $(CORE)/reports/scan_chains.tsv \
-	  --release-notes doc/release_notes.rst
+	  --release-notes doc/release_notes.rst --spares $(SPARES_OUT)
 	python3 scripts/integration_notes.py --check --doc doc/integration.rst
 	$(MAKE) --no-print-directory pin-table
+
+# the spare cell table alone, from the last make check-spares
+.PHONY: integration-spares
+integration-spares:
+	python3 scripts/integration_notes.py --doc doc/integration.rst --run $(RUN) --spares $(SPARES_OUT)
 
 # windows whose outputs hold the intersection of their corners, as 1.1 wrote them: must fail on every output
 integration-notes-bad:

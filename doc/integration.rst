@@ -485,3 +485,39 @@ paths, and signal integrity.
 
 The top's sign-off run times the top with the partition's view in place of its netlist. The views are a
 model for the chip's STA, and flat timing from the netlists and SPEF of both levels remains the reference.
+
+Spare cells
+-----------
+
+Both levels contain groups of spare cells for a metal-only change, as "Specification of the
+zero-suppression core" (Spare cells) gives them. Every spare cell is named ``spare_GROUP_KIND``, its
+inputs are tied to tie cells of its own group through nets named ``spare_GROUP_TIE_net``, and its outputs
+are open. A change that takes a cell disconnects its inputs from the tie nets and routes them. A spare
+flip-flop's clock goes to a leaf net of the tree with fewer than 8 sinks. The spares are on no timing
+path, so the Liberty views do not show them, and they are in the netlists and GDS of both levels.
+
+.. begin generated spare cells
+
+Run spares_1, from the tables of ``make check-spares``.
+
+====================== ======= ========= =========
+cell                   use     zs_part   zs_core
+====================== ======= ========= =========
+``sg13g2_sdfrbpq_1``   flop    24        15
+``sg13g2_mux2_1``      mux     24        15
+``sg13g2_nand2_1``     nand    48        30
+``sg13g2_nor2_1``      nor     24        15
+``sg13g2_a21oi_1``     aoi     24        15
+``sg13g2_inv_1``       inv     48        30
+``sg13g2_tielo``       tielo   48        30
+``sg13g2_tiehi``       tiehi   24        15
+====================== ======= ========= =========
+
+============= ======== ========================= =========================================
+level         groups   share of standard cells   farthest cell from a spare of each kind
+============= ======== ========================= =========================================
+``zs_part``   24       1.38% of 19178            218.4 um, bound 350 um
+``zs_core``   15       2.04% of 8083             333.2 um, bound 350 um
+============= ======== ========================= =========================================
+
+.. end generated spare cells

@@ -583,9 +583,105 @@ which the top share of 1.00 ns covers.
 Scan
 ----
 
-Every flip-flop is on a chain. Chains stay inside one clock domain and one level, hold at most 1,000
+Every flip-flop of the function is on a chain, and spare flip-flops are on none (see Spare cells). Chains
+stay inside one clock domain and one level, hold at most 1,000
 flip-flops and end on no synchronizer's first stage. Each partition has six chains, each with its own
 top-level ``scan_in`` and ``scan_out`` pin, and the top has three core-clock chains and one APB-clock chain.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells, so that a later fix of the logic can be made in the metal layers
+alone. A group serves the changes that this design is most likely to need: a register bit with its input
+select (a new configuration bit, or a stage on a late path), a gated term (an enable or a mask on an
+existing condition) and an inverted select. Every group contains the following cells.
+
+==================== ====== ============================ ===============================================
+cell                 count  use                          inputs
+==================== ====== ============================ ===============================================
+sg13g2_sdfrbpq_1     1      register bit                 RESET_B tied high, CLK, D, SCD and SCE tied low
+sg13g2_mux2_1        1      input select                 tied low
+sg13g2_nand2_1       2      gated term                   tied high
+sg13g2_nor2_1        1      gated term                   tied low
+sg13g2_a21oi_1       1      gated term with an OR        tied high
+sg13g2_inv_1         2      inverted select              tied low
+sg13g2_tielo         2      ties of the group
+sg13g2_tiehi         1      ties of the group
+==================== ====== ============================ ===============================================
+
+A group holds 11 cells on 38.4 um of row (145.2 um2). The flip-flop is the scan flip-flop that every
+register of the design uses. Liberty limits a tie cell to a fanout of 8, so the 19 inputs of a group take
+two tie-low cells and one tie-high, and no tie net leaves its group. Every output is left open.
+
+The clock of a spare flip-flop is tied low, so it loads no clock net and the tree builder never sees it.
+Its reset is tied inactive and its scan enable and scan input low, so it is on no chain, and the chain
+lengths and the timing of the scan ports are those of the function. A change that takes a spare
+flip-flop connects CLK to the nearest leaf net of the tree that has fewer than 8 sinks, because Liberty's
+fanout limit binds the clock nets too, and that lies on the same branch, gated or not, as the registers
+that the bit joins. It connects RESET_B to their reset net, which ``test_mode`` holds inactive, and
+stitches SCD and SCE into the nearest chain of its clock. The chain stitching, the floorplan
+check and the scan flush skip every instance named ``spare_*``.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A spare must reach the cell that it serves without a buffer, since a metal-only change has no other cell
+to add. At the 0.173 fF/um that the station drive plans with, 350 um of wire is 61 fF, which with one
+input pin stays under the 62 fF at which sg13g2_sdfrbpq_1 gives 0.4 ns of slew at the slow corner. The
+gates of a group are of drive 1 too, and the same bound is applied to them. Every standard cell of the
+function therefore lies within 350 um of a spare of each kind, measured Manhattan between cell centres.
+
+The partition has a grid of 6 by 4 groups over its core, at a pitch of 196.7 by 228.7 um, so a cell lies
+at most (196.7 + 228.7) / 2 = 212.7 um from the nearest centre. Centres that fall on an SRAM move to the
+nearest free sites at its edge.
+
+The top's logic lies in the south strip, 326.2 um high between the core's south edge and the partitions,
+from the westmost station (x 686 um) to the east edge. Over the output SRAMs only a band of 104.5 um is
+left. The strip is cut into spans west of the SRAMs, over each SRAM, between them and east of them, and
+each span has one row of groups at its band's middle. For a band of height h the groups are spaced at
+most 2 x (350 - 10 - h / 2) um apart, where 10 um is left for the spread of a group around its centre.
+
+=================== ============ ============= ======== ============ ======================
+span                width (um)   band (um)     groups   pitch (um)   farthest cell (um)
+=================== ============ ============= ======== ============ ======================
+west                1,006.2      326.2         3        335.4        330.8
+each SRAM           685.5        104.5         2        342.7        223.6
+gap between SRAMs   134.1        326.2         1        134.1        230.2
+east                1,688.2      326.2         5        337.6        331.9
+=================== ============ ============= ======== ============ ======================
+
+Each stream station gets a further group at its centroid. The APB bridge lies at the east end, its
+centroid 40 um from the last east group. The merger is spread along the strip on both sides of the SRAMs,
+and every one of its cells is within the bound like any other. The north margin over the partitions
+holds only repeaters of the calibration bus and two gates, gets no spares and is not covered by the
+bound.
+
+================ ======== ============ ================= ======= ===============
+level            groups   spare cells  placed cells      share   farthest cell
+================ ======== ============ ================= ======= ===============
+``zs_part``      24       264          17,572            1.50%   218.2 um
+``zs_core``      15       165          8,083             2.04%   333.2 um
+================ ======== ============ ================= ======= ===============
+
+The figures are those of the placed databases of run spares_1, on release 1.1's netlists. The spares take 3,483.6 um2 of the
+partition, 0.32% of its core. The floorplan's 52% counts function cells only, since the floorplan is
+sized before the spares exist, and ``make check-util`` prints the spares' share beside it.
+
+Placement
+~~~~~~~~~
+
+``flow/tcl/spares.tcl`` places the groups in the placement stage, before global placement. Each cell goes
+to the free site nearest its group's centre, where the free sites of a row are those that placed cells,
+macros and placement blockages (which hold the macro halos) leave, and is fixed (FIRM), so the placer
+spreads the function around it and no later stage moves it. Cells are named ``spare_GROUP_KIND`` and tie
+nets ``spare_GROUP_TIE_net``. Gates, tie cells and tie nets are marked dont_touch, so that repair neither
+removes, sizes nor buffers them. The flip-flops are not marked, because clock tree synthesis stops on a
+marked register (ODB-0370). An unclocked flip-flop with an open output is on no timing path, so repair has
+no reason to change it.
+
+``make check-spares`` reads the final database of each level and fails unless every group is complete
+and of the planned kinds, placed in the core, every input tied within its group, every output open,
+every tie within its fanout and the distance bound met. It writes a table and a map of each level.
 
 RTL freeze
 ----------

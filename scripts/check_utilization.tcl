@@ -47,6 +47,8 @@ set macros 0
 set macro_count 0
 set spacers 0
 set spacer_count 0
+set spares 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -56,6 +58,9 @@ foreach inst [$block getInsts] {
   } elseif {[$master isFiller]} {
     set spacers [expr {$spacers + $area}]
     incr spacer_count
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spares [expr {$spares + $area}]
+    incr spare_count
   } else {
     set cells [expr {$cells + $area}]
     incr cell_count
@@ -69,9 +74,11 @@ set utilization [expr {100.0 * ($cells + $macros) / $core}]
 puts [format "area: core %.1f um2, standard cells %.1f um2 (%d), macros %.1f um2 (%d)" \
   $core $cells $cell_count $macros $macro_count]
 puts [format "area: fill and decap %.1f um2 (%d), not counted" $spacers $spacer_count]
+puts [format "area: spare cells %.1f um2 (%d), %.2f%% of the core, not counted" $spares $spare_count \
+  [expr {100.0 * $spares / $core}]]
 
 # bounds around the floorplan's target
-# The floorplan sizes the core for the target from the netlist after synthesis, and rounds it to whole
+# Only function cells are counted, because the floorplan is sized before the spare cells exist. The floorplan sizes the core for the target from the netlist after synthesis, and rounds it to whole
 # rows, so the lower bound is one point under the target. Clock tree, hold buffers and timing repair
 # add up to 20% to the standard-cell area on this kit, so the upper bound lets the share of the core
 # that the plan gives to standard cells grow by 20% and no more.
@@ -79,8 +86,8 @@ set plan [expr {100.0 * $target_utilization}]
 set macro_share [expr {100.0 * $macros / $core}]
 set lower [expr {$plan - 1.0}]
 set upper [expr {$plan + 0.20 * ($plan - $macro_share)}]
-puts [format "utilization: %.2f%%, plan %.0f%% at the floorplan, allowed %.2f%% to %.2f%% (macros %.2f%% of the core)" \
-  $utilization $plan $lower $upper $macro_share]
+puts [format "utilization: %.2f%% of function cells and macros, plan %.0f%% at the floorplan, allowed %.2f%% to %.2f%% (macros %.2f%% of the core), spares %.2f%% more" \
+  $utilization $plan $lower $upper $macro_share [expr {100.0 * $spares / $core}]]
 
 if {$utilization < $lower || $utilization > $upper} {
   fail [format "utilization %.2f%% outside %.2f%% to %.2f%%" $utilization $lower $upper]

@@ -512,6 +512,30 @@ def signoff_figures(signoff):
     ])
 
 
+def spares(folder):
+    levels = {}
+    for level in ("zs_part", "zs_core"):
+        path = need(os.path.join(folder, f"spares_{level}.tsv"))
+        with open(path) as stream:
+            rows = list(csv.DictReader(stream, delimiter="\t"))
+        if not rows or set(rows[0]) != {"kind", "master", "count", "worst_um"}:
+            raise ValueError(f"{path}: not a table of make check-spares")
+        levels[level] = {row["kind"]: row for row in rows}
+    kinds = [kind for kind in levels["zs_part"] if kind not in ("groups", "share")]
+    for level, rows in levels.items():
+        missing = [kind for kind in kinds + ["groups", "share"] if kind not in rows]
+        if missing:
+            raise ValueError(f"spares of {level}: no row {', '.join(missing)}")
+    cells = table(["cell", "use", "zs_part", "zs_core"],
+                  [[f"``{levels['zs_part'][kind]['master']}``", kind, levels["zs_part"][kind]["count"],
+                    levels["zs_core"][kind]["count"]] for kind in kinds])
+    summary = table(["level", "groups", "share of standard cells", "farthest cell from a spare of each kind"],
+                    [[f"``{level}``", rows["groups"]["count"], f"{rows['share']['worst_um']}% of {rows['share']['count']}",
+                      f"{max(float(rows[kind]['worst_um']) for kind in kinds if rows[kind]['worst_um'] != '-'):.1f} um, "
+                      f"bound {rows['groups']['worst_um']} um"] for level, rows in levels.items()])
+    return cells + [""] + summary
+
+
 def main():
     parser = argparse.ArgumentParser(description="generated tables of the integration notes")
     parser.add_argument("--doc", required=True)
@@ -525,6 +549,7 @@ def main():
     parser.add_argument("--part-chains")
     parser.add_argument("--core-chains")
     parser.add_argument("--release-notes", help="document that holds the sign-off figures")
+    parser.add_argument("--spares", help="folder of make check-spares; alone with --run, only its table is written")
     arguments = parser.parse_args()
 
     if arguments.check:
@@ -540,8 +565,15 @@ def main():
             return 1
         print(f"PASS: the port windows of {arguments.doc} hold at every corner")
         return 0
-    missing = [name for name in ("run", "handoff", "timing", "signoff", "limits", "part_chains", "core_chains",
-                                 "release_notes") if getattr(arguments, name) is None]
+    others = ("handoff", "timing", "signoff", "limits", "part_chains", "core_chains", "release_notes")
+    if arguments.spares and arguments.run and all(getattr(arguments, name) is None for name in others):
+        try:
+            block = spare_block(arguments.run, arguments.spares)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"ERROR: {error}")
+            return 1
+        return write_blocks({arguments.doc: {"spare cells": block}}, arguments.run)
+    missing = [name for name in ("run", "spares") + others if getattr(arguments, name) is None]
     if missing:
         parser.error("the tables need " + ", ".join("--" + name.replace("_", "-") for name in missing))
 
@@ -578,6 +610,7 @@ def main():
                            + chains(arguments.part_chains, arguments.core_chains, lef),
             "hand-off timing": [f"Run {run}, worst slack of the top.", ""]
                                + hand_off_timing(arguments.timing, arguments.signoff),
+            "spare cells": spare_block(run, arguments.spares),
         }
         release_blocks = {
             "sign-off figures": [f"Run {run}, from the sign-off runs of both levels.", ""]
@@ -597,6 +630,24 @@ def main():
         print(f"FAIL: {problem}")
     if problems:
         return 1
+    return write_blocks(documents, run, texts)
+
+
+def spare_block(run, folder):
+    return [f"Run {run}, from the tables of ``make check-spares``.", ""] \
+        + spares(folder)
+
+
+def write_blocks(documents, run, texts=None):
+    if texts is None:
+        texts = {}
+        try:
+            for path in documents:
+                with open(need(path)) as stream:
+                    texts[path] = stream.read().splitlines()
+        except (OSError, ValueError, KeyError) as error:
+            print(f"ERROR: {error}")
+            return 1
     for path, named in documents.items():
         lines = texts[path]
         for name, block in named.items():

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws a placed database as a small PNG of cells, macros, keep-outs, pins, upper straps and bus stations."""
+"""Draws a placed database as a small PNG of cells, macros, keep-outs, pins, upper straps, bus stations and spare cells."""
 
 import argparse
 import fnmatch
@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {{
     puts $out [box_line macro [$inst getBBox] $label/[$inst getOrient]]
   }} elseif {{![$master isFiller]}} {{
     puts $out [box_line cell [$inst getBBox]]
+    if {{[string match spare_* [$inst getName]]}} {{
+      puts $out [box_line spare [$inst getBBox] [$inst getName]]
+    }}
     if {{[$master isSequential]}} {{
       puts $out [box_line register [$inst getBBox] [string map {{\\ {{}}}} [$inst getName]]]
     }}
@@ -79,6 +82,7 @@ STYLE = [
     ("cfgbus", 0x20b020, 0x006000, 0, False),
     ("reset", 0xa05020, 0x603010, 0, False),
     ("skid", 0xff8000, 0x904000, 0, False),
+    ("spare", 0xffd000, 0xa08000, 0, False),
     ("pin", 0xff2020, 0xff2020, 0, False),
     ("die", 0xffffff, 0x000000, 1, True),
 ]
@@ -112,7 +116,7 @@ def dump_geometry(database, directory):
     return geometry
 
 
-def build_layout(geometry, stations):
+def build_layout(geometry, stations, spares=False):
     counts = {kind: 0 for kind, _title, _patterns in STATIONS}
     layout = kdb.Layout()
     top = layout.create_cell("layout")
@@ -131,6 +135,11 @@ def build_layout(geometry, stations):
             if kind == "die":
                 die = box
                 marker = max(1, (x1 - x0) // 400)
+            if kind == "spare":
+                if not spares:
+                    continue
+                counts["spare"] = counts.get("spare", 0) + 1
+                box = box.enlarged(2 * marker, 2 * marker)
             if kind == "register":
                 kind = station_of(label) if stations else None
                 if kind is None:
@@ -194,12 +203,17 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--stations", action="store_true",
                         help="colour the register stations of the long buses of the top, with a legend")
+    parser.add_argument("--spares", action="store_true", help="mark every spare cell, enlarged")
     arguments = parser.parse_args()
     if not os.path.exists(arguments.database):
         sys.exit(f"missing {arguments.database}")
     with tempfile.TemporaryDirectory() as directory:
         geometry = dump_geometry(os.path.abspath(arguments.database), directory)
-        layout, top, counts = build_layout(geometry, arguments.stations)
+        layout, top, counts = build_layout(geometry, arguments.stations, arguments.spares)
+        if arguments.spares:
+            print(f"spares: {counts.get('spare', 0)} cells marked")
+            if counts.get("spare", 0) == 0:
+                sys.exit(f"no spare cells in {arguments.database}")
         if arguments.stations:
             print("stations: " + ", ".join(f"{title} {counts[kind]}" for kind, title, _patterns in STATIONS)
                   + " registers")

@@ -30,16 +30,19 @@ set spare_row_height [dbu $row_height]
 
 # free intervals of every row
 # A row loses the span of every placed standard cell on it, and of every macro and placement blockage
-# that overlaps it. Blockages already hold the macro halos.
+# that overlaps it. Beside an SRAM the span reaches one site past the halo, because the routing stage
+# widens the keep-out there by a site (NW.b1) and cannot move a fixed cell out of it.
 set spare_taken {}
 set spare_obstacles {}
+set sram_clearance [dbu [expr {$halo + $site_width}]]
 foreach inst [$spare_block getInsts] {
   if {![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set margin [expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $sram_clearance : 0}]
+    lappend spare_obstacles [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
     continue
   }
   dict lappend spare_taken [$box yMin] [list [$box xMin] [$box xMax]]

@@ -112,7 +112,8 @@ The project's own checks cover what the sign-off command does not measure:
 |---|---|
 | `check-xprop` | four-state Icarus run: no unknown `link_valid`, `cal_out_valid`, `pready` or `pslverr` after either reset |
 | `check-latency` | ADC pins to each partition's first register (at most 4 cycles, equal on all 32 channels), each partition's stream to the link pins with the buffer empty (at most 8), and the calibration pass-through (exactly 3 on every bit) |
-| `check-util` | partition utilization against the floorplan's 52% |
+| `check-util` | partition utilization of the function cells against the floorplan's 52%, with the spares' share beside it |
+| `check-spares` | every spare cell group of both levels complete, tied within its group, with open outputs, and every function cell within 350 um of a spare of each kind; a table and a map of each level. A copy with a spare removed and one with a floating spare input must fail (`check-spares-bad`) |
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
 | `scan-reset-gates` | the routed netlists of both levels with random data shifted into every chain and `test_mode` high, then `rst_n` and `preset_n` low while `test_mode` falls, then traffic, every register page read and every pedestal loaded through APB, once for each seed of `RESET_SEEDS`: no SRAM enable while `test_mode` is high, every reset station low at the release, all partitions and the top out of reset in one cycle with equal counters, the first link word the frame-0 header with the reset flag, and every APB transfer ended within 40 `pclk` cycles with the expected data. The SRAM writes between the fall of `test_mode` and each reset are counted over the seeds |
