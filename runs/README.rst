@@ -43,6 +43,8 @@ release_1_2 zs_part   release         +0.412    0         +0.038    0         0 
 release_1_2 zs_core   release         +0.467    0         +0.036    0         0     78.23%, 10,390 cells
 release_1_2 part ECO  release         +0.411    0         +0.035    --        0     56.91%, 19,047 cells
 release_1_2 core ECO  release         +0.466    0         +0.036    --        0     78.23%, 10,389 cells
+spares_1    zs_part   finish (flow)   +0.117    0         +0.049    0         0     57.00%, 19,178 cells
+spares_1    zs_core   placement       +0.516    0         --        0         --    77.74%, 8,083 cells
 =========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -66,6 +68,7 @@ route_7        574abfa    run of record of 1.1: route_6's layout, bus plan met; 
 release_1_1    5f3a898    release 1.1: release bars and own scripts in one make
 route_8        8d106d6    run of record of 1.2: 1.1 rebuilt, then the channel-mask ECO at both levels
 release_1_2    7f74fbe    release 1.2: four configurations, release bars and own scripts in one make
+spares_1       b287516    spare cell groups at both levels, the partition routed with them
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst`` and ``release_1_2.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst`` and ``spares_1.rst`` in this folder.
