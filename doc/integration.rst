@@ -407,8 +407,8 @@ all written again before they are read, and the reload after the test restores t
 Scan chains
 -----------
 
-Every flip-flop of the function is on a chain (spare flip-flops are on none), each chain stays in one clock domain and one level, and each has its own
-pins. The chains of the four partitions are equal.
+Every flip-flop of the function is on a chain (spare flip-flops are on none), each chain stays in one
+clock domain and one level, and each has its own pins. The chains of the four partitions are equal.
 
 .. begin generated scan chains
 
