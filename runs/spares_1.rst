@@ -93,6 +93,11 @@ this run's database and GDS, ``--only structure,equiv,rtl,crossings,placement,el
 difference it lists is a register of the mask. The spares needed no ``[[allow]]`` entry. ``equiv`` passed
 against 1.1's synthesized netlist.
 
+``make scan-flush-part`` on the final partition shifted its chains without the spares::
+
+    scan: zs_part has 3506 flops at this level, 3506 on chains, 0 latches
+    scan flush: PASS, 6 chains, 3506 flops, 1270 cycles
+
 Not run: the top's clock tree, routing and finish with spares, so ``check-spares`` saw only the top's
-placed database; the whole sign-off of either level; the scan flush and scan reset runs on the new
-netlists; ``make`` itself at its own thread count of 4 and 6, whose placements can differ from these.
+placed database; the whole sign-off of either level; the top's scan flush and the scan reset runs;
+``make`` itself at its own thread counts of 4 and 6, whose placements can differ from these.
