@@ -619,8 +619,8 @@ lengths and the timing of the scan ports are those of the function. A change tha
 flip-flop connects CLK to the nearest leaf net of the tree that has fewer than 8 sinks, because Liberty's
 fanout limit binds the clock nets too, and that lies on the same branch, gated or not, as the registers
 that the bit joins. It connects RESET_B to their reset net, which ``test_mode`` holds inactive, and
-stitches SCD and SCE into the nearest chain of its clock. The chain stitching, the floorplan
-check and the scan flush skip every instance named ``spare_*``.
+stitches SCD and SCE into the nearest chain of its clock. The chain stitching, the floorplan check and
+the scan flush skip every instance named ``spare_*``.
 
 Distance bound
 ~~~~~~~~~~~~~~
@@ -663,9 +663,10 @@ level            groups   spare cells  placed cells      share   farthest cell
 ``zs_core``      15       165          8,083             2.04%   333.2 um
 ================ ======== ============ ================= ======= ===============
 
-The figures are those of the placed databases of run spares_1, on release 1.1's netlists. The spares take 3,483.6 um2 of the
-partition, 0.32% of its core. The floorplan's 52% counts function cells only, since the floorplan is
-sized before the spares exist, and ``make check-util`` prints the spares' share beside it.
+The figures are those of the placed databases of run spares_1, on release 1.1's netlists. The spares
+take 3,483.6 um2 of the partition, 0.32% of its core. The floorplan's 52% counts function cells only,
+since the floorplan is sized before the spares exist, and ``make check-util`` prints the spares' share
+beside it.
 
 Placement
 ~~~~~~~~~
@@ -673,7 +674,9 @@ Placement
 ``flow/tcl/spares.tcl`` places the groups in the placement stage, before global placement. Each cell goes
 to the free site nearest its group's centre, where the free sites of a row are those that placed cells,
 macros and placement blockages (which hold the macro halos) leave, and is fixed (FIRM), so the placer
-spreads the function around it and no later stage moves it. Cells are named ``spare_GROUP_KIND`` and tie
+spreads the function around it and no later stage moves it. Beside an SRAM the free sites start one site
+past the halo, because the routing stage widens the keep-out there by a site and cannot move a fixed
+cell out of it. Cells are named ``spare_GROUP_KIND`` and tie
 nets ``spare_GROUP_TIE_net``. Gates, tie cells and tie nets are marked dont_touch, so that repair neither
 removes, sizes nor buffers them. The flip-flops are not marked, because clock tree synthesis stops on a
 marked register (ODB-0370). An unclocked flip-flop with an open output is on no timing path, so repair has
