@@ -80,15 +80,6 @@ proc port_net {name} {
   return $net
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -272,7 +263,6 @@ report_design_area
 
 # legalization
 detailed_placement
-
 check_placement -verbose
 estimate_parasitics -placement
 puts [format "place: setup WNS %.3f ns, TNS %.3f ns after legalization" \
