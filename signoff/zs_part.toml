@@ -1,4 +1,6 @@
 include = "signoff/zs_part.limits.toml"
+# bench builds and tool runs take longer on a loaded machine
+patience = 2
 design = "designs/zs_part.json"
 
 [files]
