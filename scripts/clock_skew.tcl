@@ -300,6 +300,14 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "%s: partition latency from the view %.3f to %.3f ns, middle %.3f ns" $label {*}$part_latency $part_delay]
 puts [format "%s: %d top registers on clk, insertion delay min %.3f mean %.3f max %.3f ns, spread %.3f ns" $label \
   [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+
+# The specification aims at a mean under 2.5 ns at the slow corner. A miss is reported, not failed: the
+# trunk's record gives the three designs that missed it and what limits them.
+if {$corner eq "slow" && $mode eq "func"} {
+  puts [format "%s: top registers' mean insertion %.3f ns, %s the 2.5 ns aimed at" $label $mean \
+    [expr {$mean < 2.5 ? "under" : "over"}]]
+}
+
 # stages from the pin to the first partition's port and to an APB register
 proc report_stages {label target} {
   set previous 0.0
