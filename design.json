@@ -52,6 +52,7 @@
   "top": "zs_core_tb",
   "files": [
    "tb/zs_model.sv",
+   "tb/zs_sram_monitor.sv",
    "tb/zs_core_tb.sv"
   ],
   "inc": [],
@@ -63,7 +64,7 @@
    "+test=link",
    "+test=burst",
    "+test=stall",
-   "+test=commit",
+   "+test=commit,maskcommit",
    "+test=longframe",
    "+test=corereset,apbreset",
    "+test=resets",

@@ -40,6 +40,7 @@
    "rtl/zs_calpipe.v",
    "rtl/zs_core.v",
    "tb/zs_model.sv",
+   "tb/zs_sram_monitor.sv",
    "tb/zs_core_tb.sv"
   ],
   "inc": [],
@@ -52,7 +53,7 @@
    "+test=link",
    "+test=burst",
    "+test=stall",
-   "+test=commit",
+   "+test=commit,maskcommit",
    "+test=longframe",
    "+test=corereset,apbreset",
    "+test=resets",

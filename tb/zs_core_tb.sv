@@ -142,6 +142,8 @@ module zs_core_tb;
   // a scripted run starts at the sample with this number since the core reset
   longint script_at[CHANNELS];
   int script_length[CHANNELS];
+  // a run of a channel with a level of 0 or more gives that value in every sample
+  int run_level[CHANNELS];
   int upcoming_index;
   longint frame_position;
   longint upcoming_position;
@@ -362,7 +364,7 @@ module zs_core_tb;
         if (model.since_reset == script_at[c])
           run_left[c] = script_length[c];
         if (run_left[c] > 0) begin
-          x = uniform(high_low, high_high);
+          x = run_level[c] >= 0 ? run_level[c] : uniform(high_low, high_high);
           run_left[c]--;
         end else if (gated[c] && !in_window(c, 0)) begin
           x = 0;
@@ -2059,6 +2061,15 @@ module zs_core_tb;
     int written[$];
     int clusters_before[PARTITIONS];
     longint start;
+
+    // clusters flow into the output buffer with the link held low, so the buffer is being written when
+    // test_mode rises and the macro monitors see any enable that test_mode does not stop
+    workload_signals();
+    set_analog();
+    start_traffic(4);
+    ready_mode = 1;
+    wait_strobes(40);
+
     scan_test = 1;
     epoch_due = 1;
     model_live = 0;
@@ -2468,6 +2479,241 @@ module zs_core_tb;
     end
   endtask
 
+  // commit window at the pins
+
+  // The APB side raises a request at pclk edge P. The first flop of the core's two-flop synchronizer
+  // takes it at the first clk edge after P, and the decode reads COMMIT bit 0 as it stands after the
+  // second edge from there. In silicon the first flop can miss that edge and take the request one edge
+  // later, which moves the boundary one cycle closer to the heartbeat. The zero-delay simulations of RTL
+  // and netlists have no such spread, so the boundary is checked exactly.
+  localparam int REQUEST_EDGES = 2;
+  localparam int SETTLE_EDGES = 16;
+  // P is kept this far from every clk edge, so that no edge meets it
+  localparam real EDGE_GUARD = 0.5;
+
+  function automatic real edge_time(longint number);
+    return rise_time + real'(number - cycle) * (clk_high + clk_low);
+  endfunction
+
+  function automatic bit pending_seen(int edges);
+    return edges + REQUEST_EDGES < SETTLE_EDGES;
+  endfunction
+
+  // An access whose request reaches the first synchronizer flop at the given edge after the heartbeat
+  // edge (the clk edge that samples adc_strobe and adc_heartbeat high). The heartbeat strobe is placed
+  // to suit the access, so a commit must be armed, with heartbeats held.
+  task automatic heartbeat_access(bit write, int address, logic [31:0] data_in, int edges,
+                                  output logic [31:0] data_out, output bit error);
+    real access_edge;
+    longint first_edge;
+    longint beat_edge;
+    int waits;
+    bit cut;
+    if (!model.commit_armed || !heartbeat_hold)
+      fail("a timed access needs an armed commit and held heartbeats");
+    @(posedge pclk);
+    #(1.0);
+    waits = 0;
+    forever begin
+      access_edge = pclk_rise_time + PCLK_PERIOD * real'(3 + waits);
+      first_edge = cycle + 1;
+      while (edge_time(first_edge) <= access_edge + EDGE_GUARD)
+        first_edge++;
+      beat_edge = first_edge - edges;
+      if (edge_time(first_edge - 1) < access_edge - EDGE_GUARD && beat_edge - 1 >= next_strobe && beat_edge - 1 > cycle + 2)
+        break;
+      waits++;
+    end
+    next_strobe = beat_edge - 1;
+    next_heartbeat = model.since_reset;
+    heartbeat_not_before = 0;
+    heartbeat_hold = 0;
+    repeat (waits) begin
+      @(posedge pclk);
+      #(1.0);
+    end
+    apb_transfer(write, address, data_in, data_out, error, cut);
+    if (cut)
+      fail("a timed access was cut");
+    if (last_heartbeat_cycle != beat_edge - 1)
+      fail($sformatf("the heartbeat of a timed access was sampled at edge %0d, planned %0d", last_heartbeat_cycle + 1, beat_edge));
+  endtask
+
+  // a COMMIT read or a shadow write, each after a commit of its own and timed against its heartbeat
+  task automatic window_access(bit write, int partition, int offset, logic [31:0] value, int edges);
+    logic [31:0] data;
+    bit error;
+    commit();
+    heartbeat_hold = 1;
+    heartbeat_access(write, write ? page_address(partition, offset) : REG_COMMIT, value, edges, data, error);
+    if (write) begin
+      $display("shadow write with its request taken %0d edges after the heartbeat edge: %0s", edges, pick(error, "refused", "accepted"));
+      if (error != pending_seen(edges))
+        fail($sformatf("write of 0x%04h with its request taken %0d edges after the heartbeat edge: expected pslverr %0d, got %0d",
+                       page_address(partition, offset), edges, pending_seen(edges), error));
+    end else begin
+      $display("COMMIT read with its request taken %0d edges after the heartbeat edge: %0d", edges, data);
+      if (error || data != 32'(pending_seen(edges)))
+        fail($sformatf("COMMIT read with its request taken %0d edges after the heartbeat edge: expected %0d, got 0x%08h%0s",
+                       edges, pending_seen(edges), data, pick(error, " with pslverr", "")));
+    end
+    wait_commit_applied();
+    if (write && !error)
+      for (int p = 0; p < PARTITIONS; p++)
+        if (partition < 0 || partition == p)
+          model.write_shadow(p, offset, value);
+    if (write)
+      check_all_shadows();
+  endtask
+
+  // the run of a channel that holds the given sample, and the check that the model gives it as planned,
+  // with samples counted since the core reset
+  function automatic void expect_run(int c, longint sample, longint first, int length, string what);
+    zs_run run;
+    zs_cluster piece;
+    longint offset;
+    offset = model.sample_number - model.since_reset;
+    sample += offset;
+    first += offset;
+    foreach (model.runs[i]) begin
+      run = model.runs[i];
+      if (run.epoch != model.epoch || run.channel != c || run.pieces.size() == 0)
+        continue;
+      piece = run.pieces[0];
+      if (piece.first_sample <= sample && piece.first_sample + piece.length > sample) begin
+        if (run.pieces.size() != 1 || piece.first_sample != first || piece.length != length)
+          fail($sformatf("%s: ch %0d has a run from sample %0d of %0d members, planned from %0d of %0d", what, c,
+                         piece.first_sample - offset, piece.length, first - offset, length));
+        return;
+      end
+    end
+    if (length > 0)
+      fail($sformatf("%s: ch %0d has no run at sample %0d", what, c, sample));
+  endfunction
+
+  // Commits against the mask: one commit that masks a channel and lowers THRESHOLD, the unmapped words of
+  // a partition page and the coefficients at or above FIR_TAPS with and without a pending commit, and
+  // accesses timed against the heartbeat, with a mask write accepted at the first edge after the flag falls.
+  task automatic test_maskcommit();
+    localparam int MASKED = 2;
+    localparam int RISING = 10;
+    localparam int BELOW = 21;
+    localparam int LATE = 11;
+    int scripted[$];
+    longint switch_sample;
+    int count;
+    int applied;
+    bit probe_write[8];
+    int probe_partition[8];
+    int probe_offset[8];
+    int probe_value[8];
+    int probe_edges[8];
+    scripted = '{MASKED, RISING, BELOW, LATE};
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    low_low = 0;
+    low_high = 0;
+    scripted_only(scripted);
+    start_traffic(64);
+    wait_strobes(20);
+    wait_commit_applied();
+
+    // one commit masks MASKED and lowers THRESHOLD from 60 to 30, both from the heartbeat sample S on.
+    // MASKED is at 200 from S-1, RISING at 45 from S-2 to S+1, and BELOW at 45 in S-1 alone.
+    write_config(PAGE_ALL, REG_THRESHOLD, 30);
+    write_config(0, REG_CHANNEL_MASK, 1 << MASKED);
+    applied = model.commits_applied;
+    commit();
+    switch_sample = model.since_reset + 24;
+    next_heartbeat = switch_sample;
+    run_level[MASKED] = 200;
+    run_level[RISING] = 45;
+    run_level[BELOW] = 45;
+    script_run(MASKED, switch_sample - 1, 10);
+    script_run(RISING, switch_sample - 2, 4);
+    script_run(BELOW, switch_sample - 1, 1);
+    wait_sample(switch_sample + 1);
+    if (model.commits_applied != applied + 1 || !model.masked(MASKED))
+      fail("the commit of the mask and THRESHOLD did not apply at its heartbeat");
+    wait_commit_applied();
+    wait_sample(switch_sample + 16);
+    wait_delivered();
+    expect_run(MASKED, switch_sample - 1, switch_sample - 4, 6, "masked at S with d above THRESHOLD from S-1");
+    expect_run(RISING, switch_sample, switch_sample - 3, 7, "above from S with the new THRESHOLD");
+    expect_run(BELOW, switch_sample - 1, 0, 0, "not above in S-1 with the old THRESHOLD");
+
+    // unmapped words 12 to 15 and bits above 7, first with no commit pending, then with one pending,
+    // where words 12 to 15 end without pslverr and the coefficients above FIR_TAPS are refused like
+    // every shadow write
+    write_config(PAGE_ALL, REG_CHANNEL_MASK, 'hFFF);
+    check_masks();
+    write_config(PAGE_ALL, REG_CHANNEL_MASK, 0);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        commit();
+        heartbeat_hold = 1;
+      end
+      for (int p = PAGE_ALL; p < PARTITIONS; p++)
+        for (int word = 12; word < 16; word++) begin
+          write_config(p, 4 * word, random32());
+          check_reg(page_address(p, 4 * word), 0, $sformatf("word %0d of page %0d, commit pending %0d", word, p, phase));
+        end
+      for (int k = FIR_TAPS; k < 8; k++)
+        for (int copy = 0; copy < 2; copy++)
+          write_config(copy == 0 ? PAGE_ALL : k % PARTITIONS, 4 * k, random32());
+      check_all_shadows();
+      check_reg(REG_COMMIT, phase, "COMMIT after the accesses to unmapped words");
+    end
+    heartbeat_hold = 0;
+    wait_commit_applied();
+
+    // COMMIT bit 0 and shadow writes around the 16th edge after the heartbeat edge. The last probe writes
+    // the mask of LATE at the first edge after the flag falls, so only the commit after it may use it.
+    probe_write = '{0, 0, 0, 0, 1, 1, 1, 1};
+    probe_partition = '{0, 0, 0, 0, 2, PAGE_ALL, 3, LATE / LANES};
+    probe_offset = '{0, 0, 0, 0, REG_THRESHOLD, REG_STEP, REG_STEP, REG_CHANNEL_MASK};
+    probe_value = '{0, 0, 0, 0, 40, 3, 5, 1 << (LATE % LANES)};
+    probe_edges = '{12, 13, 14, 15, 12, 13, 15, 14};
+    foreach (probe_edges[k])
+      window_access(probe_write[k], probe_partition[k], probe_offset[k], probe_value[k], probe_edges[k]);
+    if (model.masked(LATE))
+      fail("the model takes the late mask write into use without a commit");
+
+    run_level[LATE] = 200;
+    count = clusters_of_channel[LATE];
+    script_run(LATE, model.since_reset + 4, 4);
+    wait_strobes(16);
+    wait_delivered();
+    if (clusters_of_channel[LATE] != count + 1)
+      fail($sformatf("ch %0d sent %0d clusters with its mask written after the flag fell and not yet committed", LATE,
+                     clusters_of_channel[LATE] - count));
+    commit();
+    wait_sample(next_heartbeat + 1);
+    wait_commit_applied();
+    if (!model.masked(LATE))
+      fail("the commit after the late mask write did not mask its channel");
+    count = clusters_of_channel[LATE];
+    script_run(LATE, model.since_reset + 4, 4);
+    wait_strobes(16);
+    drain();
+    check_counters();
+    if (clusters_of_channel[LATE] != count)
+      fail($sformatf("ch %0d sent a cluster after the commit that masks it", LATE));
+  endtask
+
+  // Every task that a process calls is inlined into it, and the C++ compile time of the main sequence
+  // grows faster than its size, so this test runs in a process of its own.
+  event maskcommit_start;
+  bit maskcommit_done;
+
+  initial
+    forever begin
+      @(maskcommit_start);
+      test_maskcommit();
+      maskcommit_done = 1;
+    end
+
   task automatic run_entry();
     case (test_name)
       "workload": test_workload();
@@ -2484,6 +2730,11 @@ module zs_core_tb;
       "damage": test_damage();
       "mask": test_mask();
       "hotmask": test_hotmask();
+      "maskcommit": begin
+        maskcommit_done = 0;
+        -> maskcommit_start;
+        wait (maskcommit_done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2516,6 +2767,7 @@ module zs_core_tb;
       inverted[c] = 0;
       script_at[c] = -1;
       script_length[c] = 0;
+      run_level[c] = -1;
       clusters_of_channel[c] = 0;
       for (int w = 0; w < 4; w++) begin
         window_from[c][w] = 0;
