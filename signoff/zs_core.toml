@@ -136,3 +136,15 @@ built = "build/views/zs_core/*.lef"
 [[rebuilt]]
 committed = "views/zs_core/*.lib"
 built = "build/views/zs_core/*.lib"
+
+# broken copies of the channel mask in the top, each of which the bench must fail
+
+# shadow refusal ends at word 11, so a CHANNEL_MASK write lands while a commit is pending (E1)
+[[fault]]
+patch = "tests/cases/faults/apb_refusal_below_11.patch"
+fails = "bench"
+
+# a refused CHANNEL_MASK write still reaches the partitions (E1)
+[[fault]]
+patch = "tests/cases/faults/apb_forwards_refused_mask.patch"
+fails = "bench"

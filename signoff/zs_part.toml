@@ -83,3 +83,40 @@ built = "build/views/zs_part/*.lef"
 [[rebuilt]]
 committed = "views/zs_part/*.lib"
 built = "build/views/zs_part/*.lib"
+
+# broken copies of the channel mask in the partition, each of which the bench must fail
+
+# membership gated by the mask in use, so an open run is cut when the mask takes effect (E2)
+[[fault]]
+patch = "tests/cases/faults/member_gated_by_mask.patch"
+fails = "bench"
+
+# baseline frozen while the channel is masked (E3)
+[[fault]]
+patch = "tests/cases/faults/baseline_frozen_masked.patch"
+fails = "bench"
+
+# b_above ignores the mask in use (E4)
+[[fault]]
+patch = "tests/cases/faults/above_ignores_mask.patch"
+fails = "bench"
+
+# shadow CHANNEL_MASK left without reset (E5)
+[[fault]]
+patch = "tests/cases/faults/shadow_mask_no_reset.patch"
+fails = "bench"
+
+# mask in use left without reset (E5)
+[[fault]]
+patch = "tests/cases/faults/active_mask_no_reset.patch"
+fails = "bench"
+
+# shadow and mask in use cleared by preset_n, through a partition port that the top drives (E5)
+[[fault]]
+patch = "tests/cases/faults/mask_reset_by_preset.patch"
+fails = "bench"
+
+# a run loses its fifth part, so an unmasked hot channel costs the other channels nothing (E4, hot channel)
+[[fault]]
+patch = "tests/cases/faults/hot_run_dropped.patch"
+fails = "bench"
