@@ -52,7 +52,6 @@
   "top": "zs_core_tb",
   "files": [
    "tb/zs_model.sv",
-   "tb/zs_sram_monitor.sv",
    "tb/zs_core_tb.sv"
   ],
   "inc": [],

@@ -40,7 +40,6 @@
    "rtl/zs_calpipe.v",
    "rtl/zs_core.v",
    "tb/zs_model.sv",
-   "tb/zs_sram_monitor.sv",
    "tb/zs_core_tb.sv"
   ],
   "inc": [],

@@ -2063,7 +2063,7 @@ module zs_core_tb;
     longint start;
 
     // clusters flow into the output buffer with the link held low, so the buffer is being written when
-    // test_mode rises and the macro monitors see any enable that test_mode does not stop
+    // test_mode rises
     workload_signals();
     set_analog();
     start_traffic(4);
