@@ -273,7 +273,8 @@ Partition registers (offsets in a partition page):
 offset              name         access reset        function
 =================== ============ ====== ============ ===============================================
 ``0x00 + 4k``       COEFF k      RW     see below    shadow of FIR coefficient k, bits ``[11:0]``,
-                                                     k below ``FIR_TAPS``; higher k read 0
+                                                     k below ``FIR_TAPS``; higher k read 0 and
+                                                     ignore writes
 ``0x20``            THRESHOLD    RW     ``0x040``    shadow, bits ``[11:0]``, signed
 ``0x24``            STEP         RW     ``0x01``     shadow, bits ``[7:0]``, unsigned
 ``0x28``            BIN_SHIFT    RW     ``0x0``      shadow, bits ``[3:0]``
@@ -310,9 +311,13 @@ Commit and heartbeat. A write to COMMIT sends one apply pulse to all four partit
 values into use from the first sample of the next frame whose heartbeat reaches the partitions after the
 pulse. All 32 channels switch at the same sample. The commit is pending (COMMIT bit 0) from the COMMIT
 write until 16 ``clk`` cycles after that heartbeat, counted from the rising ``clk`` edge that samples
-``adc_strobe`` and ``adc_heartbeat`` high at the core's pins: the flag falls at the 16th edge after it. While it is pending, a write to a shadow register or to COMMIT ends with
-``pslverr`` and has no effect. Writes to the RC registers and to pedestals are accepted while a commit is
-pending.
+``adc_strobe`` and ``adc_heartbeat`` high at the core's pins: the flag falls at the 16th edge after it.
+While it is pending, a write to a shadow register or to COMMIT ends with ``pslverr`` and has no effect.
+The shadow range is words 0 to 11 of a partition page, so a write to COEFF k at or above ``FIR_TAPS`` is
+refused too. Writes to the RC registers, to words 12 to 15 and to pedestals are accepted while a commit is
+pending. A write meets the flag as it stands when the core side decodes the request, two ``clk`` edges
+after the request's two-stage synchronizer, so software that polls COMMIT bit 0 and then writes is never
+refused by a commit that it has seen end.
 
 APB transfers. A transfer ends with ``pready`` after at most 40 ``pclk`` cycles. A read of ID ends without
 a core access. ``pslverr`` is set, with no effect on the core, when the core is in reset or was in reset
