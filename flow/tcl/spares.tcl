@@ -161,13 +161,9 @@ if {$level eq "zs_part"} {
     }
   }
 } else {
+  # the strip starts at the core's west edge, where the clock tree puts its first stages beside the pins
   set strip_y1 [[[lindex [macros_of zs_part] 0] getBBox] yMin]
-  set strip_x0 [$core xMax]
-  foreach inst [$spare_block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM" && [[$inst getBBox] yMax] <= $strip_y1} {
-      set strip_x0 [expr {min($strip_x0, [[$inst getBBox] xMin])}]
-    }
-  }
+  set strip_x0 [$core xMin]
   set spans {}
   set x $strip_x0
   set index 0
