@@ -471,11 +471,28 @@ if {$level eq "zs_core"} {
 
 # scan chains
 
-# spare flip-flops stay off the chains
+# a spare flip-flop stays off the chains only while its clock is still tied, so that one taken by an ECO
+# must be stitched
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 1
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
+  if {[$master findMTerm SCD] ne "NULL" && ![unused_spare $inst]} {
     dict set scan_flops [$inst getName] $inst
   }
 }

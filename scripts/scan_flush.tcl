@@ -240,13 +240,31 @@ foreach entry $scan_ports {
   dict set chains $chain [list $stages $end]
 }
 
-# every flop on a chain, spares aside
+# a spare flip-flop stays off the chains only while its clock is still tied, so that one taken by an ECO
+# must be stitched
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 1
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# every flop on a chain, unused spares aside
 set flops 0
 set latches 0
 set missed {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
+  if {[unused_spare $inst]} {
     continue
   }
   if {[regexp {^sg13g2_s?df} $master]} {

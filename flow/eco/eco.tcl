@@ -234,6 +234,11 @@ foreach inst [$block getInsts] {
       [string match sg13g2_antenna* $name] || [string match sg13g2_*lgcp* $name]} {
     continue
   }
+
+  # spare cells that the patch does not take keep their open outputs
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set outputs 0
   set used 0
   foreach iterm [$inst getITerms] {

@@ -5,10 +5,10 @@
 set spare_kinds {
   flop sg13g2_sdfrbpq_1
   mux sg13g2_mux2_1
-  nand0 sg13g2_nand2_1
-  nand1 sg13g2_nand2_1
-  nor sg13g2_nor2_1
-  aoi sg13g2_a21oi_1
+  nand0 sg13g2_nand2_2
+  nand1 sg13g2_nand2_2
+  nor sg13g2_nor2_2
+  aoi sg13g2_a21oi_2
   inv0 sg13g2_inv_1
   inv1 sg13g2_inv_1
   tielo0 sg13g2_tielo
