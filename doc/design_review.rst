@@ -418,7 +418,7 @@ writes in 17 of 20 seeds, no pedestal or pool write) and the window checks of th
 Review of the channel mask
 --------------------------
 
-The interface text of CHANNEL_MASK and the plan of its ECO (specification, Channel mask ECO) were read
+The interface text of CHANNEL_MASK and the plan of its ECO (specification, Functional ECO) were read
 before the patch was written, by a reviewer who had no part in the change, with cases worked through the
 text and the 1.1 RTL. Rows M1 to M6 changed the text as their last column says. Rows E1 to E6 are the
 cases that the bench and the ECO's own checks must fail when broken. The table after the rows names the
@@ -576,8 +576,9 @@ Runs that cover the rows of the channel mask, each in release_1_2 unless named o
 ``test=mask,hotmask`` was also run on eight copies of the patched RTL, each broken for one case: ``zs_apb``
 refusing only words below 11, or forwarding a refused write of word 11 (E1); membership gated by the mask
 (E2); the baseline frozen while masked (E3); ``b_above`` ignoring the mask (E4); the shadow or the mask in
-use left without reset, or the partitions reset by ``preset_n`` (E5). It failed on every copy. The check
-that the hot channel costs the other channels clusters without the mask was not run on a broken copy.
+use left without reset, or the partitions reset by ``preset_n`` (E5). It failed on every copy. In release
+2.0 these copies, with a ninth for the hot-channel case, are patches under ``tests/cases/faults/`` and
+``[[fault]]`` entries of the sign-off configurations (row H13).
 
 =========== =====================================================================================================
 row         run and what it checks
@@ -597,12 +598,22 @@ M4, E6      ``make scan-flush`` on the ECO netlists: the 16 new flip-flops on ch
             ``zs_part_eco`` (the new flip-flops on the ungated ``clk`` tree, listed as new sinks)
 M5          no run; ID is unchanged, and the readback is named as the check
 M6          the specification (RTL freeze) and this run's record, route_8
-M7          no test of its own (open): the mask run takes masks into use at a commit that leaves THRESHOLD
-            as it was, so the same sample for both is not shown
-M8          the mask run writes ``0xFFFFFF00`` with the mask in the low bits and reads back 8 bits. Reads of
-            words 12 to 15 are not tested (open)
-M9          no test of its own (open): the mask run writes each mask only after the commit before it has
-            applied
+M7          ``test=commit,maskcommit`` (release 2.0): one commit writes THRESHOLD 60 to 30 on the broadcast
+            page and masks local channel 2 of ``u_part0``. Channel 2 is at level 200 from S-1, so its
+            cluster is S-4 to S+1 and sample S is not above although d exceeds both thresholds. Channel 10
+            at 45 from S-2 to S+1 gives the cluster S-3 to S+3, so the new THRESHOLD applies from S, and
+            channel 21 at 45 in S-1 alone gives no cluster
+M8          ``test=commit,maskcommit``: ``0xFFF`` written to ``0x402C`` reads back ``0xFF`` on every page.
+            Words 12 to 15 of the broadcast page and of every partition page are written and read with no
+            commit pending and with one pending. Every write ends without ``pslverr``, every read gives 0 and
+            every shadow reads back unchanged. COEFF 4 to 7 are accepted with no commit pending, refused while
+            one is pending, and read 0. A copy of ``zs_apb`` that also refuses word 12 fails the run
+M9          ``test=commit,maskcommit``: a CHANNEL_MASK write whose request reaches the core's synchronizer 14
+            edges after the heartbeat edge, the first that the core decodes after COMMIT bit 0 falls at the
+            16th edge, ends without ``pslverr``. Its channel still sends its cluster, and after the next
+            commit it sends none. COMMIT reads and shadow writes placed 12 to 15 edges after the heartbeat
+            edge read 1 and are refused at 12 and 13, and read 0 and are accepted at 14 and 15. A copy of
+            ``zs_apb`` whose flag falls at the 15th edge fails the run
 M10         sign-off goals of ``zs_part_eco`` and ``zs_core_eco`` (cells added and moved) and the chain
             lengths of route_8's patch report
 E4          ``test=mask,hotmask``: a channel of partition 0 held above the threshold for 24 frames, with the
@@ -613,3 +624,124 @@ E5          ``test=mask,hotmask``: a broadcast write then writes to each partiti
             with the broadcast page answering from ``u_part0``; an APB reset keeps the masks, a core reset
             clears them
 =========== =====================================================================================================
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (commit ``7f74fbe``, run release_1_2) was read by a reviewer who had no part in it, with each
+finding checked in the files that it cites. Nothing failed sign-off. Release 2.0 takes the fixes of H13,
+H14 and H16. H15 and H17 concern the ECO's scripts, which release 2.0 does not run, and stay open until the
+next ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by, and result
+   * - H13
+     - The broken copies of the mask that ``test=mask,hotmask`` was said to fail on were not in the
+       repository, and no sign-off run listed a fault, so a change that put the top's refusal back to
+       words below 11 would have passed ``make signoff``.
+     - Nine patches under ``tests/cases/faults/``, each opening with "deliberate test bug", listed as
+       ``[[fault]]`` with ``fails = "bench"``: two in ``signoff/zs_core.toml`` (E1) and seven in
+       ``signoff/zs_part.toml`` (E2 to E5 and the hot-channel case).
+     - sign-off ``faults`` of ``zs_part`` and ``zs_core`` in the runs of record and release of 2.0.
+       Caught by ``test=mask,hotmask`` (E1, E3, preset_n of E5, the hot channel), ``test=commit,maskcommit``
+       (E2, E4) and ``test=resets`` (both resets of E5).
+   * - H14
+     - The mutant that lets output-buffer writes through under ``test_mode`` was explained as unobservable,
+       while the macro pins are visible to a simulation, and ``test=resets`` read no SRAM pin.
+     - ``test=resets`` starts its scan test with clusters flowing and ``link_ready`` low, so the output
+       buffer is being written when ``test_mode`` rises. A monitor of the macro enables bound into the
+       SRAM modules was written and taken out again: sign-off's design check refuses a bench that binds
+       into a macro (``bench/inside``). The macro enables under ``test_mode`` are read by ``make
+       scan-reset-gates`` on the routed netlists, which the mutants do not reach.
+     - mutants of 2.0 in the sign-off runs of record and release. The survivors and why no output shows
+       them are listed in "TPC zero-suppression core" (Open items).
+   * - H15
+     - The ECO accepts antennas up to the rule's limit, repairs after releasing the start cells, and has
+       no goal on resized cells.
+     - Open: for the next ECO (margin diodes on ECO nets over 80% of the limit, start cells held through
+       the repair, a ``cells_resized`` goal).
+     - the next ECO's sign-off and run record
+   * - H16
+     - Placeholders and wrong figures in the records of release 1.2: the run table, end cell counts, the
+       top's mean insertion given twice, and bench times in no run record.
+     - The run table of release_1_2 filled from its sign-off reports. The documents of 2.0 are written from
+       one run, and each figure names it.
+     - the documents of release 2.0, written from its release run
+   * - H17
+     - ``scripts/eco_patch.py`` takes loops and undriven inputs as 0, matches nets by value over random
+       patterns, and parses Liberty with AND above XOR. The generated patch is kept only in the build.
+     - Open: for the next ECO (stop on a loop, an undriven net or an unparenthesized mixed expression;
+       the patch and its report kept with the run record).
+     - the next ECO's run record
+
+Review of the plans of release 2.0
+----------------------------------
+
+The specification's "Spare cells" and the top's clock trunk (Power and clock structure) were read against
+the requirements and the bus plan by a reviewer who had no part in them, before the layout of 2.0. Its
+cases were worked on the databases of the plans' own trials (run records spares_1 and trunk_1), with
+OpenSTA and OpenROAD sessions of its own. It found no fault in the kinds, counts and share of the spares,
+the tie fanouts, the utilization, the insertion recomputed from the stages, the boundary skew and OCV,
+hold at the fast corner, the central channel, the north margin or TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by, and result
+   * - S1
+     - ``make check-spares`` fails on the final top: the clock tree puts its first stages beside the west
+       pins, about 850 um from the westmost group, whose span started at the westmost station.
+     - The west span starts at the core's west edge.
+     - ``make check-spares`` on the final top in the release run
+   * - S2
+     - The 350 um bound was derived for the flip-flop and applied to the gates, whose drive-1 nand2, nor2
+       and a21oi give 0.58, 0.80 and 0.82 ns of slew at the bound's 62 fF at the slow corner.
+     - Those gates are taken at drive 2 (0.32, 0.42 and 0.43 ns), and the specification derives the bound
+       for each kind.
+     - Spare cells (Distance bound), and ``make check-spares`` on both final databases
+   * - S3
+     - The rule for taking a spare flip-flop checked the fanout limit for its clock only, while 333 of 561
+       scan-enable nets and 194 of 375 reset nets of the partition already carry 8 loads.
+     - SCE and RESET_B are taken from a net with a load to spare, or through a spare inverter pair.
+     - Spare cells; the next ECO that takes a spare flip-flop
+   * - S4
+     - The ECO stage's check of gates without load would stop on every spare gate.
+     - The check passes over spares.
+     - ``flow/eco/eco.tcl``; the next ECO
+   * - S5
+     - Spare flip-flops were skipped by name in the scan flush and the floorplan check, so one taken by an
+       ECO and left off the chains would pass.
+     - Both skip a spare flip-flop only while its clock is tied. ``make check-spares`` still fails on a spare
+       that an ECO has taken, so that ECO has to list the spares it takes (open).
+     - ``make scan-flush`` on both final netlists in the release run
+   * - T1
+     - Inner pins of the kept trunk (the arms' inverter inputs) read up to 0.207 ns of slew at the slow
+       corner and 0.184 ns at typical, over the 150 ps that the clock pins are held to. The 1.1 tree had
+       nine such pins too, worst 0.177 ns.
+     - None in 2.0. The 150 ps target is the clock pins' (registers, SRAMs, partition ports), which
+       sign-off's ``clocks`` check reads, and the SDC sets no clock-path transition limit. Shorter stages
+       would cost insertion that H2 cannot give. Listed as open.
+     - sign-off ``clocks`` and ``electrical`` in the release run
+   * - T2
+     - The kept trunk's layout, with all of Metal4 given to signals at the top, fails the bus plan on the
+       stream of ``u_part1`` and the scan chains of ``u_part3``. Two calibration inputs route 3.4 mm of wire
+       against the plan's 1.2 mm segment, which the bus plan passes because it measures along cells.
+     - Metal4 stays given to signals, since with 15% of it held back the calibration inputs detour. The
+       bus plan's layers for the two buses are those routed, with this reason. The wire length of each
+       bit against its planned segment is not checked (open).
+     - ``make bus-plan`` in the release run
+   * - T3
+     - The H's centre falls on the eastern output SRAM, so both arm inverters sit in the gap west of it and
+       the arms are 1,170 and 1,269 um, not equal as stated.
+     - The specification gives the arms as placed and the ports' spread.
+     - Power and clock structure; ``make clock-skew-core`` in the release run

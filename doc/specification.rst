@@ -210,8 +210,11 @@ TopMetal1 pins at the supply. The partition's TopMetal1 straps between two TopMe
 
 The ``clk`` pin is on the west edge at the height of the strip (y 165 um). The trunk runs at that height to
 the gap between the output SRAMs and rises there to the bar of an H at y 183.6 um, the gcell row over the
-SRAMs that their Metal5 straps leave free. The H is centred on the mean x of the four partition clock ports
-(2,541 um), so both arms (1,220 um) and all four branches (610 um) are equally long. The trunk, arms and
+SRAMs that their Metal5 straps leave free. The H is meant to be centred on the mean x of the four
+partition clock ports (2,541 um), but that point lies on the eastern output SRAM, so both arm inverters
+stand in the gap west of it (x 2,492 um) and the arms are 1,170 um to the west and 1,269 um to the east.
+The ports of ``u_part2`` and ``u_part3`` therefore arrive 23 to 29 ps after those of ``u_part0`` and
+``u_part1`` at the slow corner (run trunk_1), which the balance of the top's registers absorbs. The trunk, arms and
 branches run horizontally on Metal5 and rise on Metal4, at the default width and twice the default spacing
 from Metal4 up. An sg13g2_inv_16 is placed at the pin and at x 1,283 um on the trunk, at the centre for
 each arm and at each arm's end for its two branches. Each port is driven by an sg13g2_buf_16 tap in the
@@ -601,9 +604,9 @@ cell                 count  use                          inputs
 ==================== ====== ============================ ===============================================
 sg13g2_sdfrbpq_1     1      register bit                 RESET_B tied high, CLK, D, SCD and SCE tied low
 sg13g2_mux2_1        1      input select                 tied low
-sg13g2_nand2_1       2      gated term                   tied high
-sg13g2_nor2_1        1      gated term                   tied low
-sg13g2_a21oi_1       1      gated term with an OR        tied high
+sg13g2_nand2_2       2      gated term                   tied high
+sg13g2_nor2_2        1      gated term                   tied low
+sg13g2_a21oi_2       1      gated term with an OR        tied high
 sg13g2_inv_1         2      inverted select              tied low
 sg13g2_tielo         2      ties of the group
 sg13g2_tiehi         1      ties of the group
@@ -619,24 +622,29 @@ lengths and the timing of the scan ports are those of the function. A change tha
 flip-flop connects CLK to the nearest leaf net of the tree that has fewer than 8 sinks, because Liberty's
 fanout limit binds the clock nets too, and that lies on the same branch, gated or not, as the registers
 that the bit joins. It connects RESET_B to their reset net, which ``test_mode`` holds inactive, and
-stitches SCD and SCE into the nearest chain of its clock. The chain stitching, the floorplan check and
-the scan flush skip every instance named ``spare_*``.
+stitches SCD and SCE into the nearest chain of its clock. Many scan-enable and reset nets already carry
+the 8 loads that Liberty allows, so SCE and RESET_B are taken from a net of that chain with a load to spare,
+or through a spare inverter pair of the group. The chain stitching skips every spare, and the floorplan
+check and the scan flush skip a spare flip-flop only while its clock is tied, so a flip-flop taken into use
+must be on a chain.
 
 Distance bound
 ~~~~~~~~~~~~~~
 
 A spare must reach the cell that it serves without a buffer, since a metal-only change has no other cell
 to add. At the 0.173 fF/um that the station drive plans with, 350 um of wire is 61 fF, which with one
-input pin stays under the 62 fF at which sg13g2_sdfrbpq_1 gives 0.4 ns of slew at the slow corner. The
-gates of a group are of drive 1 too, and the same bound is applied to them. Every standard cell of the
-function therefore lies within 350 um of a spare of each kind, measured Manhattan between cell centres.
+input pin stays under the 62 fF at which sg13g2_sdfrbpq_1 and sg13g2_inv_1 give 0.40 ns of slew at the
+slow corner. The gates with two or three inputs in series are taken at drive 2, since at drive 1 the nor2
+and a21oi reach 0.80 and 0.82 ns there. At drive 2 the nand2, nor2 and a21oi give 0.32, 0.42 and 0.43 ns
+(OpenSTA, slow Liberty, 62 fF and a 0.2 ns input slew). Every standard cell of the function therefore lies
+within 350 um of a spare of each kind, measured Manhattan between cell centres.
 
 The partition has a grid of 6 by 4 groups over its core, at a pitch of 196.7 by 228.7 um, so a cell lies
 at most (196.7 + 228.7) / 2 = 212.7 um from the nearest centre. Centres that fall on an SRAM move to the
 nearest free sites at its edge.
 
 The top's logic lies in the south strip, 326.2 um high between the core's south edge and the partitions,
-from the westmost station (x 686 um) to the east edge. Over the output SRAMs only a band of 104.5 um is
+from the west edge, where the clock tree's first stages sit beside the pins, to the east edge. Over the output SRAMs only a band of 104.5 um is
 left. The strip is cut into spans west of the SRAMs, over each SRAM, between them and east of them, and
 each span has one row of groups at its band's middle. For a band of height h the groups are spaced at
 most 2 x (350 - 10 - h / 2) um apart, where 10 um is left for the spread of a group around its centre.
