@@ -101,6 +101,21 @@ if {$mutate eq "overflow"} {
 set_route_layers
 if {$level eq "zs_core"} {
   set_routing_layers -signal $signal_layers -clock Metal4-$max_signal_layer
+
+  # The gcell row along the output SRAMs' pin edge carries their read data, the trunk's arms at double
+  # spacing and the strip's buses, and with the spares it overflowed by one track. Metal3 and Metal5 are
+  # not held back there.
+  foreach inst [macros_of RM_IHPSG13_2P_512x32*] {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment \
+      [list [expr {[microns [$box xMin]] - 20.0}] [expr {[microns [$box yMax]] - 5.0}] \
+        [expr {[microns [$box xMax]] + 20.0}] [expr {[microns [$box yMax]] + 20.0}]] \
+      -layer Metal5 -adjustment 0.0
+    set_global_routing_region_adjustment \
+      [list [expr {[microns [$box xMin]] - 20.0}] [expr {[microns [$box yMax]] - 5.0}] \
+        [expr {[microns [$box xMax]] + 20.0}] [expr {[microns [$box yMax]] + 20.0}]] \
+      -layer Metal3 -adjustment 0.0
+  }
 }
 pin_access
 set congestion [file join $reports route_congestion.rpt]
