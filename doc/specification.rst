@@ -652,29 +652,29 @@ most 2 x (350 - 10 - h / 2) um apart, where 10 um is left for the spread of a gr
 =================== ============ ============= ======== ============ ======================
 span                width (um)   band (um)     groups   pitch (um)   farthest cell (um)
 =================== ============ ============= ======== ============ ======================
-west                1,006.2      326.2         3        335.4        330.8
+west                1,692.2      326.2         5        338.4        331.3
 each SRAM           685.5        104.5         2        342.7        223.6
 gap between SRAMs   134.1        326.2         1        134.1        230.2
 east                1,688.2      326.2         5        337.6        331.9
 =================== ============ ============= ======== ============ ======================
 
 Each stream station gets a further group at its centroid. The APB bridge lies at the east end, its
-centroid 40 um from the last east group. The merger is spread along the strip on both sides of the SRAMs,
-and every one of its cells is within the bound like any other. The north margin over the partitions
-holds only repeaters of the calibration bus and two gates, gets no spares and is not covered by the
-bound.
+centroid 42 um from the last east group. The merger is spread along the strip on both sides of the SRAMs,
+and every one of its cells is within the bound like any other. The channels between the partitions and the
+north margin over them hold only port buffers and repeaters of the ADC fan-out, the strobe and heartbeat and
+the calibration bus (558 cells in release 2.0), get no spares and are not covered by the bound. A change
+there is a change of wiring, for which the spares of the strip's nearest group serve at a longer reach.
 
 ================ ======== ============ ================= ======= ===============
-level            groups   spare cells  placed cells      share   farthest cell
+level            groups   spare cells  standard cells    share   farthest cell
 ================ ======== ============ ================= ======= ===============
-``zs_part``      24       264          17,572            1.50%   218.2 um
-``zs_core``      15       165          8,083             2.04%   333.2 um
+``zs_part``      24       264          19,275            1.37%   217.7 um
+``zs_core``      17       187          10,693            1.75%   331.3 um
 ================ ======== ============ ================= ======= ===============
 
-The figures are those of the placed databases of run spares_1, on release 1.1's netlists. The spares
-take 3,483.6 um2 of the partition, 0.32% of its core. The floorplan's 52% counts function cells only,
-since the floorplan is sized before the spares exist, and ``make check-util`` prints the spares' share
-beside it.
+The figures are those of ``make check-spares`` on the final databases of release 2.0 (the standard cells
+count every placed cell but fill). The floorplan's 52% counts function cells only, since the floorplan is
+sized before the spares exist, and ``make check-util`` prints the spares' share beside it.
 
 Placement
 ~~~~~~~~~
