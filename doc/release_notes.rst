@@ -1,4 +1,4 @@
-Release notes of the zero-suppression core 1.2
+Release notes of the zero-suppression core 2.0
 ==============================================
 
 ``zs_core`` is the zero-suppression core of a 32-channel TPC front-end ASIC in IHP SG13G2. It takes 32
@@ -14,30 +14,123 @@ integration needs in "Integration notes".
 Release
 -------
 
-Release 1.2 adds a per-channel mask, CHANNEL_MASK ("Interface of the zero-suppression core", Registers), as
-a functional ECO on the routed databases of release 1.1. Both levels keep 1.1's outline, pins, ports, pin
-order, placement and clock trees, so a chip floorplan and its routes to the block made for 1.1 stay
-valid. ``rtl/`` holds the RTL of 1.1, and the change is the patch ``eco/rtl.patch``, with the bench's in
-``eco/tb.patch`` ("Specification of the zero-suppression core", Channel mask ECO).
+Release 2.0 is a full-layer revision of 1.2. Its RTL has the channel mask of 1.2 in ``rtl/``, both levels
+hold spare cells for a later metal-only change, and the top's clock trunk is rebuilt. The block's abstract
+is that of 1.2: the top's and the partition's outline, port list, pin shapes, layers and pin order are
+unchanged (``make check-abstract``), so a chip floorplan and its routes to the block made for 1.1 or 1.2
+stay valid. ID reads ``0x5A530002`` ("Interface of the zero-suppression core", Registers).
 
-Its run of record, route_8, was made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit ``8d106d6`` with an empty build folder. That make builds 1.1 from its RTL to GDS, signs it off, then
-builds the ECO of each level from 1.1's routed database and signs off the four configurations ``zs_part``,
-``zs_core``, ``zs_part_eco`` and ``zs_core_eco``, with every own script on the ECO'd design. The release
-run, release_1_2, was made by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
-``7f74fbe``, which holds that record, with route_8's build folder. Release 1.2 is commit
-``7f74fbe``. Release 1.1 (commit ``5f3a898``) is built again, and signed off, by every such make,
-and release 1.0 is commit ``03c3e98``. The tables of this note and of "Integration notes" are written by
-``make integration-notes`` from release_1_2.
+Its run of record, route_9, was made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit ``bf8ad70`` with an empty build folder, and the release run, release_2_0, by ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit ``RELEASE_COMMIT``, which holds that record, with
+route_9's build folder. Release 1.2 is commit ``7f74fbe`` and is rebuilt with its ECO by ``make signoff``
+from a clean clone of that commit; release 1.1 is ``5f3a898`` and 1.0 ``03c3e98``. The tables of this note
+and of "Integration notes" are written by ``make integration-notes`` from release_2_0.
 
-============================ =====================================================
-run of the figures below     release_1_2 (release bars, own scripts in the same make)
-run of record                route_8, from commit ``8d106d6``
-release commit               ``7f74fbe``
-============================ =====================================================
-
-Changes from 1.1
+Changes from 1.2
 ----------------
+
+- Function. CHANNEL_MASK is part of the RTL and the bench (``test=mask,hotmask``), with the function of
+  1.2. ID reads ``0x5A530002`` where 1.0 to 1.2 read ``0x5A530001``. The interface now says that the shadow
+  range is words 0 to 11, so a write to COEFF k at or above ``FIR_TAPS`` is refused while a commit is
+  pending, and counts the 16 cycles of the pending flag from the edge that samples the heartbeat at the pins.
+  The bench tests the open review rows M7 to M9 and that count (``test=commit,maskcommit``), and the nine
+  broken copies of the mask are sign-off faults that the bench must catch.
+- Spare cells. Each partition holds 24 groups and the top 17, each a scan flip-flop, a mux2, two nand2, a
+  nor2, an a21oi and two inverters with their tie cells, placed before clock tree synthesis with every
+  input tied and every output open ("Specification of the zero-suppression core", Spare cells). The
+  integration notes give the table. Spare flip-flops take no clock and are on no chain, so the chains and
+  the clock trees carry the function alone.
+- Clock trunk. The top's trunk and H are ``sg13g2_inv_16`` stages every 1,300 um on Metal5 at twice the
+  default spacing, with ``sg13g2_buf_16`` taps, five stages to a partition port where 1.2 had eight
+  ``buf_16`` stages, and the top gives all of Metal4 to signals. The partition ports are at 0.85 to 0.88 ns
+  at the slow corner (1.67 ns in 1.2).
+
+The chip team takes again every hand-off file of both levels: GDS, LEF (the same geometry, new antenna
+areas), Liberty at three corners, netlists, SPEF and the stand-alone SDC. The outline, pins, pin order and
+supply pins stay those of 1.2. ``views/manifest.tsv`` gives the size and SHA-256 of each file.
+
+Signed off
+----------
+
+Both levels pass the sign-off command with every check it runs, each against the limits of its sign-off
+configuration, with the release bars.
+
+.. begin generated sign-off figures
+
+Run release_1_2, from the sign-off runs of both levels.
+
+================================== ================== ======================
+figure                             ``zs_part``        ``zs_core``
+================================== ================== ======================
+verdict                            SIGNOFF PASS       SIGNOFF PASS
+run with the release bars          yes                yes
+checks passed, not applicable      32, 2              33, 1
+worst setup slack                  +0.411 ns          +0.466 ns
+worst hold slack                   +0.035 ns          +0.036 ns
+static drop                        0.078%             0.446%
+DRC violations, LVS                0, pass            0, pass
+clock-pin slew at typical          44.8 ps            46.7 ps
+line and branch coverage           100.00%, 100.00%   100.00%, 100.00%
+mutants caught, in control         93.3%, 90.0%       86.7%, 100.0%
+bench throughput                   320.01 MS/s        320.01 MS/s
+calibration pass-through latency   3 cycles           3 cycles
+die                                1190 x 922.32 um   4889.36 x 1287.32 um
+placed cells                       19,047             10,389
+================================== ================== ======================
+
+.. end generated sign-off figures
+
+The project's own checks cover what the sign-off command does not measure, and ran in the same make as
+release_2_0's sign-off runs: flat timing of both levels linked in ``func`` and ``shift`` at the slow and
+fast corners, the boundary skew and OCV of the top's clock tree, every scan chain shifted flop by flop,
+the scan test followed by reset on the routed netlists, the latencies, unknown values after reset,
+utilization and TopMetal2 spacing, the spare cells, the stricter antenna deck, the bus plan and the
+abstract against 1.2's. The hand-off files are checked by ``make handoff``. Each check's result is in
+"TPC zero-suppression core" (Targets and results).
+
+Not signed off
+--------------
+
+- The bus plan. The top's routed database differs from the specification's "Long buses" plan on seven
+  items. The strobe and heartbeat take two repeaters that the routing stage's repair placed in the central
+  channel, so their longest bit is 3,468 um against 1,900 um, and their top part of 2.10 ns in ``func`` is
+  over the budget's top share of 1.80 ns. Flat timing across both levels is met, but the partition's budget
+  for these inputs is not held at the top. The core reset and the scan chains of ``u_part3`` also route on
+  Metal4, which the top now gives to signals.
+- The mean clock insertion of the top's registers is 2.552 ns at the slow corner, over the 2.5 ns aimed at.
+- The Liberty views are timing models for the chip's STA. Flat timing from the netlists and SPEF of both
+  levels is the reference (``make handoff-timing``).
+- At a release of over 10,000 cells the sign-off command runs neither the kit's extra DRC rules nor the
+  density check, and the block carries no metal fill. Both are left to the chip's fill and full-chip DRC.
+- The supply up to the TopMetal2 strap ends belongs to the chip. The block's static drop of 3% is counted
+  from the strap ends.
+
+Known limitations
+-----------------
+
+- Clock trunk. The partition's own tree takes the middle of its view's latency, 1.65 ns at the slow
+  corner, and the trunk 0.85 to 0.88 ns to a port, so the top's registers, balanced to the partitions',
+  sit at 2.552 ns. Three trunk designs missed 2.5 ns (run record trunk_1). Inner pins of the trunk (the
+  arms' inverter inputs) switch with up to 0.21 ns of slew at the slow corner, where the clock pins of
+  registers, SRAMs and partitions stay within 150 ps at typical.
+- For up to five ``clk`` cycles after ``test_mode`` falls, the partitions and the top run on the data that
+  the scan test left in them, before the reset that the stations carry reaches them. A write to a pedestal,
+  pool or output buffer SRAM in those cycles is possible. The reset empties the pool and the output buffer,
+  and "Interface of the zero-suppression core" asks for the pedestals to be loaded again after a scan test,
+  with ``preset_n`` low together with ``rst_n`` while ``test_mode`` falls.
+- Spare cells. A spare taken by a later ECO fails ``make check-spares`` until that ECO lists it, and the
+  cells in the channels between the partitions and in the north margin are outside the spares' bound.
+- An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
+  The flow does not prevent it, and the sign-off parasitics check is what finds it.
+- The routing refusals are not run in ``make signoff``. They ran on release_1's partition.
+- The surviving mutants and why no output within the bench's limits shows them are listed in "TPC
+  zero-suppression core" (Open items). Two need the 16-bit DAMAGED counter to saturate.
+- One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge) holds only for resets
+  of at least the minimum length in "Interface of the zero-suppression core" (Clocks and resets).
+
+Changes from 1.1 to 1.2
+-----------------------
 
 - Channel mask. CHANNEL_MASK, at word 11 (``0x2C``) of each partition page, masks a partition's channels
   one bit each. A masked channel's samples are never above, so a noisy or dead channel no longer fills its
@@ -115,103 +208,3 @@ netlist, SPEF at three corners and an SDC for each mode and corner that a plain 
 file is listed with its size and SHA-256 in ``views/manifest.tsv``, and the LEF and Liberty views are
 committed under ``views/``.
 
-Signed off
-----------
-
-Both levels pass the sign-off command with every check it runs, each against the limits of its sign-off
-configuration. The table gives the ECO's configurations, ``zs_part_eco`` and ``zs_core_eco``, which the
-hand-off is built from. 1.1's configurations passed in the same make, with 30 and 31 checks.
-
-.. begin generated sign-off figures
-
-Run release_1_2, from the sign-off runs of both levels.
-
-================================== ================== ======================
-figure                             ``zs_part``        ``zs_core``
-================================== ================== ======================
-verdict                            SIGNOFF PASS       SIGNOFF PASS
-run with the release bars          yes                yes
-checks passed, not applicable      32, 2              33, 1
-worst setup slack                  +0.411 ns          +0.466 ns
-worst hold slack                   +0.035 ns          +0.036 ns
-static drop                        0.078%             0.446%
-DRC violations, LVS                0, pass            0, pass
-clock-pin slew at typical          44.8 ps            46.7 ps
-line and branch coverage           100.00%, 100.00%   100.00%, 100.00%
-mutants caught, in control         93.3%, 90.0%       86.7%, 100.0%
-bench throughput                   320.01 MS/s        320.01 MS/s
-calibration pass-through latency   3 cycles           3 cycles
-die                                1190 x 922.32 um   4889.36 x 1287.32 um
-placed cells                       19,047             10,389
-================================== ================== ======================
-
-.. end generated sign-off figures
-
-The project's own checks cover what the sign-off command does not measure, and passed in the same make
-as release_1_2's sign-off runs, on the ECO'd design:
-
-- flat timing of both levels linked, ``func`` and ``shift`` at the slow and fast corners;
-- boundary skew and OCV of the top's clock tree against the 0.4 ns budget;
-- every scan chain of both levels shifted flop by flop in a gate-level simulation (28 chains, 15,641
-  flops);
-- ADC, link and pass-through latencies, unknown values after reset, partition utilization and TopMetal2
-  spacing;
-- the bus plan against the specification's "Long buses" section and the partition budgets against the
-  top's routed paths, with no difference;
-- a scan test with random data followed by reset on the routed netlists of both levels;
-- the stricter antenna deck of the kit's notes on both GDS, with no item.
-
-The hand-off files are checked by ``make handoff``: both levels timed from them alone in OpenSTA are
-within 10 ps of their sign-off runs in every mode and corner, and the pin table of "Integration notes"
-equals the top's LEF.
-
-Not signed off
---------------
-
-- The Liberty views are timing models for the chip's STA. Flat timing from the netlists and SPEF of both
-  levels is the reference, and linked flat it also times paths inside the partition and across its
-  boundary, which neither sign-off run does (``make handoff-timing``). Every flat slack is met.
-- At a release of over 10,000 cells the sign-off command runs neither the kit's extra DRC rules nor the
-  density check, and the block carries no metal fill. Both are left to the chip's fill and full-chip DRC.
-- The supply up to the TopMetal2 strap ends belongs to the chip. The block's static drop of 3% is counted
-  from the strap ends, and "Integration notes" gives the current that each strap end carries.
-
-Known limitations
------------------
-
-- The mean clock insertion at the top's registers at the slow corner is 3.285 ns, 39% of the period,
-  above the 2.5 ns aimed at. The partition's own tree takes 1.62 ns of it (the middle of its view's 1.39 to
-  1.85 ns), and the top's trunk, arms and branches, eight ``buf_16`` stages on default-rule Metal3 and
-  Metal5, 1.66 ns to a partition port. A trial with the H over the output SRAMs on Metal5, five stages to
-  a port and a rule of double width and spacing routed without DRC and reached 2.441 ns, but it sent 16
-  calibration inputs around the channel west of ``u_part1``, and with that corrected its finish stage
-  missed hold by 29 ps (run record route_7). It is not part of 1.1, and the ECO of 1.2 keeps 1.1's clock
-  trees.
-- For up to five ``clk`` cycles after ``test_mode`` falls, the partitions and the top run on the data that
-  the scan test left in them, before the reset that the stations carry reaches them, because the reset
-  synchronizer's output is forced inactive while ``test_mode`` is high. A write to a pedestal, pool or
-  output buffer SRAM in those cycles is possible. Over 20 seeds of ``make scan-reset-gates`` on the routed
-  databases of release_1_2, the output buffer was written 52 times in 17 seeds, and no pedestal or pool
-  write was seen. The reset empties the pool and the output buffer, and "Interface of the zero-suppression
-  core" asks for the pedestals to be loaded again after a scan test.
-- After a scan test ``preset_n`` must be low together with ``rst_n`` while ``test_mode`` falls, which the
-  documents of 1.1 did not ask for. Without it the APB side keeps the state of the last pattern, and a
-  request left pending there holds every later APB access to the core without ``pready`` ("Integration
-  notes", Resets and test mode).
-- An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
-  The flow does not prevent it, and the sign-off parasitics check is what finds it (route_2 had one on
-  ``scan_en``).
-- The routing refusals are not run in ``make signoff``. They ran on release_1's partition, whose layout
-  1.1 keeps, and each damaged input was refused.
-- The top's own logic ends as 10,390 cells against a plan of 11,000, and the partition as 18,927
-  against 16,000 at ``FIR_TAPS`` = 4. Both counts follow from the frozen RTL, and neither level was padded
-  or cut to meet the plan.
-- Eight of the 100 mutants drawn over both levels (30 and 20 at each) are left alive in release_1_2, as in release_1_1 and
-  in 1.0 less the DAMAGED counter's bit 7, which ``test=damage`` catches. Two need the 16-bit DAMAGED
-  counter to saturate (about 65,500 damaged clusters). The other six change nothing that the interface lets
-  an output show, such as a register without reset that is cleared within the minimum reset length, or
-  writes to the output buffer under ``test_mode``, which the reset after a scan test empties before any word
-  is read.
-- One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge) holds only for resets
-  of at least the minimum length in "Interface of the zero-suppression core" (Clocks and resets), so the
-  chip must keep that minimum.

@@ -652,7 +652,7 @@ most 2 x (350 - 10 - h / 2) um apart, where 10 um is left for the spread of a gr
 =================== ============ ============= ======== ============ ======================
 span                width (um)   band (um)     groups   pitch (um)   farthest cell (um)
 =================== ============ ============= ======== ============ ======================
-west                1,692.2      326.2         5        338.4        331.3
+west                1,689.0      326.2         5        337.8        332.0
 each SRAM           685.5        104.5         2        342.7        223.6
 gap between SRAMs   134.1        326.2         1        134.1        230.2
 east                1,688.2      326.2         5        337.6        331.9
