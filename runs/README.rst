@@ -45,6 +45,7 @@ release_1_2 part ECO  release         +0.411    0         +0.035    --        0 
 release_1_2 core ECO  release         +0.466    0         +0.036    --        0     78.23%, 10,389 cells
 spares_1    zs_part   finish (flow)   +0.117    0         +0.049    0         0     57.00%, 19,178 cells
 spares_1    zs_core   placement       +0.516    0         --        0         --    77.74%, 8,083 cells
+trunk_1     zs_core   finish (flow)   +0.408    0         +0.088    0         0     --
 =========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -68,7 +69,8 @@ route_7        574abfa    run of record of 1.1: route_6's layout, bus plan met; 
 release_1_1    5f3a898    release 1.1: release bars and own scripts in one make
 route_8        8d106d6    run of record of 1.2: 1.1 rebuilt, then the channel-mask ECO at both levels
 release_1_2    7f74fbe    release 1.2: four configurations, release bars and own scripts in one make
-spares_1       b287516    spare cell groups at both levels, the partition routed with them
+spares_1       b9394e8    spare cell groups at both levels, the partition routed with them
+trunk_1        b41015a    the top's inverter trunk, five stages to a port; 2.516 ns mean on 1.1's top
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst`` and ``spares_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst`` and ``trunk_1.rst`` in this folder.
