@@ -10,65 +10,56 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 1.2** (commit `7f74fbe`, release run release_1_2; release 1.1 is commit `5f3a898`
-and release 1.0 commit `03c3e98`). Release 1.2 adds a per-channel mask, CHANNEL_MASK at word 11 of each
-partition page, as a functional ECO on the routed databases of 1.1: outline, pins, ports, pin order,
-placement and clock trees of both levels are 1.1's, and the ECO added 118 cells to the partition and 20 to
-the top and moved none. `rtl/` and `tb/` hold 1.1, and `eco/` the patches of the change. It also corrects
-five faults of the 1.1 hand-off (H8 to H12 in `doc/design_review.rst`), among them that `preset_n` must be
-low with `rst_n` while `test_mode` falls. The run of record, route_8, from a clean clone of commit
-`8d106d6` with an empty build folder, and the release run, release_1_2, from a clean clone of
-`7f74fbe` with route_8's build folder, both gave `SIGNOFF PASS` for `zs_part`, `zs_core`, `zs_part_eco`
-and `zs_core_eco`, with every own script passing on the ECO'd design in the same make (route_8's two runs
-of 1.1 found no locked limits beside their folder, see Open items). The clock trees stay as in 1.1, so the shorter trunk and H (H2) stays open. `signoff/pending`
-is empty. The release notes and the integration notes in `doc/` are written from release_1_2, and
-`views/manifest.tsv` gives the size and SHA-256 of every hand-off file of that run.
+**Status: release 2.0, not fully signed off** (commit `RELEASE_COMMIT`, release run release_2_0; run of
+record route_9 from a clean clone of `bf8ad70`). Release 2.0 is a full-layer revision of 1.2: the channel
+mask of 1.2 is in `rtl/` and `tb/`, ID reads `0x5A530002`, both levels hold spare cells for a later
+metal-only change (24 groups in the partition, 17 at the top), and the top's clock trunk is rebuilt with
+five inverting stages to a partition port where 1.2 had eight buffers. The outline, ports, pin shapes,
+layers and pin order of both levels equal 1.2's (`make check-abstract`). Both levels give `SIGNOFF PASS`
+with the release bars, and flat timing closes in `func` and `shift`. Two targets are missed and stand in
+`signoff/pending` or under Open items: the bus plan differs from the specification on seven items (the
+strobe and heartbeat route through the central channel and use 2.10 ns of the top's 1.80 ns share), and
+the top's registers sit at 2.552 ns mean insertion against the 2.5 ns aimed at. Release 1.2 is commit
+`7f74fbe` and is rebuilt, with its ECO, by `make signoff` from a clean clone of that commit; 1.1 is
+`5f3a898` and 1.0 `03c3e98`. The release notes, integration notes, bus plan and manifest in `doc/` and
+`views/` are written from release_2_0.
 
 ## Targets and results
 
-| target | goal | measured | run, commit |
+Every figure is from release_2_0 (commit `RELEASE_COMMIT`) unless the row names another run.
+
+| target | goal | measured | run |
 |---|---|---|---|
-| throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload`, release_1_2, 7f74fbe |
-| calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run, release_1_2, 7f74fbe |
-| bench runs | at most 12, under 40 s | 12 runs, 7.5 s top and 8.2 s partition in Verilator, one after another; two runs carry two tests each (`corereset,apbreset`, `mask,hotmask`) | `signoff` of the ECO, release_1_2, 7f74fbe |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | `zs_core_eco` 26 of 30 and 20 of 20, `zs_part_eco` 28 of 30 and 18 of 20 (as 1.1) | `signoff`, release_1_2, 7f74fbe |
-| line and branch coverage | 90% | lines and branches 100% at both levels of the ECO (2 exclusions with reasons) | `signoff`, release_1_2, 7f74fbe |
-| partition size | about 16,000 cells | 14,837 synthesized from the patched RTL, 17,295 placed (1.1), 19,047 at the end | `signoff` figures, release_1_2, 7f74fbe |
-| top's own size | about 11,000 cells | 5,474 synthesized, 7,925 placed (1.1), 10,389 at the end (off plan) | `signoff` figures, release_1_2, 7f74fbe |
+| throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload` |
+| calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run |
+| bench runs | at most 12, under 40 s | 12 runs, 9.91 s partition and 7.70 s top (sign-off's `rtl_simulation_s`); three runs carry two tests each | `signoff` |
+| line and branch coverage | 90% | 100% and 100% at both levels (2 exclusions with reasons) | `signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 18 of 20, `zs_core` 26 of 30 and 20 of 20; survivors under Open items | `signoff` |
+| faults of the channel mask | each caught | 7 of 7 in `zs_part`, 2 of 2 in `zs_core` (`tests/cases/faults`) | `signoff` `faults` |
+| partition size | about 16,000 cells | 14,737 synthesized, 19,275 at the end with 264 spares | `signoff` figures |
+| top's own size | about 11,000 cells | 5,482 synthesized, 10,693 at the end with 187 spares | `signoff` figures |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
-| partition utilization | 52% | 51.93% at the floorplan, 53.27% placed (1.1, kept by the ECO) | `make size-figures`, release_1_1, 5f3a898 |
-| partition outline | width set by the channel pitch; at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2 | `signoff` goal, release_1_2, 7f74fbe |
-| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2 | `signoff` goal, release_1_2, 7f74fbe |
-| placed setup WNS, slow corner, partition | at least -0.42 ns | +0.450 ns, TNS 0 | placement stage, route_7 (reused by release_1_1), 574abfa |
-| placed setup WNS, slow corner, top | at least -0.42 ns | +0.505 ns, TNS 0 | placement stage, route_7 (reused by release_1_1), 574abfa |
-| global-route overflow after placement | 0 | 0 at both levels | placement stage, route_7 (reused by release_1_1), 574abfa |
-| partition utilization, routed | 52% at the floorplan | 51.93% at the floorplan, 56.91% routed with the ECO (56.74% in 1.1) | release_1_2, 7f74fbe |
-| partition sign-off | SIGNOFF PASS | `zs_part` (1.1) and `zs_part_eco` (1.2) PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_2, 7f74fbe |
-| top sign-off | SIGNOFF PASS | `zs_core` (1.1) and `zs_core_eco` (1.2) PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release`, release_1_2, 7f74fbe |
-| ECO cells added | at most 200 partition, 50 top | 118 and 20 | `signoff` goals, release_1_2, 7f74fbe |
-| ECO cells moved | at most 10 at each level | 0 and 0 (6 and 17 gates of 1.1 removed, 386 and 85 nets rerouted) | `signoff` goals, release_1_2, 7f74fbe |
-| 1.1 layout kept | ports, pins, pin order, outline, placement, clock tree | `frozen` passes at both levels, with the new flops and removed gates listed | `signoff`, release_1_2, 7f74fbe |
-| channel mask | cases E1 to E6 of the review | `test=mask,hotmask` at both levels, RTL and gate level; failed on eight broken copies | `signoff`, release_1_2, 7f74fbe |
-| partition setup / hold slack | 0 or more | +0.411 ns slow / +0.035 ns fast (1.1: +0.412 / +0.038) | `signoff`, release_1_2, 7f74fbe |
-| partition static drop | 1.5% | 0.078% | `signoff`, release_1_2, 7f74fbe |
-| top setup / hold slack | 0 or more | +0.466 ns slow / +0.036 ns fast (1.1: +0.467 / +0.036) | `signoff`, release_1_2, 7f74fbe |
-| top static drop | 1.4% | 0.446% | `signoff`, release_1_2, 7f74fbe |
-| DRC, LVS | clean | 0 and clean at both levels, 1.1 and the ECO | `signoff`, release_1_2, 7f74fbe |
-| clock-pin slew at typical | at most 150 ps | 44.8 ps partition, 46.7 ps top | `signoff`, release_1_2, 7f74fbe |
-| boundary skew and OCV | 0.4 ns | 0.093 + 0.193 = 0.286 ns slow, 0.214 ns typical, 0.163 ns fast | `make clock-skew-core`, release_1_2, 7f74fbe |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,641 flops, all flushed; the 16 new flops of each partition on its chain 2 (601) | `make scan-flush` on the ECO netlists, release_1_2, 7f74fbe |
-| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | no macro enable with `test_mode` high, partitions and top out of reset 7 cycles after `rst_n` rises, first link word the frame-0 header; a damaged partition fails | `test=resets` and `make scan-reset-gates` on the ECO netlists, release_1_2, 7f74fbe |
-| APB after a scan test | every transfer ends within 40 `pclk` cycles | with `preset_n` low too, 8,344 transfers in each of 20 seeds (every register page with word 11, every pedestal loaded), all ended within 8 cycles; `preset_n` held high leaves the first core access without `pready` | `make scan-reset-gates` and `make scan-reset-hang` on the ECO netlists, release_1_2, 7f74fbe |
-| SRAM writes after a scan test | only where the reset or the pedestal reload covers them | between the fall of `test_mode` and each reset, 20 seeds: 52 output buffer writes in 17 seeds, no pedestal or pool write | `make scan-reset-gates` on the ECO netlists, release_1_2, 7f74fbe |
-| flat timing, both levels linked | 0 or more | func +0.480 ns setup slow, +0.032 ns hold fast; shift +7.672 ns setup slow | `make flat-timing`, release_1_2, 7f74fbe |
-| `scan_en` timed in shift | the tester's window at every corner | 10 ns from the mean clock arrival at the top like every input; every input pin 3.12 to 11.50 ns after the clock edge at every corner for both clocks; `clk` and `pclk` in phase, setup and hold; shift setup +7.672 ns top, +12.677 ns partition | `signoff` and `make integration-notes`, release_1_2, 7f74fbe |
-| top clock insertion, slow corner | mean below 2.5 ns | top registers 3.182 to 3.344 ns, mean 3.284 ns, the clock trees of 1.1 (H2, open) | `make clock-skew-core`, release_1_2, 7f74fbe |
-| station drive | each station sized for its planned load | 155 of 588 `sg13g2_sdfrbpq_2`; slowest output 1.655 ns slow (1.0: 1.808 ns), last reset station 0.232 ns (1.0: 0.993 ns) | `make station-drive`, release_1_1, 5f3a898 |
-| long buses | as the specification plans | every planned figure met on the ECO'd top | `make bus-plan`, release_1_2, 7f74fbe |
-| antenna data in the LEF views | gate and diffusion area of every pin that reaches a cell | partition: gate 120, diffusion 56, metal 176 of 178 pins; top: 451, 168 and 633 of 635 (LEF views equal to 1.1's) | `make views`, release_1_2, 7f74fbe |
-| stricter antenna deck | no net over 200 | 0 items on both ECO GDS files | `make antenna-strict`, release_1_2, 7f74fbe |
-| top gate-level simulation | all runs pass | 24 of 24 on the ECO netlists | `signoff`, release_1_2, 7f74fbe |
-| hand-off rebuild | the manifest reproduced | `views/manifest.tsv` of release_1_2 equal to route_8's, GDS and SPEF included | `make handoff`, release_1_2, 7f74fbe |
+| partition utilization | 52% at the floorplan | 52.04% of function cells at the floorplan, spares 0.32% beside it; 57.42% routed | `make check-util`, `signoff` |
+| partition outline | at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2, as 1.2 | `signoff` goal |
+| die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2, as 1.2 | `signoff` goal |
+| abstract of 1.2 | outline, pins, shapes, layers, pin order equal | equal at both levels (178 and 635 pins) | `make check-abstract` |
+| spare cells | 1 to 2% of placed cells, every cell within 350 um of each kind | 264 (1.37%), farthest 217.7 um; top 187 (1.75%), farthest 331.3 um, channels and north margin outside the bound | `make check-spares` |
+| partition sign-off | SIGNOFF PASS | PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release` |
+| top sign-off | SIGNOFF PASS | PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release` |
+| partition setup / hold slack | 0 or more | +0.366 ns slow / +0.033 ns fast | `signoff` |
+| top setup / hold slack | 0 or more | +0.298 ns slow / +0.030 ns fast | `signoff` |
+| partition static drop | 1.5% | 0.069% | `signoff` |
+| top static drop | 1.4% | 0.356% | `signoff` |
+| DRC, LVS | clean | 0 and clean at both levels | `signoff` |
+| clock-pin slew at typical | at most 150 ps | 54.9 ps partition, 48.4 ps top | `signoff` |
+| top clock insertion, slow corner | mean below 2.5 ns | 2.435 to 2.664 ns, mean 2.552 ns (1.2: 3.284 ns); missed, see Open items | `make clock-skew-core` |
+| boundary skew and OCV | 0.4 ns at every corner | 0.320 ns slow, 0.203 ns typical, 0.149 ns fast | `make clock-skew-core` |
+| flat timing, both levels linked | 0 or more | FLAT_FIGURES | `make flat-timing` |
+| long buses | as the specification plans | 7 differences (strobe and heartbeat, core reset, scan chains of `u_part3`); in `signoff/pending` | `make bus-plan` |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 15,641 flops, all flushed; spare flip-flops off the chains | `make scan-flush` |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | RESET_FIGURES | `make scan-reset-gates` |
+| stricter antenna deck | no net over 200 | ANTENNA_FIGURES | `make antenna-strict` |
+| hand-off rebuild | the manifest of the record reproduced | MANIFEST_FIGURES | `make handoff` |
 
 ## Layout of the repository
 
@@ -154,54 +145,42 @@ clean clone of commit `7f74fbe`.
 
 ## Open items
 
-- The top's clock tree is route_5's, eight `buf_16` stages from the pin to a partition port, and its
-  registers sit at 3.285 ns mean at the slow corner, over the 2.5 ns aimed at. The trial of commit
-  `ab36676` (an H over the output SRAMs on Metal5, five stages to a port, double width and spacing) routed
-  without DRC and put them at 2.441 ns, but its global route sent 16 calibration inputs around the channel
-  west of `u_part1`, and with Metal4's full capacity given back at the top, which cured that, the finish
-  stage missed hold by 29 ps and an SRAM output's capacitance limit (run record route_7). It was reverted,
-  and the ECO of 1.2 keeps the clock trees of 1.1, so this stays open (H2).
-- At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
-  is not checked, since the block carries no metal fill.
-- Sized stations reach `sg13g2_sdfrbpq_2`, the kit's strongest scan flip-flop with reset, and the
-  configuration stations that drive six long wires still switch at up to 1.655 ns at the slow corner
-  (`make station-drive`).
+- Bus plan (`signoff/pending`). The top's routed database differs from the specification's "Long buses"
+  plan on seven items. The routing stage's repair put two repeaters of the strobe and heartbeat in the
+  central channel, so their longest bit is 3,468 um against 1,900 um and their top part in `func` is
+  2.10 ns against the budget's top share of 1.80 ns. Flat timing is met. The core reset to three
+  partitions and the top logic (10 to 12%) and the scan chains of `u_part3` (19%) route partly on Metal4,
+  which the top gives to signals in 2.0 to keep the calibration inputs from detouring. The bus plan also
+  measures a bit's length along its cells, not its wire (review row T2).
+- Top clock insertion (H2). The top's registers are balanced to the partitions' registers, which sit at the
+  port plus the middle of the partition view's latency (1.644 ns at the slow corner), so the ports at 0.88
+  ns give a mean of 2.552 ns. Three trunk designs missed 2.5 ns (run record trunk_1, 2.516 ns on 1.1's
+  partition). Inner pins of the trunk switch with up to 0.21 ns of slew at the slow corner (review row T1),
+  while the clock pins stay within 150 ps.
+- H15 and H17 of "Design review" (Review of release 1.2) concern the ECO scripts and are closed in the
+  next ECO: the ECO's antenna margin, start cells and `cells_resized` goal, and `scripts/eco_patch.py`'s
+  handling of loops, undriven nets and Liberty expressions, with the patch kept with the run record.
+- Mutants left alive, each with the reason why no output of a run within the bench's limits shows it:
+  the two DAMAGED saturation mutants (one a level), which need at least 885,000 cycles, about 24 s over
+  the bench's budget; at the top, a capture index bit used only by the other arm of its register, the
+  output buffer's `~test_mode` stuck at 1 (seen only at the macro pins, which sign-off's design check does
+  not let the bench bind to, and every word written under `test_mode` is written again before it is read;
+  `make scan-reset-gates` reads those pins on the routed netlists), and extra ring reads whose data nothing
+  uses; in the partition, `block_owned` of a cluster row without reset (the row clock runs in reset and the
+  bit loads another row's cleared value within the minimum reset length), the baseline's `a_valid` without
+  reset, and a delay tap of the pedestal stage's apply flag, which is constant over a sample period.
+- Spare cells. A spare taken by a later ECO fails `make check-spares` until that ECO lists it. The 558
+  repeaters and port buffers in the channels between the partitions and in the north margin are outside
+  the bound (review rows S1 to S5).
 - For up to five cycles after `test_mode` falls, the partitions and the top run on the state that the scan
   test left, before the reset that the stations carry reaches them, so a write to the pedestal, pool or
-  output buffer SRAMs is possible then. The output buffer is written in most seeds (Targets and results).
-  The reset empties the pool and the output buffer, and the interface asks for the pedestals to be loaded
-  again after a scan test, with `preset_n` low together with `rst_n` while `test_mode` falls.
-- `make route-refusals-bad` is not part of `make signoff`. Its commands ran on release_1's partition, whose
-  layout release 1.1 keeps, each damage refused as it must.
-- An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow. The finish
-  stage's check reads slew, capacitance, fanout, setup and hold but not the parasitics' completeness;
-  sign-off's parasitics check finds it.
-- The bus plan counts a planned layer that carries no wire as a difference, so buses that route alike but
-  not on the same layers need rows of their own (the streams of `u_part1` and `u_part2`).
-- The top's own logic places as 7,925 and ends as 10,390 cells against the plan's 11,000; the partition places as 17,295
-  and ends as 18,927 against 16,000 at `FIR_TAPS` = 4. Neither is padded or cut.
-- Cases of the channel-mask review with no test of their own (rows M7 to M9 of `doc/design_review.rst`):
-  the mask and THRESHOLD taken into use by one commit at the same sample, reads of words 12 to 15 of a
-  partition page, and a mask written just after the pending flag falls. A shadow write to COEFF k at or
-  above `FIR_TAPS` while a commit is pending is refused by the RTL and the model, and no test checks it.
-  "Until 16 cycles after that heartbeat" does not say where the heartbeat is counted, and the bench ends
-  the pending state at least 40 cycles after the heartbeat at the pins.
-- In route_8, the run of record of 1.2, the clone's parent folder held no copy of the locked limits when
-  1.1's two sign-off runs started, so `lock` was not applicable to them; the ECO's runs of route_8 and all
-  four runs of release_1_2 passed it.
-- The ECO checks antennas at the rule's limits and uses the 1.1 flow's repair, which adds diodes within
-  20% of them, only on a violation, since that repair crashed on the top (signal 11 in `setDiodeLoc`). Two
-  of the top's nets stand at 181.6 of 200 in `check_antennas`; the stricter deck passes both GDS files.
-- The eight mutants left alive in release_1_2, the same as in release_1_1 and at `4b42a49`, were each traced through the RTL and the
-  interface, and none has an output that a short run can change. Two need the
-  16-bit DAMAGED counter to reach its saturation, about 65,500 damaged clusters. The other six change
-  nothing that the interface lets an output show: a register that is cleared within the minimum reset
-  length although it has no reset of its own (`block_owned` of one cluster row, the baseline's
-  `a_valid`), a payload stage that equals the one read while strobes are at least 12 cycles apart, an
-  index bit read only with channel 0, SRAM writes under `test_mode` that only a core reset can follow,
-  and extra ring SRAM reads whose data are not used.
-  The scan test at the start of `test=resets` does not catch the one that lets output buffer writes
-  through under `test_mode`: the reset empties every queue, and each word is written again before it is
-  read.
+  output buffer SRAMs is possible then. The reset empties the pool and the output buffer, and the interface
+  asks for the pedestals to be loaded again after a scan test, with `preset_n` low together with `rst_n`
+  while `test_mode` falls.
+- At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
+  is not checked, since the block carries no metal fill.
+- `make route-refusals-bad` and `make station-drive` are not part of `make signoff` and were not run on 2.0.
+- An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow; sign-off's
+  parasitics check finds it.
 - One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
   at least the minimum length of the interface.
