@@ -678,10 +678,11 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-part signoff-core signoff-scripts handoff
 
-# the partition's sign-off runs beside the top's build (by the command itself, so that no second make reads
-# the partition's stamps while the first writes the top's), and the own scripts that read only the layout
-# beside the top's sign-off, with their output in build/signoff_logs. Each level's views come ahead of its
-# sign-off, which compares them with the committed ones.
+# the partition's sign-off runs beside the top's build, and the own scripts that read only the layout beside
+# the top's sign-off. Both sign-off runs are started by the command itself, since two makes that check the
+# same stamps at once can each take the other's half-written stamp as a change (route_9 rebuilt the
+# partition's views twice at once that way). The own scripts write their output to build/signoff_logs.
+# Each level's views come ahead of its sign-off, which compares them with the committed ones.
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
@@ -697,7 +698,8 @@ signoff:
 	{ $(MAKE) --no-print-directory signoff-scripts-layout || echo "failed: signoff-scripts-layout"; } \
 	  > $(SIGNOFF_LOGS)/scripts.log 2>&1 & \
 	wait $$part; echo "== zs_part sign-off"; cat $(SIGNOFF_LOGS)/part.log; \
-	for step in signoff-core signoff-scripts-flat handoff check-abstract; do \
+	$(SIGNOFF_RUN) $(CORE_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/zs_core || failed="$$failed signoff-core"; \
+	for step in signoff-scripts-flat handoff check-abstract; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait; \
