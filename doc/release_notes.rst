@@ -22,7 +22,7 @@ stay valid. ID reads ``0x5A530002`` ("Interface of the zero-suppression core", R
 
 Its run of record, route_9, was made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 commit ``bf8ad70`` with an empty build folder, and the release run, release_2_0, by ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone of commit ``RELEASE_COMMIT``, which holds that record, with
+SIGNOFF_FLAGS=--release`` from a clean clone of commit ``69cee6e``, which holds that record, with
 route_9's build folder. Release 1.2 is commit ``7f74fbe`` and is rebuilt with its ECO by ``make signoff``
 from a clean clone of that commit; release 1.1 is ``5f3a898`` and 1.0 ``03c3e98``. The tables of this note
 and of "Integration notes" are written by ``make integration-notes`` from release_2_0.

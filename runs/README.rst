@@ -46,6 +46,10 @@ release_1_2 core ECO  release         +0.466    0         +0.036    --        0 
 spares_1    zs_part   finish (flow)   +0.117    0         +0.049    0         0     57.00%, 19,178 cells
 spares_1    zs_core   placement       +0.516    0         --        0         --    77.74%, 8,083 cells
 trunk_1     zs_core   finish (flow)   +0.408    0         +0.088    0         0     --
+route_9     zs_part   sign-off        +0.366    0         +0.033    0         0     57.42%, 19,275 cells
+route_9     zs_core   sign-off        +0.298    0         +0.030    0         0     78.30%, 10,693 cells
+release_2_0 zs_part   release         +0.366    0         +0.033    0         0     57.42%, 19,275 cells
+release_2_0 zs_core   release         +0.298    0         +0.030    0         0     78.30%, 10,693 cells
 =========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -71,6 +75,8 @@ route_8        8d106d6    run of record of 1.2: 1.1 rebuilt, then the channel-ma
 release_1_2    7f74fbe    release 1.2: four configurations, release bars and own scripts in one make
 spares_1       b9394e8    spare cell groups at both levels, the partition routed with them
 trunk_1        b41015a    the top's inverter trunk, five stages to a port; 2.516 ns mean on 1.1's top
+route_9        bf8ad70    run of record of 2.0: both levels pass; bus plan missed; a stamp race
+release_2_0    69cee6e    release run of 2.0: both levels pass with the release bars
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst`` and ``trunk_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst`` and ``release_2_0.rst`` in this folder.

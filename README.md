@@ -10,7 +10,7 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 2.0, not fully signed off** (commit `RELEASE_COMMIT`, release run release_2_0; run of
+**Status: release 2.0, not fully signed off** (commit `69cee6e`, release run release_2_0; run of
 record route_9 from a clean clone of `bf8ad70`). Release 2.0 is a full-layer revision of 1.2: the channel
 mask of 1.2 is in `rtl/` and `tb/`, ID reads `0x5A530002`, both levels hold spare cells for a later
 metal-only change (24 groups in the partition, 17 at the top), and the top's clock trunk is rebuilt with
@@ -26,13 +26,13 @@ the top's registers sit at 2.552 ns mean insertion against the 2.5 ns aimed at. 
 
 ## Targets and results
 
-Every figure is from release_2_0 (commit `RELEASE_COMMIT`) unless the row names another run.
+Every figure is from release_2_0 (commit `69cee6e`) unless the row names another run.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload` |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run |
-| bench runs | at most 12, under 40 s | 12 runs, 9.91 s partition and 7.70 s top (sign-off's `rtl_simulation_s`); three runs carry two tests each | `signoff` |
+| bench runs | at most 12, under 40 s | 12 runs, 11.64 s partition and 12.26 s top (sign-off's `rtl_simulation_s`); three runs carry two tests each | `signoff` |
 | line and branch coverage | 90% | 100% and 100% at both levels (2 exclusions with reasons) | `signoff` |
 | mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 18 of 20, `zs_core` 26 of 30 and 20 of 20; survivors under Open items | `signoff` |
 | faults of the channel mask | each caught | 7 of 7 in `zs_part`, 2 of 2 in `zs_core` (`tests/cases/faults`) | `signoff` `faults` |
@@ -54,12 +54,12 @@ Every figure is from release_2_0 (commit `RELEASE_COMMIT`) unless the row names 
 | clock-pin slew at typical | at most 150 ps | 54.9 ps partition, 48.4 ps top | `signoff` |
 | top clock insertion, slow corner | mean below 2.5 ns | 2.435 to 2.664 ns, mean 2.552 ns (1.2: 3.284 ns); missed, see Open items | `make clock-skew-core` |
 | boundary skew and OCV | 0.4 ns at every corner | 0.320 ns slow, 0.203 ns typical, 0.149 ns fast | `make clock-skew-core` |
-| flat timing, both levels linked | 0 or more | FLAT_FIGURES | `make flat-timing` |
+| flat timing, both levels linked | 0 or more | func +0.298 ns setup slow, +0.030 ns hold fast; shift +7.701 ns setup slow, +0.036 ns hold fast | `make flat-timing` |
 | long buses | as the specification plans | 7 differences (strobe and heartbeat, core reset, scan chains of `u_part3`); in `signoff/pending` | `make bus-plan` |
 | scan chains | at most 1,000 flops, one clock | 28 chains, 15,641 flops, all flushed; spare flip-flops off the chains | `make scan-flush` |
-| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | RESET_FIGURES | `make scan-reset-gates` |
-| stricter antenna deck | no net over 200 | ANTENNA_FIGURES | `make antenna-strict` |
-| hand-off rebuild | the manifest of the record reproduced | MANIFEST_FIGURES | `make handoff` |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | 20 seeds, every seed passed: no macro enable with `test_mode` high, every APB transfer ended within 40 `pclk` cycles; between the fall of `test_mode` and the reset, 67 output buffer writes in 18 seeds, no pedestal or pool write; `scan-reset-hang` and the damaged partition fail as they must | `make scan-reset-gates` |
+| stricter antenna deck | no net over 200 | 0 items on both GDS files | `make antenna-strict` |
+| hand-off rebuild | the manifest of the record reproduced | 30 files; the manifest of release_2_0 equals route_9's, GDS and SPEF included | `make handoff` |
 
 ## Layout of the repository
 
