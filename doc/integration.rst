@@ -8,7 +8,7 @@ zero-suppression core".
 
 .. begin generated source
 
-The figures and tables below come from run release_1_2 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
+The figures and tables below come from run release_2_0 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
 
 .. end generated source
 
@@ -61,23 +61,24 @@ partition pin without a buffer between them.
 
 .. begin generated antenna
 
-Run release_1_2, from the LEF views of both levels, which carry the antenna areas of every signal pin.
+Run release_2_0, from the LEF views of both levels, which carry the antenna areas of every signal pin.
 
 ============= =========== ====== ================= ====================== =============================
 level         direction   pins   gate area (um2)   diffusion area (um2)   largest partial metal (um2)
 ============= =========== ====== ================= ====================== =============================
-``zs_core``   input       300    0.3146            none                   10.89
-``zs_core``   input       129    0.1092            none                   7.07
+``zs_core``   input       248    0.3146            none                   10.90
+``zs_core``   input       181    0.1092            none                   6.22
 ``zs_core``   input       22     none              none                   0.14
-``zs_core``   input       12     0.7254            none                   61.01
-``zs_core``   input       8      0.7254            2.0154                 237.10
-``zs_core``   input       2      1.4508            none                   3.20
-``zs_core``   output      152    none              1.4136                 17.49
-``zs_core``   output      8      none              0.2992                 4.99
-``zs_part``   input       73     0.1092            none                   4.35
-``zs_part``   input       45     0.1807            none                   10.89
-``zs_part``   input       1      2.9016            none                   120.01
-``zs_part``   input       1      0.3146            none                   2.54
+``zs_core``   input       16     0.7254            none                   196.43
+``zs_core``   input       4      0.7254            2.0154                 236.44
+``zs_core``   input       1      3.8688            none                   2.72
+``zs_core``   input       1      1.4508            none                   3.12
+``zs_core``   output      152    none              1.4136                 19.06
+``zs_core``   output      8      none              0.2992                 5.18
+``zs_part``   input       61     0.1807            none                   10.70
+``zs_part``   input       57     0.1092            none                   5.12
+``zs_part``   input       1      2.9016            none                   120.74
+``zs_part``   input       1      0.3146            none                   2.80
 ``zs_part``   output      56     none              0.7086                 4.69
 ============= =========== ====== ================= ====================== =============================
 
@@ -111,17 +112,17 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run release_1_2, worst slack of the top.
+Run release_2_0, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
 ======= ======== ====================== ================== ===================== =================
-func    slow     +0.466                 +0.470             +0.100                +0.100
-func    typ      +2.047                 +2.050             +0.067                +0.067
-func    fast     +2.741                 +2.743             +0.036                +0.036
-shift   slow     +7.672                 +7.672             +0.247                +0.192
-shift   typ      +7.940                 +7.940             +0.122                +0.109
-shift   fast     +8.076                 +8.076             +0.049                +0.040
+func    slow     +0.298                 +0.298             +0.211                +0.211
+func    typ      +2.107                 +2.110             +0.101                +0.101
+func    fast     +3.119                 +3.121             +0.030                +0.030
+shift   slow     +7.701                 +7.701             +0.283                +0.217
+shift   typ      +7.956                 +7.956             +0.141                +0.118
+shift   fast     +8.086                 +8.086             +0.060                +0.036
 ======= ======== ====================== ================== ===================== =================
 
 .. end generated hand-off timing
@@ -138,7 +139,7 @@ LEF.
 
 .. begin generated pin table
 
-Run release_1_2, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
+Run release_2_0, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -186,7 +187,7 @@ the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
-Run release_1_2, from the top's LEF abstract.
+Run release_2_0, from the top's LEF abstract.
 
 ===== =========== =============== ============ ============ ===================== ============ ==================
 net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
@@ -210,31 +211,31 @@ corner's 1.08 V takes 11% more current.
 
 .. begin generated strap currents
 
-Run release_1_2, static analysis of the top's sign-off run, 92.60 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 77.17 mA on VDD and 77.17 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+Run release_2_0, static analysis of the top's sign-off run, 92.62 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 77.19 mA on VDD and 77.18 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
 
 ===== =========== ============ ============= =============== ===============
 net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
 ===== =========== ============ ============= =============== ===============
-VSS   TopMetal2   28.00        43.28         2.470           2.734
-VDD   TopMetal2   28.00        76.28         2.979           3.355
-VSS   TopMetal2   28.00        183.28        2.624           3.032
-VDD   TopMetal2   28.00        216.28        3.032           3.436
-VSS   TopMetal2   28.00        323.28        3.369           3.510
+VSS   TopMetal2   28.00        43.28         2.473           2.683
+VDD   TopMetal2   28.00        76.28         2.998           3.313
+VSS   TopMetal2   28.00        183.28        2.626           3.036
+VDD   TopMetal2   28.00        216.28        3.048           3.455
+VSS   TopMetal2   28.00        323.28        3.371           3.518
 VDD   TopMetal2   28.00        356.28        2.811           2.742
-VSS   TopMetal2   28.00        463.28        2.950           2.965
+VSS   TopMetal2   28.00        463.28        2.955           2.967
 VDD   TopMetal2   28.00        496.28        3.268           3.196
-VSS   TopMetal2   28.00        603.28        3.978           3.976
-VDD   TopMetal2   28.00        636.28        4.989           4.879
-VSS   TopMetal2   28.00        743.28        9.096           8.904
-VDD   TopMetal2   28.00        776.28        12.790          12.260
-VSS   TopMetal2   28.00        883.28        7.020           6.963
-VDD   TopMetal2   28.00        916.28        2.337           2.271
-VSS   TopMetal2   28.00        1023.28       2.722           2.703
-VDD   TopMetal2   28.00        1056.28       2.598           2.526
-VSS   TopMetal2   28.00        1163.28       3.689           3.675
-VDD   TopMetal2   28.00        1196.28       3.568           3.465
-VSS   TopMetal2   4.00         1261.87       0.393           0.394
-VDD   TopMetal2   4.00         1267.87       0.333           0.330
+VSS   TopMetal2   28.00        603.28        3.984           3.978
+VDD   TopMetal2   28.00        636.28        4.990           4.880
+VSS   TopMetal2   28.00        743.28        9.108           8.910
+VDD   TopMetal2   28.00        776.28        12.790          12.270
+VSS   TopMetal2   28.00        883.28        7.029           6.967
+VDD   TopMetal2   28.00        916.28        2.334           2.268
+VSS   TopMetal2   28.00        1023.28       2.723           2.702
+VDD   TopMetal2   28.00        1056.28       2.595           2.524
+VSS   TopMetal2   28.00        1163.28       3.692           3.675
+VDD   TopMetal2   28.00        1196.28       3.565           3.463
+VSS   TopMetal2   4.00         1261.87       0.393           0.391
+VDD   TopMetal2   4.00         1267.87       0.341           0.335
 ===== =========== ============ ============= =============== ===============
 
 .. end generated strap currents
@@ -248,14 +249,14 @@ partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run release_1_2 in percent of the 1.2 V of its static analysis.
+Limits of the sign-off configurations, measured in run release_2_0 in percent of the 1.2 V of its static analysis.
 
 =========================== ================= =================== ===================== =============== ============
 level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
 =========================== ================= =================== ===================== =============== ============
-``zs_part``                 TopMetal1 pins    1.5%                0.078%                0.94            18.71
-``zs_core``                 TopMetal2 pins    1.4%                0.446%                5.35            92.60
-both, to a partition cell   TopMetal2 pins    2.9%                0.524% or less        6.29 or less    -
+``zs_part``                 TopMetal1 pins    1.5%                0.069%                0.82            18.73
+``zs_core``                 TopMetal2 pins    1.4%                0.356%                4.28            92.62
+both, to a partition cell   TopMetal2 pins    2.9%                0.425% or less        5.10 or less    -
 =========================== ================= =================== ===================== =============== ============
 
 .. end generated static drop
@@ -280,17 +281,17 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run release_1_2, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run release_2_0, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
 ========== ======== ============ ========== =========== ========== =============
-``clk``    slow     15605        3.091      3.222       3.567      0.476
-``pclk``   slow     56           3.164      3.172       3.180      0.016
-``clk``    typ      15605        2.004      2.091       2.344      0.339
-``pclk``   typ      56           2.045      2.049       2.053      0.008
-``clk``    fast     15605        1.383      1.446       1.649      0.266
-``pclk``   fast     56           1.425      1.428       1.431      0.006
+``clk``    slow     15605        2.340      2.511       2.783      0.444
+``pclk``   slow     56           2.605      2.612       2.631      0.026
+``clk``    typ      15605        1.568      1.675       1.863      0.296
+``pclk``   typ      56           1.689      1.694       1.705      0.016
+``clk``    fast     15605        1.114      1.200       1.347      0.233
+``pclk``   fast     56           1.181      1.184       1.191      0.010
 ========== ======== ============ ========== =========== ========== =============
 
 .. end generated clock insertion
@@ -308,20 +309,20 @@ the output can change at one corner or another.
 
 .. begin generated func windows
 
-Run release_1_2, from the hand-off SDC of ``func``.
+Run release_2_0, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== =============== ===================
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ================================================================== =========== ========== =============== =============== =============== ===================
-``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    3.12 to 6.44    2.01 to 5.22    1.39 to 4.53    3.12 to 4.53
-``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    3.12 to 7.14    2.01 to 5.92    1.39 to 5.23    3.12 to 5.23
-``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    3.12 to 8.08    2.01 to 6.85    1.39 to 6.17    1.39 to 8.08
-``link_data[31:0]`` ``link_valid``                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    1.39 to 8.48
-``link_ready``                                                     input       ``clk``    3.12 to 6.74    2.01 to 5.52    1.39 to 4.83    3.12 to 4.83
-``scan_out[26:0]``                                                 output      ``clk``    3.12 to 8.48    2.01 to 7.25    1.39 to 6.57    1.39 to 8.48
-``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   3.01 to 26.50
-``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   1.36 to 28.33
-``scan_out[27]``                                                   output      ``pclk``   3.01 to 28.33   1.95 to 27.15   1.36 to 26.50   1.36 to 28.33
+``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    2.42 to 5.68    1.60 to 4.76    1.14 to 4.26    2.42 to 4.26
+``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    2.42 to 6.38    1.60 to 5.46    1.14 to 4.96    2.42 to 4.96
+``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    2.42 to 7.31    1.60 to 6.40    1.14 to 5.89    1.14 to 7.31
+``link_data[31:0]`` ``link_valid``                                 output      ``clk``    2.42 to 7.71    1.60 to 6.80    1.14 to 6.29    1.14 to 7.71
+``link_ready``                                                     input       ``clk``    2.42 to 5.98    1.60 to 5.06    1.14 to 4.56    2.42 to 4.56
+``scan_out[26:0]``                                                 output      ``clk``    2.42 to 7.71    1.60 to 6.80    1.14 to 6.29    1.14 to 7.71
+``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   2.48 to 27.74   1.61 to 26.78   1.12 to 26.24   2.48 to 26.24
+``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   2.48 to 27.74   1.61 to 26.78   1.12 to 26.24   1.12 to 27.74
+``scan_out[27]``                                                   output      ``pclk``   2.48 to 27.74   1.61 to 26.78   1.12 to 26.24   1.12 to 27.74
 ================================================================== =========== ========== =============== =============== =============== ===================
 
 .. end generated func windows
@@ -333,16 +334,16 @@ windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run release_1_2, from the hand-off SDC of ``shift``.
+Run release_2_0, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== =============== ===================
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ==================== =========== ========== =============== =============== =============== ===================
-``scan_in[26:0]``    input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.53   3.12 to 11.53
-``scan_out[26:0]``   output      ``clk``    3.12 to 33.44   2.01 to 32.22   1.39 to 31.53   1.39 to 33.44
-``scan_in[27]``      input       ``pclk``   3.01 to 13.33   1.95 to 12.15   1.36 to 11.50   3.01 to 11.50
-``scan_out[27]``     output      ``pclk``   3.01 to 33.33   1.95 to 32.15   1.36 to 31.50   1.36 to 33.33
-``scan_en``          input       ``clk``    3.12 to 13.44   2.01 to 12.22   1.39 to 11.53   3.12 to 11.53
+``scan_in[26:0]``    input       ``clk``    2.42 to 12.68   1.60 to 11.76   1.14 to 11.26   2.42 to 11.26
+``scan_out[26:0]``   output      ``clk``    2.42 to 32.68   1.60 to 31.76   1.14 to 31.26   1.14 to 32.68
+``scan_in[27]``      input       ``pclk``   2.48 to 12.74   1.61 to 11.78   1.12 to 11.24   2.48 to 11.24
+``scan_out[27]``     output      ``pclk``   2.48 to 32.74   1.61 to 31.78   1.12 to 31.24   1.12 to 32.74
+``scan_en``          input       ``clk``    2.42 to 12.68   1.60 to 11.76   1.14 to 11.26   2.42 to 11.26
 ==================== =========== ========== =============== =============== =============== ===================
 
 .. end generated shift windows
@@ -354,14 +355,14 @@ for every pin of both clocks.
 
 .. begin generated tester windows
 
-Run release_1_2, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
+Run release_2_0, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
 
 ========== ==================== ======================
 clock      inputs change (ns)   outputs strobed (ns)
 ========== ==================== ======================
-``clk``    3.12 to 11.53        33.44 to 41.39
-``pclk``   3.01 to 11.50        33.33 to 41.36
-both       3.12 to 11.50        33.44 to 41.36
+``clk``    2.42 to 11.26        32.68 to 41.14
+``pclk``   2.48 to 11.24        32.74 to 41.12
+both       2.48 to 11.24        32.74 to 41.12
 ========== ==================== ======================
 
 .. end generated tester windows
@@ -412,35 +413,35 @@ clock domain and one level, and each has its own pins. The chains of the four pa
 
 .. begin generated scan chains
 
-Run release_1_2, from the scan chain reports of both levels.
+Run release_2_0, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin
 ======= ====================== ========== ======= ================= ==================
-0       ``u_part0``, chain 0   ``clk``    585     ``scan_in[0]``    ``scan_out[0]``
-1       ``u_part0``, chain 1   ``clk``    585     ``scan_in[1]``    ``scan_out[1]``
-2       ``u_part0``, chain 2   ``clk``    601     ``scan_in[2]``    ``scan_out[2]``
-3       ``u_part0``, chain 3   ``clk``    585     ``scan_in[3]``    ``scan_out[3]``
-4       ``u_part0``, chain 4   ``clk``    585     ``scan_in[4]``    ``scan_out[4]``
-5       ``u_part0``, chain 5   ``clk``    581     ``scan_in[5]``    ``scan_out[5]``
-6       ``u_part1``, chain 0   ``clk``    585     ``scan_in[6]``    ``scan_out[6]``
-7       ``u_part1``, chain 1   ``clk``    585     ``scan_in[7]``    ``scan_out[7]``
-8       ``u_part1``, chain 2   ``clk``    601     ``scan_in[8]``    ``scan_out[8]``
-9       ``u_part1``, chain 3   ``clk``    585     ``scan_in[9]``    ``scan_out[9]``
-10      ``u_part1``, chain 4   ``clk``    585     ``scan_in[10]``   ``scan_out[10]``
-11      ``u_part1``, chain 5   ``clk``    581     ``scan_in[11]``   ``scan_out[11]``
-12      ``u_part2``, chain 0   ``clk``    585     ``scan_in[12]``   ``scan_out[12]``
-13      ``u_part2``, chain 1   ``clk``    585     ``scan_in[13]``   ``scan_out[13]``
-14      ``u_part2``, chain 2   ``clk``    601     ``scan_in[14]``   ``scan_out[14]``
-15      ``u_part2``, chain 3   ``clk``    585     ``scan_in[15]``   ``scan_out[15]``
-16      ``u_part2``, chain 4   ``clk``    585     ``scan_in[16]``   ``scan_out[16]``
-17      ``u_part2``, chain 5   ``clk``    581     ``scan_in[17]``   ``scan_out[17]``
-18      ``u_part3``, chain 0   ``clk``    585     ``scan_in[18]``   ``scan_out[18]``
-19      ``u_part3``, chain 1   ``clk``    585     ``scan_in[19]``   ``scan_out[19]``
-20      ``u_part3``, chain 2   ``clk``    601     ``scan_in[20]``   ``scan_out[20]``
-21      ``u_part3``, chain 3   ``clk``    585     ``scan_in[21]``   ``scan_out[21]``
-22      ``u_part3``, chain 4   ``clk``    585     ``scan_in[22]``   ``scan_out[22]``
-23      ``u_part3``, chain 5   ``clk``    581     ``scan_in[23]``   ``scan_out[23]``
+0       ``u_part0``, chain 0   ``clk``    587     ``scan_in[0]``    ``scan_out[0]``
+1       ``u_part0``, chain 1   ``clk``    587     ``scan_in[1]``    ``scan_out[1]``
+2       ``u_part0``, chain 2   ``clk``    587     ``scan_in[2]``    ``scan_out[2]``
+3       ``u_part0``, chain 3   ``clk``    587     ``scan_in[3]``    ``scan_out[3]``
+4       ``u_part0``, chain 4   ``clk``    587     ``scan_in[4]``    ``scan_out[4]``
+5       ``u_part0``, chain 5   ``clk``    587     ``scan_in[5]``    ``scan_out[5]``
+6       ``u_part1``, chain 0   ``clk``    587     ``scan_in[6]``    ``scan_out[6]``
+7       ``u_part1``, chain 1   ``clk``    587     ``scan_in[7]``    ``scan_out[7]``
+8       ``u_part1``, chain 2   ``clk``    587     ``scan_in[8]``    ``scan_out[8]``
+9       ``u_part1``, chain 3   ``clk``    587     ``scan_in[9]``    ``scan_out[9]``
+10      ``u_part1``, chain 4   ``clk``    587     ``scan_in[10]``   ``scan_out[10]``
+11      ``u_part1``, chain 5   ``clk``    587     ``scan_in[11]``   ``scan_out[11]``
+12      ``u_part2``, chain 0   ``clk``    587     ``scan_in[12]``   ``scan_out[12]``
+13      ``u_part2``, chain 1   ``clk``    587     ``scan_in[13]``   ``scan_out[13]``
+14      ``u_part2``, chain 2   ``clk``    587     ``scan_in[14]``   ``scan_out[14]``
+15      ``u_part2``, chain 3   ``clk``    587     ``scan_in[15]``   ``scan_out[15]``
+16      ``u_part2``, chain 4   ``clk``    587     ``scan_in[16]``   ``scan_out[16]``
+17      ``u_part2``, chain 5   ``clk``    587     ``scan_in[17]``   ``scan_out[17]``
+18      ``u_part3``, chain 0   ``clk``    587     ``scan_in[18]``   ``scan_out[18]``
+19      ``u_part3``, chain 1   ``clk``    587     ``scan_in[19]``   ``scan_out[19]``
+20      ``u_part3``, chain 2   ``clk``    587     ``scan_in[20]``   ``scan_out[20]``
+21      ``u_part3``, chain 3   ``clk``    587     ``scan_in[21]``   ``scan_out[21]``
+22      ``u_part3``, chain 4   ``clk``    587     ``scan_in[22]``   ``scan_out[22]``
+23      ``u_part3``, chain 5   ``clk``    587     ``scan_in[23]``   ``scan_out[23]``
 24      top                    ``clk``    499     ``scan_in[24]``   ``scan_out[24]``
 25      top                    ``clk``    499     ``scan_in[25]``   ``scan_out[25]``
 26      top                    ``clk``    499     ``scan_in[26]``   ``scan_out[26]``
@@ -498,26 +499,26 @@ path, so the Liberty views do not show them, and they are in the netlists and GD
 
 .. begin generated spare cells
 
-Run spares_1, from the tables of ``make check-spares``.
+Run release_2_0, from the tables of ``make check-spares``.
 
 ====================== ======= ========= =========
 cell                   use     zs_part   zs_core
 ====================== ======= ========= =========
-``sg13g2_sdfrbpq_1``   flop    24        15
-``sg13g2_mux2_1``      mux     24        15
-``sg13g2_nand2_1``     nand    48        30
-``sg13g2_nor2_1``      nor     24        15
-``sg13g2_a21oi_1``     aoi     24        15
-``sg13g2_inv_1``       inv     48        30
-``sg13g2_tielo``       tielo   48        30
-``sg13g2_tiehi``       tiehi   24        15
+``sg13g2_sdfrbpq_1``   flop    24        17
+``sg13g2_mux2_1``      mux     24        17
+``sg13g2_nand2_2``     nand    48        34
+``sg13g2_nor2_2``      nor     24        17
+``sg13g2_a21oi_2``     aoi     24        17
+``sg13g2_inv_1``       inv     48        34
+``sg13g2_tielo``       tielo   48        34
+``sg13g2_tiehi``       tiehi   24        17
 ====================== ======= ========= =========
 
 ============= ======== ========================= =========================================
 level         groups   share of standard cells   farthest cell from a spare of each kind
 ============= ======== ========================= =========================================
-``zs_part``   24       1.38% of 19178            218.4 um, bound 350 um
-``zs_core``   15       2.04% of 8083             333.2 um, bound 350 um
+``zs_part``   24       1.37% of 19275            217.7 um, bound 350 um
+``zs_core``   17       1.75% of 10693            331.3 um, bound 350 um
 ============= ======== ========================= =========================================
 
 .. end generated spare cells

@@ -58,7 +58,7 @@ configuration, with the release bars.
 
 .. begin generated sign-off figures
 
-Run release_1_2, from the sign-off runs of both levels.
+Run release_2_0, from the sign-off runs of both levels.
 
 ================================== ================== ======================
 figure                             ``zs_part``        ``zs_core``
@@ -66,17 +66,17 @@ figure                             ``zs_part``        ``zs_core``
 verdict                            SIGNOFF PASS       SIGNOFF PASS
 run with the release bars          yes                yes
 checks passed, not applicable      32, 2              33, 1
-worst setup slack                  +0.411 ns          +0.466 ns
-worst hold slack                   +0.035 ns          +0.036 ns
-static drop                        0.078%             0.446%
+worst setup slack                  +0.366 ns          +0.298 ns
+worst hold slack                   +0.033 ns          +0.030 ns
+static drop                        0.069%             0.356%
 DRC violations, LVS                0, pass            0, pass
-clock-pin slew at typical          44.8 ps            46.7 ps
+clock-pin slew at typical          54.9 ps            48.4 ps
 line and branch coverage           100.00%, 100.00%   100.00%, 100.00%
 mutants caught, in control         93.3%, 90.0%       86.7%, 100.0%
 bench throughput                   320.01 MS/s        320.01 MS/s
 calibration pass-through latency   3 cycles           3 cycles
 die                                1190 x 922.32 um   4889.36 x 1287.32 um
-placed cells                       19,047             10,389
+placed cells                       19,275             10,693
 ================================== ================== ======================
 
 .. end generated sign-off figures
