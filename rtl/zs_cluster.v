@@ -16,6 +16,8 @@ module zs_cluster (
   output desc_valid,
   output [37:0] desc_data,
   input desc_ready,
+  input [8:0] read_address,
+  output read_wait,
   output damaged_inc,
   output lost_inc,
   output [6:0] free_blocks);
@@ -33,6 +35,8 @@ module zs_cluster (
   wire [5:0] row_length [0:7];
   wire [17:0] row_position [0:7];
   wire row_continued [0:7];
+  wire row_held [0:7];
+  wire [9:0] row_held_level [0:7];
 
   wire [1:0] state = row_state[in_channel];
   wire owned = row_owned[in_channel];
@@ -41,6 +45,8 @@ module zs_cluster (
   wire [5:0] length = row_length[in_channel];
   wire [17:0] position = row_position[in_channel];
   wire continued = row_continued[in_channel];
+  wire held = row_held[in_channel];
+  wire [9:0] held_level = row_held_level[in_channel];
 
   reg [1:0] next_state;
   wire next_owned;
@@ -49,6 +55,7 @@ module zs_cluster (
   wire [5:0] next_length;
   wire [17:0] next_position;
   wire next_continued;
+  wire next_held;
   wire row_write = in_valid && (in_member || state != IDLE);
 
   genvar c;
@@ -63,6 +70,8 @@ module zs_cluster (
       reg [5:0] stored;
       reg [17:0] first_position;
       reg part;
+      reg pending;
+      reg [9:0] pending_level;
 
       // the gate is open in reset, so the row also resets when rst_n is low from the start without an edge
       zs_clock_gate u_gate (
@@ -80,6 +89,8 @@ module zs_cluster (
           stored <= 6'd0;
           first_position <= 18'd0;
           part <= 1'b0;
+          pending <= 1'b0;
+          pending_level <= 10'd0;
         end else begin
           state_bits <= next_state;
           block_owned <= next_owned;
@@ -88,6 +99,8 @@ module zs_cluster (
           stored <= next_length;
           first_position <= next_position;
           part <= next_continued;
+          pending <= next_held;
+          pending_level <= in_level;
         end
 
       assign row_state[c] = state_bits;
@@ -97,15 +110,15 @@ module zs_cluster (
       assign row_length[c] = stored;
       assign row_position[c] = first_position;
       assign row_continued[c] = part;
+      assign row_held[c] = pending;
+      assign row_held_level[c] = pending_level;
     end
   endgenerate
 
-  // pool and descriptor resources
+  // pool state
   reg [63:0] free_map;
   reg [6:0] free_count;
-  reg [4:0] descriptor_count;
   wire block_free = free_count != 7'd0;
-  wire descriptor_free = !descriptor_count[4];
 
   // lowest free block
   wire [63:0] below1 = {free_map[62:0], 1'b0};
@@ -127,29 +140,44 @@ module zs_cluster (
   end
 
   // decision for one sample
-  // an open cluster always owns its write block, and a block owned outside a cluster is still at offset 0
+  // an open cluster always owns its write block, and a block owned outside a cluster is still at offset 0.
+  // A member for the last slot with no free block is held in the row instead of written, and from then on
+  // each sample of the run writes the one held before it, so the block for the next member is taken, or
+  // found missing, when that member comes.
   wire member = in_valid && in_member;
   wire [5:0] write_block = owned ? pointer[8:3] : new_block;
   wire [2:0] write_offset = owned ? pointer[2:0] : 3'd0;
   wire at_end = write_offset == 3'd7;
-  wire room = block_free || (owned && !at_end);
+  wire held_at_end = pointer[2:0] == 3'd7;
   wire start = member && (state == IDLE || state == SPLIT);
   wire extend = member && state == OPEN;
-  wire start_stored = start && descriptor_free && room;
-  wire extend_stored = extend && room;
+
+  // direct writes
+  wire start_stored = start && !held && (owned || block_free);
+  wire extend_stored = extend && !held && (!at_end || block_free);
   wire store = start_stored || extend_stored;
   wire link = store && at_end;
-  wire take = link || (start_stored && !owned);
-  wire lost = start && !(descriptor_free && room);
-  wire damaged = extend && !room;
-  wire complete = extend_stored && length == 6'd55;
+  wire hold = extend && !held && at_end && !block_free;
+
+  // writes of a held member
+  wire flush = held && in_valid;
+  wire held_blocked = held && member && held_at_end && !block_free;
+  wire held_next = held && member && !held_blocked;
+  wire held_link = held_next && held_at_end;
+  wire held_start = held_link && state == SPLIT;
+
+  wire take = link || (start_stored && !owned) || held_link;
+  wire lost = (start && !held && !(owned || block_free)) || (held_blocked && state == SPLIT);
+  wire damaged = held_blocked && state == OPEN;
+  wire accepted = extend && !damaged;
+  wire complete = accepted && length == 6'd55;
   wire run_end = in_valid && !in_member && state == OPEN;
   wire close = run_end || damaged || complete;
 
   always @*
     if (!member)
       next_state = IDLE;
-    else if (start_stored)
+    else if (start_stored || held_start)
       next_state = OPEN;
     else if (lost || damaged)
       next_state = DROP;
@@ -161,31 +189,35 @@ module zs_cluster (
   // row update
   // the block taken at the last slot stays with the channel when the run ends there, for its next cluster
   wire [8:0] advanced = at_end ? {new_block, 3'd0} : {write_block, write_offset + 3'd1};
+  wire [8:0] held_advanced = held_at_end ? {new_block, 3'd0} : pointer + 9'd1;
 
-  assign next_owned = store || (owned && !damaged && !(run_end && pointer[2:0] != 3'd0));
-  assign next_pointer = store ? advanced : pointer;
-  assign next_first = start_stored ? write_block : first;
-  assign next_length = start_stored ? 6'd1 : extend_stored ? length + 6'd1 : length;
-  assign next_position = start_stored ? {in_index, in_frame} : position;
-  assign next_continued = start_stored ? state == SPLIT : continued;
+  assign next_held = hold || held_next;
+  assign next_owned = held ? held_next : store || hold || (owned && !(run_end && pointer[2:0] != 3'd0));
+  assign next_pointer = held_next ? held_advanced : store ? advanced : pointer;
+  assign next_first = start_stored ? write_block : held_start ? new_block : first;
+  assign next_length = start_stored || held_start ? 6'd1 : accepted ? length + 6'd1 : length;
+  assign next_position = start_stored || held_start ? {in_index, in_frame} : position;
+  assign next_continued = start_stored || held_start ? state == SPLIT : continued;
 
   // descriptor queue
-  reg [4:0] write_pointer;
-  reg [4:0] read_pointer;
-  wire [37:0] queue_entry [0:15];
+  // a cluster holds a block of its own from its first sample until the readout has taken its descriptor,
+  // so 64 entries never fill while a block is free
+  reg [6:0] write_pointer;
+  reg [6:0] read_pointer;
+  wire [37:0] queue_entry [0:63];
   wire [5:0] close_length = complete ? 6'd56 : length;
   wire [37:0] closed = {in_channel, first, 3'd0, close_length, position, continued, damaged};
   wire pop = desc_valid && desc_ready;
 
   generate
-    for (c = 0; c < 16; c = c + 1) begin : queue
-      localparam [3:0] SLOT = c;
+    for (c = 0; c < 64; c = c + 1) begin : queue
+      localparam [5:0] SLOT = c;
       wire entry_clock;
       reg [37:0] entry;
 
       zs_clock_gate u_gate (
         .clk(clk),
-        .enable((close && write_pointer[3:0] == SLOT) || !rst_n),
+        .enable((close && write_pointer[5:0] == SLOT) || !rst_n),
         .scan_en(scan_en),
         .gclk(entry_clock));
 
@@ -201,19 +233,17 @@ module zs_cluster (
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_pointer <= 5'd0;
-      read_pointer <= 5'd0;
-      descriptor_count <= 5'd0;
+      write_pointer <= 7'd0;
+      read_pointer <= 7'd0;
     end else begin
       if (close)
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_pointer + 7'd1;
       if (pop)
-        read_pointer <= read_pointer + 5'd1;
-      descriptor_count <= descriptor_count + {4'd0, start_stored} - {4'd0, pop};
+        read_pointer <= read_pointer + 7'd1;
     end
 
   assign desc_valid = write_pointer != read_pointer;
-  assign desc_data = queue_entry[read_pointer[3:0]];
+  assign desc_data = queue_entry[read_pointer[5:0]];
 
   // free blocks
   wire [63:0] taken = take ? lowest : 64'd0;
@@ -241,15 +271,30 @@ module zs_cluster (
       damaged_pulse <= 1'b0;
       lost_pulse <= 1'b0;
     end else begin
-      write_enable <= store;
+      write_enable <= store || flush;
       damaged_pulse <= damaged;
       lost_pulse <= lost;
     end
 
-  always @(posedge clk) begin
-    write_address <= {write_block, write_offset};
-    write_data <= {link ? new_block : 6'd0, in_level};
-  end
+  always @(posedge clk)
+    if (flush) begin
+      write_address <= pointer;
+      write_data <= {held_link ? new_block : 6'd0, held_level};
+    end else begin
+      write_address <= {write_block, write_offset};
+      write_data <= {link ? new_block : 6'd0, in_level};
+    end
+
+  // a read of a held member, or of a slot written at this edge, waits
+  wire [7:0] held_hits;
+
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : held_read
+      assign held_hits[c] = row_held[c] && row_pointer[c] == read_address;
+    end
+  endgenerate
+
+  assign read_wait = |held_hits || (write_enable && write_address == read_address);
 
   // pool checks
   // they hold from the partition's first reset on, since rst_n arrives through station flops that start
@@ -269,8 +314,12 @@ module zs_cluster (
         assert (!free_map[free_block]);
       if (extend)
         assert (owned);
-      if (start && owned)
+      if (held && state == SPLIT)
+        assert (pointer[2:0] == 3'd7);
+      if (start && owned && !held)
         assert (pointer[2:0] == 3'd0);
+      if (close)
+        assert (write_pointer - read_pointer != 7'd64);
       if (write_enable)
         assert (!free_map[write_address[8:3]]);
     end

@@ -203,6 +203,7 @@ module zs_part #(
     wire [8:0]  ring_wr_addr;
     wire [15:0] ring_wr_data;
     wire        ring_rd_en;
+    wire        ring_rd_wait;
     wire [8:0]  ring_rd_addr;
     wire [15:0] ring_rd_data;
     wire        free_valid;
@@ -229,6 +230,8 @@ module zs_part #(
         .desc_valid   (desc_valid),
         .desc_data    (desc_data),
         .desc_ready   (desc_ready),
+        .read_address (ring_rd_addr),
+        .read_wait    (ring_rd_wait),
         .damaged_inc  (damaged_inc),
         .lost_inc     (lost_inc),
         .free_blocks  (free_blocks)
@@ -271,6 +274,7 @@ module zs_part #(
         .ring_rd_en   (ring_rd_en),
         .ring_rd_addr (ring_rd_addr),
         .ring_rd_data (ring_rd_data),
+        .ring_rd_wait (ring_rd_wait),
         .free_valid   (free_valid),
         .free_block   (free_block),
         .stream_data  (stream_data),

@@ -8,6 +8,7 @@ module zs_readout (
   output ring_rd_en,
   output [8:0] ring_rd_addr,
   input [15:0] ring_rd_data,
+  input ring_rd_wait,
   output free_valid,
   output [5:0] free_block,
   output [31:0] stream_data,
@@ -60,7 +61,7 @@ module zs_readout (
   // issue
   wire last_read = remaining == 6'd1;
   wire read_completes = last_read || slot == 2'd2;
-  wire issue_read = busy && !link_wait && (space || !read_completes);
+  wire issue_read = busy && !link_wait && !ring_rd_wait && (space || !read_completes);
   wire issue_header = !busy && desc_valid && space;
   wire [5:0] address_block = link_load ? ring_rd_data[15:10] : read_block;
   wire block_end = read_offset == 3'd7;
