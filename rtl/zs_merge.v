@@ -39,7 +39,8 @@ module zs_merge (
     reg        heartbeat_q;
     reg [15:0] frame_q;
     reg [15:0] header_frame_q;
-    reg [15:0] headers_owed_q;
+    reg [63:0] headers_owed_q;
+    reg        header_due_q;
     reg        first_header_q;
 
     // cluster being sent
@@ -102,7 +103,7 @@ module zs_merge (
     wire       credit_ok = ~credit_q[2];
     wire       finished_early = header_arrives & early_data_q & length_upto3;
     wire       idle = ~active_q | finished_early;
-    wire       header_due = headers_owed_q != 16'd0;
+    wire       header_due = header_due_q;
     wire [2:0] complete_pick = round_robin(queue_complete, last_served_q);
     wire [2:0] write_pick = round_robin(queue_write, last_served_q);
 
@@ -137,23 +138,30 @@ module zs_merge (
     end
 
     // frame headers
+    // the count of waiting headers is wide enough that no stall of the link can wrap it
+    wire owed_up = heartbeat_q & ~frame_go;
+    wire owed_down = frame_go & ~heartbeat_q;
+    wire owed_last = headers_owed_q == 64'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             heartbeat_q <= 1'b0;
             frame_q <= 16'd0;
             header_frame_q <= 16'd0;
-            headers_owed_q <= 16'd1;
+            headers_owed_q <= 64'd1;
+            header_due_q <= 1'b1;
             first_header_q <= 1'b1;
         end else begin
             heartbeat_q <= adc_strobe & adc_heartbeat;
             if (heartbeat_q) begin
                 frame_q <= frame_q + 16'd1;
             end
-            if (heartbeat_q && !frame_go) begin
-                headers_owed_q <= headers_owed_q + 16'd1;
-            end else if (frame_go && !heartbeat_q) begin
-                headers_owed_q <= headers_owed_q - 16'd1;
+            if (owed_up) begin
+                headers_owed_q <= headers_owed_q + 64'd1;
+            end else if (owed_down) begin
+                headers_owed_q <= headers_owed_q - 64'd1;
             end
+            header_due_q <= owed_up | (header_due_q & ~(owed_down & owed_last));
             if (frame_go) begin
                 header_frame_q <= header_frame_q + 16'd1;
                 first_header_q <= 1'b0;
