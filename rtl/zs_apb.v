@@ -26,7 +26,7 @@ module zs_apb (
     input  wire [15:0] bus_rdata
 );
 
-    localparam [31:0] CHIP_ID = 32'h5A53_0002;
+    localparam [31:0] CHIP_ID = 32'h5A53_0003;
 
     localparam [1:0] APB_IDLE = 2'd0;
     localparam [1:0] APB_WAIT = 2'd1;
@@ -49,13 +49,18 @@ module zs_apb (
         .rst_sync_n (apb_rst_n)
     );
 
-    // low while the core is in reset and for two pclk cycles after it
-    zs_reset_sync u_core_up_sync (
-        .clk        (pclk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (core_up)
+    // the core reset seen two pclk edges late in both directions, so that every flop of the bridge
+    // decides on the same value at an edge. It has no reset, so that it follows rst_n through an APB reset.
+    wire rst_n_seen;
+
+    zs_sync u_core_up_sync (
+        .clk   (pclk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (rst_n_seen)
     );
+
+    assign core_up = rst_n_seen | test_mode;
 
     // request held stable while req_flag_q is high, max delay path into the core domain
     reg        req_flag_q;
@@ -103,6 +108,7 @@ module zs_apb (
         end else begin
             case (apb_state)
                 APB_IDLE: begin
+                    req_flag_q <= 1'b0;
                     if (access) begin
                         if (!to_core) begin
                             pready_q <= 1'b1;
@@ -136,6 +142,7 @@ module zs_apb (
                     end
                 end
                 default: begin
+                    req_flag_q <= 1'b0;
                     pready_q <= 1'b0;
                     pslverr_q <= 1'b0;
                     if (!ack_seen) begin

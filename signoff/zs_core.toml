@@ -72,7 +72,7 @@ reason = "The 13-bit sum of the 12-bit baseline and the oldest live 9-bit update
 [[coverage.exclude]]
 module = "zs_apb"
 text = ["else if (!ack_seen) begin"]
-reason = "ack_seen is high in APB_IDLE only after a request that the APB side stopped waiting for, and core_up is then low. An APB reset clears the acknowledge synchronizer and holds it until two pclk edges after preset_n rises, while the core side drops ack_flag_q within three clk cycles of the request falling. The APB side gives up on core_up falling, which follows rst_n at once; the reset stations clear ack_flag_q five clk cycles later, so ack_seen is low again within three pclk cycles of rst_n falling, while core_up stays low for the at least four pclk cycles of rst_n low and two pclk edges more."
+reason = "ack_seen is high in APB_IDLE only when an acknowledge reaches the APB side after it gave up waiting for the core on core_up low, since every other way out of APB_WAIT passes APB_DRAIN until ack_seen falls. An APB reset clears the acknowledge synchronizer and holds it until two pclk edges after preset_n rises, while the core side drops ack_flag_q within three clk cycles of the request falling. The core side raises ack_flag_q only while its synchronized request is high, which ends within three clk cycles of the request flag falling at the give-up, so the acknowledge is sampled at most at the next pclk edge and ack_seen is low again three edges after the give-up. core_up follows rst_n two pclk edges late in both directions, and rst_n is low for at least four pclk cycles, so core_up stays low from the give-up edge for at least three more edges, and an access in APB_IDLE that meets ack_seen high meets core_up low first."
 
 [[allow]]
 what = "unread_input"
@@ -93,8 +93,9 @@ reason = "four-phase request and acknowledge flags, each taken through a two-flo
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_apb.u_core_up_sync.sync_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains"
+reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in the core domain, and the APB side and the clear of the link and calibration valids take it as data through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -148,3 +149,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/apb_forwards_refused_mask.patch"
 fails = "bench"
+
+# the bridge's flops see the core reset fall at any moment against pclk
+[[fault]]
+name = "apb_core_up_async"
+build = "openroad -exit -no_init -threads 1 tests/cases/faults/apb_core_up_async.tcl"
+fails = "crossings"
