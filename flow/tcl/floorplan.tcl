@@ -39,13 +39,11 @@ if {$level eq "zs_part"} {
   set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
   set cells [cell_area]
   set macros [macro_area]
-  set exact_height [expr {($cells + $macros) / $target_utilization / $core_width}]
-  set rows [expr {round($exact_height / $row_height)}]
-  set core_height [expr {$rows * $row_height}]
+  set core_height [expr {$part_rows * $row_height}]
   set die_height [expr {$core_height + 2 * $margin_y}]
   puts [format "outline: cells %.1f um2 + macros %.1f um2 = %.1f um2" $cells $macros [expr {$cells + $macros}]]
-  puts [format "outline: / %.2f / core width %.2f um = %.2f um, %d rows of %.2f um = %.2f um" \
-    $target_utilization $core_width $exact_height $rows $row_height $core_height]
+  puts [format "outline: core width %.2f um, %d rows of %.2f um = %.2f um, plan %.0f%%" \
+    $core_width $part_rows $row_height $core_height [expr {100.0 * $target_utilization}]]
   puts [format "outline: die %.2f x %.2f um, utilization %.2f%%" \
     $die_width $die_height [expr {100.0 * ($cells + $macros) / ($core_width * $core_height)}]]
   set core_x0 $margin_x

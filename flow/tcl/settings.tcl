@@ -36,8 +36,10 @@ set pin_pitch [expr {2 * $track_x}]
 set halo 2.0
 
 # partition plan
+# the outline of release 1.2 stays, and the cells of 2.1 fill it to the plan's share at the floorplan
 set part_die_width 1190.0
-set target_utilization 0.52
+set part_rows 242
+set target_utilization 0.65
 set pedestal_channel_rows 16
 
 # strip plan
