@@ -67,7 +67,8 @@ port                        dir   function
 ``stream_ready``            in    the top takes the word
 ``cfg_req``                 in    one-cycle configuration request
 ``cfg_write``               in    1 for a write
-``cfg_addr[11:0]``          in    partition word address
+``cfg_addr[11:0]``          in    word number of a partition register (byte offset / 4), or
+                                  ``0x800 + {ch[2:0], bin[7:0]}`` for a pedestal
 ``cfg_wdata[11:0]``         in    write data
 ``cfg_apply``               in    one-cycle apply pulse of a commit
 ``cfg_ack``                 out   one-cycle end of the request, with ``cfg_rdata``
@@ -80,7 +81,17 @@ port                        dir   function
 
 A partition accepts a new ``cfg_req`` only after the ``cfg_ack`` of the previous one. ``cfg_ack`` follows
 ``cfg_req`` by 3 to 5 cycles. The top drives all four partitions' ``adc_strobe``, ``adc_heartbeat``,
-``rst_n`` and ``cfg_apply`` in the same cycle.
+``rst_n`` and ``cfg_apply`` in the same cycle. A partition registers ``rst_n`` once, so a strobe is taken from
+the second rising edge at which its ``rst_n`` is high.
+
+A ``cfg_apply`` pulse in the same cycle as a strobe with ``adc_heartbeat`` applies at the next heartbeat.
+From a ``cfg_apply`` pulse until the 16th rising edge after the heartbeat that applies it, a write to words
+0 to 11 is not allowed, because each unit takes its shadow values as that sample passes it. The top refuses
+these writes.
+
+With ``stream_ready`` high, the last data word of a cluster of L samples follows its header within
+``ceil(9L/8)`` cycles, which are the reads of 8 samples in every 9 cycles seen at the port. It can take
+longer when the readout waits for the write of a member for the last slot of a block (see Clusters).
 
 Clocks and resets
 -----------------
@@ -97,24 +108,29 @@ reset        minimum low time                   effect of this reset alone
              cycles (200 ns nominal)            ``cal_out_valid`` go low just after a rising edge of ``clk``,
                                                 at most 3 cycles after ``rst_n`` falls, and stay low until
                                                 the reset ends. Pedestal memories keep their contents. An
-                                                APB access to the core during the reset, and in the first
-                                                two ``pclk`` cycles after it, ends at once with ``pslverr``.
+                                                access to the core that the reset cuts short ends with
+                                                ``pslverr`` and may or may not take effect in the core. One
+                                                that starts later in the reset ends with ``pslverr`` and has
+                                                no effect (see APB transfers).
 ``preset_n`` 4 ``pclk`` cycles (200 ns)         ``pready``, ``pslverr`` and ``prdata`` are low. An access
                                                 that the reset cuts short may or may not take effect in the
                                                 core. Core traffic continues unchanged.
 ============ ================================== ============================================================
 
 The minimum of ``rst_n`` covers the reset synchronizer (2 cycles), the reset stations to every partition and
-to the top logic (4 cycles), the first stage inside each partition (1 cycle), and the time that the APB side
-needs to see the core reset and drop a pending request before the core leaves reset (2 ``pclk`` cycles). The
-minimum of ``preset_n`` covers the core side's 2-cycle synchronizer of the request, which must see the request
-fall before the APB side leaves reset.
+to the top logic (4 cycles), the first stage inside each partition (1 cycle), and the APB side, which sees
+the fall of ``rst_n`` after at most three ``pclk`` edges and drops a pending request at that edge, before the
+core leaves reset. The minimum of ``preset_n`` covers the core side's 2-cycle synchronizer of the request,
+which must see the request fall before the APB side leaves reset.
 
 The synchronized core reset reaches all four partitions and the top logic in the same cycle, so every
-partition and the merger leave reset together, 7 ``clk`` cycles after ``rst_n`` rises. A strobe in those
-7 cycles is not taken. The first strobe taken has sample index 0 in frame 0, or in frame 1 if it carries a
-heartbeat. While ``link_ready`` is high, the first word on the link after a core reset is a frame header
-with the reset flag set.
+partition and the merger leave reset together at the 7th rising ``clk`` edge after ``rst_n`` rises. A strobe
+sampled at one of those 7 edges is not taken, and from the 8th edge strobes are taken. ``cal_in_valid``
+sampled at those 7 edges is dropped, and from the 8th edge it passes. The first strobe taken has sample
+index 0 in frame 0, or in frame 1 if it carries a heartbeat. While ``link_ready`` is high, the first word on
+the link after a core reset is a frame header with the reset flag set. Where ``rst_n`` changes within the
+setup time of a clock edge, every count of edges from that change in this document can start one edge
+later.
 
 Sample timing
 -------------
@@ -164,24 +180,36 @@ each after the first flagged as continued, and the last one with the remaining s
 Each partition stores the levels of cluster members in a pool of 512 samples in its two-port SRAM, cut into
 64 blocks of 8 samples. Every cluster starts at the first sample of a block of its own. A channel writes the
 members of a cluster one after another into a chain of blocks, and takes a new block from the free blocks
-when it writes the last sample of a block. A channel whose cluster closes exactly at the end of a block keeps
-the block that it took for the next one; otherwise the rest of the cluster's last block stays unused. The
-readout frees a block when it has read its last sample, or the cluster's last sample if that comes first. A
-descriptor queue of 16 entries holds the clusters that are open or closed and not yet read. A cluster takes
-its descriptor when its first sample is written.
+when it writes the last slot of a block, or as given below if none is free then. A channel whose cluster
+closes exactly at the end of a block keeps a block that it took there for its next cluster; otherwise the
+rest of the cluster's last block stays unused. The readout frees a block when it has read its last sample,
+or the cluster's last sample if that comes first. The descriptor queue of a partition has
+64 entries, one for each block. Every cluster that holds a descriptor also holds a block of its own until the
+readout has started it, so a cluster never lacks a descriptor.
 
-========================================= ===========================================================
-case                                      outcome
-========================================= ===========================================================
-no free descriptor for a new cluster      the whole run is not stored, LOST counts 1
-no free block for a member of a cluster   the cluster is closed at its stored length and flagged as
-                                          damaged, the rest of the run is not stored, DAMAGED counts 1.
-                                          If the cluster had no stored sample it counts in LOST instead
-no free descriptor for a continued part   the rest of the run is not stored, LOST counts 1
-========================================= ===========================================================
+================================================= ==========================================================
+case                                              outcome
+================================================= ==========================================================
+member for a block's last slot, no free block     the member is stored, but written to the pool in the
+                                                  channel's slot of the next sample period, and so is every
+                                                  later member of the run. The readout waits for such a write
+                                                  if it reaches the sample first. The cluster stays open. At
+                                                  the channel's next sample a non-member ends it, whole, and a
+                                                  member takes a block if one has been freed by then and
+                                                  continues it. For the rest of the run every new block is
+                                                  taken in this way, with the member after a last slot
+member after such a last slot, no free block      the cluster is closed at its stored length, the member in
+                                                  the last slot included, and flagged as damaged. The rest of
+                                                  the run is not stored, DAMAGED counts 1
+no free block for a cluster's first sample        the whole run is not stored, LOST counts 1
+no free block for a continued part's first sample the rest of the run is not stored, LOST counts 1
+================================================= ==========================================================
 
-Closed clusters are read in the order in which they closed. Two clusters that close in the same sample
-period close in channel order.
+Closed clusters are read in the order in which they closed. A part of 56 samples closes in the sample period
+in which the cluster store takes its 56th sample, and any other cluster in the period in which the store
+finds the next sample of its channel not a member, or a member without a free block. The store handles
+sample n in the period of sample n+3. Two clusters that close in the same sample period close in channel
+order.
 
 Output words
 ------------
@@ -210,16 +238,20 @@ Merge order
 
 The top keeps one queue of 256 words for each partition. The merger sends whole clusters from the queues in
 round-robin order of partitions, starting after the partition that it served last, and only clusters whose
-last word is in their queue. When every queue is empty, the first cluster header to arrive is sent at once and
-its words follow as they arrive. The merger adds the partition number to the channel field of each cluster
-header.
+last word is in their queue. When every queue is empty, the first cluster header to arrive is the next
+cluster sent, also while ``link_ready`` is low, and its words follow as they arrive. After a held link one
+partition can therefore be served twice in a row. The merger adds the partition number to the channel field
+of each cluster header.
 
-The frame header of frame F is sent after the heartbeat that opens frame F reaches the merger, at the first
-point where no cluster is being sent, ahead of any cluster that has not started on the link. A cluster that
-started before that heartbeat, or closed after it with first samples in frame F-1, can follow the header.
-The frame field of each cluster header gives its frame. Frame headers are never lost or reordered among
-themselves. After a core reset the merger sends a frame header for frame 0 with the reset flag set before
-any cluster.
+The merger takes up to four words from the queues ahead of the link, into its output register and skid. A
+cluster has started once the merger has taken its header. The frame header of frame F is sent after the
+heartbeat that opens frame F reaches the merger, ahead of any cluster that has not started, and waits until
+the cluster in progress has been taken whole. With ``link_ready`` low, clusters whose headers are among those
+four words therefore go ahead of a frame header whose heartbeat arrives later. The frame field of each
+cluster header gives its frame, so clusters of frame F-1 can follow the header of frame F. Frame headers are
+never lost or reordered among themselves, however long ``link_ready`` stays low, because the merger counts
+the waiting ones in 64 bits. After a core reset the merger sends a frame header for frame 0 with the reset
+flag set before any cluster.
 
 A full queue holds its partition's stream, so the top loses no word. A held stream stops that partition's
 readout, and clusters are then lost or damaged in the partition as above.
@@ -238,13 +270,17 @@ the same sample period and continue above threshold, for any length of run. At t
 7 full blocks and the first block of its continued part, which is all 64 blocks. Each channel needs its next
 block 8 periods later, and by then the readout, which reads at least 8 samples in every 9 cycles inside a
 cluster, has freed at least 10 blocks. From then on the readout frees blocks faster than the 8 channels take
-them. The 8 open and 8 queued descriptors fit in the queue of 16.
+them.
 
 Registers
 ---------
 
 Every register is 32 bits wide at APB byte addresses. Unlisted bits read as 0 and are ignored on write.
-Unmapped addresses read as 0, ignore writes and end without error.
+Unmapped addresses read as 0 and ignore writes. ID, global words 3 to 63 and every address outside ``0x0000``
+to ``0x00FF``, ``0x4000`` to ``0x44FF`` and ``0x8000`` to ``0xFFFF`` never reach the core. An access there
+ends without error, in core reset too, and a write there is ignored. Every other address is an access to the
+core, the unmapped words of a partition page included, and ends with ``pslverr`` in core reset as given
+under APB transfers.
 
 ========================= ============================================================================
 address                   block
@@ -261,10 +297,11 @@ Global registers:
 ========== ============ ====== =================================================================
 offset     name         access function
 ========== ============ ====== =================================================================
-``0x00``   ID           RO     ``0x5A530002`` (release 2.0)
+``0x00``   ID           RO     ``0x5A530003`` (release 2.1)
 ``0x04``   COMMIT       RW     write: apply the shadow registers at the next heartbeat. Read:
                                bit 0, a commit is pending
-``0x08``   FRAME        RO     frame number of the last heartbeat, bits ``[15:0]``
+``0x08``   FRAME        RO     frame number of the last heartbeat, bits ``[15:0]``, counted from the
+                               edge after the one that samples the heartbeat
 ========== ============ ====== =================================================================
 
 Partition registers (offsets in a partition page):
@@ -293,19 +330,21 @@ which is global channel ``8*N + c`` of ``u_partN``. No sample of a channel is ab
 masks it, and every other rule applies unchanged. Membership still counts the above samples of the channel
 itself, so a run that is open when the mask takes effect ends with the post-samples of its last above
 sample. If that run is longer than 56 members, its last continued part can consist of post-samples alone,
-and it takes a descriptor like any part. A run that ends on the last slot of a block keeps its next block
-(see Clusters), and a masked channel keeps that block until its next cluster, so FREE_BLOCKS can read 63
-with every cluster read. Otherwise a masked channel takes no descriptor and no block, which keeps a noisy
-or dead channel from filling its partition's queue and pool. The baseline keeps tracking while the channel
-is masked, and the channel leaves the mask with that baseline. Samples taken while masked become members
-again through above samples after the mask is removed, as pre-samples of a run that starts then. Like every
-shadow register, the mask is reset by ``rst_n``, which clears both the shadow and the mask in use, and not
-by ``preset_n``, is written through the broadcast
-page or a partition's page, and comes into use at a commit.
+and it takes a descriptor like any part. A run that ends on the last slot of a block keeps a block that it
+took there (see Clusters), and a masked channel keeps that block until its next cluster, so FREE_BLOCKS can
+read 63 with every cluster read. Otherwise a masked channel takes no descriptor and no block, which keeps a
+noisy or dead channel from filling its partition's queue and pool. The baseline keeps tracking while the
+channel is masked, and the channel leaves the mask with that baseline. Samples taken while masked become
+members again through above samples after the mask is removed, as pre-samples of a run that starts then.
+Like every shadow register, the mask is reset by ``rst_n``, which clears both the shadow and the mask in
+use, and not by ``preset_n``, is written through the broadcast page or a partition's page, and comes into
+use at a commit.
 
-Releases. ID reads ``0x5A530002`` in release 2.0 and ``0x5A530001`` in releases 1.0 to 1.2. Release 2.0
-has the function of release 1.2, so software that needs CHANNEL_MASK accepts either ID. It tells release 1.2
-from 1.1, whose word 11 reads 0 and ignores writes, by writing CHANNEL_MASK and reading it back.
+Releases. ID reads ``0x5A530003`` in release 2.1, ``0x5A530002`` in release 2.0 and ``0x5A530001`` in
+releases 1.0 to 1.2. Release 2.1 has the function of release 2.0, with the descriptor queue, the last slot of
+a block, the count of waiting frame headers and the APB side's view of ``rst_n`` as given here. Release 2.0
+has the function of release 1.2, so software that needs CHANNEL_MASK accepts any of the three IDs. It tells
+release 1.2 from 1.1, whose word 11 reads 0 and ignores writes, by writing CHANNEL_MASK and reading it back.
 
 Commit and heartbeat. A write to COMMIT sends one apply pulse to all four partitions, which take their shadow
 values into use from the first sample of the next frame whose heartbeat reaches the partitions after the
@@ -315,18 +354,27 @@ write until 16 ``clk`` cycles after that heartbeat, counted from the rising ``cl
 While it is pending, a write to a shadow register or to COMMIT ends with ``pslverr`` and has no effect.
 The shadow range is words 0 to 11 of a partition page, so a write to COEFF k at or above ``FIR_TAPS`` is
 refused too. Writes to the RC registers, to words 12 to 15 and to pedestals are accepted while a commit is
-pending. A write meets the flag as it stands when the core side decodes the request, two ``clk`` edges
-after the request's two-stage synchronizer, so software that polls COMMIT bit 0 and then writes is never
-refused by a commit that it has seen end.
+pending. A write meets the flag, and a read of COMMIT or FRAME returns the value, as it stands when the core
+side decodes the request, two ``clk`` edges after the request's two-stage synchronizer, so software that polls
+COMMIT bit 0 and then writes is never refused by a commit that it has seen end.
 
-APB transfers. A transfer ends with ``pready`` after at most 40 ``pclk`` cycles. A read of ID ends without
-a core access. ``pslverr`` is set, with no effect on the core, when the core is in reset or was in reset
-less than two ``pclk`` cycles ago, and for refused writes as above.
+APB transfers. A transfer ends with ``pready`` after at most 40 ``pclk`` cycles. The APB side takes an access
+phase from the third rising ``pclk`` edge after ``preset_n`` rises, and an access waits without ``pready``
+until then. Refused writes end with ``pslverr`` as above. The bridge sees ``rst_n`` through a two-stage
+synchronizer, so it decides at each rising ``pclk`` edge with ``rst_n`` as it was sampled two edges earlier.
+An access to the core ends with ``pslverr`` and has no effect when the APB side takes its access phase at a
+rising ``pclk`` edge from the third after ``rst_n`` falls up to the second after ``rst_n`` rises, and is
+served when it takes it later. An access phase taken at the first or second edge after the fall is passed to
+the core side, and the core reset cuts the access short, so it ends with ``pslverr``. An access that is
+already waiting for the core side when ``rst_n`` falls ends with ``pslverr`` if the reset cuts it short, and
+normally otherwise. Both may or may not take effect in the core.
 
 Pedestal memory. A pedestal write or read uses an SRAM cycle in which no strobe read is due, and waits at
-most 2 cycles for it. A pedestal write takes effect for strobe reads after the write's ``cfg_ack``, and a strobe read
-between the request and its ``cfg_ack`` can see either value. Pedestals
-have no reset value and must be written after power-up.
+most 2 cycles for it. The strobe read of a sample period is made at the third rising edge after the edge
+that samples ``adc_strobe`` at the partition, so a pedestal write whose ``cfg_req`` is sampled at most one
+edge after that edge is seen by it, and a later one is not. At the APB port, a pedestal write is seen by
+every strobe after its transfer ends, and a strobe during the transfer can see either value. Pedestals have
+no reset value and must be written after power-up.
 
 Calibration pass-through
 ------------------------
@@ -351,7 +399,8 @@ commit against heartbeat                              the pulse applies at the f
                                                       the partitions after it, never at one already in the
                                                       pipeline
 shadow write against a pending commit                 refused with ``pslverr``
-APB access against a core reset                       ``pslverr`` as above
+write to DAMAGED or LOST in the cycle that it counts  the register holds 1
+APB access against a core reset                       as given under APB transfers
 ===================================================== ========================================================
 
 Latencies
@@ -364,6 +413,9 @@ ADC pins to each partition's first register         1, equal for all 32 channels
 ``cal_in_*`` to ``cal_out_*``                       exactly 3
 partition stream port to ``link_*``, buffer empty   6 for ``u_part0`` and ``u_part3``, 5 for the
                                                     others, at most 8
+heartbeat to its frame header on ``link_data``      4 from the edge that samples the heartbeat, with
+                                                    the link idle and ready
+``rst_n`` rising to the frame-0 header              10, with ``link_ready`` high
 =================================================== ==================================================
 
 Scan and test mode
