@@ -8,7 +8,7 @@ module zs_core_tb;
   localparam real APB_SAMPLE = 45.0;
   localparam int STROBE_GAP = 12;
   localparam int APB_LIMIT = 40;
-  localparam logic [31:0] ID_VALUE = 32'h5A53_0002;
+  localparam logic [31:0] ID_VALUE = 32'h5A53_0003;
   localparam int REG_ID = 'h0000;
   localparam int REG_COMMIT = 'h0004;
   localparam int REG_FRAME = 'h0008;
