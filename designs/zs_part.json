@@ -50,14 +50,14 @@
    "+test=workload",
    "+test=short",
    "+test=link",
-   "+test=burst",
+   "+test=burst,hotspot",
    "+test=stall",
    "+test=commit,maskcommit",
    "+test=longframe",
-   "+test=corereset,apbreset",
+   "+test=corereset,apbreset,apbcut",
    "+test=resets",
    "+test=pedestal",
-   "+test=damage",
+   "+test=damage,blockend",
    "+test=mask,hotmask"
   ]
  },

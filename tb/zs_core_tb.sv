@@ -29,7 +29,7 @@ module zs_core_tb;
   localparam int HEADER_LAG = 60;
   localparam int SCAN_CYCLES = 1200;
 
-  typedef enum int {SILENT, ANALOG, PATTERN} signal_kind_t;
+  typedef enum int {SILENT, ANALOG, PATTERN, SHAPED} signal_kind_t;
 
   // ports
   logic clk;
@@ -109,6 +109,8 @@ module zs_core_tb;
   // strobes and stimulus
   bit strobe_on;
   bit strobe_blocked;
+  // inputs other than the strobe hold still between strobes, for long runs
+  bit steady;
   bit model_live;
   longint next_strobe;
   int strobe_jitter;
@@ -123,8 +125,12 @@ module zs_core_tb;
   longint last_heartbeat_cycle;
   bit quiet;
   signal_kind_t kind[CHANNELS];
-  // a channel whose last part ended at a block end keeps that block for its next cluster
+  // a channel whose last part ended at a block end keeps the block that it took there for its next
+  // cluster. In a partition that lost or damaged a cluster the pool may have been empty at that last
+  // member, and the channel may have taken none.
   bit holds_block[CHANNELS];
+  bit may_hold[CHANNELS];
+  bit pool_pressed[PARTITIONS];
   int base_level[CHANNELS];
   real pulse[CHANNELS];
   real decay[CHANNELS];
@@ -144,6 +150,10 @@ module zs_core_tb;
   int script_length[CHANNELS];
   // a run of a channel with a level of 0 or more gives that value in every sample
   int run_level[CHANNELS];
+  // a shaped channel repeats its above and below samples from shape_at until shape_until
+  bit shape[CHANNELS][$];
+  longint shape_at[CHANNELS];
+  longint shape_until[CHANNELS];
   int upcoming_index;
   longint frame_position;
   longint upcoming_position;
@@ -195,6 +205,11 @@ module zs_core_tb;
   longint words_seen;
   longint last_word_cycle;
   longint clusters_seen;
+  // every cluster received, by channel, with the number of its first sample in the model
+  int got_length[CHANNELS][$];
+  bit got_damaged[CHANNELS][$];
+  bit got_continued[CHANNELS][$];
+  longint got_first[CHANNELS][$];
 
   // scoreboard
   bit allow_loss;
@@ -232,6 +247,9 @@ module zs_core_tb;
   int apb_cycles;
   int apb_longest;
   longint apb_count;
+  // rising pclk edges, with rst_n as each one found it
+  longint pclk_edges = 0;
+  bit rst_n_at_edge[64];
 
   // utilities
 
@@ -346,6 +364,7 @@ module zs_core_tb;
 
   function automatic int signal(int c);
     int x;
+    int place;
     case (kind[c])
       ANALOG: begin
         if (chance(2))
@@ -358,6 +377,14 @@ module zs_core_tb;
           pulse[c] = pulse[c] + real'(uniform(analog_amp_low, analog_amp_high));
           decay[c] = uniform_real(decay_low, decay_high);
           countdown[c] = uniform(analog_gap_low, analog_gap_high);
+        end
+      end
+      SHAPED: begin
+        x = 0;
+        if (model.since_reset >= shape_at[c] && model.since_reset < shape_until[c]) begin
+          place = int'((model.since_reset - shape_at[c]) % longint'(shape[c].size()));
+          if (shape[c][place])
+            x = uniform(high_low, high_high);
         end
       end
       PATTERN: begin
@@ -427,8 +454,10 @@ module zs_core_tb;
   task automatic drive_inputs();
     logic [319:0] data;
     bit beat;
-    cal_in_data = {random32(), random32()};
-    cal_in_valid = chance(70);
+    if (!steady) begin
+      cal_in_data = {random32(), random32()};
+      cal_in_valid = chance(70);
+    end
     cal_data_ring[cycle % 16] = cal_in_data;
     cal_valid_ring[cycle % 16] = cal_in_valid;
 
@@ -452,8 +481,10 @@ module zs_core_tb;
       end
     end else begin
       adc_strobe = 0;
-      adc_data = random_data();
-      adc_heartbeat = random32() % 2;
+      if (!steady) begin
+        adc_data = random_data();
+        adc_heartbeat = random32() % 2;
+      end
     end
 
     if (scan_test)
@@ -500,9 +531,15 @@ module zs_core_tb;
       cycle++;
       if (!rst_n)
         reset_edges++;
-      #(period * 0.25);
+      // with steady inputs both steps are taken at the falling edge, so that a long run has two time
+      // steps in a cycle instead of four
+      if (steady)
+        @(negedge clk);
+      else
+        #(period * 0.25);
       drive_inputs();
-      #(period * 0.5);
+      if (!steady)
+        #(period * 0.5);
       if (!scan_test)
         check_calibration();
       if (!rst_n && reset_edges >= 3 && !scan_test) begin
@@ -558,6 +595,11 @@ module zs_core_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_edges++;
+    rst_n_at_edge[pclk_edges % 64] = rst_n;
+  end
+
+  always @(posedge pclk) begin
     if (!preset_n)
       preset_edges++;
     #(APB_SAMPLE);
@@ -569,8 +611,12 @@ module zs_core_tb;
   function automatic void new_epoch();
     epoch_due = 0;
     model.reset();
-    foreach (holds_block[c])
+    foreach (holds_block[c]) begin
       holds_block[c] = 0;
+      may_hold[c] = 0;
+    end
+    foreach (pool_pressed[p])
+      pool_pressed[p] = 0;
     heartbeat_sample.delete();
     heartbeat_sample.push_back(-1);
     heartbeat_cycle.delete();
@@ -659,7 +705,8 @@ module zs_core_tb;
       cluster_damaged = word[31:30] == 2'b11;
       in_cluster = 0;
       clusters_seen++;
-      holds_block[cluster_channel] = !cluster_damaged && cluster_length % 8 == 0;
+      holds_block[cluster_channel] = !cluster_damaged && cluster_length % 8 == 0 && !allow_loss;
+      may_hold[cluster_channel] = !cluster_damaged && cluster_length % 8 == 0 && allow_loss;
       score_cluster();
     end
   endtask
@@ -725,6 +772,7 @@ module zs_core_tb;
       if (!allow_loss || (intact_from_set && candidate.first_sample >= intact_from_sample))
         fail($sformatf("partition %0d channel %0d: expected cluster %s, got %s", p, cluster_channel, candidate.describe(), seen_text()));
       candidate.lost = 1;
+      pool_pressed[p] = 1;
     end
     if (expected == null) begin
       candidate = model.open_piece[cluster_channel];
@@ -792,10 +840,16 @@ module zs_core_tb;
 
     expected.seen = 1;
     expected.seen_damaged = cluster_damaged;
+    got_length[cluster_channel].push_back(cluster_length);
+    got_damaged[cluster_channel].push_back(cluster_damaged);
+    got_continued[cluster_channel].push_back(cluster_continued);
+    got_first[cluster_channel].push_back(expected.first_sample);
     clusters_of[p]++;
     clusters_of_channel[cluster_channel]++;
-    if (cluster_damaged)
+    if (cluster_damaged) begin
       damaged_seen[p]++;
+      pool_pressed[p] = 1;
+    end
     while (model.closed_queue[p].size() > 0 && (model.closed_queue[p][0].seen || model.closed_queue[p][0].lost))
       void'(model.closed_queue[p].pop_front());
 
@@ -1052,13 +1106,24 @@ module zs_core_tb;
     count_base_run = model.run_count;
   endtask
 
-  function automatic int free_blocks_expected(int p);
-    int free;
-    free = POOL_BLOCKS;
-    for (int c = p * LANES; c < (p + 1) * LANES; c++)
-      free -= holds_block[c];
-    return free;
-  endfunction
+  task automatic check_free_blocks(int p, string what);
+    logic [31:0] data;
+    int most;
+    int unsure;
+    most = POOL_BLOCKS;
+    unsure = 0;
+    for (int c = p * LANES; c < (p + 1) * LANES; c++) begin
+      most -= holds_block[c] || (may_hold[c] && !pool_pressed[p]);
+      unsure += may_hold[c] && pool_pressed[p];
+    end
+    read_reg(page_address(p, REG_FREE_BLOCKS), data);
+    if (unsure == 0 && data != most)
+      fail($sformatf("%s (0x%04h): expected 0x%08h, got 0x%08h", what, page_address(p, REG_FREE_BLOCKS), most, data));
+    if (unsure > 0 && (data > most || data < most - unsure))
+      fail($sformatf("%s (0x%04h): expected %0d to %0d, got %0d", what, page_address(p, REG_FREE_BLOCKS), most - unsure, most, data));
+    if (unsure > 0)
+      $display("partition %0d: FREE_BLOCKS %0d, with %0d channels that may hold a block", p, data, unsure);
+  endtask
 
   task automatic check_counters(bit want_loss = 0);
     int damaged[PARTITIONS];
@@ -1074,7 +1139,7 @@ module zs_core_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       check_reg(page_address(p, REG_DAMAGED), damaged[p], $sformatf("DAMAGED of partition %0d", p));
       check_reg(page_address(p, REG_LOST), lost[p], $sformatf("LOST of partition %0d", p));
-      check_reg(page_address(p, REG_FREE_BLOCKS), free_blocks_expected(p), $sformatf("FREE_BLOCKS of partition %0d", p));
+      check_free_blocks(p, $sformatf("FREE_BLOCKS of partition %0d", p));
       total += damaged[p] + lost[p];
       if (damaged[p] + lost[p] > 0)
         $display("partition %0d: %0d damaged, %0d lost", p, damaged[p], lost[p]);
@@ -1133,6 +1198,7 @@ module zs_core_tb;
             if (intact_from_set && model.closed_queue[p][i].first_sample >= intact_from_sample)
               fail($sformatf("partition %0d: cluster %s lost after the traffic recovered", p, model.closed_queue[p][i].describe()));
             model.closed_queue[p][i].lost = 1;
+            pool_pressed[p] = 1;
           end
     if (header_frame + 1 != heartbeat_sample.size())
       fail($sformatf("frame headers up to %0d arrived, %0d heartbeats were sent", header_frame, heartbeat_sample.size() - 1));
@@ -2333,7 +2399,7 @@ module zs_core_tb;
     if (model.since_reset >= h1 + 128)
       fail("the masked runs ended before the pool was read");
     for (int p = 0; p < PARTITIONS; p++) begin
-      check_reg(page_address(p, REG_FREE_BLOCKS), free_blocks_expected(p), $sformatf("FREE_BLOCKS of partition %0d with masked runs", p));
+      check_free_blocks(p, $sformatf("FREE_BLOCKS of partition %0d with masked runs", p));
       check_reg(page_address(p, REG_LOST), 0, $sformatf("LOST of partition %0d with masked runs", p));
       check_reg(page_address(p, REG_DAMAGED), 0, $sformatf("DAMAGED of partition %0d with masked runs", p));
     end
@@ -2702,8 +2768,461 @@ module zs_core_tb;
       fail($sformatf("ch %0d sent a cluster after the commit that masks it", LATE));
   endtask
 
+  // hot spot in one partition
+
+  // runs of a shaped channel, each of three samples below, the above samples and three below
+  function automatic void add_runs(int c, int count, int above);
+    repeat (count) begin
+      repeat (3)
+        shape[c].push_back(0);
+      repeat (above)
+        shape[c].push_back(1);
+      repeat (3)
+        shape[c].push_back(0);
+    end
+  endfunction
+
+  // the clusters of the runs since the counters were cleared, then the counters themselves
+  task automatic hotspot_result(string name, int partition, longint start, output bit broken);
+    int damaged[PARTITIONS];
+    int lost[PARTITIONS];
+    int missing;
+    int total;
+    longint offset;
+    longint first_loss;
+    int first_channel;
+    zs_run run;
+    check_loss_free_load({"hot spot case ", name});
+    drain();
+    offset = model.sample_number - model.since_reset;
+    missing = 0;
+    total = 0;
+    first_loss = -1;
+    first_channel = -1;
+    foreach (model.runs[i]) begin
+      run = model.runs[i];
+      if (run.epoch != model.epoch || run.id < count_base_run)
+        continue;
+      foreach (run.pieces[k]) begin
+        total++;
+        if (run.pieces[k].seen && !run.pieces[k].seen_damaged)
+          continue;
+        missing++;
+        if (first_loss < 0 || run.pieces[k].first_sample < first_loss) begin
+          first_loss = run.pieces[k].first_sample;
+          first_channel = run.channel;
+        end
+      end
+    end
+    count_runs(damaged, lost);
+    $display("hot spot case %s, partition %0d: occupancy %0.1f%%, peak %0.1f%% over %0d samples, %0d of %0d clusters missing or damaged, %0d runs lost, %0d damaged",
+             name, partition, 100.0 * model.occupancy(), 100.0 * model.window_peak, OCCUPANCY_WINDOW, missing, total,
+             lost[partition], damaged[partition]);
+    if (first_loss >= 0)
+      $display("hot spot case %s: first loss on ch %0d (local %0d), a cluster from sample %0d, %0.1f us after the start", name,
+               first_channel, first_channel % LANES, first_loss - offset - start,
+               real'(first_loss - offset - start) * real'(STROBE_GAP) * period / 1000.0);
+    check_counters();
+    total = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      total += damaged[p] + lost[p];
+    broken = missing > 0 || total > 0;
+  endtask
+
+  // Case A: local channels 0 to 3 of partition 1 in runs of 56 members and 4 to 7 in runs of 6, each
+  // with one non-member between runs. Case B: all eight channels of partition 2 with a run of 56 members
+  // and then 40 runs of 6, six times. Both stay far below the loss-free bound with the link free.
+  task automatic test_hotspot();
+    localparam int SPAN_A = 1500;
+    localparam int PERIOD_B = 57 + 40 * 7;
+    bit broken_a;
+    bit broken_b;
+    longint start;
+    int c;
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    start_traffic(64);
+    wait_strobes(20);
+    wait_commit_applied();
+    allow_loss = 1;
+
+    start = model.since_reset + 4;
+    for (int l = 0; l < LANES; l++) begin
+      c = LANES + l;
+      kind[c] = SHAPED;
+      add_runs(c, 1, l < 4 ? 51 : 1);
+      shape_at[c] = start;
+      shape_until[c] = start + SPAN_A;
+    end
+    model.clear_statistics();
+    wait_sample(start + SPAN_A);
+    hotspot_result("A", 1, start, broken_a);
+
+    clear_counters();
+    start = model.since_reset + 4;
+    for (int l = 0; l < LANES; l++) begin
+      c = 2 * LANES + l;
+      kind[c] = SHAPED;
+      add_runs(c, 1, 51);
+      add_runs(c, 40, 1);
+      shape_at[c] = start;
+      shape_until[c] = start + 6 * PERIOD_B;
+    end
+    model.clear_statistics();
+    wait_sample(start + 6 * PERIOD_B);
+    hotspot_result("B", 2, start, broken_b);
+
+    if (broken_a || broken_b)
+      fail($sformatf("clusters lost or damaged at a hot spot below the loss-free bound (case A %0s, case B %0s)",
+                     pick(broken_a, "lost", "whole"), pick(broken_b, "lost", "whole")));
+  endtask
+
+  // last slot of a block with the pool empty
+
+  // a run of the given number of members from the given sample on, with samples counted since the reset
+  function automatic void run_members(int c, longint first, int members);
+    script_run(c, first + 3, members - 5);
+  endfunction
+
+  task automatic read_free_blocks(int partition, output int free);
+    logic [31:0] data;
+    read_reg(page_address(partition, REG_FREE_BLOCKS), data);
+    free = int'(data);
+  endtask
+
+  // With the link held, partition 0 fills its queue in the top until its stream stops, and fillers then
+  // take all blocks but 18. Five runs use the last ones (local channel and first member, from sample a):
+  //   4 at a, 60 members: blocks at members 1, 8, ... 48, member 56 finds none and member 57 neither
+  //   5 at a+2, 60 members: as channel 4, and the strobes pause after member 56 while the link frees blocks
+  //   3 at a+42, 20 members: two blocks, member 16 finds none, then the pause
+  //   1 at a+44, 8 members: the run ends on the last slot with no block free
+  //   2 at a+44, 12 members: member 9 finds no block
+  task automatic test_blockend();
+    localparam int P = 0;
+    localparam int SPARE = 18;
+    int scripted[$];
+    string expected[LANES];
+    int fillers[3];
+    int blocks;
+    int free;
+    int again;
+    int longest;
+    int errors;
+    int damaged[PARTITIONS];
+    int lost[PARTITIONS];
+    longint first;
+    longint a;
+    string text;
+    for (int l = 0; l < LANES; l++)
+      scripted.push_back(P * LANES + l);
+    load_pedestals(0, 0, 60, 320);
+    standard_config(60, 2, 12);
+    commit();
+    low_low = 0;
+    low_high = 0;
+    scripted_only(scripted);
+    start_traffic(64);
+    wait_strobes(20);
+    wait_commit_applied();
+    allow_loss = 1;
+
+    // queue fill, 240 words at once and then one cluster of 6 members at a time
+    ready_mode = 1;
+    for (int round = 0; round < 10; round++) begin
+      first = model.since_reset + 2;
+      for (int l = 0; l < LANES; l++)
+        run_members(P * LANES + l, first, 6);
+      wait_sample(first + 8);
+    end
+    free = POOL_BLOCKS;
+    for (int k = 0; free == POOL_BLOCKS; k++) begin
+      if (k == 40)
+        fail("the held link never stopped the stream of partition 0");
+      run_members(P * LANES + k % LANES, model.since_reset + 1, 6);
+      wait_strobes(14);
+      read_free_blocks(P, free);
+    end
+    wait_strobes(10);
+    read_free_blocks(P, again);
+    if (again != free)
+      fail($sformatf("FREE_BLOCKS of partition %0d moved from %0d to %0d with its stream stopped", P, free, again));
+    $display("block end: stream of partition %0d stopped with %0d blocks free", P, free);
+
+    // fillers on local channels 0, 6 and 7, none ending on a last slot
+    blocks = free - SPARE;
+    if (blocks < 6)
+      fail($sformatf("%0d free blocks leave too few for the fillers", free));
+    first = model.since_reset + 2;
+    longest = 0;
+    foreach (fillers[k]) begin
+      fillers[k] = 8 * (blocks / 3 + (k < blocks % 3 ? 1 : 0) - 1) + 3;
+      longest = fillers[k] > longest ? fillers[k] : longest;
+      run_members(P * LANES + (k == 0 ? 0 : 5 + k), first, fillers[k]);
+    end
+    wait_sample(first + longest + 8);
+    wait_strobes(4);
+    read_free_blocks(P, free);
+    if (free != SPARE)
+      fail($sformatf("the fillers left %0d free blocks in partition %0d, planned %0d", free, P, SPARE));
+
+    a = model.since_reset + 2;
+    run_members(P * LANES + 4, a, 60);
+    run_members(P * LANES + 5, a + 2, 60);
+    run_members(P * LANES + 3, a + 42, 20);
+    run_members(P * LANES + 1, a + 44, 8);
+    run_members(P * LANES + 2, a + 44, 12);
+
+    // the members of channels 3 and 5 at a+57 are decided with sample a+60, and the strobes pause after it
+    wait_sample(a + 61);
+    strobe_blocked = 1;
+    repeat (100)
+      @(posedge clk);
+    read_free_blocks(P, free);
+    if (free != 0)
+      fail($sformatf("%0d blocks free at the last-slot members of local channels 3 and 5, planned none", free));
+    for (int k = 0; free < 2; k++) begin
+      if (k == 50)
+        fail("the link freed fewer than two blocks of partition 0");
+      ready_mode = 0;
+      repeat (8)
+        @(posedge clk);
+      ready_mode = 1;
+      repeat (40)
+        @(posedge clk);
+      read_free_blocks(P, free);
+    end
+    $display("block end: %0d blocks freed before the members after the last slots of local channels 3 and 5", free);
+    resume_strobes();
+    wait_sample(a + 72);
+    ready_mode = 0;
+    drain();
+
+    // the clusters of the five runs
+    expected = '{"", " L=8 whole", " L=8 damaged", " L=20 whole", " L=56 whole", " L=56 whole L=4 continued whole", "", ""};
+    errors = 0;
+    a += model.sample_number - model.since_reset;
+    for (int l = 1; l <= 5; l++) begin
+      text = "";
+      foreach (got_length[P * LANES + l][k])
+        if (got_first[P * LANES + l][k] >= a)
+          text = {text, $sformatf(" L=%0d%0s%0s", got_length[P * LANES + l][k], pick(got_continued[P * LANES + l][k], " continued", ""),
+                                  pick(got_damaged[P * LANES + l][k], " damaged", " whole"))};
+      $display("block end: local channel %0d sent%0s, expected%0s", l, text == "" ? " nothing" : text, expected[l]);
+      if (text != expected[l])
+        errors++;
+    end
+    count_runs(damaged, lost);
+    $display("block end: partition %0d has %0d damaged and %0d lost runs, expected 1 and 1", P, damaged[P], lost[P]);
+    if (errors > 0 || damaged[P] != 1 || lost[P] != 1)
+      fail($sformatf("members on the last slot of a block with no block free: %0d of 5 runs sent other clusters than expected, %0d damaged and %0d lost runs",
+                     errors, damaged[P], lost[P]));
+
+    // channels 1 and 4 wrote their last slots with no block free, so neither took a block for a next cluster
+    for (int l = 1; l <= 4; l += 3) begin
+      holds_block[P * LANES + l] = 0;
+      may_hold[P * LANES + l] = 0;
+    end
+    check_counters(1);
+  endtask
+
+  // frame headers held back by the link
+
+  // frames of one sample, with the link held from the 10th strobe until 66,009 heartbeats are in
+  task automatic test_headerwait();
+    localparam int HELD_FROM = 10;
+    localparam int BEATS = 66009;
+    longint idle_since;
+    int headers;
+    load_pedestals(0, 0, 60, 320);
+    watchdog_us += real'(BEATS) * 1.2 * real'(STROBE_GAP) * period / 1000.0;
+    steady = 1;
+    frame_length = 1;
+    next_heartbeat = 0;
+    resume_strobes();
+    strobe_on = 1;
+    wait_strobes(HELD_FROM - 1);
+    ready_mode = 1;
+    wait_strobes(BEATS - HELD_FROM + 1);
+    strobe_on = 0;
+    ready_mode = 0;
+    idle_since = cycle;
+    while (cycle < idle_since + 2000) begin
+      @(posedge clk);
+      if (link_valid)
+        idle_since = cycle;
+    end
+    headers = header_frame + 1;
+    $display("frame headers after the core reset: %0d, the last numbered %0d, for %0d heartbeats", headers,
+             header_frame % 65536, heartbeat_sample.size() - 1);
+    if (heartbeat_sample.size() - 1 != BEATS || headers != BEATS + 1)
+      fail($sformatf("%0d frame headers after a core reset and %0d heartbeats, expected %0d", headers,
+                     heartbeat_sample.size() - 1, BEATS + 1));
+    check_counters();
+  endtask
+
+  // APB accesses against a core reset
+
+  function automatic real pclk_edge_time(longint number);
+    return pclk_rise_time + PCLK_PERIOD * real'(number - pclk_edges);
+  endfunction
+
+  // the bridge decides at an edge with rst_n as the second edge before it found it
+  function automatic bit reset_seen(longint number);
+    return !rst_n_at_edge[(number - 2) % 64];
+  endfunction
+
+  // An access whose access phase the bridge takes at the given edge. It ends at the edge that
+  // registers pready, and the master completes it at the edge after.
+  task automatic edge_access(bit write, int address, logic [31:0] data_in, longint access_edge,
+                             output longint end_edge, output bit error, output logic [31:0] data_out);
+    // delays from the planned edges, since a process woken by a pclk edge can run before the edge count
+    if (pclk_edge_time(access_edge - 2) + APB_DRIVE <= $realtime)
+      fail($sformatf("an access planned for pclk edge %0d at edge %0d", access_edge, pclk_edges));
+    #(pclk_edge_time(access_edge - 2) + APB_DRIVE - $realtime);
+    paddr = address[15:0];
+    pwrite = write;
+    pwdata = write ? data_in : random32();
+    psel = 1;
+    penable = 0;
+    apb_busy = 1;
+    #(PCLK_PERIOD);
+    penable = 1;
+    forever begin
+      #(PCLK_PERIOD);
+      end_edge = pclk_edges;
+      if (pready)
+        break;
+      if (end_edge - access_edge + 2 >= APB_LIMIT)
+        fail($sformatf("APB %0s of 0x%04h near a core reset did not end within %0d pclk cycles", pick(write, "write", "read"),
+                       address, APB_LIMIT));
+    end
+    error = pslverr;
+    data_out = prdata;
+    #(PCLK_PERIOD);
+    psel = 0;
+    penable = 0;
+    apb_busy = 0;
+    apb_count++;
+  endtask
+
+  function automatic string edge_name(longint number, longint fall_edge, longint rise_edge);
+    if (number >= rise_edge)
+      return $sformatf("R%0d", number - rise_edge + 1);
+    return $sformatf("E%0d", number - fall_edge + 1);
+  endfunction
+
+  // One core reset of at least the minimum length, falling the given time before a pclk edge (E1), with a
+  // THRESHOLD access whose access phase is taken one edge before E1 (slot 0), at E1 to E3 (slots 1 to 3) or
+  // at the first to third edge after rst_n rises, R1 to R3 (slots 4 to 6). After it, a pedestal write
+  // stays on the bus lines with psel low. Returns the number of rules broken.
+  task automatic reset_against_access(int slot, real before_edge, real longer, output int broken);
+    longint fall_edge;
+    longint rise_edge;
+    longint access_edge;
+    longint end_edge;
+    real fall;
+    real low;
+    real rise;
+    bit write;
+    bit error;
+    logic [31:0] value;
+    logic [31:0] data;
+    int spot_channel;
+    int spot_bin;
+    string text;
+    broken = 0;
+    @(posedge pclk);
+    #(1.0);
+    fall_edge = pclk_edges + 4;
+    fall = pclk_edge_time(fall_edge) - before_edge;
+    low = reset_length() + longer;
+    rise = fall + low;
+    rise_edge = fall_edge;
+    while (pclk_edge_time(rise_edge) <= rise)
+      rise_edge++;
+    // a rise within 50 ps of an edge is moved off it, since a zero-delay simulation gives either order
+    if (pclk_edge_time(rise_edge) - rise < 0.05 || rise - pclk_edge_time(rise_edge - 1) < 0.05) begin
+      low += 0.5;
+      rise += 0.5;
+      while (pclk_edge_time(rise_edge) <= rise)
+        rise_edge++;
+    end
+    access_edge = slot == 0 ? fall_edge - 1 : (slot <= 3 ? fall_edge + slot - 1 : rise_edge + slot - 4);
+    write = slot != 2 && slot != 5;
+    value = 32'((uniform(1, 4095) + 'h040) % 4096);
+    spot_channel = uniform(0, CHANNELS - 1);
+    spot_bin = uniform(0, 3);
+    fork
+      begin
+        #(fall - $realtime);
+        rst_n = 0;
+        #(low);
+        rst_n = 1;
+        rise_cycle = cycle;
+      end
+      begin
+        edge_access(write, page_address(PAGE_ALL, REG_THRESHOLD), value, access_edge, end_edge, error, data);
+        paddr = 16'(pedestal_address(spot_channel, spot_bin));
+        pwrite = 1;
+        pwdata = 32'((model.pedestal[spot_channel][spot_bin] + uniform(1, 4095)) % 4096);
+      end
+    join
+
+    text = $sformatf("rst_n falls %0.1f ns before E1 for %0.1f ns: %0s taken at %0s ended %0sat %0s", before_edge, low,
+                     pick(write, "write", "read"), edge_name(access_edge, fall_edge, rise_edge),
+                     pick(error, "with pslverr ", ""), edge_name(end_edge, fall_edge, rise_edge));
+    $display("core reset against an access: %s", text);
+    if (reset_seen(access_edge) && !error) begin
+      $display("BROKEN: an access taken with the core reset in view ended without pslverr (%s)", text);
+      broken++;
+    end
+    if (error && !reset_seen(end_edge)) begin
+      $display("BROKEN: pslverr at an edge where the bridge still sees rst_n high (%s)", text);
+      broken++;
+    end
+    if (slot == 6 && error) begin
+      $display("BROKEN: an access taken after the reset window ended with pslverr (%s)", text);
+      broken++;
+    end
+
+    // no access that a master did not issue, and every later access ends
+    wait_pclk(20);
+    if (slot == 6 && write && !error)
+      for (int p = 0; p < PARTITIONS; p++)
+        model.write_shadow(p, REG_THRESHOLD, value);
+    if (slot == 6 && !write && !error && data != model.read_shadow(0, REG_THRESHOLD))
+      fail($sformatf("THRESHOLD read at R3 after a core reset: expected 0x%03h, got 0x%08h", model.read_shadow(0, REG_THRESHOLD), data));
+    check_reg(pedestal_address(spot_channel, spot_bin), model.pedestal[spot_channel][spot_bin],
+              $sformatf("pedestal of ch %0d bin %0d after a core reset with its write left on the bus", spot_channel, spot_bin));
+    check_reg(page_address(spot_channel / LANES, REG_THRESHOLD), model.read_shadow(spot_channel / LANES, REG_THRESHOLD),
+              $sformatf("THRESHOLD of partition %0d after a core reset against an access", spot_channel / LANES));
+    check_reg(REG_ID, ID_VALUE, "ID after a core reset against an access");
+    check_reg(REG_ID, ID_VALUE, "ID read again");
+    check_reg(REG_COMMIT, 0, "COMMIT after a core reset against an access");
+  endtask
+
+  // every slot at eight phases of the fall, with reset lengths that move the rise against pclk as well
+  task automatic test_apbcut();
+    real phases[8];
+    real longer[8];
+    int broken;
+    int total;
+    phases = '{0.1, 3.3, 9.9, 16.6, 24.9, 33.3, 41.7, 49.9};
+    longer = '{0.0, 5.2, 12.5, 19.9, 27.3, 34.6, 41.3, 48.8};
+    load_pedestals(0, 3, 60, 320);
+    total = 0;
+    for (int k = 0; k < 8; k++)
+      for (int slot = 0; slot < 7; slot++) begin
+        reset_against_access(slot, phases[k], longer[(k + 3 * slot) % 8], broken);
+        total += broken;
+      end
+    if (total > 0)
+      fail($sformatf("%0d accesses against a core reset broke the rule of the bridge's two-edge view of rst_n", total));
+  endtask
+
   // Every task that a process calls is inlined into it, and the C++ compile time of the main sequence
-  // grows faster than its size, so this test runs in a process of its own.
+  // grows faster than its size, so this test and the ones after it run in processes of their own.
   event maskcommit_start;
   bit maskcommit_done;
 
@@ -2712,6 +3231,40 @@ module zs_core_tb;
       @(maskcommit_start);
       test_maskcommit();
       maskcommit_done = 1;
+    end
+
+  event hotspot_start;
+  event blockend_start;
+  event headerwait_start;
+  event apbcut_start;
+  bit own_done;
+
+  initial
+    forever begin
+      @(hotspot_start);
+      test_hotspot();
+      own_done = 1;
+    end
+
+  initial
+    forever begin
+      @(blockend_start);
+      test_blockend();
+      own_done = 1;
+    end
+
+  initial
+    forever begin
+      @(headerwait_start);
+      test_headerwait();
+      own_done = 1;
+    end
+
+  initial
+    forever begin
+      @(apbcut_start);
+      test_apbcut();
+      own_done = 1;
     end
 
   task automatic run_entry();
@@ -2735,6 +3288,26 @@ module zs_core_tb;
         -> maskcommit_start;
         wait (maskcommit_done);
       end
+      "hotspot": begin
+        own_done = 0;
+        -> hotspot_start;
+        wait (own_done);
+      end
+      "blockend": begin
+        own_done = 0;
+        -> blockend_start;
+        wait (own_done);
+      end
+      "headerwait": begin
+        own_done = 0;
+        -> headerwait_start;
+        wait (own_done);
+      end
+      "apbcut": begin
+        own_done = 0;
+        -> apbcut_start;
+        wait (own_done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2751,6 +3324,7 @@ module zs_core_tb;
     heartbeat_hold = 0;
     heartbeat_not_before = 0;
     quiet = 0;
+    steady = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       kind[c] = SILENT;
       base_level[c] = 0;
@@ -2768,7 +3342,14 @@ module zs_core_tb;
       script_at[c] = -1;
       script_length[c] = 0;
       run_level[c] = -1;
+      shape[c].delete();
+      shape_at[c] = -1;
+      shape_until[c] = -1;
       clusters_of_channel[c] = 0;
+      got_length[c].delete();
+      got_damaged[c].delete();
+      got_continued[c].delete();
+      got_first[c].delete();
       for (int w = 0; w < 4; w++) begin
         window_from[c][w] = 0;
         window_to[c][w] = -1;
@@ -2903,7 +3484,8 @@ module zs_core_tb;
       apb_clock();
       clock_domain();
       begin
-        #(watchdog_us * 1000.0);
+        while ($realtime < watchdog_us * 1000.0)
+          #(watchdog_us * 1000.0 - $realtime);
         fail("watchdog: the run did not finish");
       end
     join_none
