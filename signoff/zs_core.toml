@@ -93,7 +93,7 @@ reason = "four-phase request and acknowledge flags, each taken through a two-flo
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_apb.u_core_up_sync.sync_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
 modes = ["func"]
 reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in the core domain, and the APB side and the clear of the link and calibration valids take it as data through two-flop synchronizers"
 
@@ -108,7 +108,7 @@ reason = "the APB reset asserts asynchronously and is released through a two-flo
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_apb.u_core_up_sync.sync_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+to = ["u_clear_sync.meta_q", "u_apb.u_core_up_sync.meta_q", "u_reset_sync.meta_q", "u_reset_sync.sync_q"]
 modes = ["shift"]
 reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains, as in func"
 
