@@ -22,9 +22,11 @@ channel partition    ``zs_part``  ``u_part0`` to        16,000 each      2 x RM_
 top                  ``zs_core``  one                   11,000 own       2 x RM_IHPSG13_2P_512x32_c2_bm_bist
 ==================== ============ ===================== ================ ============================================
 
-The partition is hardened once and placed four times, west to east. Its parameter ``FIR_TAPS`` (4 to 8) is
-set once in ``zs_part`` and overridden nowhere. The sign-off configurations are ``signoff/zs_part.toml``
-and ``signoff/zs_core.toml``.
+The planned counts are those of release 1.0. In release 2.1 the partition's descriptor queue of 64 entries
+brings it to 20,005 cells after synthesis and 26,254 placed (run route_10), and the top's 64-bit count of
+waiting frame headers brings the top to 6,033 after synthesis. The partition is hardened once and placed
+four times, west to east. Its parameter ``FIR_TAPS`` (4 to 8) is set once in ``zs_part`` and overridden
+nowhere. The sign-off configurations are ``signoff/zs_part.toml`` and ``signoff/zs_core.toml``.
 
 Clocks, resets and modes
 ------------------------
@@ -39,7 +41,8 @@ clock    port     period in func   period in shift   domain
 
 The two clocks are asynchronous. The only crossings are inside the APB bridge: a four-phase request and
 acknowledge through two-flop synchronizers, with address, data and response held in registers while the
-handshake is up, and the core reset seen from the APB side through a reset synchronizer. In ``func`` each
+handshake is up, and the core reset, which the APB side takes as data through a two-flop synchronizer, so
+that every flop of the bridge sees it change at the same ``pclk`` edge. In ``func`` each
 crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
 ``set_false_path -hold``.
 
@@ -100,7 +103,7 @@ pedestal           ``zs_pedestal``    one read of both 256x48 SRAMs per strobe, 
 FIR                ``zs_fir``         ``FIR_TAPS`` parallel 12x12 multipliers, history rows in flops
 detection          ``zs_baseline``    threshold against the committed baseline, membership
                                       look-ahead of three samples, baseline with three pending updates
-cluster store      ``zs_cluster``     block pool in the 512x16 SRAM, descriptor queue of 16
+cluster store      ``zs_cluster``     block pool in the 512x16 SRAM, descriptor queue of 64
 readout            ``zs_readout``     cluster reads along the block chain, packing of three levels a
                                       word
 configuration      ``zs_part_regs``   shadow registers, counters, pedestal access
@@ -115,12 +118,27 @@ The cluster store writes each member once, in its channel's slot, so the SRAM's 
 than 8 writes a period. Every cluster starts in a block of its own. A channel takes a new block when it
 writes the last slot of its block and stores the new block number beside that level, which gives the readout
 the chain without a table. The readout frees a block after reading its last slot, or the cluster's last
-sample. The stated loss-free burst follows from the pool size: 8 channels closing 56-sample clusters hold
-7 full blocks each plus the first block of the continued part, which is exactly the 64 blocks, and the
-readout frees a block every 9 cycles or faster while each channel needs a new one only every 8 periods.
-Starting every cluster in a fresh block costs the unused end of each cluster's last block. Clusters that
-shared blocks were tried first in unit simulation and lost samples in this burst whenever a channel's write
-offset was 3 or more when it began, because the blocks then ran out before the readout could free any.
+sample. When no block is free for the member in the last slot, the row holds that member instead of writing
+it, and writes it with the link in the channel's slot of the next period, once it is known whether the run
+goes on and whether a block has been freed by then. From then on to the end of the run each sample writes the
+member held before it, so the port still sees one write a channel a period. The readout waits before a
+read of a held member or of the slot being written in that cycle. Only the last sample of a 56-sample part
+can be read before it is written, and the wait lasts until the channel's next strobe. The stated loss-free
+burst follows from the pool size: 8 channels closing 56-sample clusters hold 7 full blocks each plus the
+first block of the continued part, which is exactly the 64 blocks, and the readout frees a block every 9
+cycles or faster while each channel needs a new one only every 8 periods. Starting every cluster in a fresh
+block costs the unused end of each cluster's last block. Clusters that shared blocks were tried first in
+unit simulation and lost samples in this burst whenever a channel's write offset was 3 or more when it
+began, because the blocks then ran out before the readout could free any.
+
+A cluster takes its descriptor with its first stored sample, and that sample's block stays with the cluster
+until the readout has taken the descriptor and read the block. Blocks are never shared between clusters,
+so the clusters that hold descriptors hold as many different blocks at least, and at most 64 descriptors
+exist at any time. The queue has 64 entries, so a new cluster never finds the queue full while a block is
+free and the pool alone decides what is lost. A smaller queue would have to bound how many short
+clusters close while the readout is busy with long ones, which depends on how the load is spread over the
+channels and the partitions. The 64 entries of 35 bits in scan flops, with their read multiplexer, take
+about 140,000 um2, where 16 entries took 36,000 um2.
 
 Top
 ---
@@ -136,6 +154,11 @@ configuration bus            ``zs_cfgbus``    pipelined broadcast with equal dep
 pass-through                 ``zs_calpipe``   three stations of the calibration bus
 ============================ ================ ==========================================================
 
+The merger counts the frame headers that wait for the link in 64 bits. Heartbeats come at most once every
+12 cycles, so the count would need 2^64 x 100 ns, over 50,000 years of a held link, to wrap, and no stall
+that the interface allows loses a header. The count's zero flag is kept in a register of its own beside it,
+so the wide compare stays out of the merger's issue path.
+
 Floorplan
 ---------
 
@@ -148,8 +171,9 @@ the clocks on the west edge.
 
 Inside the partition data flows from north to south. The pedestal SRAMs form a facing pair at the south-west,
 the cluster SRAM lies at the south-east with its pins up, and the stream, configuration, clock, reset and scan
-ports are on the south edge. The partition width is 1,190 um, set by the channel pitch. Its height follows
-from the cell area after synthesis so that standard cells and macros fill 52% of the core.
+ports are on the south edge. The partition width is 1,190 um, set by the channel pitch. Its height of
+922.32 um (242 rows) is that of release 1.2, which the top's floorplan and the partition's abstract keep,
+and standard cells and macros fill 65% of its core at the floorplan.
 
 Power and clock structure
 -------------------------
@@ -699,15 +723,18 @@ every tie within its fanout and the distance bound met. It writes a table and a 
 RTL freeze
 ----------
 
-Release 2.0's RTL is frozen at commit ``aa0c6d3``. It is the RTL of release 1.1 (frozen at ``9cfe990``)
-with the channel mask of release 1.2 written into ``zs_part_regs``, ``zs_baseline``, ``zs_part`` and
-``zs_apb``, and ID ``0x5A530002`` ("Interface of the zero-suppression core", Registers). Release 1.2 carried
-the same function as patches on 1.1's layout (see Functional ECO). A later RTL change needs a reason from a
-report, a review or a failing test, and is listed with it in the run records. The checks that the RTL
-keeps for simulation (``ifndef SYNTHESIS``) in ``zs_cluster``, ``zs_part`` and ``zs_readout`` stop at a scan
-shift until the next reset, since the gate-level run of ``test=resets`` on the top's final netlist, where
-random data is shifted into the top's chains, failed on them (assertion in ``zs_cluster``). ``zs_readout``
-takes ``scan_en`` for that. Synthesis reads none of it.
+Release 2.1's RTL is frozen at commit ``1cd0886``. It is the RTL of release 2.0 (frozen at ``aa0c6d3``)
+with four mends: the descriptor queue of 64 entries and the held member of a block's last slot in
+``zs_cluster`` and ``zs_readout``, the 64-bit count of waiting frame headers in ``zs_merge``, and the core
+reset taken through a two-flop synchronizer on the APB side of ``zs_apb``, with ID ``0x5A530003``
+("Interface of the zero-suppression core", Registers). Release 2.0 is the RTL of release 1.1 (frozen at
+``9cfe990``) with the channel mask of release 1.2, which 1.2 carried as patches on 1.1's layout (see
+Functional ECO). A later RTL change needs a reason from a report, a review or a failing test, and is listed
+with it in the run records. The checks that the RTL keeps for simulation (``ifndef SYNTHESIS``) in
+``zs_cluster``, ``zs_part`` and ``zs_readout`` stop at a scan shift until the next reset, since the
+gate-level run of ``test=resets`` on the top's final netlist, where random data is shifted into the top's
+chains, failed on them (assertion in ``zs_cluster``). ``zs_readout`` takes ``scan_en`` for that. Synthesis
+reads none of it.
 
 Functional ECO
 --------------
@@ -715,8 +742,9 @@ Functional ECO
 A change of function on a routed release is made as an ECO on its routed databases, as release 1.2 added
 CHANNEL_MASK to release 1.1. The frozen RTL under ``rtl/`` stays as it is, so that ``make`` still builds the
 frozen release. The change lives as patches under ``eco/``, which ``make eco-sources`` applies to copies of
-``rtl/`` and ``tb/``, and its sign-off configurations hold the frozen layout. Release 2.0 has no ECO and
-``eco/`` is empty. Release 1.2 is rebuilt by ``make signoff`` from a clean clone of its commit ``7f74fbe``.
+``rtl/`` and ``tb/``, and its sign-off configurations hold the frozen layout. Releases 2.0 and 2.1 have
+no ECO and ``eco/`` is empty. The ECO's scripts run at commit ``7f74fbe``, which rebuilds release 1.2 by
+``make signoff`` from a clean clone.
 
 Each level's ECO is a chain of scripted stages under ``make``, and reads the routed database without
 writing it.
