@@ -2898,12 +2898,16 @@ module zs_core_tb;
   //   3 at a+42, 20 members: two blocks, member 16 finds none, then the pause
   //   1 at a+44, 8 members: the run ends on the last slot with no block free
   //   2 at a+44, 12 members: member 9 finds no block
+  // A sixth run then takes exactly the last seven blocks, with a filler on channel 7 using any others:
+  //   6 at s, 60 members: member 56 finds none, and the strobes pause with the link released until the
+  //   readout has read up to the held sample, which it must wait for
   task automatic test_blockend();
     localparam int P = 0;
     localparam int SPARE = 18;
     int scripted[$];
     string expected[LANES];
     int fillers[3];
+    int trim;
     int blocks;
     int free;
     int again;
@@ -2913,6 +2917,8 @@ module zs_core_tb;
     int lost[PARTITIONS];
     longint first;
     longint a;
+    longint s;
+    longint paused;
     string text;
     for (int l = 0; l < LANES; l++)
       scripted.push_back(P * LANES + l);
@@ -2995,14 +3001,64 @@ module zs_core_tb;
     $display("block end: %0d blocks freed before the members after the last slots of local channels 3 and 5", free);
     resume_strobes();
     wait_sample(a + 72);
+
+    // seven free blocks for channel 6, freed by the link and trimmed by a filler
+    read_free_blocks(P, free);
+    for (int k = 0; free < 7; k++) begin
+      if (k == 100)
+        fail("the link freed fewer than seven blocks of partition 0");
+      ready_mode = 0;
+      repeat (8)
+        @(posedge clk);
+      ready_mode = 1;
+      repeat (40)
+        @(posedge clk);
+      read_free_blocks(P, free);
+    end
+    trim = free - 7;
+    if (trim > 0) begin
+      first = model.since_reset + 2;
+      run_members(P * LANES + 7, first, 8 * (trim - 1) + 3);
+      wait_sample(first + 8 * trim + 8);
+    end
+    wait_strobes(4);
+    read_free_blocks(P, free);
+    if (free != 7)
+      fail($sformatf("%0d blocks free in partition %0d for the run of local channel 6, planned 7", free, P));
+
+    // The 56th member gets a level that no earlier run used, so a read of the slot before the held write
+    // lands gives a wrong word.
+    s = model.since_reset + 2;
+    run_level[P * LANES + 6] = 100;
+    run_members(P * LANES + 6, s, 60);
+    wait_sample(s + 59);
+    strobe_blocked = 1;
+    paused = cycle;
+    read_free_blocks(P, free);
+    if (free != 0)
+      fail($sformatf("%0d blocks free at the last-slot member of local channel 6, planned none", free));
     ready_mode = 0;
+    while (free < POOL_BLOCKS - 1 || cycle < paused + 300) begin
+      if (cycle > paused + 5000)
+        fail($sformatf("the readout of partition %0d left %0d blocks in use with the strobes paused", P, POOL_BLOCKS - free));
+      repeat (50)
+        @(posedge clk);
+      read_free_blocks(P, free);
+    end
+    repeat (100)
+      @(posedge clk);
+    $display("block end: readout at the held sample of local channel 6 after %0d cycles of pause, %0d blocks free",
+             cycle - paused, free);
+    resume_strobes();
+    wait_sample(s + 72);
     drain();
 
-    // the clusters of the five runs
-    expected = '{"", " L=8 whole", " L=8 damaged", " L=20 whole", " L=56 whole", " L=56 whole L=4 continued whole", "", ""};
+    // the clusters of the six runs
+    expected = '{"", " L=8 whole", " L=8 damaged", " L=20 whole", " L=56 whole", " L=56 whole L=4 continued whole",
+                 " L=56 whole L=4 continued whole", ""};
     errors = 0;
     a += model.sample_number - model.since_reset;
-    for (int l = 1; l <= 5; l++) begin
+    for (int l = 1; l <= 6; l++) begin
       text = "";
       foreach (got_length[P * LANES + l][k])
         if (got_first[P * LANES + l][k] >= a)
@@ -3015,7 +3071,7 @@ module zs_core_tb;
     count_runs(damaged, lost);
     $display("block end: partition %0d has %0d damaged and %0d lost runs, expected 1 and 1", P, damaged[P], lost[P]);
     if (errors > 0 || damaged[P] != 1 || lost[P] != 1)
-      fail($sformatf("members on the last slot of a block with no block free: %0d of 5 runs sent other clusters than expected, %0d damaged and %0d lost runs",
+      fail($sformatf("members on the last slot of a block with no block free: %0d of 6 runs sent other clusters than expected, %0d damaged and %0d lost runs",
                      errors, damaged[P], lost[P]));
 
     // channels 1 and 4 wrote their last slots with no block free, so neither took a block for a next cluster
