@@ -14,7 +14,7 @@ module scan_reset_tb;
   localparam logic [31:0] RESET_HEADER = 32'h2000_0000;
   localparam int APB_LIMIT = 40;
   localparam int APB_TIMEOUT = 200;
-  localparam logic [31:0] CHIP_ID = 32'h5A53_0002;
+  localparam logic [31:0] CHIP_ID = 32'h5A53_0003;
   localparam int CHANNELS = 8;
   localparam int BINS = 256;
 
