@@ -8,7 +8,7 @@ zero-suppression core".
 
 .. begin generated source
 
-The figures and tables below come from run release_2_0 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
+The figures and tables below come from run route_10 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
 
 .. end generated source
 
@@ -61,25 +61,26 @@ partition pin without a buffer between them.
 
 .. begin generated antenna
 
-Run release_2_0, from the LEF views of both levels, which carry the antenna areas of every signal pin.
+Run route_10, from the LEF views of both levels, which carry the antenna areas of every signal pin.
 
 ============= =========== ====== ================= ====================== =============================
 level         direction   pins   gate area (um2)   diffusion area (um2)   largest partial metal (um2)
 ============= =========== ====== ================= ====================== =============================
-``zs_core``   input       248    0.3146            none                   10.90
-``zs_core``   input       181    0.1092            none                   6.22
+``zs_core``   input       232    0.3146            none                   9.77
+``zs_core``   input       196    0.1092            none                   7.83
 ``zs_core``   input       22     none              none                   0.14
-``zs_core``   input       16     0.7254            none                   196.43
-``zs_core``   input       4      0.7254            2.0154                 236.44
+``zs_core``   input       13     0.7254            none                   147.74
+``zs_core``   input       7      0.7254            2.0154                 236.62
 ``zs_core``   input       1      3.8688            none                   2.72
 ``zs_core``   input       1      1.4508            none                   3.12
-``zs_core``   output      152    none              1.4136                 19.06
-``zs_core``   output      8      none              0.2992                 5.18
-``zs_part``   input       61     0.1807            none                   10.70
-``zs_part``   input       57     0.1092            none                   5.12
-``zs_part``   input       1      2.9016            none                   120.74
-``zs_part``   input       1      0.3146            none                   2.80
-``zs_part``   output      56     none              0.7086                 4.69
+``zs_core``   input       1      0.2132            none                   8.14
+``zs_core``   output      152    none              1.4136                 16.03
+``zs_core``   output      8      none              0.2992                 5.35
+``zs_part``   input       59     0.1807            none                   9.92
+``zs_part``   input       59     0.1092            none                   7.36
+``zs_part``   input       1      0.3146            none                   2.92
+``zs_part``   input       1      2.9016            none                   138.89
+``zs_part``   output      56     none              0.7086                 14.22
 ============= =========== ====== ================= ====================== =============================
 
 .. end generated antenna
@@ -112,17 +113,17 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run release_2_0, worst slack of the top.
+Run route_10, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
 ======= ======== ====================== ================== ===================== =================
-func    slow     +0.298                 +0.298             +0.211                +0.211
-func    typ      +2.107                 +2.110             +0.101                +0.101
-func    fast     +3.119                 +3.121             +0.030                +0.030
-shift   slow     +7.701                 +7.701             +0.283                +0.217
-shift   typ      +7.956                 +7.956             +0.141                +0.118
-shift   fast     +8.086                 +8.086             +0.060                +0.036
+func    slow     +0.339                 +0.214             +0.216                +0.216
+func    typ      +2.292                 +2.295             +0.132                +0.126
+func    fast     +3.229                 +3.231             +0.043                +0.043
+shift   slow     +7.666                 +7.666             +0.290                +0.232
+shift   typ      +7.938                 +7.938             +0.170                +0.126
+shift   fast     +8.076                 +8.076             +0.085                +0.056
 ======= ======== ====================== ================== ===================== =================
 
 .. end generated hand-off timing
@@ -139,7 +140,7 @@ LEF.
 
 .. begin generated pin table
 
-Run release_2_0, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
+Run route_10, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -187,7 +188,7 @@ the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
-Run release_2_0, from the top's LEF abstract.
+Run route_10, from the top's LEF abstract.
 
 ===== =========== =============== ============ ============ ===================== ============ ==================
 net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
@@ -211,31 +212,31 @@ corner's 1.08 V takes 11% more current.
 
 .. begin generated strap currents
 
-Run release_2_0, static analysis of the top's sign-off run, 92.62 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 77.19 mA on VDD and 77.18 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+Run route_10, static analysis of the top's sign-off run, 99.29 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 82.74 mA on VDD and 82.74 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
 
 ===== =========== ============ ============= =============== ===============
 net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
 ===== =========== ============ ============= =============== ===============
-VSS   TopMetal2   28.00        43.28         2.473           2.683
-VDD   TopMetal2   28.00        76.28         2.998           3.313
-VSS   TopMetal2   28.00        183.28        2.626           3.036
-VDD   TopMetal2   28.00        216.28        3.048           3.455
-VSS   TopMetal2   28.00        323.28        3.371           3.518
-VDD   TopMetal2   28.00        356.28        2.811           2.742
-VSS   TopMetal2   28.00        463.28        2.955           2.967
-VDD   TopMetal2   28.00        496.28        3.268           3.196
-VSS   TopMetal2   28.00        603.28        3.984           3.978
-VDD   TopMetal2   28.00        636.28        4.990           4.880
-VSS   TopMetal2   28.00        743.28        9.108           8.910
-VDD   TopMetal2   28.00        776.28        12.790          12.270
-VSS   TopMetal2   28.00        883.28        7.029           6.967
-VDD   TopMetal2   28.00        916.28        2.334           2.268
-VSS   TopMetal2   28.00        1023.28       2.723           2.702
-VDD   TopMetal2   28.00        1056.28       2.595           2.524
-VSS   TopMetal2   28.00        1163.28       3.692           3.675
-VDD   TopMetal2   28.00        1196.28       3.565           3.463
-VSS   TopMetal2   4.00         1261.87       0.393           0.391
-VDD   TopMetal2   4.00         1267.87       0.341           0.335
+VSS   TopMetal2   28.00        43.28         2.596           2.895
+VDD   TopMetal2   28.00        76.28         2.992           3.449
+VSS   TopMetal2   28.00        183.28        2.762           3.221
+VDD   TopMetal2   28.00        216.28        3.043           3.541
+VSS   TopMetal2   28.00        323.28        3.573           3.752
+VDD   TopMetal2   28.00        356.28        3.042           2.968
+VSS   TopMetal2   28.00        463.28        3.170           3.193
+VDD   TopMetal2   28.00        496.28        3.538           3.460
+VSS   TopMetal2   28.00        603.28        4.277           4.283
+VDD   TopMetal2   28.00        636.28        5.406           5.287
+VSS   TopMetal2   28.00        743.28        9.785           9.597
+VDD   TopMetal2   28.00        776.28        13.860          13.290
+VSS   TopMetal2   28.00        883.28        7.551           7.505
+VDD   TopMetal2   28.00        916.28        2.528           2.456
+VSS   TopMetal2   28.00        1023.28       2.923           2.907
+VDD   TopMetal2   28.00        1056.28       2.810           2.734
+VSS   TopMetal2   28.00        1163.28       3.965           3.956
+VDD   TopMetal2   28.00        1196.28       3.863           3.752
+VSS   TopMetal2   4.00         1261.87       0.417           0.416
+VDD   TopMetal2   4.00         1267.87       0.363           0.354
 ===== =========== ============ ============= =============== ===============
 
 .. end generated strap currents
@@ -249,14 +250,14 @@ partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run release_2_0 in percent of the 1.2 V of its static analysis.
+Limits of the sign-off configurations, measured in run route_10 in percent of the 1.2 V of its static analysis.
 
 =========================== ================= =================== ===================== =============== ============
 level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
 =========================== ================= =================== ===================== =============== ============
-``zs_part``                 TopMetal1 pins    1.5%                0.069%                0.82            18.73
-``zs_core``                 TopMetal2 pins    1.4%                0.356%                4.28            92.62
-both, to a partition cell   TopMetal2 pins    2.9%                0.425% or less        5.10 or less    -
+``zs_part``                 TopMetal1 pins    1.5%                0.094%                1.13            20.36
+``zs_core``                 TopMetal2 pins    1.4%                0.372%                4.46            99.29
+both, to a partition cell   TopMetal2 pins    2.9%                0.467% or less        5.60 or less    -
 =========================== ================= =================== ===================== =============== ============
 
 .. end generated static drop
@@ -281,17 +282,17 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run release_2_0, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run route_10, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
 ========== ======== ============ ========== =========== ========== =============
-``clk``    slow     15605        2.340      2.511       2.783      0.444
-``pclk``   slow     56           2.605      2.612       2.631      0.026
-``clk``    typ      15605        1.568      1.675       1.863      0.296
-``pclk``   typ      56           1.689      1.694       1.705      0.016
-``clk``    fast     15605        1.114      1.200       1.347      0.233
-``pclk``   fast     56           1.181      1.184       1.191      0.010
+``clk``    slow     22722        2.333      2.553       2.752      0.419
+``pclk``   slow     56           2.571      2.578       2.583      0.012
+``clk``    typ      22722        1.571      1.704       1.833      0.262
+``pclk``   typ      56           1.665      1.670       1.673      0.008
+``clk``    fast     22722        1.120      1.220       1.330      0.210
+``pclk``   fast     56           1.163      1.166       1.168      0.005
 ========== ======== ============ ========== =========== ========== =============
 
 .. end generated clock insertion
@@ -309,20 +310,20 @@ the output can change at one corner or another.
 
 .. begin generated func windows
 
-Run release_2_0, from the hand-off SDC of ``func``.
+Run route_10, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== =============== ===================
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ================================================================== =========== ========== =============== =============== =============== ===================
-``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    2.42 to 5.68    1.60 to 4.76    1.14 to 4.26    2.42 to 4.26
-``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    2.42 to 6.38    1.60 to 5.46    1.14 to 4.96    2.42 to 4.96
-``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    2.42 to 7.31    1.60 to 6.40    1.14 to 5.89    1.14 to 7.31
-``link_data[31:0]`` ``link_valid``                                 output      ``clk``    2.42 to 7.71    1.60 to 6.80    1.14 to 6.29    1.14 to 7.71
-``link_ready``                                                     input       ``clk``    2.42 to 5.98    1.60 to 5.06    1.14 to 4.56    2.42 to 4.56
-``scan_out[26:0]``                                                 output      ``clk``    2.42 to 7.71    1.60 to 6.80    1.14 to 6.29    1.14 to 7.71
-``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   2.48 to 27.74   1.61 to 26.78   1.12 to 26.24   2.48 to 26.24
-``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   2.48 to 27.74   1.61 to 26.78   1.12 to 26.24   1.12 to 27.74
-``scan_out[27]``                                                   output      ``pclk``   2.48 to 27.74   1.61 to 26.78   1.12 to 26.24   1.12 to 27.74
+``adc_data[319:0]`` ``adc_strobe`` ``adc_heartbeat``               input       ``clk``    2.39 to 5.64    1.57 to 4.74    1.12 to 4.24    2.39 to 4.24
+``cal_in_data[63:0]`` ``cal_in_valid``                             input       ``clk``    2.39 to 6.34    1.57 to 5.44    1.12 to 4.94    2.39 to 4.94
+``cal_out_data[63:0]`` ``cal_out_valid``                           output      ``clk``    2.39 to 7.27    1.57 to 6.37    1.12 to 5.87    1.12 to 7.27
+``link_data[31:0]`` ``link_valid``                                 output      ``clk``    2.39 to 7.67    1.57 to 6.77    1.12 to 6.27    1.12 to 7.67
+``link_ready``                                                     input       ``clk``    2.39 to 5.94    1.57 to 5.04    1.12 to 4.54    2.39 to 4.54
+``scan_out[26:0]``                                                 output      ``clk``    2.39 to 7.67    1.57 to 6.77    1.12 to 6.27    1.12 to 7.67
+``paddr[15:0]`` ``psel`` ``penable`` ``pwrite`` ``pwdata[31:0]``   input       ``pclk``   2.45 to 27.71   1.59 to 26.75   1.11 to 26.22   2.45 to 26.22
+``prdata[31:0]`` ``pready`` ``pslverr``                            output      ``pclk``   2.45 to 27.71   1.59 to 26.75   1.11 to 26.22   1.11 to 27.71
+``scan_out[27]``                                                   output      ``pclk``   2.45 to 27.71   1.59 to 26.75   1.11 to 26.22   1.11 to 27.71
 ================================================================== =========== ========== =============== =============== =============== ===================
 
 .. end generated func windows
@@ -334,16 +335,16 @@ windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run release_2_0, from the hand-off SDC of ``shift``.
+Run route_10, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== =============== ===================
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
 ==================== =========== ========== =============== =============== =============== ===================
-``scan_in[26:0]``    input       ``clk``    2.42 to 12.68   1.60 to 11.76   1.14 to 11.26   2.42 to 11.26
-``scan_out[26:0]``   output      ``clk``    2.42 to 32.68   1.60 to 31.76   1.14 to 31.26   1.14 to 32.68
-``scan_in[27]``      input       ``pclk``   2.48 to 12.74   1.61 to 11.78   1.12 to 11.24   2.48 to 11.24
-``scan_out[27]``     output      ``pclk``   2.48 to 32.74   1.61 to 31.78   1.12 to 31.24   1.12 to 32.74
-``scan_en``          input       ``clk``    2.42 to 12.68   1.60 to 11.76   1.14 to 11.26   2.42 to 11.26
+``scan_in[26:0]``    input       ``clk``    2.39 to 12.64   1.57 to 11.74   1.12 to 11.24   2.39 to 11.24
+``scan_out[26:0]``   output      ``clk``    2.39 to 32.64   1.57 to 31.74   1.12 to 31.24   1.12 to 32.64
+``scan_in[27]``      input       ``pclk``   2.45 to 12.71   1.59 to 11.75   1.11 to 11.22   2.45 to 11.22
+``scan_out[27]``     output      ``pclk``   2.45 to 32.71   1.59 to 31.75   1.11 to 31.22   1.11 to 32.71
+``scan_en``          input       ``clk``    2.39 to 12.64   1.57 to 11.74   1.12 to 11.24   2.39 to 11.24
 ==================== =========== ========== =============== =============== =============== ===================
 
 .. end generated shift windows
@@ -355,14 +356,14 @@ for every pin of both clocks.
 
 .. begin generated tester windows
 
-Run release_2_0, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
+Run route_10, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
 
 ========== ==================== ======================
 clock      inputs change (ns)   outputs strobed (ns)
 ========== ==================== ======================
-``clk``    2.42 to 11.26        32.68 to 41.14
-``pclk``   2.48 to 11.24        32.74 to 41.12
-both       2.48 to 11.24        32.74 to 41.12
+``clk``    2.39 to 11.24        32.64 to 41.12
+``pclk``   2.45 to 11.22        32.71 to 41.11
+both       2.45 to 11.22        32.71 to 41.11
 ========== ==================== ======================
 
 .. end generated tester windows
@@ -413,38 +414,38 @@ clock domain and one level, and each has its own pins. The chains of the four pa
 
 .. begin generated scan chains
 
-Run release_2_0, from the scan chain reports of both levels.
+Run route_10, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin
 ======= ====================== ========== ======= ================= ==================
-0       ``u_part0``, chain 0   ``clk``    587     ``scan_in[0]``    ``scan_out[0]``
-1       ``u_part0``, chain 1   ``clk``    587     ``scan_in[1]``    ``scan_out[1]``
-2       ``u_part0``, chain 2   ``clk``    587     ``scan_in[2]``    ``scan_out[2]``
-3       ``u_part0``, chain 3   ``clk``    587     ``scan_in[3]``    ``scan_out[3]``
-4       ``u_part0``, chain 4   ``clk``    587     ``scan_in[4]``    ``scan_out[4]``
-5       ``u_part0``, chain 5   ``clk``    587     ``scan_in[5]``    ``scan_out[5]``
-6       ``u_part1``, chain 0   ``clk``    587     ``scan_in[6]``    ``scan_out[6]``
-7       ``u_part1``, chain 1   ``clk``    587     ``scan_in[7]``    ``scan_out[7]``
-8       ``u_part1``, chain 2   ``clk``    587     ``scan_in[8]``    ``scan_out[8]``
-9       ``u_part1``, chain 3   ``clk``    587     ``scan_in[9]``    ``scan_out[9]``
-10      ``u_part1``, chain 4   ``clk``    587     ``scan_in[10]``   ``scan_out[10]``
-11      ``u_part1``, chain 5   ``clk``    587     ``scan_in[11]``   ``scan_out[11]``
-12      ``u_part2``, chain 0   ``clk``    587     ``scan_in[12]``   ``scan_out[12]``
-13      ``u_part2``, chain 1   ``clk``    587     ``scan_in[13]``   ``scan_out[13]``
-14      ``u_part2``, chain 2   ``clk``    587     ``scan_in[14]``   ``scan_out[14]``
-15      ``u_part2``, chain 3   ``clk``    587     ``scan_in[15]``   ``scan_out[15]``
-16      ``u_part2``, chain 4   ``clk``    587     ``scan_in[16]``   ``scan_out[16]``
-17      ``u_part2``, chain 5   ``clk``    587     ``scan_in[17]``   ``scan_out[17]``
-18      ``u_part3``, chain 0   ``clk``    587     ``scan_in[18]``   ``scan_out[18]``
-19      ``u_part3``, chain 1   ``clk``    587     ``scan_in[19]``   ``scan_out[19]``
-20      ``u_part3``, chain 2   ``clk``    587     ``scan_in[20]``   ``scan_out[20]``
-21      ``u_part3``, chain 3   ``clk``    587     ``scan_in[21]``   ``scan_out[21]``
-22      ``u_part3``, chain 4   ``clk``    587     ``scan_in[22]``   ``scan_out[22]``
-23      ``u_part3``, chain 5   ``clk``    587     ``scan_in[23]``   ``scan_out[23]``
-24      top                    ``clk``    499     ``scan_in[24]``   ``scan_out[24]``
-25      top                    ``clk``    499     ``scan_in[25]``   ``scan_out[25]``
-26      top                    ``clk``    499     ``scan_in[26]``   ``scan_out[26]``
+0       ``u_part0``, chain 0   ``clk``    882     ``scan_in[0]``    ``scan_out[0]``
+1       ``u_part0``, chain 1   ``clk``    882     ``scan_in[1]``    ``scan_out[1]``
+2       ``u_part0``, chain 2   ``clk``    882     ``scan_in[2]``    ``scan_out[2]``
+3       ``u_part0``, chain 3   ``clk``    882     ``scan_in[3]``    ``scan_out[3]``
+4       ``u_part0``, chain 4   ``clk``    882     ``scan_in[4]``    ``scan_out[4]``
+5       ``u_part0``, chain 5   ``clk``    879     ``scan_in[5]``    ``scan_out[5]``
+6       ``u_part1``, chain 0   ``clk``    882     ``scan_in[6]``    ``scan_out[6]``
+7       ``u_part1``, chain 1   ``clk``    882     ``scan_in[7]``    ``scan_out[7]``
+8       ``u_part1``, chain 2   ``clk``    882     ``scan_in[8]``    ``scan_out[8]``
+9       ``u_part1``, chain 3   ``clk``    882     ``scan_in[9]``    ``scan_out[9]``
+10      ``u_part1``, chain 4   ``clk``    882     ``scan_in[10]``   ``scan_out[10]``
+11      ``u_part1``, chain 5   ``clk``    879     ``scan_in[11]``   ``scan_out[11]``
+12      ``u_part2``, chain 0   ``clk``    882     ``scan_in[12]``   ``scan_out[12]``
+13      ``u_part2``, chain 1   ``clk``    882     ``scan_in[13]``   ``scan_out[13]``
+14      ``u_part2``, chain 2   ``clk``    882     ``scan_in[14]``   ``scan_out[14]``
+15      ``u_part2``, chain 3   ``clk``    882     ``scan_in[15]``   ``scan_out[15]``
+16      ``u_part2``, chain 4   ``clk``    882     ``scan_in[16]``   ``scan_out[16]``
+17      ``u_part2``, chain 5   ``clk``    879     ``scan_in[17]``   ``scan_out[17]``
+18      ``u_part3``, chain 0   ``clk``    882     ``scan_in[18]``   ``scan_out[18]``
+19      ``u_part3``, chain 1   ``clk``    882     ``scan_in[19]``   ``scan_out[19]``
+20      ``u_part3``, chain 2   ``clk``    882     ``scan_in[20]``   ``scan_out[20]``
+21      ``u_part3``, chain 3   ``clk``    882     ``scan_in[21]``   ``scan_out[21]``
+22      ``u_part3``, chain 4   ``clk``    882     ``scan_in[22]``   ``scan_out[22]``
+23      ``u_part3``, chain 5   ``clk``    879     ``scan_in[23]``   ``scan_out[23]``
+24      top                    ``clk``    516     ``scan_in[24]``   ``scan_out[24]``
+25      top                    ``clk``    516     ``scan_in[25]``   ``scan_out[25]``
+26      top                    ``clk``    514     ``scan_in[26]``   ``scan_out[26]``
 27      top                    ``pclk``   56      ``scan_in[27]``   ``scan_out[27]``
 ======= ====================== ========== ======= ================= ==================
 
@@ -499,7 +500,7 @@ path, so the Liberty views do not show them, and they are in the netlists and GD
 
 .. begin generated spare cells
 
-Run release_2_0, from the tables of ``make check-spares``.
+Run route_10, from the tables of ``make check-spares``.
 
 ====================== ======= ========= =========
 cell                   use     zs_part   zs_core
@@ -517,8 +518,8 @@ cell                   use     zs_part   zs_core
 ============= ======== ========================= =========================================
 level         groups   share of standard cells   farthest cell from a spare of each kind
 ============= ======== ========================= =========================================
-``zs_part``   24       1.37% of 19275            217.7 um, bound 350 um
-``zs_core``   17       1.75% of 10693            331.3 um, bound 350 um
+``zs_part``   24       1.01% of 26254            219.1 um, bound 350 um
+``zs_core``   17       1.68% of 11115            331.3 um, bound 350 um
 ============= ======== ========================= =========================================
 
 .. end generated spare cells

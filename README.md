@@ -10,62 +10,68 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 2.0, not fully signed off** (commit `69cee6e`, release run release_2_0; run of
-record route_9 from a clean clone of `bf8ad70`). Release 2.0 is a full-layer revision of 1.2: the channel
-mask of 1.2 is in `rtl/` and `tb/`, ID reads `0x5A530002`, both levels hold spare cells for a later
-metal-only change (24 groups in the partition, 17 at the top), and the top's clock trunk is rebuilt with
-five inverting stages to a partition port where 1.2 had eight buffers. The outline, ports, pin shapes,
-layers and pin order of both levels equal 1.2's (`make check-abstract`). Both levels give `SIGNOFF PASS`
-with the release bars, and flat timing closes in `func` and `shift`. Two targets are missed and stand in
-`signoff/pending` or under Open items: the bus plan differs from the specification on seven items (the
-strobe and heartbeat route through the central channel and use 2.10 ns of the top's 1.80 ns share), and
-the top's registers sit at 2.552 ns mean insertion against the 2.5 ns aimed at. Release 1.2 is commit
-`7f74fbe` and is rebuilt, with its ECO, by `make signoff` from a clean clone of that commit; 1.1 is
-`5f3a898` and 1.0 `03c3e98`. The release notes, integration notes, bus plan and manifest in `doc/` and
-`views/` are written from release_2_0.
+**Status: release 2.1, not fully signed off** (RTL, flow and checks at `e63aae6`; run of record route_10, the
+same layout rebuilt from an empty build folder in route_11). Release 2.1 is a full-layer revision of 2.0 that
+mends four faults of its function: each partition's descriptor queue has 64 entries, one for each block, the
+member for a block's last slot is kept when no block is free, the merger counts waiting frame headers in 64
+bits, and the APB side takes the core reset through a two-flop synchronizer. ID reads `0x5A530003`. The
+outline, ports, pin shapes, layers and pin order of both levels equal 1.2's (`make check-abstract`). The
+partition gives `SIGNOFF PASS`. The top gives every check but `mutants`, whose benches catch 25 of the 30
+mutants drawn against 26 needed: the new survivor is bit 63 of the 64-bit count, which no run reaches, and the
+DAMAGED saturation mutant of 2.0's list, the one that a test could catch, needs more damaged clusters than a
+bench run makes (`signoff/pending`). Flat timing closes in `func` and `shift`. Three targets are missed and
+stand under Open items: the bus plan differs from the specification on four items, the top's registers sit at
+2.517 ns mean insertion against the 2.5 ns aimed at, and the partition's utilization is 65.25% at the
+floorplan against 52%, since the queue adds about 142,000 um2 to an outline that the locked die area keeps.
+The bench runs take about 58 s at the top, over the 40 s aimed at. Release 2.0 is commit `69cee6e`, 1.2
+`7f74fbe` (rebuilt with its ECO by `make signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0
+`03c3e98`. The release notes, integration notes, bus plan and manifest in `doc/` and `views/` are written from
+route_10.
 
 ## Targets and results
 
-Every figure is from release_2_0 (commit `69cee6e`) unless the row names another run.
+Every figure is from route_10, the run of record (`make signoff SIGNOFF_FLAGS=--record` at `64bceb7`), unless
+the row names another run.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload` |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run |
-| bench runs | at most 12, under 40 s | 12 runs, 11.64 s partition and 12.26 s top (sign-off's `rtl_simulation_s`); three runs carry two tests each | `signoff` |
+| bench runs | at most 12, under 40 s | 12 runs, 27.3 s partition and 57.5 s top (sign-off's `rtl_simulation_s`); over 40 s, see Open items | `signoff` |
 | line and branch coverage | 90% | 100% and 100% at both levels (2 exclusions with reasons) | `signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 18 of 20, `zs_core` 26 of 30 and 20 of 20; survivors under Open items | `signoff` |
-| faults of the channel mask | each caught | 7 of 7 in `zs_part`, 2 of 2 in `zs_core` (`tests/cases/faults`) | `signoff` `faults` |
-| partition size | about 16,000 cells | 14,737 synthesized, 19,275 at the end with 264 spares | `signoff` figures |
-| top's own size | about 11,000 cells | 5,482 synthesized, 10,693 at the end with 187 spares | `signoff` figures |
+| mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 18 of 20, `zs_core` 25 of 30 and 20 of 20; the top's missed, in `signoff/pending`, survivors under Open items | `signoff` |
+| faults | each caught | 7 of 7 in `zs_part` (mask), 3 of 3 in `zs_core` (two of the mask, the APB side's reset crossing) | `signoff` `faults` |
+| partition size | about 16,000 cells | 20,005 synthesized, 26,254 at the end with 264 spares; over, see Open items | `signoff` figures |
+| top's own size | about 11,000 cells | 6,027 synthesized, 11,115 at the end with 187 spares | `signoff` figures |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
-| partition utilization | 52% at the floorplan | 52.04% of function cells at the floorplan, spares 0.32% beside it; 57.42% routed | `make check-util`, `signoff` |
+| partition utilization | 52% at the floorplan | 65.25% of function cells and macros at the floorplan, 73.06% of them at the end, spares 0.36% beside it; missed, see Open items | `make check-util`, `signoff` |
 | partition outline | at most 1,097,600 um2 | 1190 x 922.32 um, 1,097,560.8 um2, as 1.2 | `signoff` goal |
 | die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2, as 1.2 | `signoff` goal |
 | abstract of 1.2 | outline, pins, shapes, layers, pin order equal | equal at both levels (178 and 635 pins) | `make check-abstract` |
-| spare cells | 1 to 2% of placed cells, every cell within 350 um of each kind | 264 (1.37%), farthest 217.7 um; top 187 (1.75%), farthest 331.3 um, channels and north margin outside the bound | `make check-spares` |
-| partition sign-off | SIGNOFF PASS | PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release` |
-| top sign-off | SIGNOFF PASS | PASS with the release bars | `make signoff SIGNOFF_FLAGS=--release` |
-| partition setup / hold slack | 0 or more | +0.366 ns slow / +0.033 ns fast | `signoff` |
-| top setup / hold slack | 0 or more | +0.298 ns slow / +0.030 ns fast | `signoff` |
-| partition static drop | 1.5% | 0.069% | `signoff` |
-| top static drop | 1.4% | 0.356% | `signoff` |
+| spare cells | 1 to 2% of placed cells, every cell within 350 um of each kind | 264 (1.01%), farthest 219.1 um; top 187 (1.68%), farthest 331.3 um, channels and north margin outside the bound | `make check-spares` |
+| partition sign-off | SIGNOFF PASS | PASS, 31 checks | `make signoff` |
+| top sign-off | SIGNOFF PASS | OPEN: 31 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`); missed | `make signoff` |
+| partition setup / hold slack | 0 or more | +0.214 ns slow / +0.053 ns fast | `signoff` |
+| top setup / hold slack | 0 or more | +0.339 ns slow / +0.043 ns fast | `signoff` |
+| partition static drop | 1.5% | 0.095% | `signoff` |
+| top static drop | 1.4% | 0.372% | `signoff` |
 | DRC, LVS | clean | 0 and clean at both levels | `signoff` |
-| clock-pin slew at typical | at most 150 ps | 54.9 ps partition, 48.4 ps top | `signoff` |
-| top clock insertion, slow corner | mean below 2.5 ns | 2.435 to 2.664 ns, mean 2.552 ns (1.2: 3.284 ns); missed, see Open items | `make clock-skew-core` |
-| boundary skew and OCV | 0.4 ns at every corner | 0.320 ns slow, 0.203 ns typical, 0.149 ns fast | `make clock-skew-core` |
-| flat timing, both levels linked | 0 or more | func +0.298 ns setup slow, +0.030 ns hold fast; shift +7.701 ns setup slow, +0.036 ns hold fast | `make flat-timing` |
-| long buses | as the specification plans | 7 differences (strobe and heartbeat, core reset, scan chains of `u_part3`); in `signoff/pending` | `make bus-plan` |
-| scan chains | at most 1,000 flops, one clock | 28 chains, 15,641 flops, all flushed; spare flip-flops off the chains | `make scan-flush` |
-| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | 20 seeds, every seed passed: no macro enable with `test_mode` high, every APB transfer ended within 40 `pclk` cycles; between the fall of `test_mode` and the reset, 67 output buffer writes in 18 seeds, no pedestal or pool write; `scan-reset-hang` and the damaged partition fail as they must | `make scan-reset-gates` |
+| clock-pin slew at typical | at most 150 ps | 75.1 ps partition, 46.4 ps top | `signoff` |
+| top clock insertion, slow corner | mean below 2.5 ns | 2.388 to 2.665 ns, mean 2.517 ns (2.0: 2.552 ns); missed, see Open items | `make clock-skew-core` |
+| boundary skew and OCV | 0.4 ns at every corner | 0.352 ns slow, 0.229 ns typical, 0.172 ns fast | `make clock-skew-core` |
+| flat timing, both levels linked | 0 or more | func +0.214 ns setup slow, +0.043 ns hold fast; shift +7.666 ns setup slow, +0.056 ns hold fast | `make flat-timing` |
+| long buses | as the specification plans | 4 differences (strobe and heartbeat, stream of `u_part1`, scan chains of `u_part3`); in `signoff/pending` | `make bus-plan` |
+| scan chains | at most 1,000 flops, one clock | 28 chains, 22,758 flops, all flushed, longest 882; spare flip-flops off the chains | `make scan-flush` |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | failed in route_10 at all 20 seeds on one value, the ID that the script expected (0x5A530002, mended in `e63aae6`); every other check passed at every seed: no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles, 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write | `make scan-reset-gates` |
 | stricter antenna deck | no net over 200 | 0 items on both GDS files | `make antenna-strict` |
-| hand-off rebuild | the manifest of the record reproduced | 30 files; the manifest of release_2_0 equals route_9's, GDS and SPEF included | `make handoff` |
+| hand-off rebuild | the manifest of the record reproduced | 30 files, manifest in `views/manifest.tsv`; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
+| rebuild from an empty build folder | the same layout | route_11 from a clean clone with an empty build folder: final GDS, DEF and netlists of both levels and the partition's LEF and Liberty equal route_10's byte for byte | route_11 |
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | Verilog of release 2.0, one module per file; SRAMs, the clock gate and synchronizers are behind wrappers |
+| `rtl/` | Verilog of release 2.1, one module per file; SRAMs, the clock gate and synchronizers are behind wrappers |
 | `tb/` | reference model (`zs_model.sv`), the self-checking top-level bench `zs_core_tb` and the four-state reset bench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and a flow SDC per level |
 | `flow/` | ORFS synthesis configuration per level, the project's own Tcl stages, and the ECO's stage in `flow/eco/` |
@@ -140,35 +146,45 @@ A change of function on a routed release can be made as an ECO on its routed dat
 was: its patches go in `eco/`, `make eco-sources` applies them to copies of `rtl/` and `tb/`, `make
 eco-part eco-part-views eco-core` runs `scripts/eco_patch.py` and `flow/eco/eco.tcl` on each level, and its
 sign-off configurations hold the start layout frozen ("Specification of the zero-suppression core",
-Functional ECO). Release 2.0 has no ECO. Release 1.2 is rebuilt, with its ECO, by `make signoff` from a
-clean clone of commit `7f74fbe`.
+Functional ECO). Releases 2.0 and 2.1 have no ECO, and these scripts stay outside their build and CI. They
+run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds release 1.2 with its ECO.
 
 ## Open items
 
+- Mutants at the top (`signoff/pending`). The benches catch 25 of the 30 mutants drawn against the 26 that
+  sign-off asks for, and 20 of the 20 in control logic. Each survivor, with the reason why no output of a
+  bench run shows it: bit 63 of the merger's 64-bit count of waiting frame headers stuck at 0 in its hold
+  path, which only a count of 2^63 headers reaches; the DAMAGED saturation compare of `u_part0`, which
+  needs over 65,535 damaged clusters in one partition (the quickest stimulus tried made 0.24 damaged
+  clusters a sample period, about 3.3 million cycles for the count, where the whole bench takes about 58 s);
+  a capture index bit used only by the other arm of its register; the output buffer's `~test_mode` stuck
+  at 1, seen only at the macro pins, which sign-off's design check does not let the bench bind to (every
+  word written under `test_mode` is written again before it is read, and `make scan-reset-gates` reads
+  those pins on the routed netlists); and extra reads of `u_part1`'s pool SRAM, whose data nothing uses.
+  In the partition 28 of 30 are caught: `block_owned` of a cluster row without reset (the row clock runs
+  in reset and the bit loads another row's cleared value within the minimum reset length) and a delay tap
+  of the pedestal stage's apply flag, which is constant over a sample period.
+- Partition utilization. The 64-entry queue adds about 142,000 um2, and the partition keeps 1.2's outline,
+  which the locked die area of both levels and the top's floorplan hold, so standard cells and macros fill
+  65.25% of its core at the floorplan against the 52% planned, and 73.42% after routing. The cell counts
+  are over the plan for the same reason (26,254 placed cells in a partition against about 16,000).
+- Bench time. The 12 runs take about 58 s at the top and about 27 s in the partition's configuration, over
+  the 40 s aimed at. `test=pedestal,headerwait` alone needs 792,000 cycles to make 65,536 frame headers
+  wait, and the 64 gated descriptor entries slow the simulation of every run. `headerwait` runs in the
+  top's configuration only.
 - Bus plan (`signoff/pending`). The top's routed database differs from the specification's "Long buses"
-  plan on seven items. The routing stage's repair put two repeaters of the strobe and heartbeat in the
-  central channel, so their longest bit is 3,468 um against 1,900 um and their top part in `func` is
-  2.10 ns against the budget's top share of 1.80 ns. Flat timing is met. The core reset to three
-  partitions and the top logic (10 to 12%) and the scan chains of `u_part3` (19%) route partly on Metal4,
-  which the top gives to signals in 2.0 to keep the calibration inputs from detouring. The bus plan also
-  measures a bit's length along its cells, not its wire (review row T2).
+  plan on four items: the strobe and heartbeat have 29% of their length on other layers and a top part of
+  1.870 ns in `func` against the budget's top share of 1.80 ns, and the stream of `u_part1` (19%) and the
+  scan chains of `u_part3` (17%) route partly on other layers. Flat timing is met. The bus plan measures a
+  bit's length along its cells, not its wire (review row T2).
 - Top clock insertion (H2). The top's registers are balanced to the partitions' registers, which sit at the
-  port plus the middle of the partition view's latency (1.644 ns at the slow corner), so the ports at 0.88
-  ns give a mean of 2.552 ns. Three trunk designs missed 2.5 ns (run record trunk_1, 2.516 ns on 1.1's
-  partition). Inner pins of the trunk switch with up to 0.21 ns of slew at the slow corner (review row T1),
-  while the clock pins stay within 150 ps.
+  port plus the middle of the partition view's latency (1.652 ns at the slow corner), so the ports at 0.85
+  to 0.87 ns give a mean of 2.517 ns. Three trunk designs missed 2.5 ns (run record trunk_1). Inner pins of
+  the trunk switch with up to 0.21 ns of slew at the slow corner (review row T1), while the clock pins stay
+  within 150 ps.
 - H15 and H17 of "Design review" (Review of release 1.2) concern the ECO scripts and are closed in the
   next ECO: the ECO's antenna margin, start cells and `cells_resized` goal, and `scripts/eco_patch.py`'s
   handling of loops, undriven nets and Liberty expressions, with the patch kept with the run record.
-- Mutants left alive, each with the reason why no output of a run within the bench's limits shows it:
-  the two DAMAGED saturation mutants (one a level), which need at least 885,000 cycles, about 24 s over
-  the bench's budget; at the top, a capture index bit used only by the other arm of its register, the
-  output buffer's `~test_mode` stuck at 1 (seen only at the macro pins, which sign-off's design check does
-  not let the bench bind to, and every word written under `test_mode` is written again before it is read;
-  `make scan-reset-gates` reads those pins on the routed netlists), and extra ring reads whose data nothing
-  uses; in the partition, `block_owned` of a cluster row without reset (the row clock runs in reset and the
-  bit loads another row's cleared value within the minimum reset length), the baseline's `a_valid` without
-  reset, and a delay tap of the pedestal stage's apply flag, which is constant over a sample period.
 - Spare cells. A spare taken by a later ECO fails `make check-spares` until that ECO lists it. The 558
   repeaters and port buffers in the channels between the partitions and in the north margin are outside
   the bound (review rows S1 to S5).
@@ -179,8 +195,18 @@ clean clone of commit `7f74fbe`.
   while `test_mode` falls.
 - At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
   is not checked, since the block carries no metal fill.
-- `make route-refusals-bad` and `make station-drive` are not part of `make signoff` and were not run on 2.0.
+- `make route-refusals-bad` and `make station-drive` are not part of `make signoff` and were not run on 2.1.
 - An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow; sign-off's
   parasitics check finds it.
-- One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge) holds only for resets of
-  at least the minimum length of the interface.
+- One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge). The branch is reached
+  only by an acknowledge that comes after the APB side gave up a request on a core reset, and `core_up`,
+  which follows `rst_n` two `pclk` edges late in both directions, is then still low, for every reset of at
+  least the minimum length of the interface.
+- The bench's weaknesses: `test=stall` takes a channel whose whole cluster ended on a last slot, in a
+  partition that lost or damaged a cluster, as holding a block or not; `test=corereset,apbreset,apbcut`
+  does not require `pslverr` for an access phase taken at the first or second edge after `rst_n` falls,
+  only that none ends before the bridge can see the fall; `test=damage,blockend` assumes that the cluster
+  store has decided a member within 100 cycles after the strobe three samples later.
+- The readout can wait for the write of a held member (the last sample of a 56-sample part that closed
+  while its channel found no free block) until that channel's next strobe, so with strobes stopped the
+  cluster's last word waits ("Interface of the zero-suppression core", Clusters).
