@@ -90,7 +90,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building and testing
 
-`make ci` is the test command, and `.ci/run` calls it. It takes about 13 minutes on 8 threads and runs:
+`make ci` is the test command, and `.ci/run` calls it. It took 27 minutes from a clean clone of `1c0edb6`, beside other runs, and runs:
 
 | step | what it runs |
 |---|---|
