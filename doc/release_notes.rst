@@ -25,7 +25,9 @@ core", Registers).
 Its run of record, route_10, was made by ``make signoff SIGNOFF_FLAGS=--record`` at commit ``64bceb7`` in
 the checkout's build folder, and route_11 built the same layout from a clean clone with an empty build
 folder: the final GDS, DEF and netlists of both levels and the partition's views are equal byte for byte.
-Release 2.0 is commit ``69cee6e``, 1.2 ``7f74fbe`` (rebuilt with its ECO by ``make signoff`` from a clean
+The release run, release_2_1, was made by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``e63aae6``, which holds that record, with route_10's build folder. The partition passes the release
+bars, and the top fails them on ``mutants`` alone. Release 2.0 is commit ``69cee6e``, 1.2 ``7f74fbe`` (rebuilt with its ECO by ``make signoff`` from a clean
 clone of that commit), 1.1 ``5f3a898`` and 1.0 ``03c3e98``. The tables of this note and of "Integration
 notes" are written by ``make integration-notes`` from route_10.
 
@@ -109,6 +111,11 @@ Not signed off
   mutant of ``u_part0``, which a test could in principle catch, needs over 65,535 damaged clusters in one
   partition, and the quickest stimulus tried made one in about four sample periods. The others are seen
   only at SRAM pins or in a register arm that nothing reads ("TPC zero-suppression core", Open items).
+- The scan test without ``preset_n``. ``make scan-reset-hang`` loads the APB side idle with its request flag
+  set, which 2.1 clears at the first ``pclk`` edge, so the access that must hang with ``preset_n`` high ends,
+  and the check fails. The APB side waiting for the core with its flag low, which a scan pattern can also
+  leave, still hangs without ``preset_n``, so ``preset_n`` must still be low with ``rst_n`` while
+  ``test_mode`` falls. The check has not been written for that state.
 - The bus plan. The top's routed database differs from the specification's "Long buses" plan on four
   items. The strobe and heartbeat have 29% of their length on other layers and a top part of 1.870 ns in
   ``func``, over the budget's top share of 1.80 ns, and the stream of ``u_part1`` and the scan chains of
