@@ -24,9 +24,10 @@ mutant of 2.0's list, the one that a test could catch, needs more damaged cluste
 items: the bus plan differs from the specification on four items, the top's registers sit at 2.517 ns mean
 insertion against the 2.5 ns aimed at, and the partition's utilization is 65.25% at the floorplan against 52%,
 since the queue adds about 142,000 um2 to an outline that the locked die area keeps. The bench runs take 47.1
-s at the top, over the 40 s aimed at. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its ECO by
-`make signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0 `03c3e98`. The release notes,
-integration notes, bus plan and manifest in `doc/` and `views/` are written from route_10.
+s at the top, over the 40 s aimed at, and `make scan-reset-hang` fails, since the mended bridge clears the
+stale APB state that it loads. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its ECO by `make
+signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0 `03c3e98`. The release notes, integration
+notes, bus plan and manifest in `doc/` and `views/` are written from route_10.
 
 ## Targets and results
 
