@@ -12,7 +12,8 @@ set rows {}
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$inst getPlacementStatus] ne "FIRM" || [$master isBlock] || ![$master isSequential]} {
+  if {[$inst getPlacementStatus] ne "FIRM" || [$master isBlock] || ![$master isSequential]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set pin [sta::find_pin [$inst getName]/Q]
