@@ -418,7 +418,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM
 RESET_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 --top-module scan_reset_tb
 
-.PHONY: scan-reset-write scan-reset-build scan-reset-gates scan-reset-hang scan-reset-gates-bad
+.PHONY: scan-reset-write scan-reset-build scan-reset-gates scan-reset-apb-bad scan-reset-stale scan-reset-gates-bad
 
 # $(1) folder, $(2) database, $(3) writer environment
 define reset_probes
@@ -427,10 +427,10 @@ define reset_probes
 	  grep -E "^(scan reset|mutate|ERROR)" $(1)/probes.log; exit $$status
 endef
 
-# $(1) folder, $(2) partition folder
+# $(1) folder, $(2) partition folder, $(3) top folder if not the undamaged one
 define reset_build
-	$(RESET_VERILATE) -Mdir $(1)/obj -I$(2) -I$(SCAN_RESET)/zs_core $(FLUSH)/cells.v $(SRAM_MODELS) $(2)/netlist.v \
-	  $(SCAN_RESET)/zs_core/netlist.v scripts/scan_reset.sv -o reset > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	$(RESET_VERILATE) -Mdir $(1)/obj -I$(2) -I$(or $(3),$(SCAN_RESET)/zs_core) $(FLUSH)/cells.v $(SRAM_MODELS) $(2)/netlist.v \
+	  $(or $(3),$(SCAN_RESET)/zs_core)/netlist.v scripts/scan_reset.sv -o reset > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 	grep "Walltime" $(1)/build.log
 endef
 
@@ -465,22 +465,38 @@ scan-reset-gates: scan-reset-build
 	  if [ -n "$$failed" ]; then echo "scan reset: FAIL at seeds$$failed"; exit 1; fi; \
 	  echo "scan reset: every seed passed"
 
-# the APB side left idle with its request flag set by the last pattern: with preset_n high while test_mode
-# falls, the first access to the core must never end, and the six other checks pass. The same state with
-# preset_n low must pass.
-scan-reset-hang: scan-reset-build
-	! $(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale +preset_high > $(SCAN_RESET)/zs_core/hang.log 2>&1
-	grep -E "FAIL|APB flops" $(SCAN_RESET)/zs_core/hang.log
-	grep -q "APB flops loaded as intended, state" $(SCAN_RESET)/zs_core/hang.log
-	grep -qE '^apb +FAIL .*no pready in' $(SCAN_RESET)/zs_core/hang.log
-	test "$$(grep -cE '^(scan load|sram enables|stations|release|counters|link) +pass  ' $(SCAN_RESET)/zs_core/hang.log)" -eq 6
-	$(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale +bins=8 > $(SCAN_RESET)/zs_core/stale.log 2>&1
-	grep -E "^(apb|registers) |APB flops" $(SCAN_RESET)/zs_core/stale.log
-	grep -q "APB flops loaded as intended, state" $(SCAN_RESET)/zs_core/stale.log
-	@echo "scan reset: the stale request hangs the first access to the core with preset_n high and is cleared with preset_n low, as it must"
+# the bridge's request cut from the core side in the top's netlist: the first access to the core must get
+# no pready, and the six checks that read no register must pass
+scan-reset-apb-bad: $(FLUSH)/cells.v scan-reset-write
+	rm -rf $(SCAN_RESET)/apb_bad
+	mkdir -p $(SCAN_RESET)/apb_bad/zs_core
+	cp $(SCAN_RESET)/zs_core/chains.tsv $(SCAN_RESET)/apb_bad/zs_core/
+	$(call reset_probes,$(SCAN_RESET)/apb_bad/zs_core,$(RESET_CORE_DB),MUTATE=request)
+	$(call reset_build,$(SCAN_RESET)/apb_bad,$(SCAN_RESET)/zs_core/zs_part,$(SCAN_RESET)/apb_bad/zs_core)
+	! $(SCAN_RESET)/apb_bad/obj/reset +seed=1 +bins=8 > $(SCAN_RESET)/apb_bad/reset.log 2>&1
+	grep -E "FAIL" $(SCAN_RESET)/apb_bad/reset.log
+	grep -qE '^apb +FAIL .*no pready in' $(SCAN_RESET)/apb_bad/reset.log
+	grep -qE '^registers +FAIL  ' $(SCAN_RESET)/apb_bad/reset.log
+	test "$$(grep -cE '^(scan load|sram enables|stations|release|counters|link) +pass  ' $(SCAN_RESET)/apb_bad/reset.log)" -eq 6
+	@echo "scan reset: with the request cut from the core side, the first access to the core gets no pready, as it must"
+
+# APB states that a last pattern can leave, shifted in through the APB clock chain. pready left high
+# ends the first transfer at once with the pattern's read data unless preset_n is low while test_mode
+# falls. A wait for the core with the request flag low ends at the core reset, preset_n high or not.
+scan-reset-stale: scan-reset-build
+	! $(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale=ready +preset_high +bins=8 > $(SCAN_RESET)/zs_core/ready_high.log 2>&1
+	grep -E "FAIL|^stale " $(SCAN_RESET)/zs_core/ready_high.log
+	grep -qE '^stale +pass  ' $(SCAN_RESET)/zs_core/ready_high.log
+	grep -qE '^registers +FAIL .*first ID at 0x0000 read' $(SCAN_RESET)/zs_core/ready_high.log
+	test "$$(grep -cE '^[a-z ]+ FAIL  ' $(SCAN_RESET)/zs_core/ready_high.log)" -eq 1
+	$(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale=ready +bins=8 > $(SCAN_RESET)/zs_core/ready.log 2>&1
+	grep -E "^(apb|registers|stale) " $(SCAN_RESET)/zs_core/ready.log
+	$(SCAN_RESET)/zs_core/obj/reset +seed=1 +stale=wait +preset_high +bins=8 > $(SCAN_RESET)/zs_core/wait_high.log 2>&1
+	grep -E "^(apb|registers|stale) " $(SCAN_RESET)/zs_core/wait_high.log
+	@echo "scan reset: a stale pready ends the first transfer with preset_n high and is cleared with preset_n low, and a stale wait for the core ends at the core reset, as they must"
 
 # test_mode cut from the enables of one pedestal macro in the partition: must fail on the enables alone
-scan-reset-gates-bad: $(FLUSH)/cells.v scan-reset-write scan-reset-hang
+scan-reset-gates-bad: $(FLUSH)/cells.v scan-reset-write scan-reset-apb-bad scan-reset-stale
 	rm -rf $(SCAN_RESET)/bad
 	$(call reset_probes,$(SCAN_RESET)/bad/zs_part,$(RESET_PART_DB),MUTATE=sram)
 	$(call reset_build,$(SCAN_RESET)/bad,$(SCAN_RESET)/bad/zs_part)

@@ -390,15 +390,14 @@ must both be low while ``test_mode`` falls, each for its minimum low time after 
 pedestals must be loaded again ("Interface of the zero-suppression core", Scan and test mode).
 
 ``preset_n`` is needed because the APB side of the bridge keeps what the last pattern shifted into it, and
-``test_mode`` holds its synchronized reset inactive until it falls. A pattern that leaves the APB side idle
-with its request flag set makes the core side run that stale request once it leaves reset, with whatever
-address and data the APB inputs hold, a write included. The core side then waits for the flag to fall,
-which the idle APB side never clears, and the APB side serves no access to the core while the
-acknowledge is up. Every later access to the core, the pedestal reload among them, waits without end for
-``pready``. ``make scan-reset-hang`` loads that state through the APB clock chain of the routed netlist
-and holds ``preset_n`` high while ``test_mode`` falls: the read of ID ends, and the read of COMMIT that
-follows has no ``pready`` after 200 ``pclk`` cycles. The same state with ``preset_n`` low passes, with
-every transfer ending within the 40 ``pclk`` cycles of the interface.
+``test_mode`` holds its synchronized reset inactive until it falls. A pattern that leaves ``pready`` high
+in the idle state ends the first transfer in its first access cycle, with the read data of the pattern.
+``make scan-reset-stale`` loads that state through the APB clock chain of the routed netlist: with
+``preset_n`` high while ``test_mode`` falls the read of ID returns the pattern's data, and with
+``preset_n`` low every transfer ends within the 40 ``pclk`` cycles of the interface with the expected data.
+A request flag or a wait for the core left by the pattern does not outlast the core reset, since the APB
+side clears the flag when idle and sees ``rst_n`` low through its own synchronizer. The same run with the
+bridge waiting for the core and ``preset_n`` high passes.
 
 Until the reset that the stations carry reaches them, up to five ``clk`` cycles after ``test_mode``
 falls, the partitions and the top run on the state that the test left. In those cycles the pedestal, pool

@@ -424,4 +424,4 @@ Scan and test mode
 With ``test_mode`` high, every synchronized reset is inactive, SRAM enables are off, and clock gates are open
 while ``scan_en`` is high. ``rst_n`` and ``preset_n`` must both be low while ``test_mode`` falls, and pedestals
 must be loaded again after a scan test. Without ``preset_n`` the APB side keeps the state of the last pattern,
-which can leave every later access to the core without ``pready``.
+and a ``pready`` left high ends the first transfer at once with the pattern's read data.

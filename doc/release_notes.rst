@@ -52,6 +52,10 @@ Each mend has a test in the bench that failed on 2.0's RTL and passes on 2.1's.
   leave the request flag set in the idle state, send an unrequested write to the core and leave every later
   access without ``pready``. The window in which an access ends with ``pslverr`` moves accordingly
   ("Interface of the zero-suppression core", APB transfers).
+- After a scan test, ``preset_n`` must still be low with ``rst_n`` while ``test_mode`` falls. A request or a
+  wait for the core that the last pattern leaves on the APB side now ends with the core reset, where in 2.0
+  it could hold every later access without ``pready``. A ``pready`` left high still ends the first transfer
+  at once with the pattern's read data when ``preset_n`` stays high (``make scan-reset-stale``).
 - The interface gives where the edges of the resets, heartbeats and strobes are counted, the merger's order
   of clusters and headers around a held link, which addresses reach the core, when a cluster closes and
   the pedestal read's timing.
@@ -111,11 +115,6 @@ Not signed off
   mutant of ``u_part0``, which a test could in principle catch, needs over 65,535 damaged clusters in one
   partition, and the quickest stimulus tried made one in about four sample periods. The others are seen
   only at SRAM pins or in a register arm that nothing reads ("TPC zero-suppression core", Open items).
-- The scan test without ``preset_n``. ``make scan-reset-hang`` loads the APB side idle with its request flag
-  set, which 2.1 clears at the first ``pclk`` edge, so the access that must hang with ``preset_n`` high ends,
-  and the check fails. The APB side waiting for the core with its flag low, which a scan pattern can also
-  leave, still hangs without ``preset_n``, so ``preset_n`` must still be low with ``rst_n`` while
-  ``test_mode`` falls. The check has not been written for that state.
 - The bus plan. The top's routed database differs from the specification's "Long buses" plan on four
   items. The strobe and heartbeat have 29% of their length on other layers and a top part of 1.870 ns in
   ``func``, over the budget's top share of 1.80 ns, and the stream of ``u_part1`` and the scan chains of
@@ -208,7 +207,7 @@ Changes from 1.1 to 1.2
 
   - ``preset_n`` must be low with ``rst_n`` while ``test_mode`` falls (H8). Without it a request left
     pending on the APB side by the last scan pattern holds every later APB access to the core without
-    ``pready``. ``make scan-reset-hang`` shows that case, and ``make scan-reset-gates`` now reads every
+    ``pready``. A check of 1.2's tree showed that case, and ``make scan-reset-gates`` now reads every
     register page and loads the pedestals after the reset, each transfer ending within 40 ``pclk`` cycles.
   - The shift tester windows are given at the pins, from the same run as the integration notes (H9).
   - The "every corner" column of the integration notes gives the union of the corners' windows for an

@@ -117,6 +117,25 @@ module scan_reset_tb;
   int pedestal_reads = 0;
   logic [11:0] pedestal [4][CHANNELS][BINS];
 
+  // the bridge's one-hot state, as its flops hold it, and the state seen while an access waits for the core.
+  // Synthesis put APB_WAIT on bit 2, and the stale check compares that with the accesses after the reset.
+  localparam int WAIT_BIT = 2;
+  logic [STATE_BITS-1:0] waiting_state = '0;
+
+  function automatic logic [STATE_BITS-1:0] state_now();
+    for (int k = 0; k < STATE_BITS; k++) begin
+      state_now[k] = stale_q[k] ^ STALE_STORED_INVERTED[k];
+    end
+  endfunction
+
+  // stale flops in the order of the probes: state bits, request flag, pready, acknowledge synchronizer
+  function automatic bit stale_bit(string stale, int k);
+    if (k < STATE_BITS) begin
+      return k == (stale == "wait" ? WAIT_BIT : 0);
+    end
+    return k == STATE_BITS + 1 && stale == "ready";
+  endfunction
+
   function automatic logic [31:0] random32();
     rng ^= rng << 13;
     rng ^= rng >> 7;
@@ -181,8 +200,9 @@ module scan_reset_tb;
     scan_in = 28'(random32());
   endtask
 
-  // one APB transfer, inputs a quarter pclk period after the edge. A pready seen after an edge ends
-  // the transfer at the next edge, where the bench samples it. Cycles count from the setup cycle.
+  // one APB transfer, inputs a quarter pclk period after the edge. pready is read in every cycle of
+  // the access phase, the first included, and a pready seen in a cycle ends the transfer at its closing
+  // edge. Cycles count from the setup cycle.
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output bit ended, output logic [31:0] read_data, output bit error);
     automatic int cycles;
@@ -198,11 +218,14 @@ module scan_reset_tb;
     #(pclk_period * 0.25);
     penable = 1'b1;
     cycles = 1;
-    do begin
+    while (!pready && cycles < APB_TIMEOUT) begin
       @(posedge pclk);
       #(pclk_period * 0.25);
       cycles++;
-    end while (!pready && cycles < APB_TIMEOUT);
+      if (!pready && address != 16'h0000) begin
+        waiting_state = state_now();
+      end
+    end
     ended = pready;
     read_data = prdata;
     error = pslverr;
@@ -404,14 +427,19 @@ module scan_reset_tb;
     automatic int release_spread;
     automatic int seed = 1;
     automatic int reload_bins = BINS;
-    automatic bit stale = $test$plusargs("stale");
+    automatic string stale = "";
     automatic bit preset_high = $test$plusargs("preset_high");
     automatic string setup = "";
     automatic int stale_loaded = 0;
     automatic bit apb_pass;
     automatic bit registers_pass;
+    automatic int checks = 8;
 
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stale=%s", stale));
+    if (stale != "" && stale != "ready" && stale != "wait") begin
+      $fatal(1, "scan reset: stale state %s, not ready or wait", stale);
+    end
     void'($value$plusargs("bins=%d", reload_bins));
     if (reload_bins < 1 || reload_bins > BINS) begin
       $fatal(1, "scan reset: %0d pedestal bins, not 1 to %0d", reload_bins, BINS);
@@ -425,8 +453,10 @@ module scan_reset_tb;
       window_pedestal[p] = 0;
       window_pool[p] = 0;
     end
-    if (stale) begin
-      setup = {setup, ", the APB side left idle with its request flag set"};
+    if (stale == "ready") begin
+      setup = {setup, ", the APB side left idle with pready high"};
+    end else if (stale == "wait") begin
+      setup = {setup, ", the APB side left waiting for the core with its request flag low"};
     end
     if (preset_high) begin
       setup = {setup, ", preset_n high while test_mode falls"};
@@ -451,12 +481,12 @@ module scan_reset_tb;
         next_cycle();
         random_inputs();
 
-        // the last pattern leaves the APB side idle with its request flag set, and no access in capture
-        if (stale && pattern == PATTERNS - 1) begin
+        // the last pattern leaves the APB side in the stale state, with no access in capture
+        if (stale != "" && pattern == PATTERNS - 1) begin
           {psel, penable} = '0;
           for (int k = 0; k < STALE_FLOPS; k++) begin
             if (shift == SHIFT_CYCLES + 1 - STALE_DEPTH[k]) begin
-              scan_in[STALE_CHAIN[k]] = STALE_SCAN_IN[k];
+              scan_in[STALE_CHAIN[k]] = stale_bit(stale, k) ^ STALE_STORED_INVERTED[k] ^ STALE_CHAIN_INVERTED[k];
             end
           end
         end
@@ -467,9 +497,9 @@ module scan_reset_tb;
         end
       end
       next_cycle();
-      if (stale && pattern == PATTERNS - 1) begin
+      if (stale != "" && pattern == PATTERNS - 1) begin
         for (int k = 0; k < STALE_FLOPS; k++) begin
-          stale_loaded += stale_q[k] == STALE_Q[k];
+          stale_loaded += stale_q[k] == (stale_bit(stale, k) ^ STALE_STORED_INVERTED[k]);
         end
       end
       scan_en = 1'b0;
@@ -575,15 +605,18 @@ module scan_reset_tb;
     $display("window         enable cycles %0d %0d %0d %0d, pedestal writes %0d %0d %0d %0d, pool writes %0d %0d %0d %0d, output buffer writes %0d, from the fall of test_mode to the reset of partitions 0 to 3 and the top",
       window_enables[0], window_enables[1], window_enables[2], window_enables[3], window_pedestal[0], window_pedestal[1],
       window_pedestal[2], window_pedestal[3], window_pool[0], window_pool[1], window_pool[2], window_pool[3], window_outbuf);
-    if (stale && stale_loaded == STALE_FLOPS) begin
-      $display("note: %0d of %0d APB flops loaded as intended, state at its reset value and request flag set", stale_loaded,
-        STALE_FLOPS);
-    end else if (stale) begin
-      $display("note: %0d of %0d APB flops loaded as intended", stale_loaded, STALE_FLOPS);
+    // the stale load, and for the wait state the state that the accesses to the core showed as waiting
+    if (stale != "") begin
+      automatic bit stale_pass = stale_loaded == STALE_FLOPS
+        && (stale != "wait" || waiting_state == STATE_BITS'(1) << WAIT_BIT);
+      checks++;
+      failed += !stale_pass;
+      $display("stale          %s  %0d of %0d APB flops loaded as the %s state, one-hot state bit %0d, bits seen while an access waited for the core 'b%b",
+        stale_pass ? "pass" : "FAIL", stale_loaded, STALE_FLOPS, stale, stale == "wait" ? WAIT_BIT : 0, waiting_state);
     end
 
     if (failed > 0) begin
-      $fatal(1, "scan reset: FAIL, %0d of 8 checks", failed);
+      $fatal(1, "scan reset: FAIL, %0d of %0d checks", failed, checks);
     end
     $display("scan reset: PASS");
     $finish;

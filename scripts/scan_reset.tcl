@@ -88,14 +88,37 @@ if {[llength $pins] == 0} {
   exit 1
 }
 
-# damage for the bad-input run: the first pedestal macro's enables no longer see test_mode
-# test_mode nets are followed through buffers and inverters, and every other gate input on them
-# inside the enables' cone is tied to the value that test_mode low gives it
+proc tie_cell {kind pin} {
+  global block
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $kind] "damage_$kind"]
+  set net [odb::dbNet_create $block "damage_${kind}_net"]
+  [$cell findITerm $pin] connect $net
+  return $net
+}
+
+# damage for the bad-input runs
+# request: the core side of the bridge never sees a request, so every access to the core waits for pready
 foreach change $mutations {
+  if {$change eq "request"} {
+    set flop [single_flop {u_apb\.u_req_sync\.meta_q}]
+    if {$flop eq "NULL"} {
+      puts "ERROR: $level has no u_apb.u_req_sync.meta_q flop"
+      exit 1
+    }
+    set input [$flop findITerm D]
+    $input disconnect
+    $input connect [tie_cell sg13g2_tielo L_LO]
+    puts "mutate: [plain [$flop getName]]/D tied low in place of the request flag"
+    continue
+  }
   if {$change ne "sram"} {
     puts "ERROR: unknown mutation $change"
     exit 1
   }
+
+  # sram: the first pedestal macro's enables no longer see test_mode. test_mode nets are followed
+  # through buffers and inverters, and every other gate input on them inside the enables' cone is tied
+  # to the value that test_mode low gives it.
   set port [$block findBTerm test_mode]
   if {$port eq "NULL"} {
     puts "ERROR: $level has no test_mode port"
@@ -172,13 +195,7 @@ foreach change $mutations {
     puts "ERROR: no gate joins test_mode to the enables of $macro"
     exit 1
   }
-  set ties {}
-  foreach {kind pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $kind] "damage_$kind"]
-    set net [odb::dbNet_create $block "damage_${kind}_net"]
-    [$cell findITerm $pin] connect $net
-    lappend ties $net
-  }
+  set ties [list [tie_cell sg13g2_tielo L_LO] [tie_cell sg13g2_tiehi L_HI]]
   dict for {name entry} $cuts {
     lassign $entry iterm value
     $iterm disconnect
@@ -327,13 +344,21 @@ if {$level eq "zs_part"} {
   }
   puts $svh "localparam int MAX_LATENCY = $latency;"
 
-  # APB side flops for the run that keeps preset_n high: the state register at its reset value and
-  # the request flag set, as a scan pattern can leave them. The flops of the kit reset to 0, and a
-  # register bit that resets to 1 is stored inverted, so the state's reset value is 0 on every flop.
-  set apb_flops [dict values [register_bits {u_apb\.apb_state}]]
-  set request [single_flop {u_apb\.req_flag_q}]
-  if {[llength $apb_flops] == 0 || $request eq "NULL"} {
-    puts "ERROR: zs_core has no u_apb.apb_state or u_apb.req_flag_q flops"
+  # APB side flops that the stale runs load through the chains: the state register, which synthesis
+  # recodes one-hot, the request flag, pready and the acknowledge synchronizer. A bit that resets to 1
+  # is stored inverted.
+  set state_bits [register_bits {u_apb\.apb_state}]
+  set singles {}
+  foreach pattern {u_apb\.req_flag_q u_apb\.pready u_apb\.u_ack_sync\.meta_q u_apb\.u_ack_sync\.q} {
+    set flop [single_flop $pattern]
+    if {$flop eq "NULL"} {
+      puts "ERROR: zs_core has no [string map {\\ {}} $pattern] flop"
+      exit 1
+    }
+    lappend singles $flop
+  }
+  if {[dict size $state_bits] == 0} {
+    puts "ERROR: zs_core has no u_apb.apb_state flops"
     exit 1
   }
   set chain_places {}
@@ -344,13 +369,18 @@ if {$level eq "zs_part"} {
     dict set chain_places $instance [list $chain $depth $inverted]
   }
   close $file
+  set flops {}
+  foreach bit [lsort -integer [dict keys $state_bits]] {
+    lappend flops [dict get $state_bits $bit]
+  }
+  lappend flops {*}$singles
   set names {}
   set chains {}
   set depths {}
-  set scan_values {}
-  set values {}
+  set chain_inverted {}
+  set stored_inverted {}
   set probes {}
-  foreach inst [concat $apb_flops [list $request]] {
+  foreach inst $flops {
     set name [plain [$inst getName]]
     set master [$inst getMaster]
     if {[$master findMTerm RESET_B] eq "NULL" || [$master findMTerm SET_B] ne "NULL"} {
@@ -362,22 +392,22 @@ if {$level eq "zs_part"} {
       exit 1
     }
     lassign [dict get $chain_places $name] chain depth inverted
-    set value [expr {$inst eq $request}]
     lappend names "\"[regsub {\$_.*$} $name {}]\""
     lappend chains $chain
     lappend depths $depth
-    lappend scan_values [expr {$value ^ $inverted}]
-    lappend values $value
+    lappend chain_inverted $inverted
+    lappend stored_inverted [regexp {\$_DFFE?_PN1} $name]
     lappend probes "dut.[verilog_name [$inst getName]].Q"
   }
-  set flops [llength $probes]
-  puts $svh "localparam int STALE_FLOPS = $flops;"
-  puts $svh "localparam string STALE_NAME \[$flops\] = '{[join $names {, }]};"
-  puts $svh "localparam int STALE_CHAIN \[$flops\] = '{[join $chains {, }]};"
-  puts $svh "localparam int STALE_DEPTH \[$flops\] = '{[join $depths {, }]};"
-  puts $svh "localparam bit STALE_SCAN_IN \[$flops\] = '{[join $scan_values {, }]};"
-  puts $svh "localparam bit STALE_Q \[$flops\] = '{[join $values {, }]};"
-  puts $svh "wire \[$flops-1:0\] stale_q;"
+  set stale_count [llength $flops]
+  puts $svh "localparam int STATE_BITS = [dict size $state_bits];"
+  puts $svh "localparam int STALE_FLOPS = $stale_count;"
+  puts $svh "localparam string STALE_NAME \[$stale_count\] = '{[join $names {, }]};"
+  puts $svh "localparam int STALE_CHAIN \[$stale_count\] = '{[join $chains {, }]};"
+  puts $svh "localparam int STALE_DEPTH \[$stale_count\] = '{[join $depths {, }]};"
+  puts $svh "localparam bit STALE_CHAIN_INVERTED \[$stale_count\] = '{[join $chain_inverted {, }]};"
+  puts $svh "localparam bit STALE_STORED_INVERTED \[$stale_count\] = '{[join $stored_inverted {, }]};"
+  puts $svh "wire \[$stale_count-1:0\] stale_q;"
   set index 0
   foreach probe $probes {
     puts $svh "assign stale_q\[$index\] = $probe;"

@@ -24,8 +24,7 @@ mutant of 2.0's list, the one that a test could catch, needs more damaged cluste
 items: the bus plan differs from the specification on four items, the top's registers sit at 2.517 ns mean
 insertion against the 2.5 ns aimed at, and the partition's utilization is 65.25% at the floorplan against 52%,
 since the queue adds about 142,000 um2 to an outline that the locked die area keeps. The bench runs take 47.1
-s at the top, over the 40 s aimed at, and `make scan-reset-hang` fails, since the mended bridge clears the
-stale APB state that it loads. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its ECO by `make
+s at the top, over the 40 s aimed at. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its ECO by `make
 signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0 `03c3e98`. The release notes, integration
 notes, bus plan and manifest in `doc/` and `views/` are written from route_10.
 
@@ -63,7 +62,7 @@ the row names another run.
 | flat timing, both levels linked | 0 or more | func +0.214 ns setup slow, +0.043 ns hold fast; shift +7.666 ns setup slow, +0.056 ns hold fast | `make flat-timing` |
 | long buses | as the specification plans | 4 differences (strobe and heartbeat, stream of `u_part1`, scan chains of `u_part3`); in `signoff/pending` | `make bus-plan` |
 | scan chains | at most 1,000 flops, one clock | 28 chains, 22,758 flops, all flushed, longest 882; spare flip-flops off the chains | `make scan-flush` |
-| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | release_2_1: 20 seeds, every seed passed (route_10 failed at every seed on the ID that the script expected, 0x5A530002, mended in `e63aae6`): no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles, 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write; `scan-reset-hang` now fails, in `signoff/pending` (Open items) | `make scan-reset-gates` |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | checks_1 on route_10's layout: 20 seeds, every seed passed with `pready` read in every access cycle: no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles (longest 8), 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write; the cut request fails on `apb` and `registers` alone, a stale `pready` fails `registers` with `preset_n` high and passes with it low, a stale wait for the core passes with `preset_n` high | `make scan-reset-gates scan-reset-gates-bad` |
 | stricter antenna deck | no net over 200 | 0 items on both GDS files | `make antenna-strict` |
 | hand-off rebuild | the manifest of the record reproduced | 30 files; release_2_1's manifest equals route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
 | rebuild from an empty build folder | the same layout | route_11 from a clean clone with an empty build folder: final GDS, DEF and netlists of both levels and the partition's LEF and Liberty equal route_10's byte for byte | route_11 |
@@ -114,7 +113,8 @@ The project's own checks cover what the sign-off command does not measure:
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
 | `scan-reset-gates` | the routed netlists of both levels with random data shifted into every chain and `test_mode` high, then `rst_n` and `preset_n` low while `test_mode` falls, then traffic, every register page read and every pedestal loaded through APB, once for each seed of `RESET_SEEDS`: no SRAM enable while `test_mode` is high, every reset station low at the release, all partitions and the top out of reset in one cycle with equal counters, the first link word the frame-0 header with the reset flag, and every APB transfer ended within 40 `pclk` cycles with the expected data. The SRAM writes between the fall of `test_mode` and each reset are counted over the seeds |
-| `scan-reset-hang` | the same run with the APB side left idle with its request flag set by the last pattern: with `preset_n` high while `test_mode` falls the first access to the core must get no `pready`, and with `preset_n` low it must pass |
+| `scan-reset-apb-bad` | the same run on a top netlist whose bridge request is cut from the core side: the first access to the core must get no `pready`, and the six checks that read no register must pass |
+| `scan-reset-stale` | the same run with APB states that a last pattern can leave shifted in through the APB clock chain: `pready` left high must end the first transfer with the pattern's read data when `preset_n` stays high while `test_mode` falls, and pass with `preset_n` low; a wait for the core with the request flag low must pass with `preset_n` high |
 | `integration-notes-bad` | the port window check of the integration notes' generator on windows whose outputs hold the intersection of their corners, which must be refused |
 | `lef-antenna-bad` | the antenna annotation of the LEF views on a three-pin case and six damaged inputs, each of which must be refused |
 | `flat-timing` | both levels linked flat, `func` and `shift` at the slow and fast corner, one session each |
@@ -152,12 +152,6 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
 
 ## Open items
 
-- Scan test without `preset_n` (`signoff/pending`, `scan-reset-hang`). The run that must show the first
-  access to the core hanging with `preset_n` high loads the APB side idle with its request flag set, a state
-  that 2.1 clears at the first `pclk` edge, so no access hangs and the check fails (release_2_1). The APB
-  side waiting for the core with its flag low, which a scan pattern can also leave, still hangs without
-  `preset_n`, and the interface still asks for `preset_n` low with `rst_n` while `test_mode` falls. The
-  check has not been written for that state.
 - Mutants at the top (`signoff/pending`). The benches catch 25 of the 30 mutants drawn against the 26 that
   sign-off asks for, and 20 of the 20 in control logic. Each survivor, with the reason why no output of a
   bench run shows it: bit 63 of the merger's 64-bit count of waiting frame headers stuck at 0 in its hold
