@@ -197,7 +197,7 @@ route-part-mutated: $(PART)/cts.odb
 # stage one that still misses a limit after its last round. Each runs in a scratch copy of the project,
 # with detailed routing cut to one iteration (the routing stage, which must count DRC markers), skipped
 # (the finish stage's repair round, which must find unrouted nets), or with the finish stage's repair
-# taken out (its final check must find the routed partition's slew misses).
+# taken out and the slew limit tightened to 0.2 ns (its final check must find the slew misses).
 REFUSAL = build/refusal_bad
 
 .PHONY: route-refusals-bad

@@ -3,9 +3,10 @@
 # are replaced:
 #   MUTATE=one_iteration  detailed routing stops after its first iteration and leaves DRC markers
 #   MUTATE=no_detail      detailed routing is skipped, and the nets that it would route keep no wires
-#   MUTATE=no_repair      the finish stage's rounds repair, buffer and route nothing, so the routed
-#                         database's own misses (six pedestal SRAM pins over their slew limit in route_3)
-#                         reach its final check
+#   MUTATE=no_repair      the finish stage's rounds repair, buffer and route nothing, and the slew limit
+#                         is 0.2 ns, so misses that no round mends reach its final check. The routed
+#                         database alone no longer has any (route_3 had six pedestal SRAM pins over
+#                         their limit, release 2.1 none).
 #   MUTATE=no_antennas    repair_antennas does nothing, so the routing stage's antenna count alone must
 #                         refuse the routed database
 # The stage then writes its reports under reports/mutated of its build folder, so the caller runs it
@@ -44,6 +45,12 @@ proc damage_routing {damage command code result op} {
     foreach command {repair_design repair_timing insert_buffer repair_antennas} {
       rename ::$command {}
       proc ::$command {args} "puts {mutate: $command skipped}"
+    }
+    rename ::read_sdc ::read_sdc_unchanged
+    proc ::read_sdc {args} {
+      ::read_sdc_unchanged {*}$args
+      set_max_transition 0.2 [current_design]
+      puts "mutate: slew limit 0.2 ns on the design"
     }
   }
 }
