@@ -151,7 +151,7 @@ Known limitations
   cells in the channels between the partitions and in the north margin are outside the spares' bound.
 - An antenna diode reached by a via at the end of a Metal2 segment can leave an open in the extraction.
   The flow does not prevent it, and the sign-off parasitics check is what finds it.
-- The routing refusals are not run in ``make signoff``. They ran on release_1's partition.
+- The routing refusals are not run in ``make signoff``. They ran on 2.1's routed partition (run checks_1).
 - One coverage exclusion (``zs_apb``, the idle state's wait for a stale acknowledge). The branch is reached
   only by an acknowledge that comes after the APB side gave up a request on a core reset, and the bridge's
   view of ``rst_n``, two ``pclk`` edges late in both directions, is then still low, for every reset of at

@@ -86,6 +86,7 @@ release_2_0    69cee6e    release run of 2.0: both levels pass with the release 
 route_10       64bceb7    run of record of 2.1: the partition passes; the top misses mutants (25 of 30)
 route_11       24dfac6    2.1 rebuilt from an empty build folder: the layout of route_10 byte for byte
 release_2_1    e63aae6    release run of 2.1: the partition passes the release bars, the top fails on mutants
+checks_1       ae4f88b    own checks of 2.1 again: scan reset's APB bad input, refusals and station drive pass
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst`` and ``release_2_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst``, ``release_2_1.rst`` and ``checks_1.rst`` in this folder.

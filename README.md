@@ -197,7 +197,9 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   while `test_mode` falls.
 - At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules, and density
   is not checked, since the block carries no metal fill.
-- `make route-refusals-bad` and `make station-drive` are not part of `make signoff` and were not run on 2.1.
+- `make route-refusals-bad` and `make station-drive` are not part of `make signoff`. Both ran on route_10's
+  databases in checks_1 (`runs/checks_1.rst`): every refusal as it must, the slowest station output at
+  1.466 ns at the slow corner.
 - An extraction open at an antenna diode (route_2's `scan_en`) is not prevented by the flow; sign-off's
   parasitics check finds it.
 - One coverage exclusion (`zs_apb`, the idle state's wait for a stale acknowledge). The branch is reached
