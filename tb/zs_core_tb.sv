@@ -97,6 +97,8 @@ module zs_core_tb;
   real clk_low;
   real watchdog_us;
   bit failed = 0;
+  // what a wait without a bound of its own is for, named by the watchdog
+  string awaited = "";
 
   zs_model model;
 
@@ -125,11 +127,16 @@ module zs_core_tb;
   longint last_heartbeat_cycle;
   bit quiet;
   signal_kind_t kind[CHANNELS];
-  // a channel whose last part ended at a block end keeps the block that it took there for its next
-  // cluster. In a partition that lost or damaged a cluster the pool may have been empty at that last
-  // member, and the channel may have taken none.
-  bit holds_block[CHANNELS];
-  bit may_hold[CHANNELS];
+  // A channel whose run ends on the last slot of a block keeps the block that it took there, unless a last
+  // slot of that run found the pool empty. The run then takes each later block at the member after a last
+  // slot, and keeps none at its end. A run is unsure where the pool may have been empty at one of its last
+  // slots, and starved where the test knows that it was. A partition that lost or damaged no cluster is
+  // taken to have had a block free at every last slot.
+  zs_cluster tracked_piece[CHANNELS];
+  int tracked_length[CHANNELS];
+  zs_run last_run[CHANNELS];
+  bit run_unsure[CHANNELS];
+  bit run_starved[CHANNELS];
   bit pool_pressed[PARTITIONS];
   int base_level[CHANNELS];
   real pulse[CHANNELS];
@@ -446,7 +453,67 @@ module zs_core_tb;
       heartbeat_ready.push_back(ready_cycles);
       last_heartbeat_cycle = cycle;
     end
+    for (int c = 0; c < CHANNELS; c++)
+      track_last_slot(c);
     strobes_fed++;
+  endfunction
+
+  // The most blocks that partition p can have in use once the store has handled the samples fed so far:
+  // the stored pieces of open runs, with the block taken at a last slot just written, every closed piece
+  // not yet whole on the link, and a kept block for each channel whose last run ended on a last slot.
+  // A piece whose last word has left the link has been read, so its blocks are free.
+  function automatic int blocks_in_use_bound(int p);
+    int blocks;
+    zs_run run;
+    blocks = 0;
+    for (int c = p * LANES; c < (p + 1) * LANES; c++) begin
+      run = last_run[c];
+      if (model.open_piece[c] != null)
+        blocks += model.open_piece[c].length / 8 + 1;
+      else if (run != null && run.pieces[run.pieces.size() - 1].length % 8 == 0)
+        blocks++;
+    end
+    foreach (model.closed_queue[p][i])
+      if (!model.closed_queue[p][i].seen && !model.closed_queue[p][i].lost)
+        blocks += (model.closed_queue[p][i].length + 7) / 8;
+    return blocks;
+  endfunction
+
+  // The bound is taken as the strobe that decides the member is fed and counts every take of that sample
+  // period, so frees before the store's slot only leave more blocks free there. Tests without loss run
+  // inside the loss-free bounds, where a block is always free.
+  function automatic void track_last_slot(int c);
+    zs_cluster piece;
+    piece = model.open_piece[c];
+    if (piece != tracked_piece[c]) begin
+      tracked_piece[c] = piece;
+      tracked_length[c] = 0;
+      if (piece != null && piece.piece == 0) begin
+        last_run[c] = model.runs[piece.run];
+        run_unsure[c] = 0;
+        run_starved[c] = 0;
+      end
+    end
+    if (piece == null || piece.length == tracked_length[c])
+      return;
+    tracked_length[c] = piece.length;
+    if (allow_loss && piece.length % 8 == 0 && blocks_in_use_bound(c / LANES) > POOL_BLOCKS)
+      run_unsure[c] = 1;
+  endfunction
+
+  // 1 when the channel keeps a block, 0 when it keeps none, -1 when either is allowed. A run that was not
+  // sent whole was damaged or lost a part, which leaves the channel without a block.
+  function automatic int kept_block(int c);
+    zs_run run;
+    run = last_run[c];
+    if (run == null || run_starved[c])
+      return 0;
+    foreach (run.pieces[k])
+      if (!run.pieces[k].seen || run.pieces[k].seen_damaged)
+        return 0;
+    if (run.pieces[run.pieces.size() - 1].length % 8 != 0)
+      return 0;
+    return run_unsure[c] && pool_pressed[c / LANES] ? -1 : 1;
   endfunction
 
   // core clock domain, with inputs a quarter period after the edge and outputs judged before the next
@@ -611,9 +678,12 @@ module zs_core_tb;
   function automatic void new_epoch();
     epoch_due = 0;
     model.reset();
-    foreach (holds_block[c]) begin
-      holds_block[c] = 0;
-      may_hold[c] = 0;
+    foreach (last_run[c]) begin
+      tracked_piece[c] = null;
+      tracked_length[c] = 0;
+      last_run[c] = null;
+      run_unsure[c] = 0;
+      run_starved[c] = 0;
     end
     foreach (pool_pressed[p])
       pool_pressed[p] = 0;
@@ -705,8 +775,6 @@ module zs_core_tb;
       cluster_damaged = word[31:30] == 2'b11;
       in_cluster = 0;
       clusters_seen++;
-      holds_block[cluster_channel] = !cluster_damaged && cluster_length % 8 == 0 && !allow_loss;
-      may_hold[cluster_channel] = !cluster_damaged && cluster_length % 8 == 0 && allow_loss;
       score_cluster();
     end
   endtask
@@ -1110,11 +1178,13 @@ module zs_core_tb;
     logic [31:0] data;
     int most;
     int unsure;
+    int kept;
     most = POOL_BLOCKS;
     unsure = 0;
     for (int c = p * LANES; c < (p + 1) * LANES; c++) begin
-      most -= holds_block[c] || (may_hold[c] && !pool_pressed[p]);
-      unsure += may_hold[c] && pool_pressed[p];
+      kept = kept_block(c);
+      most -= kept == 1;
+      unsure += kept < 0;
     end
     read_reg(page_address(p, REG_FREE_BLOCKS), data);
     if (unsure == 0 && data != most)
@@ -2891,16 +2961,32 @@ module zs_core_tb;
     free = int'(data);
   endtask
 
+  // no bound of its own, since the store's latency is not given, so a count that never comes ends at the watchdog
+  task automatic wait_lost(int partition, int count, string what);
+    logic [31:0] data;
+    awaited = what;
+    do
+      read_reg(page_address(partition, REG_LOST), data);
+    while (data < count);
+    awaited = "";
+    if (data != count)
+      fail($sformatf("LOST of partition %0d reads %0d after %s, planned %0d", partition, data, what, count));
+  endtask
+
   // With the link held, partition 0 fills its queue in the top until its stream stops, and fillers then
   // take all blocks but 18. Five runs use the last ones (local channel and first member, from sample a):
-  //   4 at a, 60 members: blocks at members 1, 8, ... 48, member 56 finds none and member 57 neither
-  //   5 at a+2, 60 members: as channel 4, and the strobes pause after member 56 while the link frees blocks
+  //   5 at a+1, 60 members: blocks at members 1, 8, ... 48, member 56 finds none and member 57 neither
+  //   4 at a+2, 60 members: as channel 5, and the strobes pause after member 56 while the link frees blocks
   //   3 at a+42, 20 members: two blocks, member 16 finds none, then the pause
   //   1 at a+44, 8 members: the run ends on the last slot with no block free
   //   2 at a+44, 12 members: member 9 finds no block
   // A sixth run then takes exactly the last seven blocks, with a filler on channel 7 using any others:
   //   6 at s, 60 members: member 56 finds none, and the strobes pause with the link released until the
   //   readout has read up to the held sample, which it must wait for
+  //   7 at s+55, 6 members: the first member finds no block
+  // Each pause lasts until LOST has counted the run of channel 5 or 7 lost in the paused period. The store
+  // handles the channels of a period in channel order, so the held members of that period are decided with
+  // the pool empty, however long the store takes.
   task automatic test_blockend();
     localparam int P = 0;
     localparam int SPARE = 18;
@@ -2973,20 +3059,19 @@ module zs_core_tb;
       fail($sformatf("the fillers left %0d free blocks in partition %0d, planned %0d", free, P, SPARE));
 
     a = model.since_reset + 2;
-    run_members(P * LANES + 4, a, 60);
-    run_members(P * LANES + 5, a + 2, 60);
+    run_members(P * LANES + 5, a + 1, 60);
+    run_members(P * LANES + 4, a + 2, 60);
     run_members(P * LANES + 3, a + 42, 20);
     run_members(P * LANES + 1, a + 44, 8);
     run_members(P * LANES + 2, a + 44, 12);
 
-    // the members of channels 3 and 5 at a+57 are decided with sample a+60, and the strobes pause after it
+    // the members of channels 3, 4 and 5 at a+57 are decided with sample a+60, and the strobes pause after it
     wait_sample(a + 61);
     strobe_blocked = 1;
-    repeat (100)
-      @(posedge clk);
+    wait_lost(P, 1, "the lost continued part of local channel 5");
     read_free_blocks(P, free);
     if (free != 0)
-      fail($sformatf("%0d blocks free at the last-slot members of local channels 3 and 5, planned none", free));
+      fail($sformatf("%0d blocks free at the last-slot members of local channels 3 and 4, planned none", free));
     for (int k = 0; free < 2; k++) begin
       if (k == 50)
         fail("the link freed fewer than two blocks of partition 0");
@@ -2998,7 +3083,7 @@ module zs_core_tb;
         @(posedge clk);
       read_free_blocks(P, free);
     end
-    $display("block end: %0d blocks freed before the members after the last slots of local channels 3 and 5", free);
+    $display("block end: %0d blocks freed before the members after the last slots of local channels 3 and 4", free);
     resume_strobes();
     wait_sample(a + 72);
 
@@ -3031,9 +3116,11 @@ module zs_core_tb;
     s = model.since_reset + 2;
     run_level[P * LANES + 6] = 100;
     run_members(P * LANES + 6, s, 60);
+    run_members(P * LANES + 7, s + 55, 6);
     wait_sample(s + 59);
     strobe_blocked = 1;
     paused = cycle;
+    wait_lost(P, 2, "the lost run of local channel 7");
     read_free_blocks(P, free);
     if (free != 0)
       fail($sformatf("%0d blocks free at the last-slot member of local channel 6, planned none", free));
@@ -3054,7 +3141,7 @@ module zs_core_tb;
     drain();
 
     // the clusters of the six runs
-    expected = '{"", " L=8 whole", " L=8 damaged", " L=20 whole", " L=56 whole", " L=56 whole L=4 continued whole",
+    expected = '{"", " L=8 whole", " L=8 damaged", " L=20 whole", " L=56 whole L=4 continued whole", " L=56 whole",
                  " L=56 whole L=4 continued whole", ""};
     errors = 0;
     a += model.sample_number - model.since_reset;
@@ -3069,16 +3156,13 @@ module zs_core_tb;
         errors++;
     end
     count_runs(damaged, lost);
-    $display("block end: partition %0d has %0d damaged and %0d lost runs, expected 1 and 1", P, damaged[P], lost[P]);
-    if (errors > 0 || damaged[P] != 1 || lost[P] != 1)
+    $display("block end: partition %0d has %0d damaged and %0d lost runs, expected 1 and 2", P, damaged[P], lost[P]);
+    if (errors > 0 || damaged[P] != 1 || lost[P] != 2)
       fail($sformatf("members on the last slot of a block with no block free: %0d of 6 runs sent other clusters than expected, %0d damaged and %0d lost runs",
                      errors, damaged[P], lost[P]));
 
-    // channels 1 and 4 wrote their last slots with no block free, so neither took a block for a next cluster
-    for (int l = 1; l <= 4; l += 3) begin
-      holds_block[P * LANES + l] = 0;
-      may_hold[P * LANES + l] = 0;
-    end
+    // channel 1 wrote its last slot with no block free, so it took no block for a next cluster
+    run_starved[P * LANES + 1] = 1;
     check_counters(1);
   endtask
 
@@ -3231,6 +3315,11 @@ module zs_core_tb;
     $display("core reset against an access: %s", text);
     if (reset_seen(access_edge) && !error) begin
       $display("BROKEN: an access taken with the core reset in view ended without pslverr (%s)", text);
+      broken++;
+    end
+    // the bridge passes an access taken at E1 or E2 to the core side, whose reset then cuts it short
+    if ((slot == 1 || slot == 2) && !error) begin
+      $display("BROKEN: an access taken at the first or second edge after the fall ended without pslverr (%s)", text);
       broken++;
     end
     if (error && !reset_seen(end_edge)) begin
@@ -3542,7 +3631,7 @@ module zs_core_tb;
       begin
         while ($realtime < watchdog_us * 1000.0)
           #(watchdog_us * 1000.0 - $realtime);
-        fail("watchdog: the run did not finish");
+        fail($sformatf("watchdog: the run did not finish%0s", awaited == "" ? "" : {", waiting for ", awaited}));
       end
     join_none
     start_up();
