@@ -206,11 +206,11 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   only by an acknowledge that comes after the APB side gave up a request on a core reset, and `core_up`,
   which follows `rst_n` two `pclk` edges late in both directions, is then still low, for every reset of at
   least the minimum length of the interface.
-- The bench's weaknesses: `test=stall` takes a channel whose whole cluster ended on a last slot, in a
-  partition that lost or damaged a cluster, as holding a block or not; `test=corereset,apbreset,apbcut`
-  does not require `pslverr` for an access phase taken at the first or second edge after `rst_n` falls,
-  only that none ends before the bridge can see the fall; `test=damage,blockend` assumes that the cluster
-  store has decided a member within 100 cycles after the strobe three samples later.
+- The bench's weaknesses: `test=damage` allows FREE_BLOCKS a range of 4 channels that may or may not hold a
+  block, since the ports do not show whether the readout had freed a block when their last slots were
+  written; a partition that lost or damaged no cluster is taken to have had a block free at every last
+  slot, which the interface does not promise; and `test=damage,blockend` still checks its plan with waits
+  of a fixed number of strobes, which a cluster store slower than about eight sample periods would fail.
 - The readout can wait for the write of a held member (the last sample of a 56-sample part that closed
   while its channel found no free block) until that channel's next strobe, so with strobes stopped the
   cluster's last word waits ("Interface of the zero-suppression core", Clusters).
