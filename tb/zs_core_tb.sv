@@ -599,9 +599,10 @@ module zs_core_tb;
       if (!rst_n)
         reset_edges++;
       // with steady inputs both steps are taken at the falling edge, so that a long run has two time
-      // steps in a cycle instead of four
+      // steps in a cycle instead of four. The high phase is waited out rather than @(negedge clk),
+      // because a process on the falling edge costs the core a second evaluation pass at every fall.
       if (steady)
-        @(negedge clk);
+        #(clk_high);
       else
         #(period * 0.25);
       drive_inputs();
@@ -666,13 +667,15 @@ module zs_core_tb;
     rst_n_at_edge[pclk_edges % 64] = rst_n;
   end
 
-  always @(posedge pclk) begin
-    if (!preset_n)
+  // Only an edge inside the APB reset is sampled, which saves a time step in every pclk cycle. A fall
+  // after an edge clears preset_edges, so the sample of that edge could never fail.
+  always @(posedge pclk)
+    if (!preset_n) begin
       preset_edges++;
-    #(APB_SAMPLE);
-    if (!preset_n && preset_edges >= 2 && (pready || pslverr || prdata != 0))
-      fail($sformatf("APB outputs not low in the APB reset: pready %0b pslverr %0b prdata 0x%08h", pready, pslverr, prdata));
-  end
+      #(APB_SAMPLE);
+      if (!preset_n && preset_edges >= 2 && (pready || pslverr || prdata != 0))
+        fail($sformatf("APB outputs not low in the APB reset: pready %0b pslverr %0b prdata 0x%08h", pready, pslverr, prdata));
+    end
 
   // the old traffic ends once a core reset has reached the outputs
   function automatic void new_epoch();
@@ -3428,30 +3431,37 @@ module zs_core_tb;
       "damage": test_damage();
       "mask": test_mask();
       "hotmask": test_hotmask();
+      // A process in wait() is resumed by Verilator at every evaluation pass. The end flags are
+      // awaited as changes instead.
       "maskcommit": begin
         maskcommit_done = 0;
         -> maskcommit_start;
-        wait (maskcommit_done);
+        while (!maskcommit_done)
+          @(maskcommit_done);
       end
       "hotspot": begin
         own_done = 0;
         -> hotspot_start;
-        wait (own_done);
+        while (!own_done)
+          @(own_done);
       end
       "blockend": begin
         own_done = 0;
         -> blockend_start;
-        wait (own_done);
+        while (!own_done)
+          @(own_done);
       end
       "headerwait": begin
         own_done = 0;
         -> headerwait_start;
-        wait (own_done);
+        while (!own_done)
+          @(own_done);
       end
       "apbcut": begin
         own_done = 0;
         -> apbcut_start;
-        wait (own_done);
+        while (!own_done)
+          @(own_done);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
