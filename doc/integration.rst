@@ -8,7 +8,7 @@ zero-suppression core".
 
 .. begin generated source
 
-The figures and tables below come from run route_10 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
+The figures and tables below come from run route_12 and are written by ``make integration-notes`` from that run's hand-off files, sign-off runs and scan chain reports.
 
 .. end generated source
 
@@ -61,7 +61,7 @@ partition pin without a buffer between them.
 
 .. begin generated antenna
 
-Run route_10, from the LEF views of both levels, which carry the antenna areas of every signal pin.
+Run route_12, from the LEF views of both levels, which carry the antenna areas of every signal pin.
 
 ============= =========== ====== ================= ====================== =============================
 level         direction   pins   gate area (um2)   diffusion area (um2)   largest partial metal (um2)
@@ -113,7 +113,7 @@ partition's own paths and its boundary wires, so there every slack must only be 
 
 .. begin generated hand-off timing
 
-Run route_10, worst slack of the top.
+Run route_12, worst slack of the top.
 
 ======= ======== ====================== ================== ===================== =================
 mode    corner   setup, sign-off (ns)   setup, flat (ns)   hold, sign-off (ns)   hold, flat (ns)
@@ -140,7 +140,7 @@ LEF.
 
 .. begin generated pin table
 
-Run route_10, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
+Run route_12, from the top's LEF abstract, which gives the block as 4889.36 x 1287.32 um.
 
 ====================== ============= ========= ========== ======================
 pins                   direction     edge      layer      position (um)
@@ -188,7 +188,7 @@ the chip grid must join every strap end listed below on TopMetal2.
 
 .. begin generated supply
 
-Run route_10, from the top's LEF abstract.
+Run route_12, from the top's LEF abstract.
 
 ===== =========== =============== ============ ============ ===================== ============ ==================
 net   layer       edge            width (um)   depth (um)   strap ends per edge   pitch (um)   centres (um)
@@ -212,7 +212,7 @@ corner's 1.08 V takes 11% more current.
 
 .. begin generated strap currents
 
-Run route_10, static analysis of the top's sign-off run, 99.29 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 82.74 mA on VDD and 82.74 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
+Run route_12, static analysis of the top's sign-off run, 99.29 mW of the run ``test=workload`` in ``func`` at typ_1p20V_25C, drawn at 1.2 V, so 82.74 mA on VDD and 82.74 mA on VSS. The analysis takes each partition's power at one node, at y 791.16 um on VDD and 791.33 um on VSS.
 
 ===== =========== ============ ============= =============== ===============
 net   layer       width (um)   centre (um)   west end (mA)   east end (mA)
@@ -250,7 +250,7 @@ partition sees at most the sum of both levels' drops.
 
 .. begin generated static drop
 
-Limits of the sign-off configurations, measured in run route_10 in percent of the 1.2 V of its static analysis.
+Limits of the sign-off configurations, measured in run route_12 in percent of the 1.2 V of its static analysis.
 
 =========================== ================= =================== ===================== =============== ============
 level                       ideal supply at   static drop limit   measured, worse net   measured (mV)   power (mW)
@@ -282,7 +282,7 @@ without the derates of the constraints.
 
 .. begin generated clock insertion
 
-Run route_10, both levels linked flat from the hand-off netlists and SPEF, without derates.
+Run route_12, both levels linked flat from the hand-off netlists and SPEF, without derates.
 
 ========== ======== ============ ========== =========== ========== =============
 clock      corner   clock pins   min (ns)   mean (ns)   max (ns)   spread (ns)
@@ -310,7 +310,7 @@ the output can change at one corner or another.
 
 .. begin generated func windows
 
-Run route_10, from the hand-off SDC of ``func``.
+Run route_12, from the hand-off SDC of ``func``.
 
 ================================================================== =========== ========== =============== =============== =============== ===================
 ports                                                              direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
@@ -335,7 +335,7 @@ windows are in the hand-off SDC of that mode.
 
 .. begin generated shift windows
 
-Run route_10, from the hand-off SDC of ``shift``.
+Run route_12, from the hand-off SDC of ``shift``.
 
 ==================== =========== ========== =============== =============== =============== ===================
 ports                direction   clock      slow (ns)       typ (ns)        fast (ns)       every corner (ns)
@@ -356,7 +356,7 @@ for every pin of both clocks.
 
 .. begin generated tester windows
 
-Run route_10, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
+Run route_12, from the hand-off SDC of ``shift``, every port of each clock, in ns after the edge that launches the cycle.
 
 ========== ==================== ======================
 clock      inputs change (ns)   outputs strobed (ns)
@@ -413,7 +413,7 @@ clock domain and one level, and each has its own pins. The chains of the four pa
 
 .. begin generated scan chains
 
-Run route_10, from the scan chain reports of both levels.
+Run route_12, from the scan chain reports of both levels.
 
 ======= ====================== ========== ======= ================= ==================
 chain   level                  clock      flops   input pin         output pin
@@ -499,7 +499,7 @@ path, so the Liberty views do not show them, and they are in the netlists and GD
 
 .. begin generated spare cells
 
-Run route_10, from the tables of ``make check-spares``.
+Run route_12, from the tables of ``make check-spares``.
 
 ====================== ======= ========= =========
 cell                   use     zs_part   zs_core

@@ -56,6 +56,8 @@ route_11    zs_part   sign-off        +0.214    0         +0.053    0         0 
 route_11    zs_core   finish (flow)   +0.339    0         +0.043    0         0     78.40%, 11,115 cells
 release_2_1 zs_part   release         +0.214    0         +0.053    0         0     73.42%, 26,254 cells
 release_2_1 zs_core   release         +0.339    0         +0.043    0         0     78.40%, 11,115 cells
+route_12    zs_part   sign-off        +0.214    0         +0.053    0         0     73.42%, 26,254 cells
+route_12    zs_core   sign-off        +0.339    0         +0.043    0         0     78.40%, 11,115 cells
 =========== ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -87,6 +89,7 @@ route_10       64bceb7    run of record of 2.1: the partition passes; the top mi
 route_11       24dfac6    2.1 rebuilt from an empty build folder: the layout of route_10 byte for byte
 release_2_1    e63aae6    release run of 2.1: the partition passes the release bars, the top fails on mutants
 checks_1       ae4f88b    own checks of 2.1 again: scan reset's APB bad input, refusals and station drive pass
+route_12       7ae6ae0    run of record with the stricter bench on route_10's layout: bench runs under 40 s
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst``, ``release_2_1.rst`` and ``checks_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst``, ``release_2_1.rst``, ``checks_1.rst`` and ``route_12.rst`` in this folder.

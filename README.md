@@ -10,36 +10,37 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 2.1, not fully signed off** (RTL, flow and checks at `e63aae6`; run of record route_10, the
-same layout rebuilt from an empty build folder in route_11; release run release_2_1 from a clean clone of
-`e63aae6` with route_10's build). Release 2.1 is a full-layer revision of 2.0 that mends four faults of its
-function: each partition's descriptor queue has 64 entries, one for each block, the member for a block's last
-slot is kept when no block is free, the merger counts waiting frame headers in 64 bits, and the APB side takes
-the core reset through a two-flop synchronizer. ID reads `0x5A530003`. The outline, ports, pin shapes, layers
-and pin order of both levels equal 1.2's (`make check-abstract`). The partition gives `SIGNOFF PASS` with the
-release bars. The top passes every check but `mutants`, whose benches catch 25 of the 30 mutants drawn against
-26 needed: the new survivor is bit 63 of the 64-bit count, which no run reaches, and the DAMAGED saturation
-mutant of 2.0's list, the one that a test could catch, needs more damaged clusters than a bench run makes
-(`signoff/pending`). Flat timing closes in `func` and `shift`. Three targets are missed and stand under Open
-items: the bus plan differs from the specification on four items, the top's registers sit at 2.517 ns mean
-insertion against the 2.5 ns aimed at, and the partition's utilization is 65.25% at the floorplan against 52%,
-since the queue adds about 142,000 um2 to an outline that the locked die area keeps. The bench runs take 47.1
-s at the top, over the 40 s aimed at. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its ECO by `make
-signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0 `03c3e98`. The release notes, integration
-notes, bus plan and manifest in `doc/` and `views/` are written from route_10.
+**Status: release 2.1, not fully signed off** (RTL and flow at `e63aae6`, bench and checks at `7ae6ae0`; layout
+built in route_10 and rebuilt from an empty build folder in route_11; run of record route_12, `make signoff` on
+that layout at `7ae6ae0`; release run release_2_1 from a clean clone of `e63aae6` with route_10's build).
+Release 2.1 is a full-layer revision of 2.0 that mends four faults of its function: each partition's descriptor
+queue has 64 entries, one for each block, the member for a block's last slot is kept when no block is free,
+the merger counts waiting frame headers in 64 bits, and the APB side takes the core reset through a two-flop
+synchronizer. ID reads `0x5A530003`. The outline, ports, pin shapes, layers and pin order of both levels equal
+1.2's (`make check-abstract`). The partition gives `SIGNOFF PASS` with the release bars. The top passes every
+check but `mutants`, whose benches catch 25 of the 30 mutants drawn against 26 needed: the new survivor is bit
+63 of the 64-bit count, which no run reaches, and the DAMAGED saturation mutant of 2.0's list, the one that a
+test could catch, needs more damaged clusters than a bench run makes (`signoff/pending`). Flat timing closes in
+`func` and `shift`. Three targets are missed and stand under Open items: the bus plan differs from the
+specification on four items, the top's registers sit at 2.517 ns mean insertion against the 2.5 ns aimed at,
+and the partition's utilization is 65.25% at the floorplan against 52%, since the queue adds about 142,000 um2
+to an outline that the locked die area keeps. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its
+ECO by `make signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0 `03c3e98`. The release notes,
+integration notes and bus plan in `doc/` are written from route_12, and the manifest in `views/` from route_10,
+which route_12's hand-off equals.
 
 ## Targets and results
 
-Every figure is from route_10, the run of record (`make signoff SIGNOFF_FLAGS=--record` at `64bceb7`), unless
-the row names another run.
+Every figure is from route_12, the run of record (`make signoff SIGNOFF_FLAGS=--record` at `7ae6ae0` on
+route_10's layout, whose figures it repeats), unless the row names another run.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload` |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run |
-| bench runs | at most 12, under 40 s | 12 runs, 20.2 s partition and 47.1 s top in release_2_1 (27.3 s and 57.5 s in route_10, beside other runs; sign-off's `rtl_simulation_s`); over 40 s, see Open items | `signoff` |
+| bench runs | at most 12, under 40 s | 12 runs, 15.5 s partition and 29.3 s top (sign-off's `rtl_simulation_s`; 27.3 s and 57.5 s in route_10, beside other runs) | `signoff` |
 | line and branch coverage | 90% | 100% and 100% at both levels (2 exclusions with reasons) | `signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 19 of 20 (release_2_1), `zs_core` 25 of 30 and 20 of 20; the top's missed, in `signoff/pending`, survivors under Open items | `signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 19 of 20, `zs_core` 25 of 30 and 20 of 20; the top's missed, in `signoff/pending`, survivors under Open items | `signoff` |
 | faults | each caught | 7 of 7 in `zs_part` (mask), 3 of 3 in `zs_core` (two of the mask, the APB side's reset crossing) | `signoff` `faults` |
 | partition size | about 16,000 cells | 20,005 synthesized, 26,254 at the end with 264 spares; over, see Open items | `signoff` figures |
 | top's own size | about 11,000 cells | 6,027 synthesized, 11,115 at the end with 187 spares | `signoff` figures |
@@ -49,8 +50,8 @@ the row names another run.
 | die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2, as 1.2 | `signoff` goal |
 | abstract of 1.2 | outline, pins, shapes, layers, pin order equal | equal at both levels (178 and 635 pins) | `make check-abstract` |
 | spare cells | 1 to 2% of placed cells, every cell within 350 um of each kind | 264 (1.01%), farthest 219.1 um; top 187 (1.68%), farthest 331.3 um, channels and north margin outside the bound | `make check-spares` |
-| partition sign-off | SIGNOFF PASS | PASS, 32 checks with the release bars (release_2_1); 31 in route_10 | `make signoff SIGNOFF_FLAGS=--release` |
-| top sign-off | SIGNOFF PASS | OPEN in route_10 and FAIL with the release bars in release_2_1: 32 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`); missed | `make signoff SIGNOFF_FLAGS=--release` |
+| partition sign-off | SIGNOFF PASS | PASS, 31 checks; 32 with the release bars in release_2_1 | `make signoff SIGNOFF_FLAGS=--release` |
+| top sign-off | SIGNOFF PASS | OPEN: 31 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`); FAIL with the release bars in release_2_1 on `mutants` alone; missed | `make signoff SIGNOFF_FLAGS=--release` |
 | partition setup / hold slack | 0 or more | +0.214 ns slow / +0.053 ns fast | `signoff` |
 | top setup / hold slack | 0 or more | +0.339 ns slow / +0.043 ns fast | `signoff` |
 | partition static drop | 1.5% | 0.095% | `signoff` |
@@ -62,9 +63,9 @@ the row names another run.
 | flat timing, both levels linked | 0 or more | func +0.214 ns setup slow, +0.043 ns hold fast; shift +7.666 ns setup slow, +0.056 ns hold fast | `make flat-timing` |
 | long buses | as the specification plans | 4 differences (strobe and heartbeat, stream of `u_part1`, scan chains of `u_part3`); in `signoff/pending` | `make bus-plan` |
 | scan chains | at most 1,000 flops, one clock | 28 chains, 22,758 flops, all flushed, longest 882; spare flip-flops off the chains | `make scan-flush` |
-| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | checks_1 on route_10's layout: 20 seeds, every seed passed with `pready` read in every access cycle: no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles (longest 8), 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write; the cut request fails on `apb` and `registers` alone, a stale `pready` fails `registers` with `preset_n` high and passes with it low, a stale wait for the core passes with `preset_n` high | `make scan-reset-gates scan-reset-gates-bad` |
+| scan test then reset | no SRAM enable with `test_mode` high, one release cycle | 20 seeds, every seed passed with `pready` read in every access cycle: no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles (longest 8), 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write; the cut request fails on `apb` and `registers` alone, a stale `pready` fails `registers` with `preset_n` high and passes with it low, a stale wait for the core passes with `preset_n` high | `make scan-reset-gates scan-reset-gates-bad` |
 | stricter antenna deck | no net over 200 | 0 items on both GDS files | `make antenna-strict` |
-| hand-off rebuild | the manifest of the record reproduced | 30 files; release_2_1's manifest equals route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
+| hand-off rebuild | the manifest of the record reproduced | 30 files; route_12's and release_2_1's manifests equal route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
 | rebuild from an empty build folder | the same layout | route_11 from a clean clone with an empty build folder: final GDS, DEF and netlists of both levels and the partition's LEF and Liberty equal route_10's byte for byte | route_11 |
 
 ## Layout of the repository
@@ -157,7 +158,9 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   bench run shows it: bit 63 of the merger's 64-bit count of waiting frame headers stuck at 0 in its hold
   path, which only a count of 2^63 headers reaches; the DAMAGED saturation compare of `u_part0`, which
   needs over 65,535 damaged clusters in one partition (the quickest stimulus tried made 0.24 damaged
-  clusters a sample period, about 3.3 million cycles for the count, where the whole bench takes about 58 s);
+  clusters a sample period, about 3.3 million cycles for the count; since each damaged cluster leaves its
+  channel without a block and a partition takes on average at most one block a sample period, no stimulus needs fewer
+  than about 786,000 cycles of full traffic, where the whole top bench takes 29.3 s);
   a capture index bit used only by the other arm of its register; the output buffer's `~test_mode` stuck
   at 1, seen only at the macro pins, which sign-off's design check does not let the bench bind to (every
   word written under `test_mode` is written again before it is read, and `make scan-reset-gates` reads
@@ -170,10 +173,6 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   which the locked die area of both levels and the top's floorplan hold, so standard cells and macros fill
   65.25% of its core at the floorplan against the 52% planned, and 73.42% after routing. The cell counts
   are over the plan for the same reason (26,254 placed cells in a partition against about 16,000).
-- Bench time. The 12 runs take 47.1 s at the top and 20.2 s in the partition's configuration (release_2_1), over
-  the 40 s aimed at. `test=pedestal,headerwait` alone needs 792,000 cycles to make 65,536 frame headers
-  wait, and the 64 gated descriptor entries slow the simulation of every run. `headerwait` runs in the
-  top's configuration only.
 - Bus plan (`signoff/pending`). The top's routed database differs from the specification's "Long buses"
   plan on four items: the strobe and heartbeat have 29% of their length on other layers and a top part of
   1.870 ns in `func` against the budget's top share of 1.80 ns, and the stream of `u_part1` (19%) and the
