@@ -17,20 +17,21 @@ now reads it in every access cycle. The check that the APB rule of ``make scan-r
 top netlist whose bridge request is cut from the core side (``u_apb.u_req_sync.meta_q`` with its D pin tied
 low), and the stale states are shifted in through the APB clock chain.
 
-=========================================== ============================================================
-run                                         result
-=========================================== ============================================================
-``scan-reset-gates``, 20 seeds, 256 bins    every seed passed, 8,344 transfers each, longest 8 ``pclk``
-                                            cycles; 61 output buffer writes in 19 seeds between the fall
-                                            of ``test_mode`` and the reset, no pedestal or pool write
-request cut (``scan-reset-apb-bad``)        ``apb`` and ``registers`` fail, the six other checks pass
-stale ``pready``, ``preset_n`` high         ``registers`` fails alone: ID read ``0x00004480``
-stale ``pready``, ``preset_n`` low          pass
-stale wait for the core, ``preset_n`` high  pass
-pedestal macro enables without ``test_mode`` ``sram enables`` fails alone, as before
-=========================================== ============================================================
+============================================== ============================================================
+run                                            result
+============================================== ============================================================
+``scan-reset-gates``, 20 seeds, 256 bins       every seed passed, 8,344 transfers each, longest 8 ``pclk``
+                                               cycles; 61 output buffer writes in 19 seeds between the fall
+                                               of ``test_mode`` and the reset, no pedestal or pool write
+request cut (``scan-reset-apb-bad``)           ``apb`` and ``registers`` fail, the six other checks pass
+stale ``pready``, ``preset_n`` high            ``registers`` fails alone: ID read ``0x00004480``
+stale ``pready``, ``preset_n`` low             pass
+stale wait for the core, ``preset_n`` high     pass
+pedestal macro enables without ``test_mode``   ``sram enables`` fails alone, as before
+============================================== ============================================================
 
-::
+The first line is from the run with the cut request, the second from the stale ``pready`` with ``preset_n``
+high, the third from the stale wait::
 
     apb            FAIL  1 of 2 transfers after the reset ended with pready within 40 pclk cycles, longest 200, first miss: read of 0x0004, transfer 2, no pready in 200 pclk cycles
     registers      FAIL  86 register reads of the global, broadcast and four partition pages, 2 register writes, 256 pedestal writes (8 bins a channel), 64 pedestal reads; 1 values wrong, 0 with pslverr, first ID at 0x0000 read 0x00004480, expected 0x5a530003

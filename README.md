@@ -12,7 +12,7 @@ under the ADC row, with 14 SRAMs.
 
 **Status: release 2.1, not fully signed off** (RTL and flow at `e63aae6`, bench and checks at `7ae6ae0`; layout
 built in route_10 and rebuilt from an empty build folder in route_11; run of record route_12, `make signoff` on
-that layout at `7ae6ae0`; release run release_2_1 from a clean clone of `e63aae6` with route_10's build).
+that layout at `7ae6ae0`; release run release_2_1b from a clean clone of `7ae6ae0` with route_10's build).
 Release 2.1 is a full-layer revision of 2.0 that mends four faults of its function: each partition's descriptor
 queue has 64 entries, one for each block, the member for a block's last slot is kept when no block is free,
 the merger counts waiting frame headers in 64 bits, and the APB side takes the core reset through a two-flop
@@ -50,8 +50,8 @@ route_10's layout, whose figures it repeats), unless the row names another run.
 | die | 4:1 strip; at most 6,294,200 um2 | 4889.36 x 1287.32 um, 6,294,170.9 um2, as 1.2 | `signoff` goal |
 | abstract of 1.2 | outline, pins, shapes, layers, pin order equal | equal at both levels (178 and 635 pins) | `make check-abstract` |
 | spare cells | 1 to 2% of placed cells, every cell within 350 um of each kind | 264 (1.01%), farthest 219.1 um; top 187 (1.68%), farthest 331.3 um, channels and north margin outside the bound | `make check-spares` |
-| partition sign-off | SIGNOFF PASS | PASS, 31 checks; 32 with the release bars in release_2_1 | `make signoff SIGNOFF_FLAGS=--release` |
-| top sign-off | SIGNOFF PASS | OPEN: 31 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`); FAIL with the release bars in release_2_1 on `mutants` alone; missed | `make signoff SIGNOFF_FLAGS=--release` |
+| partition sign-off | SIGNOFF PASS | PASS, 31 checks; 32 with the release bars in release_2_1b (from a clean clone of `7ae6ae0`) | `make signoff SIGNOFF_FLAGS=--release` |
+| top sign-off | SIGNOFF PASS | OPEN: 31 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`); FAIL with the release bars in release_2_1b on `mutants` alone; missed | `make signoff SIGNOFF_FLAGS=--release` |
 | partition setup / hold slack | 0 or more | +0.214 ns slow / +0.053 ns fast | `signoff` |
 | top setup / hold slack | 0 or more | +0.339 ns slow / +0.043 ns fast | `signoff` |
 | partition static drop | 1.5% | 0.095% | `signoff` |
@@ -65,7 +65,7 @@ route_10's layout, whose figures it repeats), unless the row names another run.
 | scan chains | at most 1,000 flops, one clock | 28 chains, 22,758 flops, all flushed, longest 882; spare flip-flops off the chains | `make scan-flush` |
 | scan test then reset | no SRAM enable with `test_mode` high, one release cycle | 20 seeds, every seed passed with `pready` read in every access cycle: no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles (longest 8), 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write; the cut request fails on `apb` and `registers` alone, a stale `pready` fails `registers` with `preset_n` high and passes with it low, a stale wait for the core passes with `preset_n` high | `make scan-reset-gates scan-reset-gates-bad` |
 | stricter antenna deck | no net over 200 | 0 items on both GDS files | `make antenna-strict` |
-| hand-off rebuild | the manifest of the record reproduced | 30 files; route_12's and release_2_1's manifests equal route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
+| hand-off rebuild | the manifest of the record reproduced | 30 files; route_12's and release_2_1b's manifests equal route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
 | rebuild from an empty build folder | the same layout | route_11 from a clean clone with an empty build folder: final GDS, DEF and netlists of both levels and the partition's LEF and Liberty equal route_10's byte for byte | route_11 |
 
 ## Layout of the repository
