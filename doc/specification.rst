@@ -688,19 +688,20 @@ Each stream station gets a further group at its centroid. The APB bridge lies at
 centroid 42 um from the last east group. The merger is spread along the strip on both sides of the SRAMs,
 and every one of its cells is within the bound like any other. The channels between the partitions and the
 north margin over them hold only port buffers and repeaters of the ADC fan-out, the strobe and heartbeat and
-the calibration bus (558 cells in release 2.0), get no spares and are not covered by the bound. A change
+the calibration bus (577 cells in release 2.1), get no spares and are not covered by the bound. A change
 there is a change of wiring, for which the spares of the strip's nearest group serve at a longer reach.
 
 ================ ======== ============ ================= ======= ===============
 level            groups   spare cells  standard cells    share   farthest cell
 ================ ======== ============ ================= ======= ===============
-``zs_part``      24       264          19,275            1.37%   217.7 um
-``zs_core``      17       187          10,693            1.75%   331.3 um
+``zs_part``      24       264          26,254            1.01%   219.1 um
+``zs_core``      17       187          11,115            1.68%   331.3 um
 ================ ======== ============ ================= ======= ===============
 
-The figures are those of ``make check-spares`` on the final databases of release 2.0 (the standard cells
-count every placed cell but fill). The floorplan's 52% counts function cells only, since the floorplan is
-sized before the spares exist, and ``make check-util`` prints the spares' share beside it.
+The figures are those of ``make check-spares`` on the final databases of release 2.1 (the standard cells
+count every placed cell but fill). The flow's plan for the partition, 65% at the floorplan, is the share
+of the core that function cells and macros take; spares, fill and decaps are not counted in it, and
+``make check-util`` prints the spares' share (0.36% of the core) beside it.
 
 Placement
 ~~~~~~~~~

@@ -78,8 +78,9 @@ puts [format "area: spare cells %.1f um2 (%d), %.2f%% of the core, not counted" 
   [expr {100.0 * $spares / $core}]]
 
 # bounds around the floorplan's target
-# Only function cells are counted, because the floorplan is sized before the spare cells exist. The floorplan sizes the core for the target from the netlist after synthesis, and rounds it to whole
-# rows, so the lower bound is one point under the target. Clock tree, hold buffers and timing repair
+# The plan is the share of the partition's core that the synthesized netlist's function cells and
+# macros are to take at the floorplan; the outline is fixed, and its row count is set for the plan. Spare cells are placed later and are not counted, fill and decaps
+# neither. The lower bound is one point under the plan. Clock tree, hold buffers and timing repair
 # add up to 20% to the standard-cell area on this kit, so the upper bound lets the share of the core
 # that the plan gives to standard cells grow by 20% and no more.
 set plan [expr {100.0 * $target_utilization}]

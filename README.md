@@ -109,7 +109,7 @@ The project's own checks cover what the sign-off command does not measure:
 |---|---|
 | `check-xprop` | four-state Icarus run: no unknown `link_valid`, `cal_out_valid`, `pready` or `pslverr` after either reset |
 | `check-latency` | ADC pins to each partition's first register (at most 4 cycles, equal on all 32 channels), each partition's stream to the link pins with the buffer empty (at most 8), and the calibration pass-through (exactly 3 on every bit) |
-| `check-util` | partition utilization of the function cells against the floorplan's 52%, with the spares' share beside it |
+| `check-util` | partition utilization of the function cells and macros against the flow's plan (65% at the floorplan), with the spares' share beside it |
 | `check-spares` | every spare cell group of both levels complete, tied within its group, with open outputs, and every function cell within 350 um of a spare of each kind; a table and a map of each level. A copy with a spare removed and one with a floating spare input must fail (`check-spares-bad`) |
 | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um over parallel runs of more than 50 um |
 | `scan-flush` | every chain of both levels shifted in a gate-level Verilator run, flop by flop |
