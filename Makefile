@@ -283,9 +283,9 @@ clock-skew-core-bad:
 SIGNOFF = signoff run -j 8
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
+.PHONY: ci ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own ci-proofs
 
-ci: ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own
+ci: ci-function ci-assertions ci-views ci-flow ci-early ci-floorplan ci-scan ci-own ci-proofs
 	@echo "ci: all steps passed"
 
 # the RTL's immediate assertions, which the sign-off bench build leaves disabled, in every bench run
@@ -328,6 +328,10 @@ ci-scan: place-part
 # the project's own checks, with the top's grid for the TopMetal2 spacing
 ci-own: place-part pdn-core
 	$(MAKE) --no-print-directory check-own
+
+# the equivalence proofs of surviving mutants, each with its failing inputs
+ci-proofs:
+	$(MAKE) --no-print-directory mutant-proofs
 
 ci-floorplan: place-part
 	LEVEL=zs_part $(OPENROAD) scripts/check_floorplan.tcl
@@ -549,6 +553,29 @@ check-own-bad:
 	printf '\000\006\000\002\002\130' > $(OWN_OUT)/header_only.gds
 	! python3 scripts/gds_undate.py $(OWN_OUT)/header_only.gds > $(OWN_OUT)/gds_undate_damaged.log 2>&1
 	grep "^FAIL: .*no ENDLIB record" $(OWN_OUT)/gds_undate_damaged.log
+
+# equivalence proofs of two of the top's surviving mutants, which the mutants check leaves undecided:
+# the capture index bit that only the other arm of its register uses, on the capture-pedestal-filter
+# scope with every input free, and the pool SRAM read enable held at 1, on the readout-pool scope with
+# test_mode at 0 as in functional mode. Three inputs must fail: the index bit changed where it is used,
+# the read enable held at 0, and the read enable held at 1 with test_mode free.
+PROOFS_OUT = build/own_checks/mutant_proofs
+MUTANT_PROOFS = capture_index_hold pool_read_enable
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs: mutant-proofs-bad
+	@mkdir -p $(PROOFS_OUT)
+	for case in $(MUTANT_PROOFS); do scripts/prove_mutant.sh $$case $(PROOFS_OUT) || exit 1; done
+
+mutant-proofs-bad:
+	@mkdir -p $(PROOFS_OUT)/damaged
+	! scripts/prove_mutant.sh capture_index_load $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/capture_index_load.log 2>&1
+	grep "^FAIL: capture_index_load changes an output" $(PROOFS_OUT)/damaged/capture_index_load.log
+	! scripts/prove_mutant.sh pool_read_never $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/pool_read_never.log 2>&1
+	grep "^FAIL: pool_read_never changes an output" $(PROOFS_OUT)/damaged/pool_read_never.log
+	! FREE_TEST_MODE=1 scripts/prove_mutant.sh pool_read_enable $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/pool_test_mode.log 2>&1
+	grep "^FAIL: pool_read_enable changes an output" $(PROOFS_OUT)/damaged/pool_test_mode.log
 
 # spare cells of both levels on their final databases: every group complete, tied and open, and the
 # distance bound met, with a table and a map of each level for the run record. A copy with one spare

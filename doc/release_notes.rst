@@ -116,6 +116,9 @@ Not signed off
   mutant of ``u_part0``, which a test could in principle catch, needs over 65,535 damaged clusters in one
   partition, and the quickest stimulus tried made one in about four sample periods. The others are seen
   only at SRAM pins or in a register arm that nothing reads ("TPC zero-suppression core", Open items).
+  The sign-off command's equivalence proofs end without a result at the top, so the pending row starts
+  with ``tool:``. ``make mutant-proofs`` proves that the register arm changes no output under any
+  inputs, and that the extra reads of ``u_part1``'s pool change none with ``test_mode`` at 0.
 - The bus plan. The top's routed database differs from the specification's "Long buses" plan on four
   items. The strobe and heartbeat have 29% of their length on other layers and a top part of 1.870 ns in
   ``func``, over the budget's top share of 1.80 ns, and the stream of ``u_part1`` and the scan chains of

@@ -18,9 +18,11 @@ queue has 64 entries, one for each block, the member for a block's last slot is 
 the merger counts waiting frame headers in 64 bits, and the APB side takes the core reset through a two-flop
 synchronizer. ID reads `0x5A530003`. The outline, ports, pin shapes, layers and pin order of both levels equal
 1.2's (`make check-abstract`). The partition gives `SIGNOFF PASS` with the release bars. The top passes every
-check but `mutants`, whose benches catch 25 of the 30 mutants drawn against 26 needed: the new survivor is bit
-63 of the 64-bit count, which no run reaches, and the DAMAGED saturation mutant of 2.0's list, the one that a
-test could catch, needs more damaged clusters than a bench run makes (`signoff/pending`). Flat timing closes in
+check but `mutants`, whose benches catch 25 of the 30 mutants drawn against 26 needed (`signoff/pending`, a
+`tool:` row): the check's proofs end undecided at the top, where a proof of the project's own shows that one
+survivor changes no output under any inputs and one more changes none in functional mode
+(`make mutant-proofs`); of the other three, two are counters that no bench run fills and one is seen only at
+SRAM pins. Flat timing closes in
 `func` and `shift`. Three targets are missed and stand under Open items: the bus plan differs from the
 specification on four items, the top's registers sit at 2.517 ns mean insertion against the 2.5 ns aimed at,
 and the partition's utilization is 65.25% at the floorplan against 52%, since the queue adds about 142,000 um2
@@ -51,7 +53,7 @@ route_10's layout, whose figures it repeats), unless the row names another run.
 | abstract of 1.2 | outline, pins, shapes, layers, pin order equal | equal at both levels (178 and 635 pins) | `make check-abstract` |
 | spare cells | 1 to 2% of placed cells, every cell within 350 um of each kind | 264 (1.01%), farthest 219.1 um; top 187 (1.68%), farthest 331.3 um, channels and north margin outside the bound | `make check-spares` |
 | partition sign-off | SIGNOFF PASS | PASS, 31 checks; 32 with the release bars in release_2_1b (from a clean clone of `7ae6ae0`) | `make signoff SIGNOFF_FLAGS=--release` |
-| top sign-off | SIGNOFF PASS | OPEN: 31 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`); FAIL with the release bars in release_2_1b on `mutants` alone; missed | `make signoff SIGNOFF_FLAGS=--release` |
+| top sign-off | SIGNOFF PASS | OPEN: 31 checks pass, `mutants` catches 25 of 30 (in `signoff/pending`, a `tool:` row); FAIL with the release bars in release_2_1b on `mutants` alone; missed | `make signoff SIGNOFF_FLAGS=--release` |
 | partition setup / hold slack | 0 or more | +0.214 ns slow / +0.053 ns fast | `signoff` |
 | top setup / hold slack | 0 or more | +0.339 ns slow / +0.043 ns fast | `signoff` |
 | partition static drop | 1.5% | 0.095% | `signoff` |
@@ -102,6 +104,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed partition, and on a damaged copy, which must fail |
 | `ci-scan` | the scan flush of the partition's chains, and a damaged netlist, which must fail |
 | `ci-own` | the project's own checks (below) and their damaged inputs, which must fail |
+| `ci-proofs` | `make mutant-proofs`, with its failing inputs |
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -124,6 +127,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `handoff-timing` | the top timed in a plain OpenSTA session from the hand-off files alone, against the sign-off figures |
 | `pin-table` | the pin table of `doc/integration.rst` against the top's LEF |
 | `check-abstract` | both levels' LEF views against release 1.2's (`views/release_1_2`): outline, pins, their shapes, layers and order; a copy with one pin moved must fail |
+| `mutant-proofs` | two survivors of the top's mutants check, each as a patch of the RTL (`tests/cases/mutant_proofs/`), proved to change no compared output on its scope by a miter of the RTL and the patched copy from all zeros, clocks and resets turned into data (Yosys `clk2fflogic`), reduced by signal correspondence and proved by ABC's `pdr`, or by a combinational proof where no register is left; three inputs must fail (`mutant-proofs-bad`): the capture index bit cleared where it is used, the pool read enable held at 0, and the pool read enable held at 1 with `test_mode` free. The scopes and their cut points are stated in the wrappers |
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes:
 
@@ -153,18 +157,35 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
 
 ## Open items
 
-- Mutants at the top (`signoff/pending`). The benches catch 25 of the 30 mutants drawn against the 26 that
-  sign-off asks for, and 20 of the 20 in control logic. Each survivor, with the reason why no output of a
-  bench run shows it: bit 63 of the merger's 64-bit count of waiting frame headers stuck at 0 in its hold
-  path, which only a count of 2^63 headers reaches; the DAMAGED saturation compare of `u_part0`, which
-  needs over 65,535 damaged clusters in one partition (the quickest stimulus tried made 0.24 damaged
-  clusters a sample period, about 3.3 million cycles for the count; since each damaged cluster leaves its
-  channel without a block and a partition takes on average at most one block a sample period, no stimulus needs fewer
-  than about 786,000 cycles of full traffic, where the whole top bench takes 29.3 s);
-  a capture index bit used only by the other arm of its register; the output buffer's `~test_mode` stuck
-  at 1, seen only at the macro pins, which sign-off's design check does not let the bench bind to (every
-  word written under `test_mode` is written again before it is read, and `make scan-reset-gates` reads
-  those pins on the routed netlists); and extra reads of `u_part1`'s pool SRAM, whose data nothing uses.
+- Mutants at the top (`signoff/pending`, a `tool:` row). The benches catch 25 of the 30 mutants drawn
+  against the 26 that sign-off asks for, and 20 of the 20 in control logic. The mutants check replaces a
+  mutant that a proof shows to change no output, but its proofs stop at 20 s of CPU time at patience 2 and
+  4 alike (the `prlimit` of its own command lines), where its help says that patience multiplies every
+  tool's time-out, and at the top the proofs of all five end without a result (their logs are empty).
+  `make mutant-proofs` stands in for two of them (a check of the project's own, below; ABC takes under 4 s
+  for each proof):
+  - the capture index bit (`u_part0`'s `out_index[10]` cleared between strobes), which only the other arm
+    of its register uses: proved to change no output of capture, pedestal and filter under any inputs,
+    `test_mode` and clocks included, where the filter's index is compared at valid samples of channel 0,
+    the only ones whose index `zs_baseline` reads. This is the kind of mutant that the check replaces;
+  - the pool SRAM's read enable of `u_part1` held at 1: proved to change no output of the readout and no
+    write pin or read address of the pool with `test_mode` at 0, as functional mode holds it. With
+    `test_mode` free it does change the stream (a read cut off by `test_mode` rising leaves the earlier
+    extra read's data in the SRAM's output, frame 5), so whether the check's rule for "reads that no output
+    uses" takes it depends on the check holding `test_mode` at 0, as the top's `[[inserted]]` entry says.
+
+  The three other survivors no bench run shows. The output buffer's `~test_mode` stuck at 1 lets writes
+  through under `test_mode`, against the interface's rule that SRAM enables are off there, and is seen
+  only at the macro pins, which sign-off's design check does not let the bench bind to (every word written
+  under `test_mode` is written again before it is read, and `make scan-reset-gates` reads those pins on
+  the routed netlists). Bit 63 of the merger's 64-bit count of waiting frame headers stuck at 0 in its
+  hold path is reached only by a count of 2^63 headers. The DAMAGED saturation compare of `u_part0` needs
+  over 65,535 damaged clusters in one partition (the quickest stimulus tried made 0.24 damaged clusters a
+  sample period, about 3.3 million cycles for the count; since each damaged cluster leaves its channel
+  without a block and a partition takes on average at most one block a sample period, no stimulus needs
+  fewer than about 786,000 cycles of full traffic, where the whole top bench takes 29.3 s). The check
+  draws another mutant in place of one that it replaces, so the count that replacing the capture index bit
+  would give is not known.
   In the partition 28 of 30 are caught, and 19 of 20 in control: `block_owned` of a cluster row without
   reset (the row clock runs in reset and the bit loads another row's cleared value within the minimum reset
   length), a delay tap of the pedestal stage's apply flag, which is constant over a sample period, and in
