@@ -162,8 +162,8 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   mutant that a proof shows to change no output, but its proofs stop at 20 s of CPU time at patience 2 and
   4 alike (the `prlimit` of its own command lines), where its help says that patience multiplies every
   tool's time-out, and at the top the proofs of all five end without a result (their logs are empty).
-  `make mutant-proofs` stands in for two of them (a check of the project's own, below; ABC takes under 4 s
-  for each proof):
+  `make mutant-proofs` stands in for two of them (a check of the project's own, below; run record
+  proofs_1, where ABC takes under 4 s for each proof):
   - the capture index bit (`u_part0`'s `out_index[10]` cleared between strobes), which only the other arm
     of its register uses: proved to change no output of capture, pedestal and filter under any inputs,
     `test_mode` and clocks included, where the filter's index is compared at valid samples of channel 0,
@@ -207,7 +207,7 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
 - H15 and H17 of "Design review" (Review of release 1.2) concern the ECO scripts and are closed in the
   next ECO: the ECO's antenna margin, start cells and `cells_resized` goal, and `scripts/eco_patch.py`'s
   handling of loops, undriven nets and Liberty expressions, with the patch kept with the run record.
-- Spare cells. A spare taken by a later ECO fails `make check-spares` until that ECO lists it. The 558
+- Spare cells. A spare taken by a later ECO fails `make check-spares` until that ECO lists it. The 577 (route_12)
   repeaters and port buffers in the channels between the partitions and in the north margin are outside
   the bound (review rows S1 to S5).
 - For up to five cycles after `test_mode` falls, the partitions and the top run on the state that the scan
