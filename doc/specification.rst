@@ -270,9 +270,11 @@ fast   0.48 to 0.49 ns  1.13 to 1.22 ns  0.08 ns  1.08 to 1.34 ns  0.26 ns  0.15
 The mean insertion of the top's registers is 2.516 ns at the slow corner, above the target of 2.5 ns. The
 ``u_part1`` branch holds 511 of the 1,497 top registers and ends 0.080 ns later than its target at the slow
 corner. A delay buffer is worth 0.098 ns there and 0.042 ns at the fast corner, and one fewer on that branch
-would have left it 0.065 ns early at the fast corner, so the balance kept it. In run release_2_0, with the partition of 2.0, whose
-view puts the middle of its register latency at 1.644 ns, the top's registers sit at 2.435 to 2.664 ns, mean
-2.552 ns, and boundary skew and OCV are 0.320, 0.203 and 0.149 ns at the slow, typical and fast corners.
+would have left it 0.065 ns early at the fast corner, so the balance kept it. In route_12, the run of
+record of release 2.1, whose partition view puts the middle of its register latency at 1.652 ns, the top's
+1,546 registers sit at 2.388 to 2.665 ns, mean 2.517 ns, the ``u_part1`` branch (535 registers) ends
+0.075 ns late, and boundary skew and OCV are 0.352, 0.229 and 0.172 ns at the slow, typical and fast
+corners.
 
 Long buses
 ----------
