@@ -557,8 +557,9 @@ check-own-bad:
 # equivalence proofs of two of the top's surviving mutants, which the mutants check leaves undecided:
 # the capture index bit that only the other arm of its register uses, on the capture-pedestal-filter
 # scope with every input free, and the pool SRAM read enable held at 1, on the readout-pool scope with
-# test_mode at 0 as in functional mode. Three inputs must fail: the index bit changed where it is used,
-# the read enable held at 0, and the read enable held at 1 with test_mode free.
+# test_mode at 0 as in functional mode. Five inputs must fail: the index bit changed where it is used, an
+# unknown value where the pedestal read data is 0, the read enable held at 0, a changed byte mask of the pool's
+# write port, and the read enable held at 1 with test_mode free.
 PROOFS_OUT = build/own_checks/mutant_proofs
 MUTANT_PROOFS = capture_index_hold pool_read_enable
 
@@ -572,6 +573,10 @@ mutant-proofs-bad:
 	@mkdir -p $(PROOFS_OUT)/damaged
 	! scripts/prove_mutant.sh capture_index_load $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/capture_index_load.log 2>&1
 	grep "^FAIL: capture_index_load changes an output" $(PROOFS_OUT)/damaged/capture_index_load.log
+	! scripts/prove_mutant.sh capture_rdata_unknown $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/capture_rdata_unknown.log 2>&1
+	grep "^FAIL: capture_rdata_unknown changes an output" $(PROOFS_OUT)/damaged/capture_rdata_unknown.log
+	! scripts/prove_mutant.sh pool_write_mask $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/pool_write_mask.log 2>&1
+	grep "^FAIL: pool_write_mask changes an output" $(PROOFS_OUT)/damaged/pool_write_mask.log
 	! scripts/prove_mutant.sh pool_read_never $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/pool_read_never.log 2>&1
 	grep "^FAIL: pool_read_never changes an output" $(PROOFS_OUT)/damaged/pool_read_never.log
 	! FREE_TEST_MODE=1 scripts/prove_mutant.sh pool_read_enable $(PROOFS_OUT)/damaged > $(PROOFS_OUT)/damaged/pool_test_mode.log 2>&1

@@ -3,7 +3,9 @@
 #   scripts/prove_mutant.sh CASE OUT
 # CASE is a patch in tests/cases/mutant_proofs/ (without .patch), applied to a copy of rtl/ in OUT/CASE.
 # The two designs start from all zeros and share every input, clocks included, which clk2fflogic turns into
-# data, so that clock gates and asynchronous resets keep their behaviour. The SRAM macros are cut out: their
+# data, so that clock gates and asynchronous resets keep their behaviour. An unknown value of either design
+# becomes a free input of that design alone. States that no input sequence reaches from zeros are not
+# explored, as in the mutants check's proofs. The SRAM macros are cut out: their
 # pins become outputs that are compared, and their read data inputs that both designs share
 # (tests/cases/mutant_proofs/models.v). ABC proves the miter of the outputs. PASS: the mutant changes no compared output under any inputs. FAIL: a counterexample, an
 # undecided proof, a time-out or an error.
@@ -18,6 +20,7 @@ out=$2/$case_name
 cases=tests/cases/mutant_proofs
 patch_file=$cases/$case_name.patch
 [ -f "$patch_file" ] || fail "no case $patch_file"
+# time limit of each ABC step
 limit=${PROOF_SECONDS:-1800}
 # FREE_TEST_MODE=1 leaves test_mode free in a scope that holds it at 0
 chparam=""
@@ -66,7 +69,11 @@ chformal -remove
 flatten
 rename $top $name
 expose -evert $name/t:RM_IHPSG13_1P_256x48_c2_bm_bist $name/t:proof_*
+memory_map
 opt_clean
+techmap
+opt -fast
+setundef -anyseq
 design -stash $name
 YS
 }
@@ -79,16 +86,12 @@ design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 miter -equiv -flatten gold gate miter
 hierarchy -top miter
-memory_map
-opt_clean
-setundef -zero
 setundef -init -zero
 clk2fflogic
 setundef -init -zero
 opt -fast
 techmap
 opt -fast
-setundef -zero
 dffunmap
 aigmap
 opt_clean
@@ -98,7 +101,10 @@ YS
 } > "$out/miter.ys"
 yosys -q -l "$out/miter.log" -s "$out/miter.ys" > /dev/null 2>&1 || fail "yosys could not build the miter (see $out/miter.log)"
 cells=$(grep -E -m1 "^ +[0-9]+ cells$" "$out/miter.log" | tr -s " ") || fail "no statistics in $out/miter.log"
-grep -q "^output 0 0 trigger$" "$out/miter.map" || fail "the miter's first output is not its trigger ($out/miter.map)"
+# one output, the trigger, which the map leaves out where it is a constant
+[ "$(head -c 64 "$out/miter.aig" | head -1 | cut -d' ' -f5)" = 1 ] || fail "the miter's AIG has not one output ($out/miter.aig)"
+outputs=$(grep "^output" "$out/miter.map" || true)
+[ -z "$outputs" ] || [ "$outputs" = "output 0 0 trigger" ] || fail "the miter's output is not its trigger ($out/miter.map)"
 
 # signal correspondence merges the registers that the two designs share, and property-directed
 # reachability proves the trigger constant or finds the frame where it rises
@@ -107,7 +113,13 @@ timeout "$limit" yosys-abc -c "read_aiger $out/miter.aig; print_stats; strash; &
 [ "$(grep -Ec "i/o = +[0-9]+/ +1 +lat" "$out/abc_reduce.log")" = 2 ] \
   || fail "the miter's AIG is not one trigger output before and after reduction (see $out/abc_reduce.log)"
 latches=$(grep -E "i/o = " "$out/abc_reduce.log" | tail -1 | sed -E 's/.*lat = +([0-9]+).*/\1/')
-timeout "$limit" yosys-abc -c "read_aiger $out/reduced.aig; strash; pdr" > "$out/abc.log" 2>&1 \
+
+# pdr gives no verdict on a network without registers, so then it runs on the miter as built
+proved=$out/reduced.aig
+if [ "$latches" = 0 ]; then
+  proved=$out/miter.aig
+fi
+timeout "$limit" yosys-abc -c "read_aiger $proved; strash; pdr" > "$out/abc.log" 2>&1 \
   || fail "abc ended with status $? (time-out $limit s, see $out/abc.log)"
 echo "$case_name: scope $top,$cells in the miter, $latches registers after reduction, pdr $(grep -E -o "Time = +[0-9.]+ sec" "$out/abc.log" | tail -1)"
 if grep -q "^Property proved" "$out/abc.log"; then

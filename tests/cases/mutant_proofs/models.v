@@ -51,14 +51,14 @@ endmodule
 // Pins compared between the two designs: a black box whose input becomes a compared output.
 (* blackbox *)
 module proof_pins (
-    input  wire [27:0] pins
+    input  wire [172:0] pins
 );
 endmodule
 
-// Two-port SRAM, port A writes and port B reads. The read port holds its data until the next read, as the
-// macro does. What a read returns is a shared free value, so the proof holds for any memory contents; the
-// write pins and the read address are compared, and the read enable is not, so a mutant that adds reads
-// passes only if no output uses what they return.
+// Two-port SRAM, port A writes and port B reads. The read port holds its data until the next read, and a
+// read never changes the memory, as in the kit's behavioural model. What a read returns is a shared free
+// value, so the proof holds for any memory contents. Every pin but the read port's enables is compared, so a
+// mutant that adds reads passes only if no output uses what they return.
 module RM_IHPSG13_2P_512x16_c2_bm_bist (
     input  wire        A_CLK,
     input  wire        A_MEN,
@@ -106,9 +106,11 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
         if (B_MEN & B_REN)
             B_DOUT <= value;
 
-    // the write port's pins, compared through a second black box
-    proof_pins u_write_pins (
-        .pins ({A_MEN, A_WEN, A_ADDR, A_DIN, A_REN})
+    // every other pin
+    proof_pins u_pins (
+        .pins ({A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DLY, A_BM, A_BIST_CLK, A_BIST_EN, A_BIST_MEN,
+                A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, B_CLK, B_WEN, B_DIN, B_DLY, B_BM,
+                B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM})
     );
 
     assign A_DOUT = 16'd0;

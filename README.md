@@ -127,7 +127,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `handoff-timing` | the top timed in a plain OpenSTA session from the hand-off files alone, against the sign-off figures |
 | `pin-table` | the pin table of `doc/integration.rst` against the top's LEF |
 | `check-abstract` | both levels' LEF views against release 1.2's (`views/release_1_2`): outline, pins, their shapes, layers and order; a copy with one pin moved must fail |
-| `mutant-proofs` | two survivors of the top's mutants check, each as a patch of the RTL (`tests/cases/mutant_proofs/`), proved to change no compared output on its scope by a miter of the RTL and the patched copy from all zeros, clocks and resets turned into data (Yosys `clk2fflogic`), reduced by signal correspondence and proved by ABC's `pdr`, or by a combinational proof where no register is left; three inputs must fail (`mutant-proofs-bad`): the capture index bit cleared where it is used, the pool read enable held at 0, and the pool read enable held at 1 with `test_mode` free. The scopes and their cut points are stated in the wrappers |
+| `mutant-proofs` | two survivors of the top's mutants check, each as a patch of the RTL (`tests/cases/mutant_proofs/`), proved to change no compared output on its scope by a miter of the RTL and the patched copy from all zeros, clocks and resets turned into data (Yosys `clk2fflogic`), unknown values free in each design, SRAM macros cut to compared pins and shared read data, reduced by signal correspondence and proved by ABC's `pdr`. Five inputs must fail (`mutant-proofs-bad`): the capture index bit cleared where it is used, an unknown value where the pedestal read data is 0, a changed byte mask of the pool's write port, the pool read enable held at 0, and the pool read enable held at 1 with `test_mode` free. The scopes and their cut points are stated in the wrappers |
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes:
 
@@ -163,13 +163,14 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   4 alike (the `prlimit` of its own command lines), where its help says that patience multiplies every
   tool's time-out, and at the top the proofs of all five end without a result (their logs are empty).
   `make mutant-proofs` stands in for two of them (a check of the project's own, below; run record
-  proofs_1, where ABC takes under 4 s for each proof):
+  proofs_1, where ABC takes under 10 s for each proof):
   - the capture index bit (`u_part0`'s `out_index[10]` cleared between strobes), which only the other arm
     of its register uses: proved to change no output of capture, pedestal and filter under any inputs,
     `test_mode` and clocks included, where the filter's index is compared at valid samples of channel 0,
     the only ones whose index `zs_baseline` reads. This is the kind of mutant that the check replaces;
   - the pool SRAM's read enable of `u_part1` held at 1: proved to change no output of the readout and no
-    write pin or read address of the pool with `test_mode` at 0, as functional mode holds it. With
+    pin of the pool but its read enables with `test_mode` at 0, as functional mode holds it, where a read
+    never changes the memory, as in the kit's behavioural model of the SRAM. With
     `test_mode` free it does change the stream (a read cut off by `test_mode` rising leaves the earlier
     extra read's data in the SRAM's output, frame 5), so whether the check's rule for "reads that no output
     uses" takes it depends on the check holding `test_mode` at 0, as the top's `[[inserted]]` entry says.
