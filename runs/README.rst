@@ -93,7 +93,7 @@ release_2_1    e63aae6    release run of 2.1: the partition passes the release b
 checks_1       ae4f88b    own checks of 2.1 again: scan reset's APB bad input, refusals and station drive pass
 route_12       7ae6ae0    run of record with the stricter bench on route_10's layout: bench runs under 40 s
 release_2_1b   7ae6ae0    release bars again: the partition passes, the top fails on mutants alone
-proofs_1       673b219    own proofs of two top mutants that sign-off leaves undecided: both proved
+proofs_1       b5d89ac    own proofs of two top mutants that sign-off leaves undecided: both proved
 ============== ========== =======================================================================
 
 The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst``, ``release_2_1.rst``, ``checks_1.rst``, ``route_12.rst``, ``release_2_1b.rst`` and ``proofs_1.rst`` in this folder.

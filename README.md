@@ -172,7 +172,7 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
     pin of the pool but its read enables with `test_mode` at 0, as functional mode holds it, where a read
     never changes the memory, as in the kit's behavioural model of the SRAM. With
     `test_mode` free it does change the stream (a read cut off by `test_mode` rising leaves the earlier
-    extra read's data in the SRAM's output, frame 5), so whether the check's rule for "reads that no output
+    extra read's data in the SRAM's output, frame 7), so whether the check's rule for "reads that no output
     uses" takes it depends on the check holding `test_mode` at 0, as the top's `[[inserted]]` entry says.
 
   The three other survivors no bench run shows. The output buffer's `~test_mode` stuck at 1 lets writes
