@@ -60,8 +60,9 @@ both designs after the miter, so a mutant that drives x where the original drive
 (now ``capture_rdata_unknown``). The pool SRAM model compared only some pins, so a changed byte mask of the
 write port passed (now ``pool_write_mask``). Nine of the probe's mutants were run again with this version.
 Seven fail as they must, at frames 0 to 2,365. The pool's write enable without ``~test_mode`` passes,
-since the pool scope holds ``test_mode`` at 0. The FIR's oldest tap was still running when this record was
-written, and two FIR row mutants (a synchronous row reset and a row gate without ``scan_en``) ended
-undecided at 900 s in the probe and were not run again. An undecided proof counts as a failure. A scope of
+since the pool scope holds ``test_mode`` at 0. The FIR's oldest tap ended undecided at 600 s (it failed at
+frame 33 in the probe), and two FIR row mutants (a synchronous row reset and a row gate without
+``scan_en``) ended undecided at 900 s in the probe and were not run again. An undecided proof counts as a
+failure, so these three show only that the check is slow on changes deep in the filter. A scope of
 the whole partition for ``capture_index_hold`` did not end in 20 minutes of ``pdr``, so the capture case
 keeps the cut at the filter's outputs.
