@@ -93,7 +93,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building and testing
 
-`make ci` is the test command, and `.ci/run` calls it. It took 20 minutes from a clean clone of `6029595` with an empty HOME, and runs:
+`make ci` is the test command, and `.ci/run` calls it. It took 22 minutes from a clean clone of `be61a8d` with an empty HOME, and runs:
 
 | step | what it runs |
 |---|---|
