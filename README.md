@@ -22,8 +22,7 @@ check but `mutants`, whose benches catch 25 of the 30 mutants drawn against 26 n
 `tool:` row): the check's proofs end undecided at the top, where a proof of the project's own shows that one
 survivor changes no output under any inputs and one more changes none in functional mode
 (`make mutant-proofs`); of the other three, two are counters that no bench run fills and one is seen only at
-SRAM pins. Flat timing closes in
-`func` and `shift`. Three targets are missed and stand under Open items: the bus plan differs from the
+SRAM pins. Flat timing closes in `func` and `shift`. Three targets are missed and stand under Open items: the bus plan differs from the
 specification on four items, the top's registers sit at 2.517 ns mean insertion against the 2.5 ns aimed at,
 and the partition's utilization is 65.25% at the floorplan against 52%, since the queue adds about 142,000 um2
 to an outline that the locked die area keeps. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its
