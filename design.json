@@ -65,7 +65,7 @@
    "+test=stall",
    "+test=commit,maskcommit",
    "+test=longframe",
-   "+test=corereset,apbreset,apbcut",
+   "+test=corereset,resetphase,apbreset,apbcut",
    "+test=resets",
    "+test=pedestal,headerwait",
    "+test=damage,blockend",

@@ -54,7 +54,7 @@
    "+test=stall",
    "+test=commit,maskcommit",
    "+test=longframe",
-   "+test=corereset,apbreset,apbcut",
+   "+test=corereset,resetphase,apbreset,apbcut",
    "+test=resets",
    "+test=pedestal",
    "+test=damage,blockend",

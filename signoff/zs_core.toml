@@ -150,6 +150,12 @@ fails = "bench"
 patch = "tests/cases/faults/apb_forwards_refused_mask.patch"
 fails = "bench"
 
+# the capture's strobe flop left without reset, so a strobe sampled at the edge where the partition's reset
+# takes hold is taken again as the reset ends
+[[fault]]
+patch = "tests/cases/faults/capture_strobe_no_reset.patch"
+fails = "bench"
+
 # the bridge's flops see the core reset fall at any moment against pclk
 [[fault]]
 name = "apb_core_up_async"

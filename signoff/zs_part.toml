@@ -116,6 +116,12 @@ fails = "bench"
 patch = "tests/cases/faults/mask_reset_by_preset.patch"
 fails = "bench"
 
+# the capture's strobe flop left without reset, so a strobe sampled at the edge where the partition's reset
+# takes hold is taken again as the reset ends
+[[fault]]
+patch = "tests/cases/faults/capture_strobe_no_reset.patch"
+fails = "bench"
+
 # a run loses its fifth part, so an unmasked hot channel costs the other channels nothing (E4, hot channel)
 [[fault]]
 patch = "tests/cases/faults/hot_run_dropped.patch"

@@ -126,6 +126,8 @@ module zs_core_tb;
   longint heartbeat_cycle[$];
   longint last_heartbeat_cycle;
   bit quiet;
+  // strobes that the model does not see, in a core reset, carry every channel at full scale
+  bit loud_reset;
   signal_kind_t kind[CHANNELS];
   // A channel whose run ends on the last slot of a block keeps the block that it took there, unless a last
   // slot of that run found the pool empty. The run then takes each later block at the member after a last
@@ -534,7 +536,7 @@ module zs_core_tb;
         make_sample(data, beat);
         feed_model(data, beat);
       end else begin
-        data = random_data();
+        data = loud_reset ? {CHANNELS{10'd1023}} : random_data();
         beat = random32() % 2;
       end
       adc_data = data;
@@ -1972,6 +1974,47 @@ module zs_core_tb;
       start_traffic(64);
       wait_strobes(120 + uniform(0, 60));
     end
+    drain();
+    check_counters();
+  endtask
+
+  // A core reset falls at each of the 12 phases of the strobe period in turn, with strobes exactly 12
+  // cycles apart, and the strobes in the reset carry every channel at full scale. So in one of the phases
+  // the last strobe that the partitions sample before their reset takes hold is at full scale, for any
+  // number of edges from 1 to 12 that the reset takes to reach them. Nothing of a strobe from before the
+  // reset may come out after it (Clocks and resets: the first strobe taken has sample index 0 in frame 0;
+  // Processing of one channel: samples taken before the core reset are never above). A sample left behind
+  // by the reset is above the threshold in every channel, so it shows as a cluster that the model does not
+  // give, and it moves the index of every later sample of the frame by one. The configuration is the reset
+  // one but for BIN_SHIFT, so that every sample has the pedestals of bin 0.
+  task automatic test_resetphase();
+    load_pedestals(0, 0, 60, 320);
+    for (int phase = 0; phase < STROBE_GAP; phase++) begin
+      write_config(PAGE_ALL, REG_BIN_SHIFT, 12);
+      commit();
+      set_analog();
+      start_traffic(64);
+      wait_strobes(30 + uniform(0, 20));
+      // the cycle in which a strobe is driven, then the given number of cycles on, half a period after the edge
+      loud_reset = 1;
+      do begin
+        @(posedge clk);
+        #(period * 0.5);
+      end while (adc_strobe !== 1'b1);
+      repeat (phase) @(posedge clk);
+      if (phase > 0)
+        #(period * 0.5);
+      core_reset(reset_length());
+      loud_reset = 0;
+      wait_pclk(3);
+      for (int p = 0; p < PARTITIONS; p++)
+        check_reg(page_address(p, REG_FREE_BLOCKS), POOL_BLOCKS, $sformatf("FREE_BLOCKS of partition %0d after reset", p));
+    end
+    write_config(PAGE_ALL, REG_BIN_SHIFT, 12);
+    commit();
+    set_analog();
+    start_traffic(64);
+    wait_strobes(120);
     drain();
     check_counters();
   endtask
@@ -3425,6 +3468,7 @@ module zs_core_tb;
       "commit": test_commit();
       "longframe": test_longframe();
       "corereset": test_corereset();
+      "resetphase": test_resetphase();
       "apbreset": test_apbreset();
       "resets": test_resets();
       "pedestal": test_pedestal();
@@ -3479,6 +3523,7 @@ module zs_core_tb;
     heartbeat_hold = 0;
     heartbeat_not_before = 0;
     quiet = 0;
+    loud_reset = 0;
     steady = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       kind[c] = SILENT;
