@@ -60,6 +60,8 @@ route_12     zs_part   sign-off        +0.214    0         +0.053    0         0
 route_12     zs_core   sign-off        +0.339    0         +0.043    0         0     78.40%, 11,115 cells
 release_2_1b zs_part   release         +0.214    0         +0.053    0         0     73.42%, 26,254 cells
 release_2_1b zs_core   release         +0.339    0         +0.043    0         0     78.40%, 11,115 cells
+route_13     zs_part   sign-off        +0.214    0         +0.053    0         0     73.42%, 26,254 cells
+route_13     zs_core   sign-off        +0.339    0         +0.043    0         0     78.40%, 11,115 cells
 ============ ========= =============== ========= ========= ========= ========= ===== ==============================
 
 Records
@@ -94,6 +96,7 @@ checks_1       ae4f88b    own checks of 2.1 again: scan reset's APB bad input, r
 route_12       7ae6ae0    run of record with the stricter bench on route_10's layout: bench runs under 40 s
 release_2_1b   7ae6ae0    release bars again: the partition passes, the top fails on mutants alone
 proofs_1       b5d89ac    own proofs of two top mutants that sign-off leaves undecided: both proved
+route_13       ed45db7    run of record with the reset-phase test, from an empty build: route_10's layout
 ============== ========== =======================================================================
 
-The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst``, ``release_2_1.rst``, ``checks_1.rst``, ``route_12.rst``, ``release_2_1b.rst`` and ``proofs_1.rst`` in this folder.
+The records are ``taps_count.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3.rst``, ``route_1.rst``, ``route_2.rst``, ``route_3.rst``, ``route_4.rst``, ``route_5.rst``, ``release_1.rst``, ``route_6.rst``, ``route_7.rst``, ``release_1_1.rst``, ``route_8.rst``, ``release_1_2.rst``, ``spares_1.rst``, ``trunk_1.rst``, ``route_9.rst``, ``release_2_0.rst``, ``route_10.rst``, ``route_11.rst``, ``release_2_1.rst``, ``checks_1.rst``, ``route_12.rst``, ``release_2_1b.rst``, ``proofs_1.rst`` and ``route_13.rst`` in this folder.

@@ -10,9 +10,10 @@ under the ADC row, with 14 SRAMs.
 
 ![routed top level](runs/zs_core_final.png)
 
-**Status: release 2.1, not fully signed off** (RTL and flow at `e63aae6`, bench and checks at `7ae6ae0`; layout
-built in route_10 and rebuilt from an empty build folder in route_11; run of record route_12, `make signoff` on
-that layout at `7ae6ae0`; release run release_2_1b from a clean clone of `7ae6ae0` with route_10's build).
+**Status: release 2.1, not fully signed off** (RTL and flow at `e63aae6`, bench and checks at `ed45db7`; layout
+built in route_10 and rebuilt from an empty build folder in route_11 and in route_13; run of record route_13,
+`make signoff` at `ed45db7` from an empty build folder, whose hand-off equals route_10's file for file; release
+run release_2_1b from a clean clone of `7ae6ae0` with route_10's build).
 Release 2.1 is a full-layer revision of 2.0 that mends four faults of its function: each partition's descriptor
 queue has 64 entries, one for each block, the member for a block's last slot is kept when no block is free,
 the merger counts waiting frame headers in 64 bits, and the APB side takes the core reset through a two-flop
@@ -28,21 +29,22 @@ and the partition's utilization is 65.25% at the floorplan against 52%, since th
 to an outline that the locked die area keeps. Release 2.0 is commit `69cee6e`, 1.2 `7f74fbe` (rebuilt with its
 ECO by `make signoff` from a clean clone of that commit), 1.1 `5f3a898` and 1.0 `03c3e98`. The release notes,
 integration notes and bus plan in `doc/` are written from route_12, and the manifest in `views/` from route_10,
-which route_12's hand-off equals.
+which the hand-offs of route_12 and route_13 equal.
 
 ## Targets and results
 
-Every figure is from route_12, the run of record (`make signoff SIGNOFF_FLAGS=--record` at `7ae6ae0` on
-route_10's layout, whose figures it repeats), unless the row names another run.
+Every figure is from route_13, the run of record (`make signoff SIGNOFF_FLAGS=--record` at `ed45db7` from an
+empty build folder; it rebuilt route_10's layout and repeats the layout figures of route_10 and route_12),
+unless the row names another run.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | throughput, 32 channels | at least 320 MS/s | 320.01 MS/s | bench `test=workload` |
 | calibration pass-through latency | exactly 3 cycles | 3 cycles | bench, every run |
-| bench runs | at most 12, under 40 s | 12 runs, 15.5 s partition and 29.3 s top (sign-off's `rtl_simulation_s`; 27.3 s and 57.5 s in route_10, beside other runs) | `signoff` |
+| bench runs | at most 12, under 40 s | 12 runs; 22.0 s partition and 36.8 s top run one after another on the idle machine after route_13 (sign-off's `rtl_simulation_s` in route_13, beside the partition's sign-off and the own scripts: 19.9 s and 47.4 s) | `signoff`, runs in sequence |
 | line and branch coverage | 90% | 100% and 100% at both levels (2 exclusions with reasons) | `signoff` |
 | mutants caught | 85% of 30, 70% of 20 in control | `zs_part` 28 of 30 and 19 of 20, `zs_core` 25 of 30 and 20 of 20; the top's missed, in `signoff/pending`, survivors under Open items | `signoff` |
-| faults | each caught | 7 of 7 in `zs_part` (mask), 3 of 3 in `zs_core` (two of the mask, the APB side's reset crossing) | `signoff` `faults` |
+| faults | each caught | 8 of 8 in `zs_part` (seven of the mask, the capture's strobe flop without reset), 4 of 4 in `zs_core` (two of the mask, the capture's strobe flop, the APB side's reset crossing) | `signoff` `faults` |
 | partition size | about 16,000 cells | 20,005 synthesized, 26,254 at the end with 264 spares; over, see Open items | `signoff` figures |
 | top's own size | about 11,000 cells | 6,027 synthesized, 11,115 at the end with 187 spares | `signoff` figures |
 | `FIR_TAPS` | 4 to 8, nearest 16,000 cells placed | 4 | taps_count, a92e210 |
@@ -66,7 +68,7 @@ route_10's layout, whose figures it repeats), unless the row names another run.
 | scan chains | at most 1,000 flops, one clock | 28 chains, 22,758 flops, all flushed, longest 882; spare flip-flops off the chains | `make scan-flush` |
 | scan test then reset | no SRAM enable with `test_mode` high, one release cycle | 20 seeds, every seed passed with `pready` read in every access cycle: no macro enable with `test_mode` high, every APB transfer within 40 `pclk` cycles (longest 8), 61 output buffer writes in 19 seeds between the fall of `test_mode` and the reset, no pedestal or pool write; the cut request fails on `apb` and `registers` alone, a stale `pready` fails `registers` with `preset_n` high and passes with it low, a stale wait for the core passes with `preset_n` high | `make scan-reset-gates scan-reset-gates-bad` |
 | stricter antenna deck | no net over 200 | 0 items on both GDS files | `make antenna-strict` |
-| hand-off rebuild | the manifest of the record reproduced | 30 files; route_12's and release_2_1b's manifests equal route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
+| hand-off rebuild | the manifest of the record reproduced | 30 files; route_12's, route_13's and release_2_1b's manifests equal route_10's (`views/manifest.tsv`), GDS and SPEF included; hand-off timing within 0.01 ns of sign-off (36 slacks) | `make handoff` |
 | rebuild from an empty build folder | the same layout | route_11 from a clean clone with an empty build folder: final GDS, DEF and netlists of both levels and the partition's LEF and Liberty equal route_10's byte for byte | route_11 |
 
 ## Layout of the repository
@@ -92,7 +94,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building and testing
 
-`make ci` is the test command, and `.ci/run` calls it. It took 22 minutes from a clean clone of `be61a8d` with an empty HOME, and runs:
+`make ci` is the test command, and `.ci/run` calls it. It took 32 minutes from a clean clone of `ed45db7` with an empty HOME, beside the make of route_13, and runs:
 
 | step | what it runs |
 |---|---|
@@ -160,7 +162,8 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   against the 26 that sign-off asks for, and 20 of the 20 in control logic. The mutants check replaces a
   mutant that a proof shows to change no output, but its proofs stop at 20 s of CPU time at patience 2 and
   4 alike (the `prlimit` of its own command lines), where its help says that patience multiplies every
-  tool's time-out, and at the top the proofs of all five end without a result (their logs are empty).
+  tool's time-out, and at the top the proofs of all five end without a result (their logs are empty, in
+  route_13 with signoff 1.6d as in route_12).
   `make mutant-proofs` stands in for two of them (a check of the project's own, below; run record
   proofs_1, where ABC takes under 10 s for each proof):
   - the capture index bit (`u_part0`'s `out_index[10]` cleared between strobes), which only the other arm
@@ -183,7 +186,7 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   over 65,535 damaged clusters in one partition (the quickest stimulus tried made 0.24 damaged clusters a
   sample period, about 3.3 million cycles for the count; since each damaged cluster leaves its channel
   without a block and a partition takes on average at most one block a sample period, no stimulus needs
-  fewer than about 786,000 cycles of full traffic, where the whole top bench takes 29.3 s). The check
+  fewer than about 786,000 cycles of full traffic, where the whole top bench takes 36.8 s run in sequence after route_13). The check
   draws another mutant in place of one that it replaces, so the count that replacing the capture index bit
   would give is not known.
   In the partition 28 of 30 are caught, and 19 of 20 in control: `block_owned` of a cluster row without
@@ -231,6 +234,11 @@ run at commit `7f74fbe`, where `make signoff` from a clean clone rebuilds releas
   written; a partition that lost or damaged no cluster is taken to have had a block free at every last
   slot, which the interface does not promise; and `test=damage,blockend` still checks its plan with waits
   of a fixed number of strobes, which a cluster store slower than about eight sample periods would fail.
+  No run lets a core reset fall between a COMMIT write and the heartbeat that would apply it and then
+  writes shadow registers without a commit before the next heartbeat. So the capture's pending-apply flag
+  left without its reset, which carries the apply through the reset and takes such shadows into use at
+  that heartbeat, passed all 12 runs at `ed45db7` (a copy of the RTL changed by hand and run with the
+  bench, not a mutant of sign-off's draw).
 - The readout can wait for the write of a held member (the last sample of a 56-sample part that closed
   while its channel found no free block) until that channel's next strobe, so with strobes stopped the
   cluster's last word waits ("Interface of the zero-suppression core", Clusters).
